@@ -1,0 +1,123 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it and had only the requirements and the plan. A second set of cases was
+read from the plan later. Each row gives the failing case, its severity,
+the fix, and the test or run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Eight vector and five motion stages put the saturation, transport,
+       port, alignment and comparator stages below 4.0 ns.
+     - high
+     - Five vector stages (``out_data`` at n+5) and four motion stages
+       (comparator at n+4), cuts confirmed by the placed per-stage report.
+     - stage-balance report on the placed and routed design; bench latency
+       assertions
+   * - R2
+     - A registered ``out_ready`` takes a beat twice; a stalled
+       ``out_data`` never drains the FIFO.
+     - high
+     - ``out_data`` loads when empty or when ``out_ready`` is high, with
+       ``out_ready`` used directly; the port register and FIFO are outside
+       the stall; ``in_ready`` comes from a register with a two-entry skid.
+     - bench runs ``backpressure`` (dips, stops, toggling, ``in_valid``
+       gaps), every beat compared for loss and duplication
+   * - R3
+     - Two results wait in the FIFO after a dip, and every later result is
+       two cycles late.
+     - high
+     - The stall is raised while the FIFO is not empty and released only when
+       it is empty.
+     - ``backpressure`` runs: constant latency after the FIFO empties
+   * - R4
+     - A registered ``scan_en`` turns shift into capture; a registered
+       ``test_mode`` clears the chains mid-shift.
+     - high
+     - Only the stream ports are registered; ``scan_en`` and ``test_mode``
+       go to their loads through buffer trees and are held by case analysis.
+     - scan shift simulation through every chain (not yet written)
+   * - R5
+     - After a reset in mid-packet the next payload beat is taken as a header
+       and can overwrite the command memory.
+     - high
+     - The decoder expects a header after reset; a header has a marker;
+       malformed packets are dropped up to ``in_last`` and counted; the DMA
+       restarts on a packet boundary.
+     - bench runs ``reset`` and ``malformed``
+   * - R6
+     - An asynchronous reset edge just before a clock edge cuts a transfer
+       or a macro write in half.
+     - high
+     - ``rst_n`` is synchronized; ``in_ready``, ``out_valid`` and the memory
+       enables fall one cycle before the block enters reset.
+     - bench run ``reset`` (port timing at t0 and t1, memories kept, a beat in
+       the first cycle after reset)
+   * - R7
+     - A 32-bit rounding add wraps a saturated accumulator to -32768.
+     - medium
+     - Rounding add and shift in 33 bits.
+     - bench run ``accum`` (full scale, every shift, both formats); model
+       self-test
+   * - R8
+     - A channel with 40 um halos has no rows, and the capture flops land far
+       from the pins.
+     - medium
+     - 10 um halos on pin edges leave 60 um of rows; blocked 20 um gaps.
+     - floorplan check in CI; electrical check on the macro outputs
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A coefficient or pixel load sent after a ``START`` overwrites data that
+       the running program has yet to read.
+     - high
+     - Headers are taken only while the block is idle, so every load after a
+       ``START`` waits for the program's ``END``.
+     - bench run ``order`` (loads right after a ``START`` overwrite the data
+       that the program reads; the model's beats show the old data)
+   * - S2
+     - A ``START`` accepted during an output stall is lost and the block
+       hangs.
+     - high
+     - The same idle rule: a header is taken only when no program runs, the
+       pipelines are empty and the FIFO is empty.
+     - bench runs ``order`` and ``backpressure`` (a queued ``START`` behind a
+       program under back-pressure)
+   * - S3
+     - A result that waits in the FIFO, or was frozen in V1 to V4, arrives
+       later than the stated latency.
+     - medium
+     - The interface specification states the latency as exact only when no
+       stall was raised after the issue edge and the FIFO is empty at n+5.
+     - bench latency assertions under that condition
+   * - S4
+     - A load with a wrong length cannot be dropped because its first beats
+       are already written.
+     - medium
+     - Beats before a length error stay written and later beats are dropped;
+       ``START`` and ``CONFIG`` act only with ``in_last`` on the header and
+       N = 0.
+     - bench run ``malformed``

@@ -1,0 +1,219 @@
+Fulufjallet-VPA block specification
+===================================
+
+Fulufjallet-VPA (``vpa``) is the motion-estimation and vector SIMD array of
+the video-conferencing codec chip. It is one flat hard macro in IHP SG13G2,
+closed at 137.5 MHz (7.27 ns) at the slow corner (1.08 V, 125 C). It encodes
+VGA at 30 frames per second, which is 36,000 macroblocks a second, so a
+macroblock may take at most 137.5 MHz / 36,000 = 3,819 cycles.
+
+What is visible at the ports, and what the reference model computes, is in
+the interface specification (``doc/interface.rst``). This document gives the
+structure, the floorplan, the clocking and the budgets behind it.
+
+Data flow
+---------
+
+Data enters on the west edge and leaves on the east edge.
+
+1. The west port registers the stream, keeps a two-entry skid buffer and
+   decodes packets. It writes pixels, coefficients and commands into the
+   memories while the block is idle, and starts programs.
+2. The sequencer fetches one 48-bit command a cycle from the command memory,
+   runs three loop levels and four address generators (window W, current C,
+   coefficient K, tag T), and issues one operation a cycle.
+3. A vector operation reads one 256-bit window row (the same row address in
+   the four banks) and one coefficient word. Each lane selects its operand
+   bytes, computes, accumulates, rounds and saturates.
+4. A ``SAD`` operation reads a window row and a current row. Motion unit 0
+   aligns the 16 pixels at column dx and unit 1 those at dx + 1, both sum
+   16 absolute differences and accumulate 16 rows. One candidate pair ends
+   every 16 cycles, so one candidate ends every 8 cycles.
+5. The comparator keeps the lowest cost, with ties going to the first
+   candidate in raster order.
+6. The east port packs lane results, motion vectors and status into 128-bit
+   beats, with a four-beat FIFO behind its output register.
+
+Units
+-----
+
+===================  ========================================================
+Module               Function
+===================  ========================================================
+``vpa``              top: capture registers, broadcast copies, wiring
+``vpa_west_port``    input register, skid buffer, packet decoder, error
+                     count, configuration, write steering
+``vpa_sequencer``    command fetch, loop levels, address generators, issue
+``vpa_lane``         operand select, ALU, 16 x 16 multiplier, accumulator,
+                     rounding, saturation (four copies)
+``vpa_motion_unit``  alignment, absolute differences, adder tree, row
+                     accumulation (two copies)
+``vpa_comparator``   running minimum, candidate count, search origin
+``vpa_east_port``    result packing, ``out_data`` register, FIFO, stall
+``vpa_reset_sync``   reset synchronizer and test bypass
+``vpa_clock_gate``   wrapper of ``sg13g2_slgcp_1``
+``vpa_sram_*``       wrappers of the SRAM macros
+===================  ========================================================
+
+Memories
+--------
+
+=============  ===================================  ==================  ===========
+Instance       Macro                                Size (um)           Contents
+=============  ===================================  ==================  ===========
+``u_bank0-3``  ``RM_IHPSG13_1P_256x64_c2_bm_bist``  784.48 x 118.78     window rows
+``u_cur0-1``   ``RM_IHPSG13_1P_64x64_c2_bm_bist``   784.48 x 64.36      current rows
+``u_coef``     ``RM_IHPSG13_1P_256x32_c2_bm_bist``  416.64 x 118.78     coefficients
+``u_cmd``      ``RM_IHPSG13_1P_256x48_c2_bm_bist``  596.48 x 118.78     commands
+=============  ===================================  ==================  ===========
+
+The macros cover 594,000 um2. Their clock-to-output is 5.15 to 5.45 ns at
+the slow corner, so every read is captured in a register at the macro's
+pins with no logic in between. The read stage is then about 5.45 + 0.8 =
+6.3 ns, inside the 7.27 ns period less 0.22 ns of uncertainty and 5% OCV.
+Their address, data and enable inputs need up to 1.4 ns of hold at the slow
+corner and 0.65 ns at the fast corner, so hold buffers sit in the channels
+beside the pins. ``A_DLY`` is tied high as the datasheet asks, and the BIST
+inputs are held inactive.
+
+Pipelines
+---------
+
+Stage registers are named by pipeline and stage (``v1_`` to ``v4_``,
+``out_data`` for V5, and ``m1_`` to ``m4_``) so that the balance report can
+group endpoints. Every stage must carry a worst path of at least 55% of the
+period (4.0 ns) and at most the period. A scan flop costs about 0.8 ns of
+clock-to-output and setup, so a stage needs 3.2 ns of logic and wire.
+
+Vector pipeline (n is the issue edge, at which the banks sample the row
+address):
+
+=====  =====  ===========================================================
+Stage  Edge   Work
+=====  =====  ===========================================================
+V1     n+1    macro access, capture at the pins
+V2     n+2    transport to the array, operand select and extension, ALU,
+              Booth partial products, first compressor levels
+V3     n+3    rest of the multiplier, accumulate, 32-bit saturation
+V4     n+4    33-bit rounding add and arithmetic shift
+V5     n+5    saturation to s16 or u8, transport east, packing,
+              ``out_data``
+=====  =====  ===========================================================
+
+Motion pipeline (n is the issue edge of a candidate's last row):
+
+=====  =====  ===========================================================
+Stage  Edge   Work
+=====  =====  ===========================================================
+M1     n+1    macro access, capture of window and current rows
+M2     n+2    transport, alignment for dx and dx + 1, 16 absolute
+              differences
+M3     n+3    adder tree, 16-row accumulation
+M4     n+4    running-minimum update, unit 0 before unit 1
+=====  =====  ===========================================================
+
+The requirements allow 9 and 8 cycles. The pipelines are as short as the
+logic allows, because a longer one would put stages below the 55% floor.
+``MVOUT`` and ``END`` pass through the vector stages, so every beat has the
+same latency. The accumulator (V3), the row accumulation (M3) and the
+running minimum (M4) are one-cycle loops, so they read only local
+registers.
+
+Stall and broadcast
+-------------------
+
+The stall is raised, through registers, while the east FIFO is not empty.
+It freezes the sequencer and the stages V1 to V4 and M1 to M4 through their
+clock gates. The sequencer issues no memory read while it is raised, so the
+macros' outputs hold until V1 and M1 capture them. ``out_data`` and the FIFO
+move on ``out_ready`` alone. The stall reacts within two cycles, and at most
+one more result can reach V5 in that time, so four FIFO entries leave a
+margin of one.
+
+The issued operation, the stall and the current row fan out to four lanes
+and two motion units. Each lane and unit takes them from its own registers,
+and no register that feeds more than one lane or unit drives more than 32
+sinks. Synthesis keeps these copies.
+
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle, long east-west, sized so that the
+synthesized cell area plus the macro area is 52% of the core. With the
+planned 475,000 um2 of cells the core is about 2.06 mm2, or 1,756 x 1,171 um.
+The flow computes the outline from the netlist that it places.
+
+==============  ===========  ==================================================
+Region          x (um)       Contents
+==============  ===========  ==================================================
+west column     0 to 90      west port, reset synchronizer, scan ports
+memory wall     90 to 890    from north: ``u_bank0`` / channel A / ``u_bank1``,
+                             ``u_cur0`` / channel C / ``u_cur1``, ``u_bank2`` /
+                             channel B / ``u_bank3``, about 884 um tall
+array           890 to W-90  lanes, motion units, comparator; ``u_cmd`` on the
+                             north edge with the sequencer below it; ``u_coef``
+                             on the south edge
+east column     W-90 to W    east port, FIFO, ``out_data``
+==============  ===========  ==================================================
+
+Every macro has its pins on one long edge and blocks Metal1 to Metal4, so the
+macros stand in pairs whose pin edges face an 80 um channel. A 10 um halo on
+each pin edge leaves 60 um of rows in the channel for the capture registers,
+the hold buffers, the write drivers and the clock gates of both macros.
+Back-to-back pairs are 20 um apart, and that gap is blocked. The wall is
+4 x 118.78 + 2 x 64.36 + 3 x 80 + 2 x 20 = 884 um tall. The buses leave a
+channel eastward on Metal3 in the channel and on Metal5 over the macros,
+between the supply straps. The stream pins are on Metal3 along the west and
+east edges, ``clk`` is at the middle of the west edge, and no signal pin is on
+the north or south edge.
+
+Clocking and reset
+------------------
+
+``clk`` is the only clock: 7.27 ns in ``func`` and 40 ns in ``shift``. The
+uncertainty is 0.22 ns for setup and 0.05 ns for hold, with 5% OCV on cells
+and nets. The tree is built from the west edge. Clock gates
+(``sg13g2_slgcp_1``) serve each pipeline stage of each lane and motion unit
+and each register group with an enable, and ``scan_en`` is their test
+enable.
+
+``rst_n`` is sampled by a two-flop synchronizer and one more register, so the
+block reset asserts and releases on clock edges. The synchronizer's output
+drops ``in_ready``, ``out_valid`` and the memory enables one cycle before the
+rest of the block enters reset. With ``test_mode`` high, ``rst_n`` drives the
+block reset directly.
+
+Port budgets
+------------
+
+=========  =================  ==============  =============================
+Ports      Outside delay      Inside budget   Reason
+=========  =================  ==============  =============================
+west       2.9 ns in and out  4.15 ns         frame-fetch DMA abuts it
+east       3.6 ns in and out  3.45 ns         entropy coder sits farther
+=========  =================  ==============  =============================
+
+The inside budget is the period less the outside delay and the setup
+uncertainty. The budgets count from the mean clock arrival at the port
+registers. ``out_ready`` enters the east port register's load enable
+directly, inside its 3.45 ns.
+
+Test
+----
+
+In ``shift`` mode ``scan_en`` and ``test_mode`` are high and the clock is
+40 ns. Neither is registered. Every flip-flop is a scan flip-flop
+(``sg13g2_sdfrbpq_1``), swapped in after the floorplan and stitched by
+location into eight chains that differ by one flop at most, with
+``scan_in`` and ``scan_out`` on the west edge. No chain ends on the
+synchronizer's first stage.
+
+Power
+-----
+
+The block's supply pins are TopMetal1 straps running north-south, which the
+chip's TopMetal2 crosses. Metal1 rails join them through via stacks, and
+Metal5 straps across each macro join its Metal4 supply pins (``VDD!``,
+``VDDARRAY!``, ``VSS!``). No signal or clock net uses a layer above Metal5.
+The static IR drop must stay within 3% of the supply on each rail at the
+workload's power, which is 36 mV at the typical corner's 1.2 V.

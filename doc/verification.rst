@@ -1,0 +1,74 @@
+Verification plan
+=================
+
+The reference model (``model/vpa_model.py``) computes every east beat from
+the west stream, as the interface specification states. The generator
+(``model/gen_cases.py``) writes the test cases into ``tests/cases/``, and the
+self-checking testbench (``tb/vpa_tb.sv``) drives them into the RTL and
+compares every east beat with the model's.
+
+Case files
+----------
+
+Each case ``NAME`` has two files that ``$readmemh`` reads.
+
+``NAME.stim`` holds one 136-bit word a line: ``[135:128]`` is the kind and
+``[127:0]`` the data.
+
+=====  ========================================================================
+Kind   Meaning
+=====  ========================================================================
+0x00   a west beat with ``in_last`` low
+0x01   a west beat with ``in_last`` high
+0x03   a well-formed ``START`` header (``in_last`` high); the testbench takes
+       the edge of its transfer as h for the latency check
+0x10   sync: wait until every expected beat so far has arrived, then 16 more
+       cycles, so that the block is idle
+0x20   reset: hold ``rst_n`` low for ``data[7:0]`` cycles (at least 1), then
+       release it and wait until ``in_ready`` is high
+0x21   wait until ``data[15:0]`` more east beats have arrived, hold
+       ``out_ready`` low, wait ``data[47:32]`` more cycles, then reset as for
+       0x20 with ``data[23:16]`` cycles
+0x30   start of the measured window of the workload
+0x31   end of the measured window: wait as for 0x10, then print
+       ``FIGURE mb_cycles N``, N being the window's cycles divided by
+       ``data[15:0]`` macroblocks
+0xFF   end of the case
+=====  ========================================================================
+
+``NAME.exp`` holds one 160-bit word a line: ``[159:152]`` kind (0 for a
+beat), ``[151:128]`` the slot of the command that sends the beat, counted
+from the first command of its program, and ``[127:0]`` the beat.
+
+A beat is checked for latency when its program's ``START`` (kind 0x03)
+follows a sync, and ``out_ready`` has been high from that sync to the beat's
+arrival. It must then arrive at h + 4 + slot + 5.
+
+Runs
+----
+
+==================  ==========================================================
+Run                 What it covers
+==================  ==========================================================
+``ops``             every ALU operation, A format, B select, stride and
+                    output format, with latency checks
+``accum``           full-scale accumulators with every shift 0 to 31 in both
+                    output formats, clear and emit conditions
+``random``          random programs with loops and generators
+``search``          ±8 searches with ties and the best candidate at each
+                    corner of the window, and partial searches
+``backpressure``    ``out_ready`` dips of one cycle, long stops, toggling
+                    every cycle, and ``in_valid`` gaps, with latency held
+                    constant after the FIFO empties
+``order``           loads, ``START`` and ``CMD_LOAD`` sent while a program
+                    runs (they wait for it)
+``malformed``       bad marker, unknown type, ``in_last`` early and late,
+                    ``START`` and ``CONFIG`` with payload
+``reset``           reset in mid-packet and mid-search, memories kept, a beat
+                    in the first cycle after reset
+``workload``        four macroblocks: window and current loads, a ±8 search,
+                    a 64-operation quantization pass, all result beats;
+                    prints ``FIGURE mb_cycles N``
+==================  ==========================================================
+
+Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog.
