@@ -197,7 +197,9 @@ each a signed 10-bit number, ``[11:0]`` base.
 ``MVOUT``, ``END`` and ``NOP`` use no field. Unused bits are ignored.
 
 Conditions (clear and emit): 0 never, 1 always, 2 when the level-0 index is
-0 (first), 3 when the level-0 index is the level's count - 1 (last).
+0 (first), 3 when the level-0 index is the level's count - 1 (last). The
+index is the one that the command issues with, before the loop step that
+follows it.
 
 Loops
 ~~~~~
@@ -215,6 +217,9 @@ for level k, the next address is the level's start, and the search stops.
 Otherwise the level exits: i_k and every generator's offset for level k are
 set to 0, and the search goes on with the next level. If no level jumps,
 the next address is p + 1 (modulo 256). Loop levels cost no issue slots.
+After a ``SETL`` or ``SETG`` the next address is always p + 1 and no level
+steps. ``START`` clears every index and offset and keeps the counts, the
+start and end addresses, the bases and the strides.
 
 Address generators
 ~~~~~~~~~~~~~~~~~~
@@ -224,7 +229,7 @@ Each generator g (W, C, K, T) has a base, three strides and three offsets
 
     address = field + base + R_g0 + R_g1 + R_g2
 
-taken modulo the generator's width: W 13 bits, C 6 bits, K 8 bits, T 8
+with the offsets as they are when the command issues, taken modulo the generator's width: W 13 bits, C 6 bits, K 8 bits, T 8
 bits. The field is the command's own (0 for T). Only the low bits of base
 and strides that fit the width count. In a plain nest the offset of level k
 is i_k times its stride, so the address walks a strided pattern.
