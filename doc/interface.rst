@@ -230,8 +230,9 @@ Each generator g (W, C, K, T) has a base, three strides and three offsets
     address = field + base + R_g0 + R_g1 + R_g2
 
 with the offsets as they are when the command issues, taken modulo the generator's width: W 13 bits, C 6 bits, K 8 bits, T 8
-bits. The field is the command's own (0 for T). Only the low bits of base
-and strides that fit the width count. In a plain nest the offset of level k
+bits. The field is the command's own (0 for T). A stride is sign-extended
+from 10 bits and the 12-bit base zero-extended before the sum, so only the
+sum's low bits count. In a plain nest the offset of level k
 is i_k times its stride, so the address walks a strided pattern.
 
 The window address gives a row and a byte offset. A ``VOP`` reads window row
