@@ -36,9 +36,15 @@ Kind   Meaning
 0xFF   end of the case
 =====  ========================================================================
 
+Lines of kinds 0x10, 0x20, 0x21, 0x31 and 0xFF carry in ``data[95:64]`` the
+number of expected beats that come before them, which is what "every
+expected beat so far" counts. The beats that 0x21 waits for are counted from
+the ``START`` on the line before it.
+
 ``NAME.exp`` holds one 160-bit word a line: ``[159:152]`` kind (0 for a
 beat), ``[151:128]`` the slot of the command that sends the beat, counted
-from the first command of its program, and ``[127:0]`` the beat.
+from the first command of its program, and ``[127:0]`` the beat. The last
+line has kind 0xFF and the number of beats in its low bits.
 
 A beat is checked for latency when its program's ``START`` (kind 0x03)
 follows a sync, and ``out_ready`` has been high from that sync to the beat's

@@ -1,0 +1,337 @@
+# VPA model self-test
+
+import os
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from vpa_model import (Vpa, simulate, field, to_signed, lane_result, round_shift, KIND_BEAT, KIND_LAST, KIND_START,
+                       KIND_SYNC, KIND_RESET_AFTER, TYPE_CONFIG, TYPE_WIN_LOAD, TYPE_CUR_LOAD,
+                       TYPE_COEF_LOAD, TYPE_CMD_LOAD, TYPE_START, ALU_ADD, ALU_SUB, ALU_SHL, ALU_SHR, ALU_MIN,
+                       ALU_MAX, ALU_MUL, ALU_ABSD, CONDITION_NEVER, CONDITION_ALWAYS, CONDITION_FIRST,
+                       CONDITION_LAST, GENERATOR_WINDOW, GENERATOR_CURRENT, GENERATOR_COEF, GENERATOR_TAG)
+from vpa_encode import (header, config_header, start_header, coef_beats, command_beats, window_beats,
+                        current_beats, vop, sad, sinit, mvout, end, nop, setl, setg)
+
+W = GENERATOR_WINDOW
+C = GENERATOR_CURRENT
+K = GENERATOR_COEF
+T = GENERATOR_TAG
+
+
+def send(model, packet_type, address, payload):
+    model.west(header(packet_type, len(payload), address), not payload)
+    for index, data in enumerate(payload):
+        model.west(data, index == len(payload) - 1)
+
+
+def run(model, commands, address=0):
+    send(model, TYPE_CMD_LOAD, address, command_beats(commands))
+    first = len(model.beats)
+    model.west(start_header(address), True)
+    return model.beats[first:]
+
+
+def lanes(data):
+    return [to_signed(field(data, 16 * lane + 15, 16 * lane), 16) for lane in range(4)]
+
+
+def motion(data):
+    return {"cost": field(data, 15, 0), "dx": to_signed(field(data, 23, 16), 8),
+            "dy": to_signed(field(data, 31, 24), 8), "row": field(data, 39, 32), "column": field(data, 44, 40),
+            "count": field(data, 63, 48)}
+
+
+def filled_model(window_value=0, current_value=0):
+    model = Vpa()
+    send(model, TYPE_WIN_LOAD, 0, window_beats([[window_value] * 32] * 64)[:128])
+    send(model, TYPE_WIN_LOAD, 64, window_beats([[window_value] * 32] * 64)[:128])
+    send(model, TYPE_CUR_LOAD, 0, current_beats([[current_value] * 16] * 64))
+    send(model, TYPE_COEF_LOAD, 0, coef_beats([0] * 256))
+    return model
+
+
+class Arithmetic(unittest.TestCase):
+    def test_rounding_example(self):
+        self.assertEqual(round_shift(0x7FFFFFFF, 4), 0x08000000)
+        self.assertEqual(lane_result(0x7FFFFFFF, 4, 0), 0x7FFF)
+
+    def test_rounding_half_up(self):
+        self.assertEqual(round_shift(5, 1), 3)
+        self.assertEqual(round_shift(-5, 1), -2)
+        self.assertEqual(round_shift(-6, 2), -1)
+        self.assertEqual(round_shift(-(1 << 31), 31), -1)
+        self.assertEqual(round_shift((1 << 31) - 1, 31), 1)
+
+    def test_unsigned_byte_clamp(self):
+        self.assertEqual(lane_result(-5, 0, 1), 0)
+        self.assertEqual(lane_result(300, 0, 1), 255)
+        self.assertEqual(lane_result(77, 0, 1), 77)
+        self.assertEqual(lane_result(511, 1, 1), 255)
+        self.assertEqual(lane_result(-40000, 0, 0), 0x8000)
+
+    def test_saturated_accumulator_end_to_end(self):
+        model = filled_model()
+        row = [0x00, 0x80] * 4 + [0] * 24
+        send(model, TYPE_WIN_LOAD, 0, window_beats([row]))
+        send(model, TYPE_COEF_LOAD, 0, coef_beats([0x8000 | (0x8000 << 16)]))
+        pump = vop(ALU_MUL, 2, 2, 0, 1, CONDITION_NEVER, CONDITION_NEVER, 0, 0, 0, coef=0)
+        read = vop(ALU_MUL, 2, 2, 2, 1, CONDITION_NEVER, CONDITION_ALWAYS, 4, 0, 0, immediate=0)
+        beats = run(model, [pump, pump, pump, read, end()])
+        self.assertEqual(model.accumulators, [0x7FFFFFFF] * 4)
+        self.assertEqual(lanes(beats[0][1]), [32767] * 4)
+
+    def test_alu_operations(self):
+        model = filled_model()
+        row = [0xF9, 0xFF, 0x05, 0x00] + [0] * 28
+        send(model, TYPE_WIN_LOAD, 0, window_beats([row]))
+        expected = {ALU_ADD: -7 + 0x13, ALU_SUB: -7 - 0x13, ALU_SHL: -7 << 3, ALU_SHR: -1, ALU_MIN: -7,
+                    ALU_MAX: 0x13, ALU_MUL: -7 * 0x13, ALU_ABSD: 26}
+        for operation, value in expected.items():
+            beats = run(model, [vop(operation, 2, 0, 2, 0, 0, CONDITION_ALWAYS, 0, 0, 0, immediate=0x13), end()])
+            self.assertEqual(lanes(beats[0][1])[0], value, "operation %d" % operation)
+        beats = run(model, [vop(ALU_SHR, 2, 0, 2, 0, 0, CONDITION_ALWAYS, 0, 0, 0, immediate=-255), end()])
+        self.assertEqual(lanes(beats[0][1])[0], -4)
+
+
+class Operands(unittest.TestCase):
+    def test_halfword_wrap_at_byte_31(self):
+        model = filled_model()
+        row = list(range(32))
+        row[31] = 0x34
+        row[0] = 0x12
+        send(model, TYPE_WIN_LOAD, 0, window_beats([row]))
+        beats = run(model, [vop(ALU_ADD, 2, 1, 2, 0, 0, CONDITION_ALWAYS, 0, 0, 31, immediate=0), end()])
+        self.assertEqual(lanes(beats[0][1]), [0x1234, 0x0112, 0x0201, 0x0302])
+
+    def test_byte_formats_and_stride_wrap(self):
+        model = filled_model()
+        row = [0x80 + k for k in range(32)]
+        send(model, TYPE_WIN_LOAD, 0, window_beats([row]))
+        beats = run(model, [vop(ALU_ADD, 0, 15, 2, 0, 0, CONDITION_ALWAYS, 0, 0, 20, immediate=0),
+                            vop(ALU_ADD, 1, 15, 2, 0, 0, CONDITION_ALWAYS, 0, 0, 20, immediate=0), end()])
+        self.assertEqual(lanes(beats[0][1]), [0x94, 0x83, 0x92, 0x81])
+        self.assertEqual(lanes(beats[1][1]), [0x94 - 256, 0x83 - 256, 0x92 - 256, 0x81 - 256])
+
+    def test_b_select(self):
+        model = filled_model()
+        send(model, TYPE_COEF_LOAD, 4, coef_beats([0xFFFE0003]))
+        results = []
+        for b_select in range(4):
+            beats = run(model, [vop(ALU_ADD, 0, 0, b_select, 0, 0, CONDITION_ALWAYS, 0, 0, 0, coef=4,
+                                    immediate=-9 if b_select == 2 else None), end()])
+            results.append(lanes(beats[0][1]))
+        self.assertEqual(results, [[3] * 4, [-2] * 4, [-9] * 4, [3, -2, 3, -2]])
+
+
+class Sequencer(unittest.TestCase):
+    def test_setl_setg_slots(self):
+        model = filled_model()
+        beats = run(model, [setl(0, 1, 200, 200), setg(T, (0, 0, 0), 7), nop(9),
+                            vop(ALU_ADD, 0, 0, 2, 0, 0, CONDITION_ALWAYS, 0, 0, 0, immediate=1), end()])
+        self.assertEqual([slot for slot, _ in beats], [7, 8])
+        self.assertEqual(field(beats[1][1], 119, 112), 7)
+
+    def test_shared_end_nest(self):
+        model = filled_model()
+        beats = run(model, [setg(T, (1, 16, 0), 0), setl(0, 2, 8, 8), setl(1, 3, 8, 8), nop(),
+                            nop(), nop(), nop(), nop(),
+                            vop(ALU_ADD, 0, 0, 2, 0, 0, CONDITION_ALWAYS, 0, 0, 0, immediate=0), end()])
+        self.assertEqual([field(data, 119, 112) for _, data in beats[:-1]], [0x00, 0x01, 0x10, 0x11, 0x20, 0x21])
+        self.assertEqual([slot for slot, _ in beats], [14, 15, 16, 17, 18, 19, 20])
+
+    def test_conditions(self):
+        model = filled_model()
+        body = [vop(ALU_ADD, 0, 0, 2, 0, 0, emit, 0, 0, 0, immediate=emit) for emit in range(4)]
+        beats = run(model, [setl(0, 3, 3, 6)] + [nop()] * 2 + body + [end()])
+        emitted = [lanes(data)[0] for _, data in beats[:-1]]
+        self.assertEqual(emitted, [1, 2, 1, 1, 3])
+
+    def test_generator_widths(self):
+        model = filled_model()
+        rows = [[row] * 16 for row in range(64)]
+        send(model, TYPE_CUR_LOAD, 0, current_beats(rows))
+        send(model, TYPE_COEF_LOAD, 0, coef_beats(list(range(256))))
+        commands = [setg(C, (1, 0, 0), 0xFFE), setg(K, (-3, 0, 0), 0x101), setl(0, 4, 4, 5), nop(),
+                    sad(CONDITION_ALWAYS, CONDITION_ALWAYS, 0, 60),
+                    vop(ALU_ADD, 0, 0, 0, 0, 0, CONDITION_ALWAYS, 0, 0, 0, coef=255), end()]
+        beats = run(model, commands)
+        self.assertEqual([lanes(data)[0] for _, data in beats[:-1]], [0, 253, 250, 247])
+        self.assertEqual(model.units[0].cost, 16 * ((60 + 62 + 3) % 64))
+
+
+class Search(unittest.TestCase):
+    def test_strictly_lower_tie(self):
+        model = filled_model(50, 50)
+        beats = run(model, [setg(W, (0, 2, 0), 0), setl(1, 3, 3, 3), sinit(0, 0),
+                            sad(CONDITION_ALWAYS, CONDITION_ALWAYS, 0, 0), mvout(), end()])
+        result = motion(beats[0][1])
+        self.assertEqual((result["cost"], result["column"], result["count"]), (0, 0, 6))
+
+    def test_lower_cost_replaces(self):
+        model = filled_model(50, 50)
+        row = [60] * 10 + [52] * 16 + [60] * 6
+        send(model, TYPE_WIN_LOAD, 0, window_beats([row]))
+        beats = run(model, [setg(W, (0, 2, 0), 0), setl(1, 9, 3, 3), sinit(0, 0),
+                            sad(CONDITION_ALWAYS, CONDITION_ALWAYS, 0, 0), mvout(), end()])
+        result = motion(beats[0][1])
+        self.assertEqual((result["cost"], result["column"], result["count"]), (32, 10, 17))
+
+    def test_column_past_16_skipped(self):
+        model = filled_model(50, 50)
+        row = [200] * 32
+        for k in range(17, 33):
+            row[k % 32] = 50
+        send(model, TYPE_WIN_LOAD, 0, window_beats([row]))
+        beats = run(model, [sinit(0, 0), sad(CONDITION_ALWAYS, CONDITION_ALWAYS, 16, 0), mvout(), end()])
+        result = motion(beats[0][1])
+        self.assertEqual((result["cost"], result["column"], result["count"]), (150, 16, 1))
+
+    def test_specification_search_example(self):
+        model = filled_model()
+        w0 = 20
+        c0 = 8
+        window = [[(37 * r + 11 * k + (r * k) % 7) % 256 for k in range(32)] for r in range(32)]
+        send(model, TYPE_WIN_LOAD, w0, window_beats(window))
+        block = [[window[5 + r][(12 + k) % 32] for k in range(16)] for r in range(16)]
+        send(model, TYPE_CUR_LOAD, c0, current_beats(block))
+        commands = [setg(W, (32, 2, 32), 0), setg(C, (1, 0, 0), 0), setl(0, 16, 10, 10), setl(1, 9, 10, 10),
+                    setl(2, 17, 10, 10), sinit(w0 + 8, 8), nop(), nop(), nop(), nop(),
+                    sad(CONDITION_FIRST, CONDITION_LAST, 32 * w0, c0), mvout(), end()]
+        beats = run(model, commands)
+        sad_first_slot = 3 * 5 + 5
+        self.assertEqual(beats[0][0] - sad_first_slot, 2448)
+        result = motion(beats[0][1])
+        self.assertEqual(result, {"cost": 0, "dx": 4, "dy": -3, "row": w0 + 5, "column": 12, "count": 289})
+
+
+class Packets(unittest.TestCase):
+    def error_after(self, beats):
+        model = filled_model()
+        for data, last in beats:
+            model.west(data, last)
+        model.west(config_header(0x77), True)
+        return model.errors, model.job
+
+    def test_each_malformed_case_counts_one(self):
+        cases = {
+            "wrong marker": [(header(TYPE_CONFIG, 0, 0, 1, marker=0x5651), True)],
+            "wrong marker with payload": [(header(TYPE_WIN_LOAD, 1, 0, 0, marker=0), False),
+                                          (config_header(5), True)],
+            "type 0": [(header(0, 0, 0, 0), True)],
+            "type 7": [(header(7, 1, 0, 0), False), (start_header(0), True)],
+            "type 255": [(header(255, 0, 0, 0), True)],
+            "CONFIG with N = 1": [(header(TYPE_CONFIG, 1, 0, 3), True)],
+            "CONFIG without in_last": [(header(TYPE_CONFIG, 0, 0, 3), False), (config_header(4), True)],
+            "START with N = 1": [(header(TYPE_START, 1, 0, 0), True)],
+            "START without in_last": [(header(TYPE_START, 0, 0, 0), False), (start_header(0), True)],
+            "load with in_last on the header": [(header(TYPE_WIN_LOAD, 2, 0, 0), True)],
+            "load with in_last early": [(header(TYPE_CUR_LOAD, 3, 0, 0), False), (0, False), (0, True)],
+            "load with in_last late": [(header(TYPE_COEF_LOAD, 1, 0, 0), False), (0, False),
+                                       (config_header(9), False), (0, True)],
+        }
+        for name, beats in cases.items():
+            with self.subTest(name):
+                self.assertEqual(self.error_after(beats), (1, 0x77))
+
+    def test_early_and_late_writes(self):
+        model = filled_model()
+        send(model, TYPE_WIN_LOAD, 3, window_beats([[1] * 32, [2] * 32]))
+        model.west(header(TYPE_WIN_LOAD, 4, 3, 0), False)
+        model.west(window_beats([[9] * 32])[0], False)
+        model.west(window_beats([[9] * 32])[1], True)
+        self.assertEqual((model.window[3], model.window[4]), ([9] * 32, [2] * 32))
+        model.west(header(TYPE_CUR_LOAD, 1, 70, 0), False)
+        model.west(current_beats([[7] * 16])[0], False)
+        model.west(current_beats([[8] * 16])[0], True)
+        self.assertEqual((model.current[6], model.current[7], model.errors), ([7] * 16, [0] * 16, 2))
+
+    def test_error_count_saturates(self):
+        model = filled_model()
+        model.errors = 0xFFFE
+        model.west(header(0, 0, 0, 0), True)
+        model.west(header(0, 0, 0, 0), True)
+        self.assertEqual(model.errors, 0xFFFF)
+
+    def test_status_beat(self):
+        model = filled_model()
+        model.west(config_header(0xBEEF), True)
+        model.west(header(0, 0, 0, 0), True)
+        beats = run(model, [setg(T, (0, 0, 0), 0x5A), mvout(),
+                            vop(ALU_ADD, 0, 0, 2, 0, 0, CONDITION_NEVER, 0, 0, 0, immediate=0),
+                            vop(ALU_ADD, 0, 0, 2, 0, 0, CONDITION_ALWAYS, 0, 0, 0, immediate=0), end()])
+        status = beats[-1][1]
+        self.assertEqual(status, (3 << 124) | (0x5A << 112) | (2 << 32) | (1 << 16) | 0xBEEF)
+        self.assertEqual(beats[-1][0], 6)
+
+    def test_loads_after_start_wait(self):
+        program = [vop(ALU_ADD, 0, 0, 2, 0, 0, CONDITION_ALWAYS, 0, 0, 0, immediate=0), end()]
+        lines = [(KIND_BEAT, header(TYPE_WIN_LOAD, 2, 0, 0)), (KIND_BEAT, window_beats([[5] * 32])[0]),
+                 (KIND_LAST, window_beats([[5] * 32])[1]), (KIND_BEAT, header(TYPE_CMD_LOAD, 1, 0, 0)),
+                 (KIND_LAST, command_beats(program)[0]), (KIND_SYNC, 0), (KIND_START, start_header(0)),
+                 (KIND_BEAT, header(TYPE_WIN_LOAD, 2, 0, 0)), (KIND_BEAT, window_beats([[6] * 32])[0]),
+                 (KIND_LAST, window_beats([[6] * 32])[1]), (KIND_START, start_header(0))]
+        model = simulate(lines)
+        self.assertEqual([lanes(data)[0] for _, data in model.beats if data >> 124 == 1], [5, 6])
+
+
+class Reset(unittest.TestCase):
+    def test_reset_clears_state_and_keeps_memory(self):
+        model = filled_model(3)
+        model.west(config_header(0x1234), True)
+        model.west(header(0, 0, 0, 0), True)
+        run(model, [setg(T, (0, 0, 0), 9), setl(0, 4, 2, 2),
+                    vop(ALU_ADD, 0, 0, 2, 1, 0, CONDITION_ALWAYS, 0, 0, 0, immediate=100), end()])
+        model.reset()
+        beats = run(model, [mvout(), vop(ALU_ADD, 0, 0, 2, 1, 0, CONDITION_ALWAYS, 0, 0, 0, immediate=1),
+                            end(), nop()])
+        self.assertEqual(motion(beats[0][1]), {"cost": 0xFFFF, "dx": 0, "dy": 0, "row": 0, "column": 0, "count": 0})
+        self.assertEqual(lanes(beats[1][1]), [4] * 4)
+        self.assertEqual(beats[2][1], (3 << 124) | (2 << 32))
+
+    def test_reset_after_beats_cuts_the_program(self):
+        commands = [setl(0, 8, 3, 3), nop(), nop(),
+                    vop(ALU_ADD, 0, 0, 2, 0, 0, CONDITION_ALWAYS, 0, 0, 0, immediate=0), end()]
+        lines = [(KIND_BEAT, header(TYPE_WIN_LOAD, 2, 0, 0)), (KIND_BEAT, 0), (KIND_LAST, 0),
+                 (KIND_BEAT, header(TYPE_CMD_LOAD, 3, 0, 0))]
+        beats = command_beats(commands)
+        lines += [(KIND_BEAT, beats[0]), (KIND_BEAT, beats[1]), (KIND_LAST, beats[2])]
+        lines += [(KIND_LAST, config_header(5)), (KIND_SYNC, 0), (KIND_START, start_header(0)),
+                  (KIND_RESET_AFTER, 3 | (2 << 16)), (KIND_START, start_header(0))]
+        model = simulate(lines)
+        self.assertEqual(len(model.beats), 3 + 9)
+        self.assertEqual(field(model.beats[-1][1], 15, 0), 0)
+
+
+# Run with progress lines and a total
+class Progress(unittest.TextTestResult):
+    def addSuccess(self, test):
+        super().addSuccess(test)
+        print("pass %s" % test.id(), flush=True)
+
+    def addFailure(self, test, error):
+        super().addFailure(test, error)
+        print("FAIL %s" % test.id(), flush=True)
+
+    def addError(self, test, error):
+        super().addError(test, error)
+        print("FAIL %s (error)" % test.id(), flush=True)
+
+    def addSubTest(self, test, subtest, error):
+        super().addSubTest(test, subtest, error)
+        if error is not None:
+            print("FAIL %s" % subtest.id(), flush=True)
+
+
+def main():
+    suite = unittest.defaultTestLoader.loadTestsFromModule(sys.modules[__name__])
+    runner = unittest.TextTestRunner(resultclass=Progress, verbosity=0, stream=sys.stderr)
+    result = runner.run(suite)
+    failed = len(result.failures) + len(result.errors)
+    print("%d passed, %d failed" % (result.testsRun - failed, failed))
+    return 0 if result.wasSuccessful() else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
