@@ -322,7 +322,8 @@ c_u of the last ``SAD`` whose clear condition held (0 and c_u after reset).
 Costs are taken modulo 2^16, which a candidate of 16 rows cannot reach.
 
 When the emit condition of a ``SAD`` holds, its two candidates go to the
-comparator, unit 0 first. A candidate with c_u greater than 16 is skipped.
+comparator, unit 0 first. A candidate whose label column is greater than
+16 is skipped.
 Otherwise it is counted, and it replaces the best if its cost is strictly
 lower than the best cost. In a raster-order search the lowest cost wins and
 a tie goes to the first candidate in raster order.

@@ -140,7 +140,6 @@ class MotionUnit:
         self.cost = 0
         self.label_row = 0
         self.label_column = unit
-        self.label_set = False
 
 
 # Block state, fed one west beat or reset at a time
@@ -463,23 +462,17 @@ class Vpa:
                 unit.cost = row_cost
                 unit.label_row = row
                 unit.label_column = column
-                unit.label_set = True
             else:
                 unit.cost = (unit.cost + row_cost) & 0xFFFF
 
         if not emit:
             return
-        for u, unit in enumerate(self.units):
-            column = dx + u
-            if column > 16:
+        # Skip by the label column, kept from the clearing SAD
+        for unit in self.units:
+            if unit.label_column > 16:
                 continue
             self.candidates = (self.candidates + 1) & 0xFFFF
             if unit.cost < self.best_cost:
-                # The label column is kept from the clearing SAD. Strict runs
-                # refuse a winner whose column has moved since, because taking
-                # the column from the emitting SAD would give another label.
-                if not unit.label_set or unit.label_column != column:
-                    self.undecided("candidate label column differs from the emitting SAD")
                 self.best_cost = unit.cost
                 self.best_row = unit.label_row
                 self.best_column = unit.label_column
