@@ -1,0 +1,83 @@
+# Placement
+
+source [file join [file dirname [info script]] setup.tcl]
+set block [ord::get_db_block]
+set_routing_layers -signal $SIGNAL_LAYERS -clock $CLOCK_LAYERS
+
+# Spread the cells once to give the scan stitch its locations
+global_placement -density $PLACE_DENSITY -random_seed $PLACE_SEED
+
+# Stitch the scan chains by location
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Place again for timing at the slow corner
+global_placement -timing_driven -skip_initial_place -density $PLACE_DENSITY -random_seed $PLACE_SEED
+
+# Buffer the ports and repair slew, load and setup before legalizing
+estimate_parasitics -placement
+puts "worst slack after global placement: [format %.3f [sta::worst_slack -max]]"
+buffer_ports
+
+# Buffer the test ports by hand, because their case analysis keeps buffer_ports off them
+foreach port $TEST_PORTS {
+    insert_buffer -net $port -buffer_cell $PORT_BUFFER -buffer_name ${port}_port -net_name ${port}_port
+}
+repair_design
+repair_timing -setup -setup_margin $SETUP_MARGIN -skip_cell_moves
+puts "worst slack after repair: [format %.3f [sta::worst_slack -max]]"
+
+# Free the channels from the guides of global placement, because legalization would treat them as fences
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+puts "worst slack after detailed placement: [format %.3f [sta::worst_slack -max]]"
+
+# Report timing and save
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 \
+    > $::env(REPORTS)/timing.rpt
+report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -format end -digits 3 \
+    > $::env(REPORTS)/endpoints.rpt
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)
+
+# Stop on an unclocked register, a loop, a lost clock or an open supply
+set gaps $::env(REPORTS)/check_setup.rpt
+check_setup -verbose -no_clock -loops -generated_clocks > $gaps
+if {[file size $gaps] > 0} {
+    error "constraints leave gaps: [exec head -20 $gaps]"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Stop on an untimed endpoint, but for those that only a set_max_delay bounds
+check_setup -verbose -unconstrained_endpoints > $gaps
+set untimed {}
+foreach line [split [exec cat $gaps] "\n"] {
+    if {![regexp {^\s+(\S+)$} $line -> pin]} continue
+    report_checks -to [get_pins $pin] -format end > $gaps.pin
+    if {![regexp {\((MET|VIOLATED)\)} [exec cat $gaps.pin]]} {
+        lappend untimed $pin
+    }
+}
+file delete $gaps.pin
+if {[llength $untimed]} {
+    error "[llength $untimed] endpoints are not timed, such as [lrange $untimed 0 4]"
+}
+
+set summary [open $::env(REPORTS)/summary.rpt w]
+puts $summary "worst slack [format %.3f [sta::worst_slack -max]]"
+puts $summary "tns [format %.3f [sta::total_negative_slack -max]]"
+puts $summary "instances [llength [$block getInsts]]"
+close $summary

@@ -1,0 +1,54 @@
+# Flow settings
+
+# Setup
+set THREADS 4
+set SITE CoreSite
+set SIGNAL_LAYERS Metal2-Metal5
+set CLOCK_LAYERS Metal2-Metal5
+set DONT_USE {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_dl* sg13g2_sdfrbp_* sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1}
+set MACRO_MASTERS {
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_1P_64x64_c2_bm_bist
+    RM_IHPSG13_1P_256x32_c2_bm_bist
+    RM_IHPSG13_1P_256x48_c2_bm_bist
+}
+
+# Floorplan
+set SCAN_SWAP {sg13g2_dfrbpq_1}
+set SCAN_CELL sg13g2_sdfrbpq_1
+set CORE_UTILIZATION 0.52
+set CORE_ASPECT 1.5
+set CORE_MARGIN_X 4.8
+set CORE_MARGIN_Y 3.78
+set TRACK_PITCH_X 0.48
+set TRACK_PITCH_Y 0.42
+set WEST_COLUMN 90
+set WALL_WIDTH 800
+set WALL_PAIRS {
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_1P_64x64_c2_bm_bist
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+}
+set NORTH_MACRO RM_IHPSG13_1P_256x48_c2_bm_bist
+set SOUTH_MACRO RM_IHPSG13_1P_256x32_c2_bm_bist
+set CHANNEL 80
+set PAIR_GAP 20
+set PIN_HALO 10
+set CHANNEL_DENSITY 40
+set PIN_LAYER Metal3
+
+# Power grid
+set RAIL_WIDTH 0.44
+set MACRO_STRAP_WIDTH 2.0
+set MACRO_STRAP_PITCH 20.0
+set TOP_STRAP_WIDTH 4.0
+set TOP_STRAP_PITCH 75.6
+
+# Placement
+set PLACE_DENSITY 0.60
+set PLACE_SEED 1
+set SCAN_CHAINS 8
+set RESET_PORT rst_n
+set TEST_PORTS {scan_en test_mode}
+set PORT_BUFFER sg13g2_buf_4
+set SETUP_MARGIN 0.0
