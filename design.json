@@ -8,14 +8,14 @@
     "rtl/vpa_sram_64x64.sv",
     "rtl/vpa_sram_256x32.sv",
     "rtl/vpa_sram_256x48.sv",
+    "rtl/vpa_west_port.sv",
+    "rtl/vpa_address_generator.sv",
+    "rtl/vpa_sequencer.sv",
     "rtl/vpa_crossbar.sv",
     "rtl/vpa_multiplier.sv",
     "rtl/vpa_lane.sv",
     "rtl/vpa_motion_unit.sv",
     "rtl/vpa_comparator.sv",
-    "rtl/vpa_west_port.sv",
-    "rtl/vpa_address_generator.sv",
-    "rtl/vpa_sequencer.sv",
     "rtl/vpa_east_port.sv",
     "rtl/vpa.sv"
   ],

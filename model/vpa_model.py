@@ -2,7 +2,7 @@
 
 import sys
 
-LANES = 4
+LANES = 6
 
 MARKER = 0x5650
 
@@ -325,11 +325,6 @@ class Vpa:
         slot = 0
         sent = 0
 
-        # START clears every index and offset
-        for level in self.loops:
-            level.index = 0
-        for generator in self.generators:
-            generator.offsets = [0, 0, 0]
         while True:
             if slot > self.slot_limit:
                 raise Undecided("program at %d runs past %d slots" % (address, self.slot_limit))
@@ -347,7 +342,7 @@ class Vpa:
             elif opcode == OP_MVOUT:
                 self.mvout(slot)
                 sent += 1
-            elif opcode == OP_SETL:
+            elif opcode == OP_SETL and field(word, 43, 42) != 3:
                 self.setl(word)
                 cost = 3
             elif opcode == OP_SETG:
@@ -366,19 +361,11 @@ class Vpa:
 
             slot += cost
 
-            # No level steps after SETL or SETG
-            if opcode in (OP_SETL, OP_SETG):
-                address = (address + 1) % 256
-            else:
-                address = self.next_address(address)
+            # SETL and SETG act before the next address is found
+            address = self.next_address(address)
 
     def setl(self, word):
         k = field(word, 43, 42)
-        if k == 3:
-            # SETL with level 3 does nothing but still takes three slots,
-            # because the slot count follows the opcode.
-            self.undecided("SETL with level 3")
-            return
         level = self.loops[k]
         level.count = field(word, 41, 34) + 1
         level.start = field(word, 33, 26)
