@@ -3,13 +3,13 @@ Fulufjallet-VPA interface specification
 
 Fulufjallet-VPA (``vpa``) takes typed packets on a 128-bit west stream,
 stores pixels, coefficients and a program in its memories, runs the program
-on four 16-bit lanes and two motion units, and returns lane results, motion
+on six 16-bit lanes and two motion units, and returns lane results, motion
 vectors and a status beat on a 128-bit east stream. Every east beat is
 bit-exact against the reference model in ``model/``. This document gives all
 that is visible at the ports and all that the model computes. The plan in
 ``doc/specification.rst`` gives the structure behind it.
 
-``LANES_PER_ROW`` (L) is 2, so there are 2L = 4 lanes, numbered e = 0 to 3.
+``LANES_PER_ROW`` (L) is 3, so there are 2L = 6 lanes, numbered e = 0 to 5.
 Lane e sits in lane row r = e div L at position j = e mod L.
 
 All bit fields are written ``[msb:lsb]``. Numbers in ``0x`` are hexadecimal.
@@ -108,8 +108,9 @@ Packet acceptance
 ~~~~~~~~~~~~~~~~~
 
 The decoder takes a header only while the block is *idle*: no program is
-running, the vector and motion pipelines hold no operation, and the east FIFO
-is empty (a beat waiting in ``out_data`` is allowed). Until then the header
+running, the vector and motion pipelines hold no operation, the east FIFO
+is empty (a beat waiting in ``out_data`` is allowed), and the last write of
+the previous load has finished. Until then the header
 waits in the west skid buffer and ``in_ready`` falls once the buffer is
 full. No beat is lost or dropped while it waits. It follows that:
 
@@ -187,7 +188,8 @@ window byte address field, ``[26:21]`` current row field.
 
 ``SINIT``: ``[43:36]`` origin row, ``[35:31]`` origin column.
 
-``SETL``: ``[43:42]`` level k (3 is a ``NOP``), ``[41:34]`` count - 1,
+``SETL``: ``[43:42]`` level k (3 makes the command a one-slot ``NOP``),
+``[41:34]`` count - 1,
 ``[33:26]`` start address, ``[25:18]`` end address.
 
 ``SETG``: ``[43:42]`` generator g (0 window W, 1 current C, 2 coefficient K,
@@ -217,9 +219,9 @@ for level k, the next address is the level's start, and the search stops.
 Otherwise the level exits: i_k and every generator's offset for level k are
 set to 0, and the search goes on with the next level. If no level jumps,
 the next address is p + 1 (modulo 256). Loop levels cost no issue slots.
-After a ``SETL`` or ``SETG`` the next address is always p + 1 and no level
-steps. ``START`` clears every index and offset and keeps the counts, the
-start and end addresses, the bases and the strides.
+``SETL`` and ``SETG`` act before the next address is found, so the rule
+uses the values that they write. ``END`` takes no step. Loop and generator
+state carries over from one program to the next, and only reset clears it.
 
 Address generators
 ~~~~~~~~~~~~~~~~~~
@@ -418,7 +420,7 @@ for a program cut by a reset.
 
 With ``test_mode`` high, ``rst_n`` drives the block reset directly, so that
 the tester controls it. With ``scan_en`` high the flip-flops shift their scan
-chains, and every clock gate is open.
+chains, every clock gate is open, and no memory is enabled.
 
 Requests that meet
 ------------------

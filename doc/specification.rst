@@ -45,7 +45,7 @@ Module               Function
                      count, configuration, write steering
 ``vpa_sequencer``    command fetch, loop levels, address generators, issue
 ``vpa_lane``         operand select, ALU, 16 x 16 multiplier, accumulator,
-                     rounding, saturation (four copies)
+                     rounding, saturation (six copies)
 ``vpa_motion_unit``  alignment, absolute differences, adder tree, row
                      accumulation (two copies)
 ``vpa_comparator``   running minimum, candidate count, search origin
@@ -130,7 +130,7 @@ move on ``out_ready`` alone. The stall reacts within two cycles, and at most
 one more result can reach V5 in that time, so four FIFO entries leave a
 margin of one.
 
-The issued operation, the stall and the current row fan out to four lanes
+The issued operation, the stall and the current row fan out to six lanes
 and two motion units. Each lane and unit takes them from its own registers,
 and no register that feeds more than one lane or unit drives more than 32
 sinks. Synthesis keeps these copies.

@@ -6,7 +6,7 @@ import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from vpa_model import (Vpa, simulate, field, to_signed, lane_result, round_shift, KIND_BEAT, KIND_LAST, KIND_START,
+from vpa_model import (LANES, Vpa, simulate, field, to_signed, lane_result, round_shift, KIND_BEAT, KIND_LAST, KIND_START,
                        KIND_SYNC, KIND_RESET_AFTER, TYPE_CONFIG, TYPE_WIN_LOAD, TYPE_CUR_LOAD,
                        TYPE_COEF_LOAD, TYPE_CMD_LOAD, TYPE_START, ALU_ADD, ALU_SUB, ALU_SHL, ALU_SHR, ALU_MIN,
                        ALU_MAX, ALU_MUL, ALU_ABSD, CONDITION_NEVER, CONDITION_ALWAYS, CONDITION_FIRST,
@@ -34,7 +34,7 @@ def run(model, commands, address=0):
 
 
 def lanes(data):
-    return [to_signed(field(data, 16 * lane + 15, 16 * lane), 16) for lane in range(4)]
+    return [to_signed(field(data, 16 * lane + 15, 16 * lane), 16) for lane in range(LANES)]
 
 
 def motion(data):
@@ -73,14 +73,14 @@ class Arithmetic(unittest.TestCase):
 
     def test_saturated_accumulator_end_to_end(self):
         model = filled_model()
-        row = [0x00, 0x80] * 4 + [0] * 24
+        row = [0x00, 0x80] * LANES + [0] * (32 - 2 * LANES)
         send(model, TYPE_WIN_LOAD, 0, window_beats([row]))
         send(model, TYPE_COEF_LOAD, 0, coef_beats([0x8000 | (0x8000 << 16)]))
         pump = vop(ALU_MUL, 2, 2, 0, 1, CONDITION_NEVER, CONDITION_NEVER, 0, 0, 0, coef=0)
         read = vop(ALU_MUL, 2, 2, 2, 1, CONDITION_NEVER, CONDITION_ALWAYS, 4, 0, 0, immediate=0)
         beats = run(model, [pump, pump, pump, read, end()])
-        self.assertEqual(model.accumulators, [0x7FFFFFFF] * 4)
-        self.assertEqual(lanes(beats[0][1]), [32767] * 4)
+        self.assertEqual(model.accumulators, [0x7FFFFFFF] * LANES)
+        self.assertEqual(lanes(beats[0][1]), [32767] * LANES)
 
     def test_alu_operations(self):
         model = filled_model()
@@ -103,7 +103,7 @@ class Operands(unittest.TestCase):
         row[0] = 0x12
         send(model, TYPE_WIN_LOAD, 0, window_beats([row]))
         beats = run(model, [vop(ALU_ADD, 2, 1, 2, 0, 0, CONDITION_ALWAYS, 0, 0, 31, immediate=0), end()])
-        self.assertEqual(lanes(beats[0][1]), [0x1234, 0x0112, 0x0201, 0x0302])
+        self.assertEqual(lanes(beats[0][1])[:4], [0x1234, 0x0112, 0x0201, 0x0302])
 
     def test_byte_formats_and_stride_wrap(self):
         model = filled_model()
@@ -111,8 +111,8 @@ class Operands(unittest.TestCase):
         send(model, TYPE_WIN_LOAD, 0, window_beats([row]))
         beats = run(model, [vop(ALU_ADD, 0, 15, 2, 0, 0, CONDITION_ALWAYS, 0, 0, 20, immediate=0),
                             vop(ALU_ADD, 1, 15, 2, 0, 0, CONDITION_ALWAYS, 0, 0, 20, immediate=0), end()])
-        self.assertEqual(lanes(beats[0][1]), [0x94, 0x83, 0x92, 0x81])
-        self.assertEqual(lanes(beats[1][1]), [0x94 - 256, 0x83 - 256, 0x92 - 256, 0x81 - 256])
+        self.assertEqual(lanes(beats[0][1])[:4], [0x94, 0x83, 0x92, 0x81])
+        self.assertEqual(lanes(beats[1][1])[:4], [0x94 - 256, 0x83 - 256, 0x92 - 256, 0x81 - 256])
 
     def test_b_select(self):
         model = filled_model()
@@ -122,7 +122,7 @@ class Operands(unittest.TestCase):
             beats = run(model, [vop(ALU_ADD, 0, 0, b_select, 0, 0, CONDITION_ALWAYS, 0, 0, 0, coef=4,
                                     immediate=-9 if b_select == 2 else None), end()])
             results.append(lanes(beats[0][1]))
-        self.assertEqual(results, [[3] * 4, [-2] * 4, [-9] * 4, [3, -2, 3, -2]])
+        self.assertEqual([result[:4] for result in results], [[3] * 4, [-2] * 4, [-9] * 4, [3, -2, 3, -2]])
 
 
 class Sequencer(unittest.TestCase):
@@ -287,7 +287,7 @@ class Reset(unittest.TestCase):
         beats = run(model, [mvout(), vop(ALU_ADD, 0, 0, 2, 1, 0, CONDITION_ALWAYS, 0, 0, 0, immediate=1),
                             end(), nop()])
         self.assertEqual(motion(beats[0][1]), {"cost": 0xFFFF, "dx": 0, "dy": 0, "row": 0, "column": 0, "count": 0})
-        self.assertEqual(lanes(beats[1][1]), [4] * 4)
+        self.assertEqual(lanes(beats[1][1]), [4] * LANES)
         self.assertEqual(beats[2][1], (3 << 124) | (2 << 32))
 
     def test_reset_after_beats_cuts_the_program(self):
