@@ -1,0 +1,24 @@
+# Simulation checks
+
+POPPY ?= poppy
+SCAN_WORK := build/verif/scan
+FOUR_STATE_WORK := build/verif/four_state
+
+.PHONY: scan-check four-state
+
+# Netlist of the placed, stitched layout
+$(SCAN_WORK)/vpa.v: $(PLACE)/vpa.def scripts/scan_netlist.tcl
+	@echo "scan netlist from $<"
+	@mkdir -p $(@D)
+	@DEF=$< NETLIST=$@ $(call layout_command,scripts/scan_netlist.tcl,$(SCAN_WORK)/netlist.log) > /dev/null \
+	    || { grep -E 'ERROR|Error' $(SCAN_WORK)/netlist.log; exit 1; }
+
+# Flush every chain with the kit's cell models, from unknown state and without timing
+scan-check: $(SCAN_WORK)/vpa.v
+	@python3 scripts/scan_shift.py --netlist $< --chains $(PLACE)/scan_chains.rpt --work $(SCAN_WORK) \
+	    --simulator '$(POPPY) sim -f {files} --top {top} -nospecify --threads $(THREADS) {plusargs}'
+
+# Reset of the RTL from unknown state
+four-state:
+	@python3 scripts/four_state.py --work $(FOUR_STATE_WORK) \
+	    --simulator '$(POPPY) sim -f {files} --top {top} --threads $(THREADS)'
