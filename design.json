@@ -53,6 +53,7 @@
       "+test=order",
       "+test=malformed",
       "+test=reset",
+      "+test=reset +mode=test",
       "+test=workload"
     ]
   },

@@ -699,6 +699,27 @@ def case_backpressure():
     case.start(0, checked=False)
     case.start(100, checked=False)
     case.start(0)
+
+    # Long runs of beats split by empty slots. A FIFO beat left behind by a dip must raise the stall
+    # and drain, or the beat after each gap arrives a cycle early.
+    program = Program(160)
+    program(setg(T, (1, 32, 0), 0xD0), setg(W, (3, 32, 0), 0), setg(K, (1, 0, 0), 0))
+    segments = [(12, 16, ALU_MUL, [nop()]),
+                (17, 10, ALU_ADD, [vop(ALU_ADD, 0, 1, 2, 0, 0, CONDITION_NEVER, 0, 0, 0, immediate=1), nop(9)]),
+                (24, 6, ALU_ABSD, [nop(), vop(ALU_SUB, 1, 2, 0, 0, 0, CONDITION_NEVER, 0, 0, 7, coef=1), nop(14)])]
+    for index, (run, repeats, operation, gap) in enumerate(segments):
+        first = "run%d" % index
+        last = "gap%d" % index
+        program.loop(1, repeats, first, last)
+        program.loop(0, run, first, first)
+        program.label(first)
+        program(vop(operation, rng.randrange(4), rng.randrange(16), 3, 0, 0, CONDITION_ALWAYS, rng.randrange(8),
+                    rng.randrange(2), 32 * 8 * index + rng.randrange(32), coef=rng.randrange(32)))
+        program(*gap[:-1])
+        program.label(last)
+        program(gap[-1])
+    program(end())
+    case.program(160, program.words())
     return case
 
 

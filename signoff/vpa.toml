@@ -47,3 +47,23 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "with test_mode high the tester drives the block reset directly through the bypass mux"
+
+# Stall raised late by the east FIFO
+[[fault]]
+patch = "tests/faults/stall_two_beats.patch"
+fails = "bench:run/test=backpressure,ready=dips,seed=1"
+
+# Register without its reset, seen by the four-state check
+[[fault]]
+name = "skid_count_reset"
+patch = "tests/faults/skid_count_reset.patch"
+command = "make four-state"
+says = "FOUR-STATE FAIL"
+
+# Open scan input, seen by the scan flush of the placed netlist
+[[fault]]
+name = "cut_scan_input"
+needs = ["build/flow/place/vpa.def", "build/flow/place/scan_chains.rpt"]
+build = "make -o build/flow/place/vpa.def build/verif/scan/vpa.v && python3 tests/faults/cut_scan_input.py build/verif/scan/vpa.v"
+command = "make -o build/flow/place/vpa.def scan-check"
+says = "7 passed, 1 failed"
