@@ -48,7 +48,7 @@ First review
      - high
      - Only the stream ports are registered; ``scan_en`` and ``test_mode``
        go to their loads through buffer trees and are held by case analysis.
-     - scan shift simulation through every chain (not yet written)
+     - scan shift simulation through every chain (``make scan-check``)
    * - R5
      - After a reset in mid-packet the next payload beat is taken as a header
        and can overwrite the command memory.

@@ -65,16 +65,30 @@ Run                 What it covers
                     corner of the window, and partial searches
 ``backpressure``    ``out_ready`` dips of one cycle, long stops, toggling
                     every cycle, and ``in_valid`` gaps, with latency held
-                    constant after the FIFO empties
+                    constant after the FIFO empties; runs of beats split by
+                    empty slots, so that a late stall shows
 ``order``           loads, ``START`` and ``CMD_LOAD`` sent while a program
                     runs (they wait for it)
 ``malformed``       bad marker, unknown type, ``in_last`` early and late,
                     ``START`` and ``CONFIG`` with payload
 ``reset``           reset in mid-packet and mid-search, memories kept, a beat
-                    in the first cycle after reset
+                    in the first cycle after reset; run again with
+                    ``+mode=test``, where ``test_mode`` is high and
+                    ``rst_n`` bypasses the synchronizer
 ``workload``        four macroblocks: window and current loads, a ±8 search,
                     a 64-operation quantization pass, all result beats;
                     prints ``FIGURE mb_cycles N``
 ==================  ==========================================================
 
 Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog.
+
+Other checks
+------------
+
+``make four-state`` runs the RTL in the simulator from unknown registers
+and memories through a reset, a short program and a reset in mid-program,
+and fails if ``in_ready``, ``out_valid`` or ``scan_out`` is unknown at any
+edge after reset. ``make scan-check`` writes the netlist of the placed,
+stitched layout and shifts a pattern through each of the eight chains with
+``scan_en`` and ``test_mode`` high; the pattern must come out after the
+chain's length.
