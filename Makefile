@@ -27,7 +27,7 @@ export TOP THREADS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS PLATFORM_DIR
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place check-floorplan stage-balance clean FORCE
+.PHONY: all synth floorplan place check-floorplan stage-balance cts groute route eco final signoff signoff-timing clean FORCE
 
 all: place
 
@@ -79,7 +79,7 @@ $(FLOORPLAN)/vpa.def: $(FLOORPLAN)/vpa.odb ;
 PLACE := $(BUILD)/place
 PLACE_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl
 PLACE_ENV := INPUT_DB=$(FLOORPLAN)/vpa.odb SDC=constraints/func.sdc REPORTS=$(PLACE) \
-    OUTPUT_DB=$(PLACE)/vpa.odb OUTPUT_DEF=$(PLACE)/vpa.def
+    OUTPUT_DB=$(PLACE)/vpa.odb OUTPUT_DEF=$(PLACE)/vpa.def OUTPUT_NETLIST=$(PLACE)/vpa.v
 
 place: $(PLACE)/vpa.odb $(PLACE)/vpa.png
 
@@ -94,6 +94,8 @@ $(PLACE)/vpa.odb: $(PLACE)/inputs.sig
 
 $(PLACE)/vpa.def: $(PLACE)/vpa.odb ;
 
+$(PLACE)/vpa.v: $(PLACE)/vpa.odb ;
+
 $(PLACE)/vpa.png: $(PLACE)/vpa.def flow/image.tcl
 	@echo "picture"
 	@DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(PLACE)/image.log 2>&1
@@ -105,6 +107,278 @@ check-floorplan: $(PLACE)/vpa.def
 
 stage-balance: $(PLACE)/vpa.odb
 	@python3 scripts/stage_balance.py $(PLACE)/endpoints.rpt --sdc constraints/func.sdc --out $(PLACE)/stage_balance.rpt
+
+# Equivalence of the placed netlist
+include tools/equiv.mk
+
+# Scan flush and four-state reset check
+include tools/sim.mk
+
+# Sign-off runs
+SIGNOFF_CONFIG := signoff/vpa.toml
+CI := build/ci
+comma := ,
+
+# Accept a PASS, OPEN or PARTIAL verdict with exit 0
+define signoff_step
+	@rm -rf $(2)
+	@mkdir -p $(dir $(2))
+	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(1) --out $(2) > $(2).log 2>&1 || status=$$?; \
+	cat $(2).log; \
+	tail -1 $(2).log | grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' && test $$status -eq 0
+endef
+
+.PHONY: early ci ci-model ci-cases ci-function
+
+# Constraints and taps of the placed design
+early: $(PLACE)/vpa.def
+	$(call signoff_step,--early $(PLACE)/vpa.def,$(CI)/early)
+
+# Continuous integration
+ci-model:
+	python3 model/test_model.py
+
+# Regenerate the cases in a copy of the model folder, since the generator writes beside itself
+ci-cases:
+	@rm -rf $(CI)/cases
+	@mkdir -p $(CI)/cases/model
+	@cp model/*.py $(CI)/cases/model/
+	python3 $(CI)/cases/model/gen_cases.py
+	diff -r tests/cases $(CI)/cases/tests/cases
+	@echo "tests/cases matches the generator"
+
+ci-function:
+	$(call signoff_step,--only lock$(comma)design$(comma)bench$(comma)mutants,$(CI)/function)
+
+# Steps after the flow are not run when it fails, and count as failed
+CI_STEPS := ci-model ci-cases ci-function place flow-faults equiv early check-floorplan utilization broadcast-fanout
+CI_AFTER_FLOW := flow-faults equiv early check-floorplan utilization broadcast-fanout
+
+ci:
+	@mkdir -p $(CI)
+	@passed=0; failed=0; flow=ok; count=0; total=$(words $(CI_STEPS)); begin=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	    count=$$((count + 1)); \
+	    start=$$(date +%s); \
+	    echo "ci: step $$count of $$total, $$step"; \
+	    case " $(CI_AFTER_FLOW) " in \
+	        *" $$step "*) if [ $$flow != ok ]; then \
+	            echo "ci: $$step FAILED, not run because the flow failed"; failed=$$((failed + 1)); continue; fi;; \
+	    esac; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); result=passed; \
+	    else \
+	        failed=$$((failed + 1)); result=FAILED; \
+	        if [ $$step = place ]; then flow=failed; fi; \
+	    fi; \
+	    echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "ci: $$(( $$(date +%s) - begin )) s in all"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Own measurements
+LEFS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+REPORTS := build/reports
+FANOUT_DEF ?= $(PLACE)/vpa.def
+PORT_DB ?= $(PLACE)/vpa.odb
+PORT_BENCH ?= $(CI)/function/bench
+ROUTED_DEF := $(BUILD)/final/vpa.def
+
+.PHONY: utilization broadcast-fanout port-latency flow-faults
+
+# Hold the floorplan to the starting utilization, and the placed and routed design under the placement
+# density, so that the rows keep room for the clock tree and hold buffers
+utilization: $(FLOORPLAN)/vpa.def $(PLACE)/vpa.def
+	@python3 scripts/utilization.py $(FLOORPLAN)/vpa.def --lef $(LEFS) --stage floorplan --target 0.52
+	@python3 scripts/utilization.py $(PLACE)/vpa.def --lef $(LEFS) --stage placement --max 0.60
+	@if [ -f $(ROUTED_DEF) ]; then \
+	    python3 scripts/utilization.py $(ROUTED_DEF) --lef $(LEFS) --stage routing --max 0.60; \
+	else \
+	    echo "routing: not measured, $(ROUTED_DEF) is not built"; \
+	fi
+
+broadcast-fanout: $(FANOUT_DEF)
+	@mkdir -p $(REPORTS)
+	@python3 scripts/broadcast_fanout.py $(FANOUT_DEF) --lef $(LEFS) --limit 32 --out $(REPORTS)/broadcast_fanout.rpt
+
+# Read the latencies from the bench runs of ci-function and time the ports on the placed design
+port-latency: $(PORT_DB) flow/port_timing.tcl flow/setup.tcl
+	@mkdir -p $(REPORTS)
+	@INPUT_DB=$(PORT_DB) SDC=constraints/func.sdc REPORTS=$(REPORTS) \
+	    $(call layout_command,flow/port_timing.tcl,$(REPORTS)/port_timing.log) > /dev/null \
+	    || { grep -E 'ERROR|Error' $(REPORTS)/port_timing.log; exit 1; }
+	@python3 scripts/port_latency.py --bench $(PORT_BENCH) --testbench tb/vpa_tb.sv --vector 5 --motion 4 \
+	    --timing $(REPORTS)/port_timing.json --sdc constraints/func.sdc \
+	    --budget 'east=out_.*=3.6' 'west=.*=2.9' --max-delay rst_n --untimed clk 'scan_in.*' \
+	    --stage $(PORT_DB) --out $(REPORTS)/port_latency.rpt
+
+# Run placement on damaged inputs, each of which must stop it with its own message
+FAULTS := $(CI)/faults
+FAULT_SDC_EDITS := unconstrained:'s/get_ports {out_valid out_data\[\*\]}/get_ports {out_data[*]}/' \
+    unmatched:'s/get_ports {out_ready}/get_ports {out_ready out_accept}/'
+
+define damage
+	@mkdir -p $(FAULTS)/$(1)
+	@FAULT=$(1) INPUT_DB=$(FLOORPLAN)/vpa.odb SDC=constraints/func.sdc OUTPUT_DB=$(FAULTS)/$(1)/input.odb \
+	    $(call layout_command,tests/flow/damage.tcl,$(FAULTS)/$(1)/damage.log) > /dev/null \
+	    || { grep -E 'ERROR|Error' $(FAULTS)/$(1)/damage.log; exit 1; }
+	@grep -E '^(moved|disconnected|removed) ' $(FAULTS)/$(1)/damage.log | sed 's/^/  damage: /'
+endef
+
+define expect_stop
+	@echo "flow fault $(1): expect '$(4)'"
+	@mkdir -p $(FAULTS)/$(1)
+	@if INPUT_DB=$(2) SDC=$(3) REPORTS=$(FAULTS)/$(1) OUTPUT_DB=$(FAULTS)/$(1)/vpa.odb \
+	    OUTPUT_DEF=$(FAULTS)/$(1)/vpa.def OUTPUT_NETLIST=$(FAULTS)/$(1)/vpa.v \
+	    $(call layout_command,flow/place.tcl,$(FAULTS)/$(1)/place.log) > /dev/null 2>&1; then \
+	    echo "  FAILED: placement went through"; exit 1; fi
+	@grep -hE '$(4)' $(FAULTS)/$(1)/place.log | head -1 | cut -c1-200 | sed 's/^/  stopped: /'
+	@grep -qE '$(4)' $(FAULTS)/$(1)/place.log || { echo "  FAILED: stopped for another reason"; \
+	    grep -E 'ERROR|Error' $(FAULTS)/$(1)/place.log | head -3; exit 1; }
+endef
+
+flow-faults: $(FLOORPLAN)/vpa.odb $(PLACE_SCRIPTS) tests/flow/damage.tcl
+	@rm -rf $(FAULTS)
+	@mkdir -p $(FAULTS)
+	@for edit in $(FAULT_SDC_EDITS); do \
+	    name=$${edit%%:*}; \
+	    sed "$${edit#*:}" constraints/func.sdc > $(FAULTS)/$$name.sdc; \
+	    if cmp -s constraints/func.sdc $(FAULTS)/$$name.sdc; then echo "the $$name edit changed nothing"; exit 1; fi; \
+	done
+	$(call expect_stop,unconstrained_endpoint,$(FLOORPLAN)/vpa.odb,$(FAULTS)/unconstrained.sdc,endpoints are not timed)
+	$(call expect_stop,unmatched_constraint,$(FLOORPLAN)/vpa.odb,$(FAULTS)/unmatched.sdc,does not apply cleanly)
+	$(call damage,macro_overlap)
+	$(call expect_stop,macro_overlap,$(FAULTS)/macro_overlap/input.odb,constraints/func.sdc,DPL-0033|placed illegally)
+	$(call damage,macro_off_grid)
+	$(call expect_stop,macro_off_grid,$(FAULTS)/macro_off_grid/input.odb,constraints/func.sdc,off the manufacturing grid)
+	$(call damage,open_supply_pin)
+	$(call expect_stop,open_supply_pin,$(FAULTS)/open_supply_pin/input.odb,constraints/func.sdc,supply pins are open)
+	$(call damage,cut_grid)
+	$(call expect_stop,cut_grid,$(FAULTS)/cut_grid/input.odb,constraints/func.sdc,PSM-0069)
+	@echo "flow faults: every damaged input stopped placement"
+
+# Fast corner for the clock tree and later stages; the SRAMs have no view at -40 C, so theirs is at -55 C
+FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+export FAST_LIBS
+LAYOUT_SCRIPTS := flow/settings.tcl flow/load.tcl flow/report.tcl
+
+# Clock tree, then setup and hold repair at both corners
+CTS := $(BUILD)/cts
+CTS_ENV := INPUT_DB=$(PLACE)/vpa.odb SDC=constraints/func.sdc REPORTS=$(CTS) \
+    OUTPUT_DB=$(CTS)/vpa.odb OUTPUT_DEF=$(CTS)/vpa.def
+
+cts: $(CTS)/vpa.odb
+
+$(CTS)/inputs.sig: $(PLACE)/vpa.odb $(LAYOUT_SCRIPTS) flow/cts.tcl constraints/func.sdc $(KIT_FILES) $(FAST_LIBS) FORCE
+	$(call signature,$(CTS_ENV) $(call layout_command,flow/cts.tcl,log))
+
+$(CTS)/vpa.odb: $(CTS)/inputs.sig
+	@echo "clock tree"
+	@$(CTS_ENV) $(call layout_command,flow/cts.tcl,$(CTS)/cts.log) > /dev/null \
+	    || { grep -E 'ERROR|Error' $(CTS)/cts.log; exit 1; }
+
+$(CTS)/vpa.def: $(CTS)/vpa.odb ;
+
+# Global route, judged for overflow and timing before the detailed route
+GROUTE := $(BUILD)/groute
+GROUTE_ENV := INPUT_DB=$(CTS)/vpa.odb SDC=constraints/func.sdc REPORTS=$(GROUTE) \
+    OUTPUT_DB=$(GROUTE)/vpa.odb OUTPUT_DEF=$(GROUTE)/vpa.def OUTPUT_GUIDES=$(GROUTE)/vpa.guide
+
+groute: $(GROUTE)/vpa.odb
+
+$(GROUTE)/inputs.sig: $(CTS)/vpa.odb $(LAYOUT_SCRIPTS) flow/groute.tcl constraints/func.sdc $(KIT_FILES) $(FAST_LIBS) FORCE
+	$(call signature,$(GROUTE_ENV) $(call layout_command,flow/groute.tcl,log))
+
+$(GROUTE)/vpa.odb: $(GROUTE)/inputs.sig
+	@echo "global route"
+	@$(GROUTE_ENV) $(call layout_command,flow/groute.tcl,$(GROUTE)/groute.log) > /dev/null \
+	    || { grep -E 'ERROR|Error' $(GROUTE)/groute.log; exit 1; }
+
+$(GROUTE)/vpa.def $(GROUTE)/vpa.guide: $(GROUTE)/vpa.odb ;
+
+# Detailed route and antenna repair, timed on extracted wires
+ROUTE := $(BUILD)/route
+RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export RCX_RULES
+ROUTE_ENV := INPUT_DB=$(GROUTE)/vpa.odb INPUT_GUIDES=$(GROUTE)/vpa.guide SDC=constraints/func.sdc \
+    REPORTS=$(ROUTE) OUTPUT_DB=$(ROUTE)/vpa.odb OUTPUT_DEF=$(ROUTE)/vpa.def
+
+route: $(ROUTE)/vpa.odb
+
+$(ROUTE)/inputs.sig: $(GROUTE)/vpa.odb $(GROUTE)/vpa.guide $(LAYOUT_SCRIPTS) flow/route.tcl constraints/func.sdc \
+    $(KIT_FILES) $(FAST_LIBS) $(RCX_RULES) FORCE
+	$(call signature,$(ROUTE_ENV) $(call layout_command,flow/route.tcl,log))
+
+$(ROUTE)/vpa.odb: $(ROUTE)/inputs.sig
+	@echo "detailed route"
+	@$(ROUTE_ENV) $(call layout_command,flow/route.tcl,$(ROUTE)/route.log) > /dev/null \
+	    || { grep -E 'ERROR|Error' $(ROUTE)/route.log; exit 1; }
+
+$(ROUTE)/vpa.def: $(ROUTE)/vpa.odb ;
+
+# Timing ECO on the routed design, kept as it is where every check meets its margin
+ECO := $(BUILD)/eco
+ECO_ENV := INPUT_DB=$(ROUTE)/vpa.odb SDC=constraints/func.sdc REPORTS=$(ECO) \
+    OUTPUT_DB=$(ECO)/vpa.odb OUTPUT_DEF=$(ECO)/vpa.def
+
+eco: $(ECO)/vpa.odb
+
+$(ECO)/inputs.sig: $(ROUTE)/vpa.odb $(LAYOUT_SCRIPTS) flow/eco.tcl constraints/func.sdc $(KIT_FILES) $(FAST_LIBS) \
+    $(RCX_RULES) FORCE
+	$(call signature,$(ECO_ENV) $(call layout_command,flow/eco.tcl,log))
+
+$(ECO)/vpa.odb: $(ECO)/inputs.sig
+	@echo "timing ECO"
+	@$(ECO_ENV) $(call layout_command,flow/eco.tcl,$(ECO)/eco.log) > /dev/null \
+	    || { grep -E 'ERROR|Error' $(ECO)/eco.log; exit 1; }
+
+$(ECO)/vpa.def: $(ECO)/vpa.odb ;
+
+# Fill, final database, GDS and pictures for sign-off
+FINAL := $(BUILD)/final
+FINAL_ENV := INPUT_DB=$(ECO)/vpa.odb SDC=constraints/func.sdc REPORTS=$(FINAL) \
+    OUTPUT_DB=$(FINAL)/vpa.odb OUTPUT_DEF=$(FINAL)/vpa.def
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+STREAM_ENV := KLAYOUT_TECH=$(PLATFORM_DIR)/sg13g2.lyt CELL_GDS="$(CELL_GDS)"
+
+final: $(FINAL)/vpa.gds $(FINAL)/vpa.png $(GROUTE)/congestion.png
+
+$(FINAL)/inputs.sig: $(ECO)/vpa.odb $(LAYOUT_SCRIPTS) flow/finish.tcl constraints/func.sdc $(KIT_FILES) $(FAST_LIBS) \
+    $(RCX_RULES) FORCE
+	$(call signature,$(FINAL_ENV) $(call layout_command,flow/finish.tcl,log))
+
+$(FINAL)/vpa.odb: $(FINAL)/inputs.sig
+	@echo "fill and final database"
+	@$(FINAL_ENV) $(call layout_command,flow/finish.tcl,$(FINAL)/finish.log) > /dev/null \
+	    || { grep -E 'ERROR|Error' $(FINAL)/finish.log; exit 1; }
+	@cat $(FINAL)/summary.rpt
+
+$(FINAL)/vpa.def: $(FINAL)/vpa.odb ;
+
+$(FINAL)/vpa.gds: $(FINAL)/vpa.def flow/stream.py $(CELL_GDS) $(PLATFORM_DIR)/sg13g2.lyt
+	@echo "GDS merge"
+	@DEF=$< GDS=$@ $(STREAM_ENV) $(PYTHON_EXE) flow/stream.py > $(FINAL)/stream.log 2>&1 || { tail -5 $(FINAL)/stream.log; exit 1; }
+
+$(FINAL)/vpa.png: $(FINAL)/vpa.def flow/layout_image.tcl
+	@echo "layout picture"
+	@DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/layout_image.tcl > $(FINAL)/image.log 2>&1
+
+$(GROUTE)/congestion.png: $(GROUTE)/vpa.def flow/congestion_image.tcl flow/settings.tcl
+	@echo "congestion picture"
+	@DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit flow/congestion_image.tcl \
+	    > $(GROUTE)/image.log 2>&1
+
+# Whole sign-off of the final layout, and its timing alone between layouts
+signoff: $(FINAL)/vpa.gds
+	@mkdir -p build
+	signoff run signoff/vpa.toml -j $(THREADS) --out build/signoff-full > build/signoff-full.log 2>&1; tail -40 build/signoff-full.log
+
+signoff-timing: $(FINAL)/vpa.def
+	@mkdir -p build
+	signoff run signoff/vpa.toml -j $(THREADS) --only slack,electrical --out build/signoff-timing > build/signoff-timing.log 2>&1; \
+	    tail -40 build/signoff-timing.log
 
 clean:
 	rm -rf $(BUILD)

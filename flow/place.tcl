@@ -51,6 +51,49 @@ report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -f
     > $::env(REPORTS)/endpoints.rpt
 write_db $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)
+write_verilog $::env(OUTPUT_NETLIST)
+
+# Stop on a macro that is loose, outside the core, off the manufacturing grid or turned against its symmetry
+set core [$block getCoreArea]
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set illegal {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    set turns [dict create R0 1 MX [$master getSymmetryX] MY [$master getSymmetryY] \
+        R180 [expr {[$master getSymmetryX] && [$master getSymmetryY]}]]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        lappend illegal "[$inst getName] is [$inst getPlacementStatus]"
+    } elseif {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+              [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend illegal "[$inst getName] reaches outside the core"
+    } elseif {[$box xMin] % $grid || [$box yMin] % $grid} {
+        lappend illegal "[$inst getName] at [$box xMin] [$box yMin] is off the manufacturing grid"
+    } elseif {![dict exists $turns $orient] || ![dict get $turns $orient]} {
+        lappend illegal "[$inst getName] is turned $orient"
+    }
+}
+if {[llength $illegal]} {
+    error "[llength $illegal] macros are placed illegally: [join $illegal {; }]"
+}
+
+# Stop on a supply pin that no supply net reaches
+set open_supplies {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $type} {
+            lappend open_supplies "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $open_supplies]} {
+    error "[llength $open_supplies] supply pins are open, such as [lrange $open_supplies 0 4]"
+}
 
 # Stop on an unclocked register, a loop, a lost clock or an open supply
 set gaps $::env(REPORTS)/check_setup.rpt
@@ -65,10 +108,14 @@ check_power_grid -net VSS
 check_setup -verbose -unconstrained_endpoints > $gaps
 set untimed {}
 foreach line [split [exec cat $gaps] "\n"] {
-    if {![regexp {^\s+(\S+)$} $line -> pin]} continue
-    report_checks -to [get_pins $pin] -format end > $gaps.pin
+    if {![regexp {^\s+(\S+)$} $line -> name]} continue
+    set endpoint [get_pins -quiet $name]
+    if {$endpoint eq ""} {
+        set endpoint [get_ports -quiet $name]
+    }
+    report_checks -to $endpoint -format end > $gaps.pin
     if {![regexp {\((MET|VIOLATED)\)} [exec cat $gaps.pin]]} {
-        lappend untimed $pin
+        lappend untimed $name
     }
 }
 file delete $gaps.pin

@@ -5,7 +5,7 @@ set THREADS 4
 set SITE CoreSite
 set SIGNAL_LAYERS Metal2-Metal5
 set CLOCK_LAYERS Metal2-Metal5
-set DONT_USE {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_dl* sg13g2_sdfrbp_* sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1}
+set DONT_USE {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_dlh* sg13g2_dll* sg13g2_sdfrbp_* sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1}
 set MACRO_MASTERS {
     RM_IHPSG13_1P_256x64_c2_bm_bist
     RM_IHPSG13_1P_64x64_c2_bm_bist
@@ -52,3 +52,24 @@ set RESET_PORT rst_n
 set TEST_PORTS {scan_en test_mode}
 set PORT_BUFFER sg13g2_buf_4
 set SETUP_MARGIN 0.0
+
+# Clock tree
+set CLOCK_PORT clk
+set CTS_CLUSTER_SIZE 8
+set CTS_CLUSTER_DIAMETER 80
+set CTS_MAX_SLEW 0.13
+set CTS_MAX_SKEW 0.12
+set CTS_BUFFERS {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set FREE_IN_FLOW {scan_en}
+set HOLD_MARGIN 0.1
+set HOLD_BUFFER_LIMIT 40
+
+# Routing
+set LAYER_ADJUSTMENT {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set ANTENNA_DIODE sg13g2_antennanp
+set ANTENNA_MARGIN 10
+set FILL_CELLS {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# Timing ECO
+set ECO_SETUP_MARGIN 0.05
+set ECO_HOLD_MARGIN 0.05

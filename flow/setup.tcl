@@ -20,7 +20,14 @@ if {[info exists ::env(INPUT_DB)]} {
     read_verilog $::env(NETLIST)
     link_design $::env(TOP)
 }
+
+# Read the mode and stop on any warning, such as a pattern that matches nothing
+utl::teeStringBegin
 read_sdc $::env(SDC)
+set sdc_warnings [regexp -all -inline -line {^\[WARNING .*$} [utl::teeStringEnd]]
+if {[llength $sdc_warnings]} {
+    error "$::env(SDC) does not apply cleanly: [join $sdc_warnings {; }]"
+}
 
 # Set wire values and cells
 source $::env(PLATFORM_DIR)/setRC.tcl

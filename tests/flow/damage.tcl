@@ -2,26 +2,29 @@
 
 source [file join [file dirname [info script]] .. .. flow setup.tcl]
 set block [ord::get_db_block]
-set fault $::env(FAULT)
 
-# Pick the first two macros in name order
+# List the macros and the scan flops by name
 set macros {}
+set flops {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend macros $inst
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros [$inst getName]
+    } elseif {[$master getName] eq $SCAN_CELL} {
+        lappend flops [$inst getName]
     }
 }
-set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
-lassign $macros first second
+set first [$block findInst [lindex [lsort $macros] 0]]
+set second [$block findInst [lindex [lsort $macros] 1]]
 
-# Move a macro by a new origin, keeping it fixed
+# Move a macro to a new origin and fix it there
 proc move_macro {inst x y} {
     $inst setPlacementStatus PLACED
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
 }
 
-switch $fault {
+switch $::env(FAULT) {
     macro_overlap {
         move_macro $second {*}[$first getLocation]
         puts "moved [$second getName] onto [$first getName]"
@@ -32,12 +35,9 @@ switch $fault {
         puts "moved [$first getName] by one database unit"
     }
     open_supply_pin {
-        set inst [lindex [lsort -dictionary [lmap inst [$block getInsts] {
-            expr {[[$inst getMaster] getName] eq $SCAN_CELL ? [$inst getName] : [continue]}
-        }]] 0]
-        set iterm [[$block findInst $inst] findITerm VDD]
-        $iterm disconnect
-        puts "disconnected $inst/VDD"
+        set inst [$block findInst [lindex [lsort $flops] 0]]
+        [$inst findITerm VDD] disconnect
+        puts "disconnected [$inst getName]/VDD"
     }
     cut_grid {
         set count 0
@@ -52,7 +52,7 @@ switch $fault {
         puts "removed $count vias of VDD"
     }
     default {
-        error "unknown fault $fault"
+        error "unknown fault $::env(FAULT)"
     }
 }
 write_db $::env(OUTPUT_DB)

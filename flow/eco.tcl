@@ -1,0 +1,35 @@
+# Timing ECO on the routed design
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] report.tcl]
+
+# Time the routed design on extracted wires
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+puts [format "before the ECO: setup %.3f hold %.3f" [expr {$setup_before * 1e9}] [expr {$hold_before * 1e9}]]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS)/limits_before.rpt
+
+# Repair in place only where a check fails, keeping the routed cells where they stand
+set limits_broken [expr {[file size $::env(REPORTS)/limits_before.rpt] > 0}]
+if {$setup_before < $ECO_SETUP_MARGIN * 1e-9 || $hold_before < $ECO_HOLD_MARGIN * 1e-9 || $limits_broken} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -skip_pin_swap -skip_cell_moves
+    repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -skip_cell_moves
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS)/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
+    check_antennas -report_file $::env(REPORTS)/antenna.rpt
+    write_db $::env(OUTPUT_DB)
+    write_def $::env(OUTPUT_DEF)
+    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+} else {
+    puts "the routed design meets the ECO margins, so it is kept as it is"
+    write_db $::env(OUTPUT_DB)
+    write_def $::env(OUTPUT_DEF)
+}
+
+# Report
+report_stage eco

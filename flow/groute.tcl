@@ -1,0 +1,31 @@
+# Global route and repair
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] report.tcl]
+
+# Leave room on the lower layers for the pins and the detailed router
+foreach {layer share} $LAYER_ADJUSTMENT {
+    set_global_routing_layer_adjustment $layer $share
+}
+
+# Route on gcells and stop on overflow
+global_route -congestion_report_file $::env(REPORTS)/congestion.rpt
+estimate_parasitics -global_routing
+puts [format "after global route: setup %.3f hold %.3f" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Repair on the routed estimates and route the changed nets again
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_LIMIT
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+estimate_parasitics -global_routing
+
+# Report and save
+report_stage groute
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)
+write_guides $::env(OUTPUT_GUIDES)

@@ -1,0 +1,35 @@
+# Design load at both corners
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $THREADS
+
+# Read the kit at the slow and fast corners
+define_corners slow fast
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+
+# Read the design and the mode
+read_db $::env(INPUT_DB)
+set block [ord::get_db_block]
+read_sdc $::env(SDC)
+
+# Free the test ports that the mode holds, so that the shift paths into the scan inputs get hold repair
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    foreach port $FREE_IN_FLOW {
+        unset_case_analysis [get_ports $port]
+    }
+}
+
+# Set wire values and cells
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $DONT_USE
+set_routing_layers -signal $SIGNAL_LAYERS -clock $CLOCK_LAYERS

@@ -1,0 +1,25 @@
+# Detailed route
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] report.tcl]
+
+# Route on the tracks from the saved guides
+read_guides $::env(INPUT_GUIDES)
+detailed_route -output_drc $::env(REPORTS)/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+
+# Repair what antennas the router left and route again
+if {[check_antennas -report_file $::env(REPORTS)/antenna.rpt] > 0} {
+    repair_antennas $ANTENNA_DIODE -ratio_margin $ANTENNA_MARGIN
+    detailed_placement
+    detailed_route -output_drc $::env(REPORTS)/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
+    check_antennas -report_file $::env(REPORTS)/antenna.rpt
+}
+
+# Save before extraction, which drops the router's patches
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)
+
+# Time on extracted wires
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+report_stage route
