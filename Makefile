@@ -203,12 +203,14 @@ broadcast-fanout: $(FANOUT_DEF)
 	@python3 scripts/broadcast_fanout.py $(FANOUT_DEF) --lef $(LEFS) --limit 32 --out $(REPORTS)/broadcast_fanout.rpt
 
 # Read the latencies from the bench runs of ci-function and time the ports on the placed design
-port-latency: $(PORT_DB) flow/port_timing.tcl flow/setup.tcl
+port-latency: $(PORT_DB) flow/port_timing.tcl flow/setup.tcl $(SYNTH)/vpa.v scripts/pipeline_depth.py
 	@mkdir -p $(REPORTS)
+	@python3 scripts/pipeline_depth.py $(SYNTH)/vpa.v --vector 5 --motion 4 --out $(REPORTS)/pipeline_depth.rpt
 	@INPUT_DB=$(PORT_DB) SDC=constraints/func.sdc REPORTS=$(REPORTS) \
 	    $(call layout_command,flow/port_timing.tcl,$(REPORTS)/port_timing.log) > /dev/null \
 	    || { grep -E 'ERROR|Error' $(REPORTS)/port_timing.log; exit 1; }
 	@python3 scripts/port_latency.py --bench $(PORT_BENCH) --testbench tb/vpa_tb.sv --vector 5 --motion 4 \
+	    --depth $(REPORTS)/pipeline_depth.rpt \
 	    --timing $(REPORTS)/port_timing.json --sdc constraints/func.sdc \
 	    --budget 'east=out_.*=3.6' 'west=.*=2.9' --max-delay rst_n --untimed clk 'scan_in.*' \
 	    --stage $(PORT_DB) --out $(REPORTS)/port_latency.rpt

@@ -61,6 +61,7 @@ def main():
     parser.add_argument("--testbench", required=True, help="testbench source, for its latency constants")
     parser.add_argument("--vector", type=int, required=True, help="specified vector latency in cycles")
     parser.add_argument("--motion", type=int, required=True, help="specified motion latency in cycles")
+    parser.add_argument("--depth", help="pipeline depth report with a 'motion latency N cycles' line")
     parser.add_argument("--timing", required=True, help="port timing sections from the layout tool")
     parser.add_argument("--sdc", required=True, help="functional SDC, for the period and uncertainty")
     parser.add_argument("--budget", nargs="+", required=True, metavar="GROUP=PATTERN=NS",
@@ -98,14 +99,19 @@ def main():
                  f"{absolute} beats arrived exactly at START + {first_issue} + slot + {checked}, "
                  f"{relative} more kept their spacing")
     motion = sorted({figure for run in runs.values() for figure in run["motion"]})
+    source = "bench runs"
+    if not motion and args.depth:
+        print(f"reading {args.depth}")
+        motion = [int(match.group(1)) for match in map(MOTION.match, open(args.depth).read().splitlines()) if match]
+        source = "register depth of the netlist"
     if not motion:
-        misses.append("no bench run reports the motion latency")
-        lines.append(f"motion  not measured: no run prints it, specified {args.motion}")
+        misses.append("no bench run or depth report gives the motion latency")
+        lines.append(f"motion  not measured, specified {args.motion}")
     else:
         if motion != [args.motion]:
             misses.append(f"motion latency {motion} cycles, specified {args.motion}")
         lines.append(f"motion  {','.join(map(str, motion))} cycles, last SAD issue to comparator, "
-                     f"specified {args.motion}")
+                     f"specified {args.motion}, from the {source}")
 
     # Port timing by group
     print(f"reading {args.timing}")
