@@ -215,6 +215,18 @@ port-latency: $(PORT_DB) flow/port_timing.tcl flow/setup.tcl $(SYNTH)/vpa.v scri
 	    --budget 'east=out_.*=3.6' 'west=.*=2.9' --max-delay rst_n --untimed clk 'scan_in.*' \
 	    --stage $(PORT_DB) --out $(REPORTS)/port_latency.rpt
 
+# Clock insertion delay and skew of the built tree, at the slow and fast corners
+CLOCK_DB ?= $(BUILD)/final/vpa.odb
+
+.PHONY: clock-report
+clock-report: $(CLOCK_DB) flow/clock_report.tcl flow/load.tcl scripts/clock_report.py
+	@mkdir -p $(REPORTS)
+	@INPUT_DB=$(CLOCK_DB) SDC=constraints/func.sdc REPORTS=$(REPORTS) \
+	    $(call layout_command,flow/clock_report.tcl,$(REPORTS)/clock_report.log) > /dev/null \
+	    || { grep -E 'ERROR|Error' $(REPORTS)/clock_report.log; exit 1; }
+	@python3 scripts/clock_report.py $(REPORTS)/clock_arrival.tsv --max-insertion 2.5 --max-skew 0.3 \
+	    --macro-offset 0.3 --out $(REPORTS)/clock.rpt
+
 # Run placement on damaged inputs, each of which must stop it with its own message
 FAULTS := $(CI)/faults
 FAULT_SDC_EDITS := unconstrained:'s/get_ports {out_valid out_data\[\*\]}/get_ports {out_data[*]}/' \

@@ -177,6 +177,14 @@ and nets. The tree is built from the west edge. Clock gates
 and each register group with an enable, and ``scan_en`` is their test
 enable.
 
+The tree is held to three budgets of its own, which ``make clock-report``
+checks on the routed design. Insertion delay stays under 2.5 ns at the slow
+corner, so that the 5% OCV derate costs at most 0.125 ns on each side of a
+path. The register arrivals spread by at most 0.3 ns (4% of the period) at
+each corner. Every macro clock pin lies within 0.3 ns of the register mean,
+because the read stage has only about 1 ns of margin and the macros' inputs
+need up to 1.4 ns of hold.
+
 ``rst_n`` is sampled by a two-flop synchronizer and one more register, so the
 block reset asserts and releases on clock edges. The synchronizer's output
 drops ``in_ready``, ``out_valid`` and the memory enables one cycle before the
