@@ -225,3 +225,16 @@ Metal5 straps across each macro join its Metal4 supply pins (``VDD!``,
 ``VDDARRAY!``, ``VSS!``). No signal or clock net uses a layer above Metal5.
 The static IR drop must stay within 3% of the supply on each rail at the
 workload's power, which is 36 mV at the typical corner's 1.2 V.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``5d46302``. At that point the testbench passed
+all twelve runs, lines and branches were covered in full, 30 of 30 mutants
+and 19 of 20 control mutants were caught, and the placed netlist was proved
+equal to the RTL. The outline that the flow derives from this RTL is a die
+of 1,829.76 x 1,224.72 um (2,240,923 um2) around a core of 1,820.16 x
+1,217.16 um, at 52.0% utilization at the floorplan and 55.5% after routing.
+The die area is held to that figure as a goal of the sign-off
+configuration. A later change of the RTL needs a reason from a report, a
+review or a failing test.

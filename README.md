@@ -37,6 +37,13 @@ the whole sign-off run are open.
 Figures come from commit `HEAD` of this file's last update; the runs are
 described in `runs/`.
 
+## RTL freeze
+
+The RTL is frozen at commit `5d46302`. The outline derived from it is a die
+of 1,829.76 x 1,224.72 um (core 1,820.16 x 1,217.16 um) at 52.0%
+utilization, and the sign-off configuration holds the die area to that
+figure.
+
 ## Closed and open
 
 Closed: the interface specification, the reference model, the RTL at full
