@@ -2,12 +2,13 @@
 
 POPPY ?= poppy
 SCAN_WORK := build/verif/scan
+SCAN_DEF ?= $(PLACE)/vpa.def
 FOUR_STATE_WORK := build/verif/four_state
 
 .PHONY: scan-check four-state
 
-# Netlist of the placed, stitched layout
-$(SCAN_WORK)/vpa.v: $(PLACE)/vpa.def scripts/scan_netlist.tcl
+# Netlist of the stitched layout, placed or routed
+$(SCAN_WORK)/vpa.v: $(SCAN_DEF) scripts/scan_netlist.tcl FORCE
 	@echo "scan netlist from $<"
 	@mkdir -p $(@D)
 	@DEF=$< NETLIST=$@ $(call layout_command,scripts/scan_netlist.tcl,$(SCAN_WORK)/netlist.log) > /dev/null \
