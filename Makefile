@@ -215,6 +215,17 @@ port-latency: $(PORT_DB) flow/port_timing.tcl flow/setup.tcl $(SYNTH)/vpa.v scri
 	    --budget 'east=out_.*=3.6' 'west=.*=2.9' --max-delay rst_n --untimed clk 'scan_in.*' \
 	    --stage $(PORT_DB) --out $(REPORTS)/port_latency.rpt
 
+# Stage balance of the routed layout, on extracted wires
+BALANCE_DB ?= $(BUILD)/final/vpa.odb
+
+.PHONY: stage-balance-final
+stage-balance-final: $(BALANCE_DB) flow/endpoint_report.tcl flow/load.tcl scripts/stage_balance.py
+	@mkdir -p $(REPORTS)
+	@INPUT_DB=$(BALANCE_DB) SDC=constraints/func.sdc REPORTS=$(REPORTS) \
+	    $(call layout_command,flow/endpoint_report.tcl,$(REPORTS)/endpoint_report.log) > /dev/null \
+	    || { grep -E 'ERROR|Error' $(REPORTS)/endpoint_report.log; exit 1; }
+	@python3 scripts/stage_balance.py $(REPORTS)/endpoints.rpt --sdc constraints/func.sdc --out $(REPORTS)/stage_balance.rpt
+
 # Clock insertion delay and skew of the built tree, at the slow and fast corners
 CLOCK_DB ?= $(BUILD)/final/vpa.odb
 
@@ -379,15 +390,48 @@ $(FINAL)/vpa.png: $(FINAL)/vpa.def flow/layout_image.tcl
 	@echo "layout picture"
 	@DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/layout_image.tcl > $(FINAL)/image.log 2>&1
 
-$(GROUTE)/congestion.png: $(GROUTE)/vpa.def flow/congestion_image.tcl flow/settings.tcl
+$(GROUTE)/congestion.png: $(GROUTE)/vpa.def flow/congestion_image.tcl
 	@echo "congestion picture"
-	@DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit flow/congestion_image.tcl \
-	    > $(GROUTE)/image.log 2>&1
+	@DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/congestion_image.tcl > $(GROUTE)/image.log 2>&1
+
+# Small copy of the routed picture for the documents
+doc/layout.png: $(FINAL)/vpa.png
+	convert $< -colors 32 $@
 
 # Whole sign-off of the final layout, and its timing alone between layouts
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
+# Whole sign-off of the routed layout, then the project's own checks; fails unless both pass
+OWN_CHECKS := check-floorplan stage-balance stage-balance-final utilization broadcast-fanout clock-report \
+    port-latency scan-check four-state
+OWN_OVERRIDES := FANOUT_DEF=$(FINAL)/vpa.def PORT_BENCH=build/signoff-full/bench SCAN_DEF=$(FINAL)/vpa.def
+
 signoff: $(FINAL)/vpa.gds
 	@mkdir -p build
-	signoff run signoff/vpa.toml -j $(THREADS) --out build/signoff-full > build/signoff-full.log 2>&1; tail -40 build/signoff-full.log
+	@status=0; signoff run signoff/vpa.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-full \
+	    > build/signoff-full.log 2>&1 || status=$$?; \
+	tail -40 build/signoff-full.log; \
+	verdict=$$(tail -1 build/signoff-full.log); \
+	passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	    echo "own check: $$check"; \
+	    if $(MAKE) --no-print-directory $$check $(OWN_OVERRIDES); then \
+	        passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "own check: $$check FAILED"; fi; \
+	done; \
+	echo "sign-off: $$verdict"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$status -eq 0 && test $$failed -eq 0 && case "$$verdict" in "SIGNOFF PASS"*) true;; *) false;; esac
+
+.PHONY: own-checks
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	    echo "own check: $$check"; \
+	    if $(MAKE) --no-print-directory $$check $(OWN_OVERRIDES); then \
+	        passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "own check: $$check FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 signoff-timing: $(FINAL)/vpa.def
 	@mkdir -p build

@@ -23,7 +23,7 @@ puts [format "after the tree: setup %.3f hold %.3f" [sta::worst_slack -max] [sta
 # Repair limits, setup and then hold at both corners
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_LIMIT
+repair_hold -hold_margin $HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_LIMIT
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -14,11 +14,12 @@ global_route -congestion_report_file $::env(REPORTS)/congestion.rpt
 estimate_parasitics -global_routing
 puts [format "after global route: setup %.3f hold %.3f" [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Repair on the routed estimates and route the changed nets again
+# Repair on the routed estimates and route the changed nets again, with margins for sign-off's
+# extraction, which reads 12% more wire capacitance at the slow corner than the flow's
 global_route -start_incremental
-repair_design
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_LIMIT
+repair_design -slew_margin $RC_MARGIN -cap_margin $RC_MARGIN
+repair_timing -setup -setup_margin $GROUTE_SETUP_MARGIN -skip_pin_swap
+repair_hold -hold_margin $HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_LIMIT
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -7,8 +7,9 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(DEF)
 
-# Hide the fill and the supply straps so that the cells and signal wires show
-gui::set_display_controls "Instances/Physical/Fill cell" visible false
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -width 1000 $::env(IMAGE)
+# Hide the fill and the supply nets so that the cells and signal wires show
+save_image -width 1000 \
+    -display_option {{Instances/Physical/Fill cell} false} \
+    -display_option {{Nets/Power} false} \
+    -display_option {{Nets/Ground} false} \
+    $::env(IMAGE)

@@ -29,7 +29,19 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     }
 }
 
+# Cap the slew of data nets below the library's 2.5 ns, because long routed nets behind small gates
+# lost over a nanosecond each in sign-off's timing
+set_max_transition $DATA_MAX_SLEW [current_design]
+
 # Set wire values and cells
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $DONT_USE
 set_routing_layers -signal $SIGNAL_LAYERS -clock $CLOCK_LAYERS
+
+# Repair hold with the delay cells freed for this step alone, because slew repair would otherwise
+# take them for buffers, and the scan checks trace chains through buffers and inverters only
+proc repair_hold {args} {
+    unset_dont_use $::HOLD_CELLS
+    repair_timing -hold {*}$args
+    set_dont_use $::HOLD_CELLS
+}

@@ -4,6 +4,21 @@ source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 set_routing_layers -signal $SIGNAL_LAYERS -clock $CLOCK_LAYERS
 
+# Keep cells and fill off each macro's short sides, over its pin halo too, because a row's N-well that
+# abuts a macro's corner leaves less P-well than rule NW.b1 asks between N-wells of different nets
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set side [expr {round($MACRO_SIDE_HALO * $dbu)}]
+set reach [expr {round($PIN_HALO * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set y0 [expr {max([$box yMin] - $reach, [$core yMin])}]
+    set y1 [expr {min([$box yMax] + $reach, [$core yMax])}]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $side}] $y0 [$box xMin] $y1
+    odb::dbBlockage_create $block [$box xMax] $y0 [expr {[$box xMax] + $side}] $y1
+}
+
 # Spread the cells once to give the scan stitch its locations
 global_placement -density $PLACE_DENSITY -random_seed $PLACE_SEED
 

@@ -5,7 +5,7 @@ set THREADS 4
 set SITE CoreSite
 set SIGNAL_LAYERS Metal2-Metal5
 set CLOCK_LAYERS Metal2-Metal5
-set DONT_USE {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_dlh* sg13g2_dll* sg13g2_sdfrbp_* sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1}
+set DONT_USE {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_dl* sg13g2_sdfrbp_* sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1}
 set MACRO_MASTERS {
     RM_IHPSG13_1P_256x64_c2_bm_bist
     RM_IHPSG13_1P_64x64_c2_bm_bist
@@ -46,6 +46,7 @@ set TOP_STRAP_PITCH 75.6
 
 # Placement
 set PLACE_DENSITY 0.60
+set MACRO_SIDE_HALO 2.0
 set PLACE_SEED 1
 set SCAN_CHAINS 8
 set RESET_PORT rst_n
@@ -62,6 +63,8 @@ set CTS_MAX_SKEW 0.12
 set CTS_BUFFERS {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set FREE_IN_FLOW {scan_en}
 set HOLD_MARGIN 0.1
+set HOLD_CELLS {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set DATA_MAX_SLEW 0.75
 set HOLD_BUFFER_LIMIT 40
 
 # Routing
@@ -69,7 +72,9 @@ set LAYER_ADJUSTMENT {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set ANTENNA_DIODE sg13g2_antennanp
 set ANTENNA_MARGIN 10
 set FILL_CELLS {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set GROUTE_SETUP_MARGIN 0.15
+set RC_MARGIN 15
 
 # Timing ECO
-set ECO_SETUP_MARGIN 0.05
+set ECO_SETUP_MARGIN 0.2
 set ECO_HOLD_MARGIN 0.05
