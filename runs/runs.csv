@@ -6,3 +6,4 @@ route-2,2026-12-20,5d46302,final,0.382,0.000,0.094,0,0,647327,flow-only 0.75 ns 
 signoff-1,2026-12-20,5d46302,signoff,0.382,0.000,0.094,0,4,647327,whole run FAIL: drc NW.b1 at the cur macros' corners (4) and record missing; IR 0.17%
 signoff-2,2026-12-20,d7fa9b0,signoff,0.596,0.000,0.099,0,0,662795,whole run SIGNOFF PASS after 2 um side halo on every macro; IR 0.087%; 69.6 mW; 49 gcell edges over free tracks after repair; check-floorplan then failed on a delay cell in chain 1
 signoff-3,2026-12-20,9429086,signoff,0.423,0.000,0.056,0,0,660157,whole run SIGNOFF PASS with delay cells freed only for hold repair; check-floorplan passes; IR 0.094%; 69.9 mW; 15 gcell edges over free tracks after repair
+place-frozen,2026-12-20,9429086,place,0.790,0.000,,,,,frozen RTL; 39840 instances; every stage 5.93 to 6.26 ns against the 4.0 ns floor

@@ -8,34 +8,62 @@ address generators drives six 16-bit lanes (multiply-accumulate, rounding,
 saturation) and two motion units that score one 16x16 candidate every 8
 cycles; results, motion vectors and status leave on a 128-bit east stream.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture is the placed design of the run in `runs/2026-12-20-trial-synthesis.rst`
-(`LANES_PER_ROW` = 3), drawn by `flow/image.tcl` and reduced to 32 colours.
+The picture is the routed layout of the passing sign-off run
+(`runs/2026-12-20-whole-signoff.rst`), drawn by `flow/layout_image.tcl` and
+reduced to 32 colours by `make final`.
 
-The design is **not signed off**. It is specified, modelled, written and
-tested at the RTL level, and placed on its floorplan; clock tree, routing and
-the whole sign-off run are open.
+**Status: SIGNOFF PASS.** The whole run of the sign-off command on the routed
+layout of commit `9429086` passed every check (30 passed; frozen, rebuilt,
+levels and record not applicable in that run, which wrote
+`runs/signoff.csv`), and the project's nine own checks pass on the same
+layout.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Clock (slow corner, OCV 5%, 0.22 ns uncertainty) | 7.27 ns | +0.80 ns setup slack after placement, `func` | placement, `LANES_PER_ROW` = 3 |
-| Hold at the fast corner | 0 ns slack | not yet measured | open |
-| Cells | about 31,000 (62,000 at most) | 33,991 synthesized | trial synthesis |
-| Utilization at the floorplan | 52% | 52.0% | floorplan |
-| Outline | 1.5:1, long east-west | core 1,820.6 x 1,217.2 um | floorplan |
-| Vector latency | at most 9 cycles, fixed | 5 cycles | bench, every run |
-| Motion latency | at most 8 cycles | 4 cycles | plan; comparator stage |
-| Throughput | at most 3,819 cycles a macroblock | 2,718 | bench `workload` |
-| Stage balance | every stage at least 55% (4.0 ns) | 5.29 to 6.12 ns | placement |
-| Static IR drop | 3% per rail | not yet measured | open |
-| Broadcast fan-out | at most 32 sinks after routing | not yet measured | open |
-| Scan | eight balanced chains | eight chains of 545 or 546 flops | placement |
+Figures from the whole sign-off run on the layout of commit `9429086`
+(run `signoff-3` in `runs/runs.csv`) unless the last column says otherwise.
 
-Figures come from commit `HEAD` of this file's last update; the runs are
-described in `runs/`.
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Setup, slow corner, OCV 5%, 0.22 ns uncertainty | 7.27 ns, slack at least 0 | +0.423 ns (func), +14.22 ns (shift) | sign-off |
+| Hold, every corner, 50 ps uncertainty | slack at least 0 | +0.056 ns (func, fast), +0.101 ns (shift, fast) | sign-off |
+| Cells | about 31,000; at most 62,000 | 33,882 synthesized, 43,957 placed | sign-off |
+| Outline | 1.5:1, long east-west | die 1,829.76 x 1,224.72 um, core 1,820.16 x 1,217.16 um | sign-off |
+| Utilization at the floorplan | 52% | 52.0% | `make utilization` |
+| Utilization after routing | (grows with tree and repair) | 56.6% | sign-off |
+| Static IR drop, each rail | 3% | 0.094% (1.13 mV) at 69.9 mW | sign-off |
+| Vector latency | at most 9 cycles, the same for every operation | 5 cycles on every checked beat | bench, `make port-latency` |
+| Motion latency | at most 8 cycles | 4 register stages | `make port-latency` |
+| Throughput | at most 3,819 cycles a macroblock | 2,718 | bench `workload` |
+| Stage balance | every stage at least 55% (4.0 ns), at most the period | 5.12 to 6.41 ns after routing | `make stage-balance-final` |
+| Broadcast fan-out after routing | at most 32 sinks | 20 at worst | `make broadcast-fanout` |
+| Clock tree | own budgets: insertion under 2.5 ns, register spread 0.3 ns | 1.81 ns latency, 0.28 ns skew (sign-off) | sign-off, `make clock-report` |
+| Scan | eight balanced chains, full scan | eight chains of 545 or 546 flops, all flushed | `make scan-check` |
+| Layers | signals on Metal1 to Metal5; grid on Metal5 and TopMetal1 | no signal above Metal5 | sign-off |
+| DRC, LVS, antennas | none | 0, clean, 0 | sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30 and 19 of 20 | sign-off |
+
+## Closed and open
+
+Closed: the specification and reference model, the RTL at full size (frozen,
+below), the testbench (twelve runs), coverage and mutants, the constraints
+of both modes, synthesis, floorplan, power grid, placement, scan, clock
+tree, routing, ECO and GDS, and the whole sign-off run.
+
+Open and unchecked, all with reasons in the run records:
+
+- Hold at the fast corner has only 56 ps of slack; the ECO stage ended at
+  38 ps in the flow's own timing, under its 50 ps aim.
+- The density rules are not run by the decks; the insides of the four SRAM
+  macros are black boxes to DRC and LVS.
+- 30 of the 15,284 compare points of sign-off's RTL check rest on random
+  simulation, not a proof, and equivalence is compared with `scan_en` low.
+- One control mutant survives (`vpa_motion_unit.sv`, a valid flag without
+  its reset), which no port sequence shows; see the verification record.
+
+`signoff/pending` is empty because nothing fails.
 
 ## RTL freeze
 
@@ -44,32 +72,23 @@ of 1,829.76 x 1,224.72 um (core 1,820.16 x 1,217.16 um) at 52.0%
 utilization, and the sign-off configuration holds the die area to that
 figure.
 
-## Closed and open
-
-Closed: the interface specification, the reference model, the RTL at full
-size, the self-checking testbench (eleven runs, all pass), the constraints
-of both modes, synthesis and placement on the designed floorplan.
-
-Open: clock tree, routing and GDS; the whole sign-off run; coverage and
-mutants; the scan shift simulation; the four-state run; IR drop, fan-out
-and clock-skew reports. Each open item that the sign-off command judges
-stands in `signoff/pending`.
-
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, case check, bench, mutants, flow through placement, equivalence, early sign-off, floorplan check |
-| `make synth`, `make floorplan`, `make place` | the flow stages, each saved under `build/flow/` |
-| `make check-floorplan`, `make stage-balance` | the project's own floorplan and stage checks |
+| `make ci` | the test command: model self-test, case check, bench with mutants, flow through placement, damaged-input flow checks, equivalence, early sign-off, floorplan check, utilization, fan-out |
+| `make final` | the flow from RTL to the routed GDS, each stage saved under `build/flow/` |
+| `make signoff` | `make final`, the whole sign-off run, then the nine own checks |
+| `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `eco` | single stages, redone only when their inputs' content changes |
+| `make check-floorplan`, `stage-balance`, `stage-balance-final`, `utilization`, `broadcast-fanout`, `clock-report`, `port-latency`, `scan-check`, `four-state`, `equiv`, `early` | the project's own checks |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` |
 
-The flow needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts'
-platform files in `$FLOW_HOME`, KLayout, Verilator, Python 3, and the
-sign-off command `signoff`, which is the project's sign-off: only its
-SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and
-equivalence tools, their versions and the step each runs are listed in
-`tools/README.rst`.
+The flow needs the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow
+scripts' platform files in `$FLOW_HOME`, OpenROAD, KLayout, Verilator,
+Python 3, ImageMagick for the pictures, and the sign-off command `signoff`,
+which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
+The synthesis, layout, simulation and equivalence tools, their versions and
+the step each runs are listed in `tools/README.rst`.
 
 ## Layout of the repository
 
@@ -77,12 +96,12 @@ equivalence tools, their versions and the step each runs are listed in
 |---|---|
 | `doc/` | specification, interface, integration notes, review table, verification plan |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | self-checking testbench |
+| `tb/` | self-checking testbench, scan and four-state benches |
 | `model/` | reference model and test-case generator |
-| `tests/cases/` | generated test cases |
+| `tests/cases/` | generated test cases; `tests/faults/`, `tests/flow/` deliberate faults |
 | `constraints/` | one SDC per mode |
-| `flow/` | floorplan, power grid, placement and later stages |
+| `flow/` | floorplan, power grid, placement, clock tree, routing, ECO and finishing scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `runs/` | run table and records |
+| `runs/` | run table, records and the sign-off figures |
