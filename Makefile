@@ -399,6 +399,36 @@ $(GROUTE)/congestion.png: $(GROUTE)/vpa.def flow/congestion_image.tcl
 doc/layout.png: $(FINAL)/vpa.png
 	convert $< -colors 32 $@
 
+# Views for chip integration, each timing corner in a session of its own
+HANDOFF := build/handoff
+HANDOFF_WORK := $(BUILD)/handoff
+HANDOFF_ENV := INPUT_DB=$(FINAL)/vpa.odb HANDOFF=$(HANDOFF)
+
+# Write one corner's timing view and parasitics
+define handoff_corner
+	@echo "hand-off: $(1) corner"
+	@$(HANDOFF_ENV) CORNER=$(1) CORNER_LIBS="$(2)" SDC=$(HANDOFF_WORK)/func.sdc \
+	    $(call layout_command,flow/handoff_corner.tcl,$(HANDOFF_WORK)/$(1).log) > /dev/null \
+	    || { grep -E 'ERROR|Error' $(HANDOFF_WORK)/$(1).log; exit 1; }
+endef
+
+.PHONY: handoff
+handoff: $(FINAL)/vpa.gds $(FINAL)/vpa.odb flow/settings.tcl flow/handoff.tcl flow/handoff_corner.tcl \
+    constraints/func.sdc constraints/shift.sdc $(KIT_FILES) $(FAST_LIBS) $(RCX_RULES)
+	@rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	@cp $(FINAL)/vpa.gds constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
+	@if [ -f $(REPORTS)/port_latency.rpt ]; then cp $(REPORTS)/port_latency.rpt $(HANDOFF)/; \
+	else echo "hand-off: no port-latency report, $(REPORTS)/port_latency.rpt is not built"; fi
+	@echo "hand-off: abstract and netlist"
+	@$(HANDOFF_ENV) $(call layout_command,flow/handoff.tcl,$(HANDOFF_WORK)/handoff.log) > /dev/null \
+	    || { grep -E 'ERROR|Error' $(HANDOFF_WORK)/handoff.log; exit 1; }
+# Drop the port drivers from the mode, because the timing model would count them into every arc
+	@grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF_WORK)/func.sdc
+	$(call handoff_corner,slow,$(SLOW_LIBS))
+	$(call handoff_corner,fast,$(FAST_LIBS))
+	@ls $(HANDOFF)
+
 # Whole sign-off of the final layout, and its timing alone between layouts
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
 # Whole sign-off of the routed layout, then the project's own checks; fails unless both pass

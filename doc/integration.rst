@@ -7,9 +7,44 @@ specification gives the behaviour at the ports.
 Hand-off views
 --------------
 
-``make handoff`` builds the GDS, the LEF abstract, Liberty views at the slow
-and fast corners, the netlist, the SPEF and the SDC of each mode under
-``build/handoff/``, together with the port-latency report.
+``make handoff`` writes the views of the routed block into
+``build/handoff/``. It reads the final database of ``make final`` and changes
+nothing in the layout.
+
+==================================  ==============================================
+File                                Content
+==================================  ==============================================
+``vpa.gds``                         copy of the final GDS
+``vpa.lef``                         abstract with the signal pins on Metal3 at the
+                                    west and east edges, ``VDD`` and ``VSS`` on
+                                    TopMetal1, antenna values on the signal pins
+                                    and every used layer blocked over the die
+``vpa_slow.lib``, ``vpa_fast.lib``  timing model of the functional mode at the
+                                    slow corner (1.08 V, 125 C) and at the fast
+                                    corner (1.32 V, -40 C, SRAMs at -55 C)
+``vpa.v``                           routed netlist without supply connections and
+                                    fill cells
+``vpa_slow.spef``,                  parasitics of the routed wires, extracted with
+``vpa_fast.spef``                   the kit's rules
+``func.sdc``, ``shift.sdc``         constraints of the functional and scan shift
+                                    modes
+``port_latency.rpt``                port-latency report, copied only when
+                                    ``make port-latency`` has written it
+==================================  ==============================================
+
+Each Liberty view is written in a session that loads only its own corner,
+because with both loaded the fast view takes the slow clock-to-output. The
+views are written from the functional SDC without its ``set_driving_cell``
+line, so that the port driver is not counted into every arc. ``scan_en`` and
+``test_mode`` are held low in that mode and have no checks in the views, and
+the 22 ``out_data`` bits that the beat format keeps at zero have no arcs.
+Scan shift has no Liberty view, so you must time it from the netlist, the SPEF
+and ``shift.sdc``.
+
+The kit has a single extraction model, so both SPEF files contain the same
+parasitics. They are named by corner to pair them with the Liberty views. The
+SDC files source the sign-off helper (``/opt/signoff/sdc.tcl``) for the mean
+clock arrival that the port budgets count from.
 
 Clock and reset
 ---------------
