@@ -6,8 +6,8 @@ stores pixels, coefficients and a program in its memories, runs the program
 on six 16-bit lanes and two motion units, and returns lane results, motion
 vectors and a status beat on a 128-bit east stream. Every east beat is
 bit-exact against the reference model in ``model/``. This document gives all
-that is visible at the ports and all that the model computes. The plan in
-``doc/specification.rst`` gives the structure behind it.
+that is visible at the ports and all that the model computes. The block
+specification gives the structure behind it.
 
 ``LANES_PER_ROW`` (L) is 3, so there are 2L = 6 lanes, numbered e = 0 to 5.
 Lane e sits in lane row r = e div L at position j = e mod L.

@@ -8,8 +8,8 @@ VGA at 30 frames per second, which is 36,000 macroblocks a second, so a
 macroblock may take at most 137.5 MHz / 36,000 = 3,819 cycles.
 
 What is visible at the ports, and what the reference model computes, is in
-the interface specification (``doc/interface.rst``). This document gives the
-structure, the floorplan, the clocking and the budgets behind it.
+the interface specification. This document gives the structure, the
+floorplan, the clocking and the budgets behind it.
 
 Data flow
 ---------
