@@ -7,15 +7,17 @@ FOUR_STATE_WORK := build/verif/four_state
 
 .PHONY: scan-check four-state
 
-# Netlist of the stitched layout, placed or routed
-$(SCAN_WORK)/vpa.v: $(SCAN_DEF) scripts/scan_netlist.tcl FORCE
+# Netlist of the stitched layout, placed or routed, in a folder named after the layout's stage
+SCAN_NETLIST := $(SCAN_WORK)/$(notdir $(patsubst %/,%,$(dir $(SCAN_DEF))))/vpa.v
+
+$(SCAN_NETLIST): $(SCAN_DEF) scripts/scan_netlist.tcl
 	@echo "scan netlist from $<"
 	@mkdir -p $(@D)
-	@DEF=$< NETLIST=$@ $(call layout_command,scripts/scan_netlist.tcl,$(SCAN_WORK)/netlist.log) > /dev/null \
-	    || { grep -E 'ERROR|Error' $(SCAN_WORK)/netlist.log; exit 1; }
+	@DEF=$< NETLIST=$@ $(call layout_command,scripts/scan_netlist.tcl,$(@D)/netlist.log) > /dev/null \
+	    || { grep -E 'ERROR|Error' $(@D)/netlist.log; exit 1; }
 
 # Flush every chain with the kit's cell models, from unknown state and without timing
-scan-check: $(SCAN_WORK)/vpa.v
+scan-check: $(SCAN_NETLIST)
 	@python3 scripts/scan_shift.py --netlist $< --chains $(PLACE)/scan_chains.rpt --work $(SCAN_WORK) \
 	    --simulator '$(POPPY) sim -f {files} --top {top} -nospecify --threads $(THREADS) {plusargs}'
 
