@@ -101,6 +101,6 @@ says = "FOUR-STATE FAIL"
 [[fault]]
 name = "cut_scan_input"
 needs = ["build/flow/place/vpa.def", "build/flow/place/scan_chains.rpt"]
-build = "make -o build/flow/place/vpa.def build/verif/scan/vpa.v && python3 tests/faults/cut_scan_input.py build/verif/scan/vpa.v"
+build = "make -o build/flow/place/vpa.def build/verif/scan/place/vpa.v && python3 tests/faults/cut_scan_input.py build/verif/scan/place/vpa.v"
 command = "make -o build/flow/place/vpa.def scan-check"
 says = "7 passed, 1 failed"
