@@ -79,6 +79,7 @@ figure.
 | `make ci` | the test command: model self-test, case check, bench with mutants, flow through placement, damaged-input flow checks, equivalence, early sign-off, floorplan check, utilization, fan-out |
 | `make final` | the flow from RTL to the routed GDS, each stage saved under `build/flow/` |
 | `make signoff` | `make final`, the whole sign-off run, then the nine own checks |
+| `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, Liberty and SPEF at both corners, netlist, SDCs |
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `eco` | single stages, redone only when their inputs' content changes |
 | `make check-floorplan`, `stage-balance`, `stage-balance-final`, `utilization`, `broadcast-fanout`, `clock-report`, `port-latency`, `scan-check`, `four-state`, `equiv`, `early` | the project's own checks |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` |
