@@ -138,3 +138,29 @@ four SRAM macros, which the decks and LVS take as black boxes, and 30 of the
 instead of a proof. The equivalence and RTL checks compare with ``scan_en``
 low only. Current density is not judged by sign-off, and the flow did not
 check it either.
+
+make signoff
+------------
+
+``make signoff`` then ran the whole command on the same layout, with
+``runs/signoff.csv`` committed, and the nine own checks after it. The first
+such run failed only the faults check::
+
+    FAIL  faults       2 of 3 items passed, 72 s
+      fail cut_scan_input: the command exited with 0 and did not print '7 passed, 1 failed'
+    PASS  record       16 of 16 items passed, 0 s
+
+The scan flush had just been changed to rebuild its netlist on every call,
+so that it could take the routed layout, and the rebuild overwrote the cut
+scan input that the fault plants. The netlist now lives in a folder named
+after the layout it comes from and is rebuilt only when that layout
+changes. ``--only faults`` then passed 3 of 3, and the next ``make
+signoff`` (commit ``c229dd4``, the layout unchanged) gave::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS vpa: 31 passed; not applicable: frozen, rebuilt, levels
+    sign-off: SIGNOFF PASS vpa: 31 passed; not applicable: frozen, rebuilt, levels
+    9 passed, 0 failed
+
+A clean clone rebuilt the final layout bit for bit (the DEF's contents and
+the final stage's report agree), so the committed files give this layout.

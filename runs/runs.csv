@@ -7,3 +7,5 @@ signoff-1,2026-12-20,5d46302,signoff,0.382,0.000,0.094,0,4,647327,whole run FAIL
 signoff-2,2026-12-20,d7fa9b0,signoff,0.596,0.000,0.099,0,0,662795,whole run SIGNOFF PASS after 2 um side halo on every macro; IR 0.087%; 69.6 mW; 49 gcell edges over free tracks after repair; check-floorplan then failed on a delay cell in chain 1
 signoff-3,2026-12-20,9429086,signoff,0.423,0.000,0.056,0,0,660157,whole run SIGNOFF PASS with delay cells freed only for hold repair; check-floorplan passes; IR 0.094%; 69.9 mW; 15 gcell edges over free tracks after repair
 place-frozen,2026-12-20,9429086,place,0.790,0.000,,,,,frozen RTL; 39840 instances; every stage 5.93 to 6.26 ns against the 4.0 ns floor
+signoff-4,2026-12-20,e33fbe1,signoff,0.423,0.000,0.056,0,0,660157,make signoff FAIL: faults (scan netlist rebuilt on every call overwrote the planted cut); record 16 of 16; own checks 9 of 9
+signoff-5,2026-12-20,c229dd4,signoff,0.423,0.000,0.056,0,0,660157,make signoff: SIGNOFF PASS 31 passed incl. record; own checks 9 of 9; same layout as signoff-3

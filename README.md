@@ -14,16 +14,16 @@ The picture is the routed layout of the passing sign-off run
 (`runs/2026-12-20-whole-signoff.rst`), drawn by `flow/layout_image.tcl` and
 reduced to 32 colours by `make final`.
 
-**Status: SIGNOFF PASS.** The whole run of the sign-off command on the routed
-layout of commit `9429086` passed every check (30 passed; frozen, rebuilt,
-levels and record not applicable in that run, which wrote
-`runs/signoff.csv`), and the project's nine own checks pass on the same
-layout.
+**Status: SIGNOFF PASS.** `make signoff` at commit `c229dd4` (run
+`signoff-5` in `runs/runs.csv`) gave `SIGNOFF PASS vpa: 31 passed; not
+applicable: frozen, rebuilt, levels` on the routed layout that the flow of
+commit `9429086` builds, and the project's nine own checks passed on the
+same layout.
 
 ## Targets and results
 
-Figures from the whole sign-off run on the layout of commit `9429086`
-(run `signoff-3` in `runs/runs.csv`) unless the last column says otherwise.
+Figures from the whole sign-off runs on that layout (runs `signoff-3` and
+`signoff-5` gave the same figures) unless the last column says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
