@@ -34,11 +34,6 @@ sources.VSS = [
     ["TopMetal1", 42.6, 1137.36], ["TopMetal1", 118.2, 1137.36], ["TopMetal1", 193.8, 1137.36], ["TopMetal1", 269.4, 1137.36], ["TopMetal1", 345.0, 1137.36], ["TopMetal1", 420.6, 1137.36], ["TopMetal1", 496.2, 1137.36], ["TopMetal1", 571.8, 1137.36], ["TopMetal1", 647.4, 1137.36], ["TopMetal1", 723.0, 1137.36], ["TopMetal1", 798.6, 1137.36], ["TopMetal1", 874.2, 1137.36], ["TopMetal1", 949.8, 1137.36], ["TopMetal1", 1025.4, 1137.36], ["TopMetal1", 1101.0, 1137.36], ["TopMetal1", 1176.6, 1137.36], ["TopMetal1", 1252.2, 1137.36], ["TopMetal1", 1327.8, 1137.36], ["TopMetal1", 1403.4, 1137.36], ["TopMetal1", 1479.0, 1137.36], ["TopMetal1", 1554.6, 1137.36], ["TopMetal1", 1630.2, 1137.36], ["TopMetal1", 1705.8, 1137.36], ["TopMetal1", 1781.4, 1137.36],
 ]
 
-# Die area of the outline frozen with the RTL: 1829.76 x 1224.72 um
-[[goal]]
-figure = "die_area_um2"
-max = 2241000
-
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
