@@ -182,7 +182,8 @@ LEFS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 REPORTS := build/reports
 FANOUT_DEF ?= $(PLACE)/vpa.def
 PORT_DB ?= $(PLACE)/vpa.odb
-PORT_BENCH ?= $(CI)/function/bench
+PORT_RUN ?= $(CI)/bench
+PORT_REPORT := $(REPORTS)/port_latency.rpt
 ROUTED_DEF := $(BUILD)/final/vpa.def
 
 .PHONY: utilization broadcast-fanout port-latency flow-faults
@@ -202,18 +203,26 @@ broadcast-fanout: $(FANOUT_DEF)
 	@mkdir -p $(REPORTS)
 	@python3 scripts/broadcast_fanout.py $(FANOUT_DEF) --lef $(LEFS) --limit 32 --out $(REPORTS)/broadcast_fanout.rpt
 
-# Read the latencies from the bench runs of ci-function and time the ports on the placed design
-port-latency: $(PORT_DB) flow/port_timing.tcl flow/setup.tcl $(SYNTH)/vpa.v scripts/pipeline_depth.py
+# Bench run whose logs give the latencies
+$(CI)/bench.log: design.json $(RTL_FILES) tb/vpa_tb.sv $(wildcard tests/cases/*)
+	$(call signoff_step,--only design$(comma)bench,$(CI)/bench)
+
+# Read the latencies from the bench run and time the ports on the placed design
+port-latency: $(PORT_REPORT)
+	@tail -1 $<
+
+$(PORT_REPORT): $(PORT_DB) $(PORT_RUN).log flow/port_timing.tcl flow/setup.tcl $(SYNTH)/vpa.v tb/vpa_tb.sv \
+    constraints/func.sdc scripts/pipeline_depth.py scripts/port_latency.py
 	@mkdir -p $(REPORTS)
 	@python3 scripts/pipeline_depth.py $(SYNTH)/vpa.v --vector 5 --motion 4 --out $(REPORTS)/pipeline_depth.rpt
 	@INPUT_DB=$(PORT_DB) SDC=constraints/func.sdc REPORTS=$(REPORTS) \
 	    $(call layout_command,flow/port_timing.tcl,$(REPORTS)/port_timing.log) > /dev/null \
 	    || { grep -E 'ERROR|Error' $(REPORTS)/port_timing.log; exit 1; }
-	@python3 scripts/port_latency.py --bench $(PORT_BENCH) --testbench tb/vpa_tb.sv --vector 5 --motion 4 \
+	@python3 scripts/port_latency.py --bench $(PORT_RUN)/bench --testbench tb/vpa_tb.sv --vector 5 --motion 4 \
 	    --depth $(REPORTS)/pipeline_depth.rpt \
 	    --timing $(REPORTS)/port_timing.json --sdc constraints/func.sdc \
 	    --budget 'east=out_.*=3.6' 'west=.*=2.9' --max-delay rst_n --untimed clk 'scan_in.*' \
-	    --stage $(PORT_DB) --out $(REPORTS)/port_latency.rpt
+	    --stage $(PORT_DB) --out $@
 
 # Stage balance of the routed layout, on extracted wires
 BALANCE_DB ?= $(BUILD)/final/vpa.odb
@@ -399,44 +408,133 @@ $(GROUTE)/congestion.png: $(GROUTE)/vpa.def flow/congestion_image.tcl
 doc/layout.png: $(FINAL)/vpa.png
 	convert $< -colors 32 $@
 
-# Views for chip integration, each timing corner in a session of its own
+# Pictures for review, of the final layout unless given another
+PICTURES ?= build/pictures
+UNITS_DEF ?= $(FINAL)/vpa.def
+UNITS_IMAGE ?= $(PICTURES)/units.png
+CONGESTION_DB ?= $(FINAL)/vpa.odb
+CONGESTION_IMAGE ?= $(PICTURES)/congestion_map.png
+
+.PHONY: units-image congestion-map
+
+# Cells coloured by unit, with the count of each unit's cells outside its main area
+units-image: $(UNITS_DEF) flow/unit_image.py
+	@mkdir -p $(PICTURES) $(dir $(UNITS_IMAGE))
+	@python3 flow/unit_image.py $(UNITS_DEF) --lef $(CELL_LEF) $(MACRO_LEFS) \
+	    --image $(UNITS_IMAGE) --out $(PICTURES)/units.rpt
+
+# Gcell usage over capacity from a new global route of the placed cells
+congestion-map: $(CONGESTION_DB) flow/congestion_map.tcl flow/congestion_map.py flow/load.tcl flow/settings.tcl
+	@mkdir -p $(PICTURES) $(dir $(CONGESTION_IMAGE))
+	@INPUT_DB=$(CONGESTION_DB) SDC=constraints/func.sdc REPORTS=$(PICTURES) \
+	    $(call layout_command,flow/congestion_map.tcl,$(PICTURES)/congestion_map.log) > /dev/null \
+	    || { grep -E 'ERROR|Error' $(PICTURES)/congestion_map.log; exit 1; }
+	@python3 flow/congestion_map.py $(PICTURES)/congestion_map.tsv --image $(CONGESTION_IMAGE) \
+	    --out $(PICTURES)/congestion_map.rpt
+
+# Views for chip integration, each timing corner and mode in a session of its own
+# HANDOFF_DB and HANDOFF_GDS name another layout for trials; the release views come from the final one.
 HANDOFF := build/handoff
 HANDOFF_WORK := $(BUILD)/handoff
-HANDOFF_ENV := INPUT_DB=$(FINAL)/vpa.odb HANDOFF=$(HANDOFF)
+HANDOFF_DB ?= $(FINAL)/vpa.odb
+HANDOFF_GDS ?= $(FINAL)/vpa.gds
+HANDOFF_SCRIPTS := flow/settings.tcl flow/load_corner.tcl flow/handoff.tcl flow/handoff_corner.tcl \
+    flow/handoff_arrival.tcl flow/handoff_view.tcl scripts/handoff_sdc.py scripts/mark_generated.py
+corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
+# The shift view times scan_en, which the mode holds high, because the chip's scan timing needs its arcs
+view_free_func :=
+view_free_shift := scan_en
+handoff_layout = INPUT_DB=$(HANDOFF_DB) CORNER=$(1) CORNER_LIBS="$(call corner_libs,$(1))"
 
-# Write one corner's timing view and parasitics
-define handoff_corner
-	@echo "hand-off: $(1) corner"
-	@$(HANDOFF_ENV) CORNER=$(1) CORNER_LIBS="$(2)" SDC=$(HANDOFF_WORK)/func.sdc \
-	    $(call layout_command,flow/handoff_corner.tcl,$(HANDOFF_WORK)/$(1).log) > /dev/null \
-	    || { grep -E 'ERROR|Error' $(HANDOFF_WORK)/$(1).log; exit 1; }
+# Run a layout script into its log in the work folder
+define handoff_step
+	@$(2) $(call layout_command,$(1),$(HANDOFF_WORK)/$(3).log) > /dev/null \
+	    || { grep -E 'ERROR|Error' $(HANDOFF_WORK)/$(3).log; exit 1; }
 endef
 
-.PHONY: handoff
-handoff: $(FINAL)/vpa.gds $(FINAL)/vpa.odb flow/settings.tcl flow/handoff.tcl flow/handoff_corner.tcl \
-    constraints/func.sdc constraints/shift.sdc $(KIT_FILES) $(FAST_LIBS) $(RCX_RULES)
+# Measure the mean clock arrival of mode $(1) at corner $(2), write the constraints with it, and write
+# the timing view from them without the port drivers, which the model would count into every arc
+define handoff_mode
+	@echo "hand-off: $(1) mode, $(2) corner"
+	$(call handoff_step,flow/handoff_arrival.tcl,$(call handoff_layout,$(2)) SDC=constraints/$(1).sdc \
+	    SPEF=$(HANDOFF)/vpa_$(2).spef OUTPUT=$(HANDOFF_WORK)/$(1)_$(2).arrival,$(1)_$(2)_arrival)
+	@python3 scripts/handoff_sdc.py constraints/$(1).sdc --mode $(1) --corner $(2) \
+	    --arrival $(HANDOFF_WORK)/$(1)_$(2).arrival --layout $(HANDOFF_DB) --out $(HANDOFF)/vpa_$(1)_$(2).sdc
+	@grep -v '^set_driving_cell' $(HANDOFF)/vpa_$(1)_$(2).sdc > $(HANDOFF_WORK)/$(1)_$(2)_view.sdc
+	$(call handoff_step,flow/handoff_view.tcl,$(call handoff_layout,$(2)) MODE=$(1) \
+	    SDC=$(HANDOFF_WORK)/$(1)_$(2)_view.sdc FREE_PORTS="$(view_free_$(1))" SPEF=$(HANDOFF)/vpa_$(2).spef \
+	    LIBERTY=$(HANDOFF)/vpa_$(1)_$(2).lib,$(1)_$(2)_view)
+	@python3 scripts/mark_generated.py $(HANDOFF)/vpa_$(1)_$(2).lib \
+	    --generator "make handoff (flow/handoff_view.tcl), $(1) mode at the $(2) corner, from the routed layout"
+endef
+
+.PHONY: handoff views
+handoff: $(HANDOFF_GDS) $(HANDOFF_DB) $(PORT_REPORT) $(HANDOFF_SCRIPTS) constraints/func.sdc constraints/shift.sdc \
+    $(KIT_FILES) $(FAST_LIBS) $(RCX_RULES)
 	@rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-	@cp $(FINAL)/vpa.gds constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
-	@if [ -f $(REPORTS)/port_latency.rpt ]; then cp $(REPORTS)/port_latency.rpt $(HANDOFF)/; \
-	else echo "hand-off: no port-latency report, $(REPORTS)/port_latency.rpt is not built"; fi
+	@cp $(HANDOFF_GDS) $(HANDOFF)/vpa.gds
+	@cp $(PORT_REPORT) $(HANDOFF)/port_latency.rpt
+	@python3 scripts/mark_generated.py $(HANDOFF)/port_latency.rpt \
+	    --generator "make port-latency (scripts/port_latency.py), copied by make handoff"
 	@echo "hand-off: abstract and netlist"
-	@$(HANDOFF_ENV) $(call layout_command,flow/handoff.tcl,$(HANDOFF_WORK)/handoff.log) > /dev/null \
-	    || { grep -E 'ERROR|Error' $(HANDOFF_WORK)/handoff.log; exit 1; }
-# Drop the port drivers from the mode, because the timing model would count them into every arc
-	@grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF_WORK)/func.sdc
-	$(call handoff_corner,slow,$(SLOW_LIBS))
-	$(call handoff_corner,fast,$(FAST_LIBS))
+	$(call handoff_step,flow/handoff.tcl,INPUT_DB=$(HANDOFF_DB) HANDOFF=$(HANDOFF),handoff)
+	@python3 scripts/mark_generated.py $(HANDOFF)/vpa.lef \
+	    --generator "make handoff (flow/handoff.tcl) from the routed layout"
+	@echo "hand-off: parasitics"
+	$(call handoff_step,flow/handoff_corner.tcl,$(call handoff_layout,slow) SPEF=$(HANDOFF)/vpa_slow.spef,slow)
+	$(call handoff_step,flow/handoff_corner.tcl,$(call handoff_layout,fast) SPEF=$(HANDOFF)/vpa_fast.spef,fast)
+	$(call handoff_mode,func,slow)
+	$(call handoff_mode,func,fast)
+	$(call handoff_mode,shift,slow)
+	$(call handoff_mode,shift,fast)
 	@ls $(HANDOFF)
+
+# Committed release views, renewed from a new hand-off
+RELEASE_VIEWS := vpa.lef vpa_func_slow.lib vpa_func_fast.lib vpa_shift_slow.lib vpa_shift_fast.lib port_latency.rpt
+
+views: handoff
+	@mkdir -p views
+	@cp $(addprefix $(HANDOFF)/,$(RELEASE_VIEWS)) views/
+	@echo "views: $(RELEASE_VIEWS) copied from $(HANDOFF)"
+
+# Timing views against the flat routed timing of each port, and the abstract against the die
+VIEW_DIR ?= $(HANDOFF)
+VIEW_WORK := $(HANDOFF_WORK)/check
+# Largest slack difference between a view and the layout, derived in the integration notes
+VIEW_TOLERANCE := 0.010
+view_set = $(1):$(2):$(VIEW_DIR)/vpa_$(1)_$(2).lib:$(VIEW_DIR)/vpa_$(1)_$(2).sdc:$(VIEW_WORK)/$(1)_$(2).json
+VIEW_SETS = $(foreach mode,func shift,$(foreach corner,slow fast,$(call view_set,$(mode),$(corner))))
+
+define view_timing
+	@echo "view check: flat timing, $(1) mode, $(2) corner"
+	$(call handoff_step,flow/view_timing.tcl,$(call handoff_layout,$(2)) SDC=$(VIEW_DIR)/vpa_$(1)_$(2).sdc \
+	    FREE_PORTS="$(view_free_$(1))" SPEF=$(VIEW_WORK)/$(1)_$(2).spef OUTPUT=$(VIEW_WORK)/$(1)_$(2).json,check/$(1)_$(2))
+endef
+
+.PHONY: view-check
+view-check: $(HANDOFF_DB) flow/settings.tcl flow/load_corner.tcl flow/view_timing.tcl scripts/check_views.py \
+    $(KIT_FILES) $(FAST_LIBS) $(RCX_RULES)
+	@rm -rf $(VIEW_WORK)
+	@mkdir -p $(VIEW_WORK)
+	$(call view_timing,func,slow)
+	$(call view_timing,func,fast)
+	$(call view_timing,shift,slow)
+	$(call view_timing,shift,fast)
+	@python3 scripts/check_views.py --tolerance $(VIEW_TOLERANCE) --lef $(VIEW_DIR)/vpa.lef --view $(VIEW_SETS) \
+	    --edge 'west=clk rst_n in_valid in_data* in_last in_ready scan_en test_mode scan_in* scan_out*' \
+	    --edge 'east=out_valid out_data* out_ready' --pin-layer Metal3 --supply-layer TopMetal1 \
+	    --chip-layer TopMetal2
 
 # Whole sign-off of the final layout, and its timing alone between layouts
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
 # Whole sign-off of the routed layout, then the project's own checks; fails unless both pass
+# The hand-off is built first, because sign-off compares the committed views with it.
 OWN_CHECKS := check-floorplan stage-balance stage-balance-final utilization broadcast-fanout clock-report \
-    port-latency scan-check four-state
-OWN_OVERRIDES := FANOUT_DEF=$(FINAL)/vpa.def PORT_BENCH=build/signoff-full/bench SCAN_DEF=$(FINAL)/vpa.def
+    port-latency scan-check four-state view-check
+OWN_OVERRIDES := FANOUT_DEF=$(FINAL)/vpa.def SCAN_DEF=$(FINAL)/vpa.def
 
-signoff: $(FINAL)/vpa.gds
+signoff: $(FINAL)/vpa.gds handoff
 	@mkdir -p build
 	@status=0; signoff run signoff/vpa.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-full \
 	    > build/signoff-full.log 2>&1 || status=$$?; \

@@ -9,3 +9,4 @@ signoff-3,2026-12-20,9429086,signoff,0.423,0.000,0.056,0,0,660157,whole run SIGN
 place-frozen,2026-12-20,9429086,place,0.790,0.000,,,,,frozen RTL; 39840 instances; every stage 5.93 to 6.26 ns against the 4.0 ns floor
 signoff-4,2026-12-20,e33fbe1,signoff,0.423,0.000,0.056,0,0,660157,make signoff FAIL: faults (scan netlist rebuilt on every call overwrote the planted cut); record 16 of 16; own checks 9 of 9
 signoff-5,2026-12-20,c229dd4,signoff,0.423,0.000,0.056,0,0,660157,make signoff: SIGNOFF PASS 31 passed incl. record; own checks 9 of 9; same layout as signoff-3
+place-strip-cap,2026-12-20,9429086,place,0.884,0.000,,,,,placement test with the rows north and south of the memory wall capped at 20% for global placement (not in the flow); 39826 instances; lane 0 and motion unit 0 move into the array; V5 +1.397

@@ -80,6 +80,19 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "with test_mode high the tester drives the block reset directly through the bypass mux"
 
+# Release views, committed by make views from the hand-off of the routed layout
+[[rebuilt]]
+committed = "views/vpa.lef"
+built = "build/handoff/vpa.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/port_latency.rpt"
+built = "build/handoff/port_latency.rpt"
+
 # Stall raised late by the east FIFO
 [[fault]]
 patch = "tests/faults/stall_two_beats.patch"
@@ -99,3 +112,19 @@ needs = ["build/flow/place/vpa.def", "build/flow/place/scan_chains.rpt"]
 build = "make -o build/flow/place/vpa.def build/verif/scan/place/vpa.v && python3 tests/faults/cut_scan_input.py build/verif/scan/place/vpa.v"
 command = "make -o build/flow/place/vpa.def scan-check"
 says = "7 passed, 1 failed"
+
+# Timing view with one setup arc moved by 50 ps, seen by the view check
+[[fault]]
+name = "view_arc_moved"
+needs = ["build/flow/final/vpa.odb"]
+build = "python3 tests/faults/damage_view.py arc build/handoff/vpa_func_slow.lib in_valid 0.05"
+command = "make -o build/flow/final/vpa.odb view-check"
+says = "MISS func slow: in_valid input setup rise"
+
+# Abstract with one pin moved 20 um off the west edge, seen by the view check
+[[fault]]
+name = "abstract_pin_moved"
+needs = ["build/flow/final/vpa.odb"]
+build = "python3 tests/faults/damage_view.py pin build/handoff/vpa.lef in_valid 20"
+command = "make -o build/flow/final/vpa.odb view-check"
+says = "MISS abstract: in_valid: shape on Metal3"
