@@ -3,8 +3,9 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] report.tcl]
 
-# Build the tree from the west pin, eight sinks at most per leaf for the cells' fanout limit
-clock_tree_synthesis -buf_list $CTS_BUFFERS \
+# Build the tree from the west pin, eight sinks at most per leaf for the cells' fanout limit, with the
+# strongest buffer at the root to carry the pin's wire across the memory wall
+clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER \
     -sink_clustering_size $CTS_CLUSTER_SIZE -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
     -max_slew $CTS_MAX_SLEW -max_skew $CTS_MAX_SKEW
 report_clock_skew -digits 3 > $::env(REPORTS)/skew.rpt

@@ -34,7 +34,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_max_transition $DATA_MAX_SLEW [current_design]
 
 # Set wire values and cells
+# Estimates take the extraction rules, because the platform's layer values price long clock wires
+# 15 to 20% above extraction, so a tree balanced on them came out 0.15 ns early in the east once routed.
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_extraction_rules_file $::env(RCX_RULES)
 set_dont_use $DONT_USE
 set_routing_layers -signal $SIGNAL_LAYERS -clock $CLOCK_LAYERS
 
@@ -44,4 +47,32 @@ proc repair_hold {args} {
     unset_dont_use $::HOLD_CELLS
     repair_timing -hold {*}$args
     set_dont_use $::HOLD_CELLS
+    pad_macro_inputs [lindex $args [expr {[lsearch -exact $args -hold_margin] + 1}]]
+}
+
+# Pad the SRAM inputs that still miss the hold margin with delay cells, one cell a pass, because hold
+# repair leaves the paths that end at a macro pin (0.74 ns of library hold at the slow corner)
+proc pad_macro_inputs {margin} {
+    set block [ord::get_db_block]
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set short {}
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            foreach term [$inst getITerms] {
+                if {![$term isInputSignal] || [$term getNet] == "NULL"} continue
+                set pin [get_pins -quiet "[$inst getName]/[[$term getMTerm] getName]"]
+                if {$pin != "" && [get_property $pin slack_min] < $margin} {
+                    lappend short $pin
+                }
+            }
+        }
+        if {![llength $short]} break
+        unset_dont_use $::HOLD_CELLS
+        foreach pin $short {
+            puts [format "macro hold: %s at %.3f ns, padded" [get_full_name $pin] [get_property $pin slack_min]]
+            insert_buffer -buffer_cell [lindex $::HOLD_CELLS 0] -load_pins $pin -buffer_name macro_hold -net_name macro_hold
+        }
+        set_dont_use $::HOLD_CELLS
+        detailed_placement
+    }
 }

@@ -47,6 +47,7 @@ set TOP_STRAP_PITCH 75.6
 # Placement
 set PLACE_DENSITY 0.60
 set MACRO_SIDE_HALO 2.0
+set STRIP_DENSITY 20
 set PLACE_SEED 1
 set SCAN_CHAINS 8
 set RESET_PORT rst_n
@@ -61,6 +62,7 @@ set CTS_CLUSTER_DIAMETER 80
 set CTS_MAX_SLEW 0.13
 set CTS_MAX_SKEW 0.12
 set CTS_BUFFERS {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set CTS_ROOT_BUFFER sg13g2_buf_16
 set FREE_IN_FLOW {scan_en}
 set HOLD_MARGIN 0.1
 set HOLD_CELLS {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
