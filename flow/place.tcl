@@ -19,6 +19,24 @@ foreach inst [$block getInsts] {
     odb::dbBlockage_create $block [$box xMax] $y0 [expr {[$box xMax] + $side}] $y1
 }
 
+# Cap the density of the rows north and south of the memory wall, because the placer filled them with
+# lane 0's multiplier and motion unit 0's adder tree, 100 to 800 um west of their operands
+set wall_west [expr {round(($CORE_MARGIN_X + $WEST_COLUMN) * $dbu)}]
+set wall_east [expr {round(($CORE_MARGIN_X + $WEST_COLUMN + $WALL_WIDTH) * $dbu)}]
+set wall_bottom [$core yMax]
+set wall_top [$core yMin]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$box xMax] <= $wall_east} {
+        set wall_bottom [expr {min($wall_bottom, [$box yMin])}]
+        set wall_top [expr {max($wall_top, [$box yMax])}]
+    }
+}
+foreach {bottom top} [list [$core yMin] $wall_bottom $wall_top [$core yMax]] {
+    set strip [odb::dbBlockage_create $block $wall_west $bottom $wall_east $top]
+    $strip setMaxDensity $STRIP_DENSITY
+}
+
 # Spread the cells once to give the scan stitch its locations
 global_placement -density $PLACE_DENSITY -random_seed $PLACE_SEED
 
