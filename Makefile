@@ -237,14 +237,18 @@ stage-balance-final: $(BALANCE_DB) flow/endpoint_report.tcl flow/load.tcl script
 
 # Clock insertion delay and skew of the built tree, at the slow and fast corners
 CLOCK_DB ?= $(BUILD)/final/vpa.odb
+CLOCK_SPREAD := 0.3
 
 .PHONY: clock-report
-clock-report: $(CLOCK_DB) flow/clock_report.tcl flow/load.tcl scripts/clock_report.py
+clock-report: $(CLOCK_DB) flow/clock_report.tcl flow/load_corner.tcl flow/settings.tcl scripts/clock_report.py
 	@mkdir -p $(REPORTS)
-	@INPUT_DB=$(CLOCK_DB) SDC=constraints/func.sdc REPORTS=$(REPORTS) \
-	    $(call layout_command,flow/clock_report.tcl,$(REPORTS)/clock_report.log) > /dev/null \
-	    || { grep -E 'ERROR|Error' $(REPORTS)/clock_report.log; exit 1; }
-	@python3 scripts/clock_report.py $(REPORTS)/clock_arrival.tsv --max-insertion 2.5 --max-skew 0.3 \
+	@for corner in slow fast; do \
+	    INPUT_DB=$(CLOCK_DB) SDC=constraints/func.sdc REPORTS=$(REPORTS) CORNER=$$corner \
+	    CORNER_LIBS="$$(if [ $$corner = slow ]; then echo $(SLOW_LIBS); else echo $(FAST_LIBS); fi)" \
+	    $(call layout_command,flow/clock_report.tcl,$(REPORTS)/clock_report_$$corner.log) > /dev/null \
+	    || { grep -E 'ERROR|Error' $(REPORTS)/clock_report_$$corner.log; exit 1; }; \
+	done
+	@python3 scripts/clock_report.py $(REPORTS) --max-insertion 2.5 --max-skew $(CLOCK_SPREAD) \
 	    --macro-offset 0.3 --out $(REPORTS)/clock.rpt
 
 # Run placement on damaged inputs, each of which must stop it with its own message
@@ -305,7 +309,7 @@ CTS_ENV := INPUT_DB=$(PLACE)/vpa.odb SDC=constraints/func.sdc REPORTS=$(CTS) \
 
 cts: $(CTS)/vpa.odb
 
-$(CTS)/inputs.sig: $(PLACE)/vpa.odb $(LAYOUT_SCRIPTS) flow/cts.tcl constraints/func.sdc $(KIT_FILES) $(FAST_LIBS) FORCE
+$(CTS)/inputs.sig: $(PLACE)/vpa.odb $(LAYOUT_SCRIPTS) flow/cts.tcl constraints/func.sdc $(KIT_FILES) $(FAST_LIBS) $(RCX_RULES) FORCE
 	$(call signature,$(CTS_ENV) $(call layout_command,flow/cts.tcl,log))
 
 $(CTS)/vpa.odb: $(CTS)/inputs.sig
@@ -322,7 +326,7 @@ GROUTE_ENV := INPUT_DB=$(CTS)/vpa.odb SDC=constraints/func.sdc REPORTS=$(GROUTE)
 
 groute: $(GROUTE)/vpa.odb
 
-$(GROUTE)/inputs.sig: $(CTS)/vpa.odb $(LAYOUT_SCRIPTS) flow/groute.tcl constraints/func.sdc $(KIT_FILES) $(FAST_LIBS) FORCE
+$(GROUTE)/inputs.sig: $(CTS)/vpa.odb $(LAYOUT_SCRIPTS) flow/groute.tcl constraints/func.sdc $(KIT_FILES) $(FAST_LIBS) $(RCX_RULES) FORCE
 	$(call signature,$(GROUTE_ENV) $(call layout_command,flow/groute.tcl,log))
 
 $(GROUTE)/vpa.odb: $(GROUTE)/inputs.sig

@@ -1,75 +1,118 @@
 #!/usr/bin/env python3
-"""Clock insertion delay and skew at the registers, clock gates and macros."""
+"""Clock insertion delay and skew at the registers, clock gates and macros, by branch of the tree."""
 
 import argparse
 import csv
 import statistics
 import sys
 
-CORNERS = [("late_slow_ns", "slow, late"), ("early_fast_ns", "fast, early")]
+CORNERS = ("slow", "fast")
 
 
 def kind(row):
-    master = row["master"]
-    if master.startswith("RM_"):
-        return "macro" if row["pin"].endswith("/A_CLK") else None
-    if "slgcp" in master:
+    if row["master"].startswith("RM_"):
+        return "macro"
+    if "slgcp" in row["master"]:
         return "gate"
     return "register"
 
 
+def read(path):
+    print(f"clock report: reading {path}")
+    rows = list(csv.DictReader(open(path), delimiter="\t"))
+    for row in rows:
+        for column in ("late_ns", "early_ns", "x_um", "y_um"):
+            row[column] = float(row[column])
+        row["depth"] = int(row["depth"])
+    return rows
+
+
+def figures(values):
+    return f"{len(values):5d} {min(values):7.3f} {statistics.mean(values):7.3f} {max(values):7.3f} " \
+           f"{max(values) - min(values):7.3f}"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("arrivals", help="clock_arrival.tsv from flow/clock_report.tcl")
+    parser.add_argument("folder", help="folder with clock_arrival_slow.tsv and clock_arrival_fast.tsv")
     parser.add_argument("--max-insertion", type=float, required=True, help="largest insertion delay at the slow corner, ns")
     parser.add_argument("--max-skew", type=float, required=True, help="largest spread of register arrivals, ns")
     parser.add_argument("--macro-offset", type=float, required=True, help="largest macro distance from the register mean, ns")
     parser.add_argument("--out", help="report to write")
     args = parser.parse_args()
 
-    print(f"clock report: reading {args.arrivals}")
-    rows = [row for row in csv.DictReader(open(args.arrivals), delimiter="\t") if kind(row)]
-    if not rows:
-        print("clock report: MISS no clock pins in the file")
-        return 1
-
-    lines = ["Clock arrivals (ns)", "", "corner        kind      pins     min    mean     max  spread"]
     misses = []
-    for column, title in CORNERS:
-        values = {}
+    tables = {}
+    for corner in CORNERS:
+        rows = read(f"{args.folder}/clock_arrival_{corner}.tsv")
+        if not rows:
+            misses.append(f"no clock pin in the {corner} file")
         for row in rows:
-            text = row[column]
-            if text in ("", "None", "nan"):
-                misses.append(f"{row['pin']} has no arrival at {title}")
-                continue
-            values.setdefault(kind(row), []).append((float(text), row["pin"]))
+            for column in ("late_ns", "early_ns"):
+                if row[column] != row[column] or row[column] > 1e6:
+                    misses.append(f"{row['pin']} has no arrival at the {corner} corner")
+        tables[corner] = rows
+
+    lines = ["Clock arrivals (ns, late edge)", "", "corner  kind      pins     min    mean     max  spread"]
+    for corner, rows in tables.items():
         for group in ("register", "gate", "macro"):
-            figures = sorted(values.get(group, []))
-            if not figures:
-                misses.append(f"no {group} clock pin timed at {title}")
+            values = [row["late_ns"] for row in rows if kind(row) == group]
+            if not values:
+                misses.append(f"no {group} clock pin timed at the {corner} corner")
                 continue
-            numbers = [value for value, _ in figures]
-            lines.append(f"{title:12}  {group:8} {len(numbers):5d} {numbers[0]:7.3f} {statistics.mean(numbers):7.3f} "
-                         f"{numbers[-1]:7.3f} {numbers[-1] - numbers[0]:7.3f}")
-        registers = [value for value, _ in values.get("register", [])]
+            lines.append(f"{corner:6}  {group:8} {figures(values)}")
+        registers = [row["late_ns"] for row in rows if kind(row) == "register"]
         if not registers:
             continue
         spread = max(registers) - min(registers)
         if spread > args.max_skew:
-            misses.append(f"register skew {spread:.3f} ns at {title}, limit {args.max_skew}")
+            misses.append(f"register spread {spread:.3f} ns at the {corner} corner, limit {args.max_skew}")
         mean = statistics.mean(registers)
-        for value, pin in values.get("macro", []):
-            if abs(value - mean) > args.macro_offset:
-                misses.append(f"{pin} is {value - mean:+.3f} ns from the register mean at {title}, "
-                              f"limit {args.macro_offset}")
-        if column == "late_slow_ns":
-            insertion = max(value for group in values.values() for value, _ in group)
+        for row in rows:
+            if kind(row) == "macro" and abs(row["late_ns"] - mean) > args.macro_offset:
+                misses.append(f"{row['pin']} is {row['late_ns'] - mean:+.3f} ns from the register mean at the "
+                              f"{corner} corner, limit {args.macro_offset}")
+        if corner == "slow":
+            insertion = max(row["late_ns"] for row in rows)
             if insertion > args.max_insertion:
-                misses.append(f"insertion delay {insertion:.3f} ns at {title}, limit {args.max_insertion}")
+                misses.append(f"insertion delay {insertion:.3f} ns at the slow corner, limit {args.max_insertion}")
+
+    # Branches: each macro pin, each gate's registers, the free registers
+    slow = tables["slow"]
+    fast = {row["pin"]: row for row in tables["fast"]}
+    branches = {}
+    for row in slow:
+        if kind(row) == "register":
+            branches.setdefault(row["branch"], []).append(row)
+    lines += ["", "Branches at the slow corner (fast corner in the last column)", "",
+              f"{'branch':52} pins     min    mean     max  spread  depth  fast mean"]
+    for row in sorted((row for row in slow if kind(row) == "macro"), key=lambda row: row["pin"]):
+        lines.append(f"{row['pin']:52} {figures([row['late_ns']])}  {row['depth']:5d}  "
+                     f"{fast[row['pin']]['late_ns'] if row['pin'] in fast else float('nan'):9.3f}")
+    order = sorted(branches.items(), key=lambda item: -statistics.mean(row["late_ns"] for row in item[1]))
+    for name, rows in order:
+        depths = sorted({row["depth"] for row in rows})
+        depth = str(depths[0]) if len(depths) == 1 else f"{depths[0]}-{depths[-1]}"
+        fast_values = [fast[row["pin"]]["late_ns"] for row in rows if row["pin"] in fast]
+        lines.append(f"{name[:52]:52} {figures([row['late_ns'] for row in rows])}  {depth:>5}  "
+                     f"{statistics.mean(fast_values) if fast_values else float('nan'):9.3f}")
+
+    # Far corners: the registers nearest to each corner of the placed area
+    registers = [row for row in slow if kind(row) == "register"]
+    if registers:
+        west, east = min(row["x_um"] for row in registers), max(row["x_um"] for row in registers)
+        south, north = min(row["y_um"] for row in registers), max(row["y_um"] for row in registers)
+        lines += ["", "Registers nearest the far corners (slow corner)", ""]
+        for label, x, y in (("south-west", west, south), ("north-west", west, north),
+                            ("south-east", east, south), ("north-east", east, north)):
+            nearest = sorted(registers, key=lambda row: abs(row["x_um"] - x) + abs(row["y_um"] - y))[:8]
+            values = [row["late_ns"] for row in nearest]
+            lines.append(f"{label:11} near ({x:6.0f}, {y:6.0f}) um: mean {statistics.mean(values):.3f} ns, "
+                         f"depth {nearest[0]['depth']}, {nearest[0]['pin']}")
 
     lines.append("")
-    lines.append(f"limits: insertion {args.max_insertion} ns at the slow corner, register skew {args.max_skew} ns, "
-                 f"macros within {args.macro_offset} ns of the register mean")
+    lines.append(f"limits: insertion {args.max_insertion} ns at the slow corner, register spread {args.max_skew} ns "
+                 f"at each corner, macros within {args.macro_offset} ns of the register mean")
     lines.extend(f"MISS {miss}" for miss in misses)
     lines.append("PASS" if not misses else f"FAIL: {len(misses)} misses")
     text = "\n".join(lines) + "\n"
