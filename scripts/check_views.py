@@ -333,7 +333,7 @@ def compare_view(mode, corner, view_path, sdc_path, timing_path, tolerance, max_
 
 
 def read_lef(path):
-    """SIZE, pins with their layers and rectangles, and the layers of every shape."""
+    """SIZE, pins with their direction, antenna areas, layers and rectangles, and the layers of every shape."""
     size = None
     pins = {}
     layers = set()
@@ -353,9 +353,17 @@ def read_lef(path):
             size = (float(words[1]), float(words[3]))
         elif words[0] == "PIN":
             pin = words[1]
-            pins[pin] = {"use": None, "shapes": []}
+            pins[pin] = {"use": None, "direction": None, "shapes": [], "antenna": {}}
         elif words[0] == "USE" and pin:
             pins[pin]["use"] = words[1]
+        elif words[0] == "DIRECTION" and pin:
+            pins[pin]["direction"] = words[1]
+        elif words[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA") and pin:
+            try:
+                area = float(words[1])
+            except (IndexError, ValueError):
+                raise SystemExit(f"{path}:{number}: no area in '{line.strip()}'")
+            pins[pin]["antenna"][words[0]] = pins[pin]["antenna"].get(words[0], 0.0) + area
         elif words[0] == "END" and len(words) > 1 and words[1] == pin:
             pin = None
         elif words[0] in ("PORT", "OBS"):
@@ -408,6 +416,19 @@ def check_lef(path, die, edges, pin_layer, supply_layer, chip_layer, ports):
                 misses.append(f"{name}: shape on {layer} at ({x0}, {y0}) to ({x1}, {y1}), "
                               f"expected {pin_layer} on the {side} edge")
         counts[side] += 1
+
+    # Gate area behind each input and driver diffusion at each output, for the chip's antenna check
+    needed = {"INPUT": ["ANTENNAGATEAREA"], "OUTPUT": ["ANTENNADIFFAREA"],
+              "INOUT": ["ANTENNAGATEAREA", "ANTENNADIFFAREA"]}
+    carried = 0
+    for name, pin in sorted(signals.items()):
+        if pin["direction"] not in needed:
+            misses.append(f"{name}: direction {pin['direction']}, so its antenna data cannot be judged")
+            continue
+        missing = [word for word in needed[pin["direction"]] if pin["antenna"].get(word, 0.0) <= 0.0]
+        for word in missing:
+            misses.append(f"{name}: {pin['direction'].lower()} pin without {word}")
+        carried += not missing
     for name, pin in sorted(pins.items()):
         if pin["use"] in ("POWER", "GROUND"):
             wrong = {layer for layer, _ in pin["shapes"]} - {supply_layer}
@@ -415,6 +436,7 @@ def check_lef(path, die, edges, pin_layer, supply_layer, chip_layer, ports):
                 misses.append(f"{name}: supply shapes on {' '.join(sorted(wrong)) or 'no layer'}, "
                               f"expected {supply_layer}")
     print("  signal pins: " + ", ".join(f"{count} on the {edge} edge" for edge, count in counts.items()))
+    print(f"  antenna data: {carried} of {len(signals)} signal pins carry their gate or diffusion area")
     return misses
 
 

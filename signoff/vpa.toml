@@ -128,3 +128,11 @@ needs = ["build/flow/final/vpa.odb"]
 build = "python3 tests/faults/damage_view.py pin build/handoff/vpa.lef in_valid 20"
 command = "make -o build/flow/final/vpa.odb view-check"
 says = "MISS abstract: in_valid: shape on Metal3"
+
+# Abstract without the antenna data of one input, seen by the view check
+[[fault]]
+name = "abstract_antenna_removed"
+needs = ["build/flow/final/vpa.odb"]
+build = "python3 tests/faults/damage_view.py antenna build/handoff/vpa.lef in_valid"
+command = "make -o build/flow/final/vpa.odb view-check"
+says = "MISS abstract: in_valid: input pin without ANTENNAGATEAREA"

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-# deliberate test bug: move one setup arc of a timing view, or one pin of the abstract
+# deliberate test bug: move one setup arc of a timing view or one pin of the abstract, or strip a pin's antenna data
 
 import re
 import sys
 
-kind, path, name, amount = sys.argv[1], sys.argv[2], sys.argv[3], float(sys.argv[4])
+kind, path, name = sys.argv[1], sys.argv[2], sys.argv[3]
+amount = float(sys.argv[4]) if len(sys.argv) > 4 else 0.0
 with open(path) as handle:
     text = handle.read()
 
@@ -29,9 +30,21 @@ elif kind == "pin":
         return "RECT  %g %g %g %g ;" % (x0 + amount, y0, x1 + amount, y1)
     damaged = re.sub(r"RECT\s+([-\d.\s]+?)\s*;", shift, pin.group(0))
     text = text.replace(pin.group(0), damaged, 1)
+elif kind == "antenna":
+    # Drop the pin's antenna lines, as an abstract writer without antenna data would
+    pin = re.search(r"\n  PIN %s\n.*?\n  END %s\n" % (re.escape(name), re.escape(name)), text, re.S)
+    if not pin:
+        sys.exit("no pin %s in %s" % (name, path))
+    damaged = re.sub(r"\n *ANTENNA[^\n]*", "", pin.group(0))
+    if damaged == pin.group(0):
+        sys.exit("pin %s has no antenna data in %s" % (name, path))
+    text = text.replace(pin.group(0), damaged, 1)
 else:
     sys.exit("unknown damage %s" % kind)
 
 with open(path, "w") as handle:
     handle.write(text)
-print("%s of %s moved by %g in %s" % (kind, name, amount, path))
+if kind == "antenna":
+    print("antenna data of %s removed in %s" % (name, path))
+else:
+    print("%s of %s moved by %g in %s" % (kind, name, amount, path))
