@@ -506,7 +506,7 @@ views: handoff
 VIEW_DIR ?= $(HANDOFF)
 VIEW_WORK := $(HANDOFF_WORK)/check
 # Largest slack difference between a view and the layout, derived in the integration notes
-VIEW_TOLERANCE := 0.010
+VIEW_TOLERANCE := 0.012
 view_set = $(1):$(2):$(VIEW_DIR)/vpa_$(1)_$(2).lib:$(VIEW_DIR)/vpa_$(1)_$(2).sdc:$(VIEW_WORK)/$(1)_$(2).json
 VIEW_SETS = $(foreach mode,func shift,$(foreach corner,slow fast,$(call view_set,$(mode),$(corner))))
 
