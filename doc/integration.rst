@@ -132,7 +132,9 @@ have the bound path and the arc. The clock pin's insertion arcs are not
 compared.
 
 The abstract must have the die's size, no shape on TopMetal2, the supply
-pins on TopMetal1 alone, and every signal pin on Metal3 at its edge:
+pins on TopMetal1 alone, every signal pin on Metal3 at its edge, and the
+antenna data of every signal pin (``ANTENNAGATEAREA`` on an input,
+``ANTENNADIFFAREA`` on an output):
 
 =====  ==================================================================
 Edge   Pins
@@ -143,7 +145,7 @@ west   ``clk``, ``rst_n``, ``in_valid``, ``in_data[127:0]``, ``in_last``,
 east   ``out_valid``, ``out_data[127:0]``, ``out_ready``
 =====  ==================================================================
 
-The tolerance on each slack difference is 10 ps. It was derived from
+The tolerance on each slack difference is 12 ps. It was derived from
 these sources of difference, measured on the layout of runs ``signoff-3``
 and ``signoff-5``:
 
@@ -155,29 +157,28 @@ and ``signoff-5``:
   Both gave the same port slacks.
 - The model itself lost up to 9.6 ps at the slow corner and 4.0 ps at the
   fast corner on clock-to-output at table points with 180 fF, always at
-  ``out_data[85]``, whose port is driven by a ``sg13g2_buf_1`` with a 1.1 ns
-  slew. Other outputs lost up to 6.3 ps.
-- With the port driver of the SDC (``sg13g2_buf_4``) the clock slew at
-  ``clk`` is 0.23 ns, between the table points 0.174 and 0.329 ns, the data
-  slews lie between 0.019 and 0.038 ns, and 10 fF lies between the first two
-  load points. The tables are interpolated linearly there, and the largest
-  difference was 6.9 ps (slow) and 4.0 ps (fast).
+  ``out_data[85]``, whose port was driven by a ``sg13g2_buf_1`` with a
+  1.1 ns slew. Other outputs lost up to 6.3 ps.
+- With the port driver of the SDC (``sg13g2_buf_4``) the data slews lie
+  between 0.019 and 0.038 ns, and 10 fF lies between the first two load
+  points. The tables are interpolated linearly there.
 
-The largest difference at the SDC's own environment, 6.9 ps, plus the 2 ps
-of rounding stays under 10 ps, as does the model's 9.6 ps at 18 times the
-load. Any error of a view larger than 10 ps, a fifth of the hold
-uncertainty, fails the check. ``make view-check`` gave these results on
-that layout:
+The model's largest error, 9.6 ps, plus the 2 ps of rounding gives the
+12 ps. A first tolerance of 10 ps, taken from the 6.9 ps seen at the SDC's
+own environment on that layout, did not hold on the layout of run
+``signoff-6``, where ``out_data[83]`` differed by 9.0 ps on its early
+clock-to-output. Any error of a view larger than 12 ps, a quarter of the
+hold uncertainty, fails the check. ``make view-check`` gave these results:
 
-=====  ======  =====================  =====================  ==================
-Mode   Corner  Input arcs, setup and  Output arcs, late and  Largest difference
-               hold each              early each
-=====  ======  =====================  =====================  ==================
-func   slow    278                    232                    6.9 ps
-func   fast    278                    232                    4.0 ps
-shift  slow    280                    232                    6.9 ps
-shift  fast    280                    232                    4.0 ps
-=====  ======  =====================  =====================  ==================
+=====  ======  =====================  =====================  ===============  ===============
+Mode   Corner  Input arcs, setup and  Output arcs, late and  Largest,         Largest,
+               hold each              early each             ``signoff-5``    ``signoff-6``
+=====  ======  =====================  =====================  ===============  ===============
+func   slow    278                    232                    6.9 ps           9.0 ps
+func   fast    278                    232                    4.0 ps           3.5 ps
+shift  slow    280                    232                    6.9 ps           9.0 ps
+shift  fast    280                    232                    4.0 ps           3.5 ps
+=====  ======  =====================  =====================  ===============  ===============
 
 The check was seen to fail on damaged views. With one setup arc of
 ``in_valid`` in the slow functional view moved by 50 ps, it printed
@@ -185,18 +186,115 @@ The check was seen to fail on damaged views. With one setup arc of
 2.1160 ns, difference -0.0463 ns``. With the ``in_valid`` pin of the
 abstract moved 20 um off the west edge, it printed ``MISS abstract:
 in_valid: shape on Metal3 at (20.0, 636.62) to (20.72, 636.82), expected
-Metal3 on the west edge``. Both damages stand in ``signoff/vpa.toml`` as
-faults (``tests/faults/damage_view.py``), so every sign-off run repeats them.
+Metal3 on the west edge``. With the antenna lines of ``in_valid`` and
+``out_data[5]`` taken out of the abstract, it printed ``MISS abstract:
+in_valid: input pin without ANTENNAGATEAREA`` and ``MISS abstract:
+out_data[5]: output pin without ANTENNADIFFAREA``. The three damages of
+``in_valid`` stand in ``signoff/vpa.toml`` as faults
+(``tests/faults/damage_view.py``), so every sign-off run repeats them.
+
+Edges and abstract
+------------------
+
+Every signal pin is a Metal3 rectangle, 0.2 um wide and 0.72 um deep, that
+touches the west or the east edge (table under View check). From north to
+south the west edge carries, for chains 0 to 3, ``scan_in[k]`` and
+``scan_out[k]`` followed by 16 bits of ``in_data`` from bit 127 down, then
+``in_valid``, ``in_last``, ``in_ready``, ``clk``, ``rst_n``, ``test_mode``
+and ``scan_en``, then chains 4 to 7 in the same way down to ``in_data[0]``,
+at a pitch of about 8.06 um. The east edge carries ``out_data[127:64]``,
+``out_valid``, ``out_ready`` and ``out_data[63:0]`` at about 9.36 um. The
+abstract gives each position. No signal pin is on the north or south edge,
+which only the supply straps reach.
+
+The abstract blocks Metal1 to TopMetal1 over the whole die, so your router
+reaches the block only at its pins and crosses it only on TopMetal2. No
+further keep-out is needed around the block. Its own wires come close to
+the die's edge, so your wires must keep the kit's spacing to the blockage,
+as any router does. The nearest shapes of the block lie this far inside each
+edge, measured on the GDS of run ``signoff-6`` from the
+extent of each layer:
+
+=======================  ========  ========  ========  ========
+Layer                    West      East      South     North
+=======================  ========  ========  ========  ========
+NWell                    4.56 um   4.56 um   3.78 um   3.78 um
+Activ, GatPoly           4.80 um   4.80 um   3.63 um   3.63 um
+Metal1                   4.80 um   4.80 um   3.56 um   3.56 um
+Metal2                   0.86 um   4.22 um   3.64 um   3.64 um
+Metal3                   pins      pins      3.68 um   3.68 um
+Metal4                   0.38 um   1.82 um   3.64 um   3.64 um
+Metal5                   0.34 um   1.78 um   3.47 um   3.47 um
+TopMetal1                40.6 um   8.56 um   straps    straps
+=======================  ========  ========  ========  ========
+
+Your cells can therefore be placed against the block's edges.
+
+Antennas
+~~~~~~~~
+
+Every signal pin of the abstract carries the antenna data that your antenna
+check needs at the block's edge. Each of the 143 inputs has
+``ANTENNAGATEAREA`` (with ``ANTENNAMODEL OXIDE1``), the gate area of the
+cell inputs on its net, and each of the 138 outputs has
+``ANTENNADIFFAREA``, the diffusion of the cell that drives it. The layout
+tool writes them with the abstract. Inputs also carry the area of the
+block's own metal and cuts between the pin and those gates
+(``ANTENNAPARTIAL*``) and the ratios that it reaches (``ANTENNAMAX*CAR``),
+and outputs the area of their metal.
+
+The inputs carry no ``ANTENNADIFFAREA``, because no diode sits on their
+nets, so a wire of yours that ends on an input must meet the kit's ratio
+against the gate area given, or be repaired on your side. Sign-off judged
+only the nets inside the block (run ``signoff-6``: no net over a rule). A
+wire that crosses the edge is judged by your own check, with these values.
+
+Metal fill
+~~~~~~~~~~
+
+The block carries no metal fill, and its GDS has no shape on a fill
+datatype. The rows hold filler cells (``sg13g2_fill_1`` to
+``sg13g2_fill_8``), which are standard cells. Your chip's fill and density
+checks must therefore cover the block's area as well. The block was timed
+without fill, so fill that you place inside its outline adds capacitance
+that the views and the SPEF do not contain.
 
 Clock and reset
 ---------------
 
-``clk`` enters at the middle of the west edge. The block's tree is built
-from that pin, and the Liberty views carry its insertion delay. ``rst_n``
-is asynchronous and is synchronized inside the block, so it needs no
-timing from the chip beyond its maximum delay. After a reset of the block
-the frame-fetch DMA must restart on a packet boundary: a packet that was cut
-by the reset must be sent again from its header.
+``clk`` enters at the middle of the west edge, and the block's tree is built
+from that pin. The pin drives the tree's root buffer (``sg13g2_buf_16``)
+through its wire, and the views give its load as 0.034 pF at the slow corner
+and 0.037 pF at the fast corner (hand-off of run ``signoff-6``).
+
+The insertion delay depends on the slew at ``clk``. The table gives the
+views' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (rising
+edge, no derate) at the slew that the SDC's ``sg13g2_buf_4`` gives into that
+load, as the view check's timing found it. A timer that reads the views takes
+these arcs. The last two columns are the references of the port budgets
+(see Port timing): the mean register arrival that the hand-off SDC holds as
+``clock_arrival``, measured with the mode's SDC and its ``sg13g2_buf_4``
+driver, and the mean that sign-off measured on its own extraction.
+
+======  ========  =============  =============  ============  =============
+Corner  Slew at   View, minimum  View, maximum  Hand-off SDC  Sign-off mean
+        ``clk``                                 mean          (run
+                                                              ``signoff-6``)
+======  ========  =============  =============  ============  =============
+slow    0.074 ns  1.417 ns       1.570 ns       1.535 ns      1.637 ns
+typ     no view   no view        no view        no view       1.063 ns
+fast    0.033 ns  0.622 ns       0.732 ns       0.702 ns      0.730 ns
+======  ========  =============  =============  ============  =============
+
+The first four columns come from the hand-off of run ``signoff-6``.
+
+``rst_n`` is asynchronous and is synchronized inside the block, so it needs
+no timing from the chip beyond its ``set_max_delay`` bound (see Timing
+views). The interface specification, section Reset, gives the cycles at
+which the ports stop and start again. No port accepts a transfer while the
+block is in reset, and a reset drops every beat in flight. After a reset the
+frame-fetch DMA must restart on a packet boundary: a packet that was cut by
+the reset must be sent again from its header.
 
 Port timing
 -----------
@@ -208,10 +306,13 @@ west      2.9 ns, input and output  the frame-fetch DMA abuts the west edge
 east      3.6 ns, input and output  the entropy coder sits farther away
 ========  ========================  ==========================================
 
-Delays count from the mean clock arrival at the port registers. Each port is
-driven by a cell no stronger than ``sg13g2_buf_4`` and loaded with 10 fF.
-``out_ready`` is used directly by the east port register, so the entropy
-coder must meet the 3.6 ns output budget on it.
+Delays count from the mean clock arrival at the registers, which each
+hand-off SDC holds as ``clock_arrival`` (1.535 ns at the slow corner and
+0.702 ns at the fast corner, in both modes, hand-off of run
+``signoff-6``). Each port is driven by a cell no stronger than
+``sg13g2_buf_4`` and loaded with 10 fF. ``out_ready`` is used directly by
+the east port register, so the entropy coder must meet the 3.6 ns output
+budget on it.
 
 Latency for the entropy coder
 -----------------------------
@@ -227,17 +328,85 @@ figures.
 Power
 -----
 
-The block's supply pins (``VDD``, ``VSS``) are TopMetal1 straps running
-north-south. The chip's TopMetal2 straps are assumed to run east-west at a
-pitch of 150 um and to feed the block only where they cross its TopMetal1
-straps. The IR-drop analysis feeds the grid at those crossings, and the
-3% limit belongs to the block alone; the chip must budget its own drop on
-top. TopMetal2 is the chip's, and the block draws nothing on it.
+The block's supply pins are TopMetal1 straps that run north-south over the
+whole height of the die. Metal1 rails join them through via stacks, and
+Metal5 straps join the macros' supply pins. Positions count from the die's
+south-west corner.
+
+=====  =========  =====  ======  ===================================
+Pin    Layer      Width  Straps  Centres (x)
+=====  =========  =====  ======  ===================================
+VDD    TopMetal1  4 um   24      80.4 um + 75.6 um k, k = 0 to 23
+VSS    TopMetal1  4 um   24      42.6 um + 75.6 um k, k = 0 to 23
+=====  =========  =====  ======  ===================================
+
+The first VSS strap lies half a pitch (37.8 um) inside the core, whose west
+edge is 4.8 um from the die's, and each VDD strap 37.8 um east of a VSS
+strap. TopMetal2 is the chip's, and the block draws nothing on it.
+
+The IR-drop analysis assumes that your TopMetal2 straps run east-west at a
+pitch of 150 um, centred on the die's height, so that they cross the
+block's straps at y = 87.36 um + 150 um j (j = 0 to 7). That gives 192
+crossings on each net, 8 rows of 24 straps, and the analysis feeds the grid
+at exactly those points (``[power]`` in ``signoff/vpa.toml``). If your
+straps are farther apart or elsewhere, the drop below does not hold, and you
+must analyse it again with your own crossings.
+
+=====================  ================================================
+Figure                 Run ``signoff-6``
+=====================  ================================================
+workload power         66.8 mW, of which 37.5 mW in the macros and
+                       6.2 mW in the clock network
+corner and mode        typical (1.20 V, 25 C), ``func`` at 7.27 ns
+static IR drop, VDD    0.68 mV (0.057%)
+static IR drop, VSS    0.76 mV (0.064%)
+=====================  ================================================
+
+The power comes from the testbench's sustained workload run, whose activity
+sign-off reads from a simulation without cell delays, so glitch power is
+left out. The drop is static, with ideal sources at the crossings, against
+the specification's 3% (36 mV). That limit belongs to the block alone, and
+your own drop comes on top.
 
 Test
 ----
 
-Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]`` on the west
-edge, shifting at 25 MHz with ``scan_en`` and ``test_mode`` high.
+Eight scan chains run from ``scan_in[k]`` to ``scan_out[k]`` on the west
+edge. They shift at 25 MHz (the 40 ns clock of the ``shift`` mode) with
+``scan_en`` and ``test_mode`` high. Every flop of the block is on a chain,
+4,364 in all:
+
+========  =================
+Chains    Flops in each
+========  =================
+0 to 3    546
+4 to 7    545
+========  =================
+
+The lengths are those of the routed layout of run ``signoff-6``, whose
+chains were flushed from ``scan_in`` to ``scan_out`` (``make scan-check``).
 ``test_mode`` must stay high through a whole test, because it switches the
-reset synchronizer's bypass.
+reset synchronizer's bypass, and with it high ``rst_n`` drives the block
+reset directly. In the application you must hold ``scan_en`` and
+``test_mode`` low.
+
+Not checked
+-----------
+
+These were not checked for the block, and your checks at the chip must
+cover them:
+
+- The insides of the eight SRAM macros. DRC and LVS take the four kinds
+  as black boxes, because they are the kit's own macros, and do not check
+  inside them.
+- The density rules. Sign-off's DRC leaves them out (its report notes that
+  density was not checked), and the block carries no fill, so its density
+  can only be judged with your fill in place.
+- Antennas of wires that cross the block's edge, since they exist only in
+  the chip's layout (see Antennas).
+- Current density in the grid and the wires. Sign-off does not judge it,
+  and the flow does not check it.
+- The effect of your fill on the block's timing, for the reason given
+  under Metal fill.
+- The clock pin's insertion arcs, which the view check does not compare
+  with the layout.

@@ -172,10 +172,29 @@ Clocking and reset
 
 ``clk`` is the only clock: 7.27 ns in ``func`` and 40 ns in ``shift``. The
 uncertainty is 0.22 ns for setup and 0.05 ns for hold, with 5% OCV on cells
-and nets. The tree is built from the west edge. Clock gates
-(``sg13g2_slgcp_1``) serve each pipeline stage of each lane and motion unit
-and each register group with an enable, and ``scan_en`` is their test
-enable.
+and nets. Clock gates (``sg13g2_slgcp_1``) serve each pipeline stage of each
+lane and motion unit and each register group with an enable, and
+``scan_en`` is their test enable.
+
+The tree is built from the pin at the middle of the west edge and has
+4,364 registers, 71 clock gates and 8 macro clock pins as sinks. Its sizes
+follow from the cells' limits at the slow corner:
+
+- Every cell may drive 8 pins, so a leaf buffer serves at most 8 registers.
+  With 4,443 sinks that fixes four levels of buffers above the leaves.
+- A leaf ``sg13g2_buf_2`` with 8 register pins (22 fF) reaches the 0.13 ns
+  slew aim with about 14 fF of wire, some 80 um, so clusters are at most
+  80 um across, and a cluster with more wire takes a stronger leaf.
+- A clock gate reaches the same slew with only 18 fF, so every gate drives
+  one buffer, which feeds its leaves. A gated register therefore sits two
+  cells deeper than the top of the tree's gate level.
+- The root is the strongest buffer, ``sg13g2_buf_16``, because its wires
+  cross the memory wall to the array.
+
+The tree is balanced on wires priced by the extraction rules. The
+platform's layer values price long clock wires 15 to 20% above extraction,
+and a tree balanced on them arrived 0.15 ns early in the east once routed.
+The tree aims at a register spread of 0.12 ns at every corner.
 
 The tree is held to three budgets of its own, which ``make clock-report``
 checks on the routed design. Insertion delay stays under 2.5 ns at the slow

@@ -10,3 +10,8 @@ place-frozen,2026-12-20,9429086,place,0.790,0.000,,,,,frozen RTL; 39840 instance
 signoff-4,2026-12-20,e33fbe1,signoff,0.423,0.000,0.056,0,0,660157,make signoff FAIL: faults (scan netlist rebuilt on every call overwrote the planted cut); record 16 of 16; own checks 9 of 9
 signoff-5,2026-12-20,c229dd4,signoff,0.423,0.000,0.056,0,0,660157,make signoff: SIGNOFF PASS 31 passed incl. record; own checks 9 of 9; same layout as signoff-3
 place-strip-cap,2026-12-20,9429086,place,0.884,0.000,,,,,placement test with the rows north and south of the memory wall capped at 20% for global placement (not in the flow); 39826 instances; lane 0 and motion unit 0 move into the array; V5 +1.397
+release-bars,2026-12-20,e1279f5,signoff,0.423,0.000,0.056,0,0,660157,signoff --release on the layout of signoff-5: SIGNOFF PASS 31 passed; nothing fixed; pending empty
+tree-trials,2026-12-20,e1279f5,groute,,,,,,,ten clock-tree trials from the placement of signoff-5 to global route; register spread 0.078 to 0.161 ns on the tree and 0.109 to 0.401 ns at global route; see the clock-tree record
+route-3,2026-12-20,19f7e8b,route,0.546,0.000,0.092,0,0,648089,placement of signoff-5 with the tree on extraction-rule estimates and a buf_16 root; routed register spread 0.132 ns slow and 0.114 ns fast (flow extraction)
+signoff-trial,2026-12-20,c9b3bf7,signoff,0.775,0.000,0.063,0,0,636198,sign-off run alone on the layout with the new tree and strip cap: FAIL faults (hand-off of the old layout still in place) and record; all else passed
+signoff-6,2026-12-20,b419e23,signoff,0.775,0.000,0.063,0,0,636198,make signoff --record: SIGNOFF PASS 31 passed; own checks 10 of 10; register spread 0.145/0.115/0.101 ns slow/typ/fast; insertion 1.637 ns; 66.8 mW; IR 0.064%

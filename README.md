@@ -10,58 +10,66 @@ cycles; results, motion vectors and status leave on a 128-bit east stream.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of the passing sign-off run
-(`runs/2026-12-20-whole-signoff.rst`), drawn by `flow/layout_image.tcl` and
-reduced to 32 colours by `make final`.
+The picture is the routed layout of run `signoff-6`, drawn by
+`flow/layout_image.tcl` and reduced to 32 colours (`make doc/layout.png`).
 
-**Status: SIGNOFF PASS.** `make signoff` at commit `c229dd4` (run
-`signoff-5` in `runs/runs.csv`) gave `SIGNOFF PASS vpa: 31 passed; not
-applicable: frozen, rebuilt, levels` on the routed layout that the flow of
-commit `9429086` builds, and the project's nine own checks passed on the
-same layout.
+**Status: SIGNOFF PASS.** `make signoff SIGNOFF_FLAGS=--record` at commit
+`b419e23` (run `signoff-6` in `runs/runs.csv`) gave `SIGNOFF PASS vpa: 31
+passed; not applicable: frozen, levels, record` on the routed layout that
+the flow of commit `c9b3bf7` builds, and the project's ten own checks passed
+on the same layout.
 
 ## Targets and results
 
-Figures from the whole sign-off runs on that layout (runs `signoff-3` and
-`signoff-5` gave the same figures) unless the last column says otherwise.
+Figures from run `signoff-6` unless the last column says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, slow corner, OCV 5%, 0.22 ns uncertainty | 7.27 ns, slack at least 0 | +0.423 ns (func), +14.22 ns (shift) | sign-off |
-| Hold, every corner, 50 ps uncertainty | slack at least 0 | +0.056 ns (func, fast), +0.101 ns (shift, fast) | sign-off |
-| Cells | about 31,000; at most 62,000 | 33,882 synthesized, 43,957 placed | sign-off |
-| Outline | 1.5:1, long east-west | die 1,829.76 x 1,224.72 um, core 1,820.16 x 1,217.16 um | sign-off |
+| Setup, slow corner, OCV 5%, 0.22 ns uncertainty | 7.27 ns, slack at least 0 | +0.775 ns (func), +14.16 ns (shift) | sign-off |
+| Hold, every corner, 50 ps uncertainty | slack at least 0 | +0.063 ns (func, fast), +0.106 ns (shift, fast) | sign-off |
+| Cells | about 31,000; at most 62,000 | 33,882 synthesized, 42,226 placed | sign-off |
+| Outline | 1.5:1, long east-west; die area at most 2,241,000 um2 | die 1,829.76 x 1,224.72 um, core 1,820.16 x 1,217.16 um | sign-off |
 | Utilization at the floorplan | 52% | 52.0% | `make utilization` |
-| Utilization after routing | (grows with tree and repair) | 56.6% | sign-off |
-| Static IR drop, each rail | 3% | 0.094% (1.13 mV) at 69.9 mW | sign-off |
+| Utilization after routing | (grows with tree and repair) | 55.5% | sign-off |
+| Static IR drop, each rail | 3% | 0.064% (0.76 mV) at 66.8 mW | sign-off |
 | Vector latency | at most 9 cycles, the same for every operation | 5 cycles on every checked beat | bench, `make port-latency` |
 | Motion latency | at most 8 cycles | 4 register stages | `make port-latency` |
 | Throughput | at most 3,819 cycles a macroblock | 2,718 | bench `workload` |
-| Stage balance | every stage at least 55% (4.0 ns), at most the period | 5.12 to 6.41 ns after routing | `make stage-balance-final` |
+| Stage balance | every stage at least 55% (4.0 ns), at most the period | 4.72 to 6.25 ns after routing | `make stage-balance-final` |
 | Broadcast fan-out after routing | at most 32 sinks | 20 at worst | `make broadcast-fanout` |
-| Clock tree | own budgets: insertion under 2.5 ns, register spread 0.3 ns | 1.81 ns latency, 0.28 ns skew (sign-off) | sign-off, `make clock-report` |
+| Clock tree | own budgets: insertion under 2.5 ns, register spread 0.3 ns; aim 0.12 ns | 1.64 ns mean insertion; register spread 0.145, 0.115 and 0.101 ns at the slow, typical and fast corners | sign-off, `make clock-report` |
 | Scan | eight balanced chains, full scan | eight chains of 545 or 546 flops, all flushed | `make scan-check` |
 | Layers | signals on Metal1 to Metal5; grid on Metal5 and TopMetal1 | no signal above Metal5 | sign-off |
 | DRC, LVS, antennas | none | 0, clean, 0 | sign-off |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30 and 19 of 20 | sign-off |
+| Hand-off views | Liberty and LEF match the layout | within 9.0 ps of flat timing (tolerance 12 ps), abstract pins, size and antenna data checked | `make view-check` |
 
 ## Closed and open
 
 Closed: the specification and reference model, the RTL at full size (frozen,
 below), the testbench (twelve runs), coverage and mutants, the constraints
 of both modes, synthesis, floorplan, power grid, placement, scan, clock
-tree, routing, ECO and GDS, and the whole sign-off run.
+tree, routing, ECO and GDS, the whole sign-off run, the release bars
+(`runs/2026-12-20-release-bars.rst`), the clock-tree redesign and the hold
+margin (`runs/2026-12-20-clock-tree.rst`), the hand-off views with their
+check, and the integration notes.
 
 Open and unchecked, all with reasons in the run records:
 
-- Hold at the fast corner has only 56 ps of slack; the ECO stage ended at
-  38 ps in the flow's own timing, under its 50 ps aim.
+- The register spread misses the tree's 0.12 ns aim at the slow corner
+  (0.145 ns); it meets it at the typical and fast corners.
+- Hold at the fast corner has 63 ps of slack, set by an SRAM data input;
+  the flow's padding of SRAM inputs found nothing under its margin on this
+  layout, so it has not yet changed a layout.
 - The density rules are not run by the decks; the insides of the four SRAM
-  macros are black boxes to DRC and LVS.
+  masters (eight instances) are black boxes to DRC and LVS.
 - 30 of the 15,284 compare points of sign-off's RTL check rest on random
   simulation, not a proof, and equivalence is compared with `scan_en` low.
 - One control mutant survives (`vpa_motion_unit.sv`, a valid flag without
   its reset), which no port sequence shows; see the verification record.
+- The hand-off SDCs count port budgets from the mean clock arrival, while
+  sign-off counts from one register near it, so sign-off's port slacks are
+  smaller by up to 0.155 ns (integration notes, Hand-off constraints).
 
 `signoff/pending` is empty because nothing fails.
 
