@@ -163,3 +163,28 @@ and sign-off were not run with it, and the 20% value was not varied. The
 unit of an unnamed cell is inferred from its connections, so a cell that
 feeds several units counts for the one it feeds most. The map is not yet
 drawn by the global-route stage.
+
+Layout of run ``signoff-6``
+---------------------------
+
+With the strip cap in the flow (commit ``d8f3175``) and the new clock tree,
+``make units-image`` and ``make congestion-map`` were run again on the final
+layout of run ``signoff-6``: ``2026-12-20-units-signoff-6.png`` and
+``2026-12-20-router-congestion-signoff-6.png``. Lane 0 now lies in the
+array (x 1,050 to 1,550 um, y 200 to 400 um) with 146 of its 2,874 cells
+outside that area, and motion unit 0 at x 850 to 1,300 um. The rows north
+of the wall hold 413 sequencer cells at the capped density. The router's
+own congestion::
+
+    layer Metal2 vertical over 199 excess 218 worst 120% (18/15) at x 79.2 y 554.4
+    layer Metal3 horizontal over 413 excess 815 worst 135% (23/17) at x 871.2 y 590.4
+    layer Metal4 vertical over 82 excess 85 worst 111% (20/18) at x 79.2 y 561.6
+    layer Metal5 horizontal over 216 excess 279 worst 118% (20/17) at x 864.0 y 576.0
+    gcells by fuller direction: below 50% 5278, 50 to 80% 27280, 80 to 100% 8466, full 1605, over 551
+
+The worst gcells are now at the mouth of channel C, where the current
+rows leave the memory wall for the alignment logic, and at the west
+column beside it. Every gcell over its adjusted capacity still has free
+tracks, and the detailed route ended with no violation. ``make final``
+still draws the placement's RUDY map into the global-route folder, and the
+committed congestion pictures are the router's.
