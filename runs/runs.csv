@@ -15,3 +15,4 @@ tree-trials,2026-12-20,e1279f5,groute,,,,,,,ten clock-tree trials from the place
 route-3,2026-12-20,19f7e8b,route,0.546,0.000,0.092,0,0,648089,placement of signoff-5 with the tree on extraction-rule estimates and a buf_16 root; routed register spread 0.132 ns slow and 0.114 ns fast (flow extraction)
 signoff-trial,2026-12-20,c9b3bf7,signoff,0.775,0.000,0.063,0,0,636198,sign-off run alone on the layout with the new tree and strip cap: FAIL faults (hand-off of the old layout still in place) and record; all else passed
 signoff-6,2026-12-20,b419e23,signoff,0.775,0.000,0.063,0,0,636198,make signoff --record: SIGNOFF PASS 31 passed; own checks 10 of 10; register spread 0.145/0.115/0.101 ns slow/typ/fast; insertion 1.637 ns; 66.8 mW; IR 0.064%
+release-1.0,2026-12-20,4cb9a1a,signoff,0.775,0.000,0.063,0,0,636198,make signoff --release in a clean clone: SIGNOFF PASS 32 passed incl. rebuilt and record; own checks 10 of 10; layout equal to signoff-6; .ci/run 10 of 10 in 288 s

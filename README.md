@@ -13,15 +13,18 @@ cycles; results, motion vectors and status leave on a 128-bit east stream.
 The picture is the routed layout of run `signoff-6`, drawn by
 `flow/layout_image.tcl` and reduced to 32 colours (`make doc/layout.png`).
 
-**Status: SIGNOFF PASS.** `make signoff SIGNOFF_FLAGS=--record` at commit
-`b419e23` (run `signoff-6` in `runs/runs.csv`) gave `SIGNOFF PASS vpa: 31
-passed; not applicable: frozen, levels, record` on the routed layout that
-the flow of commit `c9b3bf7` builds, and the project's ten own checks passed
-on the same layout.
+**Status: SIGNOFF PASS, release 1.0.** `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone of commit `4cb9a1a` (run
+`release-1.0` in `runs/runs.csv`) built the layout from the RTL and gave
+`SIGNOFF PASS vpa: 32 passed; not applicable: frozen, levels`, and the
+project's ten own checks passed on the same layout. The layout is byte for
+byte that of run `signoff-6` (`make signoff SIGNOFF_FLAGS=--record` at
+commit `b419e23`).
 
 ## Targets and results
 
-Figures from run `signoff-6` unless the last column says otherwise.
+Figures from run `release-1.0`, which equal those of run `signoff-6`,
+unless the last column says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -72,6 +75,17 @@ Open and unchecked, all with reasons in the run records:
   smaller by up to 0.155 ns (integration notes, Hand-off constraints).
 
 `signoff/pending` is empty because nothing fails.
+
+## Release 1.0
+
+Release 1.0 is commit `4cb9a1a`, tagged `v1.0`; the record is
+`runs/2026-12-20-release-1.0.rst`. Its views for chip integration are
+committed under `views/`: the LEF abstract, Liberty views of `func` and
+`shift` at the slow and fast corners, and the port-latency report.
+`make handoff` rebuilds them with the GDS, the netlist, the SPEF of each
+corner and one SDC for each mode and corner, and sign-off checks that the
+committed views equal the rebuilt ones. `doc/integration.rst` tells the chip
+team how to use them. What stays open is listed under Closed and open above.
 
 ## RTL freeze
 
