@@ -148,6 +148,13 @@ between the branches that the placement gives: the west port's registers
 stand in a column 90 um wide and 1,100 um tall, while lane registers sit in
 compact groups, so their leaves carry different lengths of wire.
 
+Two more trials on the placement of run ``signoff-6``, routed and timed by
+the flow's extraction, tried to make the wire-heavy branches less sensitive
+to wire: a non-default rule (double width and spacing) on every clock net
+above the leaves gave 0.140 ns at the slow corner, and clock routing kept
+to Metal4 and Metal5 gave 0.158 ns with 0.22 ns more insertion, against
+0.128 ns for the flow as committed. Neither was kept.
+
 The depth is set by the fanout limit of 8. 4,443 sinks need four levels
 above the leaves, and a clock gate, which reaches 0.13 ns of slew with only
 18 fF, needs a buffer of its own before its leaves. With the root and the

@@ -16,3 +16,4 @@ route-3,2026-12-20,19f7e8b,route,0.546,0.000,0.092,0,0,648089,placement of signo
 signoff-trial,2026-12-20,c9b3bf7,signoff,0.775,0.000,0.063,0,0,636198,sign-off run alone on the layout with the new tree and strip cap: FAIL faults (hand-off of the old layout still in place) and record; all else passed
 signoff-6,2026-12-20,b419e23,signoff,0.775,0.000,0.063,0,0,636198,make signoff --record: SIGNOFF PASS 31 passed; own checks 10 of 10; register spread 0.145/0.115/0.101 ns slow/typ/fast; insertion 1.637 ns; 66.8 mW; IR 0.064%
 release-1.0,2026-12-20,4cb9a1a,signoff,0.775,0.000,0.063,0,0,636198,make signoff --release in a clean clone: SIGNOFF PASS 32 passed incl. rebuilt and record; own checks 10 of 10; layout equal to signoff-6; .ci/run 10 of 10 in 288 s
+tree-trials-2,2026-12-20,42c22c5,route,0.812,0.000,0.079,0,,,two routed clock-tree trials on the placement of signoff-6: non-default rule on all clock levels 0.140 ns and clock on Metal4-Metal5 0.158 ns register spread at slow (flow extraction) against 0.128 ns; neither kept
