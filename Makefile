@@ -381,7 +381,7 @@ FINAL_ENV := INPUT_DB=$(ECO)/vpa.odb SDC=constraints/func.sdc REPORTS=$(FINAL) \
 CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 STREAM_ENV := KLAYOUT_TECH=$(PLATFORM_DIR)/sg13g2.lyt CELL_GDS="$(CELL_GDS)"
 
-final: $(FINAL)/vpa.gds $(FINAL)/vpa.png $(GROUTE)/congestion.png
+final: $(FINAL)/vpa.gds $(FINAL)/vpa.png congestion-map
 
 $(FINAL)/inputs.sig: $(ECO)/vpa.odb $(LAYOUT_SCRIPTS) flow/finish.tcl constraints/func.sdc $(KIT_FILES) $(FAST_LIBS) \
     $(RCX_RULES) FORCE
@@ -403,6 +403,7 @@ $(FINAL)/vpa.png: $(FINAL)/vpa.def flow/layout_image.tcl
 	@echo "layout picture"
 	@DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/layout_image.tcl > $(FINAL)/image.log 2>&1
 
+# Placement's wire demand (RUDY), the congestion picture of the earlier records
 $(GROUTE)/congestion.png: $(GROUTE)/vpa.def flow/congestion_image.tcl
 	@echo "congestion picture"
 	@DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen \

@@ -186,5 +186,5 @@ The worst gcells are now at the mouth of channel C, where the current
 rows leave the memory wall for the alignment logic, and at the west
 column beside it. Every gcell over its adjusted capacity still has free
 tracks, and the detailed route ended with no violation. ``make final``
-still draws the placement's RUDY map into the global-route folder, and the
-committed congestion pictures are the router's.
+now draws this map of the router's congestion instead of the placement's
+RUDY map.
