@@ -348,15 +348,15 @@ the ``SAD`` (clear first, emit last, window field 32 w0, current field c0) and
 East stream beats
 -----------------
 
-============  =========================================================
-Bits          Field
-============  =========================================================
-``[127:124]`` type: 1 vector, 2 motion, 3 status
-``[123:120]`` 0
-``[119:112]`` tag (generator T of the command that sent the beat)
-``[111:96]``  0
-``[95:0]``    payload by type
-============  =========================================================
+=============  =========================================================
+Bits           Field
+=============  =========================================================
+``[127:124]``  type: 1 vector, 2 motion, 3 status
+``[123:120]``  0
+``[119:112]``  tag (generator T of the command that sent the beat)
+``[111:96]``   0
+``[95:0]``     payload by type
+=============  =========================================================
 
 Vector payload: lane e's result in ``[16e+15:16e]``, an unsigned 8-bit
 result zero-extended. Bits above lane 2L-1 are 0.
