@@ -316,7 +316,7 @@ Motion search
 
 Each ``SAD`` is one row for two candidates. Unit u (0 or 1) takes candidate
 column c_u = dx + u, and pixel k (0 to 15) of its window row is byte (c_u +
-k) mod 32 of the row. The row's cost is the sum of |w_k - p_k| over the 16
+k) mod 32 of the row. The row's cost is the sum of abs(w_k - p_k) over the 16
 pixels, with p_k pixel k of current row C, both unsigned. Each unit adds its
 row cost into its 16-bit candidate cost, which starts from 0 when the
 clear condition holds. A candidate's label is the row W[12:5] and column
