@@ -402,6 +402,8 @@ cover them:
 - The density rules. Sign-off's DRC leaves them out (its report notes that
   density was not checked), and the block carries no fill, so its density
   can only be judged with your fill in place.
+- The kit's extra DRC rules, which sign-off leaves out of a release of
+  over 10,000 cells (run ``release-1.0``).
 - Antennas of wires that cross the block's edge, since they exist only in
   the chip's layout (see Antennas).
 - Current density in the grid and the wires. Sign-off does not judge it,
