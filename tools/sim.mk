@@ -1,9 +1,11 @@
 # Simulation checks
 
 POPPY ?= poppy
-SCAN_WORK := build/verif/scan
+SCAN_WORK ?= build/verif/scan
 SCAN_DEF ?= $(PLACE)/vpa.def
-FOUR_STATE_WORK := build/verif/four_state
+SCAN_CHAINS ?= $(PLACE)/scan_chains.rpt
+FOUR_STATE_WORK ?= build/verif/four_state
+FOUR_STATE_RTL ?=
 
 .PHONY: scan-check four-state
 
@@ -18,10 +20,10 @@ $(SCAN_NETLIST): $(SCAN_DEF) scripts/scan_netlist.tcl
 
 # Flush every chain with the kit's cell models, from unknown state and without timing
 scan-check: $(SCAN_NETLIST)
-	@python3 scripts/scan_shift.py --netlist $< --chains $(PLACE)/scan_chains.rpt --work $(SCAN_WORK) \
+	@python3 scripts/scan_shift.py --netlist $< --chains $(SCAN_CHAINS) --work $(SCAN_WORK) \
 	    --simulator '$(POPPY) sim -f {files} --top {top} -nospecify --threads $(THREADS) {plusargs}'
 
 # Reset of the RTL from unknown state
 four-state:
-	@python3 scripts/four_state.py --work $(FOUR_STATE_WORK) \
+	@python3 scripts/four_state.py --work $(FOUR_STATE_WORK) $(if $(FOUR_STATE_RTL),--rtl $(FOUR_STATE_RTL)) \
 	    --simulator '$(POPPY) sim -f {files} --top {top} --threads $(THREADS)'
