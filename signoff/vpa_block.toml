@@ -1,0 +1,73 @@
+# vpa sign-off settings shared by the released layout and its ECOs
+
+# Workload power and IR drop, fed only where the chip's TopMetal2 straps (east-west, 150 um pitch)
+# are assumed to cross the block's TopMetal1 straps: VDD straps at x = 80.4 + 75.6 k, VSS straps at
+# x = 42.6 + 75.6 k, crossings at y = 87.36 + 150 j, centred on the die's height
+[power]
+mode = "func"
+sources.VDD = [
+    ["TopMetal1", 80.4, 87.36], ["TopMetal1", 156.0, 87.36], ["TopMetal1", 231.6, 87.36], ["TopMetal1", 307.2, 87.36], ["TopMetal1", 382.8, 87.36], ["TopMetal1", 458.4, 87.36], ["TopMetal1", 534.0, 87.36], ["TopMetal1", 609.6, 87.36], ["TopMetal1", 685.2, 87.36], ["TopMetal1", 760.8, 87.36], ["TopMetal1", 836.4, 87.36], ["TopMetal1", 912.0, 87.36], ["TopMetal1", 987.6, 87.36], ["TopMetal1", 1063.2, 87.36], ["TopMetal1", 1138.8, 87.36], ["TopMetal1", 1214.4, 87.36], ["TopMetal1", 1290.0, 87.36], ["TopMetal1", 1365.6, 87.36], ["TopMetal1", 1441.2, 87.36], ["TopMetal1", 1516.8, 87.36], ["TopMetal1", 1592.4, 87.36], ["TopMetal1", 1668.0, 87.36], ["TopMetal1", 1743.6, 87.36], ["TopMetal1", 1819.2, 87.36],
+    ["TopMetal1", 80.4, 237.36], ["TopMetal1", 156.0, 237.36], ["TopMetal1", 231.6, 237.36], ["TopMetal1", 307.2, 237.36], ["TopMetal1", 382.8, 237.36], ["TopMetal1", 458.4, 237.36], ["TopMetal1", 534.0, 237.36], ["TopMetal1", 609.6, 237.36], ["TopMetal1", 685.2, 237.36], ["TopMetal1", 760.8, 237.36], ["TopMetal1", 836.4, 237.36], ["TopMetal1", 912.0, 237.36], ["TopMetal1", 987.6, 237.36], ["TopMetal1", 1063.2, 237.36], ["TopMetal1", 1138.8, 237.36], ["TopMetal1", 1214.4, 237.36], ["TopMetal1", 1290.0, 237.36], ["TopMetal1", 1365.6, 237.36], ["TopMetal1", 1441.2, 237.36], ["TopMetal1", 1516.8, 237.36], ["TopMetal1", 1592.4, 237.36], ["TopMetal1", 1668.0, 237.36], ["TopMetal1", 1743.6, 237.36], ["TopMetal1", 1819.2, 237.36],
+    ["TopMetal1", 80.4, 387.36], ["TopMetal1", 156.0, 387.36], ["TopMetal1", 231.6, 387.36], ["TopMetal1", 307.2, 387.36], ["TopMetal1", 382.8, 387.36], ["TopMetal1", 458.4, 387.36], ["TopMetal1", 534.0, 387.36], ["TopMetal1", 609.6, 387.36], ["TopMetal1", 685.2, 387.36], ["TopMetal1", 760.8, 387.36], ["TopMetal1", 836.4, 387.36], ["TopMetal1", 912.0, 387.36], ["TopMetal1", 987.6, 387.36], ["TopMetal1", 1063.2, 387.36], ["TopMetal1", 1138.8, 387.36], ["TopMetal1", 1214.4, 387.36], ["TopMetal1", 1290.0, 387.36], ["TopMetal1", 1365.6, 387.36], ["TopMetal1", 1441.2, 387.36], ["TopMetal1", 1516.8, 387.36], ["TopMetal1", 1592.4, 387.36], ["TopMetal1", 1668.0, 387.36], ["TopMetal1", 1743.6, 387.36], ["TopMetal1", 1819.2, 387.36],
+    ["TopMetal1", 80.4, 537.36], ["TopMetal1", 156.0, 537.36], ["TopMetal1", 231.6, 537.36], ["TopMetal1", 307.2, 537.36], ["TopMetal1", 382.8, 537.36], ["TopMetal1", 458.4, 537.36], ["TopMetal1", 534.0, 537.36], ["TopMetal1", 609.6, 537.36], ["TopMetal1", 685.2, 537.36], ["TopMetal1", 760.8, 537.36], ["TopMetal1", 836.4, 537.36], ["TopMetal1", 912.0, 537.36], ["TopMetal1", 987.6, 537.36], ["TopMetal1", 1063.2, 537.36], ["TopMetal1", 1138.8, 537.36], ["TopMetal1", 1214.4, 537.36], ["TopMetal1", 1290.0, 537.36], ["TopMetal1", 1365.6, 537.36], ["TopMetal1", 1441.2, 537.36], ["TopMetal1", 1516.8, 537.36], ["TopMetal1", 1592.4, 537.36], ["TopMetal1", 1668.0, 537.36], ["TopMetal1", 1743.6, 537.36], ["TopMetal1", 1819.2, 537.36],
+    ["TopMetal1", 80.4, 687.36], ["TopMetal1", 156.0, 687.36], ["TopMetal1", 231.6, 687.36], ["TopMetal1", 307.2, 687.36], ["TopMetal1", 382.8, 687.36], ["TopMetal1", 458.4, 687.36], ["TopMetal1", 534.0, 687.36], ["TopMetal1", 609.6, 687.36], ["TopMetal1", 685.2, 687.36], ["TopMetal1", 760.8, 687.36], ["TopMetal1", 836.4, 687.36], ["TopMetal1", 912.0, 687.36], ["TopMetal1", 987.6, 687.36], ["TopMetal1", 1063.2, 687.36], ["TopMetal1", 1138.8, 687.36], ["TopMetal1", 1214.4, 687.36], ["TopMetal1", 1290.0, 687.36], ["TopMetal1", 1365.6, 687.36], ["TopMetal1", 1441.2, 687.36], ["TopMetal1", 1516.8, 687.36], ["TopMetal1", 1592.4, 687.36], ["TopMetal1", 1668.0, 687.36], ["TopMetal1", 1743.6, 687.36], ["TopMetal1", 1819.2, 687.36],
+    ["TopMetal1", 80.4, 837.36], ["TopMetal1", 156.0, 837.36], ["TopMetal1", 231.6, 837.36], ["TopMetal1", 307.2, 837.36], ["TopMetal1", 382.8, 837.36], ["TopMetal1", 458.4, 837.36], ["TopMetal1", 534.0, 837.36], ["TopMetal1", 609.6, 837.36], ["TopMetal1", 685.2, 837.36], ["TopMetal1", 760.8, 837.36], ["TopMetal1", 836.4, 837.36], ["TopMetal1", 912.0, 837.36], ["TopMetal1", 987.6, 837.36], ["TopMetal1", 1063.2, 837.36], ["TopMetal1", 1138.8, 837.36], ["TopMetal1", 1214.4, 837.36], ["TopMetal1", 1290.0, 837.36], ["TopMetal1", 1365.6, 837.36], ["TopMetal1", 1441.2, 837.36], ["TopMetal1", 1516.8, 837.36], ["TopMetal1", 1592.4, 837.36], ["TopMetal1", 1668.0, 837.36], ["TopMetal1", 1743.6, 837.36], ["TopMetal1", 1819.2, 837.36],
+    ["TopMetal1", 80.4, 987.36], ["TopMetal1", 156.0, 987.36], ["TopMetal1", 231.6, 987.36], ["TopMetal1", 307.2, 987.36], ["TopMetal1", 382.8, 987.36], ["TopMetal1", 458.4, 987.36], ["TopMetal1", 534.0, 987.36], ["TopMetal1", 609.6, 987.36], ["TopMetal1", 685.2, 987.36], ["TopMetal1", 760.8, 987.36], ["TopMetal1", 836.4, 987.36], ["TopMetal1", 912.0, 987.36], ["TopMetal1", 987.6, 987.36], ["TopMetal1", 1063.2, 987.36], ["TopMetal1", 1138.8, 987.36], ["TopMetal1", 1214.4, 987.36], ["TopMetal1", 1290.0, 987.36], ["TopMetal1", 1365.6, 987.36], ["TopMetal1", 1441.2, 987.36], ["TopMetal1", 1516.8, 987.36], ["TopMetal1", 1592.4, 987.36], ["TopMetal1", 1668.0, 987.36], ["TopMetal1", 1743.6, 987.36], ["TopMetal1", 1819.2, 987.36],
+    ["TopMetal1", 80.4, 1137.36], ["TopMetal1", 156.0, 1137.36], ["TopMetal1", 231.6, 1137.36], ["TopMetal1", 307.2, 1137.36], ["TopMetal1", 382.8, 1137.36], ["TopMetal1", 458.4, 1137.36], ["TopMetal1", 534.0, 1137.36], ["TopMetal1", 609.6, 1137.36], ["TopMetal1", 685.2, 1137.36], ["TopMetal1", 760.8, 1137.36], ["TopMetal1", 836.4, 1137.36], ["TopMetal1", 912.0, 1137.36], ["TopMetal1", 987.6, 1137.36], ["TopMetal1", 1063.2, 1137.36], ["TopMetal1", 1138.8, 1137.36], ["TopMetal1", 1214.4, 1137.36], ["TopMetal1", 1290.0, 1137.36], ["TopMetal1", 1365.6, 1137.36], ["TopMetal1", 1441.2, 1137.36], ["TopMetal1", 1516.8, 1137.36], ["TopMetal1", 1592.4, 1137.36], ["TopMetal1", 1668.0, 1137.36], ["TopMetal1", 1743.6, 1137.36], ["TopMetal1", 1819.2, 1137.36],
+]
+sources.VSS = [
+    ["TopMetal1", 42.6, 87.36], ["TopMetal1", 118.2, 87.36], ["TopMetal1", 193.8, 87.36], ["TopMetal1", 269.4, 87.36], ["TopMetal1", 345.0, 87.36], ["TopMetal1", 420.6, 87.36], ["TopMetal1", 496.2, 87.36], ["TopMetal1", 571.8, 87.36], ["TopMetal1", 647.4, 87.36], ["TopMetal1", 723.0, 87.36], ["TopMetal1", 798.6, 87.36], ["TopMetal1", 874.2, 87.36], ["TopMetal1", 949.8, 87.36], ["TopMetal1", 1025.4, 87.36], ["TopMetal1", 1101.0, 87.36], ["TopMetal1", 1176.6, 87.36], ["TopMetal1", 1252.2, 87.36], ["TopMetal1", 1327.8, 87.36], ["TopMetal1", 1403.4, 87.36], ["TopMetal1", 1479.0, 87.36], ["TopMetal1", 1554.6, 87.36], ["TopMetal1", 1630.2, 87.36], ["TopMetal1", 1705.8, 87.36], ["TopMetal1", 1781.4, 87.36],
+    ["TopMetal1", 42.6, 237.36], ["TopMetal1", 118.2, 237.36], ["TopMetal1", 193.8, 237.36], ["TopMetal1", 269.4, 237.36], ["TopMetal1", 345.0, 237.36], ["TopMetal1", 420.6, 237.36], ["TopMetal1", 496.2, 237.36], ["TopMetal1", 571.8, 237.36], ["TopMetal1", 647.4, 237.36], ["TopMetal1", 723.0, 237.36], ["TopMetal1", 798.6, 237.36], ["TopMetal1", 874.2, 237.36], ["TopMetal1", 949.8, 237.36], ["TopMetal1", 1025.4, 237.36], ["TopMetal1", 1101.0, 237.36], ["TopMetal1", 1176.6, 237.36], ["TopMetal1", 1252.2, 237.36], ["TopMetal1", 1327.8, 237.36], ["TopMetal1", 1403.4, 237.36], ["TopMetal1", 1479.0, 237.36], ["TopMetal1", 1554.6, 237.36], ["TopMetal1", 1630.2, 237.36], ["TopMetal1", 1705.8, 237.36], ["TopMetal1", 1781.4, 237.36],
+    ["TopMetal1", 42.6, 387.36], ["TopMetal1", 118.2, 387.36], ["TopMetal1", 193.8, 387.36], ["TopMetal1", 269.4, 387.36], ["TopMetal1", 345.0, 387.36], ["TopMetal1", 420.6, 387.36], ["TopMetal1", 496.2, 387.36], ["TopMetal1", 571.8, 387.36], ["TopMetal1", 647.4, 387.36], ["TopMetal1", 723.0, 387.36], ["TopMetal1", 798.6, 387.36], ["TopMetal1", 874.2, 387.36], ["TopMetal1", 949.8, 387.36], ["TopMetal1", 1025.4, 387.36], ["TopMetal1", 1101.0, 387.36], ["TopMetal1", 1176.6, 387.36], ["TopMetal1", 1252.2, 387.36], ["TopMetal1", 1327.8, 387.36], ["TopMetal1", 1403.4, 387.36], ["TopMetal1", 1479.0, 387.36], ["TopMetal1", 1554.6, 387.36], ["TopMetal1", 1630.2, 387.36], ["TopMetal1", 1705.8, 387.36], ["TopMetal1", 1781.4, 387.36],
+    ["TopMetal1", 42.6, 537.36], ["TopMetal1", 118.2, 537.36], ["TopMetal1", 193.8, 537.36], ["TopMetal1", 269.4, 537.36], ["TopMetal1", 345.0, 537.36], ["TopMetal1", 420.6, 537.36], ["TopMetal1", 496.2, 537.36], ["TopMetal1", 571.8, 537.36], ["TopMetal1", 647.4, 537.36], ["TopMetal1", 723.0, 537.36], ["TopMetal1", 798.6, 537.36], ["TopMetal1", 874.2, 537.36], ["TopMetal1", 949.8, 537.36], ["TopMetal1", 1025.4, 537.36], ["TopMetal1", 1101.0, 537.36], ["TopMetal1", 1176.6, 537.36], ["TopMetal1", 1252.2, 537.36], ["TopMetal1", 1327.8, 537.36], ["TopMetal1", 1403.4, 537.36], ["TopMetal1", 1479.0, 537.36], ["TopMetal1", 1554.6, 537.36], ["TopMetal1", 1630.2, 537.36], ["TopMetal1", 1705.8, 537.36], ["TopMetal1", 1781.4, 537.36],
+    ["TopMetal1", 42.6, 687.36], ["TopMetal1", 118.2, 687.36], ["TopMetal1", 193.8, 687.36], ["TopMetal1", 269.4, 687.36], ["TopMetal1", 345.0, 687.36], ["TopMetal1", 420.6, 687.36], ["TopMetal1", 496.2, 687.36], ["TopMetal1", 571.8, 687.36], ["TopMetal1", 647.4, 687.36], ["TopMetal1", 723.0, 687.36], ["TopMetal1", 798.6, 687.36], ["TopMetal1", 874.2, 687.36], ["TopMetal1", 949.8, 687.36], ["TopMetal1", 1025.4, 687.36], ["TopMetal1", 1101.0, 687.36], ["TopMetal1", 1176.6, 687.36], ["TopMetal1", 1252.2, 687.36], ["TopMetal1", 1327.8, 687.36], ["TopMetal1", 1403.4, 687.36], ["TopMetal1", 1479.0, 687.36], ["TopMetal1", 1554.6, 687.36], ["TopMetal1", 1630.2, 687.36], ["TopMetal1", 1705.8, 687.36], ["TopMetal1", 1781.4, 687.36],
+    ["TopMetal1", 42.6, 837.36], ["TopMetal1", 118.2, 837.36], ["TopMetal1", 193.8, 837.36], ["TopMetal1", 269.4, 837.36], ["TopMetal1", 345.0, 837.36], ["TopMetal1", 420.6, 837.36], ["TopMetal1", 496.2, 837.36], ["TopMetal1", 571.8, 837.36], ["TopMetal1", 647.4, 837.36], ["TopMetal1", 723.0, 837.36], ["TopMetal1", 798.6, 837.36], ["TopMetal1", 874.2, 837.36], ["TopMetal1", 949.8, 837.36], ["TopMetal1", 1025.4, 837.36], ["TopMetal1", 1101.0, 837.36], ["TopMetal1", 1176.6, 837.36], ["TopMetal1", 1252.2, 837.36], ["TopMetal1", 1327.8, 837.36], ["TopMetal1", 1403.4, 837.36], ["TopMetal1", 1479.0, 837.36], ["TopMetal1", 1554.6, 837.36], ["TopMetal1", 1630.2, 837.36], ["TopMetal1", 1705.8, 837.36], ["TopMetal1", 1781.4, 837.36],
+    ["TopMetal1", 42.6, 987.36], ["TopMetal1", 118.2, 987.36], ["TopMetal1", 193.8, 987.36], ["TopMetal1", 269.4, 987.36], ["TopMetal1", 345.0, 987.36], ["TopMetal1", 420.6, 987.36], ["TopMetal1", 496.2, 987.36], ["TopMetal1", 571.8, 987.36], ["TopMetal1", 647.4, 987.36], ["TopMetal1", 723.0, 987.36], ["TopMetal1", 798.6, 987.36], ["TopMetal1", 874.2, 987.36], ["TopMetal1", 949.8, 987.36], ["TopMetal1", 1025.4, 987.36], ["TopMetal1", 1101.0, 987.36], ["TopMetal1", 1176.6, 987.36], ["TopMetal1", 1252.2, 987.36], ["TopMetal1", 1327.8, 987.36], ["TopMetal1", 1403.4, 987.36], ["TopMetal1", 1479.0, 987.36], ["TopMetal1", 1554.6, 987.36], ["TopMetal1", 1630.2, 987.36], ["TopMetal1", 1705.8, 987.36], ["TopMetal1", 1781.4, 987.36],
+    ["TopMetal1", 42.6, 1137.36], ["TopMetal1", 118.2, 1137.36], ["TopMetal1", 193.8, 1137.36], ["TopMetal1", 269.4, 1137.36], ["TopMetal1", 345.0, 1137.36], ["TopMetal1", 420.6, 1137.36], ["TopMetal1", 496.2, 1137.36], ["TopMetal1", 571.8, 1137.36], ["TopMetal1", 647.4, 1137.36], ["TopMetal1", 723.0, 1137.36], ["TopMetal1", 798.6, 1137.36], ["TopMetal1", 874.2, 1137.36], ["TopMetal1", 949.8, 1137.36], ["TopMetal1", 1025.4, 1137.36], ["TopMetal1", 1101.0, 1137.36], ["TopMetal1", 1176.6, 1137.36], ["TopMetal1", 1252.2, 1137.36], ["TopMetal1", 1327.8, 1137.36], ["TopMetal1", 1403.4, 1137.36], ["TopMetal1", 1479.0, 1137.36], ["TopMetal1", 1554.6, 1137.36], ["TopMetal1", 1630.2, 1137.36], ["TopMetal1", 1705.8, 1137.36], ["TopMetal1", 1781.4, 1137.36],
+]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Zero fields of the east beat
+[[allow]]
+what = "constant_output"
+names = ["out_data[96]", "out_data[97]", "out_data[98]", "out_data[99]", "out_data[100]", "out_data[101]", "out_data[102]", "out_data[103]", "out_data[104]", "out_data[105]", "out_data[106]", "out_data[107]", "out_data[108]", "out_data[109]", "out_data[110]", "out_data[111]", "out_data[120]", "out_data[121]", "out_data[122]", "out_data[123]", "out_data[126]", "out_data[127]"]
+reason = "the beat format keeps bits 96 to 111 and 120 to 123 at zero, and the 4-bit type takes only the values 1 to 3"
+
+# functional reset input
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is an outside pin, sampled by the two-flop reset synchronizer"
+
+# test reset bypass
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "with test_mode high the tester drives the block reset directly through the bypass mux"
