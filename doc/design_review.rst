@@ -121,3 +121,51 @@ Second review
        ``START`` and ``CONFIG`` act only with ``in_last`` on the header and
        N = 0.
      - bench run ``malformed``
+
+Review of ECO 1
+---------------
+
+Functional ECO 1 (the saturation count of the status beat) was reviewed
+before its patch was written, against the interface specification and the
+plan of the block specification, by working the cases of the change cycle
+by cycle on a cycle model of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A saturating ``VOP`` that sends no beat, in the slot before ``END``,
+       under an eight-cycle stall: if ``saturation_held`` were frozen by the
+       stall while the count runs, the held flag would be added on every
+       stalled edge and the status beat would carry 9 for 1.
+     - low (text)
+     - The block specification states that ``saturation_held`` and
+       ``saturation_count`` are clocked on every edge, like ``out_data``.
+     - bench runs ``backpressure`` of the patched tree (saturating ``VOP``
+       commands held by the stall, with ``END`` queued behind a full FIFO)
+   * - E2
+     - A status beat waits in ``out_data`` while the next program counts a
+       saturation; clearing the count when the beat leaves the port would
+       give the next program 0 instead of 1.
+     - low (text)
+     - The interface specification states that a status beat reports the
+       ``VOP`` commands after the previous ``END`` and before its own,
+       however long either beat waits.
+     - bench runs ``backpressure`` of the patched tree (a program that follows
+       a saturating one under ``out_ready`` dips, stops and toggling)
+   * - E3
+     - Seven of the nine case files expect 0 in ``[63:48]`` of a status
+       beat, so the patched bench fails on release 1.0 expectations (the
+       ``accum`` case's first status beat should carry 0x35).
+     - medium
+     - The ECO patch adds the count to the model and regenerates the cases
+       of the patched tree; release 1.0 keeps its own.
+     - all twelve bench runs of the patched tree; ``make ci-function-eco1``
+       (the patched cases equal the patched generator's)
+

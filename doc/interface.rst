@@ -9,6 +9,10 @@ bit-exact against the reference model in ``model/``. This document gives all
 that is visible at the ports and all that the model computes. The block
 specification gives the structure behind it.
 
+This is the specification of release 1.1. Release 1.1 is release 1.0 with
+functional ECO 1, which adds the saturation count to the status beat. Where
+the two releases differ, the text says so.
+
 ``LANES_PER_ROW`` (L) is 3, so there are 2L = 6 lanes, numbered e = 0 to 5.
 Lane e sits in lane row r = e div L at position j = e mod L.
 
@@ -311,6 +315,28 @@ result 0x7FFF.
 
 A ``VOP`` whose emit condition holds sends one vector beat.
 
+Saturation count
+~~~~~~~~~~~~~~~~
+
+The saturation count was added by ECO 1 in release 1.1. In release 1.0 the
+status payload carries 0 in its place.
+
+A lane *saturates* in a ``VOP`` when, with accumulate at 1, the sum S lies
+outside the signed 32-bit range, or when t lies outside the range of the
+output format, so that the result is clamped. A result that equals a bound
+without being clamped (t = 32767 for signed 16 bits, say) is not a
+saturation. With accumulate at 0, S is not formed and only the clamp counts.
+
+The saturation count is a 16-bit counter of the ``VOP`` commands in which at
+least one lane saturated, whether or not the ``VOP`` sends a beat. A ``VOP``
+counts once however many of its lanes saturate, and once however long a
+stall holds it. The count stops at 0xFFFF and is cleared by reset. The
+status beat of an ``END`` reports the ``VOP`` commands issued after the
+previous ``END`` (or the reset) and before its own ``END``, so the next
+beat starts again from 0. This holds however long a status beat waits in
+the FIFO or in ``out_data``. A program that a reset cuts sends no status
+beat, and the reset clears its count.
+
 Motion search
 -------------
 
@@ -368,7 +394,8 @@ candidate count (modulo 2^16), all other bits 0.
 
 Status payload: ``[15:0]`` job number, ``[31:16]`` error count, ``[47:32]``
 the number of vector and motion beats that the program sent before this
-one (modulo 2^16), all other bits 0.
+one (modulo 2^16), ``[63:48]`` the saturation count (added by ECO 1; 0 in
+release 1.0), all other bits 0.
 
 Beats leave in issue order of the commands that sent them.
 
@@ -381,7 +408,13 @@ Path                      Cycles  From, to
 vector                    5       issue edge n, ``out_data`` loaded at n+5
 motion                    4       last ``SAD`` row's issue edge n, the
                                   comparator updated at n+4
+saturation (ECO 1)        5       ``VOP`` issue edge n, its saturation
+                                  held at n+5 and counted at n+6
 ========================  ======  ========================================
+
+The status beat of an ``END`` issued at edge m includes every ``VOP``
+issued before m, so an ``END`` in the slot right after a saturating ``VOP``
+reports it.
 
 Motion and status beats are sent by ``MVOUT`` and ``END`` through the vector
 pipeline, so they have the vector latency too, and a ``VOP`` that sends no

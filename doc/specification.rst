@@ -119,6 +119,38 @@ same latency. The accumulator (V3), the row accumulation (M3) and the
 running minimum (M4) are one-cycle loops, so they read only local
 registers.
 
+Saturation count (ECO 1)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds the saturation count of the status beat by functional
+ECO 1. Each lane finds its two kinds of saturation where 1.0 already forms
+them and carries them with the operation:
+
+=====  =====  ===========================================================
+Stage  Edge   Work
+=====  =====  ===========================================================
+V3     n+3    sum outside the signed 32-bit range, kept in
+              ``v3_saturated``
+V4     n+4    carried in ``v4_saturated``
+V5     n+5    output clamp found from ``v4_value`` and ORed with
+              ``v4_saturated``, qualified by ``v4_valid`` and the lane's
+              stall copy, ORed over the six lanes in the east port and
+              held in ``saturation_held``
+V6     n+6    added to ``saturation_count``, which stops at 0xFFFF
+=====  =====  ===========================================================
+
+The lane's flag is the same V4 register to V5 path as its result, which
+already crosses the array to ``out_data``, so the count adds no stage and no
+latency. The flag is taken while the lane's stall copy is low, which is the
+one cycle in which the operation leaves V4, so a stalled ``VOP`` counts
+once. A status beat at V4 packs ``saturation_count`` plus
+``saturation_held``, stopped at 0xFFFF, into ``[63:48]``. The ``VOP`` in the
+slot before an ``END`` is one stage ahead of it, so its flag is in
+``saturation_held`` when the ``END`` is packed. When the status beat enters
+V5 the count is cleared, because ``saturation_held`` is already in the beat.
+Both registers are clocked on every edge, like ``out_data``, and are not
+frozen by the stall, so a held flag is added once.
+
 Stall and broadcast
 -------------------
 
