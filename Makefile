@@ -123,12 +123,12 @@ comma := ,
 define signoff_step
 	@rm -rf $(2)
 	@mkdir -p $(dir $(2))
-	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(1) --out $(2) > $(2).log 2>&1 || status=$$?; \
+	@status=0; signoff run $(or $(3),$(SIGNOFF_CONFIG)) -j $(THREADS) $(1) --out $(2) > $(2).log 2>&1 || status=$$?; \
 	cat $(2).log; \
 	tail -1 $(2).log | grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' && test $$status -eq 0
 endef
 
-.PHONY: early ci ci-model ci-cases ci-function
+.PHONY: early ci ci-model ci-cases ci-function ci-function-eco1
 
 # Constraints and taps of the placed design
 early: $(PLACE)/vpa.def
@@ -150,8 +150,19 @@ ci-cases:
 ci-function:
 	$(call signoff_step,--only lock$(comma)design$(comma)bench$(comma)mutants,$(CI)/function)
 
+# The patched model, cases and bench of ECO 1, the bench against its own configuration
+ci-function-eco1: eco1-tree
+	python3 $(ECO1_TREE)/model/test_model.py
+	@rm -rf $(CI)/cases-eco1
+	@mkdir -p $(CI)/cases-eco1/model
+	@cp $(ECO1_TREE)/model/*.py $(CI)/cases-eco1/model/
+	python3 $(CI)/cases-eco1/model/gen_cases.py
+	diff -r $(ECO1_TREE)/tests/cases $(CI)/cases-eco1/tests/cases
+	@echo "the patched cases match the patched generator"
+	$(call signoff_step,--only lock$(comma)design$(comma)bench$(comma)mutants,$(CI)/function-eco1,signoff/vpa_eco1.toml)
+
 # Steps after the flow are not run when it fails, and count as failed
-CI_STEPS := ci-model ci-cases ci-function place flow-faults equiv early check-floorplan utilization broadcast-fanout
+CI_STEPS := ci-model ci-cases ci-function ci-function-eco1 place flow-faults equiv early check-floorplan utilization broadcast-fanout
 CI_AFTER_FLOW := flow-faults equiv early check-floorplan utilization broadcast-fanout
 
 ci:
@@ -179,11 +190,13 @@ ci:
 
 # Own measurements
 LEFS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
-REPORTS := build/reports
+REPORTS ?= build/reports
 FANOUT_DEF ?= $(PLACE)/vpa.def
 PORT_DB ?= $(PLACE)/vpa.odb
 PORT_RUN ?= $(CI)/bench
-PORT_REPORT := $(REPORTS)/port_latency.rpt
+PORT_SYNTH ?= $(SYNTH)/vpa.v
+PORT_TESTBENCH ?= tb/vpa_tb.sv
+PORT_REPORT ?= $(REPORTS)/port_latency.rpt
 ROUTED_DEF := $(BUILD)/final/vpa.def
 
 .PHONY: utilization broadcast-fanout port-latency flow-faults
@@ -211,14 +224,14 @@ $(CI)/bench.log: design.json $(RTL_FILES) tb/vpa_tb.sv $(wildcard tests/cases/*)
 port-latency: $(PORT_REPORT)
 	@tail -1 $<
 
-$(PORT_REPORT): $(PORT_DB) $(PORT_RUN).log flow/port_timing.tcl flow/setup.tcl $(SYNTH)/vpa.v tb/vpa_tb.sv \
+$(PORT_REPORT): $(PORT_DB) $(PORT_RUN).log flow/port_timing.tcl flow/setup.tcl $(PORT_SYNTH) $(PORT_TESTBENCH) \
     constraints/func.sdc scripts/pipeline_depth.py scripts/port_latency.py
 	@mkdir -p $(REPORTS)
-	@python3 scripts/pipeline_depth.py $(SYNTH)/vpa.v --vector 5 --motion 4 --out $(REPORTS)/pipeline_depth.rpt
+	@python3 scripts/pipeline_depth.py $(PORT_SYNTH) --vector 5 --motion 4 --out $(REPORTS)/pipeline_depth.rpt
 	@INPUT_DB=$(PORT_DB) SDC=constraints/func.sdc REPORTS=$(REPORTS) \
 	    $(call layout_command,flow/port_timing.tcl,$(REPORTS)/port_timing.log) > /dev/null \
 	    || { grep -E 'ERROR|Error' $(REPORTS)/port_timing.log; exit 1; }
-	@python3 scripts/port_latency.py --bench $(PORT_RUN)/bench --testbench tb/vpa_tb.sv --vector 5 --motion 4 \
+	@python3 scripts/port_latency.py --bench $(PORT_RUN)/bench --testbench $(PORT_TESTBENCH) --vector 5 --motion 4 \
 	    --depth $(REPORTS)/pipeline_depth.rpt \
 	    --timing $(REPORTS)/port_timing.json --sdc constraints/func.sdc \
 	    --budget 'east=out_.*=3.6' 'west=.*=2.9' --max-delay rst_n --untimed clk 'scan_in.*' \
@@ -437,10 +450,127 @@ congestion-map: $(CONGESTION_DB) flow/congestion_map.tcl flow/congestion_map.py 
 	@python3 flow/congestion_map.py $(PICTURES)/congestion_map.tsv --image $(CONGESTION_IMAGE) \
 	    --out $(PICTURES)/congestion_map.rpt
 
+# Functional ECO 1: a patched copy of the tree, its synthesis with the frozen settings, and the patch of
+# the routed frozen layout, then the timing ECO, fill and GDS of the flow
+ECO1 := build/eco1
+ECO1_TREE := $(ECO1)/tree
+ECO1_PATCH := eco/eco1.patch
+ECO1_SOURCES := design.json $(RTL_FILES) $(wildcard model/*.py tb/*.sv tests/cases/*)
+ECO1_RTL := $(addprefix $(ECO1_TREE)/,$(RTL_FILES))
+ECO1_SYNTH := $(ECO1)/synth
+ECO1_LAYOUT := $(ECO1)/layout
+ECO1_ECO := $(ECO1)/eco
+ECO1_FINAL := $(ECO1)/final
+
+.PHONY: eco1-tree eco1-synth eco1 eco1-final
+
+# Copy the sources that the patch touches and apply it
+eco1-tree: $(ECO1_TREE)/applied
+
+$(ECO1)/tree.sig: $(ECO1_PATCH) $(ECO1_SOURCES) FORCE
+	$(call signature,patch -p1)
+
+$(ECO1_TREE)/applied: $(ECO1)/tree.sig
+	@echo "ECO 1: patched tree"
+	@rm -rf $(ECO1_TREE)
+	@mkdir -p $(ECO1_TREE)
+	@cp --parents $(ECO1_SOURCES) $(ECO1_TREE)/
+	@patch -d $(ECO1_TREE) -p1 --no-backup-if-mismatch --quiet < $(ECO1_PATCH)
+	@touch $@
+
+$(ECO1_RTL): $(ECO1_TREE)/applied ;
+
+# Synthesize the patched RTL as the frozen design was
+ECO1_SYNTH_ENV := SYNTH_LIBS="$(SLOW_LIBS)" RTL_FILES="$(ECO1_RTL)" RTL_INCLUDES="$(RTL_INCLUDES)" \
+    SYNTH_SDC=constraints/func.sdc SDC_HELPERS=/opt/signoff SYNTH_STAGES=$(ECO1_SYNTH)/stages \
+    SYNTH_REPORTS=$(ECO1_SYNTH) SYNTH_NETLIST=$(ECO1_SYNTH)/vpa.v
+
+eco1-synth: $(ECO1_SYNTH)/vpa.v
+
+$(ECO1_SYNTH)/inputs.sig: $(ECO1_RTL) $(SYNTH_SCRIPT) constraints/func.sdc $(SLOW_LIBS) $(TECH_LEF) FORCE
+	$(call signature,$(ECO1_SYNTH_ENV) $(synth_command))
+
+$(ECO1_SYNTH)/vpa.v: $(ECO1_SYNTH)/inputs.sig
+	@echo "ECO 1: synthesis of the patched RTL"
+	@rm -rf $(ECO1_SYNTH)/stages
+	@$(ECO1_SYNTH_ENV) $(synth_command) > $(ECO1_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO1_SYNTH)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack) ' $(ECO1_SYNTH)/synth.log
+
+# Find the changed cones and what the routed layout already holds of them
+ECO1_PATCH_TCL := $(ECO1)/patch/patch.tcl
+
+$(ECO1)/patch/layout.v: $(FINAL)/vpa.def scripts/scan_netlist.tcl
+	@mkdir -p $(@D)
+	@DEF=$< NETLIST=$@ $(call layout_command,scripts/scan_netlist.tcl,$(@D)/netlist.log) > /dev/null \
+	    || { grep -E 'ERROR|Error' $(@D)/netlist.log; exit 1; }
+
+$(ECO1_PATCH_TCL): $(SYNTH)/vpa.v $(ECO1_SYNTH)/vpa.v $(ECO1)/patch/layout.v scripts/eco_patch.py
+	@echo "ECO 1: changed cones"
+	@python3 scripts/eco_patch.py --old $(SYNTH)/vpa.v --new $(ECO1_SYNTH)/vpa.v --layout $(ECO1)/patch/layout.v \
+	    --liberty $(SLOW_LIBS) --out $@ --report $(ECO1)/patch/patch.rpt
+
+# Place and route the new cells on the routed frozen layout
+ECO1_LAYOUT_ENV := INPUT_DB=$(FINAL)/vpa.odb ECO_PATCH=$(ECO1_PATCH_TCL) SDC=constraints/func.sdc \
+    REPORTS=$(ECO1_LAYOUT) OUTPUT_DB=$(ECO1_LAYOUT)/vpa.odb OUTPUT_DEF=$(ECO1_LAYOUT)/vpa.def
+
+eco1: $(ECO1_LAYOUT)/vpa.odb
+
+$(ECO1_LAYOUT)/inputs.sig: $(FINAL)/vpa.odb $(ECO1_PATCH_TCL) $(LAYOUT_SCRIPTS) flow/eco1.tcl constraints/func.sdc \
+    $(KIT_FILES) $(FAST_LIBS) $(RCX_RULES) FORCE
+	$(call signature,$(ECO1_LAYOUT_ENV) $(call layout_command,flow/eco1.tcl,log))
+
+$(ECO1_LAYOUT)/vpa.odb: $(ECO1_LAYOUT)/inputs.sig
+	@echo "ECO 1: patch of the routed layout"
+	@$(ECO1_LAYOUT_ENV) $(call layout_command,flow/eco1.tcl,$(ECO1_LAYOUT)/eco1.log) > /dev/null \
+	    || { grep -E 'ERROR|Error' $(ECO1_LAYOUT)/eco1.log; exit 1; }
+	@cat $(ECO1_LAYOUT)/summary.rpt
+
+$(ECO1_LAYOUT)/vpa.def $(ECO1_LAYOUT)/scan_chains.rpt $(ECO1_LAYOUT)/fillers.txt: $(ECO1_LAYOUT)/vpa.odb ;
+
+# Timing ECO of the flow, kept as it is where every check meets its margin
+ECO1_ECO_ENV := INPUT_DB=$(ECO1_LAYOUT)/vpa.odb SDC=constraints/func.sdc REPORTS=$(ECO1_ECO) \
+    OUTPUT_DB=$(ECO1_ECO)/vpa.odb OUTPUT_DEF=$(ECO1_ECO)/vpa.def
+
+$(ECO1_ECO)/inputs.sig: $(ECO1_LAYOUT)/vpa.odb $(LAYOUT_SCRIPTS) flow/eco.tcl constraints/func.sdc $(KIT_FILES) \
+    $(FAST_LIBS) $(RCX_RULES) FORCE
+	$(call signature,$(ECO1_ECO_ENV) $(call layout_command,flow/eco.tcl,log))
+
+$(ECO1_ECO)/vpa.odb: $(ECO1_ECO)/inputs.sig
+	@echo "ECO 1: timing ECO"
+	@$(ECO1_ECO_ENV) $(call layout_command,flow/eco.tcl,$(ECO1_ECO)/eco.log) > /dev/null \
+	    || { grep -E 'ERROR|Error' $(ECO1_ECO)/eco.log; exit 1; }
+
+# Put back the released fill cells where they still fit and fill the rest
+ECO1_FINAL_ENV := INPUT_DB=$(ECO1_ECO)/vpa.odb FILLERS=$(ECO1_LAYOUT)/fillers.txt SDC=constraints/func.sdc \
+    REPORTS=$(ECO1_FINAL) OUTPUT_DB=$(ECO1_FINAL)/vpa.odb OUTPUT_DEF=$(ECO1_FINAL)/vpa.def
+
+eco1-final: $(ECO1_FINAL)/vpa.gds $(ECO1_FINAL)/vpa.png
+
+$(ECO1_FINAL)/inputs.sig: $(ECO1_ECO)/vpa.odb $(ECO1_LAYOUT)/fillers.txt $(LAYOUT_SCRIPTS) flow/eco1_finish.tcl \
+    constraints/func.sdc $(KIT_FILES) $(FAST_LIBS) $(RCX_RULES) FORCE
+	$(call signature,$(ECO1_FINAL_ENV) $(call layout_command,flow/eco1_finish.tcl,log))
+
+$(ECO1_FINAL)/vpa.odb: $(ECO1_FINAL)/inputs.sig
+	@echo "ECO 1: fill and final database"
+	@$(ECO1_FINAL_ENV) $(call layout_command,flow/eco1_finish.tcl,$(ECO1_FINAL)/finish.log) > /dev/null \
+	    || { grep -E 'ERROR|Error' $(ECO1_FINAL)/finish.log; exit 1; }
+	@cat $(ECO1_FINAL)/summary.rpt
+
+$(ECO1_FINAL)/vpa.def: $(ECO1_FINAL)/vpa.odb ;
+
+$(ECO1_FINAL)/vpa.gds: $(ECO1_FINAL)/vpa.def flow/stream.py $(CELL_GDS) $(PLATFORM_DIR)/sg13g2.lyt
+	@echo "ECO 1: GDS merge"
+	@DEF=$< GDS=$@ $(STREAM_ENV) $(PYTHON_EXE) flow/stream.py > $(ECO1_FINAL)/stream.log 2>&1 \
+	    || { tail -5 $(ECO1_FINAL)/stream.log; exit 1; }
+
+$(ECO1_FINAL)/vpa.png: $(ECO1_FINAL)/vpa.def flow/layout_image.tcl
+	@echo "ECO 1: layout picture"
+	@DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/layout_image.tcl > $(ECO1_FINAL)/image.log 2>&1
+
 # Views for chip integration, each timing corner and mode in a session of its own
 # HANDOFF_DB and HANDOFF_GDS name another layout for trials; the release views come from the final one.
-HANDOFF := build/handoff
-HANDOFF_WORK := $(BUILD)/handoff
+HANDOFF ?= build/handoff
+HANDOFF_WORK ?= $(BUILD)/handoff
 HANDOFF_DB ?= $(FINAL)/vpa.odb
 HANDOFF_GDS ?= $(FINAL)/vpa.gds
 HANDOFF_SCRIPTS := flow/settings.tcl flow/load_corner.tcl flow/handoff.tcl flow/handoff_corner.tcl \
@@ -531,29 +661,75 @@ view-check: $(HANDOFF_DB) flow/settings.tcl flow/load_corner.tcl flow/view_timin
 	    --edge 'east=out_valid out_data* out_ready' --pin-layer Metal3 --supply-layer TopMetal1 \
 	    --chip-layer TopMetal2
 
-# Whole sign-off of the final layout, and its timing alone between layouts
+# Hand-off, views and own checks of the ECO 1 layout, through the same rules with its own folders
+ECO1_OVERRIDES := REPORTS=$(ECO1)/reports HANDOFF=$(ECO1)/handoff HANDOFF_WORK=$(ECO1)/handoff-work \
+    HANDOFF_DB=$(ECO1_FINAL)/vpa.odb HANDOFF_GDS=$(ECO1_FINAL)/vpa.gds PORT_DB=$(ECO1_FINAL)/vpa.odb \
+    PORT_RUN=$(CI)/bench-eco1 PORT_SYNTH=$(ECO1_SYNTH)/vpa.v PORT_TESTBENCH=$(ECO1_TREE)/tb/vpa_tb.sv \
+    BALANCE_DB=$(ECO1_FINAL)/vpa.odb CLOCK_DB=$(ECO1_FINAL)/vpa.odb FANOUT_DEF=$(ECO1_FINAL)/vpa.def \
+    SCAN_DEF=$(ECO1_FINAL)/vpa.def SCAN_WORK=build/verif/scan-eco1 SCAN_CHAINS=$(ECO1_LAYOUT)/scan_chains.rpt \
+    FOUR_STATE_RTL=$(ECO1_TREE)/rtl FOUR_STATE_WORK=build/verif/four-state-eco1
+ECO1_OWN_CHECKS := stage-balance-final broadcast-fanout clock-report port-latency scan-check four-state view-check
+
+.PHONY: eco1-handoff views-eco1 eco1-own-checks
+
+# Bench run of the patched tree, whose logs give the latencies of the ECO layout
+$(CI)/bench-eco1.log: eco/vpa_eco1.json $(ECO1_TREE)/applied
+	@rm -rf $(CI)/bench-eco1
+	@mkdir -p $(CI)
+	@status=0; signoff run signoff/vpa_eco1.toml -j $(THREADS) --only design,bench --out $(CI)/bench-eco1 \
+	    > $@.run 2>&1 || status=$$?; \
+	cat $@.run; \
+	tail -1 $@.run | grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' && test $$status -eq 0 && mv $@.run $@
+
+eco1-handoff: $(ECO1_FINAL)/vpa.gds $(ECO1_FINAL)/vpa.odb
+	@$(MAKE) --no-print-directory handoff $(ECO1_OVERRIDES)
+
+views-eco1: eco1-handoff
+	@mkdir -p views/1.1
+	@cp $(addprefix $(ECO1)/handoff/,$(RELEASE_VIEWS)) views/1.1/
+	@echo "views: $(RELEASE_VIEWS) copied from $(ECO1)/handoff into views/1.1"
+
+eco1-own-checks: $(ECO1_FINAL)/vpa.def
+	@passed=0; failed=0; \
+	for check in $(ECO1_OWN_CHECKS); do \
+	    echo "own check, ECO 1: $$check"; \
+	    if $(MAKE) --no-print-directory $$check $(ECO1_OVERRIDES); then \
+	        passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "own check, ECO 1: $$check FAILED"; fi; \
+	done; \
+	echo "ECO 1: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Whole sign-off of the released layout and of the ECO 1 layout, side by side, then the project's own
+# checks on both; fails unless all pass
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
-# Whole sign-off of the routed layout, then the project's own checks; fails unless both pass
-# The hand-off is built first, because sign-off compares the committed views with it.
+# The hand-offs are built first, because sign-off compares the committed views with them.
 OWN_CHECKS := check-floorplan stage-balance stage-balance-final utilization broadcast-fanout clock-report \
     port-latency scan-check four-state view-check
 OWN_OVERRIDES := FANOUT_DEF=$(FINAL)/vpa.def SCAN_DEF=$(FINAL)/vpa.def
 
-signoff: $(FINAL)/vpa.gds handoff
+signoff: $(FINAL)/vpa.gds handoff eco1-handoff
 	@mkdir -p build
-	@status=0; signoff run signoff/vpa.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-full \
-	    > build/signoff-full.log 2>&1 || status=$$?; \
+	@signoff run signoff/vpa.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-full \
+	    > build/signoff-full.log 2>&1; echo $$? > build/signoff-full.status & \
+	signoff run signoff/vpa_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-eco1 \
+	    > build/signoff-eco1.log 2>&1; echo $$? > build/signoff-eco1.status & \
+	wait; \
 	tail -40 build/signoff-full.log; \
-	verdict=$$(tail -1 build/signoff-full.log); \
+	tail -40 build/signoff-eco1.log; \
 	passed=0; failed=0; \
 	for check in $(OWN_CHECKS); do \
 	    echo "own check: $$check"; \
 	    if $(MAKE) --no-print-directory $$check $(OWN_OVERRIDES); then \
 	        passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "own check: $$check FAILED"; fi; \
 	done; \
-	echo "sign-off: $$verdict"; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$status -eq 0 && test $$failed -eq 0 && case "$$verdict" in "SIGNOFF PASS"*) true;; *) false;; esac
+	if $(MAKE) --no-print-directory eco1-own-checks; then eco=passed; else eco=FAILED; fi; \
+	echo "sign-off, release 1.0: $$(tail -1 build/signoff-full.log)"; \
+	echo "sign-off, ECO 1: $$(tail -1 build/signoff-eco1.log)"; \
+	echo "own checks, release 1.0: $$passed passed, $$failed failed"; \
+	echo "own checks, ECO 1: $$eco"; \
+	test "$$(cat build/signoff-full.status)" = 0 && test "$$(cat build/signoff-eco1.status)" = 0 && \
+	    test $$failed -eq 0 && test $$eco = passed && \
+	    tail -1 build/signoff-full.log | grep -q '^SIGNOFF PASS' && tail -1 build/signoff-eco1.log | grep -q '^SIGNOFF PASS'
 
 .PHONY: own-checks
 own-checks:

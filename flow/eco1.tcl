@@ -1,0 +1,504 @@
+# Functional ECO 1 on the routed layout
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] report.tcl]
+source $::env(ECO_PATCH)
+set db [ord::get_db]
+
+# Time the released layout on its extracted wires
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+puts [format "released layout: setup %.3f hold %.3f" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Keep the fill cells' places, then take them out to free the rows
+set fillers [open $::env(REPORTS)/fillers.txt w]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+        puts $fillers "[$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+}
+close $fillers
+remove_fillers
+
+# Hold every released cell where it stands until the layout is saved
+set released {}
+foreach inst [$block getInsts] {
+    lappend released [list [$inst getName] [$inst getPlacementStatus]]
+}
+proc hold_released {{status ""}} {
+    set block [ord::get_db_block]
+    foreach entry $::released {
+        lassign $entry name original
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setPlacementStatus [expr {$status eq "" ? $original : $status}]
+        }
+    }
+}
+hold_released LOCKED
+global_route -start_incremental
+
+# Find or make the net that a reference names
+proc reference_net {reference} {
+    set block [ord::get_db_block]
+    lassign $reference kind value
+    switch $kind {
+        net {
+            set net [$block findNet $value]
+            if {$net eq "NULL"} {
+                error "net $value is not in the layout"
+            }
+            return $net
+        }
+        new {
+            set net [$block findNet $value]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block $value]
+            }
+            return $net
+        }
+        nearest {
+            lassign [lindex $value 0] name pin
+            return [[[$block findInst $name] findITerm $pin] getNet]
+        }
+    }
+    error "unknown reference $reference"
+}
+
+# Add the new cells, registers as scan flops, and wire them
+set new_insts {}
+set nearest {}
+foreach entry $eco_cells {
+    lassign $entry name master register pins
+    if {$register} {
+        set master $SCAN_CELL
+    }
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    if {$inst eq "NULL"} {
+        error "cell $name of $master could not be made"
+    }
+    lappend new_insts $inst
+    foreach connection $pins {
+        lassign $connection pin reference
+        [$inst findITerm $pin] connect [reference_net $reference]
+        if {[lindex $reference 0] eq "nearest"} {
+            lappend nearest [list $inst $pin [lindex $reference 1]]
+        }
+    }
+}
+puts "eco: [llength $new_insts] cells added"
+
+# Move the changed register inputs onto their new cones, and note the nets they leave
+set left {}
+set touched {}
+foreach entry $eco_endpoints {
+    lassign $entry name pin reference
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "endpoint $name is not in the layout"
+    }
+    set term [$inst findITerm $pin]
+    lappend left [[$term getNet] getName]
+    $term disconnect
+    $term connect [reference_net $reference]
+}
+puts "eco: [llength $eco_endpoints] register inputs moved"
+
+# Remove the logic that no longer drives anything
+set removed {}
+while {[llength $left]} {
+    set net [$block findNet [lindex $left 0]]
+    set left [lrange $left 1 end]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} continue
+    set loads 0
+    set driver ""
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            set driver [$term getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads} {
+        lappend touched [$net getName]
+        continue
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock] || [[$driver getMaster] isSequential]} continue
+    foreach term [$driver getITerms] {
+        set input [$term getNet]
+        if {[$term isInputSignal] && $input ne "NULL" && ![$input isSpecial]} {
+            lappend left [$input getName]
+        }
+    }
+    lappend removed "[$driver getName] [[$driver getMaster] getName]"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+}
+set report [open $::env(REPORTS)/removed.txt w]
+puts $report [join $removed "\n"]
+close $report
+puts "eco: [llength $removed] cells removed"
+
+# Start each new cell at the middle of the released pins it joins, and of its new neighbours
+proc pin_center {term} {
+    set box [[$term getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set joined_later {}
+foreach entry $nearest {
+    lassign $entry inst pin
+    dict set joined_later "$inst $pin" 1
+}
+set fixed {}
+foreach inst $new_insts {
+    set points {}
+    foreach term [$inst getITerms] {
+        if {[dict exists $joined_later "$inst [[$term getMTerm] getName]"]} continue
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+        set wide [expr {[llength [$net getITerms]] > 24}]
+        foreach other [$net getITerms] {
+            set owner [$other getInst]
+            if {$owner eq $inst || [lsearch -exact $new_insts $owner] >= 0} continue
+            if {$wide && ![$other isOutputSignal]} continue
+            lappend points [pin_center $other]
+        }
+    }
+    dict set fixed $inst $points
+}
+set core [$block getCoreArea]
+set center [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+foreach inst $new_insts {
+    dict set place $inst $center
+}
+for {set round 0} {$round < 20} {incr round} {
+    foreach inst $new_insts {
+        set points [dict get $fixed $inst]
+        foreach term [$inst getITerms] {
+            if {[dict exists $joined_later "$inst [[$term getMTerm] getName]"]} continue
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            foreach other [$net getITerms] {
+                set owner [$other getInst]
+                if {$owner ne $inst && [dict exists $place $owner]} {
+                    lappend points [dict get $place $owner]
+                }
+            }
+        }
+        if {[llength $points]} {
+            set x 0
+            set y 0
+            foreach point $points {
+                set x [expr {$x + [lindex $point 0]}]
+                set y [expr {$y + [lindex $point 1]}]
+            }
+            dict set place $inst [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+        }
+    }
+}
+foreach inst $new_insts {
+    lassign [dict get $place $inst] x y
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+# Clock each new flop from the nearest leaf of its own gate that has room under the tree's fanout
+# limit, or else from a new branch of copies of the buffers above that leaf, hung where the tree has
+# room, so that the new flop sits as deep in the tree as its neighbours
+proc load_count {net} {
+    set count 0
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+proc net_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getInst]
+        }
+    }
+    return ""
+}
+proc distance_to {inst x y} {
+    set box [$inst getBBox]
+    return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+}
+set clock_reach [expr {$CTS_CLUSTER_DIAMETER * [$block getDbUnitsPerMicron]}]
+set clock_buffers {}
+set new_leaves {}
+set remaining {}
+foreach entry $nearest {
+    lassign $entry inst pin candidates
+    if {$pin ne "CLK"} {
+        lappend remaining $entry
+        continue
+    }
+    lassign [dict get $place $inst] x y
+    set group [lindex $candidates 0 0]
+    set leaves {}
+    foreach candidate $candidates {
+        set sink [$block findInst [lindex $candidate 0]]
+        if {$sink eq "NULL" || [[$sink getMaster] getName] ne $SCAN_CELL} continue
+        set leaf [[$sink findITerm CLK] getNet]
+        set distance [distance_to $sink $x $y]
+        if {![dict exists $leaves $leaf] || $distance < [dict get $leaves $leaf]} {
+            dict set leaves $leaf $distance
+        }
+    }
+    if {[dict exists $new_leaves $group]} {
+        foreach leaf [dict get $new_leaves $group] {
+            dict set leaves $leaf [distance_to [net_driver $leaf] $x $y]
+        }
+    }
+    set order [lsort -real -stride 2 -index 1 $leaves]
+
+    # Take a leaf with room within the cluster diameter
+    set chosen ""
+    foreach {leaf distance} $order {
+        if {$distance > $clock_reach} break
+        if {[load_count $leaf] < $CTS_CLUSTER_SIZE} {
+            set chosen $leaf
+            break
+        }
+    }
+
+    # Else copy the buffers from the lowest net with room down to a new leaf
+    if {$chosen eq ""} {
+        set best ""
+        foreach {leaf distance} [lrange $order 0 19] {
+            set path {}
+            set net $leaf
+            for {set level 0} {$level < 4} {incr level} {
+                set driver [net_driver $net]
+                if {$driver eq "" || [[$driver getMaster] isSequential]} break
+                lappend path $driver
+                set net [[$driver findITerm A] getNet]
+                if {[load_count $net] < $CTS_CLUSTER_SIZE} {
+                    if {$best eq "" || [llength $path] < [llength [lindex $best 0]]} {
+                        set best [list $path $net]
+                    }
+                    break
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "no clock net with room above the leaves near [$inst getName]"
+        }
+        lassign $best path net
+        foreach driver [lreverse $path] {
+            set name "eco1_clkbuf_[llength $clock_buffers]"
+            set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+            [$buffer findITerm A] connect $net
+            lappend touched [$net getName]
+            set net [odb::dbNet_create $block "eco1_clknet_[llength $clock_buffers]"]
+            $net setSigType CLOCK
+            [$buffer findITerm X] connect $net
+            $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+            $buffer setPlacementStatus PLACED
+            lappend clock_buffers $buffer
+            lappend new_insts $buffer
+            puts "clock: $name copies [$driver getName] ([[$driver getMaster] getName]) for [$inst getName]"
+        }
+        set chosen $net
+        dict lappend new_leaves $group $chosen
+    }
+    set term [$inst findITerm CLK]
+    $term disconnect
+    $term connect $chosen
+    lappend touched [$chosen getName]
+}
+set nearest $remaining
+
+# Legalize the new cells around the held ones
+detailed_placement
+
+# Join each high-fanout input at the nearest released load of its signal: clock, reset, scan enable
+proc nearest_term {inst candidates} {
+    set block [ord::get_db_block]
+    lassign [pin_center [lindex [$inst getITerms] 0]] x y
+    set best ""
+    set best_distance 0
+    foreach candidate $candidates {
+        lassign $candidate name pin
+        set other [$block findInst $name]
+        if {$other eq "NULL"} continue
+        set box [$other getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best [$other findITerm $pin]
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+foreach entry $nearest {
+    lassign $entry inst pin candidates
+    set source [nearest_term $inst $candidates]
+    if {$source eq ""} continue
+    set term [$inst findITerm $pin]
+    $term disconnect
+    $term connect [$source getNet]
+    lappend touched [[$source getNet] getName]
+}
+
+# Trace the scan chains from their inputs, through the buffers and inverters of repair
+proc next_scan_input {net} {
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} continue
+            set inst [$term getInst]
+            set master [[$inst getMaster] getName]
+            if {$master eq $::SCAN_CELL && [[$term getMTerm] getName] eq "SCD"} {
+                return $term
+            }
+            if {[regexp {^sg13g2_(buf|dlygate4sd[123])_} $master]} {
+                lappend queue [[$inst findITerm X] getNet]
+            } elseif {[regexp {^sg13g2_inv_} $master]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return ""
+}
+proc trace_chains {} {
+    set block [ord::get_db_block]
+    set chains {}
+    for {set chain 0} {$chain < $::SCAN_CHAINS} {incr chain} {
+        set flops {}
+        set term [next_scan_input [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+        while {$term ne ""} {
+            set inst [$term getInst]
+            lappend flops $inst
+            set term [next_scan_input [[$inst findITerm Q] getNet]]
+        }
+        lappend chains $flops
+    }
+    return $chains
+}
+set chains [trace_chains]
+puts "scan: chains of [lmap flops $chains {llength $flops}] flops before the ECO"
+
+# Put each new flop into the shortest chain, after the nearest flop that is not the chain's last
+foreach inst $new_insts {
+    if {[[$inst getMaster] getName] ne $SCAN_CELL} continue
+    set lengths [lmap flops $chains {llength $flops}]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    lassign [pin_center [$inst findITerm Q]] x y
+    set best ""
+    for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
+        if {[lindex $lengths $chain] != $shortest} continue
+        set flops [lindex $chains $chain]
+        for {set index 0} {$index < [llength $flops] - 1} {incr index} {
+            lassign [pin_center [[lindex $flops $index] findITerm Q]] fx fy
+            set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $chain $index]
+            }
+        }
+    }
+    lassign $best distance chain index
+    set flops [lindex $chains $chain]
+    set after [[lindex $flops [expr {$index + 1}]] findITerm SCD]
+    set scan_net [$after getNet]
+    $after disconnect
+    $after connect [[$inst findITerm Q] getNet]
+    [$inst findITerm SCD] connect $scan_net
+    set enable [[[lindex $flops $index] findITerm SCE] getNet]
+    [$inst findITerm SCE] connect $enable
+    lappend touched [$scan_net getName] [$enable getName] [[[$inst findITerm Q] getNet] getName]
+    lset chains $chain [linsert $flops [expr {$index + 1}] $inst]
+    puts [format "scan: %s into chain %d after %s, %.1f um away" [$inst getName] $chain \
+        [[lindex $flops $index] getName] [expr {$distance / 1000.0}]]
+}
+
+# Report the chains as the scan flush reads them
+set chains [trace_chains]
+set report [open $::env(REPORTS)/scan_chains.rpt w]
+for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
+    set flops [lindex $chains $chain]
+    puts $report "chain $chain length [llength $flops] first [[lindex $flops 0] getName] last [[lindex $flops end] getName]"
+}
+close $report
+puts "scan: chains of [lmap flops $chains {llength $flops}] flops after the ECO"
+
+# Drop the wires of every net whose pins changed, so that the router draws them anew
+foreach inst $new_insts {
+    foreach term [$inst getITerms] {
+        if {[$term getNet] ne "NULL"} {
+            lappend touched [[$term getNet] getName]
+        }
+    }
+}
+set rerouted 0
+foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+}
+puts "eco: $rerouted nets to route"
+global_route -end_incremental
+
+# Repair the new paths on estimated wires, with the released cells held as they are
+foreach entry $released {
+    set inst [$block findInst [lindex $entry 0]]
+    if {$inst ne "NULL"} {
+        set_dont_touch $inst
+    }
+}
+estimate_parasitics -global_routing
+puts [format "new cells placed: setup %.3f hold %.3f" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Report the new paths across the array: lane flags into the held flag, and the count into the beat
+proc report_status_paths {file} {
+    set paths [open $file w]
+    puts $paths "== lane flags to saturation_held"
+    close $paths
+    report_checks -path_delay max -corner slow -to [get_cells u_east_port.saturation_held*] \
+        -fields {slew cap fanout} -digits 3 >> $file
+    set paths [open $file a]
+    puts $paths "== saturation count to the status field"
+    close $paths
+    report_checks -path_delay max -corner slow -from [get_cells u_east_port.saturation_*] \
+        -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $file
+}
+report_status_paths $::env(REPORTS)/status_paths_placed.rpt
+global_route -start_incremental
+repair_design -slew_margin $RC_MARGIN -cap_margin $RC_MARGIN
+repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -skip_pin_swap
+repair_hold -hold_margin $ECO_HOLD_MARGIN
+detailed_placement
+foreach entry $released {
+    set inst [$block findInst [lindex $entry 0]]
+    if {$inst ne "NULL"} {
+        unset_dont_touch $inst
+    }
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts [format "after repair: setup %.3f hold %.3f" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Route the new and changed nets
+detailed_route -output_drc $::env(REPORTS)/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
+if {[check_antennas -report_file $::env(REPORTS)/antenna.rpt] > 0} {
+    repair_antennas $ANTENNA_DIODE -ratio_margin $ANTENNA_MARGIN
+    detailed_placement
+    detailed_route -output_drc $::env(REPORTS)/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
+    check_antennas -report_file $::env(REPORTS)/antenna.rpt
+}
+
+# Save before extraction, which drops the router's patches
+hold_released
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+report_status_paths $::env(REPORTS)/status_paths_routed.rpt
+report_stage eco1
