@@ -313,6 +313,10 @@ flow-faults: $(FLOORPLAN)/vpa.odb $(PLACE_SCRIPTS) tests/flow/damage.tcl
 FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
              $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 export FAST_LIBS
+
+# Extraction rules, read by the clock tree and every later stage
+RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export RCX_RULES
 LAYOUT_SCRIPTS := flow/settings.tcl flow/load.tcl flow/report.tcl
 
 # Clock tree, then setup and hold repair at both corners
@@ -351,8 +355,6 @@ $(GROUTE)/vpa.def $(GROUTE)/vpa.guide: $(GROUTE)/vpa.odb ;
 
 # Detailed route and antenna repair, timed on extracted wires
 ROUTE := $(BUILD)/route
-RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-export RCX_RULES
 ROUTE_ENV := INPUT_DB=$(GROUTE)/vpa.odb INPUT_GUIDES=$(GROUTE)/vpa.guide SDC=constraints/func.sdc \
     REPORTS=$(ROUTE) OUTPUT_DB=$(ROUTE)/vpa.odb OUTPUT_DEF=$(ROUTE)/vpa.def
 
