@@ -517,7 +517,8 @@ ECO1_LAYOUT_ENV := INPUT_DB=$(FINAL)/vpa.odb ECO_PATCH=$(ECO1_PATCH_TCL) SDC=con
 
 eco1: $(ECO1_LAYOUT)/vpa.odb
 
-$(ECO1_LAYOUT)/inputs.sig: $(FINAL)/vpa.odb $(ECO1_PATCH_TCL) $(LAYOUT_SCRIPTS) flow/eco1.tcl constraints/func.sdc \
+$(ECO1_LAYOUT)/inputs.sig: $(FINAL)/vpa.odb $(ECO1_PATCH_TCL) $(LAYOUT_SCRIPTS) flow/eco1.tcl flow/status_paths.tcl \
+    constraints/func.sdc \
     $(KIT_FILES) $(FAST_LIBS) $(RCX_RULES) FORCE
 	$(call signature,$(ECO1_LAYOUT_ENV) $(call layout_command,flow/eco1.tcl,log))
 
@@ -564,6 +565,15 @@ $(ECO1_FINAL)/vpa.gds: $(ECO1_FINAL)/vpa.def flow/stream.py $(CELL_GDS) $(PLATFO
 	@echo "ECO 1: GDS merge"
 	@DEF=$< GDS=$@ $(STREAM_ENV) $(PYTHON_EXE) flow/stream.py > $(ECO1_FINAL)/stream.log 2>&1 \
 	    || { tail -5 $(ECO1_FINAL)/stream.log; exit 1; }
+
+# Slack of the new paths across the array, on the extracted ECO layout
+.PHONY: eco1-status-paths
+eco1-status-paths: $(ECO1_FINAL)/vpa.odb flow/eco1_paths.tcl flow/status_paths.tcl $(LAYOUT_SCRIPTS)
+	@mkdir -p $(ECO1)/reports
+	@INPUT_DB=$< SDC=constraints/func.sdc REPORTS=$(ECO1)/reports \
+	    $(call layout_command,flow/eco1_paths.tcl,$(ECO1)/reports/status_paths.log) > /dev/null \
+	    || { grep -E 'ERROR|Error' $(ECO1)/reports/status_paths.log; exit 1; }
+	@grep -E '^==|slack' $(ECO1)/reports/status_paths.rpt
 
 $(ECO1_FINAL)/vpa.png: $(ECO1_FINAL)/vpa.def flow/layout_image.tcl
 	@echo "ECO 1: layout picture"

@@ -202,6 +202,9 @@ foreach inst $new_insts {
     $inst setPlacementStatus PLACED
 }
 
+# Legalize the new cells around the held ones
+detailed_placement
+
 # Clock each new flop from the nearest leaf of its own gate that has room under the tree's fanout
 # limit, or else from a new branch of copies of the buffers above that leaf, hung where the tree has
 # room, so that the new flop sits as deep in the tree as its neighbours
@@ -236,7 +239,7 @@ foreach entry $nearest {
         lappend remaining $entry
         continue
     }
-    lassign [dict get $place $inst] x y
+    lassign [pin_center [$inst findITerm CLK]] x y
     set group [lindex $candidates 0 0]
     set leaves {}
     foreach candidate $candidates {
@@ -312,7 +315,21 @@ foreach entry $nearest {
 }
 set nearest $remaining
 
-# Legalize the new cells around the held ones
+# Centre each new clock buffer on the sinks of its net and legalize it
+foreach buffer $clock_buffers {
+    set net [[$buffer findITerm X] getNet]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        lassign [pin_center $term] sink_x sink_y
+        set sum_x [expr {$sum_x + $sink_x}]
+        set sum_y [expr {$sum_y + $sink_y}]
+        incr count
+    }
+    $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
 detailed_placement
 
 # Join each high-fanout input at the nearest released load of its signal: clock, reset, scan enable
@@ -458,18 +475,7 @@ estimate_parasitics -global_routing
 puts [format "new cells placed: setup %.3f hold %.3f" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Report the new paths across the array: lane flags into the held flag, and the count into the beat
-proc report_status_paths {file} {
-    set paths [open $file w]
-    puts $paths "== lane flags to saturation_held"
-    close $paths
-    report_checks -path_delay max -corner slow -to [get_cells u_east_port.saturation_held*] \
-        -fields {slew cap fanout} -digits 3 >> $file
-    set paths [open $file a]
-    puts $paths "== saturation count to the status field"
-    close $paths
-    report_checks -path_delay max -corner slow -from [get_cells u_east_port.saturation_*] \
-        -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $file
-}
+source [file join [file dirname [info script]] status_paths.tcl]
 report_status_paths $::env(REPORTS)/status_paths_placed.rpt
 global_route -start_incremental
 repair_design -slew_margin $RC_MARGIN -cap_margin $RC_MARGIN
