@@ -401,37 +401,57 @@ proc trace_chains {} {
 set chains [trace_chains]
 puts "scan: chains of [lmap flops $chains {llength $flops}] flops before the ECO"
 
-# Put each new flop into the shortest chain, after the nearest flop that is not the chain's last
-foreach inst $new_insts {
-    if {[[$inst getMaster] getName] ne $SCAN_CELL} continue
-    set lengths [lmap flops $chains {llength $flops}]
-    set shortest [tcl::mathfunc::min {*}$lengths]
+# Give each chain room up to the balanced length, then place the new flops nearest first: each goes
+# after the nearest flop of a chain with room that is not the chain's last
+set new_flops [lmap inst $new_insts {expr {[[$inst getMaster] getName] eq $SCAN_CELL ? $inst : [continue]}}]
+set total [expr {[tcl::mathop::+ {*}[lmap flops $chains {llength $flops}]] + [llength $new_flops]}]
+set balanced [expr {$total / $SCAN_CHAINS}]
+set extra [expr {$total % $SCAN_CHAINS}]
+set room {}
+foreach flops $chains {
+    lappend room [expr {$balanced - [llength $flops]}]
+}
+set options {}
+foreach inst $new_flops {
     lassign [pin_center [$inst findITerm Q]] x y
-    set best ""
     for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
-        if {[lindex $lengths $chain] != $shortest} continue
-        set flops [lindex $chains $chain]
-        for {set index 0} {$index < [llength $flops] - 1} {incr index} {
-            lassign [pin_center [[lindex $flops $index] findITerm Q]] fx fy
+        set best ""
+        foreach flop [lrange [lindex $chains $chain] 0 end-1] {
+            lassign [pin_center [$flop findITerm Q]] fx fy
             set distance [expr {abs($fx - $x) + abs($fy - $y)}]
             if {$best eq "" || $distance < [lindex $best 0]} {
-                set best [list $distance $chain $index]
+                set best [list $distance $flop]
             }
         }
+        lappend options [list [lindex $best 0] $inst $chain [lindex $best 1]]
     }
-    lassign $best distance chain index
+}
+set placed {}
+foreach option [lsort -real -index 0 $options] {
+    lassign $option distance inst chain before
+    if {[dict exists $placed $inst]} continue
+    if {[lindex $room $chain] <= 0} {
+        if {$extra <= 0} continue
+        incr extra -1
+    } else {
+        lset room $chain [expr {[lindex $room $chain] - 1}]
+    }
+    dict set placed $inst 1
+
+    # Splice the flop in after the chosen one
     set flops [lindex $chains $chain]
+    set index [lsearch -exact $flops $before]
     set after [[lindex $flops [expr {$index + 1}]] findITerm SCD]
     set scan_net [$after getNet]
     $after disconnect
     $after connect [[$inst findITerm Q] getNet]
     [$inst findITerm SCD] connect $scan_net
-    set enable [[[lindex $flops $index] findITerm SCE] getNet]
+    set enable [[$before findITerm SCE] getNet]
     [$inst findITerm SCE] connect $enable
     lappend touched [$scan_net getName] [$enable getName] [[[$inst findITerm Q] getNet] getName]
     lset chains $chain [linsert $flops [expr {$index + 1}] $inst]
-    puts [format "scan: %s into chain %d after %s, %.1f um away" [$inst getName] $chain \
-        [[lindex $flops $index] getName] [expr {$distance / 1000.0}]]
+    puts [format "scan: %s into chain %d after %s, %.1f um away" [$inst getName] $chain [$before getName] \
+        [expr {$distance / 1000.0}]]
 }
 
 # Report the chains as the scan flush reads them
@@ -464,13 +484,26 @@ foreach name [lsort -unique $touched] {
 puts "eco: $rerouted nets to route"
 global_route -end_incremental
 
-# Repair the new paths on estimated wires, with the released cells held as they are
+# Repair the new paths on estimated wires, with the released cells and every released net that the
+# patch did not touch held as they are, because the estimates of the untouched routed nets differ from
+# their extraction and would call for repairs that the routed layout does not need
+set touched_names [dict create]
+foreach name $touched {
+    dict set touched_names $name 1
+}
 foreach entry $released {
     set inst [$block findInst [lindex $entry 0]]
     if {$inst ne "NULL"} {
-        set_dont_touch $inst
+        $inst setDoNotTouch 1
     }
 }
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched_names [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
+}
+puts "eco: [llength $held_nets] untouched nets held for repair"
 estimate_parasitics -global_routing
 puts [format "new cells placed: setup %.3f hold %.3f" [sta::worst_slack -max] [sta::worst_slack -min]]
 
@@ -480,13 +513,18 @@ report_status_paths $::env(REPORTS)/status_paths_placed.rpt
 global_route -start_incremental
 repair_design -slew_margin $RC_MARGIN -cap_margin $RC_MARGIN
 repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -skip_pin_swap
-repair_hold -hold_margin $ECO_HOLD_MARGIN
+unset_dont_use $HOLD_CELLS
+repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
+set_dont_use $HOLD_CELLS
 detailed_placement
 foreach entry $released {
     set inst [$block findInst [lindex $entry 0]]
     if {$inst ne "NULL"} {
-        unset_dont_touch $inst
+        $inst setDoNotTouch 0
     }
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
 }
 global_route -end_incremental
 estimate_parasitics -global_routing
