@@ -566,6 +566,15 @@ $(ECO1_FINAL)/vpa.gds: $(ECO1_FINAL)/vpa.def flow/stream.py $(CELL_GDS) $(PLATFO
 	@DEF=$< GDS=$@ $(STREAM_ENV) $(PYTHON_EXE) flow/stream.py > $(ECO1_FINAL)/stream.log 2>&1 \
 	    || { tail -5 $(ECO1_FINAL)/stream.log; exit 1; }
 
+# Cells that ECO 1 added and removed, over the released layout
+ECO1_IMAGE ?= $(PICTURES)/eco1_cells.png
+
+.PHONY: eco1-image
+eco1-image: $(FINAL)/vpa.def $(ECO1_FINAL)/vpa.def flow/eco_image.py
+	@mkdir -p $(dir $(ECO1_IMAGE))
+	@python3 flow/eco_image.py $(FINAL)/vpa.def $(ECO1_FINAL)/vpa.def --lef $(MACRO_LEFS) --image $(ECO1_IMAGE) \
+	    --title "ECO 1 on release 1.0"
+
 # Slack of the new paths across the array, on the extracted ECO layout
 .PHONY: eco1-status-paths
 eco1-status-paths: $(ECO1_FINAL)/vpa.odb flow/eco1_paths.tcl flow/status_paths.tcl $(LAYOUT_SCRIPTS)
