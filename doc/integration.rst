@@ -4,6 +4,37 @@ Integration notes
 These notes are for the chip team that places ``vpa``. The interface
 specification gives the behaviour at the ports.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with functional ECO 1, which puts the saturation
+count into bits [63:48] of the status beat (interface specification,
+Saturation count). These notes give the figures of release 1.0 except in
+this section. For chip integration the change is small:
+
+- The status beat carries the count where release 1.0 sends 0. Firmware
+  that reads the status beat must take bits [63:48] as the count. Vector
+  and motion beats, the latencies and every other port behaviour are
+  unchanged.
+- Ports, pin shapes, pin order, the outline and the supply pins are those
+  of release 1.0. The abstract ``views/1.1/vpa.lef`` equals ``views/vpa.lef``
+  but for its first line, and no net that reaches a port was touched.
+- The timing views of release 1.1 are in ``views/1.1/``. Their port arcs
+  change only through the clock tree, which gained new leaves and loads.
+  Sign-off found a port skew of 0.069 ns (0.072 ns in release 1.0).
+  The view check found the views within 9.2 ps of the ECO layout's
+  flat timing.
+- Scan now has 4,393 flops, in seven chains of 549 and one of 550. The chain
+  order changed where the 29 new flops were spliced in, so test patterns must
+  be generated from the netlist of release 1.1.
+- Power on the workload is 66.9 mW (66.8 mW) and the static IR drop is
+  unchanged at 0.064%.
+
+``make eco1-handoff`` writes the views of release 1.1 into
+``build/eco1/handoff/``, and ``make views-eco1`` copies the committed ones
+into ``views/1.1/``. The sign-off of ``signoff/vpa_eco1.toml`` compares them
+with each new hand-off, as that of ``signoff/vpa.toml`` does for release 1.0.
+
 Hand-off views
 --------------
 

@@ -92,3 +92,47 @@ edge after reset. ``make scan-check`` writes the netlist of the placed,
 stitched layout and shifts a pattern through each of the eight chains with
 ``scan_en`` and ``test_mode`` high; the pattern must come out after the
 chain's length.
+
+Release 1.1 (ECO 1)
+-------------------
+
+The saturation count of release 1.1 is checked by the same twelve runs in
+the patched copy of the tree (``eco/eco1.patch``, applied by ``make
+eco1-tree`` under ``build/eco1/tree``). The patch adds the count to the
+model, adds cases to the generator, regenerates the case files and makes
+the testbench name the field when a status beat differs. Release 1.0 keeps
+its own model, cases and testbench, so its sign-off is unchanged.
+
+==================  ==========================================================
+Run                 Saturation cases added by ECO 1
+==================  ==========================================================
+``ops``             one lane at a time (0 to 5) in both output formats, at
+                    the bounds with and without a clamp, rounding at 255
+                    and 256, a saturating ``VOP`` without a beat in the slot
+                    before ``END``
+``accum``           sums of exactly 0x7FFFFFFF and -0x80000000 (no count),
+                    one past them without a beat before ``END``, a product
+                    of 2^30 with accumulate at 0, 65,538 saturating ``VOP``
+                    commands in nested loops (the count stops at 0xFFFF), and
+                    the next program (1)
+``backpressure``    saturating ``VOP`` commands held by the stall, with
+                    ``END`` queued behind a full FIFO, in all three runs
+``reset``           reset with saturating ``VOP`` commands in flight, then a
+                    first program with ``END``; also with ``+mode=test``
+==================  ==========================================================
+
+Seven deliberate faults of the count were each seen to fail the patched
+bench before the patch was committed: no clear after a status beat (8 of
+12 runs fail), the stall qualifier dropped in the lane (the three
+``backpressure`` runs), no stop at 0xFFFF (``accum``), the sum flag stuck at
+0, the unsigned clamp range narrowed, the sum overflow checked in one
+direction, and the count not cleared by reset (both ``reset`` runs). Where
+the stall fault was caught, the first miss came from an older program of
+the ``backpressure`` case, so it was not shown that the new programs alone
+catch it. ``make ci-function-eco1`` runs the patched model's self-test,
+checks that the patched cases equal the patched generator's output, and
+runs the bench with mutants against ``signoff/vpa_eco1.toml``. The mutant
+draw of the patched RTL caught 30 of 30 and 19 of 20 in control logic, as
+in release 1.0. The survivor is the same motion unit flag without its
+reset. A reset in mid-search was added to the ``reset`` cases for it, and
+it still survives.

@@ -17,3 +17,7 @@ signoff-trial,2026-12-20,c9b3bf7,signoff,0.775,0.000,0.063,0,0,636198,sign-off r
 signoff-6,2026-12-20,b419e23,signoff,0.775,0.000,0.063,0,0,636198,make signoff --record: SIGNOFF PASS 31 passed; own checks 10 of 10; register spread 0.145/0.115/0.101 ns slow/typ/fast; insertion 1.637 ns; 66.8 mW; IR 0.064%
 release-1.0,2026-12-20,4cb9a1a,signoff,0.775,0.000,0.063,0,0,636198,make signoff --release in a clean clone: SIGNOFF PASS 32 passed incl. rebuilt and record; own checks 10 of 10; layout equal to signoff-6; .ci/run 10 of 10 in 288 s
 tree-trials-2,2026-12-20,42c22c5,route,0.812,0.000,0.079,0,,,two routed clock-tree trials on the placement of signoff-6: non-default rule on all clock levels 0.140 ns and clock on Metal4-Metal5 0.158 ns register spread at slow (flow extraction) against 0.128 ns; neither kept
+signoff-eco1-try,2026-12-21,55d026c,signoff,0.768,0.000,0.060,0,0,640723,"first sign-off of the ECO 1 layout (flow of the working tree before 55d026c): FAIL equiv (two outputs on load nets that repair had changed), frozen (one released cell moved 0.48 um), parasitics (new names with bare brackets), power and ir (patched cases not yet in)"
+signoff-eco1-try-2,2026-12-21,55d026c,signoff,0.768,0.000,0.060,0,0,640723,"sign-off of the ECO 1 layout after those fixes: all passed but record (no vpa_eco1 rows yet); register spread 0.211 ns slow"
+signoff-eco1-1,2026-12-21,17882f6,signoff,0.775,0.000,0.063,0,0,640563,"--record on the ECO layout with leaves chosen after legalization: SIGNOFF PASS 31; 367 cells added, 56 removed, 0 moved; register spread 0.163 ns; 19 buffers on untouched released nets, so superseded"
+signoff-eco1-2,2026-12-21,b643eb8,signoff,0.775,0.000,0.063,0,0,640431,"--record on the ECO layout with untouched released nets held: SIGNOFF PASS 31; 340 cells added, 56 removed, 0 moved, 858 nets rerouted; register spread 0.159 ns; own checks 7 of 7"
