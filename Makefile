@@ -720,8 +720,9 @@ eco1-own-checks: $(ECO1_FINAL)/vpa.def
 	echo "ECO 1: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Whole sign-off of the released layout and of the ECO 1 layout, side by side, then the project's own
-# checks on both; fails unless all pass
+# Whole sign-off of the released layout and then of the ECO 1 layout, one at a time because the first
+# plants its faults in a copy of the build folder, then the project's own checks on both; fails unless
+# all pass
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
 # The hand-offs are built first, because sign-off compares the committed views with them.
 OWN_CHECKS := check-floorplan stage-balance stage-balance-final utilization broadcast-fanout clock-report \
@@ -731,10 +732,9 @@ OWN_OVERRIDES := FANOUT_DEF=$(FINAL)/vpa.def SCAN_DEF=$(FINAL)/vpa.def
 signoff: $(FINAL)/vpa.gds handoff eco1-handoff
 	@mkdir -p build
 	@signoff run signoff/vpa.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-full \
-	    > build/signoff-full.log 2>&1; echo $$? > build/signoff-full.status & \
+	    > build/signoff-full.log 2>&1; echo $$? > build/signoff-full.status; \
 	signoff run signoff/vpa_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-eco1 \
-	    > build/signoff-eco1.log 2>&1; echo $$? > build/signoff-eco1.status & \
-	wait; \
+	    > build/signoff-eco1.log 2>&1; echo $$? > build/signoff-eco1.status; \
 	tail -40 build/signoff-full.log; \
 	tail -40 build/signoff-eco1.log; \
 	passed=0; failed=0; \

@@ -131,7 +131,7 @@ figure.
 |---|---|
 | `make ci` | the test command: model self-test, case check, bench with mutants, the same for the patched tree of ECO 1, flow through placement, damaged-input flow checks, equivalence, early sign-off, floorplan check, utilization, fan-out |
 | `make final` | the flow from RTL to the routed GDS, each stage saved under `build/flow/` |
-| `make signoff` | `make final`, `make eco1-final` and both hand-offs, the sign-off runs of release 1.0 (`signoff/vpa.toml`) and release 1.1 (`signoff/vpa_eco1.toml`) side by side, then the ten own checks on release 1.0 and seven on release 1.1 |
+| `make signoff` | `make final`, `make eco1-final` and both hand-offs, the sign-off runs of release 1.0 (`signoff/vpa.toml`) and release 1.1 (`signoff/vpa_eco1.toml`), then the ten own checks on release 1.0 and seven on release 1.1 |
 | `make eco1-tree`, `eco1-synth`, `eco1`, `eco1-final` | ECO 1: the patched copy, its synthesis, the patch of the routed layout, then the timing ECO, fill and GDS under `build/eco1/` |
 | `make eco1-handoff`, `views-eco1`, `eco1-own-checks`, `eco1-status-paths`, `eco1-image` | the release 1.1 hand-off, its committed views, its own checks, the slack of the new paths and the picture of the changed cells |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, Liberty of both modes and SPEF at both corners, netlist, SDCs without the sign-off installation, port-latency report |
