@@ -289,3 +289,22 @@ of 1,829.76 x 1,224.72 um (2,240,923 um2) around a core of 1,820.16 x
 The die area is held to that figure as a goal of the sign-off
 configuration. A later change of the RTL needs a reason from a report, a
 review or a failing test.
+
+Functional ECOs
+---------------
+
+A change that is asked for after a release goes in as a functional ECO on
+the released layout, so that the released RTL, flow and constraints stay as
+they are and ``make`` still rebuilds the released database. ECO 1 (release
+1.1) is the first. Its RTL, model, testbench and case changes are one patch,
+``eco/eco1.patch``, which the build applies to a copy of the tree. The copy
+is synthesized with the release settings, and ``flow/eco1.tcl`` copies the
+changed cones into the routed release layout with every released cell
+locked. Release 1.0 has no spare cells, so an ECO adds cells in free sites
+and reroutes on every signal layer.
+
+The ECO's own targets are goals of ``signoff/vpa_eco1.toml``: no released
+cell moves, and the cells added stay within twice the estimate. The estimate
+is the growth of the synthesized netlist (205 cells for ECO 1) times the
+growth from synthesis to the placed release 1.0 layout (42,226 / 33,882, or
+1.25), which gives 256 cells and a bar of 512.
