@@ -21,3 +21,4 @@ signoff-eco1-try,2026-12-21,55d026c,signoff,0.768,0.000,0.060,0,0,640723,"first 
 signoff-eco1-try-2,2026-12-21,55d026c,signoff,0.768,0.000,0.060,0,0,640723,"sign-off of the ECO 1 layout after those fixes: all passed but record (no vpa_eco1 rows yet); register spread 0.211 ns slow"
 signoff-eco1-1,2026-12-21,17882f6,signoff,0.775,0.000,0.063,0,0,640563,"--record on the ECO layout with leaves chosen after legalization: SIGNOFF PASS 31; 367 cells added, 56 removed, 0 moved; register spread 0.163 ns; 19 buffers on untouched released nets, so superseded"
 signoff-eco1-2,2026-12-21,b643eb8,signoff,0.775,0.000,0.063,0,0,640431,"--record on the ECO layout with untouched released nets held: SIGNOFF PASS 31; 340 cells added, 56 removed, 0 moved, 858 nets rerouted; register spread 0.159 ns; own checks 7 of 7"
+release-1.1,2026-12-21,7e03147,signoff,0.775,0.000,0.063,0,0,640431,"make signoff --release in a clean clone: SIGNOFF PASS vpa (32 passed) and vpa_eco1 (32 passed, record included); own checks 10 of 10 and 7 of 7; both layouts equal signoff-6 and signoff-eco1-2; 34 minutes; .ci/run 11 of 11 in 434 s"

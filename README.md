@@ -15,20 +15,24 @@ The picture is the routed layout of release 1.0 (run `signoff-6`), drawn by
 Release 1.1 differs from it only in the cells that
 `runs/2026-12-21-eco1-cells.png` marks (`make eco1-image`).
 
-**Status: release 1.1, signed off by run `signoff-eco1-2`; the release run
-from a clean clone is pending.** Release 1.1 is release 1.0 with functional
-ECO 1, which adds the saturation count to the status beat. The ECO is a
-patch (`eco/eco1.patch`) and a scripted stage on the routed release 1.0
-layout, signed off by `signoff/vpa_eco1.toml`
-(`runs/2026-12-21-eco1.rst`). Release 1.0 (commit `4cb9a1a`, tag `v1.0`,
-run `release-1.0`) stays as it was: `make` rebuilds its layout byte for
-byte and `signoff/vpa.toml` still signs it off.
+**Status: SIGNOFF PASS, release 1.1.** `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone of commit `7e03147` (run
+`release-1.1` in `runs/runs.csv`) built release 1.0 from its RTL, patched
+its routed layout with functional ECO 1, and gave `SIGNOFF PASS vpa: 32
+passed` for release 1.0 and `SIGNOFF PASS vpa_eco1: 32 passed` for release
+1.1, both with their records. The project's own checks passed on both
+layouts (10 and 7). Release 1.1 is release 1.0 with the saturation count in
+the status beat. The ECO is a patch (`eco/eco1.patch`) and a scripted stage
+on the routed release 1.0 layout, signed off by `signoff/vpa_eco1.toml`
+(`runs/2026-12-21-eco1.rst`, `runs/2026-12-21-release-1.1.rst`). Release 1.0
+(commit `4cb9a1a`, tag `v1.0`) stays as it was, and `make` rebuilds its
+layout byte for byte.
 
 ## Targets and results
 
-Release 1.1 figures are from run `signoff-eco1-2` (`signoff run
-signoff/vpa_eco1.toml --record` at commit `b643eb8`) and the own checks on
-its layout; release 1.0 figures from run `release-1.0`.
+Figures from run `release-1.1` (commit `7e03147`), whose layouts equal
+those of runs `signoff-6` (release 1.0) and `signoff-eco1-2` (release 1.1),
+and from the own checks of the same run.
 
 | Target | Specification | Release 1.1 | Release 1.0 | Source |
 |---|---|---|---|---|
@@ -66,8 +70,6 @@ and the views in `views/1.1/`.
 
 Open and unchecked, all with reasons in the run records:
 
-- The release 1.1 run from a clean clone (`make signoff
-  SIGNOFF_FLAGS=--release`, both configurations) has not been run yet.
 - Release 1.0 has no spare cells, so ECO 1 changed every layer from the
   base to Metal5 under its 340 new cells and 858 rerouted nets. Spare cells
   are open for the next base revision.
@@ -106,6 +108,8 @@ settings, finds the changed cones (`scripts/eco_patch.py`), and patches the
 routed release 1.0 layout with every released cell held in place
 (`flow/eco1.tcl`). Its views are committed under `views/1.1/` by `make
 views-eco1`, and `doc/integration.rst` says what changed for the chip.
+Release 1.1 is commit `7e03147`, tagged `v1.1`; the records are
+`runs/2026-12-21-eco1.rst` and `runs/2026-12-21-release-1.1.rst`.
 
 ## Release 1.0
 
