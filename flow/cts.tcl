@@ -21,6 +21,14 @@ foreach port $FREE_IN_FLOW {
 estimate_parasitics -placement
 puts [format "after the tree: setup %.3f hold %.3f" [sta::worst_slack -max] [sta::worst_slack -min]]
 
+# Keep the spare flops from repair once the tree holds them, since the tree builder stops on a flop
+# that is kept before it
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # Repair limits, setup and then hold at both corners
 repair_design
 repair_timing -setup -skip_pin_swap

@@ -40,6 +40,9 @@ foreach {bottom top} [list [$core yMin] $wall_bottom $wall_top [$core yMax]] {
 # Spread the cells once to give the scan stitch its locations
 global_placement -density $PLACE_DENSITY -random_seed $PLACE_SEED
 
+# Fix the spare groups among the spread cells, ahead of the stitch so that it takes the spare flops
+source [file join [file dirname [info script]] spares.tcl]
+
 # Stitch the scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
 

@@ -18,6 +18,8 @@ set SCAN_SWAP {sg13g2_dfrbpq_1}
 set SCAN_CELL sg13g2_sdfrbpq_1
 set CORE_UTILIZATION 0.52
 set CORE_ASPECT 1.5
+set CORE_WIDTH 1820.16
+set CORE_HEIGHT 1217.16
 set CORE_MARGIN_X 4.8
 set CORE_MARGIN_Y 3.78
 set TRACK_PITCH_X 0.48
@@ -55,6 +57,28 @@ set TEST_PORTS {scan_en test_mode}
 set PORT_BUFFER sg13g2_buf_4
 set SETUP_MARGIN 0.0
 
+# Spare cells
+set SPARE_GROUPS 56
+set SPARE_MIN_GROUPS 2
+set SPARE_COVER_GROUPS 12
+set SPARE_GROUP {
+    sg13g2_inv_1 sg13g2_inv_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1
+    sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_a22oi_1 sg13g2_nand3_1 sg13g2_xnor2_1 sg13g2_mux2_1 sg13g2_sdfrbpq_1
+}
+set SPARE_COVER_GROUP {
+    sg13g2_inv_1 sg13g2_inv_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1
+    sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_a22oi_1 sg13g2_nand3_1 sg13g2_xnor2_1 sg13g2_mux2_1
+}
+set SPARE_TIE_LOW sg13g2_tielo
+set SPARE_TIE_HIGH sg13g2_tiehi
+set SPARE_TIE_FANOUT 8
+# The east face of the memory wall, where the router's map peaks, and channel C, which carries the
+# clock trunk to the west column
+set SPARE_KEEPOUT {700 400 1100 700 90 572 700 653}
+set SPARE_SEARCH 300
+set SPARE_DISTANCE 300
+set SPARE_FLOP_DISTANCE 400
+
 # Clock tree
 set CLOCK_PORT clk
 set CTS_CLUSTER_SIZE 8
@@ -80,3 +104,7 @@ set RC_MARGIN 15
 # Timing ECO
 set ECO_SETUP_MARGIN 0.2
 set ECO_HOLD_MARGIN 0.05
+
+# SRAM input hold ECO
+set SRAM_HOLD_TARGET 0.15
+set SRAM_HOLD_CELL sg13g2_dlygate4sd1_1
