@@ -33,7 +33,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the core for the starting utilization at the set aspect ratio
+# Size the core for the starting utilization at the set aspect ratio, then keep release 1.0's outline,
+# so that chip integration takes every release in the same slot
 foreach lib [$db getLibs] {
     set site [$lib findSite $SITE]
     if {$site ne "NULL"} break
@@ -43,6 +44,10 @@ set site_width [microns [$site getWidth]]
 set core_area [expr {($cell_area + $macro_area) / $CORE_UTILIZATION}]
 set core_height [snap [expr {sqrt($core_area / $CORE_ASPECT)}] $row_height]
 set core_width [snap [expr {$core_area / $core_height}] $site_width]
+puts [format "core for %.2f utilization: %.2f x %.2f um, kept at %.2f x %.2f um" \
+    $CORE_UTILIZATION $core_width $core_height $CORE_WIDTH $CORE_HEIGHT]
+set core_width $CORE_WIDTH
+set core_height $CORE_HEIGHT
 set die_width [expr {$core_width + 2 * $CORE_MARGIN_X}]
 set die_height [expr {$core_height + 2 * $CORE_MARGIN_Y}]
 set core_x0 $CORE_MARGIN_X

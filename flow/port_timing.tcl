@@ -1,11 +1,30 @@
 # Port timing
 
 source [file join [file dirname [info script]] setup.tcl]
-estimate_parasitics -placement
+
+# Time a routed layout on extracted wires with its clock tree, and a placed one on estimates
+set reference ""
+if {[[[ord::get_db_block] findNet $CLOCK_PORT] getWire] ne "NULL"} {
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC)
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    puts "port timing: routed layout, extracted wires"
+
+    # Note the register whose clock the port budgets count from, with its late and early arrival
+    set pin [lindex [at_mean_arrival [get_clocks $CLOCK_PORT]] 3]
+    set reference [format "reference %s %.4f %.4f" [get_full_name $pin] \
+        [expr {[sta::pin_property $pin arrival_max_rise] * 1e9}] [expr {[sta::pin_property $pin arrival_min_rise] * 1e9}]]
+} else {
+    estimate_parasitics -placement
+    puts "port timing: placed layout, estimated wires"
+}
 
 # Report the worst path from each input and to each output, one port a section
 # The section head gives the constant on the port's net, 0 or 1 from ties and case analysis, else X.
 set report [open $::env(REPORTS)/port_timing.json w]
+if {$reference ne ""} {
+    puts $report $reference
+}
 foreach port [get_ports *] {
     set direction [get_property $port direction]
     if {$direction eq "input"} {

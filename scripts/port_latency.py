@@ -42,6 +42,11 @@ def read_ports(path):
     """The worst path of each port from the sections 'port NAME DIRECTION VALUE' followed by JSON."""
     ports = {}
     text = open(path).read()
+    reference = None
+    head = re.match(r"reference (\S+) (\S+) (\S+)\n", text)
+    if head:
+        reference = (head.group(1), float(head.group(2)), float(head.group(3)))
+        text = text[head.end():]
     sections = re.split(r"^port (\S+) (\S+) (\S+)\n", text, flags=re.M)
     if sections[0].strip():
         raise SystemExit(f"{path}: text before the first port section")
@@ -52,7 +57,7 @@ def read_ports(path):
         ports[name] = {"direction": direction, "constant": value in ("0", "1"), "path": checks[0] if checks else None}
     if not ports:
         raise SystemExit(f"{path}: no port sections")
-    return ports
+    return ports, reference
 
 
 def main():
@@ -115,7 +120,7 @@ def main():
 
     # Port timing by group
     print(f"reading {args.timing}")
-    ports = read_ports(args.timing)
+    ports, reference = read_ports(args.timing)
     _, period, uncertainty = read_clock(args.sdc)
     groups = []
     for entry in args.budget:
@@ -127,6 +132,7 @@ def main():
     worst = {}
     untimed = []
     constants = []
+    offsets = {}
     for name, port in sorted(ports.items()):
         path = port["path"]
         if path is None:
@@ -156,8 +162,9 @@ def main():
             delay = period - uncertainty - path["required_time"] * 1e9
             inside = arrival - path["source_path"][0]["arrival"] * 1e9
             key = f"{group} out"
-        if abs(delay - budget) > 0.01:
+        if reference is None and abs(delay - budget) > 0.01:
             misses.append(f"port {name} has a delay of {delay:.3f} ns, not its budget of {budget} ns")
+        offsets.setdefault(port["direction"], []).append((delay - budget, name))
         if slack < 0:
             misses.append(f"port {name} misses by {-slack:.3f} ns")
         entry = worst.setdefault(key, {"ports": 0, "row": None})
@@ -172,6 +179,17 @@ def main():
                      f"  {name}, {start} to {end}")
     for text in worst.get("max_delay", []):
         lines.append(f"not budgeted, {text}")
+    # On a routed layout the budgets count from the reference register's clock, so every port of one
+    # direction must sit at one offset from its budget
+    if reference is not None:
+        pin, late, early = reference
+        lines.append(f"budgets count from the clock of {pin}, late {late:.3f} ns, early {early:.3f} ns")
+        for direction, values in sorted(offsets.items()):
+            low, high = min(values), max(values)
+            lines.append(f"{direction} ports: delay less budget {low[0]:+.3f} to {high[0]:+.3f} ns")
+            if high[0] - low[0] > 0.01:
+                misses.append(f"{direction} ports differ in how their budget is applied: {low[1]} "
+                              f"{low[0]:+.3f} ns, {high[1]} {high[0]:+.3f} ns")
     lines.append(f"constant in this mode, so not timed: {' '.join(constants) if constants else 'none'}")
     lines.append(f"no timed path, and none expected: {' '.join(untimed) if untimed else 'none'}")
 
