@@ -24,6 +24,15 @@ KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(PLATFORM_DIR)/
 
 export TOP THREADS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS PLATFORM_DIR
 
+# Fast corner for the clock tree and later stages; the SRAMs have no view at -40 C, so theirs is at -55 C
+FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+export FAST_LIBS
+
+# Extraction rules, read by the clock tree and every later stage
+RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export RCX_RULES
+
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
@@ -77,7 +86,8 @@ $(FLOORPLAN)/vpa.def: $(FLOORPLAN)/vpa.odb ;
 
 # Placement, scan stitch and picture
 PLACE := $(BUILD)/place
-PLACE_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/place.tcl flow/spares.tcl flow/spare_plan.py flow/unit_image.py \
+    flow/scan_stitch.tcl
 PLACE_ENV := INPUT_DB=$(FLOORPLAN)/vpa.odb SDC=constraints/func.sdc REPORTS=$(PLACE) \
     OUTPUT_DB=$(PLACE)/vpa.odb OUTPUT_DEF=$(PLACE)/vpa.def OUTPUT_NETLIST=$(PLACE)/vpa.v
 
@@ -128,7 +138,7 @@ define signoff_step
 	tail -1 $(2).log | grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' && test $$status -eq 0
 endef
 
-.PHONY: early ci ci-model ci-cases ci-function ci-function-eco1
+.PHONY: early ci ci-model ci-cases ci-function
 
 # Constraints and taps of the placed design
 early: $(PLACE)/vpa.def
@@ -150,19 +160,8 @@ ci-cases:
 ci-function:
 	$(call signoff_step,--only lock$(comma)design$(comma)bench$(comma)mutants,$(CI)/function)
 
-# The patched model, cases and bench of ECO 1, the bench against its own configuration
-ci-function-eco1: eco1-tree
-	python3 $(ECO1_TREE)/model/test_model.py
-	@rm -rf $(CI)/cases-eco1
-	@mkdir -p $(CI)/cases-eco1/model
-	@cp $(ECO1_TREE)/model/*.py $(CI)/cases-eco1/model/
-	python3 $(CI)/cases-eco1/model/gen_cases.py
-	diff -r $(ECO1_TREE)/tests/cases $(CI)/cases-eco1/tests/cases
-	@echo "the patched cases match the patched generator"
-	$(call signoff_step,--only lock$(comma)design$(comma)bench$(comma)mutants,$(CI)/function-eco1,signoff/vpa_eco1.toml)
-
 # Steps after the flow are not run when it fails, and count as failed
-CI_STEPS := ci-model ci-cases ci-function ci-function-eco1 place flow-faults equiv early check-floorplan utilization broadcast-fanout
+CI_STEPS := ci-model ci-cases ci-function place flow-faults equiv early check-floorplan utilization broadcast-fanout
 CI_AFTER_FLOW := flow-faults equiv early check-floorplan utilization broadcast-fanout
 
 ci:
@@ -192,7 +191,7 @@ ci:
 LEFS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 REPORTS ?= build/reports
 FANOUT_DEF ?= $(PLACE)/vpa.def
-PORT_DB ?= $(PLACE)/vpa.odb
+PORT_DB ?= $(BUILD)/final/vpa.odb
 PORT_RUN ?= $(CI)/bench
 PORT_SYNTH ?= $(SYNTH)/vpa.v
 PORT_TESTBENCH ?= tb/vpa_tb.sv
@@ -225,7 +224,7 @@ port-latency: $(PORT_REPORT)
 	@tail -1 $<
 
 $(PORT_REPORT): $(PORT_DB) $(PORT_RUN).log flow/port_timing.tcl flow/setup.tcl $(PORT_SYNTH) $(PORT_TESTBENCH) \
-    constraints/func.sdc scripts/pipeline_depth.py scripts/port_latency.py
+    constraints/func.sdc $(RCX_RULES) scripts/pipeline_depth.py scripts/port_latency.py
 	@mkdir -p $(REPORTS)
 	@python3 scripts/pipeline_depth.py $(PORT_SYNTH) --vector 5 --motion 4 --out $(REPORTS)/pipeline_depth.rpt
 	@INPUT_DB=$(PORT_DB) SDC=constraints/func.sdc REPORTS=$(REPORTS) \
@@ -263,6 +262,39 @@ clock-report: $(CLOCK_DB) flow/clock_report.tcl flow/load_corner.tcl flow/settin
 	done
 	@python3 scripts/clock_report.py $(REPORTS) --max-insertion 2.5 --max-skew $(CLOCK_SPREAD) \
 	    --macro-offset 0.3 --out $(REPORTS)/clock.rpt
+
+# Hold at every SRAM input of the routed layout, each mode and corner in a session of its own; the aim at
+# the fast corner is derived in the specification, Hold at the SRAM inputs
+SRAM_HOLD_DB ?= $(BUILD)/final/vpa.odb
+SRAM_HOLD_AIM := 0.10
+SRAM_HOLD_TABLES := $(foreach mode,func shift,$(foreach corner,slow fast,$(REPORTS)/sram_hold_$(mode)_$(corner).tsv))
+
+.PHONY: sram-hold
+sram-hold: $(SRAM_HOLD_TABLES) scripts/sram_hold.py
+	@python3 scripts/sram_hold.py $(SRAM_HOLD_TABLES) --aim $(SRAM_HOLD_AIM) --aim-corner fast \
+	    --modes func shift --corners slow fast --untimed-modes shift --out $(REPORTS)/sram_hold.rpt
+
+$(REPORTS)/sram_hold_%.tsv: $(SRAM_HOLD_DB) flow/sram_hold.tcl flow/load_corner.tcl flow/settings.tcl \
+    constraints/func.sdc constraints/shift.sdc $(KIT_FILES) $(FAST_LIBS) $(RCX_RULES)
+	@mkdir -p $(REPORTS)
+	@mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
+	INPUT_DB=$(SRAM_HOLD_DB) SDC=constraints/$$mode.sdc MODE=$$mode CORNER=$$corner OUTPUT=$@ \
+	    CORNER_LIBS="$$(if [ $$corner = slow ]; then echo $(SLOW_LIBS); else echo $(FAST_LIBS); fi)" \
+	    $(call layout_command,flow/sram_hold.tcl,$(REPORTS)/sram_hold_$*.log) > /dev/null \
+	    || { grep -E 'ERROR|Error' $(REPORTS)/sram_hold_$*.log; exit 1; }
+
+# Spare cells of the layout: counts by kind and unit, tie-offs, open outputs and the distance from any
+# logic cell to the nearest spare of each kind
+SPARE_DEF ?= $(BUILD)/final/vpa.def
+
+.PHONY: spare-report abstract-check
+spare-report: $(SPARE_DEF) flow/settings.tcl scripts/spare_report.py scripts/check_floorplan.py
+	@mkdir -p $(REPORTS)
+	@python3 scripts/spare_report.py $(SPARE_DEF) --lef $(LEFS) --settings flow/settings.tcl --out $(REPORTS)/spare.rpt
+
+# Abstract of the hand-off against release 1.0's, whose slot chip integration keeps
+abstract-check: views/vpa.lef scripts/compare_abstract.py
+	@python3 scripts/compare_abstract.py $(HANDOFF)/vpa.lef --released views/vpa.lef
 
 # Run placement on damaged inputs, each of which must stop it with its own message
 FAULTS := $(CI)/faults
@@ -309,14 +341,6 @@ flow-faults: $(FLOORPLAN)/vpa.odb $(PLACE_SCRIPTS) tests/flow/damage.tcl
 	$(call expect_stop,cut_grid,$(FAULTS)/cut_grid/input.odb,constraints/func.sdc,PSM-0069)
 	@echo "flow faults: every damaged input stopped placement"
 
-# Fast corner for the clock tree and later stages; the SRAMs have no view at -40 C, so theirs is at -55 C
-FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-             $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
-export FAST_LIBS
-
-# Extraction rules, read by the clock tree and every later stage
-RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-export RCX_RULES
 LAYOUT_SCRIPTS := flow/settings.tcl flow/load.tcl flow/report.tcl
 
 # Clock tree, then setup and hold repair at both corners
@@ -389,16 +413,31 @@ $(ECO)/vpa.odb: $(ECO)/inputs.sig
 
 $(ECO)/vpa.def: $(ECO)/vpa.odb ;
 
+# Delay cells in front of the SRAM inputs that the fast corner alone finds under the target
+MACRO_HOLD := $(BUILD)/hold
+MACRO_HOLD_ENV := INPUT_DB=$(ECO)/vpa.odb SDC=constraints/func.sdc CORNER=fast CORNER_LIBS="$(FAST_LIBS)" \
+    REPORTS=$(MACRO_HOLD) OUTPUT_DB=$(MACRO_HOLD)/vpa.odb OUTPUT_DEF=$(MACRO_HOLD)/vpa.def
+
+$(MACRO_HOLD)/inputs.sig: $(ECO)/vpa.odb flow/settings.tcl flow/load_corner.tcl flow/macro_hold.tcl constraints/func.sdc \
+    $(KIT_FILES) $(FAST_LIBS) $(RCX_RULES) FORCE
+	$(call signature,$(MACRO_HOLD_ENV) $(call layout_command,flow/macro_hold.tcl,log))
+
+$(MACRO_HOLD)/vpa.odb: $(MACRO_HOLD)/inputs.sig
+	@echo "SRAM input hold ECO"
+	@$(MACRO_HOLD_ENV) $(call layout_command,flow/macro_hold.tcl,$(MACRO_HOLD)/macro_hold.log) > /dev/null \
+	    || { grep -E 'ERROR|Error' $(MACRO_HOLD)/macro_hold.log; exit 1; }
+	@grep -E '^(SRAM inputs|after the ECO|worst hold)' $(MACRO_HOLD)/macro_hold.rpt
+
 # Fill, final database, GDS and pictures for sign-off
 FINAL := $(BUILD)/final
-FINAL_ENV := INPUT_DB=$(ECO)/vpa.odb SDC=constraints/func.sdc REPORTS=$(FINAL) \
+FINAL_ENV := INPUT_DB=$(MACRO_HOLD)/vpa.odb SDC=constraints/func.sdc REPORTS=$(FINAL) \
     OUTPUT_DB=$(FINAL)/vpa.odb OUTPUT_DEF=$(FINAL)/vpa.def
 CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 STREAM_ENV := KLAYOUT_TECH=$(PLATFORM_DIR)/sg13g2.lyt CELL_GDS="$(CELL_GDS)"
 
 final: $(FINAL)/vpa.gds $(FINAL)/vpa.png congestion-map
 
-$(FINAL)/inputs.sig: $(ECO)/vpa.odb $(LAYOUT_SCRIPTS) flow/finish.tcl constraints/func.sdc $(KIT_FILES) $(FAST_LIBS) \
+$(FINAL)/inputs.sig: $(MACRO_HOLD)/vpa.odb $(LAYOUT_SCRIPTS) flow/finish.tcl constraints/func.sdc $(KIT_FILES) $(FAST_LIBS) \
     $(RCX_RULES) FORCE
 	$(call signature,$(FINAL_ENV) $(call layout_command,flow/finish.tcl,log))
 
@@ -452,141 +491,136 @@ congestion-map: $(CONGESTION_DB) flow/congestion_map.tcl flow/congestion_map.py 
 	@python3 flow/congestion_map.py $(PICTURES)/congestion_map.tsv --image $(CONGESTION_IMAGE) \
 	    --out $(PICTURES)/congestion_map.rpt
 
-# Functional ECO 1: a patched copy of the tree, its synthesis with the frozen settings, and the patch of
-# the routed frozen layout, then the timing ECO, fill and GDS of the flow
-ECO1 := build/eco1
-ECO1_TREE := $(ECO1)/tree
-ECO1_PATCH := eco/eco1.patch
-ECO1_SOURCES := design.json $(RTL_FILES) $(wildcard model/*.py tb/*.sv tests/cases/*)
-ECO1_RTL := $(addprefix $(ECO1_TREE)/,$(RTL_FILES))
-ECO1_SYNTH := $(ECO1)/synth
-ECO1_LAYOUT := $(ECO1)/layout
-ECO1_ECO := $(ECO1)/eco
-ECO1_FINAL := $(ECO1)/final
+# Functional ECO on the routed release layout: ECO_NAME names the patch eco/$(ECO_NAME).patch, which make
+# applies to a copy of the tree; the copy is synthesized with the release settings, its changed cones are
+# copied into the routed layout with every released cell held, and the flow's timing ECO, fill and GDS
+# follow. Release 1.1 was made so, as ECO 1 on release 1.0 (tag v1.1).
+ECO_NAME ?=
+ECO_DIR := build/eco/$(ECO_NAME)
+ECO_TREE := $(ECO_DIR)/tree
+ECO_PATCH := eco/$(ECO_NAME).patch
+ECO_SOURCES := design.json $(RTL_FILES) $(wildcard model/*.py tb/*.sv tests/cases/*)
+ECO_RTL := $(addprefix $(ECO_TREE)/,$(RTL_FILES))
+ECO_SYNTH := $(ECO_DIR)/synth
+ECO_LAYOUT := $(ECO_DIR)/layout
+ECO_TIMING := $(ECO_DIR)/timing
+ECO_FINAL := $(ECO_DIR)/final
+ECO_PREFIX := $(ECO_NAME)_
+eco_named = $(if $(ECO_NAME),,$(error give the ECO's name, as in make $@ ECO_NAME=eco2))
 
-.PHONY: eco1-tree eco1-synth eco1 eco1-final
+.PHONY: eco-tree eco-synth eco-layout eco-final eco-image
 
 # Copy the sources that the patch touches and apply it
-eco1-tree: $(ECO1_TREE)/applied
+eco-tree: $(ECO_TREE)/applied
 
-$(ECO1)/tree.sig: $(ECO1_PATCH) $(ECO1_SOURCES) FORCE
+$(ECO_DIR)/tree.sig: $(ECO_PATCH) $(ECO_SOURCES) FORCE
+	$(eco_named)
 	$(call signature,patch -p1)
 
-$(ECO1_TREE)/applied: $(ECO1)/tree.sig
-	@echo "ECO 1: patched tree"
-	@rm -rf $(ECO1_TREE)
-	@mkdir -p $(ECO1_TREE)
-	@cp --parents $(ECO1_SOURCES) $(ECO1_TREE)/
-	@patch -d $(ECO1_TREE) -p1 --no-backup-if-mismatch --quiet < $(ECO1_PATCH)
+$(ECO_TREE)/applied: $(ECO_DIR)/tree.sig
+	@echo "$(ECO_NAME): patched tree"
+	@rm -rf $(ECO_TREE)
+	@mkdir -p $(ECO_TREE)
+	@cp --parents $(ECO_SOURCES) $(ECO_TREE)/
+	@patch -d $(ECO_TREE) -p1 --no-backup-if-mismatch --quiet < $(ECO_PATCH)
 	@touch $@
 
-$(ECO1_RTL): $(ECO1_TREE)/applied ;
+$(ECO_RTL): $(ECO_TREE)/applied ;
 
-# Synthesize the patched RTL as the frozen design was
-ECO1_SYNTH_ENV := SYNTH_LIBS="$(SLOW_LIBS)" RTL_FILES="$(ECO1_RTL)" RTL_INCLUDES="$(RTL_INCLUDES)" \
-    SYNTH_SDC=constraints/func.sdc SDC_HELPERS=/opt/signoff SYNTH_STAGES=$(ECO1_SYNTH)/stages \
-    SYNTH_REPORTS=$(ECO1_SYNTH) SYNTH_NETLIST=$(ECO1_SYNTH)/vpa.v
+# Synthesize the patched RTL as the release was
+ECO_SYNTH_ENV := SYNTH_LIBS="$(SLOW_LIBS)" RTL_FILES="$(ECO_RTL)" RTL_INCLUDES="$(RTL_INCLUDES)" \
+    SYNTH_SDC=constraints/func.sdc SDC_HELPERS=/opt/signoff SYNTH_STAGES=$(ECO_SYNTH)/stages \
+    SYNTH_REPORTS=$(ECO_SYNTH) SYNTH_NETLIST=$(ECO_SYNTH)/vpa.v
 
-eco1-synth: $(ECO1_SYNTH)/vpa.v
+eco-synth: $(ECO_SYNTH)/vpa.v
 
-$(ECO1_SYNTH)/inputs.sig: $(ECO1_RTL) $(SYNTH_SCRIPT) constraints/func.sdc $(SLOW_LIBS) $(TECH_LEF) FORCE
-	$(call signature,$(ECO1_SYNTH_ENV) $(synth_command))
+$(ECO_SYNTH)/inputs.sig: $(ECO_RTL) $(SYNTH_SCRIPT) constraints/func.sdc $(SLOW_LIBS) $(TECH_LEF) FORCE
+	$(call signature,$(ECO_SYNTH_ENV) $(synth_command))
 
-$(ECO1_SYNTH)/vpa.v: $(ECO1_SYNTH)/inputs.sig
-	@echo "ECO 1: synthesis of the patched RTL"
-	@rm -rf $(ECO1_SYNTH)/stages
-	@$(ECO1_SYNTH_ENV) $(synth_command) > $(ECO1_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO1_SYNTH)/synth.log; exit 1; }
-	@grep -E '^(cells|registers|area|worst slack) ' $(ECO1_SYNTH)/synth.log
+$(ECO_SYNTH)/vpa.v: $(ECO_SYNTH)/inputs.sig
+	@echo "$(ECO_NAME): synthesis of the patched RTL"
+	@rm -rf $(ECO_SYNTH)/stages
+	@$(ECO_SYNTH_ENV) $(synth_command) > $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack) ' $(ECO_SYNTH)/synth.log
 
 # Find the changed cones and what the routed layout already holds of them
-ECO1_PATCH_TCL := $(ECO1)/patch/patch.tcl
+ECO_PATCH_TCL := $(ECO_DIR)/patch/patch.tcl
 
-$(ECO1)/patch/layout.v: $(FINAL)/vpa.def scripts/scan_netlist.tcl
+$(ECO_DIR)/patch/layout.v: $(FINAL)/vpa.def scripts/scan_netlist.tcl
 	@mkdir -p $(@D)
 	@DEF=$< NETLIST=$@ $(call layout_command,scripts/scan_netlist.tcl,$(@D)/netlist.log) > /dev/null \
 	    || { grep -E 'ERROR|Error' $(@D)/netlist.log; exit 1; }
 
-$(ECO1_PATCH_TCL): $(SYNTH)/vpa.v $(ECO1_SYNTH)/vpa.v $(ECO1)/patch/layout.v scripts/eco_patch.py
-	@echo "ECO 1: changed cones"
-	@python3 scripts/eco_patch.py --old $(SYNTH)/vpa.v --new $(ECO1_SYNTH)/vpa.v --layout $(ECO1)/patch/layout.v \
-	    --liberty $(SLOW_LIBS) --out $@ --report $(ECO1)/patch/patch.rpt
+$(ECO_PATCH_TCL): $(SYNTH)/vpa.v $(ECO_SYNTH)/vpa.v $(ECO_DIR)/patch/layout.v scripts/eco_patch.py
+	@echo "$(ECO_NAME): changed cones"
+	@python3 scripts/eco_patch.py --old $(SYNTH)/vpa.v --new $(ECO_SYNTH)/vpa.v --layout $(ECO_DIR)/patch/layout.v \
+	    --liberty $(SLOW_LIBS) --prefix $(ECO_PREFIX) --out $@ --report $(ECO_DIR)/patch/patch.rpt
 
-# Place and route the new cells on the routed frozen layout
-ECO1_LAYOUT_ENV := INPUT_DB=$(FINAL)/vpa.odb ECO_PATCH=$(ECO1_PATCH_TCL) SDC=constraints/func.sdc \
-    REPORTS=$(ECO1_LAYOUT) OUTPUT_DB=$(ECO1_LAYOUT)/vpa.odb OUTPUT_DEF=$(ECO1_LAYOUT)/vpa.def
+# Place and route the new cells on the routed release layout
+ECO_LAYOUT_ENV := INPUT_DB=$(FINAL)/vpa.odb ECO_PATCH=$(ECO_PATCH_TCL) ECO_PREFIX=$(ECO_PREFIX) \
+    SDC=constraints/func.sdc REPORTS=$(ECO_LAYOUT) OUTPUT_DB=$(ECO_LAYOUT)/vpa.odb OUTPUT_DEF=$(ECO_LAYOUT)/vpa.def
 
-eco1: $(ECO1_LAYOUT)/vpa.odb
+eco-layout: $(ECO_LAYOUT)/vpa.odb
 
-$(ECO1_LAYOUT)/inputs.sig: $(FINAL)/vpa.odb $(ECO1_PATCH_TCL) $(LAYOUT_SCRIPTS) flow/eco1.tcl flow/status_paths.tcl \
-    constraints/func.sdc \
-    $(KIT_FILES) $(FAST_LIBS) $(RCX_RULES) FORCE
-	$(call signature,$(ECO1_LAYOUT_ENV) $(call layout_command,flow/eco1.tcl,log))
+$(ECO_LAYOUT)/inputs.sig: $(FINAL)/vpa.odb $(ECO_PATCH_TCL) $(LAYOUT_SCRIPTS) flow/functional_eco.tcl \
+    constraints/func.sdc $(KIT_FILES) $(FAST_LIBS) $(RCX_RULES) FORCE
+	$(call signature,$(ECO_LAYOUT_ENV) $(call layout_command,flow/functional_eco.tcl,log))
 
-$(ECO1_LAYOUT)/vpa.odb: $(ECO1_LAYOUT)/inputs.sig
-	@echo "ECO 1: patch of the routed layout"
-	@$(ECO1_LAYOUT_ENV) $(call layout_command,flow/eco1.tcl,$(ECO1_LAYOUT)/eco1.log) > /dev/null \
-	    || { grep -E 'ERROR|Error' $(ECO1_LAYOUT)/eco1.log; exit 1; }
-	@cat $(ECO1_LAYOUT)/summary.rpt
+$(ECO_LAYOUT)/vpa.odb: $(ECO_LAYOUT)/inputs.sig
+	@echo "$(ECO_NAME): patch of the routed layout"
+	@$(ECO_LAYOUT_ENV) $(call layout_command,flow/functional_eco.tcl,$(ECO_LAYOUT)/eco.log) > /dev/null \
+	    || { grep -E 'ERROR|Error' $(ECO_LAYOUT)/eco.log; exit 1; }
+	@cat $(ECO_LAYOUT)/summary.rpt
 
-$(ECO1_LAYOUT)/vpa.def $(ECO1_LAYOUT)/scan_chains.rpt $(ECO1_LAYOUT)/fillers.txt: $(ECO1_LAYOUT)/vpa.odb ;
+$(ECO_LAYOUT)/vpa.def $(ECO_LAYOUT)/scan_chains.rpt $(ECO_LAYOUT)/fillers.txt: $(ECO_LAYOUT)/vpa.odb ;
 
 # Timing ECO of the flow, kept as it is where every check meets its margin
-ECO1_ECO_ENV := INPUT_DB=$(ECO1_LAYOUT)/vpa.odb SDC=constraints/func.sdc REPORTS=$(ECO1_ECO) \
-    OUTPUT_DB=$(ECO1_ECO)/vpa.odb OUTPUT_DEF=$(ECO1_ECO)/vpa.def
+ECO_TIMING_ENV := INPUT_DB=$(ECO_LAYOUT)/vpa.odb SDC=constraints/func.sdc REPORTS=$(ECO_TIMING) \
+    OUTPUT_DB=$(ECO_TIMING)/vpa.odb OUTPUT_DEF=$(ECO_TIMING)/vpa.def
 
-$(ECO1_ECO)/inputs.sig: $(ECO1_LAYOUT)/vpa.odb $(LAYOUT_SCRIPTS) flow/eco.tcl constraints/func.sdc $(KIT_FILES) \
+$(ECO_TIMING)/inputs.sig: $(ECO_LAYOUT)/vpa.odb $(LAYOUT_SCRIPTS) flow/eco.tcl constraints/func.sdc $(KIT_FILES) \
     $(FAST_LIBS) $(RCX_RULES) FORCE
-	$(call signature,$(ECO1_ECO_ENV) $(call layout_command,flow/eco.tcl,log))
+	$(call signature,$(ECO_TIMING_ENV) $(call layout_command,flow/eco.tcl,log))
 
-$(ECO1_ECO)/vpa.odb: $(ECO1_ECO)/inputs.sig
-	@echo "ECO 1: timing ECO"
-	@$(ECO1_ECO_ENV) $(call layout_command,flow/eco.tcl,$(ECO1_ECO)/eco.log) > /dev/null \
-	    || { grep -E 'ERROR|Error' $(ECO1_ECO)/eco.log; exit 1; }
+$(ECO_TIMING)/vpa.odb: $(ECO_TIMING)/inputs.sig
+	@echo "$(ECO_NAME): timing ECO"
+	@$(ECO_TIMING_ENV) $(call layout_command,flow/eco.tcl,$(ECO_TIMING)/eco.log) > /dev/null \
+	    || { grep -E 'ERROR|Error' $(ECO_TIMING)/eco.log; exit 1; }
 
 # Put back the released fill cells where they still fit and fill the rest
-ECO1_FINAL_ENV := INPUT_DB=$(ECO1_ECO)/vpa.odb FILLERS=$(ECO1_LAYOUT)/fillers.txt SDC=constraints/func.sdc \
-    REPORTS=$(ECO1_FINAL) OUTPUT_DB=$(ECO1_FINAL)/vpa.odb OUTPUT_DEF=$(ECO1_FINAL)/vpa.def
+ECO_FINAL_ENV := INPUT_DB=$(ECO_TIMING)/vpa.odb FILLERS=$(ECO_LAYOUT)/fillers.txt ECO_PREFIX=$(ECO_PREFIX) \
+    SDC=constraints/func.sdc REPORTS=$(ECO_FINAL) OUTPUT_DB=$(ECO_FINAL)/vpa.odb OUTPUT_DEF=$(ECO_FINAL)/vpa.def
 
-eco1-final: $(ECO1_FINAL)/vpa.gds $(ECO1_FINAL)/vpa.png
+eco-final: $(ECO_FINAL)/vpa.gds $(ECO_FINAL)/vpa.png
 
-$(ECO1_FINAL)/inputs.sig: $(ECO1_ECO)/vpa.odb $(ECO1_LAYOUT)/fillers.txt $(LAYOUT_SCRIPTS) flow/eco1_finish.tcl \
+$(ECO_FINAL)/inputs.sig: $(ECO_TIMING)/vpa.odb $(ECO_LAYOUT)/fillers.txt $(LAYOUT_SCRIPTS) flow/functional_eco_finish.tcl \
     constraints/func.sdc $(KIT_FILES) $(FAST_LIBS) $(RCX_RULES) FORCE
-	$(call signature,$(ECO1_FINAL_ENV) $(call layout_command,flow/eco1_finish.tcl,log))
+	$(call signature,$(ECO_FINAL_ENV) $(call layout_command,flow/functional_eco_finish.tcl,log))
 
-$(ECO1_FINAL)/vpa.odb: $(ECO1_FINAL)/inputs.sig
-	@echo "ECO 1: fill and final database"
-	@$(ECO1_FINAL_ENV) $(call layout_command,flow/eco1_finish.tcl,$(ECO1_FINAL)/finish.log) > /dev/null \
-	    || { grep -E 'ERROR|Error' $(ECO1_FINAL)/finish.log; exit 1; }
-	@cat $(ECO1_FINAL)/summary.rpt
+$(ECO_FINAL)/vpa.odb: $(ECO_FINAL)/inputs.sig
+	@echo "$(ECO_NAME): fill and final database"
+	@$(ECO_FINAL_ENV) $(call layout_command,flow/functional_eco_finish.tcl,$(ECO_FINAL)/finish.log) > /dev/null \
+	    || { grep -E 'ERROR|Error' $(ECO_FINAL)/finish.log; exit 1; }
+	@cat $(ECO_FINAL)/summary.rpt
 
-$(ECO1_FINAL)/vpa.def: $(ECO1_FINAL)/vpa.odb ;
+$(ECO_FINAL)/vpa.def: $(ECO_FINAL)/vpa.odb ;
 
-$(ECO1_FINAL)/vpa.gds: $(ECO1_FINAL)/vpa.def flow/stream.py $(CELL_GDS) $(PLATFORM_DIR)/sg13g2.lyt
-	@echo "ECO 1: GDS merge"
-	@DEF=$< GDS=$@ $(STREAM_ENV) $(PYTHON_EXE) flow/stream.py > $(ECO1_FINAL)/stream.log 2>&1 \
-	    || { tail -5 $(ECO1_FINAL)/stream.log; exit 1; }
+$(ECO_FINAL)/vpa.gds: $(ECO_FINAL)/vpa.def flow/stream.py $(CELL_GDS) $(PLATFORM_DIR)/sg13g2.lyt
+	@echo "$(ECO_NAME): GDS merge"
+	@DEF=$< GDS=$@ $(STREAM_ENV) $(PYTHON_EXE) flow/stream.py > $(ECO_FINAL)/stream.log 2>&1 \
+	    || { tail -5 $(ECO_FINAL)/stream.log; exit 1; }
 
-# Cells that ECO 1 added and removed, over the released layout
-ECO1_IMAGE ?= $(PICTURES)/eco1_cells.png
+$(ECO_FINAL)/vpa.png: $(ECO_FINAL)/vpa.def flow/layout_image.tcl
+	@echo "$(ECO_NAME): layout picture"
+	@DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/layout_image.tcl > $(ECO_FINAL)/image.log 2>&1
 
-.PHONY: eco1-image
-eco1-image: $(FINAL)/vpa.def $(ECO1_FINAL)/vpa.def flow/eco_image.py
-	@mkdir -p $(dir $(ECO1_IMAGE))
-	@python3 flow/eco_image.py $(FINAL)/vpa.def $(ECO1_FINAL)/vpa.def --lef $(MACRO_LEFS) --image $(ECO1_IMAGE) \
-	    --title "ECO 1 on release 1.0"
+# Cells that the ECO added and removed, over the release layout
+ECO_IMAGE ?= $(PICTURES)/$(ECO_NAME)_cells.png
 
-# Slack of the new paths across the array, on the extracted ECO layout
-.PHONY: eco1-status-paths
-eco1-status-paths: $(ECO1_FINAL)/vpa.odb flow/eco1_paths.tcl flow/status_paths.tcl $(LAYOUT_SCRIPTS)
-	@mkdir -p $(ECO1)/reports
-	@INPUT_DB=$< SDC=constraints/func.sdc REPORTS=$(ECO1)/reports \
-	    $(call layout_command,flow/eco1_paths.tcl,$(ECO1)/reports/status_paths.log) > /dev/null \
-	    || { grep -E 'ERROR|Error' $(ECO1)/reports/status_paths.log; exit 1; }
-	@grep -E '^==|slack' $(ECO1)/reports/status_paths.rpt
-
-$(ECO1_FINAL)/vpa.png: $(ECO1_FINAL)/vpa.def flow/layout_image.tcl
-	@echo "ECO 1: layout picture"
-	@DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/layout_image.tcl > $(ECO1_FINAL)/image.log 2>&1
+eco-image: $(FINAL)/vpa.def $(ECO_FINAL)/vpa.def flow/eco_image.py
+	@mkdir -p $(dir $(ECO_IMAGE))
+	@python3 flow/eco_image.py $(FINAL)/vpa.def $(ECO_FINAL)/vpa.def --lef $(MACRO_LEFS) --image $(ECO_IMAGE) \
+	    --prefix $(ECO_PREFIX) --title "$(ECO_NAME) on the release layout"
 
 # Views for chip integration, each timing corner and mode in a session of its own
 # HANDOFF_DB and HANDOFF_GDS name another layout for trials; the release views come from the final one.
@@ -646,13 +680,14 @@ handoff: $(HANDOFF_GDS) $(HANDOFF_DB) $(PORT_REPORT) $(HANDOFF_SCRIPTS) constrai
 	$(call handoff_mode,shift,fast)
 	@ls $(HANDOFF)
 
-# Committed release views, renewed from a new hand-off
+# Committed release views of release 2.0, renewed from a new hand-off; those of 1.0 and 1.1 stay in views/
+# and views/1.1/
 RELEASE_VIEWS := vpa.lef vpa_func_slow.lib vpa_func_fast.lib vpa_shift_slow.lib vpa_shift_fast.lib port_latency.rpt
 
 views: handoff
-	@mkdir -p views
-	@cp $(addprefix $(HANDOFF)/,$(RELEASE_VIEWS)) views/
-	@echo "views: $(RELEASE_VIEWS) copied from $(HANDOFF)"
+	@mkdir -p views/2.0
+	@cp $(addprefix $(HANDOFF)/,$(RELEASE_VIEWS)) views/2.0/
+	@echo "views: $(RELEASE_VIEWS) copied from $(HANDOFF) into views/2.0"
 
 # Timing views against the flat routed timing of each port, and the abstract against the die
 VIEW_DIR ?= $(HANDOFF)
@@ -682,75 +717,66 @@ view-check: $(HANDOFF_DB) flow/settings.tcl flow/load_corner.tcl flow/view_timin
 	    --edge 'east=out_valid out_data* out_ready' --pin-layer Metal3 --supply-layer TopMetal1 \
 	    --chip-layer TopMetal2
 
-# Hand-off, views and own checks of the ECO 1 layout, through the same rules with its own folders
-ECO1_OVERRIDES := REPORTS=$(ECO1)/reports HANDOFF=$(ECO1)/handoff HANDOFF_WORK=$(ECO1)/handoff-work \
-    HANDOFF_DB=$(ECO1_FINAL)/vpa.odb HANDOFF_GDS=$(ECO1_FINAL)/vpa.gds PORT_DB=$(ECO1_FINAL)/vpa.odb \
-    PORT_RUN=$(CI)/bench-eco1 PORT_SYNTH=$(ECO1_SYNTH)/vpa.v PORT_TESTBENCH=$(ECO1_TREE)/tb/vpa_tb.sv \
-    BALANCE_DB=$(ECO1_FINAL)/vpa.odb CLOCK_DB=$(ECO1_FINAL)/vpa.odb FANOUT_DEF=$(ECO1_FINAL)/vpa.def \
-    SCAN_DEF=$(ECO1_FINAL)/vpa.def SCAN_WORK=build/verif/scan-eco1 SCAN_CHAINS=$(ECO1_LAYOUT)/scan_chains.rpt \
-    FOUR_STATE_RTL=$(ECO1_TREE)/rtl FOUR_STATE_WORK=build/verif/four-state-eco1
-ECO1_OWN_CHECKS := stage-balance-final broadcast-fanout clock-report port-latency scan-check four-state view-check
+# Hand-off, views and own checks of an ECO layout, through the same rules with its own folders; the ECO's
+# sign-off configuration signoff/vpa_$(ECO_NAME).toml names its design file for the bench
+ECO_OVERRIDES = REPORTS=$(ECO_DIR)/reports HANDOFF=$(ECO_DIR)/handoff HANDOFF_WORK=$(ECO_DIR)/handoff-work \
+    HANDOFF_DB=$(ECO_FINAL)/vpa.odb HANDOFF_GDS=$(ECO_FINAL)/vpa.gds PORT_DB=$(ECO_FINAL)/vpa.odb \
+    PORT_RUN=$(CI)/bench-$(ECO_NAME) PORT_SYNTH=$(ECO_SYNTH)/vpa.v PORT_TESTBENCH=$(ECO_TREE)/tb/vpa_tb.sv \
+    BALANCE_DB=$(ECO_FINAL)/vpa.odb CLOCK_DB=$(ECO_FINAL)/vpa.odb FANOUT_DEF=$(ECO_FINAL)/vpa.def \
+    SCAN_DEF=$(ECO_FINAL)/vpa.def SCAN_WORK=build/verif/scan-$(ECO_NAME) SCAN_CHAINS=$(ECO_LAYOUT)/scan_chains.rpt \
+    FOUR_STATE_RTL=$(ECO_TREE)/rtl FOUR_STATE_WORK=build/verif/four-state-$(ECO_NAME) SRAM_HOLD_DB=$(ECO_FINAL)/vpa.odb \
+    SPARE_DEF=$(ECO_FINAL)/vpa.def
+ECO_OWN_CHECKS := stage-balance-final broadcast-fanout clock-report port-latency scan-check four-state view-check \
+    sram-hold
+ECO_CONFIG := signoff/vpa_$(ECO_NAME).toml
 
-.PHONY: eco1-handoff views-eco1 eco1-own-checks
+.PHONY: eco-handoff eco-own-checks
 
 # Bench run of the patched tree, whose logs give the latencies of the ECO layout
-$(CI)/bench-eco1.log: eco/vpa_eco1.json $(ECO1_TREE)/applied
-	@rm -rf $(CI)/bench-eco1
+$(CI)/bench-$(ECO_NAME).log: $(ECO_CONFIG) $(ECO_TREE)/applied
+	$(eco_named)
+	@rm -rf $(CI)/bench-$(ECO_NAME)
 	@mkdir -p $(CI)
-	@status=0; signoff run signoff/vpa_eco1.toml -j $(THREADS) --only design,bench --out $(CI)/bench-eco1 \
+	@status=0; signoff run $(ECO_CONFIG) -j $(THREADS) --only design,bench --out $(CI)/bench-$(ECO_NAME) \
 	    > $@.run 2>&1 || status=$$?; \
 	cat $@.run; \
 	tail -1 $@.run | grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' && test $$status -eq 0 && mv $@.run $@
 
-eco1-handoff: $(ECO1_FINAL)/vpa.gds $(ECO1_FINAL)/vpa.odb
-	@$(MAKE) --no-print-directory handoff $(ECO1_OVERRIDES)
+eco-handoff: $(ECO_FINAL)/vpa.gds $(ECO_FINAL)/vpa.odb
+	@$(MAKE) --no-print-directory handoff $(ECO_OVERRIDES)
 
-views-eco1: eco1-handoff
-	@mkdir -p views/1.1
-	@cp $(addprefix $(ECO1)/handoff/,$(RELEASE_VIEWS)) views/1.1/
-	@echo "views: $(RELEASE_VIEWS) copied from $(ECO1)/handoff into views/1.1"
-
-eco1-own-checks: $(ECO1_FINAL)/vpa.def
+eco-own-checks: $(ECO_FINAL)/vpa.def
 	@passed=0; failed=0; \
-	for check in $(ECO1_OWN_CHECKS); do \
-	    echo "own check, ECO 1: $$check"; \
-	    if $(MAKE) --no-print-directory $$check $(ECO1_OVERRIDES); then \
-	        passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "own check, ECO 1: $$check FAILED"; fi; \
+	for check in $(ECO_OWN_CHECKS); do \
+	    echo "own check, $(ECO_NAME): $$check"; \
+	    if $(MAKE) --no-print-directory $$check $(ECO_OVERRIDES); then \
+	        passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "own check, $(ECO_NAME): $$check FAILED"; fi; \
 	done; \
-	echo "ECO 1: $$passed passed, $$failed failed"; \
+	echo "$(ECO_NAME): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Whole sign-off of the released layout and then of the ECO 1 layout, one at a time because the first
-# plants its faults in a copy of the build folder, then the project's own checks on both; fails unless
-# all pass
+# Whole sign-off of the release layout, then the project's own checks on it; fails unless all pass
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
-# The hand-offs are built first, because sign-off compares the committed views with them.
+# The hand-off is built first, because sign-off compares the committed views with it.
 OWN_CHECKS := check-floorplan stage-balance stage-balance-final utilization broadcast-fanout clock-report \
-    port-latency scan-check four-state view-check
+    port-latency scan-check four-state view-check sram-hold spare-report abstract-check
 OWN_OVERRIDES := FANOUT_DEF=$(FINAL)/vpa.def SCAN_DEF=$(FINAL)/vpa.def
 
-signoff: $(FINAL)/vpa.gds handoff eco1-handoff
+signoff: $(FINAL)/vpa.gds handoff
 	@mkdir -p build
 	@signoff run signoff/vpa.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-full \
 	    > build/signoff-full.log 2>&1; echo $$? > build/signoff-full.status; \
-	signoff run signoff/vpa_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-eco1 \
-	    > build/signoff-eco1.log 2>&1; echo $$? > build/signoff-eco1.status; \
 	tail -40 build/signoff-full.log; \
-	tail -40 build/signoff-eco1.log; \
 	passed=0; failed=0; \
 	for check in $(OWN_CHECKS); do \
 	    echo "own check: $$check"; \
 	    if $(MAKE) --no-print-directory $$check $(OWN_OVERRIDES); then \
 	        passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "own check: $$check FAILED"; fi; \
 	done; \
-	if $(MAKE) --no-print-directory eco1-own-checks; then eco=passed; else eco=FAILED; fi; \
-	echo "sign-off, release 1.0: $$(tail -1 build/signoff-full.log)"; \
-	echo "sign-off, ECO 1: $$(tail -1 build/signoff-eco1.log)"; \
-	echo "own checks, release 1.0: $$passed passed, $$failed failed"; \
-	echo "own checks, ECO 1: $$eco"; \
-	test "$$(cat build/signoff-full.status)" = 0 && test "$$(cat build/signoff-eco1.status)" = 0 && \
-	    test $$failed -eq 0 && test $$eco = passed && \
-	    tail -1 build/signoff-full.log | grep -q '^SIGNOFF PASS' && tail -1 build/signoff-eco1.log | grep -q '^SIGNOFF PASS'
+	echo "sign-off: $$(tail -1 build/signoff-full.log)"; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test "$$(cat build/signoff-full.status)" = 0 && test $$failed -eq 0 && \
+	    tail -1 build/signoff-full.log | grep -q '^SIGNOFF PASS'
 
 .PHONY: own-checks
 own-checks:

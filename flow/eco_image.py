@@ -53,12 +53,12 @@ def read_macro_sizes(paths):
     return sizes
 
 
-def kind_of(name, master):
+def kind_of(name, master, prefix):
     if "$_DFF" in name:
         return "flop"
-    if name.startswith("eco1_clkbuf"):
+    if name.startswith(prefix + "clkbuf"):
         return "clock"
-    if name.startswith("eco1_"):
+    if name.startswith(prefix):
         return "patch"
     if name.startswith("hold"):
         return "hold"
@@ -72,6 +72,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="macro LEFs")
     parser.add_argument("--image", required=True)
     parser.add_argument("--title", default="ECO")
+    parser.add_argument("--prefix", required=True, help="name prefix of the ECO's own cells")
     arguments = parser.parse_args()
 
     # Compare the two layouts' cells, fill left out
@@ -82,7 +83,7 @@ def main():
     marks = collections.defaultdict(list)
     for name, (master, x, y) in final.items():
         if name not in start and "fill" not in master:
-            marks[kind_of(name, master)].append((x, y))
+            marks[kind_of(name, master, args.prefix)].append((x, y))
     for name, (master, x, y) in start.items():
         if name not in final and "fill" not in master:
             marks["removed"].append((x, y))

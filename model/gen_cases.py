@@ -97,6 +97,14 @@ class Case:
         self.load_commands(address, commands)
         self.start(address, checked)
 
+    # Check the planned count against the model's last status beat
+    def expect_saturations(self, label, count):
+        status = [data for _, data in self.runner.model.beats if data >> 124 == 3][-1]
+        if field(status, 63, 48) != count:
+            raise RuntimeError("%s: %s gives saturation count %d, planned %d"
+                               % (self.name, label, field(status, 63, 48), count))
+        self.notes.append("%s: saturation count %d" % (label, count))
+
     def reset(self, cycles):
         self.add(KIND_RESET, cycles | (self.beats_so_far() << 64))
 
@@ -185,6 +193,18 @@ def edge_half(rng):
     if rng.random() < 0.3:
         return rng.choice([0, 1, -1, 2, 32767, -32768, -32767, 255, -256]) & 0xFFFF
     return rng.randrange(65536)
+
+
+# Levels left set by an earlier program, cleared so that none ends inside the next
+def clear_loops():
+    return [setl(level, 1, 0, 0) for level in range(3)]
+
+
+def halfword_row(values):
+    row = []
+    for value in values:
+        row += [value & 0xFF, (value >> 8) & 0xFF]
+    return row + [0] * (32 - len(row))
 
 
 def edge_word(rng):
@@ -323,6 +343,30 @@ def case_ops():
                         rng.randrange(8 * 32), immediate=immediate))
     program(end())
     case.program(0, program.words())
+
+    # Saturation in one lane at a time, at and past each bound of both formats
+    bounds = [(32767, 0, 1), (-32768, 0, -1), (255, 1, 1), (0, 1, -1)]
+    rows = []
+    for lane in range(6):
+        for value, _, _ in bounds:
+            rows.append(halfword_row([value if other == lane else 100 for other in range(6)]))
+    case.load_window(16, rows)
+    program = Program(0)
+    program(*clear_loops())
+    program(setg(W, (0, 0, 0), 0), setg(T, (0, 0, 0), 0x38))
+    for lane in range(6):
+        address = 32 * (16 + 4 * lane)
+        program(vop(ALU_ADD, 2, 2, 2, 0, 0, CONDITION_ALWAYS, 7, 1, address, immediate=-64),
+                vop(ALU_ADD, 2, 2, 2, 0, 0, CONDITION_NEVER, 7, 1, address, immediate=-63))
+    for lane in range(6):
+        for index, (value, unsigned_byte, step) in enumerate(bounds):
+            address = 32 * (16 + 4 * lane + index)
+            emit = CONDITION_NEVER if (lane + index) % 2 else CONDITION_ALWAYS
+            program(vop(ALU_ADD, 2, 2, 2, 0, 0, CONDITION_ALWAYS, 0, unsigned_byte, address, immediate=0),
+                    vop(ALU_ADD, 2, 2, 2, 0, 0, emit, 0, unsigned_byte, address, immediate=step))
+    program(end())
+    case.program(0, program.words())
+    case.expect_saturations("one lane at a time, both formats", 30)
     return case
 
 
@@ -418,6 +462,52 @@ def case_accum():
     program(vop(ALU_ADD, 1, 1, 2, 1, CONDITION_NEVER, CONDITION_ALWAYS, 1, 0, 3, immediate=-100))
     program(end())
     case.program(0, program.words())
+
+    # Accumulator bounds, read at shift 31 so that only the sum can saturate
+    case.load_window(16, [halfword_row([value] * 6) for value in (32767, -32768, 32257, 32258)])
+
+    def upward(row):
+        return [vop(ALU_MUL, 2, 2, 0, 1, CONDITION_ALWAYS, CONDITION_NEVER, 31, 0, 32 * 17, coef=0),
+                vop(ALU_MUL, 2, 2, 1, 1, CONDITION_NEVER, CONDITION_NEVER, 31, 0, 32 * 16, coef=0),
+                vop(ALU_ADD, 2, 2, 2, 1, CONDITION_NEVER, CONDITION_NEVER, 31, 0, 32 * 16, immediate=255),
+                vop(ALU_ADD, 2, 2, 2, 1, CONDITION_NEVER, CONDITION_NEVER, 31, 0, 32 * row, immediate=255)]
+
+    def downward(step):
+        return [vop(ALU_MUL, 2, 2, 1, 1, CONDITION_ALWAYS, CONDITION_NEVER, 31, 0, 32 * 17, coef=0),
+                vop(ALU_MUL, 2, 2, 1, 1, CONDITION_NEVER, CONDITION_NEVER, 31, 0, 32 * 17, coef=0),
+                vop(ALU_SUB, 2, 2, 2, 1, CONDITION_NEVER, CONDITION_NEVER, 31, 0, 32 * 17, immediate=0),
+                vop(ALU_SUB, 2, 2, 2, 1, CONDITION_NEVER, CONDITION_NEVER, 31, 0, 32 * 17, immediate=step)]
+
+    def read(shift):
+        return vop(ALU_MUL, 2, 2, 2, 1, CONDITION_NEVER, CONDITION_ALWAYS, shift, 0, 0, immediate=0)
+
+    case.program(0, clear_loops() + [setg(W, (0, 0, 0), 0), setg(K, (0, 0, 0), 0), setg(T, (0, 0, 0), 0x44)]
+                 + upward(18) + [read(31)] + downward(0) + [read(31), end()])
+    case.expect_saturations("sums of exactly 0x7FFFFFFF and -0x80000000", 0)
+    case.program(0, upward(19) + [end()])
+    case.expect_saturations("sum past 0x7FFFFFFF in the VOP before END, no beat", 1)
+    case.program(0, downward(1) + [read(31), read(0), end()])
+    case.expect_saturations("sum past -0x80000000, then a clamped read", 2)
+
+    # Large products without accumulate, where only the clamp counts
+    case.program(0, [vop(ALU_MUL, 2, 2, 0, 0, 0, CONDITION_ALWAYS, 31, 0, 32 * 17, coef=0),
+                     vop(ALU_MUL, 2, 2, 0, 0, 0, CONDITION_NEVER, 16, 0, 32 * 17, coef=0),
+                     vop(ALU_MUL, 2, 2, 0, 0, 0, CONDITION_NEVER, 15, 0, 32 * 17, coef=0), end()])
+    case.expect_saturations("product 2^30 without accumulate", 1)
+
+    # More than 0xFFFF saturating VOPs in one program, one beat every 256
+    program = Program(0)
+    program(setg(T, (1, 0, 0), 0x48))
+    program.loop(0, 256, "flood", "flood")
+    program.loop(1, 256, "flood", "flood")
+    program.label("flood")
+    program(vop(ALU_ADD, 2, 2, 2, 0, 0, CONDITION_LAST, 0, 0, 32 * 16, immediate=1))
+    program(vop(ALU_ADD, 2, 2, 2, 0, 0, CONDITION_ALWAYS, 0, 1, 32 * 16, immediate=0),
+            vop(ALU_ADD, 2, 2, 2, 0, 0, CONDITION_NEVER, 0, 0, 32 * 17, immediate=-1), end())
+    case.program(0, program.words())
+    case.expect_saturations("65538 saturating VOPs", 0xFFFF)
+    case.program(0, [vop(ALU_ADD, 2, 2, 2, 0, 0, CONDITION_ALWAYS, 0, 0, 32 * 16, immediate=1), end()])
+    case.expect_saturations("program after the count stopped", 1)
     return case
 
 
@@ -720,6 +810,59 @@ def case_backpressure():
         program(gap[-1])
     program(end())
     case.program(160, program.words())
+
+    # Saturating operations held by the stall, ahead of END
+    case.load_window(112, [halfword_row([value] * 6) for value in (32767, -32768, 100, 0)])
+    case.load_coef(160, [(-32768 & 0xFFFF) | (32767 << 16)])
+
+    def high(emit):
+        return vop(ALU_ADD, 2, 2, 2, 0, 0, emit, 0, 0, 32 * 112, immediate=1)
+
+    def plain(emit):
+        return vop(ALU_ADD, 2, 2, 2, 0, 0, emit, 0, 0, 32 * 114, immediate=1)
+
+    def below_zero(emit):
+        return vop(ALU_ADD, 2, 2, 2, 0, 0, emit, 0, 1, 32 * 115, immediate=-1)
+
+    # Accumulates 2^30 at shift 31, so every pass after the first saturates the sum only
+    def pump(emit):
+        return vop(ALU_MUL, 2, 2, 0, 1, CONDITION_FIRST, emit, 31, 0, 32 * 113, coef=0)
+
+    program = Program(196)
+    program(*clear_loops())
+    program(setg(T, (1, 0, 0), 0xE0), setg(W, (0, 0, 0), 0), setg(K, (0, 0, 0), 160))
+    program.loop(0, 40, "held", "held_end")
+    program.label("held")
+    program(high(CONDITION_ALWAYS), plain(CONDITION_ALWAYS), pump(CONDITION_ALWAYS), plain(CONDITION_NEVER))
+    program.label("held_end")
+    program(below_zero(CONDITION_ALWAYS), high(CONDITION_ALWAYS), end())
+    case.load_commands(196, program.words())
+
+    program = Program(226)
+    program(setg(T, (1, 0, 0), 0xF0), setg(W, (0, 0, 0), 0), setg(K, (0, 0, 0), 160))
+    program.loop(0, 24, "pairs", "pairs_end")
+    program.label("pairs")
+    program(plain(CONDITION_ALWAYS))
+    program.label("pairs_end")
+    program(pump(CONDITION_ALWAYS), high(CONDITION_NEVER), end())
+    case.load_commands(226, program.words())
+
+    program = Program(244)
+    program(setg(T, (0, 0, 0), 0xFC), plain(CONDITION_ALWAYS), plain(CONDITION_ALWAYS), below_zero(CONDITION_NEVER),
+            end(), plain(CONDITION_ALWAYS), plain(CONDITION_ALWAYS), end())
+    case.load_commands(244, program.words())
+
+    # Queued STARTs put each END behind a full FIFO
+    case.start(196)
+    case.expect_saturations("stalled run ending on a saturating beat", 120)
+    case.start(226, checked=False)
+    case.expect_saturations("stalled run ending on a saturating VOP without beat", 24)
+    case.start(244, checked=False)
+    case.expect_saturations("END right after a saturating VOP without beat", 1)
+    case.start(248, checked=False)
+    case.expect_saturations("program without saturation after one with", 0)
+    case.start(196, checked=False)
+    case.start(226)
     return case
 
 
@@ -965,6 +1108,40 @@ def case_reset():
 
     # Memories and commands kept through the resets
     case.start(64)
+
+    # Reset with saturating operations in flight, then a first program with END
+    case.load_window(200, [halfword_row([value] * 6) for value in (32767, 100)])
+    flood = Program(192)
+    flood(*clear_loops())
+    flood(setg(T, (1, 0, 0), 0xB0), setg(W, (0, 0, 0), 0))
+    flood.loop(0, 64, "flood", "flood")
+    flood.label("flood")
+    flood(vop(ALU_ADD, 2, 2, 2, 0, 0, CONDITION_ALWAYS, 0, 0, 32 * 200, immediate=1), end())
+    case.load_commands(192, flood.words())
+    after = [vop(ALU_ADD, 2, 2, 2, 0, 0, CONDITION_ALWAYS, 0, 0, 32 * 201, immediate=1),
+             vop(ALU_ADD, 2, 2, 2, 0, 0, CONDITION_NEVER, 0, 0, 32 * 200, immediate=1), end()]
+    case.load_commands(224, after)
+    case.start(192)
+    case.reset_after(6, 2, 3)
+    case.start(224)
+    case.expect_saturations("first program after a reset in a saturating run", 1)
+
+    # Reset with the accumulators saturating and no beat taken, then a program without saturation
+    pump = Program(160)
+    pump(setg(T, (1, 0, 0), 0xB8), setg(W, (0, 0, 0), 0))
+    pump.loop(0, 64, "pump", "pump")
+    pump.label("pump")
+    pump(vop(ALU_SHL, 2, 2, 2, 1, CONDITION_FIRST, CONDITION_ALWAYS, 31, 0, 32 * 200, immediate=15), end())
+    case.load_commands(160, pump.words())
+    case.start(160)
+    case.reset_after(0, 1, 2)
+    case.program(232, [vop(ALU_ADD, 2, 2, 2, 0, 0, CONDITION_ALWAYS, 0, 0, 32 * 201, immediate=1), end()])
+    case.expect_saturations("first program after a reset in an accumulator run", 0)
+
+    # Reset with SAD rows in the motion pipeline, then a SAD that adds to the cleared costs
+    case.start(64)
+    case.reset_after(3, 2, 200)
+    case.program(240, [sinit(0, 0), sad(CONDITION_NEVER, CONDITION_ALWAYS, 32 * w0 + 4, 16), mvout(), end()])
     return case
 
 

@@ -304,6 +304,92 @@ class Reset(unittest.TestCase):
         self.assertEqual(field(model.beats[-1][1], 15, 0), 0)
 
 
+# Halfword operands, lane e at bytes 2e and 2e + 1
+def halfword_row(values):
+    row = []
+    for value in values:
+        row += [value & 0xFF, (value >> 8) & 0xFF]
+    return row + [0] * (32 - len(row))
+
+
+def add(row, immediate, unsigned_byte=0, shift=0, emit=CONDITION_ALWAYS):
+    return vop(ALU_ADD, 2, 2, 2, 0, 0, emit, shift, unsigned_byte, 32 * row, immediate=immediate)
+
+
+class Saturation(unittest.TestCase):
+    rows = [[32767] * LANES, [-32768] * LANES, [255] * LANES, [0] * LANES, [32257] * LANES, [32258] * LANES,
+            [0, 0, 0, 32767, 0, 0]]
+
+    def setUp(self):
+        self.model = filled_model()
+        send(self.model, TYPE_WIN_LOAD, 0, window_beats([halfword_row(values) for values in self.rows]))
+        send(self.model, TYPE_COEF_LOAD, 0, coef_beats([(-32768 & 0xFFFF) | (32767 << 16)]))
+
+    def count(self, commands):
+        beats = run(self.model, commands + [end()])
+        self.assertEqual(beats[-1][1] >> 124, 3)
+        return field(beats[-1][1], 63, 48)
+
+    def test_signed_bounds(self):
+        self.assertEqual(self.count([add(0, 0)]), 0)
+        self.assertEqual(self.count([add(0, 1)]), 1)
+        self.assertEqual(self.count([add(1, 0)]), 0)
+        self.assertEqual(self.count([add(1, -1)]), 1)
+
+    def test_unsigned_bounds(self):
+        self.assertEqual(self.count([add(2, 0, 1)]), 0)
+        self.assertEqual(self.count([add(2, 1, 1)]), 1)
+        self.assertEqual(self.count([add(3, 0, 1)]), 0)
+        self.assertEqual(self.count([add(3, -1, 1)]), 1)
+
+    def test_clamp_after_rounding(self):
+        self.assertEqual(self.count([add(0, 1, shift=1)]), 0)
+        self.assertEqual(self.count([add(0, -64, 1, shift=7)]), 0)
+        self.assertEqual(self.count([add(0, -63, 1, shift=7)]), 1)
+
+    # Sums 2^30, 32767^2, 33022 and 32512 or 32513, read at shift 31 so that t does not clamp
+    def accumulate_to(self, last_row):
+        return [vop(ALU_MUL, 2, 2, 0, 1, CONDITION_ALWAYS, CONDITION_NEVER, 31, 0, 32, coef=0),
+                vop(ALU_MUL, 2, 2, 1, 1, CONDITION_NEVER, CONDITION_NEVER, 31, 0, 0, coef=0),
+                vop(ALU_ADD, 2, 2, 2, 1, CONDITION_NEVER, CONDITION_NEVER, 31, 0, 0, immediate=255),
+                vop(ALU_ADD, 2, 2, 2, 1, CONDITION_NEVER, CONDITION_ALWAYS, 31, 0, 32 * last_row, immediate=255)]
+
+    def test_accumulator_bound(self):
+        self.assertEqual(self.count(self.accumulate_to(4)), 0)
+        self.assertEqual(self.model.accumulators, [0x7FFFFFFF] * LANES)
+        self.assertEqual(self.count(self.accumulate_to(5)), 1)
+        self.assertEqual(self.model.accumulators, [0x7FFFFFFF] * LANES)
+
+    def test_large_product_without_accumulate(self):
+        product = vop(ALU_MUL, 2, 2, 0, 0, 0, CONDITION_ALWAYS, 31, 0, 32, coef=0)
+        self.assertEqual(self.count([product]), 0)
+        product = vop(ALU_MUL, 2, 2, 0, 0, 0, CONDITION_ALWAYS, 15, 0, 32, coef=0)
+        self.assertEqual(self.count([product]), 1)
+
+    def test_lanes_count_once_with_or_without_beat(self):
+        self.assertEqual(self.count([add(0, 1)]), 1)
+        self.assertEqual(self.count([add(6, 1)]), 1)
+        self.assertEqual(self.count([add(6, 1, emit=CONDITION_NEVER), add(6, 0), add(0, 9, emit=CONDITION_NEVER)]), 2)
+
+    def test_status_clears_and_reset_clears(self):
+        self.assertEqual(self.count([add(0, 1), add(0, 2), add(0, 3)]), 3)
+        self.assertEqual(self.count([add(0, 0)]), 0)
+        self.model.saturations = 9
+        self.model.reset()
+        self.assertEqual(self.count([add(0, 0)]), 0)
+
+    def test_field_position(self):
+        self.model.west(config_header(0x1234), True)
+        beats = run(self.model, [add(0, 1), end()])
+        self.assertEqual(beats[-1][1], (3 << 124) | (1 << 48) | (1 << 32) | 0x1234)
+
+    def test_count_stops_at_ffff(self):
+        body = add(0, 1, emit=CONDITION_NEVER)
+        self.assertEqual(self.count([setl(0, 256, 3, 3), setl(1, 255, 3, 3), setl(2, 254, 4, 4), body, body]), 0xFFFE)
+        self.assertEqual(self.count([setl(0, 256, 3, 3), setl(1, 255, 3, 3), setl(2, 255, 4, 4), body, body]), 0xFFFF)
+        self.assertEqual(self.count([setl(0, 256, 2, 2), setl(1, 256, 2, 2), body, body, body]), 0xFFFF)
+
+
 # Run with progress lines and a total
 class Progress(unittest.TextTestResult):
     def addSuccess(self, test):

@@ -115,6 +115,14 @@ def lane_result(value, shift, unsigned_byte):
     return saturate(rounded, -32768, 32767) & 0xFFFF
 
 
+# A result equal to a bound is not clamped
+def lane_clamped(value, shift, unsigned_byte):
+    rounded = round_shift(value, shift)
+    if unsigned_byte:
+        return not 0 <= rounded <= 255
+    return not -32768 <= rounded <= 32767
+
+
 class Loop:
     def __init__(self):
         self.count = 1
@@ -159,6 +167,7 @@ class Vpa:
     def reset(self):
         self.job = 0
         self.errors = 0
+        self.saturations = 0
         self.loops = [Loop() for _ in range(3)]
         self.generators = [Generator(width) for width in GENERATOR_WIDTHS]
         self.accumulators = [0] * LANES
@@ -181,6 +190,9 @@ class Vpa:
 
     def count_error(self):
         self.errors = min(self.errors + 1, 0xFFFF)
+
+    def count_saturation(self):
+        self.saturations = min(self.saturations + 1, 0xFFFF)
 
     # Packet decoder
     def west(self, data, last):
@@ -353,8 +365,9 @@ class Vpa:
                 if self.loop_ends(address):
                     self.undecided("END at a loop end address %d" % address)
                 tag = self.generators[GENERATOR_TAG].address(0)
-                payload = ((sent & 0xFFFF) << 32) | (self.errors << 16) | self.job
+                payload = (self.saturations << 48) | ((sent & 0xFFFF) << 32) | (self.errors << 16) | self.job
                 self.send(slot, BEAT_STATUS, tag, payload)
+                self.saturations = 0
                 self.programs.append({"address": address, "slots": slot + 1, "first_beat": first_beat,
                                       "beats": len(self.beats) - first_beat})
                 return
@@ -400,6 +413,7 @@ class Vpa:
         tag = self.generators[GENERATOR_TAG].address(0)
         row = window_address >> 5
         payload = 0
+        saturated = False
 
         for lane in range(LANES):
             byte = (window_address + lane * stride) % 32
@@ -424,8 +438,13 @@ class Vpa:
                 total = (0 if clear else self.accumulators[lane]) + value
                 value = saturate(total, -(1 << 31), (1 << 31) - 1)
                 self.accumulators[lane] = value
+                saturated = saturated or value != total
+            saturated = saturated or lane_clamped(value, shift, unsigned_byte)
             payload |= lane_result(value, shift, unsigned_byte) << (16 * lane)
 
+        # One count a VOP, however many lanes saturate
+        if saturated:
+            self.count_saturation()
         if emit:
             self.send(slot, BEAT_VECTOR, tag, payload)
         return emit

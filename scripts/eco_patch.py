@@ -232,7 +232,7 @@ def main():
     parser.add_argument("--new", required=True, help="netlist synthesized from the patched RTL")
     parser.add_argument("--layout", required=True, help="netlist of the routed frozen layout")
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--prefix", required=True, help="name prefix of the new gates and nets")
     parser.add_argument("--vectors", type=int, default=4096, help="random states simulated")
     parser.add_argument("--fanout", type=int, default=16, help="loads above which a net is joined at its nearest load")
     parser.add_argument("--out", required=True, help="Tcl lists for the layout script")

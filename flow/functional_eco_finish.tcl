@@ -1,4 +1,4 @@
-# Fill and final database of ECO 1
+# Fill and final database of a functional ECO
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
@@ -45,7 +45,7 @@ close $fillers
 puts "fill: $restored released fill cells put back, $dropped dropped under new cells"
 
 # Fill the gaps that the new cells left
-filler_placement -prefix eco1_FILLER_ $FILL_CELLS
+filler_placement -prefix $::env(ECO_PREFIX)FILLER_ $FILL_CELLS
 global_connect
 check_placement -verbose
 
@@ -59,4 +59,4 @@ write_def $::env(OUTPUT_DEF)
 
 # Report on extracted wires
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-report_stage eco1_final
+report_stage functional_eco_final

@@ -1,4 +1,4 @@
-# Functional ECO 1 on the routed layout
+# Functional ECO on the routed layout
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
@@ -292,11 +292,11 @@ foreach entry $nearest {
         }
         lassign $best path net
         foreach driver [lreverse $path] {
-            set name "eco1_clkbuf_[llength $clock_buffers]"
+            set name "$::env(ECO_PREFIX)clkbuf_[llength $clock_buffers]"
             set buffer [odb::dbInst_create $block [$driver getMaster] $name]
             [$buffer findITerm A] connect $net
             lappend touched [$net getName]
-            set net [odb::dbNet_create $block "eco1_clknet_[llength $clock_buffers]"]
+            set net [odb::dbNet_create $block "$::env(ECO_PREFIX)clknet_[llength $clock_buffers]"]
             $net setSigType CLOCK
             [$buffer findITerm X] connect $net
             $buffer setLocation [expr {int($x)}] [expr {int($y)}]
@@ -507,9 +507,6 @@ puts "eco: [llength $held_nets] untouched nets held for repair"
 estimate_parasitics -global_routing
 puts [format "new cells placed: setup %.3f hold %.3f" [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Report the new paths across the array: lane flags into the held flag, and the count into the beat
-source [file join [file dirname [info script]] status_paths.tcl]
-report_status_paths $::env(REPORTS)/status_paths_placed.rpt
 global_route -start_incremental
 repair_design -slew_margin $RC_MARGIN -cap_margin $RC_MARGIN
 repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -skip_pin_swap
@@ -544,5 +541,4 @@ hold_released
 write_db $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-report_status_paths $::env(REPORTS)/status_paths_routed.rpt
-report_stage eco1
+report_stage functional_eco
