@@ -166,6 +166,111 @@ by cycle on a cycle model of the plan.
      - medium
      - The ECO patch adds the count to the model and regenerates the cases
        of the patched tree; release 1.0 keeps its own.
-     - all twelve bench runs of the patched tree; ``make ci-function-eco1``
-       (the patched cases equal the patched generator's)
+     - all twelve bench runs of the patched tree, which is the base from
+       release 2.0; ``make ci-cases`` (the cases equal the generator's)
 
+
+Spare cell plan (release 2.0)
+-----------------------------
+
+The plan of the spare cells (block specification, Spare cells) was worked
+through four cases on the placed layout that held the first version of the
+spares: a one-gate fix at the north end of the east column, a new flop in
+lane 3's V3 stage, a new status bit near the east port, and a fix on the
+widest broadcast net (``u_sequencer.command[41]``, 20 sinks).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The plan's own 250 um rule fails on its own layout: 1,065 logic cells
+       lie farther than 250 um from a spare, the worst
+       (``u_sequencer.index_saved[1][6]``) about 520 um, because groups were
+       clustered only in each unit's main area.
+     - high
+     - Twelve of the 56 groups, without a flop, cover the logic farthest
+       from every group, one at a time. The worst distance is 298 um for
+       gates and 376 um for flops, because channel C was later kept clear
+       for the clock trunk; the aims are 300 and 400 um.
+     - ``make spare-report`` on the routed layout, an own check of
+       ``make signoff``
+   * - S2
+     - Channels A and B between the macros have no spare. The macros block
+       Metal1 to Metal4, so the nearest spare is about 440 um away along
+       the channel.
+     - high
+     - The covering groups of S1 land in channels A and B and the strips
+       north and south of the memory wall. Channel C keeps no spare, so
+       that the clock trunk keeps its room.
+     - ``make spare-report`` (distances by region); the placement stage's
+       plan table, ``spare_plan.tsv``
+   * - S3
+     - A spare flop used as a new lane stage register (lane 3, V3) is on
+       the ungated clock, so it keeps loading during a stall, and every V3
+       leaf of lane 3 already drives 8 registers.
+     - high
+     - The plan states the hold-mux rule: the group's ``mux2`` selected by
+       the stage gate's enable net, unless a leaf of that gate has room.
+     - not run: no metal-only ECO has been made on release 2.0; the
+       bench's back-pressure runs on the ECO's netlist would cover it
+   * - S4
+     - A new status bit in the constant fields ``[111:96]`` or
+       ``[123:120]`` has no register in ``out_data`` or the FIFO, so it
+       needs six flops against the east port's three.
+     - medium
+     - The plan puts a metal-only status bit into ``[95:64]``, which has
+       registers.
+     - not run, as S3; a status-beat case with ``out_ready`` low would
+       cover it
+   * - S5
+     - "Fixes of up to about 50 gates in any one unit" overstates the
+       comparator (two groups, 24 gates) and the kinds held once a group
+       (``mux2``, ``xnor2``).
+     - medium
+     - The plan gives the smallest unit's spares and points to the spare
+       report's table by unit and kind.
+     - ``make spare-report`` (table by region and kind)
+   * - S6
+     - No delay cell is among the spares, though hold at the SRAM inputs
+       was the block's thinnest margin.
+     - medium
+     - Not taken. The flow now holds every SRAM input at 0.15 ns or more
+       at the fast corner, and a spare buffer or inverter pair adds 0.05
+       to 0.08 ns. Listed as open.
+     - ``make sram-hold``
+   * - S7
+     - The plan's percentage counted the 8 SRAM macros among the 29,629
+       logic cells, and called the 784 gates and buffers gates.
+     - low
+     - Corrected to 29,621 logic cells, 784 gates and buffers (2.6%).
+     - recount from the synthesized netlist
+   * - S8
+     - 39 of the 56 spare flops sit alone on a leaf built for them, which
+       toggles every cycle.
+     - low
+     - Kept for the units' groups, because a spare flop off the tree could
+       not be clocked by a metal-only change; the plan says that later
+       changes must not count on those leaves, and the clock power is
+       recorded. The covering groups carry no flop, since flops there drew
+       the tree out and widened the register spread.
+     - sign-off power report (clock power), run record of release 2.0
+   * - S9
+     - 4.5% of the signal nets already drive 8 pins, so tapping one needs
+       a spare buffer first.
+     - low
+     - Stated in the plan.
+     - ``make spare-report`` (buffers by region)
+   * - S10
+     - The flow cannot yet map a change onto the spares:
+       ``flow/functional_eco.tcl`` adds new cells, and no check proves that
+       a metal-only change left the base layers as they were.
+     - medium
+     - Open for the first metal-only ECO; a ``[frozen]`` table that keeps
+       placement with no cell added would be its check.
+     - not run

@@ -4,13 +4,40 @@ Integration notes
 These notes are for the chip team that places ``vpa``. The interface
 specification gives the behaviour at the ports.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new implementation of the block with the function of
+release 1.1 in its RTL and spare cells in its base layers. For chip
+integration:
+
+- The function is that of release 1.1: the status beat carries the
+  saturation count in bits [63:48].
+- Ports, pin shapes, pin order, the outline and the supply pins are those
+  of release 1.0's abstract, so 2.0 takes the same slot. ``make
+  abstract-check`` compares the hand-off abstract with ``views/vpa.lef``.
+- The timing views are renewed, in ``views/2.0/``, from the routed and
+  extracted layout of release 2.0, as is the port-latency report, which
+  release 1.0 timed on its placed layout.
+- The base layers carry 828 spare cells in 56 groups (block specification,
+  Spare cells), so that the next functional change can be made in the metal
+  layers alone. The 44 spare flops are in the scan chains: scan has 4,437
+  flops in five chains of 555 and three of 554, and test patterns must be
+  generated from the netlist of release 2.0.
+- Every SRAM input has at least 0.10 ns of hold at the fast corner.
+
+The views of release 1.0 stay in ``views/`` and those of release 1.1 in
+``views/1.1/``, where chip integration finds them. They are rebuilt from
+their tags: a clean clone of ``v1.0`` or ``v1.1`` and ``make signoff``
+(release 1.1 through ``make views-eco1`` at its tag). The figures below are
+those of release 1.0 unless a table says otherwise.
+
 Release 1.1
 -----------
 
 Release 1.1 is release 1.0 with functional ECO 1, which puts the saturation
 count into bits [63:48] of the status beat (interface specification,
-Saturation count). These notes give the figures of release 1.0 except in
-this section. For chip integration the change is small:
+Saturation count). For chip integration the change is small:
 
 - The status beat carries the count where release 1.0 sends 0. Firmware
   that reads the status beat must take bits [63:48] as the count. Vector
@@ -30,10 +57,9 @@ this section. For chip integration the change is small:
 - Power on the workload is 66.9 mW (66.8 mW) and the static IR drop is
   unchanged at 0.064%.
 
-``make eco1-handoff`` writes the views of release 1.1 into
-``build/eco1/handoff/``, and ``make views-eco1`` copies the committed ones
-into ``views/1.1/``. The sign-off of ``signoff/vpa_eco1.toml`` compares them
-with each new hand-off, as that of ``signoff/vpa.toml`` does for release 1.0.
+At tag ``v1.1``, ``make eco1-handoff`` writes the views of release 1.1 into
+``build/eco1/handoff/``, and ``make views-eco1`` copies them into
+``views/1.1/``.
 
 Hand-off views
 --------------
@@ -49,14 +75,14 @@ clock-to-output and hides hold misses at the top.
 File                     Content                                                Committed
 =======================  =====================================================  ==============
 ``vpa.gds``              copy of the final GDS
-``vpa.lef``              abstract: signal pins on Metal3 at the edges of the    ``views/``
+``vpa.lef``              abstract: signal pins on Metal3 at the edges of the    ``views/2.0/``
                          table below, ``VDD`` and ``VSS`` on TopMetal1,
                          antenna values on the signal pins, every used layer
                          blocked over the die, nothing on TopMetal2
-``vpa_func_slow.lib``,   timing model of the functional mode at the slow        ``views/``
+``vpa_func_slow.lib``,   timing model of the functional mode at the slow        ``views/2.0/``
 ``vpa_func_fast.lib``    corner (1.08 V, 125 C) and the fast corner (1.32 V,
                          -40 C, SRAMs at -55 C)
-``vpa_shift_slow.lib``,  timing model of scan shift at the same corners         ``views/``
+``vpa_shift_slow.lib``,  timing model of scan shift at the same corners         ``views/2.0/``
 ``vpa_shift_fast.lib``
 ``vpa.v``                routed netlist without supply connections and fill
                          cells
@@ -64,11 +90,11 @@ File                     Content                                                
 ``vpa_fast.spef``        kit's rules
 ``vpa_func_slow.sdc``    constraints of each mode at each corner, which need
 and three more           no sign-off installation
-``port_latency.rpt``     port-latency report                                    ``views/``
+``port_latency.rpt``     port-latency report                                    ``views/2.0/``
 =======================  =====================================================  ==============
 
 ``make views`` runs ``make handoff`` and copies the committed files into
-``views/``. Each of them begins with a line that names its generator. Every
+``views/2.0/``. Each of them begins with a line that names its generator. Every
 sign-off run compares them with ``build/handoff/`` (``[[rebuilt]]`` in
 ``signoff/vpa.toml``), so after any change to the layout you must run
 ``make views`` and commit the result. The GDS, netlist and SPEF are not

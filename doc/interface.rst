@@ -9,9 +9,10 @@ bit-exact against the reference model in ``model/``. This document gives all
 that is visible at the ports and all that the model computes. The block
 specification gives the structure behind it.
 
-This is the specification of release 1.1. Release 1.1 is release 1.0 with
-functional ECO 1, which adds the saturation count to the status beat. Where
-the two releases differ, the text says so.
+This is the specification of release 2.0. Its function is that of release
+1.1, which was release 1.0 with functional ECO 1, the saturation count of
+the status beat. Release 2.0 has the count in its base RTL. Where a release
+differs, the text says so.
 
 ``LANES_PER_ROW`` (L) is 3, so there are 2L = 6 lanes, numbered e = 0 to 5.
 Lane e sits in lane row r = e div L at position j = e mod L.
@@ -318,8 +319,9 @@ A ``VOP`` whose emit condition holds sends one vector beat.
 Saturation count
 ~~~~~~~~~~~~~~~~
 
-The saturation count was added by ECO 1 in release 1.1. In release 1.0 the
-status payload carries 0 in its place.
+The saturation count was added by ECO 1 in release 1.1 and is part of the
+base from release 2.0. In release 1.0 the status payload carries 0 in its
+place.
 
 A lane *saturates* in a ``VOP`` when, with accumulate at 1, the sum S lies
 outside the signed 32-bit range, or when t lies outside the range of the
@@ -408,7 +410,7 @@ Path                      Cycles  From, to
 vector                    5       issue edge n, ``out_data`` loaded at n+5
 motion                    4       last ``SAD`` row's issue edge n, the
                                   comparator updated at n+4
-saturation (ECO 1)        5       ``VOP`` issue edge n, its saturation
+saturation                5       ``VOP`` issue edge n, its saturation
                                   held at n+5 and counted at n+6
 ========================  ======  ========================================
 

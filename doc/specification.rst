@@ -9,7 +9,9 @@ macroblock may take at most 137.5 MHz / 36,000 = 3,819 cycles.
 
 What is visible at the ports, and what the reference model computes, is in
 the interface specification. This document gives the structure, the
-floorplan, the clocking and the budgets behind it.
+floorplan, the clocking and the budgets behind it. It describes release
+2.0, whose base layout holds the saturation count of release 1.1 in its RTL
+and spare cells for changes in the metal layers.
 
 Data flow
 ---------
@@ -119,12 +121,13 @@ same latency. The accumulator (V3), the row accumulation (M3) and the
 running minimum (M4) are one-cycle loops, so they read only local
 registers.
 
-Saturation count (ECO 1)
-~~~~~~~~~~~~~~~~~~~~~~~~
+Saturation count
+~~~~~~~~~~~~~~~~
 
-Release 1.1 adds the saturation count of the status beat by functional
-ECO 1. Each lane finds its two kinds of saturation where 1.0 already forms
-them and carries them with the operation:
+The saturation count of the status beat was added to release 1.1 by
+functional ECO 1 and is part of the base RTL from release 2.0. Each lane
+finds its two kinds of saturation where release 1.0 already formed them and
+carries them with the operation:
 
 =====  =====  ===========================================================
 Stage  Edge   Work
@@ -209,11 +212,12 @@ lane and motion unit and each register group with an enable, and
 ``scan_en`` is their test enable.
 
 The tree is built from the pin at the middle of the west edge and has
-4,364 registers, 71 clock gates and 8 macro clock pins as sinks. Its sizes
+4,437 registers (44 of them spare), 71 clock gates and 8 macro clock pins as
+sinks. Its sizes
 follow from the cells' limits at the slow corner:
 
 - Every cell may drive 8 pins, so a leaf buffer serves at most 8 registers.
-  With 4,443 sinks that fixes four levels of buffers above the leaves.
+  With 4,516 sinks that fixes four levels of buffers above the leaves.
 - A leaf ``sg13g2_buf_2`` with 8 register pins (22 fF) reaches the 0.13 ns
   slew aim with about 14 fF of wire, some 80 um, so clusters are at most
   80 um across, and a cluster with more wire takes a stronger leaf.
@@ -242,6 +246,27 @@ drops ``in_ready``, ``out_valid`` and the memory enables one cycle before the
 rest of the block enters reset. With ``test_mode`` high, ``rst_n`` drives the
 block reset directly.
 
+Hold at the SRAM inputs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM masters are black boxes whose hold figures come only from their
+Liberty views, so the block keeps an own aim of at least 0.10 ns of hold
+slack at every SRAM input pin at the fast corner, in both modes, on the
+routed and extracted layout. ``make sram-hold`` measures it, each mode and
+corner in a session of its own, and fails below the aim.
+
+With both corners loaded in one session, the launching flops behind the
+clock gates take the slow corner's delays up to the gate at the fast corner
+too, so every repair of the flow saw 20 to 40 ps more hold at the SRAM
+inputs than sign-off found (+0.063 ns at an SRAM data input in releases 1.0
+and 1.1). The flow therefore ends with an SRAM input hold ECO on the routed
+layout, timed at the fast corner alone, which puts a delay cell
+(``sg13g2_dlygate4sd1_1``, about 0.12 ns at the fast corner and 0.3 ns at
+the slow one) in front of every SRAM input under 0.15 ns. The target lies
+0.05 ns above the aim, because the flow's extraction read up to 17 ps more
+slack at these pins than sign-off's. In ``shift`` mode the mode's case
+analysis leaves only the SRAM clock pins timed.
+
 Port budgets
 ------------
 
@@ -267,6 +292,103 @@ location into eight chains that differ by one flop at most, with
 ``scan_in`` and ``scan_out`` on the west edge. No chain ends on the
 synchronizer's first stage.
 
+Spare cells
+-----------
+
+The base layout carries spare cells, so that a small functional change can
+be made in the metal layers alone. They come in groups of 15 cells, each
+with its own tie cells; the covering groups below have no flop and no high
+tie:
+
+=====================  =====  ============================================
+Cell                   Count  Use
+=====================  =====  ============================================
+``sg13g2_inv_1``       2      inversion, polarity fixes
+``sg13g2_buf_2``       1      repair buffer
+``sg13g2_buf_4``       1      repair buffer, a clock leaf's copy
+``sg13g2_nand2_1``     2      any two-input function, with the NORs
+``sg13g2_nor2_1``      2
+``sg13g2_a21oi_1``     1      complex gates, the most common kinds of the
+``sg13g2_o21ai_1``     1      netlist
+``sg13g2_a22oi_1``     1
+``sg13g2_nand3_1``     1      three-input decodes
+``sg13g2_xnor2_1``     1      compares and parity
+``sg13g2_mux2_1``      1      a select, such as a new status field
+``sg13g2_sdfrbpq_1``   1      a new register
+``sg13g2_tielo``       4      the 31 low inputs, 8 at most on each
+``sg13g2_tiehi``       1      the spare flop's ``RESET_B``
+=====================  =====  ============================================
+
+The count follows ECO 1, which used 228 gates of patched cones, 29 scan
+flops, 6 clock leaf buffers and 75 repair buffers, and from the netlist's own
+cell usage, in which inverters, ``a22oi``, ``nand2``, ``o21ai``, ``xnor2``,
+``nor2`` and ``a21oi`` make up 77% of the 29,621 logic cells (the 34,095
+synthesized cells less 4,393 flops, 71 clock gates, 2 ties and 8 macros).
+The block carries 56 groups, which is 784 gates and buffers (2.6% of the
+logic cells) and 44 flops, or 828 spare cells (2.4% of the synthesized
+cells), with 268 tie cells beside them. That is 2.5 times the gates and
+buffers of ECO 1 and 1.5 times its flops over the whole block. A change as large
+as ECO 1 in one unit (29 flops in the east port) still needs new cells in
+every layer. A unit with two groups (the comparator) holds 24 gates, 4
+buffers and 2 flops, and one kind such as ``mux2`` or ``xnor2`` is there
+once a group, so the spare report's table by unit and kind gives what a fix
+can draw on. About 4.5% of the signal nets already drive 8 pins, so a fix
+that taps one of them spends a spare buffer first.
+
+The groups are placed after the first global placement, where
+``flow/spare_plan.py`` assigns each cell to its unit by name and by what it
+drives, as in the units picture. Of the 56 groups, 44 go to the units: every
+unit gets two and the rest in proportion to its logic (the west and east
+ports, the sequencer with its address generators, the capture logic at the
+macro pins, the crossbar, each of the six lanes, both motion units and the
+comparator). Within a unit the groups sit at the centres of a k-means
+clustering of the unit's cells in its main area. The other 12 groups cover
+the logic farthest from every group, one at a time, at the centre of the
+cells within 125 um of the farthest cell, which puts groups into the
+channels between the macros, the strips north and south of the memory wall
+and the ends of the east column. The covering groups carry no flop, because
+a spare flop far from other registers drew the clock tree out to it: with
+flops in ten covering groups the register spread at the slow corner rose
+from 0.18 to 0.25 ns on the flow's extraction. ``flow/spares.tcl`` fixes each group at the nearest free place on two
+rows, off the macros and their halos, within 300 um of its centre. No
+group goes into x 700 to 1100 um, y 400 to 700 um, which covers the east
+face of the memory wall and the mouth of channel C, where the router's map
+of release 1.0 was at 130%, nor into channel C itself (y 572 to 653 um),
+which carries the clock trunk to the west column. With groups in channel C
+the register spread at the slow corner rose to 0.25 to 0.32 ns on the
+flow's extraction, and without them it was 0.15 ns.
+
+The spare gates, ties and tie nets are kept from repair and resizing
+(``dont_touch``) from the moment they are made, and are in every netlist
+through to the GDS. Their inputs are tied through the ties, so that a
+metal-only change lifts an input by rerouting it, and their outputs are
+open. The spare flops are clocked from the ungated clock tree and stitched
+into the scan chains, because a metal-only change cannot add a clock leaf
+or splice a chain, and because a flop on the tree and in a chain is tested
+by the scan flush like any other. The tree builder stops on a flop that is
+kept before the tree is built, so the flops are kept from the tree's step
+on. A spare flop's ``D`` is held low and its ``RESET_B`` high, so it holds
+zero after the first edge; a new register that needs the block reset gets
+``RESET_B`` moved to a nearby reset net. The eight chains stay balanced with
+the spares in (4,437 flops: five chains of 555 and three of 554). Most spare
+flops sit alone on a leaf of their own, so a later change must not count on
+those leaves.
+
+A spare flop used as a register of a gated stage (a lane's or motion unit's
+``v1_`` to ``v4_`` or ``m1_`` to ``m4_``) must hold through a stall like its
+neighbours. It takes its group's ``mux2`` as a hold mux, with the select on
+the stage gate's enable net, the new data on one input and its own ``Q`` on
+the other, unless a leaf of the same gate with room lies within reach. A
+new status bit made in the metal layers goes into ``[95:64]`` of the status
+payload, which has registers in ``out_data`` and the FIFO, and never into
+the constant fields ``[111:96]`` and ``[123:120]``, which have none.
+
+``make spare-report`` counts the spares by kind and unit, checks the
+tie-offs and open outputs, and gives for each kind the distance from any
+logic cell to the nearest spare of that kind, which must stay under 300 um
+for the gates and 400 um for the flops. The gates' aim was 250 um before
+channel C was kept clear, and its cells now lie up to 298 um from a spare.
+
 Power
 -----
 
@@ -280,31 +402,46 @@ workload's power, which is 36 mV at the typical corner's 1.2 V.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``5d46302``. At that point the testbench passed
-all twelve runs, lines and branches were covered in full, 30 of 30 mutants
-and 19 of 20 control mutants were caught, and the placed netlist was proved
-equal to the RTL. The outline that the flow derives from this RTL is a die
-of 1,829.76 x 1,224.72 um (2,240,923 um2) around a core of 1,820.16 x
-1,217.16 um, at 52.0% utilization at the floorplan and 55.5% after routing.
-The die area is held to that figure as a goal of the sign-off
-configuration. A later change of the RTL needs a reason from a report, a
-review or a failing test.
+The RTL of release 1.0 was frozen at commit ``5d46302``. At that point the
+testbench passed all twelve runs, lines and branches were covered in full,
+30 of 30 mutants and 19 of 20 control mutants were caught, and the placed
+netlist was proved equal to the RTL. The outline that the flow derived from
+that RTL is a die of 1,829.76 x 1,224.72 um (2,240,923 um2) around a core
+of 1,820.16 x 1,217.16 um, at 52.0% utilization at the floorplan. The die
+area is held to that figure as a goal of the sign-off configuration.
+
+The RTL of release 2.0 is that of release 1.0 with the changes of ECO 1,
+and is frozen at that content. Its synthesized cells would size the core at
+1,823.04 x 1,217.16 um for 52% utilization, which breaks the die area, so
+the flow keeps release 1.0's core (``CORE_WIDTH`` and ``CORE_HEIGHT``) at
+52.1% utilization, and the abstract keeps release 1.0's outline and pins. A
+later change of the RTL needs a reason from a report, a review or a failing
+test.
 
 Functional ECOs
 ---------------
 
 A change that is asked for after a release goes in as a functional ECO on
 the released layout, so that the released RTL, flow and constraints stay as
-they are and ``make`` still rebuilds the released database. ECO 1 (release
-1.1) is the first. Its RTL, model, testbench and case changes are one patch,
-``eco/eco1.patch``, which the build applies to a copy of the tree. The copy
-is synthesized with the release settings, and ``flow/eco1.tcl`` copies the
-changed cones into the routed release layout with every released cell
-locked. Release 1.0 has no spare cells, so an ECO adds cells in free sites
-and reroutes on every signal layer.
+they are and ``make`` still rebuilds the released database. Its RTL, model,
+testbench and case changes are one patch, ``eco/NAME.patch``, which ``make
+eco-tree ECO_NAME=NAME`` applies to a copy of the tree. The copy is
+synthesized with the release settings, ``scripts/eco_patch.py`` finds the
+changed register inputs by simulating the old and new netlists from the same
+random states, and ``flow/functional_eco.tcl`` copies the changed cones into
+the routed release layout with every released cell locked (``make
+eco-final``). The ECO is signed off by a configuration of its own,
+``signoff/vpa_NAME.toml``, which includes the locked limits and
+``signoff/vpa_block.toml``, and holds a ``[frozen]`` table that starts from
+the release's routed DEF and keeps its ports, pins, pin order, outline and
+placement, with any removed cell under ``except``, and goals for the cells
+added and moved.
 
-The ECO's own targets are goals of ``signoff/vpa_eco1.toml``: no released
-cell moves, and the cells added stay within twice the estimate. The estimate
-is the growth of the synthesized netlist (205 cells for ECO 1) times the
-growth from synthesis to the placed release 1.0 layout (42,226 / 33,882, or
-1.25), which gives 256 cells and a bar of 512.
+ECO 1 made release 1.1 in this way on release 1.0, which had no spare cells,
+so it added 340 cells in free sites and rerouted 858 nets on every signal
+layer. Its bar of 512 cells was twice the estimate: the growth of the
+synthesized netlist (205 cells) times the growth from synthesis to the
+placed layout (42,226 / 33,882, or 1.25). Release 2.0 carries spare cells,
+and the next ECO should map a small change onto them; ``flow/functional_eco.tcl``
+still adds new cells, and mapping a patch onto the spares is not yet
+scripted.

@@ -93,15 +93,15 @@ stitched layout and shifts a pattern through each of the eight chains with
 ``scan_en`` and ``test_mode`` high; the pattern must come out after the
 chain's length.
 
-Release 1.1 (ECO 1)
--------------------
+Saturation count
+----------------
 
-The saturation count of release 1.1 is checked by the same twelve runs in
-the patched copy of the tree (``eco/eco1.patch``, applied by ``make
-eco1-tree`` under ``build/eco1/tree``). The patch adds the count to the
-model, adds cases to the generator, regenerates the case files and makes
-the testbench name the field when a status beat differs. Release 1.0 keeps
-its own model, cases and testbench, so its sign-off is unchanged.
+The saturation count was added in release 1.1 by ECO 1, whose patch
+(``eco/eco1.patch`` at tag ``v1.1``) added the count to the model, added cases to the
+generator, regenerated the case files and made the testbench name the field
+when a status beat differs. From release 2.0 those changes are part of the
+tree, and the same twelve runs check the count in the base. Release 1.0
+keeps its own model, cases and testbench at tag ``v1.0``.
 
 ==================  ==========================================================
 Run                 Saturation cases added by ECO 1
@@ -129,10 +129,35 @@ bench before the patch was committed: no clear after a status beat (8 of
 direction, and the count not cleared by reset (both ``reset`` runs). Where
 the stall fault was caught, the first miss came from an older program of
 the ``backpressure`` case, so it was not shown that the new programs alone
-catch it. ``make ci-function-eco1`` runs the patched model's self-test,
-checks that the patched cases equal the patched generator's output, and
-runs the bench with mutants against ``signoff/vpa_eco1.toml``. The mutant
+catch it. ``make ci`` runs the model's self-test, checks that the cases
+equal the generator's output, and runs the bench with mutants. The mutant
 draw of the patched RTL caught 30 of 30 and 19 of 20 in control logic, as
 in release 1.0. The survivor is the same motion unit flag without its
 reset. A reset in mid-search was added to the ``reset`` cases for it, and
 it still survives.
+
+Release 2.0 layout checks
+-------------------------
+
+Release 2.0 adds three own checks of the layout, each of which
+``signoff/vpa.toml`` runs once on a damaged input as a fault:
+
+=====================  =====================================  ==============================
+Check                  What it reads and holds                Fault seen to fail it
+=====================  =====================================  ==============================
+``spare-report``       the routed DEF: spares complete by     a spare gate input moved off
+                       group, inputs tied, outputs open,      its tie onto a logic net
+                       flops on the tree and in a chain,
+                       none in the keep-out, every kind
+                       within 250 um of every logic cell
+``sram-hold``          hold at every SRAM input, each mode    one SRAM input's slack set to
+                       and corner in a session of its own,    0.05 ns in the fast table
+                       at least 0.10 ns at the fast corner
+``abstract-check``     the hand-off LEF against release       one pin moved 20 um off the
+                       1.0's abstract: outline, pins, order,  west edge
+                       directions and shapes
+=====================  =====================================  ==============================
+
+The scan flush and the equivalence check run with the spares in: the
+spare flops are in the chains, and the placed netlist, spares included, was
+proved equal to the RTL.
