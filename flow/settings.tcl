@@ -61,6 +61,7 @@ set SETUP_MARGIN 0.0
 set SPARE_GROUPS 56
 set SPARE_MIN_GROUPS 2
 set SPARE_COVER_GROUPS 12
+set SPARE_COVER_RADIUS 125
 set SPARE_GROUP {
     sg13g2_inv_1 sg13g2_inv_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1
     sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_a22oi_1 sg13g2_nand3_1 sg13g2_xnor2_1 sg13g2_mux2_1 sg13g2_sdfrbpq_1

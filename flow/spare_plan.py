@@ -111,7 +111,7 @@ def main():
             if left <= centre[0] <= right and bottom <= centre[1] <= top:
                 points[unit].append(centre)
     cover = int(settings["SPARE_COVER_GROUPS"])
-    reach = float(settings["SPARE_DISTANCE"])
+    radius = float(settings["SPARE_COVER_RADIUS"])
     counts = share_out(total - cover, minimum, weights)
 
     # Cluster each region's cells into its groups
@@ -138,7 +138,7 @@ def main():
         far, region = max(logic, key=lambda item: min((item[0][0] - x) ** 2 + (item[0][1] - y) ** 2
                                                       for _, x, y in groups))
         distance = min(((far[0] - x) ** 2 + (far[1] - y) ** 2) ** 0.5 for _, x, y in groups)
-        near = [centre for centre, _ in logic if (centre[0] - far[0]) ** 2 + (centre[1] - far[1]) ** 2 <= (reach / 2) ** 2]
+        near = [centre for centre, _ in logic if (centre[0] - far[0]) ** 2 + (centre[1] - far[1]) ** 2 <= radius ** 2]
         x = sum(point[0] for point in near) / len(near)
         y = sum(point[1] for point in near) / len(near)
         groups.append(["cover", x, y])

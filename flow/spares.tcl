@@ -130,13 +130,20 @@ proc find_place {x y} {
     return $best
 }
 
-# Put one cell at x in a row, facing as the row does
+# Put one cell at x in a row, facing as the row does, with its supply pins joined; only the new cells
+# are joined, so that the check of open supply pins still sees every other cell as the floorplan left it
 proc place_cell {name master row x} {
     global block
     set inst [odb::dbInst_create $block $master $name]
     $inst setOrient [$row getOrient]
     $inst setLocation $x [[$row getBBox] yMin]
     $inst setPlacementStatus FIRM
+    foreach term [$inst getITerms] {
+        switch [[$term getMTerm] getSigType] {
+            POWER {$term connect [$block findNet VDD]}
+            GROUND {$term connect [$block findNet VSS]}
+        }
+    }
     return $inst
 }
 
@@ -223,5 +230,3 @@ while {[gets $plan line] >= 0} {
 }
 close $plan
 close $spare_report
-global_connect
-puts "spare cells: $created, placed and fixed"

@@ -38,6 +38,9 @@ def read_runs(folder):
     return runs
 
 
+OFFSET_TOLERANCE = 0.01
+
+
 def read_ports(path):
     """The worst path of each port from the sections 'port NAME DIRECTION VALUE' followed by JSON."""
     ports = {}
@@ -179,15 +182,17 @@ def main():
                      f"  {name}, {start} to {end}")
     for text in worst.get("max_delay", []):
         lines.append(f"not budgeted, {text}")
-    # On a routed layout the budgets count from the reference register's clock, so every port of one
-    # direction must sit at one offset from its budget
+    # On a routed layout the budgets count from the reference register's clock, so every input must sit
+    # at one offset from its budget. Outputs are reported only, because each output path's required
+    # time also takes the clock reconvergence credit that its register shares with the reference (0.05 ns
+    # apart on release 2.0).
     if reference is not None:
         pin, late, early = reference
         lines.append(f"budgets count from the clock of {pin}, late {late:.3f} ns, early {early:.3f} ns")
         for direction, values in sorted(offsets.items()):
             low, high = min(values), max(values)
             lines.append(f"{direction} ports: delay less budget {low[0]:+.3f} to {high[0]:+.3f} ns")
-            if high[0] - low[0] > 0.01:
+            if direction == "input" and high[0] - low[0] > OFFSET_TOLERANCE:
                 misses.append(f"{direction} ports differ in how their budget is applied: {low[1]} "
                               f"{low[0]:+.3f} ns, {high[1]} {high[0]:+.3f} ns")
     lines.append(f"constant in this mode, so not timed: {' '.join(constants) if constants else 'none'}")
