@@ -13,7 +13,7 @@ if {[[[ord::get_db_block] findNet $CLOCK_PORT] getWire] ne "NULL"} {
     # Note the register whose clock the port budgets count from, with its late and early arrival
     set pin [lindex [at_mean_arrival [get_clocks $CLOCK_PORT]] 3]
     set reference [format "reference %s %.4f %.4f" [get_full_name $pin] \
-        [expr {[sta::pin_property $pin arrival_max_rise] * 1e9}] [expr {[sta::pin_property $pin arrival_min_rise] * 1e9}]]
+        [sta::pin_property $pin arrival_max_rise] [sta::pin_property $pin arrival_min_rise]]
 } else {
     estimate_parasitics -placement
     puts "port timing: placed layout, estimated wires"

@@ -8,17 +8,18 @@ synth = "build/flow/synth/vpa.v"
 def = "build/flow/final/vpa.def"
 gds = "build/flow/final/vpa.gds"
 
-# Release views, committed by make views from the hand-off of the routed layout
+# Release 2.0 views, committed by make views from the hand-off of the routed layout; the views of
+# releases 1.0 and 1.1 stay in views/ and views/1.1/ and are rebuilt from their tags
 [[rebuilt]]
-committed = "views/vpa.lef"
+committed = "views/2.0/vpa.lef"
 built = "build/handoff/vpa.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
+committed = "views/2.0/*.lib"
 built = "build/handoff/*.lib"
 
 [[rebuilt]]
-committed = "views/port_latency.rpt"
+committed = "views/2.0/port_latency.rpt"
 built = "build/handoff/port_latency.rpt"
 
 # Stall raised late by the east FIFO
@@ -64,3 +65,27 @@ needs = ["build/flow/final/vpa.odb"]
 build = "python3 tests/faults/damage_view.py antenna build/handoff/vpa.lef in_valid"
 command = "make -o build/flow/final/vpa.odb view-check"
 says = "MISS abstract: in_valid: input pin without ANTENNAGATEAREA"
+
+# Spare gate input moved off its tie onto a logic net, seen by the spare report
+[[fault]]
+name = "spare_untied"
+needs = ["build/flow/final/vpa.def"]
+build = "cp build/flow/final/vpa.def build/spare_damaged.def && python3 tests/faults/damage_spares.py untie build/spare_damaged.def spare_east_00_04 A"
+command = "make spare-report SPARE_DEF=build/spare_damaged.def"
+says = "MISS spare_east_00_04 A:"
+
+# Abstract with one pin moved 20 um off the west edge, seen by the comparison with release 1.0's abstract
+[[fault]]
+name = "abstract_pin_moved_from_release"
+needs = ["build/handoff/vpa.lef"]
+build = "python3 tests/faults/damage_view.py pin build/handoff/vpa.lef in_valid 20"
+command = "make abstract-check"
+says = "MISS abstract: in_valid: shapes differ"
+
+# SRAM input with 0.05 ns of hold at the fast corner, seen by the SRAM hold report
+[[fault]]
+name = "sram_hold_short"
+needs = ["build/flow/final/vpa.odb"]
+build = "make -o build/flow/final/vpa.odb build/reports/sram_hold_func_slow.tsv build/reports/sram_hold_func_fast.tsv build/reports/sram_hold_shift_slow.tsv build/reports/sram_hold_shift_fast.tsv && python3 tests/faults/damage_sram_hold.py build/reports/sram_hold_func_fast.tsv 0.05"
+command = "make -o build/flow/final/vpa.odb -o build/reports/sram_hold_func_fast.tsv sram-hold"
+says = "SRAM HOLD FAIL"
