@@ -395,14 +395,29 @@ $(ROUTE)/vpa.odb: $(ROUTE)/inputs.sig
 
 $(ROUTE)/vpa.def: $(ROUTE)/vpa.odb ;
 
+# Clock gates lifted where the routed tree has them late, timed at the slow corner alone
+CLOCK_ECO := $(BUILD)/clock
+CLOCK_ECO_ENV := INPUT_DB=$(ROUTE)/vpa.odb SDC=constraints/func.sdc CORNER=slow CORNER_LIBS="$(SLOW_LIBS)" \
+    REPORTS=$(CLOCK_ECO) OUTPUT_DB=$(CLOCK_ECO)/vpa.odb OUTPUT_DEF=$(CLOCK_ECO)/vpa.def
+
+$(CLOCK_ECO)/inputs.sig: $(ROUTE)/vpa.odb flow/settings.tcl flow/load_corner.tcl flow/clock_eco.tcl constraints/func.sdc \
+    $(KIT_FILES) $(RCX_RULES) FORCE
+	$(call signature,$(CLOCK_ECO_ENV) $(call layout_command,flow/clock_eco.tcl,log))
+
+$(CLOCK_ECO)/vpa.odb: $(CLOCK_ECO)/inputs.sig
+	@echo "clock gate lift"
+	@$(CLOCK_ECO_ENV) $(call layout_command,flow/clock_eco.tcl,$(CLOCK_ECO)/clock_eco.log) > /dev/null \
+	    || { grep -E 'ERROR|Error' $(CLOCK_ECO)/clock_eco.log; exit 1; }
+	@grep -E '^(pass|after)' $(CLOCK_ECO)/clock_eco.rpt
+
 # Timing ECO on the routed design, kept as it is where every check meets its margin
 ECO := $(BUILD)/eco
-ECO_ENV := INPUT_DB=$(ROUTE)/vpa.odb SDC=constraints/func.sdc REPORTS=$(ECO) \
+ECO_ENV := INPUT_DB=$(CLOCK_ECO)/vpa.odb SDC=constraints/func.sdc REPORTS=$(ECO) \
     OUTPUT_DB=$(ECO)/vpa.odb OUTPUT_DEF=$(ECO)/vpa.def
 
 eco: $(ECO)/vpa.odb
 
-$(ECO)/inputs.sig: $(ROUTE)/vpa.odb $(LAYOUT_SCRIPTS) flow/eco.tcl constraints/func.sdc $(KIT_FILES) $(FAST_LIBS) \
+$(ECO)/inputs.sig: $(CLOCK_ECO)/vpa.odb $(LAYOUT_SCRIPTS) flow/eco.tcl constraints/func.sdc $(KIT_FILES) $(FAST_LIBS) \
     $(RCX_RULES) FORCE
 	$(call signature,$(ECO_ENV) $(call layout_command,flow/eco.tcl,log))
 

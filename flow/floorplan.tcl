@@ -46,8 +46,10 @@ set core_height [snap [expr {sqrt($core_area / $CORE_ASPECT)}] $row_height]
 set core_width [snap [expr {$core_area / $core_height}] $site_width]
 puts [format "core for %.2f utilization: %.2f x %.2f um, kept at %.2f x %.2f um" \
     $CORE_UTILIZATION $core_width $core_height $CORE_WIDTH $CORE_HEIGHT]
-set core_width $CORE_WIDTH
-set core_height $CORE_HEIGHT
+# Snap the kept size as the derived one was, since a core height that differs in its last bit moved one
+# east pin by a track
+set core_width [snap $CORE_WIDTH $site_width]
+set core_height [snap $CORE_HEIGHT $row_height]
 set die_width [expr {$core_width + 2 * $CORE_MARGIN_X}]
 set die_height [expr {$core_height + 2 * $CORE_MARGIN_Y}]
 set core_x0 $CORE_MARGIN_X

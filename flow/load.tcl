@@ -20,6 +20,13 @@ foreach lib $::env(FAST_LIBS) {
 # Read the design and the mode
 read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
+
+# Give Via3 the resistance of the kit's other via layers, because the kit's technology LEF has it
+# commented out and extraction then takes its cuts for shorts (sign-off sets 20 ohm)
+set via3 [[ord::get_db_tech] findLayer Via3]
+if {[$via3 getResistance] == 0} {
+    $via3 setResistance 20.0
+}
 read_sdc $::env(SDC)
 
 # Free the test ports that the mode holds, so that the shift paths into the scan inputs get hold repair

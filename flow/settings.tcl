@@ -88,6 +88,10 @@ set CTS_MAX_SLEW 0.13
 set CTS_MAX_SKEW 0.12
 set CTS_BUFFERS {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set CTS_ROOT_BUFFER sg13g2_buf_16
+set CLOCK_LIFT 0.08
+set CLOCK_LIFT_OVERSHOOT 0.03
+set CLOCK_DELAY_CELL sg13g2_buf_2
+set CLOCK_ECO_PASSES 3
 set FREE_IN_FLOW {scan_en}
 set HOLD_MARGIN 0.1
 set HOLD_CELLS {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}

@@ -153,7 +153,8 @@ set spare_report [open $::env(REPORTS)/spares.rpt w]
 puts $spare_report "group\tx_um\ty_um\tplanned_x_um\tplanned_y_um\tshift_um"
 set created 0
 
-# Build each group: gates, ties and the flop, with every input on a tie
+# Build each group: gates, ties and the flop, with every input on a tie; a net never takes a cell's name,
+# because the Verilog netlist holds both in one name space
 set plan [open $spare_plan]
 gets $plan
 while {[gets $plan line] >= 0} {
@@ -173,7 +174,7 @@ while {[gets $plan line] >= 0} {
     set cursor $left
     for {set tie 0} {$tie < $low_ties} {incr tie} {
         set inst [place_cell ${prefix}_low$tie $tie_low_master $flop_row $cursor]
-        set net [odb::dbNet_create $block ${prefix}_low$tie]
+        set net [odb::dbNet_create $block ${prefix}_tie_low$tie]
         [$inst findITerm L_LO] connect $net
         lappend ties $net
         lappend kept $inst $net
@@ -184,7 +185,7 @@ while {[gets $plan line] >= 0} {
     set members [expr {$region eq "cover" ? $cover_masters : $gate_masters}]
     if {$region ne "cover"} {
         set high [place_cell ${prefix}_high $tie_high_master $flop_row $cursor]
-        set high_net [odb::dbNet_create $block ${prefix}_high]
+        set high_net [odb::dbNet_create $block ${prefix}_tie_high]
         [$high findITerm L_HI] connect $high_net
         lappend kept $high $high_net
         incr cursor [$tie_high_master getWidth]
