@@ -232,6 +232,27 @@ platform's layer values price long clock wires 15 to 20% above extraction,
 and a tree balanced on them arrived 0.15 ns early in the east once routed.
 The tree aims at a register spread of 0.12 ns at every corner.
 
+Once routed, the gated branches west of the array (the west port's input
+and skid registers, the bank capture registers in the channels, the
+sequencer) arrive 0.12 to 0.18 ns after the register mean at the slow
+corner, though the builder's placement estimate has them within 0.05 ns,
+because their registers run along the west column and the channels, where
+the clock routes detour. The flow therefore ends the clock work on the
+routed layout, timed at the slow corner alone: each clock gate whose
+registers arrive more than 0.08 ns after the mean moves up the tree to the
+ancestor net that is earlier by about its lateness (never by more than 0.03
+ns beyond it) and still has room for a ninth load, and each leaf buffer
+whose registers arrive more than 0.08 ns before the mean gets an
+``sg13g2_buf_2`` in front of its input. Only the changed clock nets are
+routed again, and the step runs three passes.
+
+The kit's technology LEF has the resistance of ``Via3`` commented out, so
+an extraction takes its cuts for shorts. Every layout script gives ``Via3``
+20 ohm a cut, the value of the kit's other via layers between Metal1 and
+Metal5, before it extracts. Without it the flow read the clock 0.1 ns
+early at some SRAM clock pins and up to 0.09 ns more hold slack at the SRAM
+inputs than sign-off.
+
 The tree is held to three budgets of its own, which ``make clock-report``
 checks on the routed design. Insertion delay stays under 2.5 ns at the slow
 corner, so that the 5% OCV derate costs at most 0.125 ns on each side of a
@@ -264,7 +285,8 @@ layout, timed at the fast corner alone, which puts a delay cell
 (``sg13g2_dlygate4sd1_1``, about 0.12 ns at the fast corner and 0.3 ns at
 the slow one) in front of every SRAM input under 0.15 ns. The target lies
 0.05 ns above the aim, because the flow's extraction read up to 17 ps more
-slack at these pins than sign-off's. In ``shift`` mode the mode's case
+slack at these pins than sign-off's before ``Via3`` was given its
+resistance (Clocking and reset). In ``shift`` mode the mode's case
 analysis leaves only the SRAM clock pins timed.
 
 Port budgets
@@ -414,7 +436,10 @@ The RTL of release 2.0 is that of release 1.0 with the changes of ECO 1,
 and is frozen at that content. Its synthesized cells would size the core at
 1,823.04 x 1,217.16 um for 52% utilization, which breaks the die area, so
 the flow keeps release 1.0's core (``CORE_WIDTH`` and ``CORE_HEIGHT``) at
-52.1% utilization, and the abstract keeps release 1.0's outline and pins. A
+52.1% utilization, and the abstract keeps release 1.0's outline and pins.
+The kept size is snapped to the site and row grid as the derived one was,
+because a core height that differed from it in the last bit moved one east
+pin (``out_data[95]``) by a track. A
 later change of the RTL needs a reason from a report, a review or a failing
 test.
 
