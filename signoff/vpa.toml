@@ -70,8 +70,8 @@ says = "MISS abstract: in_valid: input pin without ANTENNAGATEAREA"
 [[fault]]
 name = "spare_untied"
 needs = ["build/flow/final/vpa.def"]
-build = "cp build/flow/final/vpa.def build/spare_damaged.def && python3 tests/faults/damage_spares.py untie build/spare_damaged.def spare_east_00_04 A"
-command = "make spare-report SPARE_DEF=build/spare_damaged.def"
+build = "python3 tests/faults/damage_spares.py untie build/flow/final/vpa.def spare_east_00_04 A"
+command = "make -o build/flow/final/vpa.def spare-report"
 says = "MISS spare_east_00_04 A:"
 
 # Abstract with one pin moved 20 um off the west edge, seen by the comparison with release 1.0's abstract
