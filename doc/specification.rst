@@ -234,10 +234,11 @@ The tree aims at a register spread of 0.12 ns at every corner.
 
 Once routed, the gated branches west of the array (the west port's input
 and skid registers, the bank capture registers in the channels, the
-sequencer) arrive 0.12 to 0.18 ns after the register mean at the slow
-corner, though the builder's placement estimate has them within 0.05 ns,
-because their registers run along the west column and the channels, where
-the clock routes detour. The flow therefore ends the clock work on the
+sequencer) arrive up to 0.1 ns after the register mean at the slow corner,
+and the leaves of the ungated root in the east column up to 0.1 ns before
+it, though the builder's placement estimate has them within 0.05 ns,
+because the registers west of the array run along the west column and the
+channels, where the clock routes detour. The flow therefore ends the clock work on the
 routed layout, timed at the slow corner alone: each clock gate whose
 registers arrive more than 0.08 ns after the mean moves up the tree to the
 ancestor net that is earlier by about its lateness (never by more than 0.03
@@ -246,12 +247,15 @@ whose registers arrive more than 0.08 ns before the mean gets an
 ``sg13g2_buf_2`` in front of its input. Only the changed clock nets are
 routed again, and the step runs three passes.
 
-The kit's technology LEF has the resistance of ``Via3`` commented out, so
-an extraction takes its cuts for shorts. Every layout script gives ``Via3``
-20 ohm a cut, the value of the kit's other via layers between Metal1 and
-Metal5, before it extracts. Without it the flow read the clock 0.1 ns
-early at some SRAM clock pins and up to 0.09 ns more hold slack at the SRAM
-inputs than sign-off.
+Extraction reads each cut's resistance from the database, where the
+platform's wire values put 2 ohm for a via between Metal1 and Metal5 and
+0.4 and 0.22 ohm for the top vias, a tenth of the kit's technology LEF (20,
+4 and 2.2 ohm), whose ``Via3`` value is moreover commented out. Every
+layout script therefore sets the kit's values once the platform's are in
+(``CUT_RESISTANCE``). Without them the flow read a clock net into the bank
+capture registers at 486 ohm where sign-off read 1,135 ohm, the clock up to
+0.1 ns early at some SRAM clock pins, and up to 0.09 ns more hold slack at
+the SRAM inputs and 0.08 ns more on a scan link than sign-off.
 
 The tree is held to three budgets of its own, which ``make clock-report``
 checks on the routed design. Insertion delay stays under 2.5 ns at the slow
@@ -283,7 +287,8 @@ inputs than sign-off found (+0.063 ns at an SRAM data input in releases 1.0
 and 1.1). The flow therefore ends with an SRAM input hold ECO on the routed
 layout, timed at the fast corner alone, which puts a delay cell
 (``sg13g2_dlygate4sd1_1``, about 0.12 ns at the fast corner and 0.3 ns at
-the slow one) in front of every SRAM input under 0.15 ns. The target lies
+the slow one) in front of every SRAM input under 0.15 ns, and repairs any
+other endpoint under the timing ECO's 0.05 ns in the same session. The target lies
 0.05 ns above the aim, because the flow's extraction read up to 17 ps more
 slack at these pins than sign-off's before ``Via3`` was given its
 resistance (Clocking and reset). In ``shift`` mode the mode's case

@@ -10,6 +10,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_cut_resistance
 set_dont_use $DONT_USE
 set_routing_layers -signal $SIGNAL_LAYERS -clock $CLOCK_LAYERS
 foreach {layer share} $LAYER_ADJUSTMENT {

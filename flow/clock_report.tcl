@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_cut_resistance
 set_extraction_rules_file $::env(RCX_RULES)
 
 # Time routed wires as extracted and placed ones as estimated

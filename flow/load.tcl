@@ -21,12 +21,6 @@ foreach lib $::env(FAST_LIBS) {
 read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
 
-# Give Via3 the resistance of the kit's other via layers, because the kit's technology LEF has it
-# commented out and extraction then takes its cuts for shorts (sign-off sets 20 ohm)
-set via3 [[ord::get_db_tech] findLayer Via3]
-if {[$via3 getResistance] == 0} {
-    $via3 setResistance 20.0
-}
 read_sdc $::env(SDC)
 
 # Free the test ports that the mode holds, so that the shift paths into the scan inputs get hold repair
@@ -44,6 +38,7 @@ set_max_transition $DATA_MAX_SLEW [current_design]
 # Estimates take the extraction rules, because the platform's layer values price long clock wires
 # 15 to 20% above extraction, so a tree balanced on them came out 0.15 ns early in the east once routed.
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_cut_resistance
 set_extraction_rules_file $::env(RCX_RULES)
 set_dont_use $DONT_USE
 set_routing_layers -signal $SIGNAL_LAYERS -clock $CLOCK_LAYERS

@@ -20,9 +20,5 @@ foreach lib $::env(CORNER_LIBS) {
 # Read the layout
 read_db $::env(INPUT_DB)
 
-# Give Via3 the resistance of the kit's other via layers, because the kit's technology LEF has it
-# commented out and extraction then takes its cuts for shorts (sign-off sets 20 ohm)
-set via3 [[ord::get_db_tech] findLayer Via3]
-if {[$via3 getResistance] == 0} {
-    $via3 setResistance 20.0
-}
+# Give the cut layers the kit's resistance
+set_cut_resistance

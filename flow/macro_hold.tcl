@@ -1,4 +1,4 @@
-# SRAM input hold ECO
+# Hold ECO at the fast corner
 
 # Time the routed layout at the fast corner alone, because with the slow corner loaded as well the
 # launching flops behind the clock gates took slow delays up to the gate, which hid 20 to 40 ps of hold
@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_cut_resistance
 set_extraction_rules_file $::env(RCX_RULES)
 set_dont_use $DONT_USE
 set_routing_layers -signal $SIGNAL_LAYERS -clock $CLOCK_LAYERS
@@ -55,6 +56,15 @@ foreach item $short {
     insert_buffer -buffer_cell $SRAM_HOLD_CELL -load_pins [get_pins $name] -buffer_name sram_hold -net_name sram_hold
     puts $report [format "%-40s %+.3f ns, padded with %s" $name $slack $SRAM_HOLD_CELL]
 }
+
+# Repair every other hold miss under the timing ECO's margin at this corner too, since the flow's
+# two-corner sessions read the same clock skew against it (a scan link between the bank capture registers
+# at -0.015 ns in sign-off, +0.06 ns in the flow)
+set before [sta::worst_slack -min]
+unset_dont_use $HOLD_CELLS
+repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
+set_dont_use $HOLD_CELLS
+puts $report [format "worst hold before the repair of the other endpoints: %.3f ns" $before]
 detailed_placement
 foreach item $placed {
     lassign $item inst status
@@ -68,14 +78,12 @@ foreach net $changed {
     }
 }
 global_route -end_incremental
-if {[llength $short]} {
+detailed_route -output_drc $::env(REPORTS)/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
+if {[check_antennas -report_file $::env(REPORTS)/antenna.rpt] > 0} {
+    repair_antennas $ANTENNA_DIODE -ratio_margin $ANTENNA_MARGIN
+    detailed_placement
     detailed_route -output_drc $::env(REPORTS)/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
-    if {[check_antennas -report_file $::env(REPORTS)/antenna.rpt] > 0} {
-        repair_antennas $ANTENNA_DIODE -ratio_margin $ANTENNA_MARGIN
-        detailed_placement
-        detailed_route -output_drc $::env(REPORTS)/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
-        check_antennas -report_file $::env(REPORTS)/antenna.rpt
-    }
+    check_antennas -report_file $::env(REPORTS)/antenna.rpt
 }
 
 # Save before extraction, then time the result

@@ -2,6 +2,16 @@
 
 # Setup
 set THREADS 4
+
+# Resistance per cut from the kit's technology LEF, which extraction reads from the database. The
+# platform's wire values set a tenth of it (2 ohm for 20), and the LEF itself has Via3's commented out,
+# so every script sets these once the platform's values are in.
+set CUT_RESISTANCE {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+proc set_cut_resistance {} {
+    foreach {layer ohms} $::CUT_RESISTANCE {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+}
 set SITE CoreSite
 set SIGNAL_LAYERS Metal2-Metal5
 set CLOCK_LAYERS Metal2-Metal5

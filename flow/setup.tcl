@@ -21,13 +21,6 @@ if {[info exists ::env(INPUT_DB)]} {
     link_design $::env(TOP)
 }
 
-# Give Via3 the resistance of the kit's other via layers, because the kit's technology LEF has it
-# commented out and extraction then takes its cuts for shorts (sign-off sets 20 ohm)
-set via3 [[ord::get_db_tech] findLayer Via3]
-if {[$via3 getResistance] == 0} {
-    $via3 setResistance 20.0
-}
-
 # Read the mode and stop on any warning, such as a pattern that matches nothing
 utl::teeStringBegin
 read_sdc $::env(SDC)
@@ -38,4 +31,5 @@ if {[llength $sdc_warnings]} {
 
 # Set wire values and cells
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_cut_resistance
 set_dont_use $DONT_USE
