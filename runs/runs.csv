@@ -22,3 +22,13 @@ signoff-eco1-try-2,2026-12-21,55d026c,signoff,0.768,0.000,0.060,0,0,640723,"sign
 signoff-eco1-1,2026-12-21,17882f6,signoff,0.775,0.000,0.063,0,0,640563,"--record on the ECO layout with leaves chosen after legalization: SIGNOFF PASS 31; 367 cells added, 56 removed, 0 moved; register spread 0.163 ns; 19 buffers on untouched released nets, so superseded"
 signoff-eco1-2,2026-12-21,b643eb8,signoff,0.775,0.000,0.063,0,0,640431,"--record on the ECO layout with untouched released nets held: SIGNOFF PASS 31; 340 cells added, 56 removed, 0 moved, 858 nets rerouted; register spread 0.159 ns; own checks 7 of 7"
 release-1.1,2026-12-21,7e03147,signoff,0.775,0.000,0.063,0,0,640431,"make signoff --release in a clean clone: SIGNOFF PASS vpa (32 passed) and vpa_eco1 (32 passed, record included); own checks 10 of 10 and 7 of 7; both layouts equal signoff-6 and signoff-eco1-2; 34 minutes; .ci/run 11 of 11 in 434 s"
+trial-2.0-base,2026-12-21,5ca8cd5+,final,0.439,0.000,0.100,,,643571,"release 1.1 RTL folded in, no spares, outline derived from the netlist (die 1832.64 um wide, over the die-area limit, so superseded); flow figures; router map peak 133% at 885.6 568.8"
+trial-2.0-units,2026-12-21,5ca8cd5+,final,0.697,0.000,0.104,,,660687,"56 spare groups by k-means in each unit's main area, outline kept; register spread 0.182 ns (flow extraction, Via3 shorted); 1120 logic cells over 250 um from a spare, worst 520 um"
+trial-2.0-trim,2026-12-21,5ca8cd5+,final,0.574,0.000,0.098,,,661445,"attempt 3 on the register spread, first form: 21 early leaves given a buffer ahead of their registers on the tree's estimate, with 8 covering groups that held flops; spread 0.233 ns; dropped"
+trial-2.0-cover10,2026-12-21,5ca8cd5+,final,0.376,0.000,0.088,,,657762,"10 covering groups with flops, no trim; spread 0.254 ns"
+trial-2.0-cover12,2026-12-21,5ca8cd5+,final,0.412,0.000,0.095,,,652928,"12 covering groups without flops; spread 0.315 ns, over the 0.3 ns budget; spares in channel C beside the clock trunk"
+trial-2.0-channel-c,2026-12-21,5ca8cd5+,final,0.321,0.000,0.098,,,664987,"channel C kept free of spares; spread 0.146 ns (flow, Via3 shorted); 298 um gates, 376 um flops from a spare"
+signoff-2.0-1,2026-12-21,3b788c8,signoff,0.272,0.000,0.060,0,0,664990,"--record on the channel C layout: SIGNOFF FAIL 22 passed; spare tie nets named as their ties broke the netlist (equiv, rtl, gatesim, power, parasitics), out_data[95] one track off release 1.0's abstract, spare fault ran on a file of its build step; SRAM input hold 0.060 ns where the flow read 0.151 (Via3 without resistance); clock skew 0.185 ns; LVS and DRC clean with the spares; record not kept"
+trial-2.0-trim-2,2026-12-21,3b788c8+,final,0.370,0.000,0.099,,,,"attempt 3 repeated on the channel C placement: 17 early leaves delayed on the tree's estimate; spread 0.146 to 0.135 ns; with the pin fix the same trim gave 0.358 ns, and the untrimmed tree 0.436 ns with Via3 given its resistance"
+trial-2.0-lift,2026-12-21,3b788c8+,final,0.227,0.000,0.094,,,,"clock gate lift on the routed tree, first form (one level up, any saving): 8 gates lifted, 3 bank gates overshot by 0.3 ns; spread 0.436 to 0.445 ns; replaced by the measured lift with delayed early leaves"
+signoff-2.0-2,2026-12-21,ce1e1a7,signoff,0.272,0.000,-0.015,0,0,,"--record after the clock gate lift (spread 0.286 ns on the flow extraction): SIGNOFF FAIL 30 passed, slack failed: hold -0.015 ns at the fast corner on a scan link between bank capture registers, where the flow read +0.063; the platform's cut resistance (2 ohm, a tenth of the kit's) was the cause; faults 9 of 9, LVS, DRC, IR and equivalence passed; own checks 13 of 13; record not kept"
