@@ -195,9 +195,10 @@ widest broadcast net (``u_sequencer.command[41]``, 20 sinks).
        clustered only in each unit's main area.
      - high
      - Twelve of the 56 groups, without a flop, cover the logic farthest
-       from every group, one at a time. The worst distance is 298 um for
-       gates and 376 um for flops, because channel C was later kept clear
-       for the clock trunk; the aims are 300 and 400 um.
+       from every group, one at a time. The worst distance is 284 um for
+       gates and 376 um for flops (run ``release-2.0``), because channel C
+       was later kept clear for the clock trunk; the aims are 300 and
+       400 um.
      - ``make spare-report`` on the routed layout, an own check of
        ``make signoff``
    * - S2

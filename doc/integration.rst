@@ -24,7 +24,13 @@ integration:
   layers alone. The 44 spare flops are in the scan chains: scan has 4,437
   flops in five chains of 555 and three of 554, and test patterns must be
   generated from the netlist of release 2.0.
-- Every SRAM input has at least 0.10 ns of hold at the fast corner.
+- Every SRAM input has at least 0.10 ns of hold at the fast corner (0.150
+  ns at worst in the own report), and the block's worst hold at sign-off is
+  0.112 ns (0.063 ns in release 1.1).
+- Sign-off found a port skew of 0.059 ns (0.069 ns in release 1.1), and the
+  view check found the views within 8.9 ps of the layout's flat timing.
+- Power on the workload is 68.3 mW (66.9 mW), of which the clock takes
+  7.0 mW (6.2 mW), and the static IR drop is 0.084% (0.064%).
 
 The views of release 1.0 stay in ``views/`` and those of release 1.1 in
 ``views/1.1/``, where chip integration finds them. They are rebuilt from

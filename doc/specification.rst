@@ -414,7 +414,8 @@ the constant fields ``[111:96]`` and ``[123:120]``, which have none.
 tie-offs and open outputs, and gives for each kind the distance from any
 logic cell to the nearest spare of that kind, which must stay under 300 um
 for the gates and 400 um for the flops. The gates' aim was 250 um before
-channel C was kept clear, and its cells now lie up to 298 um from a spare.
+channel C was kept clear, and logic cells lie up to 284 um from a spare
+gate and 376 um from a spare flop in run ``release-2.0``.
 
 Power
 -----
