@@ -87,5 +87,5 @@ says = "MISS abstract: in_valid: shapes differ"
 name = "sram_hold_short"
 needs = ["build/flow/final/vpa.odb"]
 build = "make -o build/flow/final/vpa.odb build/reports/sram_hold_func_slow.tsv build/reports/sram_hold_func_fast.tsv build/reports/sram_hold_shift_slow.tsv build/reports/sram_hold_shift_fast.tsv && python3 tests/faults/damage_sram_hold.py build/reports/sram_hold_func_fast.tsv 0.05"
-command = "make -o build/flow/final/vpa.odb -o build/reports/sram_hold_func_fast.tsv sram-hold"
+command = "make -o build/flow/final/vpa.odb sram-hold"
 says = "SRAM HOLD FAIL"
