@@ -32,3 +32,6 @@ signoff-2.0-1,2026-12-21,3b788c8,signoff,0.272,0.000,0.060,0,0,664990,"--record 
 trial-2.0-trim-2,2026-12-21,3b788c8+,final,0.370,0.000,0.099,,,,"attempt 3 repeated on the channel C placement: 17 early leaves delayed on the tree's estimate; spread 0.146 to 0.135 ns; with the pin fix the same trim gave 0.358 ns, and the untrimmed tree 0.436 ns with Via3 given its resistance"
 trial-2.0-lift,2026-12-21,3b788c8+,final,0.227,0.000,0.094,,,,"clock gate lift on the routed tree, first form (one level up, any saving): 8 gates lifted, 3 bank gates overshot by 0.3 ns; spread 0.436 to 0.445 ns; replaced by the measured lift with delayed early leaves"
 signoff-2.0-2,2026-12-21,ce1e1a7,signoff,0.272,0.000,-0.015,0,0,,"--record after the clock gate lift (spread 0.286 ns on the flow extraction): SIGNOFF FAIL 30 passed, slack failed: hold -0.015 ns at the fast corner on a scan link between bank capture registers, where the flow read +0.063; the platform's cut resistance (2 ohm, a tenth of the kit's) was the cause; faults 9 of 9, LVS, DRC, IR and equivalence passed; own checks 13 of 13; record not kept"
+signoff-2.0-3,2026-12-21,d4640fb,signoff,0.423,0.000,0.112,0,0,663002,"--record with the kit's cut resistance and the full hold ECO: SIGNOFF PASS 31 passed (record not compared); hold 0.112 ns, register spread 0.128 ns, 68.29 mW, IR 0.084%; own checks 13 of 13"
+release-2.0-try,2026-12-21,9c32d52,signoff,0.423,0.000,0.112,0,0,663002,"make signoff --release in a clean clone: SIGNOFF FAIL 31 passed, faults failed: the SRAM hold fault's command held back a table that the clean copy did not have; layout equal to signoff-2.0-3; own checks 13 of 13; 19 minutes"
+release-2.0,2026-12-21,87da748,signoff,0.423,0.000,0.112,0,0,663002,"make signoff --release in a clean clone: SIGNOFF PASS vpa: 32 passed, record included; own checks 13 of 13; DEF equal to signoff-2.0-3 (md5 c42786d8), hand-off equal to views/2.0; 19 minutes"
