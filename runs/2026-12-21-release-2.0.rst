@@ -27,7 +27,10 @@ How the layout got there
 ------------------------
 
 Each trial is a row of ``runs/runs.csv``. The spread is the register
-arrival spread at the slow corner on the flow's extraction.
+arrival spread at the slow corner on the flow's extraction, but for
+``signoff-2.0-1``, where it is sign-off's; until ``signoff-2.0-3`` the
+flow's extraction took the platform's cut resistance (below). The reach is
+the largest distance from a logic cell to a spare gate.
 
 ==========================  ==============================================  ========  ===========
 Trial                       Change                                          spread    spare reach
