@@ -9,10 +9,11 @@ bit-exact against the reference model in ``model/``. This document gives all
 that is visible at the ports and all that the model computes. The block
 specification gives the structure behind it.
 
-This is the specification of release 2.0. Its function is that of release
-1.1, which was release 1.0 with functional ECO 1, the saturation count of
-the status beat. Release 2.0 has the count in its base RTL. Where a release
-differs, the text says so.
+This is the specification of release 2.1. Release 1.1 was release 1.0
+with functional ECO 1, the saturation count of the status beat, and
+release 2.0 has the count in its base RTL. Release 2.1 is release 2.0 with
+functional ECO 2, the saturated lanes of the status beat, made in the metal
+layers. Where a release differs, the text says so.
 
 ``LANES_PER_ROW`` (L) is 3, so there are 2L = 6 lanes, numbered e = 0 to 5.
 Lane e sits in lane row r = e div L at position j = e mod L.
@@ -339,6 +340,33 @@ beat starts again from 0. This holds however long a status beat waits in
 the FIFO or in ``out_data``. A program that a reset cuts sends no status
 beat, and the reset clears its count.
 
+Saturated lanes
+~~~~~~~~~~~~~~~
+
+The saturated lanes were added by ECO 2 in release 2.1. Up to release 2.0
+the status payload carries 0 in their place.
+
+Bit 64+e of the status payload is 1 when lane e saturated in at least one
+``VOP`` that the beat's saturation count covers, and 0 otherwise. The
+window is the count's: the ``VOP`` commands issued after the previous
+``END`` (or the reset) and before the beat's own ``END``. Bits above lane
+2L-1 read 0. A lane's flag is sticky within the window and is set however
+many ``VOP`` commands saturate in it, so it does not stop when the count
+stops at 0xFFFF. The flags are cleared with the count when the status beat
+of an ``END`` takes them, and by reset.
+
+The edges are those of the count. A lane's flag is taken as its ``VOP``
+leaves V4, at edge n+5 for a ``VOP`` issued at edge n that is not held by
+the stall, and once however long a stall holds it. The status beat of an
+``END`` issued at edge m is packed at V4 from the flags as they stand after
+edge m+4, so it holds the flag of a ``VOP`` in the slot right before it
+(issued at m-1, flagged at m+4). The beat leaves V4 at edge m+5 or, if the
+stall holds it, at the first edge after that with the stall low, and the
+flags restart from the lanes of that edge alone, which are 0 because the
+beat is at V4. From then on a beat that waits in the FIFO or in
+``out_data`` keeps the flags it was packed with, and a ``VOP`` that
+saturates while it waits counts in the next window.
+
 Motion search
 -------------
 
@@ -397,7 +425,8 @@ candidate count (modulo 2^16), all other bits 0.
 Status payload: ``[15:0]`` job number, ``[31:16]`` error count, ``[47:32]``
 the number of vector and motion beats that the program sent before this
 one (modulo 2^16), ``[63:48]`` the saturation count (added by ECO 1; 0 in
-release 1.0), all other bits 0.
+release 1.0), ``[69:64]`` the saturated lanes, bit 64+e for lane e (added by
+ECO 2; 0 up to release 2.0), all other bits 0.
 
 Beats leave in issue order of the commands that sent them.
 
@@ -412,11 +441,13 @@ motion                    4       last ``SAD`` row's issue edge n, the
                                   comparator updated at n+4
 saturation                5       ``VOP`` issue edge n, its saturation
                                   held at n+5 and counted at n+6
+saturated lanes           5       ``VOP`` issue edge n, its lanes' flags
+                                  set at n+5
 ========================  ======  ========================================
 
 The status beat of an ``END`` issued at edge m includes every ``VOP``
-issued before m, so an ``END`` in the slot right after a saturating ``VOP``
-reports it.
+issued before m, in its count and in its saturated lanes, so an ``END`` in
+the slot right after a saturating ``VOP`` reports it.
 
 Motion and status beats are sent by ``MVOUT`` and ``END`` through the vector
 pipeline, so they have the vector latency too, and a ``VOP`` that sends no

@@ -11,7 +11,9 @@ What is visible at the ports, and what the reference model computes, is in
 the interface specification. This document gives the structure, the
 floorplan, the clocking and the budgets behind it. It describes release
 2.0, whose base layout holds the saturation count of release 1.1 in its RTL
-and spare cells for changes in the metal layers.
+and spare cells for changes in the metal layers, and release 2.1, which adds
+the saturated lanes of the status beat to it by functional ECO 2 in the
+metal layers alone.
 
 Data flow
 ---------
@@ -153,6 +155,28 @@ slot before an ``END`` is one stage ahead of it, so its flag is in
 V5 the count is cleared, because ``saturation_held`` is already in the beat.
 Both registers are clocked on every edge, like ``out_data``, and are not
 frozen by the stall, so a held flag is added once.
+
+Release 2.1 adds the saturated lanes (ECO 2). The same lane flags, as
+they leave V4, are ORed into ``saturation_lanes``, one bit a lane, at the
+edge that also loads ``saturation_held``:
+
+==========================  =================================================
+Edge                        ``saturation_lanes``
+==========================  =================================================
+reset                       0
+status beat enters V5       the lanes' flags of that edge alone (0, because
+                            the status beat is at V4)
+any other edge              ``saturation_lanes`` ORed with the lanes' flags
+==========================  =================================================
+
+A status beat at V4 packs ``saturation_lanes`` into ``[69:64]``. Since the
+flags are set one edge before the count takes ``saturation_held``, the
+beat of an ``END`` in the slot right after a saturating ``VOP`` already
+holds that ``VOP``'s lanes, as it holds its count through
+``saturation_held``. The register is clocked on every edge and ignores the
+count's stop at 0xFFFF. In the RTL of ECO 2 it is six flops of the east
+port; in the layout of release 2.1 it is six spare flops, as the ECO 2 plan
+below gives.
 
 Stall and broadcast
 -------------------
@@ -472,7 +496,91 @@ ECO 1 made release 1.1 in this way on release 1.0, which had no spare cells,
 so it added 340 cells in free sites and rerouted 858 nets on every signal
 layer. Its bar of 512 cells was twice the estimate: the growth of the
 synthesized netlist (205 cells) times the growth from synthesis to the
-placed layout (42,226 / 33,882, or 1.25). Release 2.0 carries spare cells,
-and the next ECO should map a small change onto them; ``flow/functional_eco.tcl``
-still adds new cells, and mapping a patch onto the spares is not yet
-scripted.
+placed layout (42,226 / 33,882, or 1.25). ``make eco-final ECO_LAYERS=all``
+still runs that path.
+
+From release 2.0 on, an ECO is made in the metal layers alone by default
+(``ECO_LAYERS=metal``). The steps are:
+
+1. ``scripts/eco_patch.py`` finds the changed cones as before, but stops
+   at a layout net that carries the value or its complement, and checks by
+   simulating the routed netlist too that the layout net carries it, since
+   repair may have rebuilt the logic behind an instance that kept its
+   synthesized name. The cones are written as a small module whose ports
+   are layout nets, register pins and the changed register inputs.
+2. The module is synthesized onto the spare kinds alone
+   (``tools/spare_synth.tcl``).
+3. ``flow/spare_eco.tcl`` reads the routed release database, finds the free
+   spares by name and by their tied inputs, and leaves out those whose
+   output pin the released wires cover, because the router can reach a pin
+   only by a ``Via1`` with room on Metal2 and may not move other wires to
+   make it. It maps each cell and register onto the free spare of its kind
+   nearest to the centre of what it connects to, repeating until no choice
+   changes, and prints each choice with its distance. It lifts each used
+   input off its tie and connects it, moves the changed register inputs,
+   and puts a spare buffer ahead of new loads wherever a net would pass the
+   fanout limit of 8.
+4. ``flow/spare_route.tcl`` reads the patched DEF, turns every other net's
+   wires into special wires, which the router keeps and routes around, and
+   routes the changed nets in Metal2 to Metal5 with their Metal1 pin access.
+   It fails on a router marker or an antenna violation on a changed net.
+   ``scripts/splice_def.py`` puts the changed nets' wires into the patched
+   DEF, whose other nets keep their released wires.
+5. ``flow/spare_finish.tcl`` reads the result into the final database,
+   checks the placement, the routing and the antennas of the whole layout,
+   and reports timing on extracted wires.
+
+Its configuration keeps ``base_layers`` (the same cells in the same places,
+fill included), the pins, the pin order, the outline and the clock tree,
+with goals of 0 cells added, removed, moved and resized.
+
+ECO 2 plan
+~~~~~~~~~~
+
+ECO 2 adds the saturated lanes of the status beat (release 2.1). In the
+patched synthesis it is six new registers (``saturation_lanes``) and new
+inputs of the 24 FIFO entry bits and the 6 ``out_data`` bits of
+``[69:64]``.
+
+Cones. Stopped at layout nets of either polarity, the changed cones hold 31
+gates of the patched synthesis, which the spare synthesis maps onto 38
+spare gates: 17 ``nand2``, 7 ``inv``, 6 ``a22oi``, 6 ``o21ai`` and 2
+``nand3``. A lane's flag needs two ``nand2`` (the hold term and the OR
+with the lane's flag). A bit of ``[69:64]`` re-forms the beat bit from the
+release's own terms (lane 4's result bit and the type decode) with the
+lane's flag ORed in, and the ``out_data`` bit takes it through the
+FIFO-or-beat select.
+
+Groups and flops. The cells lie in the groups nearest the east port's
+FIFO and the lanes' ends in the east column: east 01 and 02, comparator
+01, lane 4 groups 00 and 01, lane 3 groups 02 and 03, lane 5 group 02 and
+lane 1 group 02, at most 255 um from the centre of what each connects to.
+The six flags take the spare flops of comparator 01, lane 4 groups 00 and
+01, east 02, lane 3 group 02 and lane 1 group 02. Each spare flop is
+already on the ungated tree and in a scan chain, so its clock, ``SCD``,
+``SCE`` and ``Q`` net stay, and ``Q`` gains the flag's loads beside the
+next flop's scan input. Its ``RESET_B`` moves from the group's high tie to
+the block reset net of the nearest flop whose reset net has room for one
+more load.
+
+New loads. Each lane's flag is taken from the release's own inverted
+flag, which the lane forms for ``saturation_held`` (a ``nand3`` output a
+lane in most lanes), so each such net gains one load. The status decode
+that feeds the five ``a22oi`` gates has room, and one net of the FIFO-or-
+beat select that was already at 8 loads gets a spare ``buf_2`` ahead of
+its nearest load, whose output carries that load and the new one. No
+other tapped net passes the fanout limit.
+
+Row S3, the hold mux of a spare flop in a gated stage, does not apply:
+``saturation_lanes`` belongs to the east port's registers that are clocked
+on every edge, like ``saturation_held``, and the spare flops are on the
+ungated tree. Row S4 holds: ``[69:64]`` lie within ``[95:0]``, which carry
+lane results in vector beats, so the 4 FIFO entries and ``out_data`` have
+a register for each of these bits, and the ECO changes only their inputs.
+The constant fields ``[111:96]`` and ``[123:120]`` stay untouched.
+
+Routing. The changed nets are the new nets, the nets that gain or lose a
+load, and the tie nets whose loads were lifted, about 130. They are routed
+in Metal2 to Metal5 with every other net held, so the masks from Activ to
+Metal1 stay as released apart from the Via1 and Metal1 pin access of the
+changed nets, and TopMetal1 and TopMetal2 stay unchanged.
