@@ -571,6 +571,94 @@ $(ECO_PATCH_TCL): $(SYNTH)/vpa.v $(ECO_SYNTH)/vpa.v $(ECO_DIR)/patch/layout.v sc
 	@python3 scripts/eco_patch.py --old $(SYNTH)/vpa.v --new $(ECO_SYNTH)/vpa.v --layout $(ECO_DIR)/patch/layout.v \
 	    --liberty $(SLOW_LIBS) --prefix $(ECO_PREFIX) --out $@ --report $(ECO_DIR)/patch/patch.rpt
 
+# Metal-only ECO on the spare cells, the default from release 2.0 on: the changed cones, stopped at nets of
+# either polarity that the layout holds, are synthesized onto the spare kinds and mapped onto the nearest
+# free spares, and only the changed nets are routed while every other wire is held. ECO_LAYERS = all adds
+# new cells instead, as ECO 1 did.
+ECO_LAYERS ?= metal
+ECO_SPARE := $(ECO_DIR)/spare
+ECO_ROUTE := $(ECO_DIR)/route
+SPARE_LIB := $(firstword $(SLOW_LIBS))
+SPARE_KINDS := $(sort $(shell sed -n '/^set SPARE_COVER_GROUP {/,/}/p' flow/settings.tcl | grep -o 'sg13g2_[a-z0-9_]*'))
+
+ifeq ($(ECO_LAYERS),metal)
+
+$(ECO_SPARE)/cone.v: $(SYNTH)/vpa.v $(ECO_SYNTH)/vpa.v $(ECO_DIR)/patch/layout.v scripts/eco_patch.py
+	@echo "$(ECO_NAME): changed cones between layout nets"
+	@mkdir -p $(@D)
+	@python3 scripts/eco_patch.py --old $(SYNTH)/vpa.v --new $(ECO_SYNTH)/vpa.v --layout $(ECO_DIR)/patch/layout.v \
+	    --liberty $(SLOW_LIBS) --prefix $(ECO_PREFIX) --complements --out $(ECO_SPARE)/patch.tcl \
+	    --report $(ECO_SPARE)/patch.rpt --cone $@ --cone-ports $(ECO_SPARE)/cone.json
+
+$(ECO_SPARE)/cone.json: $(ECO_SPARE)/cone.v ;
+
+# Synthesize the cones onto the spare kinds
+$(ECO_SPARE)/cone_spare.v: $(ECO_SPARE)/cone.v $(SPARE_SYNTH_SCRIPT) $(SPARE_LIB) flow/settings.tcl
+	@echo "$(ECO_NAME): synthesis of the cones onto $(words $(SPARE_KINDS)) spare kinds"
+	@SPARE_LIB=$(SPARE_LIB) SPARE_KINDS="$(SPARE_KINDS)" CONE_RTL=$< CONE_NETLIST=$@ \
+	    $(spare_synth_command) > $(ECO_SPARE)/synth.log 2>&1 || { tail -20 $(ECO_SPARE)/synth.log; exit 1; }
+	@grep -E '^ +[0-9]+ +[0-9.]+ +(cells|sg13g2_)' $(ECO_SPARE)/synth.log
+
+$(ECO_SPARE)/spare_patch.tcl: $(ECO_SPARE)/cone_spare.v $(ECO_SPARE)/cone.json scripts/spare_patch.py
+	@python3 scripts/spare_patch.py --netlist $< --ports $(ECO_SPARE)/cone.json --liberty $(SPARE_LIB) \
+	    --kinds $(SPARE_KINDS) --out $@
+
+# Map the cones onto the nearest free spares and rewire them on the routed layout
+ECO_LAYOUT_ENV := INPUT_DB=$(FINAL)/vpa.odb SPARE_PATCH=$(ECO_SPARE)/spare_patch.tcl ECO_PREFIX=$(ECO_PREFIX) \
+    SDC=constraints/func.sdc REPORTS=$(ECO_LAYOUT) OUTPUT_DB=$(ECO_LAYOUT)/vpa.odb OUTPUT_DEF=$(ECO_LAYOUT)/vpa.def
+
+eco-layout: $(ECO_LAYOUT)/vpa.odb
+
+$(ECO_LAYOUT)/inputs.sig: $(FINAL)/vpa.odb $(ECO_SPARE)/spare_patch.tcl $(LAYOUT_SCRIPTS) flow/spare_eco.tcl \
+    constraints/func.sdc $(KIT_FILES) $(FAST_LIBS) $(RCX_RULES) FORCE
+	$(call signature,$(ECO_LAYOUT_ENV) $(call layout_command,flow/spare_eco.tcl,log))
+
+$(ECO_LAYOUT)/vpa.odb: $(ECO_LAYOUT)/inputs.sig
+	@echo "$(ECO_NAME): spare cells of the routed layout rewired"
+	@$(ECO_LAYOUT_ENV) $(call layout_command,flow/spare_eco.tcl,$(ECO_LAYOUT)/eco.log) > /dev/null \
+	    || { grep -E 'ERROR|Error' $(ECO_LAYOUT)/eco.log; exit 1; }
+	@grep -E '^spare eco: [0-9]+ (gates|nets)' $(ECO_LAYOUT)/eco.log
+
+$(ECO_LAYOUT)/vpa.def $(ECO_LAYOUT)/changed_nets.txt: $(ECO_LAYOUT)/vpa.odb ;
+
+# Route the changed nets with every other wire held, then put their wires into the patched layout
+ECO_ROUTE_ENV := INPUT_DEF=$(ECO_LAYOUT)/vpa.def CHANGED_NETS=$(ECO_LAYOUT)/changed_nets.txt REPORTS=$(ECO_ROUTE) \
+    OUTPUT_DEF=$(ECO_ROUTE)/routed.def
+
+$(ECO_ROUTE)/inputs.sig: $(ECO_LAYOUT)/vpa.def $(ECO_LAYOUT)/changed_nets.txt flow/settings.tcl flow/spare_route.tcl flow/hold_wires.tcl \
+    $(KIT_FILES) FORCE
+	$(call signature,$(ECO_ROUTE_ENV) $(call layout_command,flow/spare_route.tcl,log))
+
+$(ECO_ROUTE)/vpa.def: $(ECO_ROUTE)/inputs.sig scripts/splice_def.py
+	@echo "$(ECO_NAME): changed nets routed, every other wire held"
+	@$(ECO_ROUTE_ENV) $(call layout_command,flow/spare_route.tcl,$(ECO_ROUTE)/route.log) > /dev/null \
+	    || { grep -E 'ERROR|Error' $(ECO_ROUTE)/route.log; exit 1; }
+	@grep -E '^spare route:' $(ECO_ROUTE)/route.log
+	@python3 scripts/splice_def.py --base $(ECO_LAYOUT)/vpa.def --routed $(ECO_ROUTE)/routed.def \
+	    --nets $(ECO_LAYOUT)/changed_nets.txt --out $@
+
+# Read the spliced layout into the final database, check it and report it
+ECO_READ_ENV := INPUT_DEF=$(ECO_ROUTE)/vpa.def OUTPUT_DB=$(ECO_FINAL)/vpa.odb
+ECO_FINAL_ENV := INPUT_DB=$(ECO_FINAL)/vpa.odb SDC=constraints/func.sdc REPORTS=$(ECO_FINAL) \
+    OUTPUT_DEF=$(ECO_FINAL)/vpa.def
+
+eco-final: $(ECO_FINAL)/vpa.gds $(ECO_FINAL)/vpa.png
+
+$(ECO_FINAL)/inputs.sig: $(ECO_ROUTE)/vpa.def $(LAYOUT_SCRIPTS) flow/read_layout.tcl flow/spare_finish.tcl \
+    constraints/func.sdc $(KIT_FILES) $(FAST_LIBS) $(RCX_RULES) FORCE
+	$(call signature,$(ECO_READ_ENV) $(call layout_command,flow/read_layout.tcl,log) \
+	    $(ECO_FINAL_ENV) $(call layout_command,flow/spare_finish.tcl,log))
+
+$(ECO_FINAL)/vpa.odb: $(ECO_FINAL)/inputs.sig
+	@echo "$(ECO_NAME): final database"
+	@$(ECO_READ_ENV) $(call layout_command,flow/read_layout.tcl,$(ECO_FINAL)/read.log) > /dev/null \
+	    || { grep -E 'ERROR|Error' $(ECO_FINAL)/read.log; exit 1; }
+	@$(ECO_FINAL_ENV) $(call layout_command,flow/spare_finish.tcl,$(ECO_FINAL)/finish.log) > /dev/null \
+	    || { grep -E 'ERROR|Error' $(ECO_FINAL)/finish.log; exit 1; }
+	@cat $(ECO_FINAL)/summary.rpt
+
+else
+
 # Place and route the new cells on the routed release layout
 ECO_LAYOUT_ENV := INPUT_DB=$(FINAL)/vpa.odb ECO_PATCH=$(ECO_PATCH_TCL) ECO_PREFIX=$(ECO_PREFIX) \
     SDC=constraints/func.sdc REPORTS=$(ECO_LAYOUT) OUTPUT_DB=$(ECO_LAYOUT)/vpa.odb OUTPUT_DEF=$(ECO_LAYOUT)/vpa.def
@@ -618,6 +706,8 @@ $(ECO_FINAL)/vpa.odb: $(ECO_FINAL)/inputs.sig
 	    || { grep -E 'ERROR|Error' $(ECO_FINAL)/finish.log; exit 1; }
 	@cat $(ECO_FINAL)/summary.rpt
 
+endif
+
 $(ECO_FINAL)/vpa.def: $(ECO_FINAL)/vpa.odb ;
 
 $(ECO_FINAL)/vpa.gds: $(ECO_FINAL)/vpa.def flow/stream.py $(CELL_GDS) $(PLATFORM_DIR)/sg13g2.lyt
@@ -628,6 +718,25 @@ $(ECO_FINAL)/vpa.gds: $(ECO_FINAL)/vpa.def flow/stream.py $(CELL_GDS) $(PLATFORM
 $(ECO_FINAL)/vpa.png: $(ECO_FINAL)/vpa.def flow/layout_image.tcl
 	@echo "$(ECO_NAME): layout picture"
 	@DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/layout_image.tcl > $(ECO_FINAL)/image.log 2>&1
+
+# Setup and hold of the paths that the ECO made, each mode and corner in a session of its own
+ECO_REPORTS := $(ECO_DIR)/reports
+ECO_PATH_TABLES := $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO_REPORTS)/eco_paths_$(mode)_$(corner).tsv))
+
+.PHONY: eco-paths
+eco-paths: $(ECO_PATH_TABLES)
+	@{ head -1 $<; for table in $^; do tail -n +2 $$table; done; } > $(ECO_REPORTS)/eco_paths.rpt
+	@column -t -s "$$(printf '\t')" $(ECO_REPORTS)/eco_paths.rpt
+
+$(ECO_REPORTS)/eco_paths_%.tsv: $(ECO_FINAL)/vpa.odb $(ECO_LAYOUT)/vpa.odb flow/eco_paths.tcl flow/load_corner.tcl \
+    flow/settings.tcl constraints/func.sdc constraints/shift.sdc $(KIT_FILES) $(FAST_LIBS) $(RCX_RULES)
+	@mkdir -p $(ECO_REPORTS)
+	@mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
+	INPUT_DB=$(ECO_FINAL)/vpa.odb SDC=constraints/$$mode.sdc MODE=$$mode CORNER=$$corner OUTPUT=$@ \
+	    SPARE_REPORT=$(ECO_LAYOUT)/spare_eco.rpt ECO_PREFIX=$(ECO_PREFIX) \
+	    CORNER_LIBS="$$(if [ $$corner = slow ]; then echo $(SLOW_LIBS); else echo $(FAST_LIBS); fi)" \
+	    $(call layout_command,flow/eco_paths.tcl,$(ECO_REPORTS)/eco_paths_$*.log) > /dev/null \
+	    || { grep -E 'ERROR|Error' $(ECO_REPORTS)/eco_paths_$*.log; exit 1; }
 
 # Cells that the ECO added and removed, over the release layout
 ECO_IMAGE ?= $(PICTURES)/$(ECO_NAME)_cells.png
@@ -738,7 +847,8 @@ ECO_OVERRIDES = REPORTS=$(ECO_DIR)/reports HANDOFF=$(ECO_DIR)/handoff HANDOFF_WO
     HANDOFF_DB=$(ECO_FINAL)/vpa.odb HANDOFF_GDS=$(ECO_FINAL)/vpa.gds PORT_DB=$(ECO_FINAL)/vpa.odb \
     PORT_RUN=$(CI)/bench-$(ECO_NAME) PORT_SYNTH=$(ECO_SYNTH)/vpa.v PORT_TESTBENCH=$(ECO_TREE)/tb/vpa_tb.sv \
     BALANCE_DB=$(ECO_FINAL)/vpa.odb CLOCK_DB=$(ECO_FINAL)/vpa.odb FANOUT_DEF=$(ECO_FINAL)/vpa.def \
-    SCAN_DEF=$(ECO_FINAL)/vpa.def SCAN_WORK=build/verif/scan-$(ECO_NAME) SCAN_CHAINS=$(ECO_LAYOUT)/scan_chains.rpt \
+    SCAN_DEF=$(ECO_FINAL)/vpa.def SCAN_WORK=build/verif/scan-$(ECO_NAME) \
+    SCAN_CHAINS=$(if $(filter metal,$(ECO_LAYERS)),$(PLACE)/scan_chains.rpt,$(ECO_LAYOUT)/scan_chains.rpt) \
     FOUR_STATE_RTL=$(ECO_TREE)/rtl FOUR_STATE_WORK=build/verif/four-state-$(ECO_NAME) SRAM_HOLD_DB=$(ECO_FINAL)/vpa.odb \
     SPARE_DEF=$(ECO_FINAL)/vpa.def
 ECO_OWN_CHECKS := stage-balance-final broadcast-fanout clock-report port-latency scan-check four-state view-check \
