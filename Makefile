@@ -746,6 +746,18 @@ eco-image: $(FINAL)/vpa.def $(ECO_FINAL)/vpa.def flow/eco_image.py
 	@python3 flow/eco_image.py $(FINAL)/vpa.def $(ECO_FINAL)/vpa.def --lef $(MACRO_LEFS) --image $(ECO_IMAGE) \
 	    --prefix $(ECO_PREFIX) --title "$(ECO_NAME) on the release layout"
 
+# Mask layers that an ECO changes against the release GDS, flat under the top cell; it fails where a layer
+# outside the kit's metal stack differs, as no metal-only ECO may change one
+MASK_OLD ?= $(FINAL)/vpa.gds
+MASK_NEW ?= $(if $(ECO_NAME),$(ECO_FINAL)/vpa.gds)
+MASK_REPORT ?= $(REPORTS)/masks.rpt
+
+.PHONY: mask-report
+mask-report: $(MASK_OLD) $(MASK_NEW) scripts/compare_masks.py
+	$(if $(MASK_NEW),,$(error give the new GDS as MASK_NEW, or the ECO's name as ECO_NAME))
+	@mkdir -p $(dir $(MASK_REPORT))
+	@$(PYTHON_EXE) scripts/compare_masks.py $(MASK_OLD) $(MASK_NEW) --top $(TOP) --threads $(THREADS) --out $(MASK_REPORT)
+
 # Views for chip integration, each timing corner and mode in a session of its own
 # HANDOFF_DB and HANDOFF_GDS name another layout for trials; the release views come from the final one.
 HANDOFF ?= build/handoff
