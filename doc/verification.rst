@@ -161,3 +161,47 @@ Check                  What it reads and holds                Fault seen to fail
 The scan flush and the equivalence check run with the spares in: the
 spare flops are in the chains, and the placed netlist, spares included, was
 proved equal to the RTL.
+
+Masks of a metal-only ECO
+-------------------------
+
+A metal-only ECO on the routed layout must leave every layer below Metal1
+as released. ``make mask-report`` compares the new GDS with the released
+one layer by layer, flat under the top cell. It names each layer from the
+kit's KLayout layer properties and takes the metal stack from the kit's
+stream map: GDS layers 8, 10, 19, 29, 30, 49, 50, 66, 67, 125, 126, 133 and
+134, the routing layers and cuts from Metal1 to TopMetal2. The table gives
+the shapes of each layer in both files, the shapes added and removed and
+the area of the XOR. The changed metal layers are the cost of the ECO in
+masks. The report fails with ``MASKS FAIL`` when any other layer differs,
+front-end masks and marker layers (``prBoundary``, ``TEXT``) alike.
+
+You give the files as ``MASK_OLD`` (by default the release GDS,
+``build/flow/final/vpa.gds``) and ``MASK_NEW`` (by default the GDS of the
+ECO named by ``ECO_NAME``). The report is written to ``MASK_REPORT``
+(``build/reports/masks.rpt``). Both runs below read the release 2.0 GDS
+with four processes:
+
+===================================  ==========================================  =======
+Run                                  Result                                      Time
+===================================  ==========================================  =======
+the release 2.0 GDS against itself   MASKS PASS, 33 layers, none changed         98 s
+the release 2.0 GDS against a copy   MASKS FAIL: Activ, GatPoly, Cont, pSD,       97 s
+with ``spare_capture_00_00`` moved   NWell and prBoundary differ; Metal1
+3 um east                            drawing, pin and text have 4 shapes
+                                     added and 4 removed each
+===================================  ==========================================  =======
+
+The copy is written by ``tests/faults/move_cell_gds.py``, which finds the
+placement in the routed DEF. This fault was run by hand and is not among
+the faults of ``signoff/vpa.toml``.
+
+The comparison sees geometry only. GDS properties (the net names of the
+routing), cell names and the hierarchy are not compared, and a text is
+compared by its string, position and orientation but not its size. Shapes
+outside the top cell's hierarchy are not read. Two identical cells that
+trade places leave every mask the same and are not seen. A layer outside
+the metal stack whose polygons differ while its merged mask does not still
+fails. Where an identical polygon is repeated more or less often than
+before, the difference is counted as added or removed shapes without a
+place.

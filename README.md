@@ -152,6 +152,7 @@ stays at 1,829.76 x 1,224.72 um, which the sign-off configuration holds.
 | `make views` | `make handoff`, then the LEF, Liberty views and port-latency report copied into `views/2.0/`, which sign-off compares with each new hand-off |
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `eco` | single stages, redone only when their inputs' content changes |
 | `make check-floorplan`, `stage-balance`, `stage-balance-final`, `utilization`, `broadcast-fanout`, `clock-report`, `port-latency`, `scan-check`, `four-state`, `view-check`, `sram-hold`, `spare-report`, `abstract-check`, `equiv`, `early` | the project's own checks |
+| `make mask-report` with `MASK_NEW=GDS` or `ECO_NAME=NAME` | the mask layers that a metal-only ECO changes against the release GDS; it fails where a layer below Metal1 differs |
 | `make eco-tree`, `eco-synth`, `eco-layout`, `eco-final`, `eco-handoff`, `eco-own-checks`, `eco-image` with `ECO_NAME=NAME` | a functional ECO on the routed layout, from `eco/NAME.patch` |
 | `make units-image`, `congestion-map` | pictures of the final layout for review: cells coloured by unit, and gcell usage from a new global route; `UNITS_DEF` and `CONGESTION_DB` name another layout |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` |
