@@ -160,8 +160,26 @@ ci-cases:
 ci-function:
 	$(call signoff_step,--only lock$(comma)design$(comma)bench$(comma)mutants,$(CI)/function)
 
+# The patched model, cases and bench of the ECO that makes the current release, the bench and the mutants
+# of the changed module against the ECO's own configuration
+CI_ECO := eco2
+CI_ECO_TREE := build/eco/$(CI_ECO)/tree
+
+.PHONY: ci-function-eco
+ci-function-eco:
+	@$(MAKE) --no-print-directory eco-tree ECO_NAME=$(CI_ECO)
+	python3 $(CI_ECO_TREE)/model/test_model.py
+	@rm -rf $(CI)/cases-$(CI_ECO)
+	@mkdir -p $(CI)/cases-$(CI_ECO)/model
+	@cp $(CI_ECO_TREE)/model/*.py $(CI)/cases-$(CI_ECO)/model/
+	python3 $(CI)/cases-$(CI_ECO)/model/gen_cases.py
+	diff -r $(CI_ECO_TREE)/tests/cases $(CI)/cases-$(CI_ECO)/tests/cases
+	@echo "the patched cases match the patched generator"
+	$(call signoff_step,--only lock$(comma)design$(comma)bench$(comma)mutants,$(CI)/function-$(CI_ECO),signoff/vpa_$(CI_ECO).toml)
+
 # Steps after the flow are not run when it fails, and count as failed
-CI_STEPS := ci-model ci-cases ci-function place flow-faults equiv early check-floorplan utilization broadcast-fanout
+CI_STEPS := ci-model ci-cases ci-function ci-function-eco place flow-faults equiv early check-floorplan utilization \
+    broadcast-fanout
 CI_AFTER_FLOW := flow-faults equiv early check-floorplan utilization broadcast-fanout
 
 ci:
@@ -862,10 +880,14 @@ ECO_OVERRIDES = REPORTS=$(ECO_DIR)/reports HANDOFF=$(ECO_DIR)/handoff HANDOFF_WO
     SCAN_DEF=$(ECO_FINAL)/vpa.def SCAN_WORK=build/verif/scan-$(ECO_NAME) \
     SCAN_CHAINS=$(if $(filter metal,$(ECO_LAYERS)),$(PLACE)/scan_chains.rpt,$(ECO_LAYOUT)/scan_chains.rpt) \
     FOUR_STATE_RTL=$(ECO_TREE)/rtl FOUR_STATE_WORK=build/verif/four-state-$(ECO_NAME) SRAM_HOLD_DB=$(ECO_FINAL)/vpa.odb \
-    SPARE_DEF=$(ECO_FINAL)/vpa.def
+    SPARE_DEF=$(ECO_FINAL)/vpa.def SPARE_USED=$(if $(filter metal,$(ECO_LAYERS)),$(ECO_LAYOUT)/spare_eco.rpt)
 ECO_OWN_CHECKS := stage-balance-final broadcast-fanout clock-report port-latency scan-check four-state view-check \
-    sram-hold
+    sram-hold $(if $(filter metal,$(ECO_LAYERS)),spare-report abstract-check mask-report)
 ECO_CONFIG := signoff/vpa_$(ECO_NAME).toml
+
+# The release that each ECO makes, whose views go to views/RELEASE
+ECO_RELEASE_eco2 := 2.1
+ECO_VIEWS := views/$(ECO_RELEASE_$(ECO_NAME))
 
 .PHONY: eco-handoff eco-own-checks
 
@@ -882,6 +904,26 @@ $(CI)/bench-$(ECO_NAME).log: $(ECO_CONFIG) $(ECO_TREE)/applied
 eco-handoff: $(ECO_FINAL)/vpa.gds $(ECO_FINAL)/vpa.odb
 	@$(MAKE) --no-print-directory handoff $(ECO_OVERRIDES)
 
+# Committed views of the ECO's release, renewed from its hand-off
+.PHONY: eco-views
+eco-views: eco-handoff
+	$(if $(ECO_RELEASE_$(ECO_NAME)),,$(error no release is given for $(ECO_NAME)))
+	@mkdir -p $(ECO_VIEWS)
+	@cp $(addprefix $(ECO_DIR)/handoff/,$(RELEASE_VIEWS)) $(ECO_VIEWS)/
+	@echo "views: $(RELEASE_VIEWS) copied from $(ECO_DIR)/handoff into $(ECO_VIEWS)"
+
+# Whole sign-off of the ECO layout with its configuration, its own checks and the report of its paths
+.PHONY: eco-signoff
+eco-signoff: $(ECO_FINAL)/vpa.gds eco-handoff $(CI)/bench-$(ECO_NAME).log
+	@signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-$(ECO_NAME) \
+	    > build/signoff-$(ECO_NAME).log 2>&1; echo $$? > build/signoff-$(ECO_NAME).status; \
+	tail -40 build/signoff-$(ECO_NAME).log; \
+	$(MAKE) --no-print-directory eco-own-checks; own=$$?; \
+	$(MAKE) --no-print-directory eco-paths; paths=$$?; \
+	echo "sign-off, $(ECO_NAME): $$(tail -1 build/signoff-$(ECO_NAME).log)"; \
+	test "$$(cat build/signoff-$(ECO_NAME).status)" = 0 && test $$own -eq 0 && test $$paths -eq 0 && \
+	    tail -1 build/signoff-$(ECO_NAME).log | grep -q '^SIGNOFF PASS'
+
 eco-own-checks: $(ECO_FINAL)/vpa.def
 	@passed=0; failed=0; \
 	for check in $(ECO_OWN_CHECKS); do \
@@ -892,7 +934,9 @@ eco-own-checks: $(ECO_FINAL)/vpa.def
 	echo "$(ECO_NAME): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Whole sign-off of the release layout, then the project's own checks on it; fails unless all pass
+# Whole sign-off of the base layout, then the project's own checks on it, then the same for the ECO that
+# makes the current release; fails unless all pass
+RELEASE_ECO := eco2
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
 # The hand-off is built first, because sign-off compares the committed views with it.
 OWN_CHECKS := check-floorplan stage-balance stage-balance-final utilization broadcast-fanout clock-report \
@@ -912,7 +956,11 @@ signoff: $(FINAL)/vpa.gds handoff
 	done; \
 	echo "sign-off: $$(tail -1 build/signoff-full.log)"; \
 	echo "own checks: $$passed passed, $$failed failed"; \
-	test "$$(cat build/signoff-full.status)" = 0 && test $$failed -eq 0 && \
+	$(MAKE) --no-print-directory eco-signoff ECO_NAME=$(RELEASE_ECO); eco=$$?; \
+	echo "sign-off: $$(tail -1 build/signoff-full.log)"; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	echo "sign-off, $(RELEASE_ECO): $$(tail -1 build/signoff-$(RELEASE_ECO).log)"; \
+	test "$$(cat build/signoff-full.status)" = 0 && test $$failed -eq 0 && test $$eco -eq 0 && \
 	    tail -1 build/signoff-full.log | grep -q '^SIGNOFF PASS'
 
 .PHONY: own-checks

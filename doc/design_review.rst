@@ -218,8 +218,8 @@ widest broadcast net (``u_sequencer.command[41]``, 20 sinks).
      - high
      - The plan states the hold-mux rule: the group's ``mux2`` selected by
        the stage gate's enable net, unless a leaf of that gate has room.
-     - not run: no metal-only ECO has been made on release 2.0; the
-       bench's back-pressure runs on the ECO's netlist would cover it
+     - not run: ECO 2 adds no register to a gated stage (row E2), so the
+       rule is still untried
    * - S4
      - A new status bit in the constant fields ``[111:96]`` or
        ``[123:120]`` has no register in ``out_data`` or the FIFO, so it
@@ -227,8 +227,10 @@ widest broadcast net (``u_sequencer.command[41]``, 20 sinks).
      - medium
      - The plan puts a metal-only status bit into ``[95:64]``, which has
        registers.
-     - not run, as S3; a status-beat case with ``out_ready`` low would
-       cover it
+     - ECO 2 put its bits into ``[69:64]`` and changed only the inputs of
+       their existing FIFO and ``out_data`` registers; the bench's
+       ``accum`` and ``reset`` runs with ``out_ready`` paused, and
+       sign-off's equivalence of release 2.1
    * - S5
      - "Fixes of up to about 50 gates in any one unit" overstates the
        comparator (two groups, 24 gates) and the kinds held once a group
@@ -272,6 +274,145 @@ widest broadcast net (``u_sequencer.command[41]``, 20 sinks).
        ``flow/functional_eco.tcl`` adds new cells, and no check proves that
        a metal-only change left the base layers as they were.
      - medium
-     - Open for the first metal-only ECO; a ``[frozen]`` table that keeps
-       placement with no cell added would be its check.
-     - not run
+     - Scripted for ECO 2 (block specification, Functional ECOs): the
+       cones are synthesized onto the spare kinds, mapped onto free spares
+       and routed with every other wire held. The ECO's configuration
+       keeps ``base_layers`` with goals of 0 cells added, removed, moved
+       and resized.
+     - sign-off of ``signoff/vpa_eco2.toml`` (frozen, goals) and
+       ``make mask-report``
+
+Review of ECO 2 (release 2.1)
+-----------------------------
+
+The ECO 2 plan (block specification, ECO 2 plan, with the function of the
+interface specification and the spare cell plan) was read with the
+requirements alone, before the release layout was made, by a reviewer
+who had no part in it. The findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Finding
+     - Kind
+     - Fix
+     - Covered by
+   * - E1
+     - The plan does not name the lane flag net that each lane's cone taps,
+       nor show that it is qualified by a valid ``VOP`` leaving V4, so a
+       stale or unknown value could stick until the next ``END``.
+     - defect
+     - The plan names the six tapped nets with their drivers (four
+       ``nand3`` outputs, one ``or2`` and one ``o21ai``, each the inverted
+       flag that the lane forms for ``saturation_held``), which gain one
+       load each. They
+       were found by simulation, which alone is no proof.
+     - sign-off's equivalence of the ECO netlist with the patched
+       synthesis (every register, ``[69:64]`` of the FIFO and
+       ``out_data`` included); the bench's ``accum`` and ``reset`` runs
+       (``END`` right after a saturating ``VOP``, reset in mid-program);
+       ``make four-state`` on the patched RTL
+   * - E2
+     - The clear term of ``saturation_lanes`` is not named. Without the
+       stall term an ``END`` stalled at V4 loses the lanes of the ``VOP``
+       before it, and if it is the count's stop the flags stop at
+       0xFFFF. Its new loads are not listed, and the exemption from row S3
+       rests on it.
+     - gap
+     - The plan names the hold term (a ``nand3`` of the east port that
+       carries no stop, 2 loads before and 7 after) and the one lane that
+       takes the clear in its true form at a nearest load. The register is
+       clocked on every edge, so row S3 does not apply.
+     - sign-off's equivalence; the bench's stall case (``out_ready``
+       paused while a saturating ``VOP`` waits at V4) and its 0xFFFF case
+       (a first saturation of another lane after 65,536 saturating
+       ``VOP`` commands)
+   * - E3
+     - The reset rule counts loads only. It must take the reset that
+       clears ``saturation_held``, held inactive during shift, and meet
+       recovery and removal.
+     - gap
+     - The mapping takes the reset only from nets that carry the block
+       reset of the patched synthesis's flag registers (after the test
+       bypass), nearest first with room; the plan names the six nets.
+     - sign-off slack (recovery and removal, both corners and modes);
+       sign-off's equivalence (resets); the bench's reset runs, function
+       and test mode; ``make scan-check`` on the ECO layout
+   * - E4
+     - The new and tapped paths have no timing budget, and no spare is
+       held back for hold repair.
+     - gap
+     - ``make eco-paths`` times lanes to flags, flags to the FIFO and
+       ``out_data``, and every path into the moved inputs in each mode and
+       corner; the release 2.1 record gives them with the whole block's
+       slack before and after. No cell is held back: the setup slack of
+       the new paths is 1.9 ns or more and their hold 0.31 ns or more.
+     - ``make eco-paths``; sign-off slack of release 2.1
+   * - E5
+     - Six spare flops now capture logic, so capture patterns made for
+       release 2.0 and its coverage figure do not hold for 2.1.
+     - gap
+     - The project has no capture patterns or coverage figure; the chip's
+       test patterns must be made from the release 2.1 netlist. Said in
+       the integration notes. Shift is unchanged.
+     - ``make scan-check`` on the ECO layout (shift only); open for
+       capture
+   * - E6
+     - Equivalence needs a register map, since the six registers are spare
+       instances under spare names.
+     - gap
+     - No renaming: the spares keep their names, so that no cell is added
+       or removed. Sign-off's equivalence matched them without a map.
+       ``spare_eco.rpt`` gives the register each spare flop holds.
+     - sign-off's equivalence of release 2.1 (registers: all matched)
+   * - E7
+     - Pin access is checked for outputs only, nets that only gain a load
+       are rerouted whole, and a router failure has no fallback.
+     - defect
+     - The mapping checks every pin it uses (outputs, lifted inputs, a
+       flop's ``D`` and ``RESET_B``), ignoring only a pin's own tie wire,
+       and leaves out 122 spares. Tapped nets are rerouted whole and timed
+       as changed nets. The route stage stops on any marker or antenna
+       violation on a changed net; the fallback is to leave that spare out
+       and map again.
+     - ``flow/spare_route.tcl`` (0 markers and 0 antenna violations on
+       the changed nets); sign-off's routing, antenna, DRC and LVS
+   * - E8
+     - The changed masks are unclear, TopVia1 is not named, and metal fill
+       is not addressed.
+     - defect
+     - The plan lists the nine masks that change (Metal1 to Metal5, Via1
+       to Via4) and those that must not. The layout has no metal fill;
+       density rules are not run (listed open since release 1.0).
+     - ``make mask-report`` (every layer outside the metal stack the same,
+       TopVia1 and TopMetal1 unchanged)
+   * - E9
+     - The text says the flags have the count's edges though they are set
+       one edge earlier, does not bound the field, counts five ``a22oi``
+       where six are used, and gives no FIFO input structure or mapping
+       table.
+     - question
+     - Corrected in both specifications. The FIFO entries share one input
+       net a bit, and the mapping table is in the release 2.1 record.
+     - the bench's flag cases against the corrected text
+   * - E10
+     - The plan does not say whether the spare report's distance aims
+       apply after the ECO.
+     - question
+     - ``make spare-report`` on release 2.1 lists the spares used and
+       gives the distances for the free spares, which are the next ECO's
+       starting point.
+     - ``make spare-report`` on release 2.1 (an own check of its
+       sign-off)
+   * - E11
+     - The hand-off to the chip is not planned.
+     - gap
+     - ``make eco-views`` writes the release 2.1 views into
+       ``views/2.1``, which sign-off compares with each new hand-off;
+       ``make abstract-check`` compares the abstract with release 1.0's;
+       the integration notes give the Liberty differences and the masks.
+     - sign-off of release 2.1 (rebuilt views, power, IR drop);
+       ``make abstract-check`` and ``make view-check`` on release 2.1
+

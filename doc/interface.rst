@@ -346,17 +346,19 @@ Saturated lanes
 The saturated lanes were added by ECO 2 in release 2.1. Up to release 2.0
 the status payload carries 0 in their place.
 
-Bit 64+e of the status payload is 1 when lane e saturated in at least one
-``VOP`` that the beat's saturation count covers, and 0 otherwise. The
-window is the count's: the ``VOP`` commands issued after the previous
-``END`` (or the reset) and before the beat's own ``END``. Bits above lane
-2L-1 read 0. A lane's flag is sticky within the window and is set however
+Bit 64+e of the status payload, for lane e = 0 to 2L-1, is 1 when lane e
+saturated in at least one ``VOP`` that the beat's saturation count covers,
+and 0 otherwise. The window is the count's: the ``VOP`` commands issued
+after the previous ``END`` (or the reset) and before the beat's own
+``END``. The field is ``[69:64]``, and its bits above lane 2L-1 read 0 for
+a smaller L. A lane's flag is sticky within the window and is set however
 many ``VOP`` commands saturate in it, so it does not stop when the count
 stops at 0xFFFF. The flags are cleared with the count when the status beat
 of an ``END`` takes them, and by reset.
 
-The edges are those of the count. A lane's flag is taken as its ``VOP``
-leaves V4, at edge n+5 for a ``VOP`` issued at edge n that is not held by
+The flags have the count's window but not its edges: a lane's flag is
+set at the edge that loads the count's held flag, one edge before the count
+takes it. A lane's flag is taken as its ``VOP`` leaves V4, at edge n+5 for a ``VOP`` issued at edge n that is not held by
 the stall, and once however long a stall holds it. The status beat of an
 ``END`` issued at edge m is packed at V4 from the flags as they stand after
 edge m+4, so it holds the flag of a ``VOP`` in the slot right before it
@@ -365,7 +367,9 @@ stall holds it, at the first edge after that with the stall low, and the
 flags restart from the lanes of that edge alone, which are 0 because the
 beat is at V4. From then on a beat that waits in the FIFO or in
 ``out_data`` keeps the flags it was packed with, and a ``VOP`` that
-saturates while it waits counts in the next window.
+saturates while it waits counts in the next window. Since a program starts
+only once the FIFO is empty, a status beat that later ``VOP`` commands can
+overtake in time waits in ``out_data``.
 
 Motion search
 -------------

@@ -546,30 +546,52 @@ Cones. Stopped at layout nets of either polarity, the changed cones hold 31
 gates of the patched synthesis, which the spare synthesis maps onto 38
 spare gates: 17 ``nand2``, 7 ``inv``, 6 ``a22oi``, 6 ``o21ai`` and 2
 ``nand3``. A lane's flag needs two ``nand2`` (the hold term and the OR
-with the lane's flag). A bit of ``[69:64]`` re-forms the beat bit from the
+with the lane's flag), or in lane 2 an ``inv`` and an ``o21ai``, plus one
+buffer (below). A bit of ``[69:64]`` re-forms the beat bit from the
 release's own terms (lane 4's result bit and the type decode) with the
 lane's flag ORed in, and the ``out_data`` bit takes it through the
 FIFO-or-beat select.
 
 Groups and flops. The cells lie in the groups nearest the east port's
-FIFO and the lanes' ends in the east column: east 01 and 02, comparator
-01, lane 4 groups 00 and 01, lane 3 groups 02 and 03, lane 5 group 02 and
-lane 1 group 02, at most 255 um from the centre of what each connects to.
-The six flags take the spare flops of comparator 01, lane 4 groups 00 and
-01, east 02, lane 3 group 02 and lane 1 group 02. Each spare flop is
-already on the ungated tree and in a scan chain, so its clock, ``SCD``,
-``SCE`` and ``Q`` net stay, and ``Q`` gains the flag's loads beside the
-next flop's scan input. Its ``RESET_B`` moves from the group's high tie to
-the block reset net of the nearest flop whose reset net has room for one
-more load.
+FIFO and the lanes' ends in the east column: east 01 and 02, comparator 00
+and 01, lane 4 groups 00 and 01, lane 3 groups 02 and 03, lane 5 groups 01
+and 02 and lane 1 group 02, at most 255 um from the centre of what each
+connects to. The six flags take the spare flops of comparator 01, lane 4
+groups 00 and 01, east 02, lane 3 group 02 and lane 1 group 02. Each spare
+flop is already on the ungated tree and in a scan chain, so its clock,
+``SCD``, ``SCE`` and ``Q`` net stay, and ``Q`` gains the flag's loads
+beside the next flop's scan input. Its ``RESET_B`` moves from the group's
+high tie to a net of the block reset that the patched synthesis gives the
+flag registers (after the test bypass, like ``saturation_held``'s), at the
+nearest flop whose reset net has room for one more load: ``net9964``,
+``net9962``, ``net9996``, ``net10062``, ``net4990`` and ``net5547``, which
+then drive 4 to 8 pins.
 
-New loads. Each lane's flag is taken from the release's own inverted
-flag, which the lane forms for ``saturation_held`` (a ``nand3`` output a
-lane in most lanes), so each such net gains one load. The status decode
-that feeds the five ``a22oi`` gates has room, and one net of the FIFO-or-
-beat select that was already at 8 loads gets a spare ``buf_2`` ahead of
-its nearest load, whose output carries that load and the new one. No
-other tapped net passes the fanout limit.
+New loads. Each lane's flag is taken from the inverted flag that the lane
+forms for ``saturation_held``, which is qualified by the lane's
+``v4_valid`` and stall copy, and which gains one load:
+
+=====  ===========  ================  ================
+Lane   Net          Driver            Loads, 2.0 / 2.1
+=====  ===========  ================  ================
+0      ``_30049_``  ``nand3``         1 / 2
+1      ``_30045_``  ``nand3``         1 / 2
+2      ``_30032_``  ``or2``           1 / 2
+3      ``_30034_``  ``nand3``         1 / 2
+4      ``_30040_``  ``nand3``         1 / 2
+5      ``_30036_``  ``o21ai``         1 / 2
+=====  ===========  ================  ================
+
+The flags' hold term is the inverted clear of the count (``_05860_``, a
+``nand3`` of the east port, which carries the status type, the entry into
+V5 and the stall, and no stop at 0xFFFF); it goes from 2 to 7 loads. Lane
+2's cone takes the clear in its true form at a nearest load. The status
+decode that feeds the six ``a22oi`` gates has room. One net of the
+FIFO-or-beat select (``_02637_``) was already at 8 loads, so a spare
+``buf_2`` goes ahead of its nearest load, ``_32938_``, and drives that load
+and the new one. No other tapped net passes the fanout limit. The four
+FIFO entries of a bit share one input net, which the cone drives, and
+``out_data`` takes it through the FIFO-or-beat select.
 
 Row S3, the hold mux of a spare flop in a gated stage, does not apply:
 ``saturation_lanes`` belongs to the east port's registers that are clocked
@@ -580,7 +602,9 @@ a register for each of these bits, and the ECO changes only their inputs.
 The constant fields ``[111:96]`` and ``[123:120]`` stay untouched.
 
 Routing. The changed nets are the new nets, the nets that gain or lose a
-load, and the tie nets whose loads were lifted, about 130. They are routed
-in Metal2 to Metal5 with every other net held, so the masks from Activ to
-Metal1 stay as released apart from the Via1 and Metal1 pin access of the
-changed nets, and TopMetal1 and TopMetal2 stay unchanged.
+load (rerouted whole and timed as changed), and the tie nets whose loads
+were lifted, 134 in all. They are routed in Metal2 to Metal5 with their
+pin access on Metal1, with every other net held. The nine masks Metal1 to
+Metal5 and Via1 to Via4 may change; every layer below Metal1, TopVia1,
+TopMetal1 and the chip's TopMetal2 must stay as released. The layout has
+no metal fill.
