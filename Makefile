@@ -764,6 +764,17 @@ eco-image: $(FINAL)/vpa.def $(ECO_FINAL)/vpa.def flow/eco_image.py
 	@python3 flow/eco_image.py $(FINAL)/vpa.def $(ECO_FINAL)/vpa.def --lef $(MACRO_LEFS) --image $(ECO_IMAGE) \
 	    --prefix $(ECO_PREFIX) --title "$(ECO_NAME) on the release layout"
 
+# Spare cells and rerouted nets of a metal-only ECO, over the release layout, with a zoom on the change
+ECO_CHANGE_IMAGE ?= $(PICTURES)/$(ECO_NAME)_changes.png
+
+.PHONY: eco-change-image
+eco-change-image: $(FINAL)/vpa.def $(ECO_FINAL)/vpa.def $(ECO_LAYOUT)/changed_nets.txt flow/spare_eco_image.py
+	$(eco_named)
+	@mkdir -p $(dir $(ECO_CHANGE_IMAGE))
+	@python3 flow/spare_eco_image.py $(FINAL)/vpa.def $(ECO_FINAL)/vpa.def --nets $(ECO_LAYOUT)/changed_nets.txt \
+	    --mapping $(ECO_LAYOUT)/spare_eco.rpt --lef $(MACRO_LEFS) --prefix $(ECO_PREFIX) --image $(ECO_CHANGE_IMAGE) \
+	    --title "$(ECO_NAME) on the release layout: spare cells and changed nets"
+
 # Mask layers that an ECO changes against the release GDS, flat under the top cell; it fails where a layer
 # outside the kit's metal stack differs, as no metal-only ECO may change one
 MASK_OLD ?= $(FINAL)/vpa.gds
