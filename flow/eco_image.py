@@ -83,7 +83,7 @@ def main():
     marks = collections.defaultdict(list)
     for name, (master, x, y) in final.items():
         if name not in start and "fill" not in master:
-            marks[kind_of(name, master, args.prefix)].append((x, y))
+            marks[kind_of(name, master, arguments.prefix)].append((x, y))
     for name, (master, x, y) in start.items():
         if name not in final and "fill" not in master:
             marks["removed"].append((x, y))
