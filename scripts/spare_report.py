@@ -255,6 +255,53 @@ def box(component, master):
     return component["x"], component["y"], component["x"] + width, component["y"] + height
 
 
+def read_used(path):
+    """Spares named by an ECO's mapping report, with what each now does, and the lines that could not be read."""
+    used = {}
+    unread = []
+    number_field = re.compile(r"-?\d+(\.\d+)?$")
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            where = f"{path}:{number}"
+            if not line.strip() or fields[0] == "item":
+                continue
+
+            # Read a mapped cell or register
+            if len(fields) == 8 and fields[0] not in ("buffer", "reset"):
+                item, kind, spare = fields[:3]
+                if not spare.startswith("spare_") or not all(number_field.match(field) for field in fields[3:]):
+                    unread.append(f"{where}: {line.strip()[:60]}")
+                    continue
+                entry = {"kind": kind, "item": item, "where": where}
+
+            # Read a buffer ahead of a new load
+            elif fields[0] == "buffer" and len(fields) in (4, 6) and fields[1].startswith("spare_") and "/" in fields[3]:
+                spare = fields[1]
+                entry = {"kind": None, "item": None, "net": fields[2], "load": fields[3], "where": where}
+
+            # Read the reset net of a register
+            elif fields[0] == "reset" and len(fields) == 4 and fields[2] == "RESET_B":
+                if fields[1] not in used:
+                    unread.append(f"{where}: reset of {fields[1]}, which no line above maps")
+                elif "reset" in used[fields[1]]:
+                    unread.append(f"{where}: second reset of {fields[1]}")
+                else:
+                    used[fields[1]]["reset"] = fields[3]
+                continue
+            else:
+                unread.append(f"{where}: {line.strip()[:60]}")
+                continue
+
+            if spare in used:
+                unread.append(f"{where}: {spare} is named again, after {used[spare]['where']}")
+                continue
+            used[spare] = entry
+    if not used and not unread:
+        unread.append(f"{path}: names no spare")
+    return used, unread
+
+
 def percentile(values, share):
     ordered = sorted(values)
     return ordered[max(0, math.ceil(share * len(ordered)) - 1)]
@@ -270,20 +317,26 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF")
     parser.add_argument("--settings", required=True, help="flow settings (Tcl)")
     parser.add_argument("--out", required=True, help="report file")
+    parser.add_argument("--used", help="an ECO's spare mapping report; its spares are checked as logic and left out "
+                                       "of the distances")
     args = parser.parse_args()
     begin = time.time()
     misses = []
+    past_aims = []
 
     def miss(text):
         misses.append(text)
 
     def finish(summary):
         lines.append("")
+        lines.extend(f"PAST AIM {text}" for text in past_aims)
         lines.extend(f"MISS {text}" for text in misses)
         last = f"SPARE FAIL: {len(misses)} misses" if misses else f"SPARE PASS: {summary}"
         lines.append(last)
         with open(args.out, "w") as handle:
             handle.write("\n".join(lines) + "\n")
+        for text in past_aims:
+            print(f"PAST AIM {text}")
         for text in misses:
             print(f"MISS {text}")
         print(f"spare report: {args.out}, {time.time() - begin:.1f} s")
@@ -292,6 +345,17 @@ def main():
 
     # Read the settings, with no default for a missing one
     lines = [f"Spare cells of {args.def_file}", ""]
+    used = {}
+    if args.used:
+        print(f"reading {args.used}")
+        used, unread = read_used(args.used)
+        for text in unread:
+            miss(f"used spares: cannot read {text}")
+        if misses:
+            return finish("")
+        lines[1:1] = [f"The {len(used)} spares that {args.used} names are checked as used by the ECO, and the "
+                      f"distances are to the free spares alone"]
+    free_word = "free spare" if used else "spare"
     print(f"reading {args.settings}")
     settings = read_settings(args.settings)
     for name in REQUIRED_SETTINGS:
@@ -373,6 +437,9 @@ def main():
         miss(f"DEF: no spare cells in {args.def_file}")
         return finish("")
     print(f"  {len(groups)} spare groups in {len({unit for unit, _ in groups})} regions")
+    spare_names = {name for names in groups.values() for name, role in names.items() if role == "member"}
+    for name in sorted(set(used) - spare_names):
+        miss(f"{name}: named as used in {used[name]['where']}, but no spare of the layout")
 
     # Check the group numbers of each region run from 00 without a gap
     for unit in UNITS:
@@ -403,6 +470,7 @@ def main():
     # Check each group
     print("checking groups")
     ties_checked = 0
+    used_rows = []
     for (unit, number), members in sorted(groups.items(), key=lambda item: (UNITS.index(item[0][0]), item[0][1])):
         prefix = f"spare_{unit}_{number}"
         lows = {name for name, role in members.items() if role == "low"}
@@ -440,6 +508,16 @@ def main():
                 miss(f"{name} {pin}: on net {net} {source}, not on a {'low' if ties is lows else 'high'} "
                      f"tie of {prefix}")
 
+        def lifted(name, pin):
+            net = netlist.pin_net.get((name, pin))
+            driver = netlist.driver.get(net)
+            if net is None:
+                miss(f"{name} {pin}: not connected, though the ECO uses it")
+            elif driver is None:
+                miss(f"{name} {pin}: on net {net} without a driver, though the ECO uses it")
+            elif netlist.master(driver[0]) in (tie_low, tie_high):
+                miss(f"{name} {pin}: still on net {net} of tie {driver[0]}, though the ECO uses it")
+
         for index, wanted in enumerate(members_of(unit)):
             name = f"{prefix}_{index:02d}"
             if name not in components:
@@ -452,23 +530,47 @@ def main():
                 continue
             pins = masters[master]["pins"]
             flop = "CLK" in pins
+            use = used.get(name)
+            if use and use["kind"] not in (None, master):
+                miss(f"{name}: is {master}, but {use['where']} maps a {use['kind']} onto it")
+            if use:
+                used_rows.append((name, master, unit, number, use))
 
-            # Check the tied inputs
+            # Check the tied inputs, or the lifted ones of a used spare
             for pin, direction in sorted(pins.items()):
                 if direction != "INPUT":
                     continue
                 if flop and pin in ("CLK", "SCE", "SCD"):
                     continue
-                tied(name, pin, highs if flop and pin == "RESET_B" else lows)
+                if use:
+                    lifted(name, pin)
+                else:
+                    tied(name, pin, highs if flop and pin == "RESET_B" else lows)
 
-            # Check the open outputs
+            # Check the open outputs, or the loads of a used spare
             if not flop:
                 for pin, direction in sorted(pins.items()):
                     net = netlist.pin_net.get((name, pin))
-                    if direction == "OUTPUT" and net is not None and netlist.loads[net]:
+                    if direction != "OUTPUT":
+                        continue
+                    if use and (net is None or not netlist.loads[net]):
+                        miss(f"{name} {pin}: drives no load, though the ECO uses it")
+                    elif not use and net is not None and netlist.loads[net]:
                         load = netlist.loads[net][0]
                         miss(f"{name} {pin}: drives {len(netlist.loads[net])} pins on net {net}, such as "
                              f"{load[0]} {load[1]}")
+
+                # Check a buffer against its line in the mapping report
+                if use and use["item"] is None:
+                    output = next((pin for pin, direction in pins.items() if direction == "OUTPUT"), None)
+                    net = netlist.pin_net.get((name, output))
+                    loads = [f"{instance}/{pin}".replace(chr(92), "") for instance, pin in netlist.loads[net]] \
+                        if net else []
+                    if netlist.pin_net.get((name, "A")) != use["net"]:
+                        miss(f"{name} A: on net {netlist.pin_net.get((name, 'A'))}, not on {use['net']} as "
+                             f"{use['where']} has it")
+                    if use["load"].replace(chr(92), "") not in loads:
+                        miss(f"{name} {output}: does not drive {use['load']} as {use['where']} has it")
                 continue
 
             # Check the clock
@@ -499,8 +601,15 @@ def main():
             others = [sink for sink in sinks if sink not in chain]
             if not chain:
                 miss(f"{name} Q: reaches no scan flop and no scan output")
-            if others:
+            if others and not use:
                 miss(f"{name} Q: drives {len(others)} pins outside the chain, such as {others[0][0]} {others[0][1]}")
+            if use and not others:
+                miss(f"{name} Q: drives no pin outside the chain, though the ECO uses it")
+
+            # Check the reset net of a used flop against the mapping report
+            if use and "reset" in use and netlist.pin_net.get((name, "RESET_B")) != use["reset"]:
+                miss(f"{name} RESET_B: on net {netlist.pin_net.get((name, 'RESET_B'))}, not on {use['reset']} as "
+                     f"the mapping report has it")
 
     # Check the keep-out
     for (unit, number), members in groups.items():
@@ -516,6 +625,49 @@ def main():
                          f"{' '.join(f'{value:g}' for value in keepout)}")
     print(f"  {len(groups)} groups, {ties_checked} ties checked, {len(misses)} misses so far, "
           f"{time.time() - begin:.1f} s")
+
+    # Tabulate the used spares and what each now does
+    if used:
+        rows = [("spare", "kind", "group", "use", "pins and nets")]
+        for name, master, unit, number, use in used_rows:
+            pins = masters[master]["pins"]
+            connections = []
+            for pin in sorted(pins, key=lambda pin: (pins[pin] == "OUTPUT", pin)):
+                if pins[pin] not in ("INPUT", "OUTPUT") or "CLK" in pins and pin in ("CLK", "SCE", "SCD"):
+                    continue
+                net = netlist.pin_net.get((name, pin))
+                connection = f"{pin} {net or '-'}".replace(chr(92), "")
+                if pins[pin] == "OUTPUT" and net is not None:
+                    sinks = netlist.sinks(net) if "CLK" in pins else netlist.loads[net]
+                    logic_sinks = [sink for sink in sinks if not ("CLK" in pins and sink[1] == "SCD")]
+                    chained = " and the chain" if len(logic_sinks) < len(sinks) else ""
+                    connection += f" ({len(logic_sinks)} load{'' if len(logic_sinks) == 1 else 's'}{chained})"
+                connections.append(connection)
+            if use["item"] is None:
+                role = f"buffer for {use['load']}"
+            elif "CLK" in pins:
+                role = f"register {use['item']}"
+            else:
+                role = f"cell {use['item']}"
+            rows.append((name, short(master), f"{unit} {number}", role.replace(chr(92), ""), ", ".join(connections)))
+        sizes = [max(len(row[column]) for row in rows) for column in range(4)]
+        lines += ["", f"Spares used by the ECO ({len(used_rows)} of {len(used)} named in {args.used})"]
+        lines += ["  ".join(f"{value:<{size}}" for value, size in zip(row, sizes)) + "  " + row[4] for row in rows]
+        print(f"  {len(used_rows)} spares used by the ECO, {len(misses)} misses so far")
+
+        # Count the free spares by region and kind
+        free = defaultdict(lambda: defaultdict(int))
+        for (unit, _), members in groups.items():
+            for name, role in members.items():
+                if role == "member" and name not in used:
+                    free[unit][components[name]["master"]] += 1
+        lines += ["", "Free spares by region and kind", f"{'region':<11}" + "".join(f"{short(kind):>{width}}"
+                                                                            for kind in found_kinds)]
+        for unit in UNITS:
+            if unit in counts:
+                lines.append(f"{unit:<11}" + "".join(f"{free[unit][kind]:>{width}}" for kind in found_kinds))
+        lines.append(f"{'total':<11}" + "".join(f"{sum(free[unit][kind] for unit in free):>{width}}"
+                                                for kind in found_kinds))
 
     # Find the logic cells
     logic = []
@@ -545,11 +697,12 @@ def main():
         for (unit, _), members in groups.items():
             for name in members:
                 component = components[name]
-                if component["master"] == kind and members[name] == "member" and component["x"] is not None:
+                if component["master"] == kind and members[name] == "member" and component["x"] is not None \
+                        and name not in used:
                     x, y = centre(component, masters[kind])
                     points.append((x, y, unit))
         if not points:
-            miss(f"{kind}: no spare of this kind")
+            miss(f"{kind}: no {free_word} of this kind")
             continue
         buckets = Buckets(points, max(math.sqrt(logic_area / len(points)), 1.0))
         by_unit = defaultdict(list)
@@ -564,20 +717,27 @@ def main():
         for unit, values in by_unit.items():
             row[unit] = (max(values), percentile(values, PERCENTILE))
         distance_rows.append(row)
-        print(f"  {short(kind):<10} {len(points):4d} spares, largest {farthest[0]:7.1f} um "
+        print(f"  {short(kind):<10} {len(points):4d} {free_word}s, largest {farthest[0]:7.1f} um "
               f"({farthest[1].replace(chr(92), '')}), 95% {row['all'][1]:6.1f} um")
         limit = flop_limit if "CLK" in masters[kind]["pins"] else distance_limit
         if farthest[0] > limit:
             beyond = sum(1 for distance in every if distance > limit)
-            miss(f"{kind}: {farthest[0]:.1f} um from {farthest[1].replace(chr(92), '')} to the nearest spare, "
-                 f"and {beyond} logic cells farther than {limit:g} um")
+            finding = (f"{kind}: {farthest[0]:.1f} um from {farthest[1].replace(chr(92), '')} to the nearest "
+                       f"{free_word}, and {beyond} logic cells farther than {limit:g} um")
+
+            # Report a free spare past its aim on an ECO layout without failing, because a metal-only ECO
+            # cannot add spares and the aims hold for the released placement.
+            if used:
+                past_aims.append(finding)
+            else:
+                miss(finding)
         if farthest[0] > worst[0]:
             worst = (farthest[0], kind)
 
     # Tabulate the distances by region of the nearest spare
     regions = ["all"] + [unit for unit in UNITS if unit in counts]
     for title, position in (("Largest distance", 0), ("95th percentile distance (nearest rank)", 1)):
-        lines += ["", f"{title} from a logic cell to the nearest spare, um, by region of that spare "
+        lines += ["", f"{title} from a logic cell to the nearest {free_word}, um, by region of that spare "
                       f"({len(logic)} logic cells)",
                   f"{'region':<11}" + "".join(f"{short(row['kind']):>{width}}" for row in distance_rows)]
         for region in regions:
@@ -588,6 +748,12 @@ def main():
     lines += [f"  {short(row['kind']):<10} {row['farthest'].replace(chr(92), '')}" for row in distance_rows]
 
     spare_count = sum(1 for members in groups.values() for role in members.values() if role == "member")
+    if used:
+        aims = f"{distance_limit:g} um for gates and {flop_limit:g} um for flops"
+        reach = f"{len(past_aims)} kinds past the aims of {aims}" if past_aims else f"within {aims}"
+        return finish(f"{len(groups)} groups, {spare_count - len(used_rows)} free spares and {ties_checked} ties, all "
+                      f"tied, {len(used_rows)} spares used by the ECO, all connected, largest distance to a free "
+                      f"spare {worst[0]:.1f} um ({short(worst[1])}), {reach}")
     return finish(f"{len(groups)} groups, {spare_count} spares and {ties_checked} ties, all tied, "
                   f"largest distance {worst[0]:.1f} um ({short(worst[1])}), within {distance_limit:g} um "
                   f"for gates and {flop_limit:g} um for flops")
