@@ -303,12 +303,16 @@ $(REPORTS)/sram_hold_%.tsv: $(SRAM_HOLD_DB) flow/sram_hold.tcl flow/load_corner.
 
 # Spare cells of the layout: counts by kind and unit, tie-offs, open outputs and the distance from any
 # logic cell to the nearest spare of each kind
+# SPARE_USED names a metal-only ECO's mapping report, whose spares are checked as connected logic and left
+# out of the distances.
 SPARE_DEF ?= $(BUILD)/final/vpa.def
+SPARE_USED ?=
 
 .PHONY: spare-report abstract-check
-spare-report: $(SPARE_DEF) flow/settings.tcl scripts/spare_report.py scripts/check_floorplan.py
+spare-report: $(SPARE_DEF) $(SPARE_USED) flow/settings.tcl scripts/spare_report.py scripts/check_floorplan.py
 	@mkdir -p $(REPORTS)
-	@python3 scripts/spare_report.py $(SPARE_DEF) --lef $(LEFS) --settings flow/settings.tcl --out $(REPORTS)/spare.rpt
+	@python3 scripts/spare_report.py $(SPARE_DEF) --lef $(LEFS) --settings flow/settings.tcl --out $(REPORTS)/spare.rpt \
+	    $(if $(SPARE_USED),--used $(SPARE_USED))
 
 # Abstract of the hand-off against release 1.0's, whose slot chip integration keeps
 abstract-check: views/vpa.lef scripts/compare_abstract.py
