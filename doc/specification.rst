@@ -441,6 +441,18 @@ for the gates and 400 um for the flops. The gates' aim was 250 um before
 channel C was kept clear, and logic cells lie up to 284 um from a spare
 gate and 376 um from a spare flop in run ``release-2.0``.
 
+On the layout of a metal-only ECO, ``make spare-report SPARE_USED=FILE``
+takes the ECO's own mapping report (``spare_eco.rpt`` of its layout step)
+as the list of spares that it used. The report lists each of them with its
+group, the cell or register that it now holds and the nets on its pins. A
+used spare must have every signal input off its tie and an output that
+drives a load, and a used flop must also keep its clock, scan enable and
+place in the chain. Every other spare is checked as in the release. The
+distances are then measured to the free spares alone, because those are
+what the next ECO can draw on. A distance past its aim is printed as
+``PAST AIM`` and does not fail the report, because a metal-only ECO cannot
+add spares. The ECO's own checks run the report in this way.
+
 Power
 -----
 
