@@ -643,7 +643,8 @@ $(ECO_LAYOUT)/vpa.odb: $(ECO_LAYOUT)/inputs.sig
 
 $(ECO_LAYOUT)/vpa.def $(ECO_LAYOUT)/changed_nets.txt: $(ECO_LAYOUT)/vpa.odb ;
 
-# Route the changed nets with every other wire held, then put their wires into the patched layout
+# Route the changed nets with every other wire held, then write their wires as commands for the patched
+# database, so that it keeps the release's own order of pins and nets
 ECO_ROUTE_ENV := INPUT_DEF=$(ECO_LAYOUT)/vpa.def CHANGED_NETS=$(ECO_LAYOUT)/changed_nets.txt REPORTS=$(ECO_ROUTE) \
     OUTPUT_DEF=$(ECO_ROUTE)/routed.def
 
@@ -651,30 +652,25 @@ $(ECO_ROUTE)/inputs.sig: $(ECO_LAYOUT)/vpa.def $(ECO_LAYOUT)/changed_nets.txt fl
     $(KIT_FILES) FORCE
 	$(call signature,$(ECO_ROUTE_ENV) $(call layout_command,flow/spare_route.tcl,log))
 
-$(ECO_ROUTE)/vpa.def: $(ECO_ROUTE)/inputs.sig scripts/splice_def.py
+$(ECO_ROUTE)/wires.tcl: $(ECO_ROUTE)/inputs.sig scripts/def_wires.py
 	@echo "$(ECO_NAME): changed nets routed, every other wire held"
 	@$(ECO_ROUTE_ENV) $(call layout_command,flow/spare_route.tcl,$(ECO_ROUTE)/route.log) > /dev/null \
 	    || { grep -E 'ERROR|Error' $(ECO_ROUTE)/route.log; exit 1; }
 	@grep -E '^spare route:' $(ECO_ROUTE)/route.log
-	@python3 scripts/splice_def.py --base $(ECO_LAYOUT)/vpa.def --routed $(ECO_ROUTE)/routed.def \
-	    --nets $(ECO_LAYOUT)/changed_nets.txt --out $@
+	@python3 scripts/def_wires.py --def $(ECO_ROUTE)/routed.def --nets $(ECO_LAYOUT)/changed_nets.txt --out $@
 
-# Read the spliced layout into the final database, check it and report it
-ECO_READ_ENV := INPUT_DEF=$(ECO_ROUTE)/vpa.def OUTPUT_DB=$(ECO_FINAL)/vpa.odb
-ECO_FINAL_ENV := INPUT_DB=$(ECO_FINAL)/vpa.odb SDC=constraints/func.sdc REPORTS=$(ECO_FINAL) \
-    OUTPUT_DEF=$(ECO_FINAL)/vpa.def
+# Give the patched database the routed wires, check it and report it
+ECO_FINAL_ENV := INPUT_DB=$(ECO_LAYOUT)/vpa.odb WIRES=$(ECO_ROUTE)/wires.tcl SDC=constraints/func.sdc \
+    REPORTS=$(ECO_FINAL) OUTPUT_DB=$(ECO_FINAL)/vpa.odb OUTPUT_DEF=$(ECO_FINAL)/vpa.def
 
 eco-final: $(ECO_FINAL)/vpa.gds $(ECO_FINAL)/vpa.png
 
-$(ECO_FINAL)/inputs.sig: $(ECO_ROUTE)/vpa.def $(LAYOUT_SCRIPTS) flow/read_layout.tcl flow/spare_finish.tcl \
+$(ECO_FINAL)/inputs.sig: $(ECO_LAYOUT)/vpa.odb $(ECO_ROUTE)/wires.tcl $(LAYOUT_SCRIPTS) flow/spare_finish.tcl \
     constraints/func.sdc $(KIT_FILES) $(FAST_LIBS) $(RCX_RULES) FORCE
-	$(call signature,$(ECO_READ_ENV) $(call layout_command,flow/read_layout.tcl,log) \
-	    $(ECO_FINAL_ENV) $(call layout_command,flow/spare_finish.tcl,log))
+	$(call signature,$(ECO_FINAL_ENV) $(call layout_command,flow/spare_finish.tcl,log))
 
 $(ECO_FINAL)/vpa.odb: $(ECO_FINAL)/inputs.sig
 	@echo "$(ECO_NAME): final database"
-	@$(ECO_READ_ENV) $(call layout_command,flow/read_layout.tcl,$(ECO_FINAL)/read.log) > /dev/null \
-	    || { grep -E 'ERROR|Error' $(ECO_FINAL)/read.log; exit 1; }
 	@$(ECO_FINAL_ENV) $(call layout_command,flow/spare_finish.tcl,$(ECO_FINAL)/finish.log) > /dev/null \
 	    || { grep -E 'ERROR|Error' $(ECO_FINAL)/finish.log; exit 1; }
 	@cat $(ECO_FINAL)/summary.rpt

@@ -4,6 +4,40 @@ Integration notes
 These notes are for the chip team that places ``vpa``. The interface
 specification gives the behaviour at the ports.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with functional ECO 2, which puts the saturated
+lanes into bits [69:64] of the status beat (interface specification,
+Saturated lanes). It was made in the metal layers alone, on the spare
+cells of release 2.0, so for chip integration:
+
+- The status beat carries the lanes' flags where release 2.0 sends 0.
+  Firmware that reads the status beat can take bit 64+e as lane e's
+  saturation in the program's window. Vector and motion beats, the
+  latencies and every other port behaviour are unchanged.
+- The base layers are release 2.0's: no cell was added, removed, moved or
+  resized, and every layer below Metal1 is unchanged, as are TopVia1,
+  TopMetal1 and the pins. The nine masks Metal1 to Metal5 and Via1 to Via4
+  change (``make mask-report``, run ``signoff-2.1-1``): 134 nets were
+  routed anew, with 45 spare cells taken up (38 gates, 1 buffer and 6
+  flops).
+- The abstract ``views/2.1/vpa.lef`` holds the same lines as
+  ``views/2.0/vpa.lef`` in another order (the supply pins come first), and
+  ``make abstract-check`` finds it equal to release 1.0's.
+- The timing views are renewed in ``views/2.1/``. All 1,494 arcs of the
+  functional views and 1,498 of the shift views are there as in release
+  2.0. Most values are unchanged or differ by under 2 ps. The largest
+  changes are the clock-to-output of ``out_data[49]`` at the fast corner
+  (28.5 ps), of ``out_valid`` (26.3 ps slow, 10.7 ps fast) and the hold
+  arc of ``out_ready`` (18.4 ps slow, 7.5 ps fast): ``out_valid`` and
+  ``out_ready`` reach the FIFO-or-beat select, whose nets the ECO routed
+  anew, and the nets of ``out_data[49]`` run beside new wires. No other
+  arc moves by more than 5 ps.
+- Scan is unchanged in length and order (five chains of 555 and three of
+  554). Six spare flops now hold the flags, so they capture logic: test
+  patterns must be generated from the netlist of release 2.1.
+
 Release 2.0
 -----------
 

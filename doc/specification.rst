@@ -536,11 +536,14 @@ From release 2.0 on, an ECO is made in the metal layers alone by default
    wires into special wires, which the router keeps and routes around, and
    routes the changed nets in Metal2 to Metal5 with their Metal1 pin access.
    It fails on a router marker or an antenna violation on a changed net.
-   ``scripts/splice_def.py`` puts the changed nets' wires into the patched
-   DEF, whose other nets keep their released wires.
-5. ``flow/spare_finish.tcl`` reads the result into the final database,
-   checks the placement, the routing and the antennas of the whole layout,
-   and reports timing on extracted wires.
+   ``scripts/def_wires.py`` writes the changed nets' routed wires as
+   database commands.
+5. ``flow/spare_finish.tcl`` gives those wires to the patched database,
+   whose other nets keep their released wires and whose pins and nets
+   keep the release's order (a database read back from DEF puts the supply
+   pins first, which moves them in the abstract), checks the placement,
+   the routing and the antennas of the whole layout, and reports timing on
+   extracted wires.
 
 Its configuration keeps ``base_layers`` (the same cells in the same places,
 fill included), the pins, the pin order, the outline and the clock tree,
@@ -567,7 +570,7 @@ FIFO-or-beat select.
 Groups and flops. The cells lie in the groups nearest the east port's
 FIFO and the lanes' ends in the east column: east 01 and 02, comparator 00
 and 01, lane 4 groups 00 and 01, lane 3 groups 02 and 03, lane 5 groups 01
-and 02 and lane 1 group 02, at most 255 um from the centre of what each
+and 02 and lane 1 group 02, at most 260 um (half of them within 110 um) from the centre of what each
 connects to. The six flags take the spare flops of comparator 01, lane 4
 groups 00 and 01, east 02, lane 3 group 02 and lane 1 group 02. Each spare
 flop is already on the ungated tree and in a scan chain, so its clock,

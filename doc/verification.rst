@@ -136,6 +136,73 @@ in release 1.0. The survivor is the same motion unit flag without its
 reset. A reset in mid-search was added to the ``reset`` cases for it, and
 it still survives.
 
+Saturated lanes
+---------------
+
+The saturated lanes of the status beat are added in release 2.1 by ECO 2,
+whose patch (``eco/eco2.patch``) changes the east port, the model, the
+case generator, the testbench and the cases; ``make eco-tree
+ECO_NAME=eco2`` applies it to a copy under ``build/eco/eco2/tree``. The
+model sets bit 64+e of each status beat from the lanes that saturated in
+the count's window, and its self-test checks the flags. The testbench can
+now hold ``out_ready`` low for a number of cycles once a program has sent
+a number of beats (stimulus kind 0x22), and it names the flags on a status
+beat that differs. The generator checks every planned flag and count
+against the model. Every program of the existing cases that saturates
+now also expects its flags.
+
+==================  ==========================================================
+Run                 Lane flag cases added by ECO 2
+==================  ==========================================================
+``accum``           each lane alone past each clamp bound (signed and
+                    unsigned, up and down) and by the accumulator sum in
+                    both directions; several lanes in one ``VOP`` and in
+                    separate ``VOP`` commands of a program; saturation in
+                    the first and in the last ``VOP`` of a program and in the
+                    slot right before ``END``; two programs back to back
+                    where only the first saturates; a status beat held in
+                    ``out_data`` by a pause of ``out_ready`` while the next
+                    program saturates lanes with ``VOP`` commands held by the
+                    stall; lane 3 saturating only after the count stopped at
+                    0xFFFF
+``reset``           a reset that cuts a program after two lanes saturated,
+                    then a program without saturation; also with
+                    ``+mode=test``
+==================  ==========================================================
+
+Each new case was generated alone and run on the release 2.0 RTL, where
+it failed at its first status beat (for example ``beat 3 ... saturated
+lanes 5 to 0 received 000000, expected 000001``), and on the patched RTL,
+where it passed. In the committed runs, ``accum`` and both ``reset`` runs
+fail on release 2.0 and all twelve pass on the patched tree. Five faults of
+the flags were each seen to fail the committed ``accum`` or ``reset`` run:
+no clear by the status beat, no clear by reset, flags that stop when the
+count stops, flags taken one cycle late, and lanes 0 and 1 swapped.
+
+The ECO's configuration (``signoff/vpa_eco2.toml``) draws its mutants from
+the east port and the top, the one module that cannot be kept. ``make ci``
+runs the patched model's self-test, checks the patched cases against the
+patched generator and runs the bench with mutants of that configuration
+(``ci-function-eco``). It caught 26 of 30 and 19 of 20 in control logic.
+The survivors are listed misses: three in the top (a memory enable stuck
+at 1 in the coefficient write, ``scan_en`` stuck at 1 at the comparator, a
+motion unit's stall copy stuck at 0 at its current-row gate) and one
+control mutant there (``motion_busy`` stuck at 0), none of which ECO 2
+touched, and one in the east port: the ``out_data`` register's gate enable
+stuck at 1, which changes ``out_data`` only while ``out_valid`` is low, a
+state the interface leaves undefined. No test was added for them. The
+default draw put no mutant on the new register; seeds 3 and 4 placed three
+there, and all three were caught.
+
+Weaknesses: the flag cases run with ``out_ready`` high or paused on
+purpose, never under the random back-pressure of the ``backpressure``
+runs; on release 2.0 each case fails at its first status beat, so its
+later beats that expect 0 were shown to catch faults only by the five
+faults above; and the case that holds a status beat in ``out_data`` while
+a ``VOP`` is held by the stall does not check that the stall happened. The
+FIFO cannot hold a status beat while later ``VOP`` commands run, because a
+program starts only once the FIFO is empty.
+
 Release 2.0 layout checks
 -------------------------
 

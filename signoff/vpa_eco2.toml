@@ -95,8 +95,8 @@ reason = "unchanged by ECO 2; its mutants are drawn by the release 2.0 configura
 [[fault]]
 name = "eco_cell_moved"
 needs = ["build/eco/eco2/final/vpa.gds", "build/eco/eco2/final/vpa.def", "build/flow/final/vpa.gds"]
-build = "$PYTHON_EXE tests/faults/move_cell_gds.py build/eco/eco2/final/vpa.gds build/eco/eco2/final/moved.gds --instance spare_capture_00_00 --def build/eco/eco2/final/vpa.def --dx 3"
-command = "make -o build/flow/final/vpa.gds mask-report MASK_NEW=build/eco/eco2/final/moved.gds MASK_REPORT=build/eco/eco2/final/masks_moved.rpt"
+build = "$PYTHON_EXE tests/faults/move_cell_gds.py build/eco/eco2/final/vpa.gds build/eco/eco2/final/moved.gds --instance spare_capture_00_00 --def build/eco/eco2/final/vpa.def --dx 3 && mv build/eco/eco2/final/moved.gds build/eco/eco2/final/vpa.gds"
+command = "make -o build/flow/final/vpa.gds -o build/eco/eco2/final/vpa.gds mask-report ECO_NAME=eco2 MASK_REPORT=build/eco/eco2/final/masks.rpt"
 says = "MASKS FAIL"
 
 # Free spare gate input moved off its tie onto a logic net in the ECO layout, seen by the spare report
