@@ -501,7 +501,10 @@ $(GROUTE)/congestion.png: $(GROUTE)/vpa.def flow/congestion_image.tcl
 	    openroad -no_splash -exit flow/congestion_image.tcl > $(GROUTE)/image.log 2>&1
 
 # Small copy of the routed picture for the documents
-doc/layout.png: $(FINAL)/vpa.png
+# The README's picture, of the base layout unless DOC_LAYOUT names an ECO's
+DOC_LAYOUT ?= $(FINAL)/vpa.png
+
+doc/layout.png: $(DOC_LAYOUT)
 	convert $< -colors 32 $@
 
 # Pictures for review, of the final layout unless given another

@@ -19,12 +19,11 @@ cells of release 2.0, so for chip integration:
 - The base layers are release 2.0's: no cell was added, removed, moved or
   resized, and every layer below Metal1 is unchanged, as are TopVia1,
   TopMetal1 and the pins. The nine masks Metal1 to Metal5 and Via1 to Via4
-  change (``make mask-report``, run ``signoff-2.1-1``): 134 nets were
+  change (``make mask-report``, run ``signoff-2.1-2``): 134 nets were
   routed anew, with 45 spare cells taken up (38 gates, 1 buffer and 6
   flops).
-- The abstract ``views/2.1/vpa.lef`` holds the same lines as
-  ``views/2.0/vpa.lef`` in another order (the supply pins come first), and
-  ``make abstract-check`` finds it equal to release 1.0's.
+- The abstract ``views/2.1/vpa.lef`` is ``views/2.0/vpa.lef`` byte for
+  byte, and ``make abstract-check`` finds it equal to release 1.0's.
 - The timing views are renewed in ``views/2.1/``. All 1,494 arcs of the
   functional views and 1,498 of the shift views are there as in release
   2.0. Most values are unchanged or differ by under 2 ps. The largest
@@ -37,6 +36,14 @@ cells of release 2.0, so for chip integration:
 - Scan is unchanged in length and order (five chains of 555 and three of
   554). Six spare flops now hold the flags, so they capture logic: test
   patterns must be generated from the netlist of release 2.1.
+- Power on the workload is 68.30 mW (68.29 mW in release 2.0), and the
+  static IR drop stays at 0.084%.
+
+The views of release 2.1 are in ``views/2.1/``, written by ``make
+eco-views ECO_NAME=eco2`` from the hand-off of the ECO layout
+(``build/eco/eco2/handoff/``, which also holds its GDS, netlist and SPEF).
+Those of release 2.0 stay in ``views/2.0/`` and are rebuilt from tag
+``v2.0``.
 
 Release 2.0
 -----------

@@ -35,3 +35,9 @@ signoff-2.0-2,2026-12-21,ce1e1a7,signoff,0.272,0.000,-0.015,0,0,,"--record after
 signoff-2.0-3,2026-12-21,d4640fb,signoff,0.423,0.000,0.112,0,0,663002,"--record with the kit's cut resistance and the full hold ECO: SIGNOFF PASS 31 passed (record not compared); hold 0.112 ns, register spread 0.128 ns, 68.29 mW, IR 0.084%; own checks 13 of 13"
 release-2.0-try,2026-12-21,9c32d52,signoff,0.423,0.000,0.112,0,0,663002,"make signoff --release in a clean clone: SIGNOFF FAIL 31 passed, faults failed: the SRAM hold fault's command held back a table that the clean copy did not have; layout equal to signoff-2.0-3; own checks 13 of 13; 19 minutes"
 release-2.0,2026-12-21,87da748,signoff,0.423,0.000,0.112,0,0,663002,"make signoff --release in a clean clone: SIGNOFF PASS vpa: 32 passed, record included; own checks 13 of 13; DEF equal to signoff-2.0-3 (md5 c42786d8), hand-off equal to views/2.0; 19 minutes"
+eco2-route-1,2026-12-21,6675ef1+,eco,,,,,,,"metal-only ECO 2, first route of the changed nets with every other net held as special wires: the router stopped (DRT-0073) on spare_east_02_01/Y under a released Metal2 clock wire; the mapping now leaves out spares whose output pin the held wires cover (76)"
+eco2-route-2,2026-12-21,6675ef1+,eco,0.342,0.000,0.081,,0,663002,"41985 router markers on held wires, nearly all off the 5 nm grid (odd patches held 1 nm larger); held one grid step larger: 481 markers between held shapes, none on the 132 changed nets, 0 antenna; flow's extraction"
+eco2-equiv-1,2026-12-21,6675ef1+,signoff,,,,,,,"--only frozen,equiv,structure,placement,routing: equiv failed on 25 registers (bits 64, 65, 67 to 69 of the FIFO and out_data): a cone input taken from a layout instance that kept its synthesized name but whose logic repair had rebuilt; the cone finder now checks each layout net by simulating the routed netlist and draws biased random states; frozen, structure, placement, routing passed"
+eco2-access,2026-12-21,4bad71e+,eco,0.341,0.000,0.080,,0,663002,"pin access checked on every used pin (review row E7), own tie wire ignored: 122 spares left out; 134 changed nets routed, 0 markers on them, 0 antenna; flow's extraction"
+signoff-2.1-1,2026-12-21,fcdf649+,signoff,0.424,0.000,0.113,0,0,663002,"vpa_eco2: SIGNOFF FAIL 31 passed; faults failed (the mask fault's command needed its damaged file in the copy without the fault), record failed (no row for vpa_eco2); equiv, frozen (0 added, removed, moved, resized; 134 nets rerouted), DRC, LVS, IR 0.084%, 68.30 mW passed; own checks 10 of 11: abstract-check found VDD and VSS moved in the pin order (database read back from DEF)"
+signoff-2.1-2,2026-12-21,9284179+,signoff,0.424,0.000,0.113,0,0,663002,"vpa_eco2 with --record after the wires went into the patched database: SIGNOFF PASS 32 passed (record written, not compared), faults 2 of 2; 0 cells added, removed, moved, resized, 134 nets rerouted; 68.30 mW, IR 0.084%; own checks 11 of 11 (abstract equal to release 1.0's, masks: 9 metal layers changed)"

@@ -13,3 +13,17 @@ vpa,setup_slack_ns,0.423381
 vpa,synth_cells,34087
 vpa,timed_endpoints,27357
 vpa,wire_length_um,2.92786e+06
+vpa_eco2,bench_mb_cycles,2718
+vpa_eco2,cell_area_um2,663002
+vpa_eco2,core_area_um2,2.21543e+06
+vpa_eco2,die_area_um2,2.24094e+06
+vpa_eco2,excepted_endpoints,8798
+vpa_eco2,exceptions,8
+vpa_eco2,hold_slack_ns,0.112549
+vpa_eco2,max_delays_ns,22
+vpa_eco2,period_ns,7.27
+vpa_eco2,power_mw,68.2955
+vpa_eco2,setup_slack_ns,0.423578
+vpa_eco2,synth_cells,34059
+vpa_eco2,timed_endpoints,27381
+vpa_eco2,wire_length_um,2.94391e+06
