@@ -2,11 +2,19 @@ Release 2.1
 ===========
 
 Run: ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit
-RELEASE_COMMIT, with ``build/`` a link to an empty folder, four threads.
+``f63bf26``, with ``build/`` a link to an empty folder, four threads.
 The run built release 2.0 from its RTL as before, signed it off with the
 thirteen own checks, then made ECO 2 on its routed layout in the metal
 layers, wrote the hand-off of release 2.1 and signed it off with
-``signoff/vpa_eco2.toml`` and the ECO's own checks. RELEASE_RESULT
+``signoff/vpa_eco2.toml`` and the ECO's own checks. It took 36
+minutes and gave ``SIGNOFF PASS vpa: 32 passed`` with the thirteen own
+checks, then ``SIGNOFF PASS vpa_eco2: 33 passed``, the record against
+``runs/signoff.csv`` included, with the ECO's eleven own checks. Its base
+DEF equals release 2.0's (md5 ``c42786d8c142fe8ef90304316c05fff0``), its
+ECO DEF equals that of the working run ``signoff-2.1-2`` (md5
+``e1a55119f4b33d671fa7bdc2d76a429f``), and its hand-off equals the views
+committed under ``views/2.1/``. The view check found the views of
+release 2.1 within 8.8 ps of the layout's flat timing.
 
 What changed
 ------------
@@ -124,7 +132,7 @@ Masks
 -----
 
 ``make mask-report`` compared the release 2.1 GDS with release 2.0's,
-layer by layer under the top cell (run ``signoff-2.1-1``, 88 s)::
+layer by layer under the top cell (run ``release-2.1``)::
 
     layer                GDS     ECO        old      new  added  removed   XOR um2   result
     Metal1.drawing       8/0     metal  3239651  3239671    115       95     0.000  changed
@@ -150,7 +158,7 @@ New paths
 ---------
 
 ``make eco-paths`` times the paths that the ECO made, each mode and corner
-in a session of its own on the flow's extraction (run ``signoff-2.1-1``):
+in a session of its own on the flow's extraction (run ``release-2.1``):
 
 =====  ======  ==============================  =========  ========
 Mode   Corner  Paths                           Setup, ns  Hold, ns
@@ -169,7 +177,7 @@ Before and after
 ----------------
 
 Sign-off's figures of release 2.0 (run ``release-2.0``) and release 2.1
-(run ``signoff-2.1-1``):
+(run ``release-2.1``):
 
 ===========================================  ==============  ==============
 Figure                                       Release 2.0     Release 2.1

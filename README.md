@@ -10,16 +10,26 @@ cycles; results, motion vectors and status leave on a 128-bit east stream.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of release 2.1 (run `RELEASE_RUN`), drawn
+The picture is the routed layout of release 2.1 (run `release-2.1`), drawn
 by `flow/layout_image.tcl` and reduced to 32 colours (`make doc/layout.png
 DOC_LAYOUT=build/eco/eco2/final/vpa.png`). Release 2.0 differs only in the
 wires of 134 nets, which `runs/2026-12-21-eco2-changes.png` shows.
 
-**Status: RELEASE_STATUS**
+**Status: SIGNOFF PASS, release 2.1.** `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone of commit `f63bf26` (run
+`release-2.1` in `runs/runs.csv`, 36 minutes) built release 2.0 and gave
+`SIGNOFF PASS vpa: 32 passed` with the thirteen own checks, then made ECO 2
+on it in the metal layers and gave `SIGNOFF PASS vpa_eco2: 33 passed`,
+each with its record check, with the ECO's eleven own checks. Release 2.1
+is release 2.0 with the saturated lanes of the status beat (bits [69:64]),
+made on 45 spare cells with no cell added, removed, moved or resized and
+nine masks changed (Metal1 to Metal5, Via1 to Via4). The record is
+`runs/2026-12-21-release-2.1.rst`. Releases 1.0, 1.1 and 2.0 stay buildable
+from their tags (below).
 
 ## Targets and results
 
-Figures from run `RELEASE_RUN` (commit `RELEASE_COMMIT`): sign-off's of
+Figures from run `release-2.1` (commit `f63bf26`): sign-off's of
 `vpa_eco2` (release 2.1) and of `vpa` (release 2.0, the base), and the own
 checks' of the same run.
 
@@ -44,7 +54,7 @@ checks' of the same run.
 | Layers | signals on Metal1 to Metal5; grid on Metal5 and TopMetal1 | no signal above Metal5 | the same | sign-off |
 | DRC, LVS, antennas | none | 0, clean, 0 | 0, clean, 0 | sign-off |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 26 of 30 and 19 of 20, drawn from the east port and the top | 100%, 100%; 30 of 30 and 19 of 20 | sign-off |
-| Hand-off views | Liberty and LEF match the layout | VIEW_CHECK | within 8.9 ps | `make view-check` |
+| Hand-off views | Liberty and LEF match the layout | within 8.8 ps of flat timing (tolerance 12 ps); abstract equal to release 2.0's | within 8.9 ps | `make view-check` |
 
 ## Closed and open
 
@@ -112,7 +122,7 @@ gives the method and the ECO 2 plan, `doc/design_review.rst` its review,
 `doc/integration.rst` what changed for the chip, and
 `runs/2026-12-21-release-2.1.rst` the record. Its views are committed
 under `views/2.1/` by `make eco-views ECO_NAME=eco2`. Release 2.1 is
-commit `RELEASE_COMMIT`, tagged `v2.1`.
+commit `f63bf26`, tagged `v2.1`.
 
 ## Release 2.0
 
