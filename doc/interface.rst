@@ -44,7 +44,10 @@ Port           Dir    Width  Function
 
 Both streams follow the usual valid/ready rules. A beat is transferred at an
 edge where valid and ready are both high. Once ``out_valid`` is high,
-``out_data`` holds until the beat is taken. ``in_ready`` and ``out_valid``
+``out_data`` holds until the beat is taken. While ``out_valid`` stays low
+outside reset, ``out_data`` keeps the last beat it showed (0 after reset),
+so it changes only at an edge that raises ``out_valid`` or that shows the
+next beat. ``in_ready`` and ``out_valid``
 come from registers, and ``out_ready`` is used directly by the east port
 register. ``in_ready`` does not depend on ``in_valid`` in the same cycle.
 
