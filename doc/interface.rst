@@ -44,10 +44,11 @@ Port           Dir    Width  Function
 
 Both streams follow the usual valid/ready rules. A beat is transferred at an
 edge where valid and ready are both high. Once ``out_valid`` is high,
-``out_data`` holds until the beat is taken. While ``out_valid`` stays low
-outside reset, ``out_data`` keeps the last beat it showed (0 after reset),
-so it changes only at an edge that raises ``out_valid`` or that shows the
-next beat. ``in_ready`` and ``out_valid``
+``out_data`` holds until the beat is taken. While ``out_valid`` stays low,
+``out_data`` keeps the last beat it showed (0 after a reset), so it changes
+only at an edge that raises ``out_valid`` or that shows the next beat; the
+rule is suspended around a reset, from edge t0 to edge t1 + 4 (Reset,
+below). ``in_ready`` and ``out_valid``
 come from registers, and ``out_ready`` is used directly by the east port
 register. ``in_ready`` does not depend on ``in_valid`` in the same cycle.
 
@@ -510,5 +511,9 @@ any load after ``START``                           waits for ``END``
                                                    and stalls once the FIFO
                                                    holds a beat
 reset during a load                                beats already written stay;
-                                                   the DMA resends the packet
+                                                   the DMA resends the packet;
+                                                   the words of a beat that is
+                                                   still being written when
+                                                   the memories stop (t0 + 2)
+                                                   are undefined
 =================================================  ===========================

@@ -183,16 +183,34 @@ The ECO's configuration (``signoff/vpa_eco2.toml``) draws its mutants from
 the east port and the top, the one module that cannot be kept. ``make ci``
 runs the patched model's self-test, checks the patched cases against the
 patched generator and runs the bench with mutants of that configuration
-(``ci-function-eco``). It caught 26 of 30 and 19 of 20 in control logic.
-The survivors are listed misses: three in the top (a memory enable stuck
-at 1 in the coefficient write, ``scan_en`` stuck at 1 at the comparator, a
-motion unit's stall copy stuck at 0 at its current-row gate) and one
-control mutant there (``motion_busy`` stuck at 0), none of which ECO 2
-touched, and one in the east port: the ``out_data`` register's gate enable
-stuck at 1, which changes ``out_data`` only while ``out_valid`` is low, a
-state the interface leaves undefined. No test was added for them. The
-default draw put no mutant on the new register; seeds 3 and 4 placed three
-there, and all three were caught.
+(``ci-function-eco``). The first draw caught 26 of 30 and 19 of 20 in
+control logic. Three survivors then got better tests, which the patch
+holds:
+
+- The ``out_data`` register's gate enable stuck at 1, which reloads
+  ``out_data`` while ``out_valid`` is low. The interface now says that
+  ``out_data`` keeps the last beat it showed while ``out_valid`` stays low
+  (0 after a reset, the rule suspended from t0 to t1 + 4), and the bench
+  checks it at every edge in every run.
+- A motion unit's stall copy stuck at 0 at its current-row gate, and
+  ``scan_en`` stuck at 1 at the comparator's gates. Three programs at the
+  end of the ``search`` case pause ``out_ready`` so that two ``VOP`` beats
+  fill the FIFO and the stall rises in the middle of a 16-row ``SAD`` run,
+  with the block planted under unit 0 (a cost of 0 expected) or with
+  one-row candidates that each emit (a candidate count expected).
+
+The draw now catches 29 of 30 and 19 of 20. Two survivors are listed
+misses, without a test. The coefficient write's memory enable stuck at 1
+differs only with ``scan_en`` high, which the functional bench never
+drives, or in the one cycle between ``out_valid`` falling and the block
+reset while a coefficient beat is still being written, whose words the
+interface leaves undefined. ``motion_busy`` stuck at 0 was not seen at any
+port: every ``SAD`` and ``SINIT`` is followed by an ``END``, whose vector
+stages stay busy at least two edges longer than the motion stages, and the
+stall freezes both together; a third held-search program that queues
+loads and a ``START`` behind a stalled ``END`` passes with and without it.
+The default draw put no mutant on the new register; seeds 3 and 4 placed
+three there, and all three were caught.
 
 Weaknesses: the flag cases run with ``out_ready`` high or paused on
 purpose, never under the random back-pressure of the ``backpressure``
@@ -201,7 +219,9 @@ later beats that expect 0 were shown to catch faults only by the five
 faults above; and the case that holds a status beat in ``out_data`` while
 a ``VOP`` is held by the stall does not check that the stall happened. The
 FIFO cannot hold a status beat while later ``VOP`` commands run, because a
-program starts only once the FIFO is empty.
+program starts only once the FIFO is empty. The held-search programs count
+on the stall rising at a planned slot, which the bench does not see; only
+the two mutants that they catch show it.
 
 Release 2.0 layout checks
 -------------------------

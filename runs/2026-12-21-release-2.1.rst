@@ -201,7 +201,7 @@ Static IR drop                               0.084%          0.084%
 Cells added, removed, moved, resized         -               0, 0, 0, 0
 Nets rerouted                                -               134
 DRC, LVS, antennas                           0, clean, 0     0, clean, 0
-Mutants (all, control)                       30 of 30,       26 of 30,
+Mutants (all, control)                       30 of 30,       29 of 30,
                                              19 of 20        19 of 20
 ===========================================  ==============  ==============
 
@@ -260,10 +260,10 @@ slow corner in the functional mode was examined.
 Not checked, or open
 --------------------
 
-- The mutant draw of the ECO's configuration caught 26 of 30 and 19 of 20
-  in control logic; the survivors (three in the top, one in the east port
-  that shows only while ``out_valid`` is low, one control mutant in the top)
-  are listed in the verification plan and got no new test.
+- The first mutant draw of the ECO's configuration caught 26 of 30 and 19
+  of 20 in control logic. Three survivors got better tests (a check of
+  ``out_data`` while ``out_valid`` is low, and held-search programs); two in
+  the top are listed in the verification plan without a test.
 - Capture patterns and a fault coverage figure for release 2.1 do not
   exist in this project; the six spare flops now capture logic (row E5).
 - Two spare kinds pass the 300 um aim after the ECO (above).

@@ -53,7 +53,7 @@ checks' of the same run.
 | Scan | eight balanced chains, full scan | five chains of 555 flops and three of 554, all flushed; six spare flops now hold the lane flags | the same chains | `make scan-check` |
 | Layers | signals on Metal1 to Metal5; grid on Metal5 and TopMetal1 | no signal above Metal5 | the same | sign-off |
 | DRC, LVS, antennas | none | 0, clean, 0 | 0, clean, 0 | sign-off |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 26 of 30 and 19 of 20, drawn from the east port and the top | 100%, 100%; 30 of 30 and 19 of 20 | sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 29 of 30 and 19 of 20, drawn from the east port and the top | 100%, 100%; 30 of 30 and 19 of 20 | sign-off |
 | Hand-off views | Liberty and LEF match the layout | within 8.8 ps of flat timing (tolerance 12 ps); abstract equal to release 2.0's | within 8.9 ps | `make view-check` |
 
 ## Closed and open
@@ -87,9 +87,11 @@ Open and unchecked, all with reasons in the run records:
 - After ECO 2, two spare kinds pass the 300 um aim in the east column
   (`nand2` 314 um, `a22oi` 325 um); the spare report prints them as past
   the aim, since a metal-only change cannot add spares.
-- The mutant draw of ECO 2 left five survivors, four in the top module,
-  which no configuration can keep out of the draw, and one in the east port
-  that shows only while `out_valid` is low; none got a new test. The
+- The mutant draw of ECO 2 leaves two survivors in the top module, which
+  no configuration can keep out of the draw: a coefficient write enable
+  that differs only with `scan_en` high or in a beat that a reset cuts, and
+  `motion_busy`, which no port sequence was seen to show. Three other
+  survivors got better tests (verification plan, Saturated lanes). The
   flag cases never run under the random back-pressure runs.
 - No capture patterns or fault coverage figure exist for the scan chains;
   release 2.1's six spare flops now capture logic.
