@@ -2,11 +2,11 @@ Release 2.1
 ===========
 
 Run: ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit
-``f63bf26``, with ``build/`` a link to an empty folder, four threads.
+``b75b55e``, with ``build/`` a link to an empty folder, four threads.
 The run built release 2.0 from its RTL as before, signed it off with the
 thirteen own checks, then made ECO 2 on its routed layout in the metal
 layers, wrote the hand-off of release 2.1 and signed it off with
-``signoff/vpa_eco2.toml`` and the ECO's own checks. It took 36
+``signoff/vpa_eco2.toml`` and the ECO's own checks. It took 42
 minutes and gave ``SIGNOFF PASS vpa: 32 passed`` with the thirteen own
 checks, then ``SIGNOFF PASS vpa_eco2: 33 passed``, the record against
 ``runs/signoff.csv`` included, with the ECO's eleven own checks. Its base
@@ -87,6 +87,20 @@ Trial                     What it showed, and the fix
                           own checks 11 of 11, the abstract equal to release
                           1.0's and ``views/2.1/vpa.lef`` equal to
                           ``views/2.0/vpa.lef``.
+``release-2.1-first``     The release run of ``f63bf26``: SIGNOFF PASS for
+                          ``vpa`` (32) and ``vpa_eco2`` (33), own checks 13
+                          and 11. Three mutant survivors of its draw then
+                          got better tests in the ECO 2 bench (verification
+                          plan, Saturated lanes), so the release was run
+                          again.
+``release-2.1-second``    The release run of ``adf1fb0``: SIGNOFF PASS
+                          ``vpa``, then SIGNOFF FAIL ``vpa_eco2`` (32
+                          passed) on ``rebuilt`` alone. The committed
+                          port-latency report of 2.1 counted 5,207 beats
+                          that kept their spacing and the hand-off 5,210:
+                          the three held-search programs emit three more.
+                          Both layouts equalled the earlier ones; the report
+                          was rebuilt into ``views/2.1/`` (``b75b55e``).
 ========================  ===================================================
 
 Spares used

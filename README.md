@@ -16,8 +16,8 @@ DOC_LAYOUT=build/eco/eco2/final/vpa.png`). Release 2.0 differs only in the
 wires of 134 nets, which `runs/2026-12-21-eco2-changes.png` shows.
 
 **Status: SIGNOFF PASS, release 2.1.** `make signoff
-SIGNOFF_FLAGS=--release` in a clean clone of commit `f63bf26` (run
-`release-2.1` in `runs/runs.csv`, 36 minutes) built release 2.0 and gave
+SIGNOFF_FLAGS=--release` in a clean clone of commit `b75b55e` (run
+`release-2.1` in `runs/runs.csv`, 42 minutes) built release 2.0 and gave
 `SIGNOFF PASS vpa: 32 passed` with the thirteen own checks, then made ECO 2
 on it in the metal layers and gave `SIGNOFF PASS vpa_eco2: 33 passed`,
 each with its record check, with the ECO's eleven own checks. Release 2.1
@@ -29,7 +29,7 @@ from their tags (below).
 
 ## Targets and results
 
-Figures from run `release-2.1` (commit `f63bf26`): sign-off's of
+Figures from run `release-2.1` (commit `b75b55e`): sign-off's of
 `vpa_eco2` (release 2.1) and of `vpa` (release 2.0, the base), and the own
 checks' of the same run.
 
@@ -124,7 +124,7 @@ gives the method and the ECO 2 plan, `doc/design_review.rst` its review,
 `doc/integration.rst` what changed for the chip, and
 `runs/2026-12-21-release-2.1.rst` the record. Its views are committed
 under `views/2.1/` by `make eco-views ECO_NAME=eco2`. Release 2.1 is
-commit `f63bf26`, tagged `v2.1`.
+commit `b75b55e`, tagged `v2.1`.
 
 ## Release 2.0
 
