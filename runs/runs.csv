@@ -44,3 +44,4 @@ signoff-2.1-2,2026-12-21,9284179+,signoff,0.424,0.000,0.113,0,0,663002,"vpa_eco2
 release-2.1-first,2026-12-21,f63bf26,signoff,0.424,0.000,0.113,0,0,663002,"make signoff --release in a clean clone: SIGNOFF PASS vpa: 32 passed with own checks 13 of 13 (base DEF equal to release 2.0's, md5 c42786d8), then SIGNOFF PASS vpa_eco2: 33 passed, record included, with own checks 11 of 11 (ECO DEF equal to signoff-2.1-2, md5 e1a55119; hand-off equal to views/2.1; views within 8.8 ps; 9 masks changed); 36 minutes; superseded: three mutant survivors of its draw then got better tests in the ECO 2 bench"
 release-2.1-second,2026-12-21,adf1fb0,signoff,0.424,0.000,0.113,0,0,663002,"make signoff --release in a clean clone: SIGNOFF PASS vpa: 32 passed with own checks 13 of 13 (base DEF equal to release 2.0's, md5 c42786d8), then SIGNOFF FAIL vpa_eco2: 32 passed, rebuilt failed: views/2.1/port_latency.rpt differed from the hand-off in one count (5,210 beats kept their spacing, not 5,207), since the three held-search programs added to the ECO 2 bench emit three more beats; ECO DEF equal to signoff-2.1-2 (md5 e1a55119), own checks 11 of 11; 40 minutes; the report was rebuilt into views/2.1"
 release-2.1,2026-12-21,b75b55e,signoff,0.424,0.000,0.113,0,0,663002,"make signoff --release in a clean clone: SIGNOFF PASS vpa: 32 passed with own checks 13 of 13 (base DEF equal to release 2.0's, md5 c42786d8), then SIGNOFF PASS vpa_eco2: 33 passed, record included, with own checks 11 of 11 (ECO DEF equal to signoff-2.1-2, md5 e1a55119; hand-off equal to views/2.1; views within 8.8 ps; 9 masks changed; mutants 29 of 30 and 19 of 20); 42 minutes; tagged v2.1"
+rebuild-v2.0,2026-12-21,87da748,signoff,0.423,0.000,0.112,0,0,663002,"make signoff in a clean clone at tag v2.0, after release 2.1: SIGNOFF PASS vpa: 32 passed with own checks 13 of 13; DEF equal to release 2.0's (md5 c42786d8); 35 minutes beside a CI run"

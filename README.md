@@ -134,7 +134,9 @@ placed after the first global placement, a clock gate lift and a hold ECO
 on the routed layout. In this tree `make final` still builds it, as the
 base of release 2.1, and its views stay in `views/2.0/`. From its tag, a
 clean clone, `git checkout v2.0`, then `make signoff` gives SIGNOFF PASS
-for `vpa` alone (run `release-2.0`, 19 minutes).
+for `vpa` alone (run `release-2.0`, 19 minutes). After release 2.1 the tag
+was built so again (run `rebuild-v2.0`): SIGNOFF PASS, 32 passed, with the
+thirteen own checks and a DEF equal to release 2.0's.
 
 ## Releases 1.0 and 1.1
 
