@@ -160,25 +160,8 @@ ci-cases:
 ci-function:
 	$(call signoff_step,--only lock$(comma)design$(comma)bench$(comma)mutants,$(CI)/function)
 
-# The patched model, cases and bench of the ECO that makes the current release, the bench and the mutants
-# of the changed module against the ECO's own configuration
-CI_ECO := eco2
-CI_ECO_TREE := build/eco/$(CI_ECO)/tree
-
-.PHONY: ci-function-eco
-ci-function-eco:
-	@$(MAKE) --no-print-directory eco-tree ECO_NAME=$(CI_ECO)
-	python3 $(CI_ECO_TREE)/model/test_model.py
-	@rm -rf $(CI)/cases-$(CI_ECO)
-	@mkdir -p $(CI)/cases-$(CI_ECO)/model
-	@cp $(CI_ECO_TREE)/model/*.py $(CI)/cases-$(CI_ECO)/model/
-	python3 $(CI)/cases-$(CI_ECO)/model/gen_cases.py
-	diff -r $(CI_ECO_TREE)/tests/cases $(CI)/cases-$(CI_ECO)/tests/cases
-	@echo "the patched cases match the patched generator"
-	$(call signoff_step,--only lock$(comma)design$(comma)bench$(comma)mutants,$(CI)/function-$(CI_ECO),signoff/vpa_$(CI_ECO).toml)
-
 # Steps after the flow are not run when it fails, and count as failed
-CI_STEPS := ci-model ci-cases ci-function ci-function-eco place flow-faults equiv early check-floorplan utilization \
+CI_STEPS := ci-model ci-cases ci-function place flow-faults equiv early check-floorplan utilization \
     broadcast-fanout
 CI_AFTER_FLOW := flow-faults equiv early check-floorplan utilization broadcast-fanout
 
@@ -546,7 +529,7 @@ ECO_LAYOUT := $(ECO_DIR)/layout
 ECO_TIMING := $(ECO_DIR)/timing
 ECO_FINAL := $(ECO_DIR)/final
 ECO_PREFIX := $(ECO_NAME)_
-eco_named = $(if $(ECO_NAME),,$(error give the ECO's name, as in make $@ ECO_NAME=eco2))
+eco_named = $(if $(ECO_NAME),,$(error give the ECO's name, as in make $@ ECO_NAME=eco3))
 
 .PHONY: eco-tree eco-synth eco-layout eco-final eco-image
 
@@ -848,14 +831,14 @@ handoff: $(HANDOFF_GDS) $(HANDOFF_DB) $(PORT_REPORT) $(HANDOFF_SCRIPTS) constrai
 	$(call handoff_mode,shift,fast)
 	@ls $(HANDOFF)
 
-# Committed release views of release 2.0, renewed from a new hand-off; those of 1.0 and 1.1 stay in views/
-# and views/1.1/
+# Committed views of release 3.0, renewed from a new hand-off; those of 1.0 stay in views/ and those of
+# 1.1 to 2.1 in views/RELEASE
 RELEASE_VIEWS := vpa.lef vpa_func_slow.lib vpa_func_fast.lib vpa_shift_slow.lib vpa_shift_fast.lib port_latency.rpt
 
 views: handoff
-	@mkdir -p views/2.0
-	@cp $(addprefix $(HANDOFF)/,$(RELEASE_VIEWS)) views/2.0/
-	@echo "views: $(RELEASE_VIEWS) copied from $(HANDOFF) into views/2.0"
+	@mkdir -p views/3.0
+	@cp $(addprefix $(HANDOFF)/,$(RELEASE_VIEWS)) views/3.0/
+	@echo "views: $(RELEASE_VIEWS) copied from $(HANDOFF) into views/3.0"
 
 # Timing views against the flat routed timing of each port, and the abstract against the die
 VIEW_DIR ?= $(HANDOFF)
@@ -900,7 +883,6 @@ ECO_OWN_CHECKS := stage-balance-final broadcast-fanout clock-report port-latency
 ECO_CONFIG := signoff/vpa_$(ECO_NAME).toml
 
 # The release that each ECO makes, whose views go to views/RELEASE
-ECO_RELEASE_eco2 := 2.1
 ECO_VIEWS := views/$(ECO_RELEASE_$(ECO_NAME))
 
 .PHONY: eco-handoff eco-own-checks
@@ -948,9 +930,7 @@ eco-own-checks: $(ECO_FINAL)/vpa.def
 	echo "$(ECO_NAME): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Whole sign-off of the base layout, then the project's own checks on it, then the same for the ECO that
-# makes the current release; fails unless all pass
-RELEASE_ECO := eco2
+# Whole sign-off of the layout, then the project's own checks on it; fails unless all pass
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
 # The hand-off is built first, because sign-off compares the committed views with it.
 OWN_CHECKS := check-floorplan stage-balance stage-balance-final utilization broadcast-fanout clock-report \
@@ -970,11 +950,7 @@ signoff: $(FINAL)/vpa.gds handoff
 	done; \
 	echo "sign-off: $$(tail -1 build/signoff-full.log)"; \
 	echo "own checks: $$passed passed, $$failed failed"; \
-	$(MAKE) --no-print-directory eco-signoff ECO_NAME=$(RELEASE_ECO); eco=$$?; \
-	echo "sign-off: $$(tail -1 build/signoff-full.log)"; \
-	echo "own checks: $$passed passed, $$failed failed"; \
-	echo "sign-off, $(RELEASE_ECO): $$(tail -1 build/signoff-$(RELEASE_ECO).log)"; \
-	test "$$(cat build/signoff-full.status)" = 0 && test $$failed -eq 0 && test $$eco -eq 0 && \
+	test "$$(cat build/signoff-full.status)" = 0 && test $$failed -eq 0 && \
 	    tail -1 build/signoff-full.log | grep -q '^SIGNOFF PASS'
 
 .PHONY: own-checks

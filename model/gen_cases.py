@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from vpa_model import (Runner, simulate, Undecided, UnknownRead, field,
                        TYPE_CMD_LOAD, TYPE_COEF_LOAD, TYPE_WIN_LOAD, TYPE_CUR_LOAD, TYPE_START, TYPE_CONFIG,
-                       KIND_BEAT, KIND_LAST, KIND_START, KIND_SYNC, KIND_RESET, KIND_RESET_AFTER,
+                       KIND_BEAT, KIND_LAST, KIND_START, KIND_SYNC, KIND_RESET, KIND_RESET_AFTER, KIND_PAUSE,
                        KIND_MEASURE_BEGIN, KIND_MEASURE_END, KIND_END,
                        STIM_DIGITS, EXP_DIGITS,
                        ALU_ADD, ALU_SUB, ALU_SHL, ALU_SHR, ALU_MIN, ALU_MAX, ALU_MUL, ALU_ABSD,
@@ -105,12 +105,25 @@ class Case:
                                % (self.name, label, field(status, 63, 48), count))
         self.notes.append("%s: saturation count %d" % (label, count))
 
+    # Check the planned lane flags and count against the model's last status beat
+    def expect_lane_flags(self, label, flags, count):
+        status = [data for _, data in self.runner.model.beats if data >> 124 == 3][-1]
+        if (field(status, 95, 64), field(status, 63, 48)) != (flags, count):
+            raise RuntimeError("%s: %s gives lane flags 0x%02x and count %d, planned 0x%02x and %d"
+                               % (self.name, label, field(status, 95, 64), field(status, 63, 48), flags, count))
+        self.notes.append("%s: lane flags 0x%02x, saturation count %d" % (label, flags, count))
+
     def reset(self, cycles):
         self.add(KIND_RESET, cycles | (self.beats_so_far() << 64))
 
     def reset_after(self, beats, cycles, wait):
         before = self.runner.model.programs[-1]["first_beat"]
         self.add(KIND_RESET_AFTER, beats | (cycles << 16) | (wait << 32) | (before << 64))
+
+    # Hold out_ready low for some cycles once the program started last has sent the given beats
+    def pause_after(self, beats, cycles):
+        before = self.runner.model.programs[-1]["first_beat"]
+        self.add(KIND_PAUSE, beats | (cycles << 32) | (before << 64))
 
     # Sync, reset and end lines carry in [95:64] the count of expected beats
     # before them, and the expected file ends with a line of kind 0xFF.
@@ -172,6 +185,9 @@ def estimate(lines):
         elif kind == KIND_RESET:
             time += field(data, 7, 0) + 4
             idle = time
+        elif kind == KIND_PAUSE:
+            last_arrival += field(data, 47, 32)
+            idle += field(data, 47, 32)
         elif kind in (KIND_SYNC, KIND_MEASURE_END, KIND_END):
             time = max(time, last_arrival, idle) + 16
         if kind == KIND_MEASURE_BEGIN:
@@ -370,6 +386,160 @@ def case_ops():
     return case
 
 
+# Lane flags of the status beat. In row group g, lane e alone holds the bound of group g and the
+# other lanes 100, read as halfwords with stride 2. Coefficient word FLAG_COEF holds -32768 and 32767.
+LANE_BOUNDS = [(32767, 0, 1), (-32768, 0, -1), (255, 1, 1), (0, 1, -1)]
+FLAG_COEF = 200
+
+
+class LaneFlags:
+    def __init__(self, case, base):
+        self.base = base
+        rows = []
+        for value, _, _ in LANE_BOUNDS:
+            rows += [halfword_row([value if other == lane else 100 for other in range(6)]) for lane in range(6)]
+        rows.append(halfword_row([32767 if lane in (0, 2, 5) else 100 for lane in range(6)]))
+        rows.append(halfword_row([100 if lane == 3 else 32767 for lane in range(6)]))
+        case.load_window(base, rows)
+        case.load_coef(FLAG_COEF, [(-32768 & 0xFFFF) | (32767 << 16)])
+
+    def row(self, group, lane):
+        return 32 * (self.base + 6 * group + lane)
+
+    # Generators and loops that the programs below expect
+    def setup(self, tag):
+        return clear_loops() + [setg(W, (0, 0, 0), 0), setg(K, (0, 0, 0), 0), setg(T, (0, 0, 0), tag)]
+
+    # Lane alone past the bound of group g
+    def clamp(self, lane, group, emit=CONDITION_ALWAYS):
+        _, unsigned_byte, step = LANE_BOUNDS[group]
+        return vop(ALU_ADD, 2, 2, 2, 0, 0, emit, 0, unsigned_byte, self.row(group, lane), immediate=step)
+
+    # Every lane within range, lane e exactly at the bound of group g
+    def plain(self, lane, group, emit=CONDITION_ALWAYS):
+        _, unsigned_byte, _ = LANE_BOUNDS[group]
+        return vop(ALU_ADD, 2, 2, 2, 0, 0, emit, 0, unsigned_byte, self.row(group, lane), immediate=0)
+
+    # Lanes 0, 2 and 5 together, or all but lane 3
+    def several(self, emit=CONDITION_ALWAYS):
+        return vop(ALU_ADD, 2, 2, 2, 0, 0, emit, 0, 0, 32 * (self.base + 24), immediate=1)
+
+    def all_but_three(self, emit=CONDITION_ALWAYS):
+        return vop(ALU_ADD, 2, 2, 2, 0, 0, emit, 0, 0, 32 * (self.base + 25), immediate=1)
+
+    # Sum of lane e alone past 0x7FFFFFFF (2^30 twice) or past -0x80000000 (-32768 * 32767 three times).
+    # Read at shift 31, so that t stays in range and only the last VOP saturates.
+    def pump(self, lane, upward, emit=CONDITION_ALWAYS, saturate=True):
+        steps = (2 if upward else 3) - (0 if saturate else 1)
+        return [vop(ALU_MUL, 2, 2, 0 if upward else 1, 1, CONDITION_ALWAYS if step == 0 else CONDITION_NEVER,
+                    emit if step == steps - 1 else CONDITION_NEVER, 31, 0, self.row(1, lane), coef=FLAG_COEF)
+                for step in range(steps)]
+
+
+# Each lane alone by the clamp of one bound
+def flags_lane_clamp(case, lanes):
+    for lane in range(6):
+        group = lane % 4
+        emit = CONDITION_NEVER if lane % 2 else CONDITION_ALWAYS
+        case.program(0, lanes.setup(0xC0 + lane) + [lanes.plain(lane, (group + 1) % 4), lanes.clamp(lane, group, emit),
+                                                     lanes.plain(5 - lane, group), nop(), end()])
+        case.expect_lane_flags("lane %d alone, clamp" % lane, 1 << lane, 1)
+
+
+# Each lane alone by the accumulator sum
+def flags_lane_sum(case, lanes):
+    for lane in range(6):
+        case.program(0, lanes.setup(0xC8 + lane) + [lanes.plain(lane, 1)]
+                     + lanes.pump(lane, lane % 2 == 0, CONDITION_ALWAYS if lane % 3 else CONDITION_NEVER)
+                     + [lanes.plain(lane, 3, CONDITION_NEVER), end()])
+        case.expect_lane_flags("lane %d alone, sum" % lane, 1 << lane, 1)
+
+
+# Several lanes in one VOP, and lanes of separate VOPs gathered
+def flags_several_lanes(case, lanes):
+    case.program(0, lanes.setup(0xD0) + [lanes.plain(2, 0), lanes.several(), lanes.plain(4, 2), end()])
+    case.expect_lane_flags("lanes 0, 2 and 5 in one VOP", 0x25, 1)
+    case.program(0, lanes.setup(0xD1) + [lanes.all_but_three(CONDITION_NEVER), lanes.plain(3, 0), end()])
+    case.expect_lane_flags("all lanes but 3 in one VOP", 0x37, 1)
+    case.program(0, lanes.setup(0xD2) + [lanes.clamp(1, 1), lanes.plain(1, 1)] + lanes.pump(4, True)
+                 + [lanes.clamp(3, 2, CONDITION_NEVER), lanes.plain(0, 3), lanes.clamp(1, 3), end()])
+    case.expect_lane_flags("lanes 1, 3 and 4 in separate VOPs", 0x1A, 4)
+
+
+# Saturation in the first and the last VOP, and an END in the slot right after a saturating VOP
+def flags_program_edges(case, lanes):
+    case.program(0, lanes.setup(0xD8) + [lanes.plain(0, 0), end()])
+    case.program(8, [lanes.clamp(1, 3), lanes.plain(2, 0), lanes.plain(3, 1), lanes.plain(4, 2),
+                     lanes.clamp(4, 0), nop(), end()])
+    case.expect_lane_flags("first and last VOP, lanes 1 and 4", 0x12, 2)
+    case.program(8, [lanes.plain(0, 0), lanes.plain(1, 2), lanes.clamp(2, 2, CONDITION_NEVER), end()])
+    case.expect_lane_flags("END right after lane 2 without beat", 0x04, 1)
+    case.program(8, [lanes.plain(0, 3)] + lanes.pump(5, False) + [end()])
+    case.expect_lane_flags("END right after the sum of lane 5", 0x20, 1)
+    case.program(8, [lanes.clamp(0, 0), end()])
+    case.expect_lane_flags("lane 0 in the only VOP, END right after", 0x01, 1)
+
+
+# Two programs back to back, only the first saturating
+def flags_back_to_back(case, lanes):
+    case.load_commands(0, lanes.setup(0xE0) + [lanes.plain(1, 0), lanes.clamp(2, 2), lanes.plain(3, 3),
+                                                lanes.clamp(5, 1, CONDITION_NEVER), end()])
+    case.load_commands(32, [setg(T, (0, 0, 0), 0xE1), lanes.plain(2, 2)] + lanes.pump(3, True, saturate=False)
+                       + [lanes.plain(5, 1), end()])
+    case.start(0)
+    case.expect_lane_flags("first of two programs, lanes 2 and 5", 0x24, 2)
+    case.start(32, checked=False)
+    case.expect_lane_flags("second program without saturation", 0, 0)
+
+
+# out_ready held low while the status beat waits in out_data, and the next program saturates under the stall
+def flags_status_waits(case, lanes):
+    case.load_commands(0, lanes.setup(0xE8) + [lanes.plain(0, 1), lanes.clamp(0, 0), lanes.plain(5, 2), end()])
+    case.load_commands(32, [setg(T, (0, 0, 0), 0xF0), lanes.plain(0, 0), lanes.plain(1, 1), lanes.clamp(4, 2),
+                            lanes.plain(2, 2)] + lanes.pump(1, True, CONDITION_NEVER)
+                       + [lanes.plain(3, 3), lanes.clamp(4, 3), end()])
+    case.start(0)
+    case.pause_after(3, 60)
+    case.expect_lane_flags("status held in out_data, lane 0", 0x01, 1)
+    case.start(32, checked=False)
+    case.expect_lane_flags("program run behind the held status, lanes 1 and 4 under the stall", 0x12, 3)
+
+
+# Lane 3 after the count has stopped at 0xFFFF, then a program without saturation
+def flags_count_stopped(case, lanes):
+    program = Program(0)
+    program(*lanes.setup(0xF8))
+    program.loop(0, 256, "flood", "flood")
+    program.loop(1, 256, "flood", "flood")
+    program.label("flood")
+    program(lanes.all_but_three(CONDITION_LAST), lanes.clamp(3, 0), end())
+    case.program(0, program.words())
+    case.expect_lane_flags("lane 3 after the count stopped", 0x3F, 0xFFFF)
+    case.program(128, [lanes.plain(3, 0), end()])
+    case.expect_lane_flags("program after the flood", 0, 0)
+
+
+# Reset in mid-program after lanes 1 and 4 saturated, then a program without saturation and one with lane 3
+def flags_reset(case, lanes):
+    program = Program(0)
+    program(*lanes.setup(0xC8))
+    program(lanes.clamp(1, 1), lanes.plain(2, 2), lanes.clamp(4, 3))
+    program.loop(0, 64, "body", "body")
+    program.label("body")
+    program(lanes.plain(0, 0), end())
+    case.load_commands(0, program.words())
+    case.start(0)
+    case.reset_after(5, 2, 10)
+    case.program(128, [lanes.plain(4, 3), lanes.plain(1, 1, CONDITION_NEVER), end()])
+    case.expect_lane_flags("first program after the reset", 0, 0)
+    case.program(128, [lanes.clamp(3, 0), end()])
+    case.expect_lane_flags("lane 3 after the reset", 0x08, 1)
+
+
+FLAG_PROGRAMS = [flags_lane_clamp, flags_lane_sum, flags_several_lanes, flags_program_edges, flags_back_to_back,
+                 flags_status_waits, flags_count_stopped]
+
+
 # Run accum: full-scale accumulators, every shift, clear and emit conditions
 def case_accum():
     case = Case("accum", 202)
@@ -508,6 +678,11 @@ def case_accum():
     case.expect_saturations("65538 saturating VOPs", 0xFFFF)
     case.program(0, [vop(ALU_ADD, 2, 2, 2, 0, 0, CONDITION_ALWAYS, 0, 0, 32 * 16, immediate=1), end()])
     case.expect_saturations("program after the count stopped", 1)
+
+    # Lane flags of the status beat
+    lanes = LaneFlags(case, 24)
+    for scenario in FLAG_PROGRAMS:
+        scenario(case, lanes)
     return case
 
 
@@ -724,7 +899,93 @@ def case_search():
     program.label("row")
     program(sad(CONDITION_ALWAYS, CONDITION_ALWAYS, 32 * (w0 + 20) + 3, 9), mvout(), end())
     case.program(0, program.words())
+
+    held_searches(case)
     return case
+
+
+# Searches held by the stall. Two VOP beats meet out_ready low, so the second fills the FIFO and the stall
+# freezes the motion pipeline in the middle of a run of SAD rows, each row on its own current row.
+HELD_WINDOW = 140
+HELD_COLUMN = 4
+HELD_CURRENT = 32
+
+
+def held_search(tag, clear, emit, tail):
+    program = Program(0)
+    program(setg(T, (0, 0, 0), tag), setg(W, (32, 0, 0), 0), setg(C, (1, 0, 0), 0))
+    program.loop(0, 16, "held", "held")
+    program.loop(1, 1, "held", "held")
+    program.loop(2, 1, "held", "held")
+    program(sinit(HELD_WINDOW, HELD_COLUMN))
+    program(vop(ALU_ADD, 0, 1, 2, 0, 0, CONDITION_ALWAYS, 0, 0, 0, immediate=1),
+            vop(ALU_SUB, 0, 1, 2, 0, 0, CONDITION_ALWAYS, 0, 0, 0, immediate=1))
+    program.label("held")
+    program(sad(clear, emit, 32 * HELD_WINDOW + HELD_COLUMN, HELD_CURRENT))
+    program(*tail)
+    return program.words()
+
+
+def held_searches(case):
+    rng = case.rng
+
+    # Plant the block exactly under unit 0, so that its candidate costs 0 only when every row meets its own
+    # current row
+    block = random_rows(rng, 16, 16)
+    window = texture(rng, 16, 32)
+    for r in range(16):
+        for k in range(16):
+            window[r][HELD_COLUMN + k] = block[r][k]
+    case.load_window(HELD_WINDOW, window)
+    case.load_current(HELD_CURRENT, block)
+
+    # One 16-row candidate pair under the stall
+    case.load_commands(0, held_search(0x70, CONDITION_FIRST, CONDITION_LAST, [mvout(), end()]))
+    case.start(0)
+    case.pause_after(0, 60)
+    motion = [data for _, data in case.runner.model.beats if data >> 124 == 2][-1]
+    if (field(motion, 15, 0), field(motion, 63, 48)) != (0, 2):
+        raise RuntimeError("held search: cost %d and count %d, planned 0 and 2"
+                           % (field(motion, 15, 0), field(motion, 63, 48)))
+    case.notes.append("held search: 16-row pair, planted cost 0")
+
+    # One-row candidates, every SAD emitting, so a candidate waits at the comparator during the stall
+    case.load_commands(0, held_search(0x71, CONDITION_ALWAYS, CONDITION_ALWAYS, [mvout(), end()]))
+    case.start(0)
+    case.pause_after(0, 60)
+    motion = [data for _, data in case.runner.model.beats if data >> 124 == 2][-1]
+    if field(motion, 63, 48) != 32:
+        raise RuntimeError("held search: count %d, planned 32" % field(motion, 63, 48))
+    case.notes.append("held search: one-row candidates, count 32")
+
+    # The stall raised as END issues, with the last SAD row in the slot before it, and loads that overwrite
+    # the rows queued behind the program. The next program reads the comparator.
+    program = Program(0)
+    program(setg(T, (0, 0, 0), 0x72), setg(W, (32, 32, 0), 0), setg(C, (1, 1, 0), 0))
+    program.loop(0, 11, "lead", "lead")
+    program.loop(1, 4, "tail", "tail")
+    program.loop(2, 1, "lead", "lead")
+    program(sinit(HELD_WINDOW, HELD_COLUMN))
+    program.label("lead")
+    program(sad(CONDITION_FIRST, CONDITION_NEVER, 32 * HELD_WINDOW + HELD_COLUMN, HELD_CURRENT))
+    program(vop(ALU_ADD, 0, 1, 2, 0, 0, CONDITION_ALWAYS, 0, 0, 0, immediate=1),
+            vop(ALU_SUB, 0, 1, 2, 0, 0, CONDITION_ALWAYS, 0, 0, 0, immediate=1))
+    program.label("tail")
+    program(sad(CONDITION_NEVER, CONDITION_NEVER, 32 * (HELD_WINDOW + 11) + HELD_COLUMN, HELD_CURRENT + 11))
+    program(sad(CONDITION_NEVER, CONDITION_ALWAYS, 32 * (HELD_WINDOW + 15) + HELD_COLUMN, HELD_CURRENT + 15),
+            end())
+    case.load_commands(0, program.words())
+    case.load_commands(64, [setg(T, (0, 0, 0), 0x73), mvout(), end()])
+    case.start(0)
+    case.pause_after(0, 40)
+    case.load_current(HELD_CURRENT, random_rows(rng, 16, 16))
+    case.load_window(HELD_WINDOW, texture(rng, 16, 32))
+    case.start(64, checked=False)
+    motion = [data for _, data in case.runner.model.beats if data >> 124 == 2][-1]
+    if (field(motion, 15, 0), field(motion, 63, 48)) != (0, 2):
+        raise RuntimeError("held search before loads: cost %d and count %d, planned 0 and 2"
+                           % (field(motion, 15, 0), field(motion, 63, 48)))
+    case.notes.append("held search ending on END, loads and START queued behind it")
 
 
 # Run backpressure: long runs of vector beats
@@ -1142,6 +1403,9 @@ def case_reset():
     case.start(64)
     case.reset_after(3, 2, 200)
     case.program(240, [sinit(0, 0), sad(CONDITION_NEVER, CONDITION_ALWAYS, 32 * w0 + 4, 16), mvout(), end()])
+
+    # Lane flags cleared by a reset
+    flags_reset(case, LaneFlags(case, 64))
     return case
 
 

@@ -318,17 +318,23 @@ def add(row, immediate, unsigned_byte=0, shift=0, emit=CONDITION_ALWAYS):
 
 class Saturation(unittest.TestCase):
     rows = [[32767] * LANES, [-32768] * LANES, [255] * LANES, [0] * LANES, [32257] * LANES, [32258] * LANES,
-            [0, 0, 0, 32767, 0, 0]]
+            [0, 0, 0, 32767, 0, 0], [0, -32768, 0, 0, 0, 0], [32767, 32767, 32767, 0, 32767, 32767]]
 
     def setUp(self):
         self.model = filled_model()
         send(self.model, TYPE_WIN_LOAD, 0, window_beats([halfword_row(values) for values in self.rows]))
         send(self.model, TYPE_COEF_LOAD, 0, coef_beats([(-32768 & 0xFFFF) | (32767 << 16)]))
 
-    def count(self, commands):
+    def status(self, commands):
         beats = run(self.model, commands + [end()])
         self.assertEqual(beats[-1][1] >> 124, 3)
-        return field(beats[-1][1], 63, 48)
+        return beats[-1][1]
+
+    def count(self, commands):
+        return field(self.status(commands), 63, 48)
+
+    def flags(self, commands):
+        return field(self.status(commands), 95, 64)
 
     def test_signed_bounds(self):
         self.assertEqual(self.count([add(0, 0)]), 0)
@@ -381,13 +387,43 @@ class Saturation(unittest.TestCase):
     def test_field_position(self):
         self.model.west(config_header(0x1234), True)
         beats = run(self.model, [add(0, 1), end()])
-        self.assertEqual(beats[-1][1], (3 << 124) | (1 << 48) | (1 << 32) | 0x1234)
+        self.assertEqual(beats[-1][1], (3 << 124) | (0x3F << 64) | (1 << 48) | (1 << 32) | 0x1234)
 
     def test_count_stops_at_ffff(self):
         body = add(0, 1, emit=CONDITION_NEVER)
         self.assertEqual(self.count([setl(0, 256, 3, 3), setl(1, 255, 3, 3), setl(2, 254, 4, 4), body, body]), 0xFFFE)
         self.assertEqual(self.count([setl(0, 256, 3, 3), setl(1, 255, 3, 3), setl(2, 255, 4, 4), body, body]), 0xFFFF)
         self.assertEqual(self.count([setl(0, 256, 2, 2), setl(1, 256, 2, 2), body, body, body]), 0xFFFF)
+
+    def test_lane_flag_by_clamp(self):
+        self.assertEqual(self.flags([add(0, 0)]), 0)
+        self.assertEqual(self.flags([add(6, 1)]), 0x08)
+        self.assertEqual(self.flags([add(8, 0, 1)]), 0x37)
+        self.assertEqual(self.flags([add(0, 1, emit=CONDITION_NEVER)]), 0x3F)
+
+    # Lane 1 alone sums 2^30 twice, read at shift 31 so that t does not clamp
+    def test_lane_flag_by_sum(self):
+        pump = [vop(ALU_MUL, 2, 2, 0, 1, CONDITION_ALWAYS, CONDITION_NEVER, 31, 0, 32 * 7, coef=0),
+                vop(ALU_MUL, 2, 2, 0, 1, CONDITION_NEVER, CONDITION_ALWAYS, 31, 0, 32 * 7, coef=0)]
+        status = self.status(pump)
+        self.assertEqual(field(status, 95, 64), 0x02)
+        self.assertEqual(field(status, 63, 48), 1)
+        self.assertEqual(lanes(run(self.model, pump[1:] + [end()])[0][1]), [0, 1, 0, 0, 0, 0])
+
+    def test_lane_flags_sticky_until_status(self):
+        self.assertEqual(self.flags([add(6, 1), add(0, 0), add(8, 1, emit=CONDITION_NEVER), nop()]), 0x3F)
+        self.assertEqual(self.flags([add(0, 0)]), 0)
+        self.assertEqual(self.flags([add(0, 0), add(6, 1)]), 0x08)
+        self.model.saturated_lanes = 0x15
+        self.model.reset()
+        self.assertEqual(self.flags([add(0, 0)]), 0)
+
+    def test_lane_flags_past_ffff(self):
+        body = add(8, 1, emit=CONDITION_NEVER)
+        status = self.status([setl(0, 256, 2, 2), setl(1, 256, 2, 2), body, body, add(0, 0)])
+        self.assertEqual((field(status, 95, 64), field(status, 63, 48)), (0x37, 0xFFFF))
+        status = self.status([setl(0, 256, 2, 2), setl(1, 256, 2, 2), body, body, add(6, 1)])
+        self.assertEqual((field(status, 95, 64), field(status, 63, 48)), (0x3F, 0xFFFF))
 
 
 # Run with progress lines and a total

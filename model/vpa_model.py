@@ -51,6 +51,7 @@ KIND_START = 0x03
 KIND_SYNC = 0x10
 KIND_RESET = 0x20
 KIND_RESET_AFTER = 0x21
+KIND_PAUSE = 0x22
 KIND_MEASURE_BEGIN = 0x30
 KIND_MEASURE_END = 0x31
 KIND_END = 0xFF
@@ -168,6 +169,7 @@ class Vpa:
         self.job = 0
         self.errors = 0
         self.saturations = 0
+        self.saturated_lanes = 0
         self.loops = [Loop() for _ in range(3)]
         self.generators = [Generator(width) for width in GENERATOR_WIDTHS]
         self.accumulators = [0] * LANES
@@ -365,9 +367,11 @@ class Vpa:
                 if self.loop_ends(address):
                     self.undecided("END at a loop end address %d" % address)
                 tag = self.generators[GENERATOR_TAG].address(0)
-                payload = (self.saturations << 48) | ((sent & 0xFFFF) << 32) | (self.errors << 16) | self.job
+                payload = ((self.saturated_lanes << 64) | (self.saturations << 48) | ((sent & 0xFFFF) << 32)
+                           | (self.errors << 16) | self.job)
                 self.send(slot, BEAT_STATUS, tag, payload)
                 self.saturations = 0
+                self.saturated_lanes = 0
                 self.programs.append({"address": address, "slots": slot + 1, "first_beat": first_beat,
                                       "beats": len(self.beats) - first_beat})
                 return
@@ -413,7 +417,7 @@ class Vpa:
         tag = self.generators[GENERATOR_TAG].address(0)
         row = window_address >> 5
         payload = 0
-        saturated = False
+        lanes_saturated = 0
 
         for lane in range(LANES):
             byte = (window_address + lane * stride) % 32
@@ -434,17 +438,20 @@ class Vpa:
                 b = to_signed(self.coef_word(coef_address), 16)
 
             value = alu(operation, a, b)
+            saturated = False
             if accumulate:
                 total = (0 if clear else self.accumulators[lane]) + value
                 value = saturate(total, -(1 << 31), (1 << 31) - 1)
                 self.accumulators[lane] = value
-                saturated = saturated or value != total
-            saturated = saturated or lane_clamped(value, shift, unsigned_byte)
+                saturated = value != total
+            if saturated or lane_clamped(value, shift, unsigned_byte):
+                lanes_saturated |= 1 << lane
             payload |= lane_result(value, shift, unsigned_byte) << (16 * lane)
 
-        # One count a VOP, however many lanes saturate
-        if saturated:
+        # One count a VOP, however many lanes saturate. The lane flags go on past a count of 0xFFFF.
+        if lanes_saturated:
             self.count_saturation()
+        self.saturated_lanes |= lanes_saturated
         if emit:
             self.send(slot, BEAT_VECTOR, tag, payload)
         return emit
@@ -528,6 +535,13 @@ class Runner:
             program["beats"] = keep
             program["cut"] = True
             model.reset()
+        elif kind == KIND_PAUSE:
+            # A pause after beats is counted like a reset after beats, and leaves the model as it is
+            if self.previous[1] != KIND_START or self.previous[0] != KIND_SYNC or not model.programs:
+                raise ValueError("pause after beats must follow a sync and a START")
+            if field(data, 15, 0) >= model.programs[-1]["beats"]:
+                raise ValueError("pause after %d beats of a program of %d"
+                                 % (field(data, 15, 0), model.programs[-1]["beats"]))
         elif kind == KIND_END:
             self.finished = True
         elif kind not in (KIND_SYNC, KIND_MEASURE_BEGIN, KIND_MEASURE_END):
