@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
 
 # Repair limits, setup and then hold at both corners
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_setup -skip_pin_swap
 repair_hold -hold_margin $HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_LIMIT
 detailed_placement
 check_placement -verbose

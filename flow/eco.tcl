@@ -17,7 +17,7 @@ set limits_broken [expr {[file size $::env(REPORTS)/limits_before.rpt] > 0}]
 if {$setup_before < $ECO_SETUP_MARGIN || $hold_before < $ECO_HOLD_MARGIN || $limits_broken} {
     global_route -start_incremental
     repair_design -slew_margin $RC_MARGIN -cap_margin $RC_MARGIN
-    repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -skip_pin_swap -skip_cell_moves
+    repair_setup -setup_margin $ECO_SETUP_MARGIN -skip_pin_swap -skip_cell_moves
     repair_hold -hold_margin $ECO_HOLD_MARGIN -skip_cell_moves
     detailed_placement
     global_route -end_incremental

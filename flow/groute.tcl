@@ -18,7 +18,7 @@ puts [format "after global route: setup %.3f hold %.3f" [sta::worst_slack -max] 
 # extraction, which reads 12% more wire capacitance at the slow corner than the flow's
 global_route -start_incremental
 repair_design -slew_margin $RC_MARGIN -cap_margin $RC_MARGIN
-repair_timing -setup -setup_margin $GROUTE_SETUP_MARGIN -skip_pin_swap
+repair_setup -setup_margin $GROUTE_SETUP_MARGIN -skip_pin_swap
 repair_hold -hold_margin $HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_LIMIT
 detailed_placement
 global_route -end_incremental

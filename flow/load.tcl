@@ -43,6 +43,25 @@ set_extraction_rules_file $::env(RCX_RULES)
 set_dont_use $DONT_USE
 set_routing_layers -signal $SIGNAL_LAYERS -clock $CLOCK_LAYERS
 
+# Keep the cell of every instance as the stage found it, for the stage's count of resized cells
+set ::input_masters [dict create]
+foreach inst [$block getInsts] {
+    dict set ::input_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair setup with scan_en held low as the mode holds it, and free it again for hold repair. Freed, its
+# paths into the clock gates' test enables came within the repair margin, and setup repair resized
+# 1,816 cells at global route for a check that the functional mode never makes.
+proc repair_setup {args} {
+    foreach port $::FREE_IN_FLOW {
+        set_case_analysis 0 [get_ports $port]
+    }
+    repair_timing -setup {*}$args
+    foreach port $::FREE_IN_FLOW {
+        unset_case_analysis [get_ports $port]
+    }
+}
+
 # Repair hold with the delay cells freed for this step alone, because slew repair would otherwise
 # take them for buffers, and the scan checks trace chains through buffers and inverters only
 proc repair_hold {args} {

@@ -25,6 +25,37 @@ proc report_stage {title} {
         incr count
     }
     puts $summary [format "cells %d cell_area_um2 %.0f" $count $area]
+
+    # Count the cells that the stage resized, and those made smaller
+    set resized 0
+    set smaller 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::input_masters $name]} continue
+        set before [[ord::get_db] findMaster [dict get $::input_masters $name]]
+        set after [$inst getMaster]
+        if {$before == $after} continue
+        incr resized
+        if {[$after getWidth] < [$before getWidth]} {
+            incr smaller
+        }
+    }
+    puts $summary [format "resized %d smaller %d" $resized $smaller]
+
+    # Write the setup slack of the crossbar stage, which ends at the lanes' V2 terms
+    set ends {}
+    foreach term {x y z} {
+        foreach cell [get_cells -quiet lane_slice*.u_lane.v2_$term*] {
+            lappend ends [get_pins -of_objects $cell -filter "name == D"]
+        }
+    }
+    if {![llength $ends]} {
+        error "report_stage: no V2 term register of the lanes found"
+    }
+    foreach corner {slow fast} {
+        set path [lindex [find_timing_paths -path_delay max -to $ends -corner $corner] 0]
+        puts $summary [format "crossbar setup %s %.3f" $corner [expr {[$path slack] * 1e9}]]
+    }
     close $summary
     report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $dir/limits.rpt
     report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $dir/setup.rpt
