@@ -68,17 +68,20 @@ set PORT_BUFFER sg13g2_buf_4
 set SETUP_MARGIN 0.0
 
 # Spare cells
-set SPARE_GROUPS 56
+# The east port gets four more groups, because ECO 2 took most of its spares and those of its neighbours.
+set SPARE_GROUPS 60
 set SPARE_MIN_GROUPS 2
+set SPARE_EXTRA_GROUPS {east 4}
 set SPARE_COVER_GROUPS 12
 set SPARE_COVER_RADIUS 125
 set SPARE_GROUP {
     sg13g2_inv_1 sg13g2_inv_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1
-    sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_a22oi_1 sg13g2_nand3_1 sg13g2_xnor2_1 sg13g2_mux2_1 sg13g2_sdfrbpq_1
+    sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_a22oi_1 sg13g2_nand3_1 sg13g2_xnor2_1 sg13g2_mux2_1 sg13g2_dlygate4sd3_1
+    sg13g2_sdfrbpq_1
 }
 set SPARE_COVER_GROUP {
     sg13g2_inv_1 sg13g2_inv_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1
-    sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_a22oi_1 sg13g2_nand3_1 sg13g2_xnor2_1 sg13g2_mux2_1
+    sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_a22oi_1 sg13g2_nand3_1 sg13g2_xnor2_1 sg13g2_mux2_1 sg13g2_dlygate4sd3_1
 }
 set SPARE_TIE_LOW sg13g2_tielo
 set SPARE_TIE_HIGH sg13g2_tiehi

@@ -112,7 +112,13 @@ def main():
                 points[unit].append(centre)
     cover = int(settings["SPARE_COVER_GROUPS"])
     radius = float(settings["SPARE_COVER_RADIUS"])
-    counts = share_out(total - cover, minimum, weights)
+    extra = settings.get("SPARE_EXTRA_GROUPS", [])
+    extra = {extra[index]: int(extra[index + 1]) for index in range(0, len(extra), 2)}
+    counts = share_out(total - cover - sum(extra.values()), minimum, weights)
+    for region, count in extra.items():
+        if region not in counts:
+            sys.exit(f"SPARE_EXTRA_GROUPS names {region}, which is not a region")
+        counts[region] += count
 
     # Cluster each region's cells into its groups
     groups = []
