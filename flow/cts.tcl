@@ -19,7 +19,7 @@ foreach port $FREE_IN_FLOW {
     unset_case_analysis [get_ports $port]
 }
 estimate_parasitics -placement
-puts [format "after the tree: setup %.3f hold %.3f" [sta::worst_slack -max] [sta::worst_slack -min]]
+puts [format "after the tree: setup %.3f hold %.3f" [functional_setup_slack] [sta::worst_slack -min]]
 
 # Keep the spare flops from repair once the tree holds them, since the tree builder stops on a flop
 # that is kept before it

@@ -6,11 +6,13 @@ source [file join [file dirname [info script]] report.tcl]
 
 # Time the routed design on extracted wires
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-set setup_before [sta::worst_slack -max]
+set setup_before [functional_setup_slack]
 set hold_before [sta::worst_slack -min]
 puts [format "before the ECO: setup %.3f hold %.3f" $setup_before $hold_before]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS)/limits_before.rpt
+hold_test_ports
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $::env(REPORTS)/setup_before.rpt
+free_test_ports
 
 # Repair in place only where a check fails, keeping the routed cells where they stand
 set limits_broken [expr {[file size $::env(REPORTS)/limits_before.rpt] > 0}]

@@ -12,7 +12,7 @@ foreach {layer share} $LAYER_ADJUSTMENT {
 # Route on gcells and stop on overflow
 global_route -congestion_report_file $::env(REPORTS)/congestion.rpt
 estimate_parasitics -global_routing
-puts [format "after global route: setup %.3f hold %.3f" [sta::worst_slack -max] [sta::worst_slack -min]]
+puts [format "after global route: setup %.3f hold %.3f" [functional_setup_slack] [sta::worst_slack -min]]
 
 # Repair on the routed estimates and route the changed nets again, with margins for sign-off's
 # extraction, which reads 12% more wire capacitance at the slow corner than the flow's

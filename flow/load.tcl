@@ -49,17 +49,32 @@ foreach inst [$block getInsts] {
     dict set ::input_masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair setup with scan_en held low as the mode holds it, and free it again for hold repair. Freed, its
-# paths into the clock gates' test enables came within the repair margin, and setup repair resized
-# 1,816 cells at global route for a check that the functional mode never makes.
-proc repair_setup {args} {
+# Hold the freed test ports as the mode holds them, for setup, and free them again for hold. Freed,
+# scan_en's paths into the clock gates' test enables came within the repair margin, and setup repair
+# resized 1,816 cells at global route for a check that the functional mode never makes.
+proc hold_test_ports {} {
     foreach port $::FREE_IN_FLOW {
         set_case_analysis 0 [get_ports $port]
     }
-    repair_timing -setup {*}$args
+}
+
+proc free_test_ports {} {
     foreach port $::FREE_IN_FLOW {
         unset_case_analysis [get_ports $port]
     }
+}
+
+proc repair_setup {args} {
+    hold_test_ports
+    repair_timing -setup {*}$args
+    free_test_ports
+}
+
+proc functional_setup_slack {} {
+    hold_test_ports
+    set slack [sta::worst_slack -max]
+    free_test_ports
+    return $slack
 }
 
 # Repair hold with the delay cells freed for this step alone, because slew repair would otherwise
