@@ -6,8 +6,10 @@ SCAN_DEF ?= $(PLACE)/vpa.def
 SCAN_CHAINS ?= $(PLACE)/scan_chains.rpt
 FOUR_STATE_WORK ?= build/verif/four_state
 FOUR_STATE_RTL ?=
+ENABLE_WORK ?= build/verif/enable
+ENABLE_RTL ?= rtl
 
-.PHONY: scan-check four-state
+.PHONY: scan-check four-state enable-counts
 
 # Netlist of the stitched layout, placed or routed, in a folder named after the layout's stage
 SCAN_NETLIST := $(SCAN_WORK)/$(notdir $(patsubst %/,%,$(dir $(SCAN_DEF))))/vpa.v
@@ -27,3 +29,9 @@ scan-check: $(SCAN_NETLIST)
 four-state:
 	@python3 scripts/four_state.py --work $(FOUR_STATE_WORK) $(if $(FOUR_STATE_RTL),--rtl $(FOUR_STATE_RTL)) \
 	    --simulator '$(POPPY) sim -f {files} --top {top} --threads $(THREADS)'
+
+# SRAM read and write enables of every bench run against the counts of the release 3.0 rules. The macro
+# models' timing checks are off, because the RTL runs without delays.
+enable-counts:
+	@python3 scripts/enable_counts.py --work $(ENABLE_WORK) --rtl $(ENABLE_RTL) \
+	    --simulator '$(POPPY) sim -f {files} --top {top} --seed 1 -nospecify --threads $(THREADS) {plusargs}'
