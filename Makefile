@@ -154,6 +154,7 @@ ci-cases:
 	@mkdir -p $(CI)/cases/model
 	@cp model/*.py $(CI)/cases/model/
 	python3 $(CI)/cases/model/gen_cases.py
+	python3 $(CI)/cases/model/gen_flag_cases.py
 	diff -r tests/cases $(CI)/cases/tests/cases
 	@echo "tests/cases matches the generator"
 
@@ -161,7 +162,7 @@ ci-function:
 	$(call signoff_step,--only lock$(comma)design$(comma)bench$(comma)mutants,$(CI)/function)
 
 # Steps after the flow are not run when it fails, and count as failed
-CI_STEPS := ci-model ci-cases ci-function place flow-faults equiv early check-floorplan utilization \
+CI_STEPS := ci-model ci-cases ci-function enable-counts place flow-faults equiv early check-floorplan utilization \
     broadcast-fanout
 CI_AFTER_FLOW := flow-faults equiv early check-floorplan utilization broadcast-fanout
 

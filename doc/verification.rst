@@ -223,6 +223,285 @@ program starts only once the FIFO is empty. The held-search programs count
 on the stall rising at a planned slot, which the bench does not see; only
 the two mutants that they catch show it.
 
+Saturated lanes under back-pressure
+-----------------------------------
+
+The flags testbench (``tb/vpa_flags_tb.sv``, top ``vpa_flags_tb``) runs the
+lane flag cases while ``out_ready`` follows a seeded random pattern. It
+reads the case files of the main testbench in the same format, takes the
+stimulus kinds 0x00 to 0x22 and 0xFF as given above, and fails on any
+other kind. It drives the ports in the same way: every input changes on a
+falling edge, ``test_mode`` follows ``+mode``, and ``scan_en`` stays low
+except in a scan cut (Survivors of release 2.1, below). Sign-off runs it
+as the extra bench of ``signoff/vpa.toml`` and ``signoff/vpa_changed.toml``.
+Note that the bench check runs
+only the bench of ``design.json``, so the flags testbench runs in the
+coverage and mutant checks alone, and does not count at a release.
+
+After each stretch of ``out_ready`` high, of 1 to 32 cycles, ``out_ready``
+falls for one cycle (9 times in 16), for 2 to 9 cycles (4 in 16) or for
+13 to 76 cycles (3 in 16), drawn by a xorshift generator from ``+seed``.
+The holds of stimulus kinds 0x21 and 0x22 act on top of the pattern, and
+``+ready=high`` turns it off. ``+valid=gaps`` adds random ``in_valid``
+gaps of 1 to 4 cycles.
+
+Every taken beat must equal the next expected beat, bit for bit, and a
+status beat that differs is printed with its lane flags and count. The
+bench also fails when:
+
+* a waiting beat changes before it is taken, or ``out_data`` changes while
+  ``out_valid`` is low (it must read 0 after a reset), outside the reset
+  window of the main testbench;
+* a beat of a program whose ``START`` directly follows a sync reaches
+  ``out_data`` before edge h + 9 + slot, or at another edge while
+  ``out_ready`` has been high since the sync;
+* a beat of a program follows the program's previous beat by another
+  number of cycles than their slots differ, once ``out_ready`` has been
+  high from 8 cycles before that previous beat;
+* ``in_ready`` or ``out_valid`` is high in reset, ``in_ready`` is low
+  after edge t1 + 3, or the beat presented then is not taken at t1 + 4;
+* no beat came late under the random pattern, or fewer status beats with
+  a lane flag came late than ``+min_late_flags`` asks;
+* no transfer is seen for 20,000 cycles, or the run passes 400,000.
+
+The case ``lane_flags`` is written by ``model/gen_flag_cases.py``, which
+imports the model and the flag programs of ``model/gen_cases.py``. It
+holds 96 programs of 3 to 16 steps. A step is one of the flag ``VOP``
+commands: a lane at a bound or past it, lanes 0, 2 and 5 together, all
+lanes but 3, an accumulator sum past either bound or one step short of it,
+a one-command loop of 2 to 9 clamping ``VOP`` commands, or a ``NOP``.
+About three ``VOP`` commands in four send a beat, so that the FIFO fills
+and the stall rises in mid-program. About one program in six saturates no
+lane,
+three in ten end with a saturating ``VOP`` without a beat in the slot
+before ``END``, and half start right behind the previous program, whose
+status beat can then still wait in ``out_data``. The generator checks the
+planned flags and count of every program against the model's status
+beat. You regenerate the cases with ``python3 model/gen_flag_cases.py``.
+
+The runs below are those of run ``build/try-flags/run1``, on the RTL of
+commit ``370c616``. A beat is late when it reaches ``out_data`` after
+edge h + 9 + slot, and only programs started after a sync are timed.
+
+===============  ============================================  =====  ==========  ================
+Case             Options                                       Beats  Late        Late flagged
+                                                                                  status beats
+===============  ============================================  =====  ==========  ================
+``accum``        ``+seed=21 +min_late_flags=4``                825    188 of 814  14 of 33
+``reset``        ``+seed=22``                                  57     12 of 52    1 of 3
+``reset``        ``+mode=test +seed=23``                       57     10 of 52    0 of 3
+``lane_flags``   ``+seed=24 +min_late_flags=8``                1071   251 of 562  23 of 79
+``lane_flags``   ``+valid=gaps +seed=25 +min_late_flags=8``    1071   321 of 562  23 of 79
+``scan_cut``     ``+mode=test +seed=26``                       64     12 of 64    none
+``motion_idle``  ``+seed=27``                                  162    15 of 75    none
+===============  ============================================  =====  ==========  ================
+
+All seven runs pass. The faults below were each put into a copy of the RTL
+under ``build/try-flags/faults``, and the seven runs were built and run on
+it with the compiler options of sign-off's bench check.
+
+=====  ========================================  ==================================
+Fault  Change in the copy of the RTL             Runs that fail
+=====  ========================================  ==================================
+A      lane 3 of ``saturation_lanes`` stuck at   ``accum``, both ``reset`` runs,
+       0                                         both ``lane_flags`` runs
+B      stall qualifier dropped from the lanes'   ``accum``, both ``lane_flags``
+       ``saturated`` output                      runs
+C      stall raised at two FIFO entries, the     ``lane_flags`` with ``+seed=24``
+       first ``[[fault]]`` of
+       ``signoff/vpa.toml``
+=====  ========================================  ==================================
+
+Their first messages were these (fault A in ``lane_flags`` with ``+seed=24``,
+fault B likewise, and fault C)::
+
+    [368] FAIL: beat 20 (slot 17) mismatch: received 30130000000000020002000200000f01,
+    expected 301300000000000a0002000200000f01, saturated lanes 5 to 0 received 000010,
+    expected 001010, saturation count received 0002, expected 0002
+    [228] FAIL: beat 13 (slot 25) mismatch: received 30110000000000270029000700000f01,
+    expected 30110000000000270006000700000f01, saturated lanes 5 to 0 received 100111,
+    expected 100111, saturation count received 0029, expected 0006
+    [1348] FAIL: beat 210 (slot 31) arrived 1 cycles after beat 209 (slot 29)
+
+The stuck lane was also run in the simulator (``lane_flags``, seed 24),
+which stopped with the same message. The bench's own guards were each
+seen to fail once: ``+ready=high`` with ``+min_late_flags=8`` (``0 late
+status beats with lane flags, fewer than 8``), an expected file without
+its end line, and a scan cut without ``+mode=test``.
+
+Misses and weaknesses:
+
+* The bench cannot see the stall. That the pattern holds saturating
+  ``VOP`` commands in the stall rests on the stall qualifier fault, which
+  both ``lane_flags`` runs catch and which the same case with
+  ``+ready=high`` does not.
+* The ``reset`` runs hold three status beats with flags, of which one or
+  none came late. The seed of each run is fixed, so a run repeats the same
+  pattern.
+* ``make ci-cases`` regenerates ``tests/cases`` with ``model/gen_cases.py``
+  alone and compares the whole folder, so it now fails with six lines of
+  ``Only in tests/cases``. It passes once the copy also runs
+  ``model/gen_flag_cases.py`` (seen in ``build/try-flags/cases``). The
+  Makefile has not been changed.
+* ``model/vpa_model.py`` cannot check ``scan_cut.stim`` on its own,
+  because it does not know kinds 0x40 and 0x41. The generator checks all
+  three cases against the model as it writes them.
+* None of the runs was simulated on a netlist, since this tree holds none,
+  so the behaviour of a scan cut in a stitched netlist rests on the
+  reasoning below.
+* Each scan cut in ``scan_cut`` is followed by a sync, so the first access
+  after the reset of a cut is not checked.
+
+Survivors of release 2.1
+------------------------
+
+Two mutants of the top module survived the draw of release 2.1 (section
+Saturated lanes, above). Both are drawn again by the configuration of the
+changed modules (below).
+
+Coefficient write enable
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant holds ``memory_enable`` at 1 in ``coef_write & memory_enable``,
+so that a coefficient write reaches the memory with ``scan_en`` high, and
+in the edge between ``port_enable`` falling and the block reset. The
+interface specification (section Reset) says that no memory is enabled
+with ``scan_en`` high, so a load beat whose writes fall while ``scan_en``
+is high must leave the memory as it was.
+
+The ``scan_cut`` case tests this for each load kind in turn, with the
+block idle. Stimulus kinds 0x40 and 0x41 (``in_last`` low or high) send
+one load beat, the first of its packet, and cut it:
+
+1. The beat is transferred at edge h. ``scan_en`` rises before edge h + 1,
+   ahead of the beat's first write, and stays high for 10 edges.
+2. ``rst_n`` falls after the eighth of them, so that the block is reset
+   while ``scan_en`` is still high.
+3. ``scan_en`` falls, and ``rst_n`` rises four cycles later.
+
+The model takes the cut as a reset with the beat unwritten. The bench
+judges no port from the rise of ``scan_en`` until the reset that follows
+it is released. The cut needs ``+mode=test``, in which ``rst_n`` reaches
+the flops directly. In a stitched netlist the chains shift during the cut,
+and the reset then clears every flop that has a reset before ``scan_en``
+falls, so no shifted state can reach a memory. A reader program shows the
+four coefficient words as lo and hi halves, the window row as halfwords
+and the current row as a cost. A
+second program at the command address of the cut shows that its commands
+stayed. The case ends with the same coefficient load without a cut, so
+that the reads show a change when the beat is written.
+
+The run ``test=scan_cut +mode=test +seed=26`` passes on the RTL and fails
+on the mutant at the first read after the coefficient cut::
+
+    [218] FAIL: beat 11 (slot 21) mismatch: received 105c0000e34150f1e34150f1e34150f1,
+    expected 105c0000e57f07e3e57f07e3e57f07e3
+
+Sign-off's draw of the changed modules catches the mutant by this run (mutant
+16 of run ``build/try-flags/changed``). The edge between ``port_enable`` and
+the block reset stays untested, because the interface specification leaves
+the words of a beat that a reset cuts undefined.
+
+``motion_busy``
+~~~~~~~~~~~~~~~
+
+``motion_busy`` stuck at 0 stays a listed miss: no sequence at the ports can
+show it. ``motion_busy`` reaches the ports only through ``idle``, which lets
+the west decoder take a header. The mutant therefore differs only at an
+edge where ``motion_busy`` is high and ``start``, ``running``,
+``issue_busy``, ``pipe_busy`` and ``fifo_busy`` are all low. There is no such
+edge. A program runs until its ``END``, which issues at least one slot after
+its last ``SAD`` or ``SINIT`` and passes four vector stages behind its issue
+register, where the motion operation passes three. ``pipe_busy`` therefore
+stays high at least two edges longer than ``motion_busy``. The stall copies of
+the sequencer, the motion units, the comparator and the east port are all
+loaded from ``fifo_busy`` at the same edge, so the stall freezes both
+pipelines together.
+
+A property check confirms this. It was run by hand on the RTL of commit
+``370c616``, with SymbiYosys and the PDR engine, in
+``build/try-flags/proof``, which is not part of the repository. The SRAM
+outputs are left free at every edge, and ``rst_n``, ``test_mode``,
+``scan_en`` and the ports are free too. Once the block has been in reset,
+``motion_busy`` is never high at an edge with ``scan_en`` low while the
+other five terms are low. The proof took 5 s. The same property without
+``pipe_busy`` fails, so the check is not vacuous.
+
+These sequences were tried, and all pass with the mutant as without it:
+
+====================================  ========================================================
+Sequence                              Result with the mutant
+====================================  ========================================================
+``motion_idle``                       passes. It holds 24 programs whose last operation before
+                                      ``END`` is a ``SAD`` or a ``SINIT``, with 0, 3, 5 or 8
+                                      ``VOP`` beats ahead of it, half of them started behind
+                                      the previous program, under random back-pressure. The
+                                      window and current rows that the search read are
+                                      rewritten right behind it, and a ``START`` of an
+                                      ``MVOUT`` program is queued behind those loads.
+held searches of the ``search`` case  pass. Loads and a ``START`` are queued behind a stalled
+                                      ``END``.
+every run, with a probe               all 12 runs of the main testbench and the 7 of the flags
+                                      testbench, in a copy of the RTL of commit ``7eb797f``
+                                      with a probe, show no edge at which ``motion_busy``
+                                      alone held ``idle`` low.
+====================================  ========================================================
+
+Mutants of the changed modules
+------------------------------
+
+Base revision 3.0 changes ``rtl/vpa.sv`` and ``rtl/vpa_sequencer.sv`` since
+commit ``ee85eb3`` (release 2.1's RTL). ``signoff/vpa_changed.toml`` draws
+its mutants from these two modules alone. It includes the locked limits and
+``signoff/vpa_block.toml``, reads ``design.json``, runs the same extra bench
+as ``signoff/vpa.toml`` and keeps every other module, each with the reason
+that it is unchanged. ``vpa_crossbar`` and ``vpa_multiplier`` are kept with
+``vpa_lane``, which holds them, because sign-off refuses a keep entry for a
+module below a kept one (``the design has 0 instances of this module``).
+You run it with::
+
+    signoff run signoff/vpa_changed.toml -j 4 --only lock,design,bench,mutants --out build/try-flags/changed
+
+Run ``build/try-flags/changed``, on the RTL of commit ``370c616``, caught 27
+of 30 mutants drawn over both modules and 18 of 20 in control logic,
+against bars of 26 and 14. The main testbench alone catches 26 and 18. The
+flags testbench adds mutant 16, the coefficient write enable. The survivors
+are these:
+
+======  ==================================  ======================================================
+Mutant  Change                              Handling
+======  ==================================  ======================================================
+4       lane 1's issue register enable      listed: it restores release 2.1's loads of the issue
+        stuck at 1 (``next_vop.valid |      register on every cycle. A lane's V1 stage loads only
+        issue_vop.valid``)                  for a valid operation or the one to retire, and every
+                                            later stage only behind it, so an issue register that
+                                            holds an invalid operation never reaches a result that
+                                            a beat packs. Power alone differs.
+10      ``single_setting`` of loop level 0  listed: a loop level jumps only once ``SETL`` has
+        without its reset                   written it since the reset, and that ``SETL`` writes
+                                            ``single_setting`` in the same edge. A property check
+                                            of this (``build/try-flags/proof``, ``scan_en`` held
+                                            low) passes, and the same check with no jump at all
+                                            fails.
+28      bit 7 of bank 1's address inverted  listed: reads and writes both pass the inverted bit,
+        at the macro, for reads and writes  so bank 1 holds its rows in another order and every
+        alike                               row reads back as written. Only a row never written
+                                            since power-up would differ, and the interface
+                                            specification leaves those undefined.
+95      ``coef_pending`` also set for a     listed: the coefficient capture register then reloads
+        ``VOP`` with an immediate B         the macro output, which holds the word of the last
+                                            coefficient read, and every ``VOP`` that uses a
+                                            coefficient reads and captures its own word before its
+                                            lanes use it. Power alone differs.
+104     ``motion_busy`` stuck at 0          listed, with its proof (Survivors of release 2.1)
+======  ==================================  ======================================================
+
+Mutants 4, 28 and 95 were reasoned from the RTL alone, with no proof or
+test. Mutant 95 is also drawn by ``signoff/vpa.toml`` (as mutant 106),
+whose run ``build/try-flags/run1`` caught 30 of 30 and 18 of 20, with this
+mutant and the motion unit's ``m1_valid`` without its reset as the two
+survivors in control logic.
+
 Release 2.0 layout checks
 -------------------------
 
@@ -292,3 +571,146 @@ the metal stack whose polygons differ while its merged mask does not still
 fails. Where an identical polygon is repeated more or less often than
 before, the difference is counted as added or removed shapes without a
 place.
+
+Macro enables
+-------------
+
+Base revision 3.0 enables an SRAM macro only for the reads that an
+operation needs, and ``make enable-counts`` checks this in each run of the
+testbench. The bench ``tb/vpa_enable_tb.sv`` places ``tb/vpa_tb.sv`` in a
+top of its own and counts the edges at which the ``read`` or ``write``
+input of each of the eight macro wrappers is high. At every edge it also
+checks that ``A_MEN`` with ``A_REN`` and ``A_MEN`` with ``A_WEN`` at the
+macro pins agree with those inputs. It records the edges
+of the west transfers, the first edge of each reset and the edges at which
+the sequencer's ``stall`` input is high. ``scripts/enable_counts.py`` runs
+the twelve lines of the bench's plusargs in the simulator, works out the
+counts that the rules give, and prints a table for each run and a
+summary by macro. To run it on another copy of the RTL, you set
+``ENABLE_RTL`` to its folder and ``ENABLE_WORK`` to a folder of its own.
+
+=================  =========================================  ==================
+Variable           Meaning                                    Default
+=================  =========================================  ==================
+``ENABLE_RTL``     folder of the design's files               ``rtl``
+``ENABLE_WORK``    folder of the file list, logs and records  ``build/verif/enable``
+=================  =========================================  ==================
+
+A run fails when a count differs, when the pins disagree with the wrapper
+inputs, or when an enable is unknown after the power-on reset has acted. It
+is a miss, which fails too, when the simulator or the testbench fails, when
+a count or a line of the record cannot be read, or when a cut cannot be
+placed (below).
+
+Rules
+~~~~~
+
+The bench applies the rules of the block specification, section Macro
+enables. A ``SETL`` of level 3 is a one-slot ``NOP``, as the interface
+specification gives it, and has no dropped fetch. The first fetch of a
+program always reads.
+
+Expected counts
+~~~~~~~~~~~~~~~
+
+The script replays each case through the reference model. For each
+program it lists the executed commands in order, with the window address
+of each ``SAD`` and the address of each dropped fetch, and applies the
+rules. A program that runs to its ``END`` adds all its reads.
+
+In the two ``reset`` runs a reset cuts seven programs and two loads, and the
+counts are compared exactly there too. No memory is enabled from edge
+t0 + 2 on, or from t0 with ``test_mode`` high (interface specification,
+section Reset). Each cut program starts after a sync, so its first command
+is fetched two edges after its ``START`` transfer. From that edge on, the
+script numbers the edges at which the recorded stall is low, from 0. A
+command in slot s is fetched at number s and issues at s + 2, and a
+dropped fetch behind it is made at s + 1. The interface specification gives the issue
+edges only, so these fetch edges are taken from the sequencer's design. A
+reset in mid-packet stops writes. The decoder takes a beat at the edge
+after its transfer at the earliest and not before the last word of the beat
+ahead, and it holds a header until the block is idle. The words of a beat
+go in at the edges that follow, one for a window or current beat, two for
+a command beat and four for a coefficient beat. This timing is taken from
+the west port's design, and the interface specification gives only the
+rates. It matters at two resets, which stop 3 command words (5 with
+``test_mode`` high, and then the last two window beats too).
+
+Results
+~~~~~~~
+
+Each run below took 12 to 14 s for the twelve lines, with the simulator
+on four threads. The RTL of commit ``7eb797f`` passes all twelve. Release 2.1's RTL (commit
+``ee85eb3``, copied to ``build/verif/enable-2.1/rtl`` and run with
+``ENABLE_RTL`` set to it) fails all twelve, with the writes equal to the
+rules in each run.
+
+==========================================  =======  =======  ======================
+Run                                         Reads,   Reads,   Macros that differ on
+                                            rules    2.1      release 2.1
+==========================================  =======  =======  ======================
+``+test=ops``                               2242     2508     ``u_coef``
+``+test=accum``                             526751   789183   ``u_coef``, ``u_cmd``
+``+test=random``                            4143     4507     all but ``u_cur0-1``
+``+test=search``                            67898    94957    ``u_bank0``,
+                                                              ``u_bank1``,
+                                                              ``u_bank3``,
+                                                              ``u_coef``, ``u_cmd``
+``+test=backpressure`` (each of three)      16700    19432    ``u_bank3``,
+                                                              ``u_coef``, ``u_cmd``
+``+test=order``                             3852     4101     ``u_bank3``,
+                                                              ``u_coef``, ``u_cmd``
+``+test=malformed``                         1397     1562     ``u_bank3``,
+                                                              ``u_coef``, ``u_cmd``
+``+test=reset``                             28351    39616    ``u_bank0``,
+                                                              ``u_bank1``,
+                                                              ``u_bank3``,
+                                                              ``u_coef``, ``u_cmd``
+``+test=reset +mode=test``                  28329    39586    as ``+test=reset``
+``+test=workload``                          50344    70176    ``u_bank0``,
+                                                              ``u_bank1``,
+                                                              ``u_bank3``, ``u_cmd``
+==========================================  =======  =======  ======================
+
+Six faults were put by hand into copies of that RTL under
+``build/verif/enable-probe``. They are not among the committed checks.
+
+=======================================  =====================================
+Fault                                    Result
+=======================================  =====================================
+bank reads not held by the stall         the testbench fails 5 runs, and the
+                                         counts differ in both ``reset`` runs
+bank skipped by a ``SAD`` moved on by    the testbench fails 10 runs
+two
+memory enable not dropped ahead of the   counts differ in ``+test=reset``,
+block reset                              and enables are unknown at edge 3 in
+                                         the 11 runs without ``test_mode``
+command write enable not gated by the    counts differ in ``+test=reset``
+memory enable
+``A_MEN`` of ``u_coef`` without the      the pins differ from the wrapper at
+write                                    each coefficient write in 11 runs,
+                                         which the testbench fails too
+fetch after a flush skipped in a         passes all twelve runs
+one-command loop
+=======================================  =====================================
+
+Misses and weaknesses
+~~~~~~~~~~~~~~~~~~~~~
+
+- No case puts a ``SETL``, ``SETG`` or ``END`` in a one-command loop, so
+  the rule that the fetch after such a command reads again, and the
+  dropped fetch that repeats its command's address, never occur. The last
+  fault above survives for that reason, and it needs a case in the
+  generator. The rule for a write to the command memory cannot be seen at
+  all, because a load is taken only while no program runs and the first
+  fetch of a program always reads.
+- The counts are totals of each run. A read at the wrong edge, or an extra
+  read offset by a missing one on the same macro, is not seen.
+- The place of a cut rests on the RTL's own stall and on the fetch and
+  decoder timing above. A fault that moves the stall and the reads
+  together is left to the testbench.
+- In the runs without ``test_mode`` the enables are unknown at the first
+  two edges after power-up, before the synchronizer has sampled
+  ``rst_n``. They are recorded and not counted.
+- A run whose testbench fails is not compared, and it is reported as a
+  miss.
