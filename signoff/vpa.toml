@@ -8,19 +8,38 @@ synth = "build/flow/synth/vpa.v"
 def = "build/flow/final/vpa.def"
 gds = "build/flow/final/vpa.gds"
 
-# Release 2.0 views, committed by make views from the hand-off of the routed layout; the views of
-# releases 1.0 and 1.1 stay in views/ and views/1.1/ and are rebuilt from their tags
+# Lane flag cases under random back-pressure, and the scan cut and search idle cases
+[[extra_bench]]
+top = "vpa_flags_tb"
+files = ["tb/vpa_flags_tb.sv"]
+plusargs = [
+    "+test=accum +seed=21 +min_late_flags=4",
+    "+test=reset +seed=22",
+    "+test=reset +mode=test +seed=23",
+    "+test=lane_flags +seed=24 +min_late_flags=8",
+    "+test=lane_flags +valid=gaps +seed=25 +min_late_flags=8",
+    "+test=scan_cut +mode=test +seed=26",
+    "+test=motion_idle +seed=27",
+]
+
+# Release 3.0 views, committed by make views from the hand-off of the routed layout; the views of
+# releases 1.0 to 2.1 stay in views/ and views/RELEASE and are rebuilt from their tags
 [[rebuilt]]
-committed = "views/2.0/vpa.lef"
+committed = "views/3.0/vpa.lef"
 built = "build/handoff/vpa.lef"
 
 [[rebuilt]]
-committed = "views/2.0/*.lib"
+committed = "views/3.0/*.lib"
 built = "build/handoff/*.lib"
 
 [[rebuilt]]
-committed = "views/2.0/port_latency.rpt"
+committed = "views/3.0/port_latency.rpt"
 built = "build/handoff/port_latency.rpt"
+
+# Workload power of base revision 3.0: 10% under release 2.1's 68.30 mW
+[[goal]]
+figure = "power_mw"
+max = 61.4
 
 # Stall raised late by the east FIFO
 [[fault]]
