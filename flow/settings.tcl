@@ -68,8 +68,9 @@ set PORT_BUFFER sg13g2_buf_4
 set SETUP_MARGIN 0.0
 
 # Spare cells
-# The east port gets four more groups, because ECO 2 took most of its spares and those of its neighbours.
-set SPARE_GROUPS 60
+# Four of the groups go to the east port before the rest are shared out, because ECO 2 took most of its
+# spares and those of its neighbours.
+set SPARE_GROUPS 56
 set SPARE_MIN_GROUPS 2
 set SPARE_EXTRA_GROUPS {east 4}
 set SPARE_COVER_GROUPS 12
