@@ -19,6 +19,12 @@ puts [format "after global route: setup %.3f hold %.3f" [functional_setup_slack]
 global_route -start_incremental
 repair_design -slew_margin $RC_MARGIN -cap_margin $RC_MARGIN
 repair_setup -setup_margin $GROUTE_SETUP_MARGIN -skip_pin_swap
+
+# Give the slack above the recovery margin back for area and power, by downsizing and removing buffers,
+# with scan_en held as the mode holds it
+hold_test_ports
+repair_timing -recover_power 100 -setup_margin $RECOVER_SETUP_MARGIN
+free_test_ports
 repair_hold -hold_margin $HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_LIMIT
 detailed_placement
 global_route -end_incremental

@@ -69,10 +69,11 @@ set SETUP_MARGIN 0.0
 
 # Spare cells
 # Four of the groups go to the east port before the rest are shared out, because ECO 2 took most of its
-# spares and those of its neighbours.
+# spares and those of its neighbours, and one to the west port, whose input buffers run the whole west
+# edge.
 set SPARE_GROUPS 56
 set SPARE_MIN_GROUPS 2
-set SPARE_EXTRA_GROUPS {east 4}
+set SPARE_EXTRA_GROUPS {east 4 west 1}
 set SPARE_COVER_GROUPS 12
 set SPARE_COVER_RADIUS 125
 set SPARE_GROUP {
@@ -118,10 +119,14 @@ set ANTENNA_DIODE sg13g2_antennanp
 set ANTENNA_MARGIN 10
 set FILL_CELLS {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set GROUTE_SETUP_MARGIN 0.15
+# Detailed routing took up to 0.48 ns from the crossbar stage's slack on global routes in trials, so
+# recovery keeps 0.75 ns there
+set RECOVER_SETUP_MARGIN 0.75
 set RC_MARGIN 15
 
 # Timing ECO
-set ECO_SETUP_MARGIN 0.2
+# Sign-off read the routed setup up to 0.05 ns below the flow's extraction, and must keep 0.2 ns
+set ECO_SETUP_MARGIN 0.35
 set ECO_HOLD_MARGIN 0.05
 
 # SRAM input hold ECO
