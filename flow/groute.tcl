@@ -21,10 +21,27 @@ repair_design -slew_margin $RC_MARGIN -cap_margin $RC_MARGIN
 repair_setup -setup_margin $GROUTE_SETUP_MARGIN -skip_pin_swap
 
 # Give the slack above the recovery margin back for area and power, by downsizing and removing buffers,
-# with scan_en held as the mode holds it
+# with scan_en held as the mode holds it. The cells between the ports and their registers are kept as
+# they are, so that the hand-off's port timing is not spent for area.
+set port_inputs {}
+foreach port [get_ports -filter "direction == input"] {
+    if {[get_name $port] != $CLOCK_PORT} {
+        lappend port_inputs $port
+    }
+}
+set port_cells {}
+foreach cell [concat [get_fanin -to [all_outputs] -flat -only_cells] \
+                  [get_fanout -from $port_inputs -flat -only_cells]] {
+    if {[get_name $cell] != ""} {
+        lappend port_cells $cell
+    }
+}
+puts "recovery: [llength $port_cells] cells between ports and registers kept"
+set_dont_touch $port_cells
 hold_test_ports
 repair_timing -recover_power 100 -setup_margin $RECOVER_SETUP_MARGIN
 free_test_ports
+unset_dont_touch $port_cells
 repair_hold -hold_margin $HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_LIMIT
 detailed_placement
 global_route -end_incremental

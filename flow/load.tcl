@@ -81,7 +81,9 @@ proc functional_setup_slack {} {
 # take them for buffers, and the scan checks trace chains through buffers and inverters only
 proc repair_hold {args} {
     unset_dont_use $::HOLD_CELLS
+    keep_port_nets 1
     repair_timing -hold {*}$args
+    keep_port_nets 0
     set_dont_use $::HOLD_CELLS
     pad_macro_inputs [lindex $args [expr {[lsearch -exact $args -hold_margin] + 1}]]
 }

@@ -62,7 +62,9 @@ foreach item $short {
 # at -0.015 ns in sign-off, +0.06 ns in the flow)
 set before [sta::worst_slack -min]
 unset_dont_use $HOLD_CELLS
+keep_port_nets 1
 repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
+keep_port_nets 0
 set_dont_use $HOLD_CELLS
 puts $report [format "worst hold before the repair of the other endpoints: %.3f ns" $before]
 detailed_placement

@@ -12,6 +12,24 @@ proc set_cut_resistance {} {
         [[ord::get_db_tech] findLayer $layer] setResistance $ohms
     }
 }
+# Keep the nets between the data ports and their port buffers free of hold cells, so that every port
+# stays driven or loaded by its buffer. Hold chains behind the east port buffers made the timing view's
+# clock-to-output up to 17 ps off the layout's.
+proc keep_port_nets {keep} {
+    set nets {}
+    foreach port [get_ports *] {
+        if {[get_name $port] == $::CLOCK_PORT} continue
+        foreach net [get_nets -quiet -of_objects $port] {
+            lappend nets $net
+        }
+    }
+    if {$keep} {
+        set_dont_touch $nets
+    } else {
+        unset_dont_touch $nets
+    }
+}
+
 set SITE CoreSite
 set SIGNAL_LAYERS Metal2-Metal5
 set CLOCK_LAYERS Metal2-Metal5
@@ -119,9 +137,10 @@ set ANTENNA_DIODE sg13g2_antennanp
 set ANTENNA_MARGIN 10
 set FILL_CELLS {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set GROUTE_SETUP_MARGIN 0.15
-# Detailed routing took up to 0.48 ns from the crossbar stage's slack on global routes in trials, so
-# recovery keeps 0.75 ns there
-set RECOVER_SETUP_MARGIN 0.75
+# Recovery works on global-route estimates, from which detailed routing took up to 0.5 ns on the
+# crossbar stage in trials; the timing ECO on the routed wires repairs the paths that fall under its
+# margin
+set RECOVER_SETUP_MARGIN 0.5
 set RC_MARGIN 15
 
 # Timing ECO
