@@ -108,3 +108,10 @@ needs = ["build/flow/final/vpa.odb"]
 build = "make -o build/flow/final/vpa.odb build/reports/sram_hold_func_slow.tsv build/reports/sram_hold_func_fast.tsv build/reports/sram_hold_shift_slow.tsv build/reports/sram_hold_shift_fast.tsv && python3 tests/faults/damage_sram_hold.py build/reports/sram_hold_func_fast.tsv 0.05"
 command = "make -o build/flow/final/vpa.odb sram-hold"
 says = "SRAM HOLD FAIL"
+
+# SAD reading all four window banks, seen by the macro enable counts
+[[fault]]
+name = "sad_all_banks"
+patch = "tests/faults/sad_all_banks.patch"
+command = "make enable-counts"
+says = "ENABLE COUNTS FAIL"
