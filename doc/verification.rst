@@ -450,57 +450,53 @@ every run, with a probe               all 12 runs of the main testbench and the 
 Mutants of the changed modules
 ------------------------------
 
-Base revision 3.0 changes ``rtl/vpa.sv`` and ``rtl/vpa_sequencer.sv`` since
-commit ``ee85eb3`` (release 2.1's RTL). ``signoff/vpa_changed.toml`` draws
-its mutants from these two modules alone. It includes the locked limits and
-``signoff/vpa_block.toml``, reads ``design.json``, runs the same extra bench
-as ``signoff/vpa.toml`` and keeps every other module, each with the reason
-that it is unchanged. ``vpa_crossbar`` and ``vpa_multiplier`` are kept with
-``vpa_lane``, which holds them, because sign-off refuses a keep entry for a
-module below a kept one (``the design has 0 instances of this module``).
-You run it with::
+Base revision 3.0 changes ``rtl/vpa.sv``, ``rtl/vpa_sequencer.sv`` and
+``rtl/vpa_lane.sv`` since commit ``ee85eb3`` (release 2.1's RTL).
+``signoff/vpa_changed.toml`` draws its mutants from these three modules
+alone. It includes the locked limits and ``signoff/vpa_block.toml``, reads
+``design.json``, runs the same extra bench as ``signoff/vpa.toml`` and
+keeps every other module, each with the reason that it is unchanged. You
+run it with::
 
-    signoff run signoff/vpa_changed.toml -j 4 --only lock,design,bench,mutants --out build/try-flags/changed
+    signoff run signoff/vpa_changed.toml -j 4 --only lock,design,bench,mutants --out build/try/changed2
 
-Run ``build/try-flags/changed``, on the RTL of commit ``370c616``, caught 27
-of 30 mutants drawn over both modules and 18 of 20 in control logic,
-against bars of 26 and 14. The main testbench alone catches 26 and 18. The
-flags testbench adds mutant 16, the coefficient write enable. The survivors
-are these:
+Run ``build/try/changed2``, on the RTL of commit ``115094a`` (unchanged
+since), caught 26 of 30 mutants drawn over the three modules and 19 of 20
+in control logic, against bars of 26 and 14. The survivors are these:
 
 ======  ==================================  ======================================================
 Mutant  Change                              Handling
 ======  ==================================  ======================================================
-4       lane 1's issue register enable      listed: it restores release 2.1's loads of the issue
+6       lane 1's issue register enable      listed: it restores release 2.1's loads of the issue
         stuck at 1 (``next_vop.valid |      register on every cycle. A lane's V1 stage loads only
         issue_vop.valid``)                  for a valid operation or the one to retire, and every
                                             later stage only behind it, so an issue register that
                                             holds an invalid operation never reaches a result that
                                             a beat packs. Power alone differs.
-10      ``single_setting`` of loop level 0  listed: a loop level jumps only once ``SETL`` has
+9       lane 2's ``v2_carry`` without its   listed: ``v2_carry`` is used only in the sum of a valid
+        reset                               operation, which has loaded it first. Reasoned from the
+                                            RTL alone.
+16      ``single_setting`` of loop level 0  listed: a loop level jumps only once ``SETL`` has
         without its reset                   written it since the reset, and that ``SETL`` writes
                                             ``single_setting`` in the same edge. A property check
-                                            of this (``build/try-flags/proof``, ``scan_en`` held
-                                            low) passes, and the same check with no jump at all
-                                            fails.
-28      bit 7 of bank 1's address inverted  listed: reads and writes both pass the inverted bit,
-        at the macro, for reads and writes  so bank 1 holds its rows in another order and every
-        alike                               row reads back as written. Only a row never written
-                                            since power-up would differ, and the interface
-                                            specification leaves those undefined.
-95      ``coef_pending`` also set for a     listed: the coefficient capture register then reloads
+                                            of this (``scan_en`` held low) passed in a work folder
+                                            that is not kept, and the same check with no jump at
+                                            all failed.
+98      ``coef_pending`` also set for a     listed: the coefficient capture register then reloads
         ``VOP`` with an immediate B         the macro output, which holds the word of the last
                                             coefficient read, and every ``VOP`` that uses a
                                             coefficient reads and captures its own word before its
                                             lanes use it. Power alone differs.
-104     ``motion_busy`` stuck at 0          listed, with its proof (Survivors of release 2.1)
 ======  ==================================  ======================================================
 
-Mutants 4, 28 and 95 were reasoned from the RTL alone, with no proof or
-test. Mutant 95 is also drawn by ``signoff/vpa.toml`` (as mutant 106),
-whose run ``build/try-flags/run1`` caught 30 of 30 and 18 of 20, with this
-mutant and the motion unit's ``m1_valid`` without its reset as the two
-survivors in control logic.
+Mutants 6 and 98 change only which registers load; the macro enable
+counts see neither, because they count macro reads and not capture loads,
+and no test counts the loads of the clock-gated registers. An earlier draw
+on the RTL of commit ``370c616``, before the lanes changed, caught 27 of 30
+and 18 of 20, with these survivors among others: bank 1's address bit 7
+inverted for reads and writes alike (rows stored in another order, every
+row read back as written) and ``motion_busy`` stuck at 0 (Survivors of
+release 2.1).
 
 Release 2.0 layout checks
 -------------------------

@@ -17,8 +17,7 @@ plusargs = [
     "+test=motion_idle +seed=27",
 ]
 
-# Modules unchanged since commit ee85eb3. The top module cannot be kept, and a module below a kept one is kept
-# with it, so vpa_crossbar and vpa_multiplier go with vpa_lane.
+# Modules unchanged since commit ee85eb3, release 2.1's RTL; the top module cannot be kept
 [[mutants.keep]]
 module = "vpa_clock_gate"
 reason = "unchanged since release 2.1; its mutants are drawn by the main configuration"
@@ -52,7 +51,11 @@ module = "vpa_address_generator"
 reason = "unchanged since release 2.1; its mutants are drawn by the main configuration"
 
 [[mutants.keep]]
-module = "vpa_lane"
+module = "vpa_crossbar"
+reason = "unchanged since release 2.1; its mutants are drawn by the main configuration"
+
+[[mutants.keep]]
+module = "vpa_multiplier"
 reason = "unchanged since release 2.1; its mutants are drawn by the main configuration"
 
 [[mutants.keep]]
