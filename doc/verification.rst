@@ -461,8 +461,9 @@ run it with::
     signoff run signoff/vpa_changed.toml -j 4 --only lock,design,bench,mutants --out build/try/changed2
 
 Run ``build/try/changed2``, on the RTL of commit ``115094a`` (unchanged
-since), caught 26 of 30 mutants drawn over the three modules and 19 of 20
-in control logic, against bars of 26 and 14. The survivors are these:
+since), caught 27 of 30 mutants drawn over the three modules (26 by the
+locked bench alone) and 19 of 20 in control logic, against bars of 26 and
+14. The survivors are these:
 
 ======  ==================================  ======================================================
 Mutant  Change                              Handling
