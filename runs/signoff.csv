@@ -1,18 +1,18 @@
 name,figure,value
 vpa,bench_mb_cycles,2718
-vpa,cell_area_um2,663002
+vpa,cell_area_um2,660719
 vpa,core_area_um2,2.21543e+06
 vpa,die_area_um2,2.24094e+06
-vpa,excepted_endpoints,8786
+vpa,excepted_endpoints,8812
 vpa,exceptions,8
-vpa,hold_slack_ns,0.111972
+vpa,hold_slack_ns,0.118866
 vpa,max_delays_ns,22
 vpa,period_ns,7.27
-vpa,power_mw,68.2898
-vpa,setup_slack_ns,0.423381
-vpa,synth_cells,34087
-vpa,timed_endpoints,27357
-vpa,wire_length_um,2.92786e+06
+vpa,power_mw,48.6514
+vpa,setup_slack_ns,0.304369
+vpa,synth_cells,34227
+vpa,timed_endpoints,27437
+vpa,wire_length_um,2.84525e+06
 vpa_eco2,bench_mb_cycles,2718
 vpa_eco2,cell_area_um2,663002
 vpa_eco2,core_area_um2,2.21543e+06
