@@ -416,3 +416,115 @@ who had no part in it. The findings and what became of them:
      - sign-off of release 2.1 (rebuilt views, power, IR drop);
        ``make abstract-check`` and ``make view-check`` on release 2.1
 
+
+Power plan (base revision 3.0)
+------------------------------
+
+The power plan (block specification, Power, with the rest of the block and
+interface specifications) was read with the requirements alone by a
+reviewer who had no part in it, after a first trial layout of the plan and
+before the release layout. The findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The search reset pipeline was costed as one enable, high for an
+       operation and one edge after it; ``SINIT; MVOUT; END`` would leave
+       the clear in the second register, short of the comparator.
+     - high
+     - The RTL's enable was already every stage's valid bit and the
+       issuing slot's, so the clear reaches the comparator; the plan now
+       states it.
+     - the locked bench's ``search`` run, whose empty search is a
+       ``SINIT`` followed at once by ``MVOUT``
+   * - P2
+     - The lanes' row flag was one register with 256 sinks, against the
+       limit of 32 for a broadcast register.
+     - high
+     - Eight kept copies of the flag, each for 32 bits of the row, were
+       made and drew the layout's cell area over release 2.1's; the zeroed
+       row was then replaced by each lane gating its own operand A with its
+       own valid bit, which needs no shared flag.
+     - ``make broadcast-fanout`` on the routed layout (it had failed on the
+       single flag in the first trial)
+   * - P3
+     - "Every fetch but one at the address that the fetch just before it
+       read" leaves out only every second fetch of a one-command loop.
+     - medium
+     - The rule is stated against the memory's last read, with no flush
+       since.
+     - ``make enable-counts`` (204 command reads in the search run, 104 in
+       the workload)
+   * - P4
+     - The reads of dropped fetches, the fetch after a flush and a
+       level-3 ``SETL`` were not defined, so a count could not be written.
+     - medium
+     - Each fetch is listed, with a worked example (``SETG; VOP; END``
+       gives five reads); a level-3 ``SETL`` is an ordinary command.
+     - ``make enable-counts``, whose expected counts follow these rules
+       for every fetch of every run
+   * - P5
+     - Reset and scan shift were missing from the command rule.
+     - medium
+     - Reset clears the output-held flag, no macro is enabled from edge
+       t0+2 until the block leaves reset or while ``scan_en`` is high, and a
+       program after a scan shift follows a reset.
+     - ``make enable-counts`` on both reset runs; the locked bench's
+       reset runs (a reset in mid-search, then a program at its address)
+   * - P6
+     - The issue-register enables did not say which registers they cover
+       or how a stalled edge counts; with the stall copies gated, a
+       vector beat would be packed from empty slots.
+     - medium
+     - Only the operation fields are gated; stall copies and current-row
+       copies load every edge, and a stalled edge moves none of them.
+     - the locked bench's back-pressure runs and the flag bench's
+       back-pressure runs
+   * - P7
+     - The read energies times the shares of cycles exceed the macros'
+       37.5 mW.
+     - medium
+     - The savings are scaled from sign-off's measured macro power, which
+       is about 5% under the energies times the shares; the plan says
+       which run gave each figure.
+     - the power breakdown of runs ``rebuild-2.1`` and ``release-3.0``
+   * - P8
+     - The 4.5 mW of the command memory matched neither 92.7% nor the
+       search's own count.
+     - medium
+     - Derived as 4.54 mW x 91.8 / 92.7 from the 10,040 repeating fetches
+       of the window.
+     - the power breakdown (command memory 4.54 mW in ``rebuild-2.1``)
+   * - P9
+     - The spare flops' cost used 60 flops where the plan had 44.
+     - medium
+     - Revision 3.0 keeps 56 groups, of which 44 carry a flop; the cost is
+       0.40 mW (the spare cells draw 0.27 mW in run ``signoff-3.0``, their
+       leaves apart).
+     - ``make spare-report`` on release 3.0
+   * - P10
+     - Flop, clock gate, sink and chain counts were release 2.1's.
+     - medium
+     - Restated from the release 3.0 layout.
+     - ``make scan-check`` and ``make clock-report`` on release 3.0
+   * - P11
+     - The rule for the flow's power recovery could not be checked.
+     - medium
+     - A pass is kept for power only if it saves 0.5 mW or more at
+       sign-off while setup stays at 0.2 ns and every stage at 4.0 ns; it
+       saved 0.1 mW, so it is used for area alone, which the plan states.
+     - the recovery measurement and trials ``trial-3.0-4`` to
+       ``trial-3.0-10`` in the release 3.0 record
+   * - P12
+     - The enable table allowed a read at edge t0+2, which the interface
+       forbids.
+     - low
+     - No macro is enabled from t0+2 until the block leaves reset.
+     - ``make enable-counts`` on both reset runs

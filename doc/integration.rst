@@ -2,7 +2,48 @@ Integration notes
 =================
 
 These notes are for the chip team that places ``vpa``. The interface
-specification gives the behaviour at the ports.
+specification gives the behaviour at the ports. The current release is
+base revision 3.0; the sections below it describe the earlier releases.
+
+Release 3.0
+-----------
+
+Base revision 3.0 is a new layout of release 2.1's function, with ECO 2
+folded into the RTL, built to draw less power. For chip integration it is
+a drop-in for release 2.1:
+
+- The ports behave as in release 2.1: the same beats at the same edges,
+  vector latency 5 cycles, motion latency 4 stages, the status beat with
+  the saturated lanes in bits [69:64]. The locked bench of release 2.1
+  passes on it unchanged.
+- The outline, the pins and their order, the supply straps and the layers
+  are release 1.0's. ``views/3.0/vpa.lef`` differs from release 2.1's
+  abstract only in the antenna lines of the pins (the partial metal and cut
+  areas of the block's own new wires, and the gate and diffusion areas of
+  the new port cells), and ``make abstract-check`` finds it equal to
+  release 1.0's.
+- The timing views are new, because every cell was placed again, and must
+  replace release 2.1's in the chip's timing. Taken at each table's second
+  point, the slow functional view moves its input setup arcs by a median of
+  +212 ps (from -131 ps at ``out_ready`` to +742 ps at ``in_data[126]``),
+  its input hold arcs by -148 ps (-398 to +60 ps) and its clock-to-output
+  arcs by +45 ps (-223 ps at ``scan_out[4]`` to +725 ps at ``out_data[9]``).
+  At the fast corner the medians are +43, -10 and +9 ps, and no arc moves
+  by more than 285 ps. In the shift views the setup arc of ``scan_en`` grows
+  by up to 1.6 ns, because setup repair no longer sizes the ``scan_en`` tree
+  for the functional mode, which holds it; the shift mode times it at 40 ns.
+  Every arc meets the port budgets of the hand-off constraints, as
+  sign-off's port timing with the specification's delays shows, and ``make
+  view-check`` finds the views within 9.6 ps of the layout's flat timing.
+- The workload power is 48.65 mW at the typical corner (release 2.1:
+  68.30 mW), of which the macros draw 23.83 mW. The static IR drop is
+  0.075% (0.90 mV) on the worse rail.
+- The scan chains are new: eight chains of 556 and 557 flops (4,450 with
+  the 44 spare flops), stitched by location again, so the chip's scan
+  patterns must be generated again. The scan ports are unchanged.
+- The spare cells are placed again (56 groups with a delay cell each), so
+  a metal-only change to release 3.0 starts from its own spare report, not
+  from release 2.1's.
 
 Release 2.1
 -----------
@@ -122,14 +163,14 @@ clock-to-output and hides hold misses at the top.
 File                     Content                                                Committed
 =======================  =====================================================  ==============
 ``vpa.gds``              copy of the final GDS
-``vpa.lef``              abstract: signal pins on Metal3 at the edges of the    ``views/2.0/``
+``vpa.lef``              abstract: signal pins on Metal3 at the edges of the    ``views/3.0/``
                          table below, ``VDD`` and ``VSS`` on TopMetal1,
                          antenna values on the signal pins, every used layer
                          blocked over the die, nothing on TopMetal2
-``vpa_func_slow.lib``,   timing model of the functional mode at the slow        ``views/2.0/``
+``vpa_func_slow.lib``,   timing model of the functional mode at the slow        ``views/3.0/``
 ``vpa_func_fast.lib``    corner (1.08 V, 125 C) and the fast corner (1.32 V,
                          -40 C, SRAMs at -55 C)
-``vpa_shift_slow.lib``,  timing model of scan shift at the same corners         ``views/2.0/``
+``vpa_shift_slow.lib``,  timing model of scan shift at the same corners         ``views/3.0/``
 ``vpa_shift_fast.lib``
 ``vpa.v``                routed netlist without supply connections and fill
                          cells
@@ -137,11 +178,11 @@ File                     Content                                                
 ``vpa_fast.spef``        kit's rules
 ``vpa_func_slow.sdc``    constraints of each mode at each corner, which need
 and three more           no sign-off installation
-``port_latency.rpt``     port-latency report                                    ``views/2.0/``
+``port_latency.rpt``     port-latency report                                    ``views/3.0/``
 =======================  =====================================================  ==============
 
 ``make views`` runs ``make handoff`` and copies the committed files into
-``views/2.0/``. Each of them begins with a line that names its generator. Every
+``views/3.0/``. Each of them begins with a line that names its generator. Every
 sign-off run compares them with ``build/handoff/`` (``[[rebuilt]]`` in
 ``signoff/vpa.toml``), so after any change to the layout you must run
 ``make views`` and commit the result. The GDS, netlist and SPEF are not

@@ -9,11 +9,13 @@ macroblock may take at most 137.5 MHz / 36,000 = 3,819 cycles.
 
 What is visible at the ports, and what the reference model computes, is in
 the interface specification. This document gives the structure, the
-floorplan, the clocking and the budgets behind it. It describes release
-2.0, whose base layout holds the saturation count of release 1.1 in its RTL
-and spare cells for changes in the metal layers, and release 2.1, which adds
-the saturated lanes of the status beat to it by functional ECO 2 in the
-metal layers alone.
+floorplan, the clocking and the budgets behind it. It describes base
+revision 3.0, which has the function of release 2.1 (the saturation count
+of release 1.1 and the saturated lanes of the status beat, which release
+2.1 added by functional ECO 2 in the metal layers alone) in its RTL, and
+draws less power: it reads only the memory words that an operation uses
+and clocks only the registers that load a value that is used. Its layout
+carries spare cells for changes in the metal layers.
 
 Data flow
 ---------
@@ -236,12 +238,12 @@ lane and motion unit and each register group with an enable, and
 ``scan_en`` is their test enable.
 
 The tree is built from the pin at the middle of the west edge and has
-4,437 registers (44 of them spare), 71 clock gates and 8 macro clock pins as
+4,450 registers (44 of them spare), 72 clock gates and 8 macro clock pins as
 sinks. Its sizes
 follow from the cells' limits at the slow corner:
 
 - Every cell may drive 8 pins, so a leaf buffer serves at most 8 registers.
-  With 4,516 sinks that fixes four levels of buffers above the leaves.
+  With 4,530 sinks that fixes four levels of buffers above the leaves.
 - A leaf ``sg13g2_buf_2`` with 8 register pins (22 fF) reaches the 0.13 ns
   slew aim with about 14 fF of wire, some 80 um, so clusters are at most
   80 um across, and a cluster with more wire takes a stronger leaf.
@@ -347,37 +349,41 @@ Spare cells
 -----------
 
 The base layout carries spare cells, so that a small functional change can
-be made in the metal layers alone. They come in groups of 15 cells, each
+be made in the metal layers alone. They come in groups of 16 cells, each
 with its own tie cells; the covering groups below have no flop and no high
 tie:
 
-=====================  =====  ============================================
-Cell                   Count  Use
-=====================  =====  ============================================
-``sg13g2_inv_1``       2      inversion, polarity fixes
-``sg13g2_buf_2``       1      repair buffer
-``sg13g2_buf_4``       1      repair buffer, a clock leaf's copy
-``sg13g2_nand2_1``     2      any two-input function, with the NORs
-``sg13g2_nor2_1``      2
-``sg13g2_a21oi_1``     1      complex gates, the most common kinds of the
-``sg13g2_o21ai_1``     1      netlist
-``sg13g2_a22oi_1``     1
-``sg13g2_nand3_1``     1      three-input decodes
-``sg13g2_xnor2_1``     1      compares and parity
-``sg13g2_mux2_1``      1      a select, such as a new status field
-``sg13g2_sdfrbpq_1``   1      a new register
-``sg13g2_tielo``       4      the 31 low inputs, 8 at most on each
-``sg13g2_tiehi``       1      the spare flop's ``RESET_B``
-=====================  =====  ============================================
+==========================  =====  ============================================
+Cell                        Count  Use
+==========================  =====  ============================================
+``sg13g2_inv_1``            2      inversion, polarity fixes
+``sg13g2_buf_2``            1      repair buffer
+``sg13g2_buf_4``            1      repair buffer, a clock leaf's copy
+``sg13g2_nand2_1``          2      any two-input function, with the NORs
+``sg13g2_nor2_1``           2
+``sg13g2_a21oi_1``          1      complex gates, the most common kinds of the
+``sg13g2_o21ai_1``          1      netlist
+``sg13g2_a22oi_1``          1
+``sg13g2_nand3_1``          1      three-input decodes
+``sg13g2_xnor2_1``          1      compares and parity
+``sg13g2_mux2_1``           1      a select, such as a new status field
+``sg13g2_dlygate4sd3_1``    1      hold repair (review row S6)
+``sg13g2_sdfrbpq_1``        1      a new register
+``sg13g2_tielo``            4      the 32 low inputs, 8 at most on each
+``sg13g2_tiehi``            1      the spare flop's ``RESET_B``
+==========================  =====  ============================================
 
 The count follows ECO 1, which used 228 gates of patched cones, 29 scan
 flops, 6 clock leaf buffers and 75 repair buffers, and from the netlist's own
 cell usage, in which inverters, ``a22oi``, ``nand2``, ``o21ai``, ``xnor2``,
 ``nor2`` and ``a21oi`` make up 77% of the 29,621 logic cells (the 34,095
 synthesized cells less 4,393 flops, 71 clock gates, 2 ties and 8 macros).
-The block carries 56 groups, which is 784 gates and buffers (2.6% of the
-logic cells) and 44 flops, or 828 spare cells (2.4% of the synthesized
-cells), with 268 tie cells beside them. That is 2.5 times the gates and
+Release 2.0 carried 56 groups, which was 784 gates and buffers (2.6% of
+the logic cells) and 44 flops, or 828 spare cells (2.4% of the synthesized
+cells), with 268 tie cells beside them. Base revision 3.0 keeps the 56
+groups and adds a delay cell to each, for a hold repair in the metal
+layers, which ECO 2 had no cell for: 840 gates, buffers and delay cells and
+44 flops, 884 spare cells (2.6% of the 34,227 synthesized cells). That is 2.5 times the gates and
 buffers of ECO 1 and 1.5 times its flops over the whole block. A change as large
 as ECO 1 in one unit (29 flops in the east port) still needs new cells in
 every layer. A unit with two groups (the comparator) holds 24 gates, 4
@@ -388,8 +394,11 @@ that taps one of them spends a spare buffer first.
 
 The groups are placed after the first global placement, where
 ``flow/spare_plan.py`` assigns each cell to its unit by name and by what it
-drives, as in the units picture. Of the 56 groups, 44 go to the units: every
-unit gets two and the rest in proportion to its logic (the west and east
+drives, as in the units picture. Of the 56 groups, 44 go to the units. In
+base revision 3.0 the east port takes four of them first, because ECO 2
+used most of its spares and its neighbours', and the west port one, whose
+input buffers run the whole west edge and lay 434 um from a spare flop
+without it. Every unit then gets two and the rest in proportion to its logic (the west and east
 ports, the sequencer with its address generators, the capture logic at the
 macro pins, the crossbar, each of the six lanes, both motion units and the
 comparator). Within a unit the groups sit at the centres of a k-means
@@ -421,7 +430,8 @@ kept before the tree is built, so the flops are kept from the tree's step
 on. A spare flop's ``D`` is held low and its ``RESET_B`` high, so it holds
 zero after the first edge; a new register that needs the block reset gets
 ``RESET_B`` moved to a nearby reset net. The eight chains stay balanced with
-the spares in (4,437 flops: five chains of 555 and three of 554). Most spare
+the spares in (4,450 flops in base revision 3.0: two chains of 557 and six
+of 556). Most spare
 flops sit alone on a leaf of their own, so a later change must not count on
 those leaves.
 
@@ -439,7 +449,8 @@ tie-offs and open outputs, and gives for each kind the distance from any
 logic cell to the nearest spare of that kind, which must stay under 300 um
 for the gates and 400 um for the flops. The gates' aim was 250 um before
 channel C was kept clear, and logic cells lie up to 284 um from a spare
-gate and 376 um from a spare flop in run ``release-2.0``.
+gate and 376 um from a spare flop in run ``release-2.0``, and up to 299 um
+and 396 um in base revision 3.0 (run ``signoff-3.0``).
 
 On the layout of a metal-only ECO, ``make spare-report SPARE_USED=FILE``
 takes the ECO's own mapping report (``spare_eco.rpt`` of its layout step)
@@ -456,12 +467,169 @@ add spares. The ECO's own checks run the report in this way.
 Power
 -----
 
+Power grid
+~~~~~~~~~~
+
 The block's supply pins are TopMetal1 straps running north-south, which the
 chip's TopMetal2 crosses. Metal1 rails join them through via stacks, and
 Metal5 straps across each macro join its Metal4 supply pins (``VDD!``,
 ``VDDARRAY!``, ``VSS!``). No signal or clock net uses a layer above Metal5.
 The static IR drop must stay within 3% of the supply on each rail at the
 workload's power, which is 36 mV at the typical corner's 1.2 V.
+
+Workload power
+~~~~~~~~~~~~~~
+
+Power is judged on the workload run of the testbench (four macroblocks of
+search and quantization, 10,938 cycles in sign-off's window) at the
+typical corner in ``func``. Release 2.1 draws 68.30 mW, of which the eight
+macros take 37.5 mW (run ``rebuild-2.1`` of the release 3.0 record). Within
+the window a ``SAD`` issues on 89.5% of the cycles and a ``VOP`` on 2.3%,
+and the command memory is read on 92.7%. A one-command loop holds every
+``SAD`` of a search (2,448 fetches at one address) and every quantization
+``VOP`` (64), so 10,040 of the window's fetches, 91.8% of its cycles, repeat
+the address just read. Base revision 3.0 must draw at most 61.4 mW (10%
+less) with the same function at the ports, the same outline, pins and
+abstract, and every bar of release 2.1.
+
+A read costs 49.6 pJ in a 256x64 bank, 39.1 pJ in a 64x64 current macro,
+37.8 pJ in the 256x48 command memory and 26.0 pJ in the 256x32 coefficient
+memory at the typical corner, which is 6.8, 5.4, 5.2 and 3.6 mW for a read
+on every cycle. Sign-off's figures for the macros are about 5% lower (a bank
+draws 6.0 mW at reads on 91.9% of the cycles, 6.5 mW for a read every
+cycle), because its read energy depends on the slews at the pins, so the
+savings below are scaled from the measured macro power. The macro's output
+holds the data of its last read until the next read, so a read that would
+return the same word can be left out.
+
+Waste and fixes
+~~~~~~~~~~~~~~~
+
+The savings are computed from release 2.1's measured figures, and the costs
+are those of the synthesized netlist.
+
+=====================================  ======================================  ========  ====================================
+Waste in release 2.1                   Fix in release 3.0                      Saving    Cost
+=====================================  ======================================  ========  ====================================
+every ``SAD`` reads all four banks,    a ``SAD`` reads the three banks that    5.9 mW    four gates of decode and three
+though its 17 bytes lie in three       hold bytes dx to dx + 16                          more flops for the banks' pending
+                                                                                         bits; one gate level on the bank
+                                                                                         enables in the issue stage
+a one-command loop reads the command   the fetch leaves the read out when      4.5 mW    four flops (an output-held flag and
+memory again at the address just       its address is that of the last read,             one flag a loop level), three
+read, on 91.8% of the cycles           which only a one-command loop jumping             8-bit compares at ``SETL``, three
+                                       back to itself gives                              gates on the read enable
+the lanes' ALUs and multipliers        each lane holds its operand A at zero   about     96 two-input ANDs; one gate level
+follow every ``SAD`` row               unless its V1 stage holds a valid       2 mW      in the crossbar stage (V2), after
+                                       operation                                         the long row wires
+the six lanes' issue registers load    the operation fields load when a        1.1 mW    six enables of one gate each
+on every cycle                         valid operation enters, and on the
+                                       next unstalled edge
+the motion units' issue registers      likewise; the search reset pipeline     0.3 mW    three enables and one clock gate
+and the search reset pipeline load     loads while any of its four
+on every cycle                         registers or the issuing slot holds
+                                       a valid ``SINIT``
+a ``VOP`` with an immediate B reads    the coefficient memory stays unread     0 mW on   two gates
+the coefficient memory                                                         the
+                                                                               workload
+=====================================  ======================================  ========  ====================================
+
+The bank saving is one bank read in four on every ``SAD``: 6.0 mW / 0.919
+x 0.895 = 5.9 mW. The command memory saving is its measured 4.54 mW times
+91.8 / 92.7. The lane figure rests on the lanes' 2.7 mW, most of which
+follows the ``SAD`` rows.
+
+The unread bank of a ``SAD`` keeps its capture register, so its quarter of
+the row no longer toggles the crossbars and the motion units' alignment.
+The stall copies of the lanes and motion units and their current-row copies
+keep loading as before; only the operation fields get the new enables, and
+a stalled edge moves none of them, as it moves no stage behind them.
+
+Macro enables
+~~~~~~~~~~~~~
+
+Each rule counts one read for each operation as it leaves the issue slot;
+a stalled operation reads once, when it leaves. A read is a clock edge with
+the wrapper's ``read`` input high.
+
+=============================  ================================================================
+Macro                          Read
+=============================  ================================================================
+window bank k (0 to 3)         for every ``VOP``, and for every ``SAD`` whose first byte dx
+                               (window address bits 4:1, times 2) has dx[4:3] other than
+                               (k + 1) mod 4
+current macros ``u_cur0``,     for every ``SAD``, both
+``u_cur1``
+coefficient memory             for every ``VOP`` whose B select is not 2 (immediate)
+command memory                 for every fetch except one whose address is that of the
+                               memory's last read, made by a loop that jumps back to a start
+                               equal to its end, with no flush since that read
+=============================  ================================================================
+
+Fetches are the first command of a program, each further command, and one
+dropped fetch behind every ``SETL`` (levels 0 to 2), ``SETG`` and ``END``,
+made with the loop state before that command. A dropped fetch follows the
+same rule as any other. A ``SETL``, ``SETG`` or ``END`` flushes, so the fetch
+after its dropped one reads. A ``SETL`` of level 3 does nothing and is an
+ordinary command. The first fetch of a program always reads. As an example,
+``SETG; VOP; END`` at addresses 0 to 2 from reset makes five reads: 0, the
+dropped fetch at 1, 1 again after the flush, 2, and the dropped fetch at 3.
+
+Writes are one for each loaded word, as before. No macro is enabled at edge
+t0+2 or later until the block leaves reset, nor while ``scan_en`` is high.
+Reset clears the output-held flag, so the first fetch after reset reads,
+and a program started after a scan shift follows a reset.
+
+What stays
+~~~~~~~~~~
+
+- A ``VOP`` still reads all four banks. The quantization ``VOP`` of the
+  workload takes 12 bytes in two banks, so reading only those would save
+  0.3 mW, but finding them takes six byte adds and a decode of the lanes'
+  strides in front of the bank enables, in the issue stage.
+- Both current macros are read on every ``SAD``, because both halves of the
+  row are used. The same 16 current rows are read again for each of the 153
+  candidate pairs of a search, and a buffer for them would be 2,048 flops.
+- The lanes' crossbars still follow every row. Zeroing the lanes' copy of
+  the row saved another 1.6 mW in a trial (47.0 against 48.7 mW), but its
+  256 gates and eight flag copies (a broadcast register may drive 32 sinks)
+  take 2,800 um2, while the standard cells must not grow past release
+  2.1's 663,002 um2, which the trial layouts before area recovery passed by
+  1,500 to 1,700 um2.
+- The motion units' alignment still follows the rows of ``VOP`` operations.
+  These take 2.3% of the workload's cycles, and zeroing the units' row
+  would add 256 gates to the M2 stage.
+- Every leaf of the clock tree serves at most eight registers, the cells'
+  fanout limit, so the leaf count stays.
+- The spare flops stay on the ungated tree and in the scan chains. Each
+  costs about 9 uW with its share of a leaf, 0.40 mW for the 44 of them,
+  and a tied-off clock pin would take the flop out of the chains and leave
+  a later change to route a clock by hand.
+
+Recovery in the flow
+~~~~~~~~~~~~~~~~~~~~
+
+Setup repair runs with ``scan_en`` held low, as the functional mode holds
+it, and frees it again only for hold repair, so that repair spends no cells
+on the test enable's paths. The flow's repair step can also give slack
+away for power, by downsizing cells and removing buffers on paths with
+slack. A pass of it is kept for power only if it saves 0.5 mW or more at
+sign-off's power while setup stays at 0.2 ns and every stage at 4.0 ns or
+more. On release 2.1's global routes it saved 0.1 mW for 0.22 ns of setup,
+so it is not kept for power. It is kept for area: without it the standard
+cells of revision 3.0 came out 1,500 to 2,600 um2 over release 2.1's in
+trials. At global route it gives back the slack above 0.5 ns on the
+global-route estimates, leaving alone the cells between the ports and
+their registers, whose timing the hand-off states. Detailed routing then
+takes up to 0.5 ns more from the crossbar stage, mostly in the routed
+clock's skew between the bank capture registers and the lanes, so the
+timing ECO on the routed wires repairs setup to 0.35 ns, which sign-off
+reads up to 0.05 ns lower.
+
+Hold repair leaves the nets between the data ports and their port buffers
+alone, so that every port stays driven or loaded by its port buffer. Hold
+chains behind the east port buffers made the timing views' clock-to-output
+up to 17 ps off the layout's flat timing, past the view check's 12 ps.
 
 RTL freeze
 ----------

@@ -45,3 +45,15 @@ release-2.1-first,2026-12-21,f63bf26,signoff,0.424,0.000,0.113,0,0,663002,"make 
 release-2.1-second,2026-12-21,adf1fb0,signoff,0.424,0.000,0.113,0,0,663002,"make signoff --release in a clean clone: SIGNOFF PASS vpa: 32 passed with own checks 13 of 13 (base DEF equal to release 2.0's, md5 c42786d8), then SIGNOFF FAIL vpa_eco2: 32 passed, rebuilt failed: views/2.1/port_latency.rpt differed from the hand-off in one count (5,210 beats kept their spacing, not 5,207), since the three held-search programs added to the ECO 2 bench emit three more beats; ECO DEF equal to signoff-2.1-2 (md5 e1a55119), own checks 11 of 11; 40 minutes; the report was rebuilt into views/2.1"
 release-2.1,2026-12-21,b75b55e,signoff,0.424,0.000,0.113,0,0,663002,"make signoff --release in a clean clone: SIGNOFF PASS vpa: 32 passed with own checks 13 of 13 (base DEF equal to release 2.0's, md5 c42786d8), then SIGNOFF PASS vpa_eco2: 33 passed, record included, with own checks 11 of 11 (ECO DEF equal to signoff-2.1-2, md5 e1a55119; hand-off equal to views/2.1; views within 8.8 ps; 9 masks changed; mutants 29 of 30 and 19 of 20); 42 minutes; tagged v2.1"
 rebuild-v2.0,2026-12-21,87da748,signoff,0.423,0.000,0.112,0,0,663002,"make signoff in a clean clone at tag v2.0, after release 2.1: SIGNOFF PASS vpa: 32 passed with own checks 13 of 13; DEF equal to release 2.0's (md5 c42786d8); 35 minutes beside a CI run"
+rebuild-2.1,2026-12-21,b75b55e,signoff,0.424,0.000,0.113,0,0,663002,"make signoff at tag v2.1 against the current lock, in a clean clone: SIGNOFF FAIL vpa: 31 passed, failed lock (tb and cases of release 2.0, not the locked ones of 2.1); SIGNOFF FAIL vpa_eco2: 32 passed, failed lock; own checks 13 of 13 and 11 of 11; base DEF md5 c42786d8 (release 2.0's), ECO DEF md5 e1a55119 (release 2.1's); 68.30 mW, the measured figures of the release 3.0 record"
+trial-3.0-1,2026-12-21,fa48e72,signoff,0.472,0.000,0.106,,0,658143,"first power plan: SAD three banks, command skip, coefficient skip, gated issue registers, lanes' row zeroed by one flag, 60 spare groups; 47.01 mW; sign-off 29 passed (rebuilt, faults, record expected to fail); broadcast report MISS (flag with 256 sinks), spare report MISS (305 um)"
+trial-3.0-2,2026-12-21,fa48e72+edit,final,0.484,0.000,0.104,,,668940,"clock tree without sg13g2_buf_16: clock network 6.27 against 5.64 mW, 1,400 more cells; dropped"
+trial-3.0-3,2026-12-21,370c616,final,0.368,0.000,0.103,,,664738,"eight copies of the lanes' row flag: cell area over release 2.1's 663,002 um2"
+trial-3.0-4,2026-12-21,370c616+edit,final,0.203,0.000,0.104,,,661302,"area recovery above 0.55 ns at global route: crossbar stage 0.615 ns on global routes, 0.137 ns routed, 0.203 ns after the timing ECO at 0.2 ns"
+trial-3.0-5,2026-12-21,115094a,final,0.434,0.000,0.101,,,664500,"each lane gates its operand A, row zeroing dropped, 56 spare groups with 4 to the east port; spare flop 434 um from the west port's north input buffers"
+trial-3.0-6,2026-12-21,e68ccef,signoff,0.215,0.000,0.122,,,660057,"one more west port group, area recovery above 0.75 ns; sign-off slack and power alone: 48.66 mW; timing ECO margin then 0.35 ns (flow 0.265 to 0.328 ns); full sign-off on it failed only faults (view check 17 ps), record written"
+trial-3.0-7,2026-12-21,e68ccef+edit,final,0.371,0.000,0.101,,,659817,"port paths kept out of recovery; view check MISS 15.2 ps on out_data driven through hold chains behind port buffers"
+trial-3.0-8,2026-12-21,e68ccef+edit,final,0.366,0.000,0.102,,,665580,"62 spare groups, 14 covering, no west group: larger clock tree, cell area over; dropped"
+trial-3.0-9,2026-12-21,e68ccef+edit,final,0.428,0.000,0.102,,,665604,"hold cells kept off the port nets: view check 10.6 ps, cell area over"
+trial-3.0-10,2026-12-21,80c70a5,signoff,0.304,0.000,0.119,,,660719,"area recovery above 0.5 ns, timing ECO to 0.35 ns on routed wires (0.115 to 0.347 ns); sign-off slack and power alone: 48.65 mW; view check 9.6 ps; spare report 299 um and 396 um; release 3.0's layout (DEF md5 e727ea78)"
+signoff-3.0,2026-12-21,4b3b5f0+docs,signoff,0.304,0.000,0.119,0,0,660719,"make views then make signoff --record in the working tree, flow of 80c70a5: SIGNOFF PASS vpa: 31 passed (record written), own checks 13 of 13; 48.65 mW, IR 0.075%; DEF md5 e727ea78 (as trial-3.0-10); views/3.0 from its hand-off; 44,757 cells placed; register spread 0.241 ns"
