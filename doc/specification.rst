@@ -595,10 +595,15 @@ What stays
   256 gates and eight flag copies (a broadcast register may drive 32 sinks)
   take 2,800 um2, while the standard cells must not grow past release
   2.1's 663,002 um2, which the trial layouts before area recovery passed by
-  1,500 to 1,700 um2.
+  1,500 to 2,600 um2.
 - The motion units' alignment still follows the rows of ``VOP`` operations.
   These take 2.3% of the workload's cycles, and zeroing the units' row
   would add 256 gates to the M2 stage.
+- The sequencer's loop, pc and address generator registers and the east
+  pipeline's issue and stage registers stay clocked on every unstalled
+  cycle, because they carry every slot of a running program, and the block
+  runs on 92.7% of the workload's cycles. Stopping them while the block is
+  idle would save at most 0.2 mW of their 2.5 mW.
 - Every leaf of the clock tree serves at most eight registers, the cells'
   fanout limit, so the leaf count stays.
 - The spare flops stay on the ungated tree and in the scan chains. Each

@@ -2,10 +2,16 @@ Release 3.0
 ===========
 
 Run: ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit
-``@COMMIT@``, with ``build/`` a link to an empty folder, four threads. The
+``249e172``, with ``build/`` a link to an empty folder, four threads. The
 run synthesized the release 3.0 RTL, built the layout through the GDS,
 wrote the hand-off, ran the sign-off of ``signoff/vpa.toml`` with the
-release bars and then the thirteen own checks. @RELEASE_RESULT@
+release bars and then the thirteen own checks. It took 19 minutes and gave
+``SIGNOFF PASS vpa: 32 passed``, the record against ``runs/signoff.csv``
+included, with the thirteen own checks. Its DEF equals that of the working
+run ``signoff-3.0`` (md5 ``e727ea78472c567022ebf2bdd11c85f4``), its
+hand-off equals the views committed under ``views/3.0/``, and its figures
+are those of ``signoff-3.0`` below. Release 3.0 is tagged ``v3.0`` on
+this commit.
 
 What changed
 ------------

@@ -10,12 +10,15 @@ cycles; results, motion vectors and status leave on a 128-bit east stream.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of release 3.0 (run `signoff-3.0`), drawn by
+The picture is the routed layout of release 3.0 (runs `signoff-3.0` and `release-3.0`), drawn by
 `flow/layout_image.tcl` and reduced to 32 colours (`make doc/layout.png`).
 
-**Status: SIGNOFF PASS, base revision 3.0.** `make signoff
-SIGNOFF_FLAGS=--record` (run `signoff-3.0`) gave `SIGNOFF PASS vpa: 31
-passed` with the thirteen own checks. Base revision 3.0 is the function of release 2.1
+**Status: SIGNOFF PASS, release 3.0.** `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone of commit `249e172` (run
+`release-3.0`, 19 minutes) gave `SIGNOFF PASS vpa: 32 passed`, the record
+included, with the thirteen own checks; its DEF equals that of the working
+run `signoff-3.0` and its hand-off the views in `views/3.0/`. Release 3.0
+is tagged `v3.0`. Base revision 3.0 is the function of release 2.1
 with ECO 2 folded into its RTL, a drop-in for release 2.1 (the same
 outline, pins, abstract and port behaviour) that draws 28.8% less power on
 the workload: 48.65 mW against 68.30 mW. It reads only the memory words
@@ -29,8 +32,10 @@ their tags (below). A functional ECO of a later release goes into
 
 ## Targets and results
 
-Figures from run `signoff-3.0` (commit `80c70a5`): sign-off's and the own
-checks' of the same run. Release 2.1's are those of run `rebuild-2.1`.
+Figures from run `signoff-3.0` (the flow of commit `80c70a5`), which run
+`release-3.0` (commit `249e172`) repeated with the same layout and the same
+sign-off figures: sign-off's and the own checks' of the same run. Release
+2.1's are those of run `rebuild-2.1`.
 
 | Target | Specification | Release 3.0 | Release 2.1 | Source |
 |---|---|---|---|---|
