@@ -333,7 +333,8 @@ clean clone (run ``rebuild-2.1``) gave ``SIGNOFF FAIL vpa: 31 passed;
 failed: lock`` and ``SIGNOFF FAIL vpa_eco2: 32 passed; failed: lock``,
 every other check passing, with the thirteen and eleven own checks, and
 its base and ECO DEFs equal to releases 2.0 and 2.1 (md5 ``c42786d8`` and
-``e1a55119``).
+``e1a55119``). The same was run once more at the end, after release 3.0
+(run ``rebuild-2.1-end``), with the same verdicts, own checks and DEFs.
 
 Not checked, and open
 ---------------------

@@ -58,3 +58,4 @@ trial-3.0-9,2026-12-21,e68ccef+edit,final,0.428,0.000,0.102,,,665604,"hold cells
 trial-3.0-10,2026-12-21,80c70a5,signoff,0.304,0.000,0.119,,,660719,"area recovery above 0.5 ns, timing ECO to 0.35 ns on routed wires (0.115 to 0.347 ns); sign-off slack and power alone: 48.65 mW; view check 9.6 ps; spare report 299 um and 396 um; release 3.0's layout (DEF md5 e727ea78)"
 signoff-3.0,2026-12-21,4b3b5f0+docs,signoff,0.304,0.000,0.119,0,0,660719,"make views then make signoff --record in the working tree, flow of 80c70a5: SIGNOFF PASS vpa: 31 passed (record written), own checks 13 of 13; 48.65 mW, IR 0.075%; DEF md5 e727ea78 (as trial-3.0-10); views/3.0 from its hand-off; 44,757 cells placed; register spread 0.241 ns"
 release-3.0,2026-12-21,249e172,signoff,0.304,0.000,0.119,0,0,660719,"make signoff --release in a clean clone: SIGNOFF PASS vpa: 32 passed, record included, own checks 13 of 13; DEF equal to signoff-3.0 (md5 e727ea78); hand-off equal to views/3.0; 48.65 mW; 19 minutes; tagged v3.0"
+rebuild-2.1-end,2026-12-21,b75b55e,signoff,0.424,0.000,0.113,0,0,663002,"make signoff at tag v2.1 in a clean clone, after release 3.0: SIGNOFF FAIL vpa: 31 passed, failed lock; SIGNOFF FAIL vpa_eco2: 32 passed, failed lock; own checks 13 of 13 and 11 of 11; base DEF md5 c42786d8, ECO DEF md5 e1a55119, both unchanged"

@@ -127,7 +127,9 @@ FAIL with every other check as at its release.
   metal layers on its spares, views in `views/2.1/`. `make signoff` at the
   tag (run `rebuild-2.1`) gave SIGNOFF FAIL vpa: 31 passed, failed lock,
   and SIGNOFF FAIL vpa_eco2: 32 passed, failed lock, with its thirteen and
-  eleven own checks passing and both DEFs equal to releases 2.0 and 2.1.
+  eleven own checks passing and both DEFs equal to releases 2.0 and 2.1,
+  at the start of the work on release 3.0 and again after its release (run
+  `rebuild-2.1-end`).
 - Release 2.0 is commit `87da748`, tag `v2.0` (record
   `runs/2026-12-21-release-2.0.rst`), views in `views/2.0/`.
 - Release 1.1 is commit `7e03147`, tag `v1.1` (records
