@@ -249,6 +249,28 @@ stage-balance-final: $(BALANCE_DB) flow/endpoint_report.tcl flow/load.tcl script
 	    || { grep -E 'ERROR|Error' $(REPORTS)/endpoint_report.log; exit 1; }
 	@python3 scripts/stage_balance.py $(REPORTS)/endpoints.rpt --sdc constraints/func.sdc --out $(REPORTS)/stage_balance.rpt
 
+# Setup of each pipeline stage and path group after each layout stage, at the slow corner and the SDC's
+# period, on the wires that each stage priced; HISTORY_FLOW names another build's flow folder
+HISTORY_FLOW ?= $(BUILD)
+HISTORY_WORK ?= $(REPORTS)/stage_history
+HISTORY_STAGES := cts:placement groute:global route:extracted eco:extracted final:extracted
+
+.PHONY: stage-history
+stage-history: flow/load_corner.tcl flow/settings.tcl scripts/stage_paths.tcl scripts/stage_slack.py \
+    scripts/stage_history.py constraints/func.sdc
+	@for entry in $(HISTORY_STAGES); do \
+	    stage=$${entry%%:*}; wires=$${entry#*:}; \
+	    test -f $(HISTORY_FLOW)/$$stage/vpa.odb || { echo "stage history: no $(HISTORY_FLOW)/$$stage/vpa.odb"; exit 1; }; \
+	    mkdir -p $(HISTORY_WORK)/$$stage; \
+	    echo "stage history: $$stage on $$wires wires"; \
+	    INPUT_DB=$(HISTORY_FLOW)/$$stage/vpa.odb SDC=constraints/func.sdc CORNER=slow CORNER_LIBS="$(SLOW_LIBS)" \
+	    PARASITICS=$$wires OUTPUT=$(HISTORY_WORK)/$$stage \
+	    $(call layout_command,scripts/stage_paths.tcl,$(HISTORY_WORK)/$$stage/paths.log) > /dev/null \
+	    || { grep -E 'ERROR|Error' $(HISTORY_WORK)/$$stage/paths.log; exit 1; }; \
+	done
+	@python3 scripts/stage_history.py $(foreach entry,$(HISTORY_STAGES),$(firstword $(subst :, ,$(entry)))=$(HISTORY_WORK)/$(firstword $(subst :, ,$(entry)))) \
+	    --out $(HISTORY_WORK)/history.rpt
+
 # Clock insertion delay and skew of the built tree, at the slow and fast corners
 CLOCK_DB ?= $(BUILD)/final/vpa.odb
 CLOCK_SPREAD := 0.3

@@ -2,6 +2,7 @@
 """Worst path of each pipeline stage against the balance floor and the period."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -15,11 +16,19 @@ GROUP = re.compile(r"^max_delay/setup group (\S+)")
 def read_clock(sdc):
     """Period and setup uncertainty of the SDC's clock."""
     text = open(sdc).read()
-    clock = re.search(r"create_clock\s+-name\s+(\S+)\s+-period\s+([\d.]+)", text)
+    clock = re.search(r"create_clock\s+-name\s+(\S+)\s+-period\s+(\$period|[\d.]+)", text)
     uncertainty = re.search(r"set_clock_uncertainty\s+-setup\s+([\d.]+)", text)
     if not clock or not uncertainty:
         raise SystemExit(f"{sdc}: no create_clock -name -period or set_clock_uncertainty -setup")
-    return clock.group(1), float(clock.group(2)), float(uncertainty.group(1))
+    period = clock.group(2)
+
+    # Take a period set by variable from PERIOD, as sign-off passes it, or else from the SDC's default
+    if period == "$period":
+        default = re.search(r"^set\s+period\s+([\d.]+)\s*$", text, re.MULTILINE)
+        if not default:
+            raise SystemExit(f"{sdc}: the clock's period is $period, but no 'set period' line gives its default")
+        period = os.environ.get("PERIOD", default.group(1))
+    return clock.group(1), float(period), float(uncertainty.group(1))
 
 
 def stage_of(register, last_stage_pattern):
