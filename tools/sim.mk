@@ -8,8 +8,10 @@ FOUR_STATE_WORK ?= build/verif/four_state
 FOUR_STATE_RTL ?=
 ENABLE_WORK ?= build/verif/enable
 ENABLE_RTL ?= rtl
+GATE_WORK ?= build/verif/gate
+GATE_RTL ?= rtl
 
-.PHONY: scan-check four-state enable-counts
+.PHONY: scan-check four-state enable-counts gate-counts
 
 # Netlist of the stitched layout, placed or routed, in a folder named after the layout's stage
 SCAN_NETLIST := $(SCAN_WORK)/$(notdir $(patsubst %/,%,$(dir $(SCAN_DEF))))/vpa.v
@@ -33,5 +35,10 @@ four-state:
 # SRAM read and write enables of every bench run against the counts of the release 3.0 rules. The macro
 # models' timing checks are off, because the RTL runs without delays.
 enable-counts:
-	@python3 scripts/enable_counts.py --work $(ENABLE_WORK) --rtl $(ENABLE_RTL) \
+	@python3 scripts/enable_counts.py --work $(ENABLE_WORK) --rtl $(ENABLE_RTL) $(foreach run,$(COUNT_EXTRA_RUNS),--also '$(run)') \
+	    --simulator '$(POPPY) sim -f {files} --top {top} --seed 1 -nospecify --threads $(THREADS) {plusargs}'
+
+# Clock gate enables of the top in every bench run against the counts of the power plan's rules
+gate-counts:
+	@python3 scripts/gate_counts.py --work $(GATE_WORK) --rtl $(GATE_RTL) $(foreach run,$(COUNT_EXTRA_RUNS),--also '$(run)') \
 	    --simulator '$(POPPY) sim -f {files} --top {top} --seed 1 -nospecify --threads $(THREADS) {plusargs}'
