@@ -121,7 +121,10 @@ stage-balance: $(PLACE)/vpa.odb
 # Equivalence of the placed netlist
 include tools/equiv.mk
 
-# Scan flush and four-state reset check
+# Cases that the locked bench runs but its list of twelve runs cannot hold, added to the count checks
+COUNT_EXTRA_RUNS := +test=flush_read
+
+# Scan flush, four-state reset check and count checks
 include tools/sim.mk
 
 # Sign-off runs
@@ -155,6 +158,7 @@ ci-cases:
 	@cp model/*.py $(CI)/cases/model/
 	python3 $(CI)/cases/model/gen_cases.py
 	python3 $(CI)/cases/model/gen_flag_cases.py
+	python3 $(CI)/cases/model/gen_flush_cases.py
 	diff -r tests/cases $(CI)/cases/tests/cases
 	@echo "tests/cases matches the generator"
 
@@ -162,7 +166,7 @@ ci-function:
 	$(call signoff_step,--only lock$(comma)design$(comma)bench$(comma)mutants,$(CI)/function)
 
 # Steps after the flow are not run when it fails, and count as failed
-CI_STEPS := ci-model ci-cases ci-function enable-counts place flow-faults equiv early check-floorplan utilization \
+CI_STEPS := ci-model ci-cases ci-function enable-counts gate-counts place flow-faults equiv early check-floorplan utilization \
     broadcast-fanout
 CI_AFTER_FLOW := flow-faults equiv early check-floorplan utilization broadcast-fanout
 

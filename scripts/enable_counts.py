@@ -385,6 +385,8 @@ def main():
                         help="command with {files}, {top} and {plusargs}, run from the project root")
     parser.add_argument("--rtl", default="rtl", help="folder of the design's files")
     parser.add_argument("--work", default="build/verif/enable", help="folder for the file list, logs and records")
+    parser.add_argument("--also", action="append", default=[], metavar="PLUSARGS",
+                        help="plusargs of a run after the bench's list, for a case that the list cannot hold")
     arguments = parser.parse_args()
 
     # List the sources
@@ -408,7 +410,7 @@ def main():
                                                                   os.path.relpath(file_list, ROOT)))
 
     results = []
-    for number, plusargs in enumerate(design["bench"]["plusargs"]):
+    for number, plusargs in enumerate(design["bench"]["plusargs"] + arguments.also):
         results.append(check_run(number, plusargs, arguments.simulator, file_list, work))
 
     # Totals of every run

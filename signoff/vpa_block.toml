@@ -69,7 +69,8 @@ synth = "build/flow/synth/vpa.v"
 def = "build/flow/final/vpa.def"
 gds = "build/flow/final/vpa.gds"
 
-# Lane flag cases under random back-pressure, and the scan cut and search idle cases
+# Lane flag cases under random back-pressure, the scan cut and search idle cases, and the command reads
+# after a flush, which the locked bench runs too but its list of twelve runs cannot hold
 [[extra_bench]]
 top = "vpa_flags_tb"
 files = ["tb/vpa_flags_tb.sv"]
@@ -81,6 +82,7 @@ plusargs = [
     "+test=lane_flags +valid=gaps +seed=25 +min_late_flags=8",
     "+test=scan_cut +mode=test +seed=26",
     "+test=motion_idle +seed=27",
+    "+test=flush_read +seed=28",
 ]
 
 # Release 3.0 views, committed by make views from the hand-off of the routed layout; the views of
@@ -171,3 +173,10 @@ name = "sad_all_banks"
 patch = "tests/faults/sad_all_banks.patch"
 command = "make enable-counts"
 says = "ENABLE COUNTS FAIL"
+
+# Lane 1's issue register loading on every cycle, seen by the clock gate counts
+[[fault]]
+name = "issue_enable_stuck"
+patch = "tests/faults/issue_enable_stuck.patch"
+command = "make gate-counts"
+says = "GATE COUNTS FAIL"
