@@ -814,6 +814,13 @@ view_free_func :=
 view_free_shift := scan_en
 handoff_layout = INPUT_DB=$(HANDOFF_DB) CORNER=$(1) CORNER_LIBS="$(call corner_libs,$(1))"
 
+# The functional constraints of the 137.5 MHz grade keep release 3.0's file names, and those of the
+# 150 MHz grade are named vpa150_func_CORNER.sdc; the timing views hold for both
+SLOW_GRADE_PERIOD := 7.27
+FAST_GRADE_PERIOD := 6.66
+handoff_period_func := --period $(SLOW_GRADE_PERIOD)
+handoff_period_shift :=
+
 # Run a layout script into its log in the work folder
 define handoff_step
 	@$(2) $(call layout_command,$(1),$(HANDOFF_WORK)/$(3).log) > /dev/null \
@@ -826,8 +833,11 @@ define handoff_mode
 	@echo "hand-off: $(1) mode, $(2) corner"
 	$(call handoff_step,flow/handoff_arrival.tcl,$(call handoff_layout,$(2)) SDC=constraints/$(1).sdc \
 	    SPEF=$(HANDOFF)/vpa_$(2).spef OUTPUT=$(HANDOFF_WORK)/$(1)_$(2).arrival,$(1)_$(2)_arrival)
-	@python3 scripts/handoff_sdc.py constraints/$(1).sdc --mode $(1) --corner $(2) \
+	@python3 scripts/handoff_sdc.py constraints/$(1).sdc --mode $(1) --corner $(2) $(handoff_period_$(1)) \
 	    --arrival $(HANDOFF_WORK)/$(1)_$(2).arrival --layout $(HANDOFF_DB) --out $(HANDOFF)/vpa_$(1)_$(2).sdc
+	$(if $(filter func,$(1)),@python3 scripts/handoff_sdc.py constraints/$(1).sdc --mode $(1) --corner $(2) \
+	    --period $(FAST_GRADE_PERIOD) --arrival $(HANDOFF_WORK)/$(1)_$(2).arrival --layout $(HANDOFF_DB) \
+	    --out $(HANDOFF)/vpa150_$(1)_$(2).sdc)
 	@grep -v '^set_driving_cell' $(HANDOFF)/vpa_$(1)_$(2).sdc > $(HANDOFF_WORK)/$(1)_$(2)_view.sdc
 	$(call handoff_step,flow/handoff_view.tcl,$(call handoff_layout,$(2)) MODE=$(1) \
 	    SDC=$(HANDOFF_WORK)/$(1)_$(2)_view.sdc FREE_PORTS="$(view_free_$(1))" SPEF=$(HANDOFF)/vpa_$(2).spef \
@@ -858,27 +868,30 @@ handoff: $(HANDOFF_GDS) $(HANDOFF_DB) $(PORT_REPORT) $(HANDOFF_SCRIPTS) constrai
 	$(call handoff_mode,shift,fast)
 	@ls $(HANDOFF)
 
-# Committed views of release 3.0, renewed from a new hand-off; those of 1.0 stay in views/ and those of
-# 1.1 to 2.1 in views/RELEASE
-RELEASE_VIEWS := vpa.lef vpa_func_slow.lib vpa_func_fast.lib vpa_shift_slow.lib vpa_shift_fast.lib port_latency.rpt
+# Committed views of release 4.0 with the constraints of both grades, renewed from a new hand-off; those
+# of 1.0 stay in views/ and those of 1.1 to 3.0 in views/RELEASE
+RELEASE_VIEWS := vpa.lef vpa_func_slow.lib vpa_func_fast.lib vpa_shift_slow.lib vpa_shift_fast.lib port_latency.rpt \
+    vpa_func_slow.sdc vpa_func_fast.sdc vpa150_func_slow.sdc vpa150_func_fast.sdc vpa_shift_slow.sdc vpa_shift_fast.sdc
 
 views: handoff
-	@mkdir -p views/3.0
-	@cp $(addprefix $(HANDOFF)/,$(RELEASE_VIEWS)) views/3.0/
-	@echo "views: $(RELEASE_VIEWS) copied from $(HANDOFF) into views/3.0"
+	@mkdir -p views/4.0
+	@cp $(addprefix $(HANDOFF)/,$(RELEASE_VIEWS)) views/4.0/
+	@echo "views: $(RELEASE_VIEWS) copied from $(HANDOFF) into views/4.0"
 
 # Timing views against the flat routed timing of each port, and the abstract against the die
 VIEW_DIR ?= $(HANDOFF)
 VIEW_WORK := $(HANDOFF_WORK)/check
 # Largest slack difference between a view and the layout, derived in the integration notes
 VIEW_TOLERANCE := 0.012
-view_set = $(1):$(2):$(VIEW_DIR)/vpa_$(1)_$(2).lib:$(VIEW_DIR)/vpa_$(1)_$(2).sdc:$(VIEW_WORK)/$(1)_$(2).json
-VIEW_SETS = $(foreach mode,func shift,$(foreach corner,slow fast,$(call view_set,$(mode),$(corner))))
+# Each set is a view with one grade's constraints: vpa for release 3.0's names, vpa150 for the 150 MHz grade
+view_set = $(1)$(if $(filter vpa150,$(3)),150):$(2):$(VIEW_DIR)/vpa_$(1)_$(2).lib:$(VIEW_DIR)/$(3)_$(1)_$(2).sdc:$(VIEW_WORK)/$(3)_$(1)_$(2).json
+VIEW_SETS = $(foreach mode,func shift,$(foreach corner,slow fast,$(call view_set,$(mode),$(corner),vpa))) \
+    $(foreach corner,slow fast,$(call view_set,func,$(corner),vpa150))
 
 define view_timing
-	@echo "view check: flat timing, $(1) mode, $(2) corner"
-	$(call handoff_step,flow/view_timing.tcl,$(call handoff_layout,$(2)) SDC=$(VIEW_DIR)/vpa_$(1)_$(2).sdc \
-	    FREE_PORTS="$(view_free_$(1))" SPEF=$(VIEW_WORK)/$(1)_$(2).spef OUTPUT=$(VIEW_WORK)/$(1)_$(2).json,check/$(1)_$(2))
+	@echo "view check: flat timing, $(1) mode, $(2) corner, constraints $(3)_$(1)_$(2).sdc"
+	$(call handoff_step,flow/view_timing.tcl,$(call handoff_layout,$(2)) SDC=$(VIEW_DIR)/$(3)_$(1)_$(2).sdc \
+	    FREE_PORTS="$(view_free_$(1))" SPEF=$(VIEW_WORK)/$(3)_$(1)_$(2).spef OUTPUT=$(VIEW_WORK)/$(3)_$(1)_$(2).json,check/$(3)_$(1)_$(2))
 endef
 
 .PHONY: view-check
@@ -886,10 +899,12 @@ view-check: $(HANDOFF_DB) flow/settings.tcl flow/load_corner.tcl flow/view_timin
     $(KIT_FILES) $(FAST_LIBS) $(RCX_RULES)
 	@rm -rf $(VIEW_WORK)
 	@mkdir -p $(VIEW_WORK)
-	$(call view_timing,func,slow)
-	$(call view_timing,func,fast)
-	$(call view_timing,shift,slow)
-	$(call view_timing,shift,fast)
+	$(call view_timing,func,slow,vpa)
+	$(call view_timing,func,fast,vpa)
+	$(call view_timing,shift,slow,vpa)
+	$(call view_timing,shift,fast,vpa)
+	$(call view_timing,func,slow,vpa150)
+	$(call view_timing,func,fast,vpa150)
 	@python3 scripts/check_views.py --tolerance $(VIEW_TOLERANCE) --lef $(VIEW_DIR)/vpa.lef --view $(VIEW_SETS) \
 	    --edge 'west=clk rst_n in_valid in_data* in_last in_ready scan_en test_mode scan_in* scan_out*' \
 	    --edge 'east=out_valid out_data* out_ready' --pin-layer Metal3 --supply-layer TopMetal1 \
@@ -960,25 +975,34 @@ eco-own-checks: $(ECO_FINAL)/vpa.def
 # Whole sign-off of the layout, then the project's own checks on it; fails unless all pass
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
 # The hand-off is built first, because sign-off compares the committed views with it.
-OWN_CHECKS := check-floorplan stage-balance stage-balance-final utilization broadcast-fanout clock-report \
+OWN_CHECKS := check-floorplan stage-balance stage-balance-final stage-balance-137 utilization broadcast-fanout clock-report \
     port-latency scan-check four-state view-check sram-hold spare-report abstract-check
 OWN_OVERRIDES := FANOUT_DEF=$(FINAL)/vpa.def SCAN_DEF=$(FINAL)/vpa.def
 
 signoff: $(FINAL)/vpa.gds handoff
 	@mkdir -p build
-	@signoff run signoff/vpa.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-full \
-	    > build/signoff-full.log 2>&1; echo $$? > build/signoff-full.status; \
-	tail -40 build/signoff-full.log; \
+	@( signoff run signoff/vpa150.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-150 \
+	    > build/signoff-150.log 2>&1; echo $$? > build/signoff-150.status ) & \
+	signoff run signoff/vpa.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-full \
+	    > build/signoff-full.log 2>&1; echo $$? > build/signoff-full.status; wait; \
+	for grade in 150 full; do echo "sign-off run signoff-$$grade:"; tail -40 build/signoff-$$grade.log; done; \
 	passed=0; failed=0; \
 	for check in $(OWN_CHECKS); do \
 	    echo "own check: $$check"; \
 	    if $(MAKE) --no-print-directory $$check $(OWN_OVERRIDES); then \
 	        passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "own check: $$check FAILED"; fi; \
 	done; \
-	echo "sign-off: $$(tail -1 build/signoff-full.log)"; \
+	echo "sign-off, 150 MHz grade: $$(tail -1 build/signoff-150.log)"; \
+	echo "sign-off, 137.5 MHz grade: $$(tail -1 build/signoff-full.log)"; \
 	echo "own checks: $$passed passed, $$failed failed"; \
-	test "$$(cat build/signoff-full.status)" = 0 && test $$failed -eq 0 && \
+	test "$$(cat build/signoff-150.status)" = 0 && test "$$(cat build/signoff-full.status)" = 0 && \
+	    test $$failed -eq 0 && tail -1 build/signoff-150.log | grep -q '^SIGNOFF PASS' && \
 	    tail -1 build/signoff-full.log | grep -q '^SIGNOFF PASS'
+
+# Stage balance of the routed layout at the 137.5 MHz grade's period
+.PHONY: stage-balance-137
+stage-balance-137:
+	@PERIOD=$(SLOW_GRADE_PERIOD) $(MAKE) --no-print-directory stage-balance-final REPORTS=$(REPORTS)/grade-137
 
 .PHONY: own-checks
 own-checks:

@@ -3,12 +3,8 @@
 source /opt/signoff/sdc.tcl
 
 # Clock
-# The layout closes at the 150 MHz grade. Sign-off of the 137.5 MHz grade sets PERIOD to 7.27 ns on
-# the same layout.
-set period 6.66
-if {[info exists ::env(PERIOD)]} {
-    set period $::env(PERIOD)
-}
+# The layout closes at the 150 MHz grade, and sign-off of the 137.5 MHz grade sets PERIOD to 7.27 ns.
+set period [expr {[info exists ::env(PERIOD)] ? $::env(PERIOD) : 6.66}]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]

@@ -10,6 +10,7 @@ STAGES = ["v1", "v2", "v3", "v4", "v5", "m1", "m2", "m3", "m4"]
 FLOOR_SHARE = 0.55
 
 ENDPOINT = re.compile(r"^(\S+)/(\w+) \((\S+)\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((MET|VIOLATED)\)")
+PERIOD_DEFAULT = r"^set\s+period\s+\[expr\s+\{\[info exists ::env\(PERIOD\)\] \? \$::env\(PERIOD\) : ([\d.]+)\}\]\s*$"
 GROUP = re.compile(r"^max_delay/setup group (\S+)")
 
 
@@ -24,7 +25,7 @@ def read_clock(sdc):
 
     # Take a period set by variable from PERIOD, as sign-off passes it, or else from the SDC's default
     if period == "$period":
-        default = re.search(r"^set\s+period\s+([\d.]+)\s*$", text, re.MULTILINE)
+        default = re.search(PERIOD_DEFAULT, text, re.MULTILINE)
         if not default:
             raise SystemExit(f"{sdc}: the clock's period is $period, but no 'set period' line gives its default")
         period = os.environ.get("PERIOD", default.group(1))

@@ -85,18 +85,22 @@ plusargs = [
     "+test=flush_read +seed=28",
 ]
 
-# Release 3.0 views, committed by make views from the hand-off of the routed layout; the views of
-# releases 1.0 to 2.1 stay in views/ and views/RELEASE and are rebuilt from their tags
+# Release 4.0 views and hand-off constraints, committed by make views from the hand-off of the routed
+# layout; the views of releases 1.0 to 3.0 stay in views/ and views/RELEASE and are rebuilt from their tags
 [[rebuilt]]
-committed = "views/3.0/vpa.lef"
+committed = "views/4.0/vpa.lef"
 built = "build/handoff/vpa.lef"
 
 [[rebuilt]]
-committed = "views/3.0/*.lib"
+committed = "views/4.0/*.lib"
 built = "build/handoff/*.lib"
 
 [[rebuilt]]
-committed = "views/3.0/port_latency.rpt"
+committed = "views/4.0/*.sdc"
+built = "build/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "views/4.0/port_latency.rpt"
 built = "build/handoff/port_latency.rpt"
 
 # Stall raised late by the east FIFO
