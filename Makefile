@@ -878,6 +878,14 @@ views: handoff
 	@cp $(addprefix $(HANDOFF)/,$(RELEASE_VIEWS)) views/4.0/
 	@echo "views: $(RELEASE_VIEWS) copied from $(HANDOFF) into views/4.0"
 
+# Input setup and clock-to-output arcs of the slow functional view by port group, against the port
+# budgets at both grades and release 3.0's view, with the path of the widest arc of each group
+.PHONY: port-arcs
+port-arcs: scripts/port_arcs.py scripts/check_views.py scripts/port_latency.py
+	@python3 scripts/port_arcs.py $(HANDOFF)/vpa_func_slow.lib --sdc $(HANDOFF)/vpa_func_slow.sdc \
+	    --reference views/3.0/vpa_func_slow.lib --ports $(REPORTS)/port_timing.json \
+	    --period $(FAST_GRADE_PERIOD) --period $(SLOW_GRADE_PERIOD) --out $(REPORTS)/port_arcs.rpt
+
 # Timing views against the flat routed timing of each port, and the abstract against the die
 VIEW_DIR ?= $(HANDOFF)
 VIEW_WORK := $(HANDOFF_WORK)/check
