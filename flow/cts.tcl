@@ -10,6 +10,90 @@ clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER \
     -max_slew $CTS_MAX_SLEW -max_skew $CTS_MAX_SKEW
 report_clock_skew -digits 3 > $::env(REPORTS)/skew.rpt
 
+# Find the rows of the memory wall, the gaps between the macros stacked in it
+set dbu [$block getDbUnitsPerMicron]
+set wall {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] < ($WEST_COLUMN + $WALL_WIDTH) * $dbu} {
+        lappend wall [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+    }
+}
+set wall [lsort -integer -index 0 $wall]
+set ::wall_west [tcl::mathfunc::min {*}[lmap macro $wall {lindex $macro 2}]]
+set ::wall_east [tcl::mathfunc::max {*}[lmap macro $wall {lindex $macro 3}]]
+set ::wall_rows {}
+for {set index 1} {$index < [llength $wall]} {incr index} {
+    lappend ::wall_rows [list [lindex $wall [expr {$index - 1}] 1] [lindex $wall $index 0]]
+}
+
+proc wall_row {inst} {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x < $::wall_west || $x > $::wall_east} {
+        return ""
+    }
+    set index 0
+    foreach row $::wall_rows {
+        if {$y >= [lindex $row 0] && $y <= [lindex $row 1]} {
+            return $index
+        }
+        incr index
+    }
+    return ""
+}
+
+# Give each trunk load inside a wall row a copy of its trunk buffer, placed beside it and fed from the
+# same net. The macros block Metal1 to Metal4, so a trunk net with loads in two rows was routed out of the
+# wall and back (3,117 um against 1,814 um estimated), and the 1,206 registers behind it came 0.07 to
+# 0.09 ns late, which the tree's placement estimate cannot see.
+set trunk {}
+foreach term [[$block findNet $CLOCK_PORT] getITerms] {
+    if {[$term isInputSignal]} {
+        lappend trunk [[[$term getInst] findITerm X] getNet]
+    }
+}
+foreach net $trunk {
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+            lappend trunk [[[$term getInst] findITerm X] getNet]
+        }
+    }
+}
+set copies 0
+foreach net $trunk {
+    set driver ""
+    set rows [dict create]
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            set driver [$term getInst]
+            continue
+        }
+        set row [wall_row [$term getInst]]
+        if {$row ne ""} {
+            dict lappend rows $row "[[$term getInst] getName]/[[$term getMTerm] getName]"
+        }
+    }
+    if {$driver eq "" || ![dict size $rows] || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    set feed [[$driver findITerm A] getNet]
+    set box [$driver getBBox]
+    dict for {row pins} $rows {
+        set copy [insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins [get_pins $pins] \
+            -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+            -buffer_name clock_row -net_name clock_row]
+        set input [$copy findITerm A]
+        $input disconnect
+        $input connect $feed
+        incr copies
+        puts "clock trunk: [$copy getName] drives [llength $pins] loads of [$net getName] in wall row $row"
+    }
+}
+if {!$copies} {
+    puts "clock trunk: no trunk load lies in a wall row"
+}
+
 # Read the mode again so that the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
