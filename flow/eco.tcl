@@ -23,7 +23,9 @@ if {$setup_before < $ECO_SETUP_MARGIN || $hold_before < $ECO_HOLD_MARGIN || $lim
     repair_hold -hold_margin $ECO_HOLD_MARGIN -skip_cell_moves
     detailed_placement
     global_route -end_incremental
+    hold_test_ports
     detailed_route -output_drc $::env(REPORTS)/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
+    free_test_ports
     check_antennas -report_file $::env(REPORTS)/antenna.rpt
     write_db $::env(OUTPUT_DB)
     write_def $::env(OUTPUT_DEF)
