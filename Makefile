@@ -277,19 +277,25 @@ stage-history: flow/load_corner.tcl flow/settings.tcl scripts/stage_paths.tcl sc
 
 # Clock insertion delay and skew of the built tree, at the slow and fast corners
 CLOCK_DB ?= $(BUILD)/final/vpa.odb
-CLOCK_SPREAD := 0.3
+# Register spread of the 150 MHz grade at each corner (block specification, Speed grade)
+CLOCK_SPREAD := 0.15
 
 .PHONY: clock-report
-clock-report: $(CLOCK_DB) flow/clock_report.tcl flow/load_corner.tcl flow/settings.tcl scripts/clock_report.py
+clock-report: $(CLOCK_DB) flow/clock_report.tcl flow/load_corner.tcl flow/settings.tcl scripts/clock_report.py \
+    scripts/macro_clock.tcl
 	@mkdir -p $(REPORTS)
 	@for corner in slow fast; do \
 	    INPUT_DB=$(CLOCK_DB) SDC=constraints/func.sdc REPORTS=$(REPORTS) CORNER=$$corner \
 	    CORNER_LIBS="$$(if [ $$corner = slow ]; then echo $(SLOW_LIBS); else echo $(FAST_LIBS); fi)" \
 	    $(call layout_command,flow/clock_report.tcl,$(REPORTS)/clock_report_$$corner.log) > /dev/null \
 	    || { grep -E 'ERROR|Error' $(REPORTS)/clock_report_$$corner.log; exit 1; }; \
+	    INPUT_DB=$(CLOCK_DB) SDC=constraints/func.sdc REPORTS=$(REPORTS) CORNER=$$corner \
+	    CORNER_LIBS="$$(if [ $$corner = slow ]; then echo $(SLOW_LIBS); else echo $(FAST_LIBS); fi)" \
+	    $(call layout_command,scripts/macro_clock.tcl,$(REPORTS)/macro_clock_$$corner.log) > /dev/null \
+	    || { grep -E 'ERROR|Error' $(REPORTS)/macro_clock_$$corner.log; exit 1; }; \
 	done
 	@python3 scripts/clock_report.py $(REPORTS) --max-insertion 2.5 --max-skew $(CLOCK_SPREAD) \
-	    --macro-offset 0.3 --out $(REPORTS)/clock.rpt
+	    --macro-offset 0.3 --macro-paths --out $(REPORTS)/clock.rpt
 
 # Hold at every SRAM input of the routed layout, each mode and corner in a session of its own; the aim at
 # the fast corner is derived in the specification, Hold at the SRAM inputs

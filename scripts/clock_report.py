@@ -38,6 +38,8 @@ def main():
     parser.add_argument("--max-insertion", type=float, required=True, help="largest insertion delay at the slow corner, ns")
     parser.add_argument("--max-skew", type=float, required=True, help="largest spread of register arrivals, ns")
     parser.add_argument("--macro-offset", type=float, required=True, help="largest macro distance from the register mean, ns")
+    parser.add_argument("--macro-paths", action="store_true",
+                        help="add the macros' pins against their registers from macro_clock_CORNER.tsv in the folder")
     parser.add_argument("--out", help="report to write")
     args = parser.parse_args()
 
@@ -109,6 +111,38 @@ def main():
             values = [row["late_ns"] for row in nearest]
             lines.append(f"{label:11} near ({x:6.0f}, {y:6.0f}) um: mean {statistics.mean(values):.3f} ns, "
                          f"depth {nearest[0]['depth']}, {nearest[0]['pin']}")
+
+    # Macro clock pins against the registers that launch into them and capture from them
+    if args.macro_paths:
+        lines += ["", "Macro clock pins against their registers (ns from the register mean at each corner; "
+                  "setup at the slow corner, hold at the fast corner)", "",
+                  f"{'macro':8} {'pins':8} {'regs':>5} {'clock':>7} {'regs mean':>9} {'min':>7} {'max':>7} "
+                  f"{'setup':>7} {'clock fast':>10} {'regs fast':>9} {'hold':>7}"]
+        paths = {}
+        for corner in CORNERS:
+            try:
+                paths[corner] = {(row["macro"], row["group"]): row
+                                 for row in csv.DictReader(open(f"{args.folder}/macro_clock_{corner}.tsv"), delimiter="\t")}
+            except OSError:
+                misses.append(f"no macro_clock_{corner}.tsv in {args.folder}")
+                paths[corner] = {}
+            if not paths[corner]:
+                misses.append(f"no macro path timed at the {corner} corner")
+        means = {corner: statistics.mean(row["late_ns"] for row in tables[corner] if kind(row) == "register")
+                 for corner in CORNERS}
+        for key in sorted(paths["slow"]):
+            row, other = paths["slow"][key], paths["fast"].get(key)
+            if other is None:
+                misses.append(f"{key[0]} {key[1]}: not timed at the fast corner")
+                continue
+            mean = means["slow"]
+            lines.append(f"{key[0].split('.')[0]:8} {key[1]:8} {int(row['registers']):5d} {float(row['clock_ns']) - mean:+7.3f} "
+                         f"{float(row['mean_ns']) - mean:+9.3f} {float(row['min_ns']) - mean:+7.3f} "
+                         f"{float(row['max_ns']) - mean:+7.3f} {float(row['setup_ns']):7.3f} "
+                         f"{float(other['clock_ns']) - means['fast']:+10.3f} {float(other['mean_ns']) - means['fast']:+9.3f} "
+                         f"{float(other['hold_ns']):7.3f}")
+        lines += ["", "Designed offsets: none. The clock-tree script balances every register, clock gate and macro "
+                  "to one mean; the spread above is the whole tree's."]
 
     lines.append("")
     lines.append(f"limits: insertion {args.max_insertion} ns at the slow corner, register spread {args.max_skew} ns "
