@@ -491,8 +491,9 @@ Mutant  Change                              Handling
 ======  ==================================  ======================================================
 
 Mutants 6 and 98 change only which registers load; the macro enable
-counts see neither, because they count macro reads and not capture loads,
-and no test counts the loads of the clock-gated registers. An earlier draw
+counts see neither, because they count macro reads and not capture loads.
+Since release 4.0 ``make gate-counts`` counts the loads of the clock-gated
+registers and fails on both (Clock gate counts and the flush case). An earlier draw
 on the RTL of commit ``370c616``, before the lanes changed, caught 27 of 30
 and 18 of 20, with these survivors among others: bank 1's address bit 7
 inverted for reads and writes alike (rows stored in another order, every
@@ -694,11 +695,12 @@ one-command loop
 Misses and weaknesses
 ~~~~~~~~~~~~~~~~~~~~~
 
-- No case puts a ``SETL``, ``SETG`` or ``END`` in a one-command loop, so
-  the rule that the fetch after such a command reads again, and the
-  dropped fetch that repeats its command's address, never occur. The last
-  fault above survives for that reason, and it needs a case in the
-  generator. The rule for a write to the command memory cannot be seen at
+- In the twelve runs no case puts a ``SETL``, ``SETG`` or ``END`` in a
+  one-command loop, so the rule that the fetch after such a command reads
+  again, and the dropped fetch that repeats its command's address, never
+  occur there. The last fault above survives those runs, and the
+  ``flush_read`` case (Clock gate counts and the flush case) catches it.
+  The rule for a write to the command memory cannot be seen at
   all, because a load is taken only while no program runs and the first
   fetch of a program always reads.
 - The counts are totals of each run. A read at the wrong edge, or an extra
@@ -711,3 +713,76 @@ Misses and weaknesses
   ``rst_n``. They are recorded and not counted.
 - A run whose testbench fails is not compared, and it is reported as a
   miss.
+
+Clock gate counts and the flush case
+------------------------------------
+
+``make gate-counts`` counts, in each run of the testbench, the edges at
+which each clock gate of the top passes the clock: the six lanes' and two
+motion units' issue registers, the search reset pipeline, the coefficient,
+bank and current capture registers, the ``SINIT`` and east registers. The
+bench ``tb/vpa_gate_tb.sv`` places ``tb/vpa_tb.sv`` in a top of its own, as
+the enable bench does, and checks at every edge that each gated clock
+follows its gate's enable. ``scripts/gate_counts.py`` replays each case
+through the reference model and applies the rules of the block
+specification (Power, Waste and fixes): an issue register loads when a
+valid operation of its kind enters and at the next unstalled edge, the
+search reset pipeline while any of its four registers or the issuing slot
+holds a valid ``SINIT``, the coefficient capture one edge after a ``VOP``
+whose B is not immediate, and a bank or current capture one edge after each
+read of the macro enable rules. The ``SINIT`` and east gates load at every
+unstalled edge and are compared with the recorded stall. Cuts by a reset
+are placed as in the enable counts. ``GATE_RTL`` and ``GATE_WORK`` play the
+roles of ``ENABLE_RTL`` and ``ENABLE_WORK``.
+
+The case ``flush_read`` (``model/gen_flush_cases.py``) holds programs in
+which a ``SETL`` sits in another level's one-command loop and moves or
+shortens the loop that would jump back past it. A design that kept the
+output-held flag across the ``SETL``'s flush reuses the word of the dropped
+fetch there and sends wrong beats. A ``SETG`` leaves the loops alone, so
+the fetch after its flush repeats the dropped fetch's address and only the
+read count can differ, and no fetch follows an ``END`` in its program, so
+neither can show the rule at the ports. Half the programs run again with
+``out_ready`` held low, so that the stall lands on a flush 56 times, and
+the case holds the first dropped fetches that repeat their command's
+address (60). Sign-off allows twelve runs of the main testbench, which
+holds them all, so the case runs in the flag bench
+(``+test=flush_read +seed=28``) and as a thirteenth run of both count
+checks (``COUNT_EXTRA_RUNS`` in the Makefile).
+
+===========================================  ==============================================
+Run                                          Result
+===========================================  ==============================================
+``make gate-counts``, RTL of release 3.0,    13 passed; on the workload every issue gate of
+unchanged in release 4.0                     a lane loads 260 times, of a motion unit 9,796,
+                                             the search reset 20, the coefficient 256
+lane 1's issue enable stuck at 1 (mutant 6   all 13 fail, lane 1 alone (ops 1,090 against
+of the release 3.0 draw, fault               416, workload 10,935 against 260)
+``issue_enable_stuck``)
+``coef_pending`` also set for an immediate   12 of 13 fail, the coefficient gate alone; the
+B (mutant 98)                                workload has no such ``VOP``
+``flush_read`` on the locked bench           passes, 171 beats
+the same with the flush no longer clearing   fails: ``beat 1 mismatch: received
+the held flag                                1010000000a700e0009a006f006300ab, expected
+                                             1010000000a800e1009b0070006400ac``
+``make enable-counts`` with ``flush_read``   13 passed
+===========================================  ==============================================
+
+The script was also seen to fail on a cut one edge early or late (both
+``reset`` runs), on a gate whose test enable is tied high (the gated clock
+and the enable differ) and on an issue register without its reset (an
+unknown enable at edge 4). Sign-off plants ``issue_enable_stuck`` as a
+fault and expects ``GATE COUNTS FAIL``.
+
+Misses and weaknesses:
+
+- The counts are totals of each run. A load at the wrong edge offset by a
+  missing one on the same gate is not seen.
+- The ``SINIT`` and east gates are compared with the recorded stall, not
+  with the model.
+- ``scan_en`` stays low in these runs, so the gates' test enables are not
+  exercised here. The scan shift simulation shifts every chain, gated
+  registers included, with ``scan_en`` high.
+- The gates inside the sequencer, the address generators, the lanes' and
+  motion units' stages, the comparator and the east port are not counted.
+- Mutant 98 shows in no workload run, only in the shorter cases.
