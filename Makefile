@@ -277,7 +277,8 @@ stage-history: flow/load_corner.tcl flow/settings.tcl scripts/stage_paths.tcl sc
 
 # Clock insertion delay and skew of the built tree, at the slow and fast corners
 CLOCK_DB ?= $(BUILD)/final/vpa.odb
-# Register spread of the 150 MHz grade at each corner (block specification, Speed grade)
+# Register spread of the 150 MHz grade at each corner, also the macros' distance from the register mean
+# (block specification, Clocking and reset)
 CLOCK_SPREAD := 0.15
 
 .PHONY: clock-report
@@ -294,8 +295,8 @@ clock-report: $(CLOCK_DB) flow/clock_report.tcl flow/load_corner.tcl flow/settin
 	    $(call layout_command,scripts/macro_clock.tcl,$(REPORTS)/macro_clock_$$corner.log) > /dev/null \
 	    || { grep -E 'ERROR|Error' $(REPORTS)/macro_clock_$$corner.log; exit 1; }; \
 	done
-	@python3 scripts/clock_report.py $(REPORTS) --max-insertion 2.5 --max-skew $(CLOCK_SPREAD) \
-	    --macro-offset 0.3 --macro-paths --out $(REPORTS)/clock.rpt
+	@python3 scripts/clock_report.py $(REPORTS) --max-insertion 2.0 --max-skew $(CLOCK_SPREAD) \
+	    --macro-offset $(CLOCK_SPREAD) --macro-paths --out $(REPORTS)/clock.rpt
 
 # Hold at every SRAM input of the routed layout, each mode and corner in a session of its own; the aim at
 # the fast corner is derived in the specification, Hold at the SRAM inputs

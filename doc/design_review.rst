@@ -528,3 +528,130 @@ before the release layout. The findings and what became of them:
      - low
      - No macro is enabled from t0+2 until the block leaves reset.
      - ``make enable-counts`` on both reset runs
+
+Speed grade (release 4.0)
+-------------------------
+
+The speed-grade plan (block specification, Speed grade, with the rest of
+the block specification) was read with the requirements alone by a
+reviewer who had no part in it, after the measurement of release 3.0 at
+6.66 ns and the first trials (``t1`` to ``t4``) and before the release
+layout. Its first version gave expected gains by stage in place of the
+trials' figures. The findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - An earlier clock for a register group helps the stage that launches
+       from it and costs the one that captures into it; the plan counted
+       only the gains, left out the macro clock pins behind the moved
+       trunk, and projected M1 at 0 while the moved current captures could
+       take it to about +0.10 ns.
+     - high
+     - The expected gains were replaced by the trials' measured setup of
+       every group after the last flow step. The macro clock pins hang
+       below the same trunk buffers as their captures and moved with them:
+       M1 is +0.464 ns and V1 +0.388 ns in ``t4``.
+     - ``make stage-history`` on runs ``t1`` and ``t4``; ``make
+       clock-report``'s macro table; sign-off setup at 6.66 ns
+   * - T2
+     - The slowest macro's read stage leaves 6.66 - 0.22 - 5.72 - 0.46 =
+       0.26 ns before the derate on its clock paths, so +0.15 ns looked out
+       of reach there, and the rejection of a macro offset used slack
+       before repair.
+     - high
+     - Measured after repair, every macro's read stage has at least +0.39
+       ns at 6.66 ns (the wire to its capture register is short and the
+       two clock paths share all but their leaves), so no macro needs an
+       offset; the plan states the measured figures.
+     - ``make clock-report`` (macro table, output rows, at the slow
+       corner); sign-off setup of run ``t4`` and the release runs
+   * - T3
+     - The clock budgets were set for 7.27 ns: a macro pin 0.3 ns late
+       with its captures 0.075 ns early passes them and fails V1 by 0.1 to
+       0.3 ns at 6.66 ns, and 2.5 ns of insertion is 0.25 ns of derate.
+     - medium
+     - Insertion under 2.0 ns, register spread and every macro clock pin
+       within 0.15 ns of the register mean, at each corner.
+     - ``make clock-report``, seen to fail on run ``t1``'s tree (spread
+       0.253 ns)
+   * - T4
+     - The clock ECO's thresholds of 0.08 ns leave two groups at +0.079
+       and -0.079 ns, a spread of 0.158 ns, and the ECO is timed at the
+       slow corner alone.
+     - medium
+     - The threshold is 0.05 ns; the late side is held by the trunk copies
+       in the clock-tree script (run ``t3``), and the spread is checked at
+       both corners.
+     - ``make clock-report`` at the slow and fast corners on the release
+       layout
+   * - T5
+     - The trunk's late loads were placed in channels C and A, while the
+       registers behind them were said to include banks 2 and 3's
+       captures in channel B.
+     - medium
+     - The plan names each trunk load's place and the registers that its
+       net reaches (the buffer in channel C drives out to the east face
+       and back into channel B).
+     - ``scripts/clock_branches.tcl`` and ``.py`` on release 3.0's cts and
+       route databases (release 4.0 record)
+   * - T6
+     - Release 3.0's -0.306 ns at 6.66 ns is its own +0.304 ns less the
+       0.61 ns cut; its timing ECO had already repaired the routing loss,
+       so the gains do not add and the two fixes mainly save ECO cells.
+     - medium
+     - The plan says so and gives run ``t1`` (release 3.0's flow at 6.66
+       ns, +0.217 ns at sign-off, 672,313 um2) as the base, with the
+       fixes' measured effect against it.
+     - runs ``t1``, ``t3``, ``t4``
+   * - T7
+     - The SRAM-input hold ECO, timed at the fast corner alone, adds a
+       delay cell of 0.3 ns at the slow corner to SRAM inputs under 0.15
+       ns of hold, while macro-input setup was +0.117 ns at 6.66 ns.
+     - medium
+     - No change: after the hold ECO the macro inputs keep +0.676 ns of
+       setup at 6.66 ns in ``t4``, because the repair at 6.66 ns gave the
+       address paths 0.6 ns more than release 3.0 had.
+     - ``make stage-history`` (final column, macro inputs); sign-off setup
+   * - T8
+     - The plan named no sign-off configuration at 6.66 ns.
+     - medium
+     - ``signoff/vpa150.toml`` (limits at 6.66 ns) and
+       ``signoff/vpa.toml`` (7.27 ns), both run by ``make signoff``.
+     - the release runs
+   * - T9
+     - The plan took the stage floor as 55% of 6.66 ns (3.66 ns), while the
+       same layout must give 4.0 ns at 7.27 ns.
+     - low
+     - The floor is 4.0 ns for the layout.
+     - ``make stage-balance-137`` (own check at 7.27 ns) beside ``make
+       stage-balance-final``
+   * - T10
+     - The power figure had no source.
+     - low
+     - It rests on release 3.0's 48.65 mW (run ``signoff-3.0``), scaled by
+       the clock; the release runs measure it at both clocks.
+     - sign-off's power at 6.66 ns (goal ``power_mw`` in
+       ``signoff/vpa150.toml``) and at 7.27 ns
+   * - T11
+     - The path splits did not add up without the reconvergence credit,
+       and the stage table left out 1,164 endpoints (clock gate enables,
+       recovery checks, others).
+     - low
+     - A CRPR column and every group are in the tables
+       (``scripts/stage_slack.py``).
+     - ``make stage-history``
+   * - T12
+     - The utilization of the fixed core after a larger synthesis was not
+       stated.
+     - low
+     - It is stated: 52.3% at the floorplan in ``t4`` (52.3% in release
+       3.0).
+     - ``make utilization`` (CI)

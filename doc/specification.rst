@@ -266,12 +266,15 @@ it, though the builder's placement estimate has them within 0.05 ns,
 because the registers west of the array run along the west column and the
 channels, where the clock routes detour. The flow therefore ends the clock work on the
 routed layout, timed at the slow corner alone: each clock gate whose
-registers arrive more than 0.08 ns after the mean moves up the tree to the
+registers arrive more than 0.05 ns after the mean moves up the tree to the
 ancestor net that is earlier by about its lateness (never by more than 0.03
 ns beyond it) and still has room for a ninth load, and each leaf buffer
-whose registers arrive more than 0.08 ns before the mean gets an
+whose registers arrive more than 0.05 ns before the mean gets an
 ``sg13g2_buf_2`` in front of its input. Only the changed clock nets are
-routed again, and the step runs three passes.
+routed again, and the step runs three passes. One level up the tree saves
+0.2 to 0.34 ns, so the lift seldom finds a level that fits, and since
+release 4.0 the late side is kept in range by the trunk copies of the
+clock-tree script (Speed grade).
 
 Extraction reads each cut's resistance from the database, where the
 platform's wire values put 2 ohm for a via between Metal1 and Metal5 and
@@ -284,12 +287,13 @@ capture registers at 486 ohm where sign-off read 1,135 ohm, the clock up to
 the SRAM inputs and 0.08 ns more on a scan link than sign-off.
 
 The tree is held to three budgets of its own, which ``make clock-report``
-checks on the routed design. Insertion delay stays under 2.5 ns at the slow
-corner, so that the 5% OCV derate costs at most 0.125 ns on each side of a
-path. The register arrivals spread by at most 0.3 ns (4% of the period) at
-each corner. Every macro clock pin lies within 0.3 ns of the register mean,
-because the read stage has only about 1 ns of margin and the macros' inputs
-need up to 1.4 ns of hold.
+checks on the routed design. Insertion delay stays under 2.0 ns at the slow
+corner, so that the 5% OCV derate costs at most 0.1 ns on each side of a
+path. The register arrivals spread by at most 0.15 ns at each corner (aim
+0.12 ns). Every macro clock pin lies within 0.15 ns of the register mean,
+because at 6.66 ns the read stage has only 0.26 to 0.63 ns of margin and the
+macros' inputs need up to 1.4 ns of hold. Release 3.0 had 2.5, 0.3 and 0.3
+ns, set for 7.27 ns.
 
 ``rst_n`` is sampled by a two-flop synchronizer and one more register, so the
 block reset asserts and releases on clock edges. The synchronizer's output
@@ -635,6 +639,200 @@ Hold repair leaves the nets between the data ports and their port buffers
 alone, so that every port stays driven or loaded by its port buffer. Hold
 chains behind the east port buffers made the timing views' clock-to-output
 up to 17 ps off the layout's flat timing, past the view check's 12 ps.
+
+Speed grade
+-----------
+
+The chip's faster bin runs the block at 150 MHz (6.66 ns) at the slow
+corner. Release 4.0 is one layout that signs off at both grades:
+``signoff/vpa150.toml`` at 6.66 ns with at least +0.15 ns of setup in
+``func``, and ``signoff/vpa.toml`` at 7.27 ns with at least +0.20 ns. The
+function, the cycle behaviour at the ports, the outline, the pins and the
+abstract are release 3.0's. The port delays stay at 2.9 ns (west) and 3.6
+ns (east), because the neighbours do not move, so the inside budgets shrink
+to 3.54 ns and 2.84 ns. Hold, the SRAM-input hold, the broadcast limit and
+the power budget (61.4 mW on the workload, now at 150 MHz, against release
+3.0's 48.65 mW at 137.5 MHz in run ``signoff-3.0``) are as before. The
+standard cells may grow by 3% over release 3.0's 660,719 um2, to
+680,541 um2. Every stage keeps a worst path of at least 4.0 ns, 55% of the
+longer period, since the same layout signs off at 7.27 ns, and at most
+6.66 ns.
+
+The functional SDC takes its period from ``PERIOD``, 6.66 ns unless set, so
+synthesis and every layout step work at the faster grade, and
+``signoff/vpa.toml`` sets 7.27 ns on the same files.
+
+Release 3.0 at 6.66 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off timed release 3.0's routed layout at 6.66 ns (run ``measure-3.0``)
+with -0.306 ns of setup at the slow corner in ``func``, 164 of 9,474
+endpoints failing by 20.67 ns in all, and hold of +0.119 ns at the fast
+corner. The worst path runs from bank 3's capture register
+(``bank_capture[3].v1_row_part[16]``) to lane 4's ``v2_x[10]``. This is
+release 3.0's own margin less the 0.61 ns cut from the period: its timing
+ECO had repaired every path to 0.35 ns at 7.27 ns, and sign-off read 0.304
+ns. By group, on the flow's own extraction (``make stage-history`` on the
+release 3.0 databases), every endpoint in one group, clock gate enables and
+recovery checks included:
+
+=====================  =====  =======  ======  ========
+Group                  Ends   Failing  Worst   Total
+=====================  =====  =======  ======  ========
+V1                     958    2        -0.112  -0.125
+V2                     1,174  140      -0.263  -18.401
+V3                     886    4        -0.085  -0.222
+V4                     442    0        +0.009
+V5                     1,060  0        +1.015
+M1                     602    0        +0.189
+M2                     602    17       -0.227  -1.469
+M3                     146    3        -0.261  -0.473
+M4                     116    0        +0.247
+issue and sequencer    1,500  2        -0.180  -0.225
+port paths             276    0        +0.495
+macro inputs           548    0        +0.117
+clock gate enables     66     0        +1.446
+reset recovery         4,403  0        +0.791
+other                  1,214  0        +0.227
+all                    13,993 168      -0.263  -20.915
+=====================  =====  =======  ======  ========
+
+The flow's extraction reads the worst path 0.04 ns better than sign-off,
+and four more endpoints below zero. The worst path of each group splits as
+follows (ns). The launch and capture clocks are the arrivals at the two
+registers, late and early derated, and the reconvergence credit (CRPR) is
+given back for the clock path that both share:
+
+=====================  ======  ======  =====  =====  =======  =====  ======
+Group                  Slack   Launch  Cells  Wires  Capture  CRPR   Setup
+=====================  ======  ======  =====  =====  =======  =====  ======
+V1                     -0.112  1.805   5.877  0.010  1.539    0.056  0.456
+V2                     -0.263  1.873   5.997  0.080  1.554    0.056  0.363
+V3                     -0.085  1.756   6.081  0.033  1.565    0.093  0.315
+V4                     +0.009  1.775   5.914  0.031  1.563    0.056  0.331
+M1                     +0.189  1.787   5.801  0.005  1.627    0.118  0.404
+M2                     -0.227  1.876   6.067  0.099  1.684    0.124  0.433
+M3                     -0.261  1.896   6.037  0.030  1.538    0.056  0.332
+issue and sequencer    -0.180  1.882   5.960  0.038  1.537    0.056  0.333
+macro inputs           +0.117  1.754   6.619  0.157  1.604    0.056  -0.545
+=====================  ======  ======  =====  =====  =======  =====  ======
+
+Most failing paths launch 0.2 to 0.36 ns after they capture. About 0.11 ns
+of that is the 5% derate on the clock paths below the point where they
+part, net of the CRPR, and the rest is the routed tree's skew. The read
+stages are the macros' clock-to-output and the capture register's setup.
+At 6.66 ns the library's 5.15 to 5.45 ns of clock-to-output at the slow
+corner becomes 5.41 to 5.72 ns with the late derate, and with 0.22 ns of
+uncertainty and 0.40 to 0.46 ns of setup it leaves 0.26 to 0.63 ns for the
+wire to the capture register, the skew between macro and register and the
+derate on their clock paths. In release 3.0, bank 0's V1 path spends 0.42
+ns of it in a ``sg13g2_buf_1`` that the capacitance repair put at the macro
+output.
+
+Two losses of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Detailed routing took 0.38 to 0.53 ns from the crossbar stage in every
+release 3.0 trial. The router is timing-driven and spends its better layers
+on the worst paths. It ran with ``scan_en`` free, as the layout scripts
+free it for hold repair, and since release 3.0 repairs setup with
+``scan_en`` held, the 1,469 paths into the scan enables, which neither mode
+times, sat at -1.5 ns and were routed first. The bank-to-lane buses went
+from Metal5 guides to packed Metal3 east of the wall (Metal5 8,330 to
+5,054 um, Metal3 2,517 to 5,944 um on the worst 20 paths) and extracted 13
+to 20% above the estimate behind small drivers. Of the mean loss of 0.381 ns
+on those paths, 79% is in cell delays (larger loads and slower slews), 15%
+in wires and 5% in the clock. Release 2.0 lost nothing there, because its
+global-route repair still ran with ``scan_en`` free and had repaired those
+paths first. Area recovery is not the cause: a global route without it
+lost 0.49 ns.
+
+The register spread widened from 0.130 ns to 0.241 ns because the trunk
+net below the root (``clknet_1_0__f_clk``) had two of its four loads in the
+memory wall: the buffer ``clkbuf_leaf_0_clk`` at (352, 599) um in channel
+C, whose net runs out to the east face and back into channel B to bank 2
+and 3's capture gates and motion unit 0's M2 gate, and ``clkbuf_leaf_1_clk``
+at (540, 871) um in channel A, which feeds the sequencer core, motion unit
+1's current capture and the west port through channel A and the west
+column. The router joined the two buffers by one branch that runs 941 um
+west over ``u_bank1`` to the west column and back, so the trunk net is
+3,117 um long against 1,814 um estimated, and the two buffers took 0.128
+and 0.135 ns of wire delay where the tree builder counted 0.030 and 0.016
+ns. The 1,206 registers behind them came 0.07 to 0.09 ns late, and their
+own nets between wall rows added 0.03 to 0.06 ns. The clock ECO's lift did
+not act, because one level up the tree saves 0.2 to 0.34 ns, two to three
+times the lateness, which its overshoot rule refuses; the ancestor nets had
+room.
+
+Plan and trials
+~~~~~~~~~~~~~~~
+
+No work moves between stages and no stage changes its cycle. The one-cycle
+loops stay as they are. The flow closes at 6.66 ns by synthesis and repair
+at that period, and fixes the two losses at their cause:
+
+- Detailed routing holds ``scan_en`` at 0, as the functional mode holds it,
+  and frees it only for hold repair (no cell, +0.2% wire, +2% vias).
+- The clock-tree script gives each trunk load inside a wall row its own
+  copy of the trunk buffer, fed from the same net and placed beside it, so
+  that no trunk net is routed out of the wall and back (two buffers). The
+  routed clock ECO then delays the leaves more than 0.05 ns before the mean.
+
+Three trials show the gains by group (worst setup in ns at 6.66 ns, flow's
+extraction, after the last flow step, ``make stage-history``). Run ``t1``
+is release 3.0's flow at 6.66 ns, ``t3`` adds the trunk copy, ``t4`` also
+holds ``scan_en`` in detailed routing:
+
+=====================  ======  ======  ======  =========================================
+Group                  3.0     t1      t4      Note
+=====================  ======  ======  ======  =========================================
+V1                     -0.112  +0.361  +0.388  repair sizes the buffer at the macro output
+V2                     -0.263  +0.322  +0.349  t1 lost 0.35 ns in routing, t4 none
+V3                     -0.085  +0.519  +0.628
+V4                     +0.009  +0.590  +0.478
+V5                     +1.015  +1.218  +0.945
+M1                     +0.189  +0.491  +0.464  the macro pins move with their captures
+M2                     -0.227  +0.372  +0.428  t1 lost 0.54 ns in routing
+M3                     -0.261  +0.354  +0.476
+M4                     +0.247  +0.963  +0.848
+issue and sequencer    -0.180  +0.454  +0.442
+port paths             +0.495  +0.353  +0.381
+macro inputs           +0.117  +0.779  +0.676  after the SRAM-input hold ECO
+=====================  ======  ======  ======  =========================================
+
+Sign-off read +0.217 ns on ``t1`` and +0.343 ns on ``t4`` (hold +0.107
+ns). Release 3.0's flow alone therefore meets the speed grade by its timing
+ECO, which repaired the routing loss with cells. The two fixes take that
+loss away at its cause: in ``t4`` detailed routing moves the crossbar stage
+by +0.06 ns where ``t1`` lost 0.35 ns and ``t3`` 0.46 ns, and the register
+spread after the clock ECO falls from 0.253 ns (``t1``) to 0.132 ns
+(``t3``), 0.122 ns (``t4``) and 0.113 ns with the 0.05 ns threshold
+(``t5``). The standard cells are 672,313 um2 in ``t1`` and 673,868 um2 in
+``t4`` (+2.0% on release 3.0), and the floorplan utilization stays at
+52.3%. The workload's power scales with the clock, 48.65 x 150 / 137.5 =
+53.1 mW before the added cells.
+
+Considered and not used:
+
+- A designed clock offset that clocks a macro early moves time from its
+  input setup to its read stage and leaves the sum fixed. Repaired at 6.66
+  ns, the read stages keep +0.39 ns (V1) and +0.46 ns (M1) in ``t4``, and
+  every macro's read stage is at least +0.39 ns, so no macro needs it.
+- Moving work from V2 to V3 or from M3 to M2 and M4: every stage clears
+  +0.15 ns without it, and it would cost stage registers and a new mutant
+  draw.
+- A skew limit or buffer spacing on the tree builder gave 0.143 to 0.293 ns
+  after the clock ECO on release 3.0's placement, by chance of the
+  topology, at up to 0.65 ns more insertion delay. The layout tool's own
+  repair of the routed tree reached 0.179 ns.
+
+The clock tree keeps its budgets, tighter for the grade: insertion under
+2.0 ns at the slow corner, register spread at most 0.15 ns at each corner
+(aim 0.12 ns), and every macro clock pin within 0.15 ns of the register
+mean, with no designed offset. ``make clock-report`` checks them on the
+routed layout and tables each macro's clock pin against the registers that
+launch into it and capture from it, with their setup at the slow corner and
+hold at the fast corner.
 
 RTL freeze
 ----------

@@ -62,12 +62,16 @@ def split_paths(path):
         if not start or not end:
             continue
         start_name = start.group(1)
-        launch = capture = cells = wires = 0.0
+        launch = capture = cells = wires = crpr = 0.0
         setup = None
         part = "launch"
         for line in block.splitlines():
             if "data arrival time" in line:
                 part = "capture"
+                continue
+            pessimism = re.match(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+clock reconvergence pessimism", line)
+            if pessimism:
+                crpr = float(pessimism.group(1))
                 continue
             library = re.match(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+library setup time", line)
             if library:
@@ -99,7 +103,7 @@ def split_paths(path):
                     wires += delay
                 continue
             capture += delay
-        splits[end.group(1)] = {"launch": launch, "cells": cells, "wires": wires, "capture": capture,
+        splits[end.group(1)] = {"launch": launch, "cells": cells, "wires": wires, "capture": capture, "crpr": crpr,
                                 "setup": setup if setup is not None else float("nan")}
     if not splits:
         raise SystemExit(f"{path}: no full path")
@@ -145,7 +149,8 @@ def main():
 
     if args.paths:
         splits = split_paths(args.paths)
-        lines += ["", f"{'group':20} {'slack':>7} {'launch':>7} {'cells':>7} {'wires':>7} {'capture':>8} {'setup':>6}"]
+        lines += ["", f"{'group':20} {'slack':>7} {'launch':>7} {'cells':>7} {'wires':>7} {'capture':>8} {'crpr':>6} "
+                  f"{'setup':>6}"]
         for group in GROUPS:
             if group not in worst:
                 continue
@@ -154,7 +159,7 @@ def main():
             if split is None:
                 raise SystemExit(f"{args.paths}: no full path to {worst[group]['endpoint']}")
             lines.append(f"{group:20} {worst[group]['slack_ns']:7.3f} {split['launch']:7.3f} {split['cells']:7.3f} "
-                         f"{split['wires']:7.3f} {split['capture']:8.3f} {split['setup']:6.3f}")
+                         f"{split['wires']:7.3f} {split['capture']:8.3f} {split['crpr']:6.3f} {split['setup']:6.3f}")
     for line in lines:
         print(line)
     if args.out:
