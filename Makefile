@@ -491,14 +491,18 @@ STREAM_ENV := KLAYOUT_TECH=$(PLATFORM_DIR)/sg13g2.lyt CELL_GDS="$(CELL_GDS)"
 
 final: $(FINAL)/vpa.gds $(FINAL)/vpa.png congestion-map
 
-$(FINAL)/inputs.sig: $(MACRO_HOLD)/vpa.odb $(LAYOUT_SCRIPTS) flow/finish.tcl constraints/func.sdc $(KIT_FILES) $(FAST_LIBS) \
-    $(RCX_RULES) FORCE
+$(FINAL)/inputs.sig: $(MACRO_HOLD)/vpa.odb $(LAYOUT_SCRIPTS) flow/finish.tcl scripts/def_paths.py constraints/func.sdc \
+    $(KIT_FILES) $(FAST_LIBS) $(RCX_RULES) FORCE
 	$(call signature,$(FINAL_ENV) $(call layout_command,flow/finish.tcl,log))
 
+# The routed nets of the DEF are written again with every NEW path starting on its net's wiring, since the
+# open DEF reader of sign-off joins a path's start to the net and not its end, and left a net that ended
+# paths on a junction open in extraction
 $(FINAL)/vpa.odb: $(FINAL)/inputs.sig
 	@echo "fill and final database"
 	@$(FINAL_ENV) $(call layout_command,flow/finish.tcl,$(FINAL)/finish.log) > /dev/null \
 	    || { grep -E 'ERROR|Error' $(FINAL)/finish.log; exit 1; }
+	@python3 scripts/def_paths.py $(FINAL)/vpa.def
 	@cat $(FINAL)/summary.rpt
 
 $(FINAL)/vpa.def: $(FINAL)/vpa.odb ;
@@ -994,10 +998,12 @@ OWN_CHECKS := check-floorplan stage-balance stage-balance-final stage-balance-13
     port-latency scan-check four-state view-check sram-hold spare-report abstract-check
 OWN_OVERRIDES := FANOUT_DEF=$(FINAL)/vpa.def SCAN_DEF=$(FINAL)/vpa.def
 
+# The two grades run side by side, or one after the other with --record, since both write runs/signoff.csv
 signoff: $(FINAL)/vpa.gds handoff
 	@mkdir -p build
 	@( signoff run signoff/vpa150.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-150 \
 	    > build/signoff-150.log 2>&1; echo $$? > build/signoff-150.status ) & \
+	case " $(SIGNOFF_FLAGS) " in *" --record "*) wait;; esac; \
 	signoff run signoff/vpa.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-full \
 	    > build/signoff-full.log 2>&1; echo $$? > build/signoff-full.status; wait; \
 	for grade in 150 full; do echo "sign-off run signoff-$$grade:"; tail -40 build/signoff-$$grade.log; done; \
