@@ -27,7 +27,7 @@ Ports
 =============  =====  =====  ======================================================
 Port           Dir    Width  Function
 =============  =====  =====  ======================================================
-``clk``        in     1      clock, 7.27 ns in ``func`` and 40 ns in ``shift``
+``clk``        in     1      clock, 6.66 or 7.27 ns in ``func`` and 40 ns in ``shift``
 ``rst_n``      in     1      reset, active low, sampled on ``clk``
 ``in_valid``   in     1      west beat valid
 ``in_ready``   out    1      west beat accepted at an edge where both are high

@@ -3,14 +3,17 @@ Fulufjallet-VPA block specification
 
 Fulufjallet-VPA (``vpa``) is the motion-estimation and vector SIMD array of
 the video-conferencing codec chip. It is one flat hard macro in IHP SG13G2,
-closed at 137.5 MHz (7.27 ns) at the slow corner (1.08 V, 125 C). It encodes
+closed at 150 MHz (6.66 ns) at the slow corner (1.08 V, 125 C) and signed
+off at 137.5 MHz (7.27 ns) too, the chip's two speed grades. It encodes
 VGA at 30 frames per second, which is 36,000 macroblocks a second, so a
-macroblock may take at most 137.5 MHz / 36,000 = 3,819 cycles.
+macroblock may take at most 137.5 MHz / 36,000 = 3,819 cycles at the
+slower grade.
 
 What is visible at the ports, and what the reference model computes, is in
 the interface specification. This document gives the structure, the
-floorplan, the clocking and the budgets behind it. It describes base
-revision 3.0, which has the function of release 2.1 (the saturation count
+floorplan, the clocking and the budgets behind it. It describes release
+4.0, the layout of base revision 3.0's RTL for both speed grades (Speed
+grade). Base revision 3.0 has the function of release 2.1 (the saturation count
 of release 1.1 and the saturated lanes of the status beat, which release
 2.1 added by functional ECO 2 in the metal layers alone) in its RTL, and
 draws less power: it reads only the memory words that an operation uses
@@ -231,7 +234,8 @@ the north or south edge.
 Clocking and reset
 ------------------
 
-``clk`` is the only clock: 7.27 ns in ``func`` and 40 ns in ``shift``. The
+``clk`` is the only clock: 6.66 ns or 7.27 ns in ``func`` (the two speed
+grades) and 40 ns in ``shift``. The
 uncertainty is 0.22 ns for setup and 0.05 ns for hold, with 5% OCV on cells
 and nets. Clock gates (``sg13g2_slgcp_1``) serve each pipeline stage of each
 lane and motion unit and each register group with an enable, and
