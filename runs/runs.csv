@@ -59,3 +59,13 @@ trial-3.0-10,2026-12-21,80c70a5,signoff,0.304,0.000,0.119,,,660719,"area recover
 signoff-3.0,2026-12-21,4b3b5f0+docs,signoff,0.304,0.000,0.119,0,0,660719,"make views then make signoff --record in the working tree, flow of 80c70a5: SIGNOFF PASS vpa: 31 passed (record written), own checks 13 of 13; 48.65 mW, IR 0.075%; DEF md5 e727ea78 (as trial-3.0-10); views/3.0 from its hand-off; 44,757 cells placed; register spread 0.241 ns"
 release-3.0,2026-12-21,249e172,signoff,0.304,0.000,0.119,0,0,660719,"make signoff --release in a clean clone: SIGNOFF PASS vpa: 32 passed, record included, own checks 13 of 13; DEF equal to signoff-3.0 (md5 e727ea78); hand-off equal to views/3.0; 48.65 mW; 19 minutes; tagged v3.0"
 rebuild-2.1-end,2026-12-21,b75b55e,signoff,0.424,0.000,0.113,0,0,663002,"make signoff at tag v2.1 in a clean clone, after release 3.0: SIGNOFF FAIL vpa: 31 passed, failed lock; SIGNOFF FAIL vpa_eco2: 32 passed, failed lock; own checks 13 of 13 and 11 of 11; base DEF md5 c42786d8, ECO DEF md5 e1a55119, both unchanged"
+measure-3.0,2026-12-21,502583c,signoff,-0.306,-20.670,0.119,0,0,660719,"signoff/vpa150.toml --only slack,clocks on release 3.0's layout (DEF md5 e727ea78) at 6.66 ns: 164 of 9,474 endpoints miss; worst bank_capture[3].v1_row_part[16] to lane_slice[4] v2_x[10]; register spread 0.241 ns"
+t1,2026-12-21,502583c,signoff,0.217,0.000,0.119,,,672313,"release 3.0's flow with synthesis and layout at 6.66 ns; crossbar 0.334 at global route, -0.069 routed, 0.322 after the timing ECO (flow); sign-off slack and clocks: register spread 0.285 ns (own report 0.253)"
+t2,2026-12-21,687df42,final,,,,,,672313,"t1 with the SDC's period taken from PERIOD by an expression; DEF equal to t1's (md5 06eb047c)"
+t3,2026-12-21,8f464e1,final,0.341,0.000,0.097,,,675057,"trunk buffer copied for each wall-row load, clock ECO threshold 0.06 ns; flow figures: spread 0.132 ns after the clock ECO, crossbar 0.230 at global route, -0.232 routed"
+t4,2026-12-21,39e96e5,signoff,0.343,0.000,0.107,,,673868,"scan_en held in detailed routing: crossbar 0.230 at global route, 0.206 routed (flow); sign-off slack and clocks: register spread 0.152 ns (own report 0.125 slow, 0.137 fast)"
+signoff-4.0-1,2026-12-21,5e497eb,signoff,0.343,0.000,0.107,0,0,673868,"make signoff on t4's layout: vpa150 and vpa 29 passed each, failed parasitics (net _14837_ open in sign-off's extraction), rebuilt (no views/4.0 yet) and record (no vpa150 row); own checks 14 of 14; power 55.28 mW at 6.66 ns, 50.64 mW at 7.27 ns; setup +0.953 ns at 7.27 ns"
+t5,2026-12-21,39e96e5+lift,signoff,0.332,0.000,0.118,,,673422,"clock ECO threshold 0.05 ns: own register spread 0.115 ns slow, 0.137 ns fast; sign-off 0.152 ns; sign-off parasitics fails on _14837_ as in signoff-4.0-1"
+t6,2026-12-21,ceb96cc,final,0.349,0.000,0.098,,,673422,"t5's layout with the DEF's paths rewritten (35,148 nets, the same shapes); the open DEF reader extracts no net in pieces; flow figures; release 4.0's layout"
+rebuild-3.0,2026-12-21,249e172,signoff,0.304,0.000,0.119,0,0,660719,"make signoff at tag v3.0 in a clean clone, against the lock of release 4.0: SIGNOFF FAIL vpa: 31 passed, failed lock (signoff/vpa150.limits.toml missing, 1 of 31 locked files); own checks 13 of 13; DEF md5 e727ea78, unchanged"
+signoff-4.0,2026-12-21,c919e74,signoff,0.332,0.000,0.118,0,0,673422,"make signoff --record on t6's layout in the working tree: SIGNOFF PASS vpa150: 31 passed and SIGNOFF PASS vpa: 31 passed (records written), own checks 14 of 14; setup +0.332 ns at 6.66 ns, +0.942 ns at 7.27 ns; 55.31 mW at 150 MHz, 50.67 mW at 137.5 MHz; IR 0.092% and 0.084%; register spread 0.115 ns own, 0.152 ns sign-off; views/4.0 from its hand-off"

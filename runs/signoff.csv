@@ -1,18 +1,32 @@
 name,figure,value
 vpa,bench_mb_cycles,2718
-vpa,cell_area_um2,660719
+vpa,cell_area_um2,673422
 vpa,core_area_um2,2.21543e+06
 vpa,die_area_um2,2.24094e+06
 vpa,excepted_endpoints,8812
 vpa,exceptions,8
-vpa,hold_slack_ns,0.118866
+vpa,hold_slack_ns,0.11758
 vpa,max_delays_ns,22
 vpa,period_ns,7.27
-vpa,power_mw,48.6514
-vpa,setup_slack_ns,0.304369
-vpa,synth_cells,34227
+vpa,power_mw,50.6742
+vpa,setup_slack_ns,0.942059
+vpa,synth_cells,34461
 vpa,timed_endpoints,27437
-vpa,wire_length_um,2.84525e+06
+vpa,wire_length_um,2.93722e+06
+vpa150,bench_mb_cycles,2718
+vpa150,cell_area_um2,673422
+vpa150,core_area_um2,2.21543e+06
+vpa150,die_area_um2,2.24094e+06
+vpa150,excepted_endpoints,8812
+vpa150,exceptions,8
+vpa150,hold_slack_ns,0.11758
+vpa150,max_delays_ns,22
+vpa150,period_ns,6.66
+vpa150,power_mw,55.3146
+vpa150,setup_slack_ns,0.332058
+vpa150,synth_cells,34461
+vpa150,timed_endpoints,27437
+vpa150,wire_length_um,2.93722e+06
 vpa_eco2,bench_mb_cycles,2718
 vpa_eco2,cell_area_um2,663002
 vpa_eco2,core_area_um2,2.21543e+06
