@@ -150,6 +150,7 @@ early: $(PLACE)/vpa.def
 # Continuous integration
 ci-model:
 	python3 model/test_model.py
+	python3 scripts/check_designs.py design.json designs/vpa150.json
 
 # Regenerate the cases in a copy of the model folder, since the generator writes beside itself
 ci-cases:

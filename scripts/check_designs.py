@@ -1,0 +1,35 @@
+#!/usr/bin/env python3
+"""Hold each grade's design file to the main one: the same keys and values, the clocks aside."""
+
+import argparse
+import json
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("main", help="the main design file")
+    parser.add_argument("grades", nargs="+", help="design files of the other grades")
+    args = parser.parse_args()
+
+    reference = json.load(open(args.main))
+    misses = 0
+    for path in args.grades:
+        grade = json.load(open(path))
+        for key in sorted(set(reference) | set(grade)):
+            if key == "clocks":
+                continue
+            if reference.get(key) != grade.get(key):
+                print(f"MISS {path}: {key} differs from {args.main}")
+                misses += 1
+        ports = [clock.get("port") for clock in grade.get("clocks") or []]
+        if ports != [clock.get("port") for clock in reference.get("clocks") or []]:
+            print(f"MISS {path}: its clocks are not on the ports of {args.main}")
+            misses += 1
+        print(f"{path}: checked against {args.main}")
+    print("DESIGN FILES PASS" if not misses else f"DESIGN FILES FAIL: {misses} misses")
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
