@@ -3,10 +3,76 @@ Integration notes
 
 These notes are for the chip team that places ``vpa``. The interface
 specification gives the behaviour at the ports. The current release is
-base revision 3.0; the sections below it describe the earlier releases.
+4.0; the sections below it describe the earlier releases.
 
-Release 3.0
+Release 4.0
 -----------
+
+Release 4.0 is a new layout of release 3.0's RTL that signs off at two
+speed grades on the same GDS: 137.5 MHz (7.27 ns) and 150 MHz (6.66 ns).
+
+At 137.5 MHz it is a drop-in for release 3.0:
+
+- The ports behave as in release 3.0: the same beats at the same edges,
+  vector latency 5 cycles, motion latency 4 stages. The RTL is release
+  3.0's.
+- The outline, the pins and their order, the supply straps and the layers
+  are release 1.0's, and ``make abstract-check`` finds ``views/4.0/vpa.lef``
+  equal to release 1.0's abstract. Only the antenna lines of the pins
+  differ from release 3.0's abstract.
+- The hand-off constraints keep release 3.0's names and period
+  (``vpa_func_slow.sdc`` and ``vpa_func_fast.sdc`` at 7.27 ns, with the
+  same port budgets), and are committed in ``views/4.0/`` with the views.
+- The timing views are new, because every cell was placed again. At each
+  table's second point, the slow functional view moves its input setup
+  arcs by a median of -87 ps against release 3.0's (-546 ps at
+  ``in_data[115]`` to +313 ps at ``out_ready``), its input hold arcs by
+  +51 ps (-233 to +197 ps) and its clock-to-output arcs by +71 ps (-545 ps
+  at ``out_data[22]`` to +495 ps at ``out_data[14]``). At the fast corner
+  the medians are -39, +28 and +43 ps, and no arc moves by more than 230
+  ps.
+- The scan chains and the spare cells are placed again, so the chip's scan
+  patterns must be generated again, and a metal-only change starts from
+  release 4.0's spare report.
+
+For the 150 MHz grade:
+
+- The constraints are ``vpa150_func_slow.sdc`` and ``vpa150_func_fast.sdc``
+  in ``views/4.0/``: the 137.5 MHz files with the clock at 6.66 ns. The
+  port delays stay at 2.9 ns (west) and 3.6 ns (east) in ns, so the inside
+  budgets are 3.54 and 2.84 ns. The shift mode is the same at both grades.
+- The Liberty views are the same files for both grades: their arcs do not
+  depend on the period. ``make view-check`` compares them with the
+  layout's flat timing under the constraints of both grades.
+- At 6.66 ns the narrowest port margins at the slow corner, by ``make
+  port-arcs``, are ``out_ready``'s input setup (0.38 ns, eight cells over
+  332 um to the east FIFO count) and ``out_valid``'s clock-to-output
+  (0.97 ns, from the reset synchronizer in the west across 1,881 um of the
+  die, because the synchronizer drops ``out_valid`` one cycle ahead of the
+  block reset).
+
+Power and IR drop at each clock, at the typical corner on the workload
+(run ``signoff-4.0``; release 3.0's from run ``signoff-3.0``):
+
+===========================  ==============  ==============  ==================
+Figure                       137.5 MHz       150 MHz         Release 3.0,
+                                                              137.5 MHz
+===========================  ==============  ==============  ==================
+Workload power               50.67 mW        55.31 mW        48.65 mW
+  macros                     23.82 mW        26.00 mW        23.83 mW
+  clock network              7.28 mW         7.94 mW         5.54 mW
+  sequential                 10.58 mW        11.55 mW        10.55 mW
+  combinational              9.00 mW         9.82 mW         8.73 mW
+Energy of the workload       4,030 nJ        4,030 nJ        3,869 nJ
+Static IR drop, worse rail   0.084% (1.01    0.092% (1.11    0.075% (0.90 mV)
+                             mV)             mV)
+===========================  ==============  ==============  ==================
+
+Both grades stay within release 3.0's power budget of 61.4 mW and the 3%
+IR-drop limit. The clock network draws 1.7 mW more than release 3.0's at
+the same clock: the tree built for 6.66 ns uses more of the stronger
+buffers (420 ``sg13g2_buf_8`` and 132 ``sg13g2_buf_16`` against 159 and 86).
+
 
 Base revision 3.0 is a new layout of release 2.1's function, with ECO 2
 folded into the RTL, built to draw less power. For chip integration it is
@@ -159,32 +225,37 @@ layout. Every timing view is written in a session that loads one corner
 alone, because with both corners loaded the fast view takes the slow
 clock-to-output and hides hold misses at the top.
 
-=======================  =====================================================  ==============
-File                     Content                                                Committed
-=======================  =====================================================  ==============
-``vpa.gds``              copy of the final GDS
-``vpa.lef``              abstract: signal pins on Metal3 at the edges of the    ``views/3.0/``
-                         table below, ``VDD`` and ``VSS`` on TopMetal1,
-                         antenna values on the signal pins, every used layer
-                         blocked over the die, nothing on TopMetal2
-``vpa_func_slow.lib``,   timing model of the functional mode at the slow        ``views/3.0/``
-``vpa_func_fast.lib``    corner (1.08 V, 125 C) and the fast corner (1.32 V,
-                         -40 C, SRAMs at -55 C)
-``vpa_shift_slow.lib``,  timing model of scan shift at the same corners         ``views/3.0/``
+==========================  =====================================================  ==============
+File                        Content                                                Committed
+==========================  =====================================================  ==============
+``vpa.gds``                 copy of the final GDS
+``vpa.lef``                 abstract: signal pins on Metal3 at the edges of the    ``views/4.0/``
+                            table below, ``VDD`` and ``VSS`` on TopMetal1,
+                            antenna values on the signal pins, every used layer
+                            blocked over the die, nothing on TopMetal2
+``vpa_func_slow.lib``,      timing model of the functional mode at the slow        ``views/4.0/``
+``vpa_func_fast.lib``       corner (1.08 V, 125 C) and the fast corner (1.32 V,
+                            -40 C, SRAMs at -55 C), for both grades
+``vpa_shift_slow.lib``,     timing model of scan shift at the same corners         ``views/4.0/``
 ``vpa_shift_fast.lib``
-``vpa.v``                routed netlist without supply connections and fill
-                         cells
-``vpa_slow.spef``,       parasitics of the routed wires, extracted with the
-``vpa_fast.spef``        kit's rules
-``vpa_func_slow.sdc``    constraints of each mode at each corner, which need
-and three more           no sign-off installation
-``port_latency.rpt``     port-latency report                                    ``views/3.0/``
-=======================  =====================================================  ==============
+``vpa.v``                   routed netlist without supply connections and fill
+                            cells
+``vpa_slow.spef``,          parasitics of the routed wires, extracted with the
+``vpa_fast.spef``           kit's rules
+``vpa_func_slow.sdc``,      constraints of the functional mode at 7.27 ns (137.5   ``views/4.0/``
+``vpa_func_fast.sdc``       MHz) at each corner, which need no sign-off
+                            installation
+``vpa150_func_slow.sdc``,   the same at 6.66 ns (150 MHz)                          ``views/4.0/``
+``vpa150_func_fast.sdc``
+``vpa_shift_slow.sdc``,     constraints of scan shift at each corner               ``views/4.0/``
+``vpa_shift_fast.sdc``
+``port_latency.rpt``        port-latency report                                    ``views/4.0/``
+==========================  =====================================================  ==============
 
 ``make views`` runs ``make handoff`` and copies the committed files into
-``views/3.0/``. Each of them begins with a line that names its generator. Every
+``views/4.0/``. Each of them begins with a line that names its generator. Every
 sign-off run compares them with ``build/handoff/`` (``[[rebuilt]]`` in
-``signoff/vpa.toml``), so after any change to the layout you must run
+``signoff/vpa_block.toml``), so after any change to the layout you must run
 ``make views`` and commit the result. The GDS, netlist and SPEF are not
 committed.
 

@@ -680,26 +680,26 @@ ns. By group, on the flow's own extraction (``make stage-history`` on the
 release 3.0 databases), every endpoint in one group, clock gate enables and
 recovery checks included:
 
-=====================  =====  =======  ======  ========
-Group                  Ends   Failing  Worst   Total
-=====================  =====  =======  ======  ========
-V1                     958    2        -0.112  -0.125
-V2                     1,174  140      -0.263  -18.401
-V3                     886    4        -0.085  -0.222
-V4                     442    0        +0.009
-V5                     1,060  0        +1.015
-M1                     602    0        +0.189
-M2                     602    17       -0.227  -1.469
-M3                     146    3        -0.261  -0.473
-M4                     116    0        +0.247
-issue and sequencer    1,500  2        -0.180  -0.225
-port paths             276    0        +0.495
-macro inputs           548    0        +0.117
-clock gate enables     66     0        +1.446
-reset recovery         4,403  0        +0.791
-other                  1,214  0        +0.227
-all                    13,993 168      -0.263  -20.915
-=====================  =====  =======  ======  ========
+=====================  ======  =======  ======  ========
+Group                  Ends    Failing  Worst   Total
+=====================  ======  =======  ======  ========
+V1                     958     2        -0.112  -0.125
+V2                     1,174   140      -0.263  -18.401
+V3                     886     4        -0.085  -0.222
+V4                     442     0        +0.009
+V5                     1,060   0        +1.015
+M1                     602     0        +0.189
+M2                     602     17       -0.227  -1.469
+M3                     146     3        -0.261  -0.473
+M4                     116     0        +0.247
+issue and sequencer    1,500   2        -0.180  -0.225
+port paths             276     0        +0.495
+macro inputs           548     0        +0.117
+clock gate enables     66      0        +1.446
+reset recovery         4,403   0        +0.791
+other                  1,214   0        +0.227
+all                    13,993  168      -0.263  -20.915
+=====================  ======  =======  ======  ========
 
 The flow's extraction reads the worst path 0.04 ns better than sign-off,
 and four more endpoints below zero. The worst path of each group splits as

@@ -762,8 +762,8 @@ of the release 3.0 draw, fault               416, workload 10,935 against 260)
 ``coef_pending`` also set for an immediate   12 of 13 fail, the coefficient gate alone; the
 B (mutant 98)                                workload has no such ``VOP``
 ``flush_read`` on the locked bench           passes, 171 beats
-the same with the flush no longer clearing   fails: ``beat 1 mismatch: received
-the held flag                                1010000000a700e0009a006f006300ab, expected
+flush no longer clearing the held flag       fails: ``beat 1 mismatch: received
+                                             1010000000a700e0009a006f006300ab, expected
                                              1010000000a800e1009b0070006400ac``
 ``make enable-counts`` with ``flush_read``   13 passed
 ===========================================  ==============================================
