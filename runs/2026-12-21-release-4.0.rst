@@ -1,6 +1,19 @@
 Release 4.0
 ===========
 
+Run ``release-4.0``: ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+clone of commit ``119d50a``, with ``build/`` a link to an empty folder,
+four threads. The run synthesized the RTL, built the layout through the
+GDS, wrote the hand-off, ran the sign-off of ``signoff/vpa150.toml`` and
+``signoff/vpa.toml`` side by side with the release bars, and then the
+fourteen own checks. It took 16 minutes and gave ``SIGNOFF PASS vpa150: 32
+passed`` and ``SIGNOFF PASS vpa: 32 passed``, the record against
+``runs/signoff.csv`` included in both, with the fourteen own checks. Its
+DEF equals that of the working run ``signoff-4.0`` (md5
+``e5715beeefaf49f25dfd7c343730c1a4``), its hand-off equals the views and
+constraints committed under ``views/4.0/``, and its figures are those of
+``signoff-4.0`` below. Release 4.0 is tagged ``v4.0`` on this commit.
+
 Run ``signoff-4.0``: ``make views`` and then ``make signoff
 SIGNOFF_FLAGS=--record`` in the working tree on the layout of run ``t6``
 (flow of commit ``ceb96cc``), four threads, the two grades one after the
@@ -370,6 +383,10 @@ Failed or unchecked
   the same tree differ by 0.03 ns at its west end.
 - No mutant draw was made of release 4.0, whose RTL is release 3.0's.
 - The earlier tags were not rebuilt against release 4.0's lock, except
-  ``v3.0``.
+  ``v3.0``: ``make signoff`` at ``v3.0`` in a clean clone (run
+  ``rebuild-3.0``) gave ``SIGNOFF FAIL vpa: 31 passed; failed: lock``, the
+  lock check finding ``signoff/vpa150.limits.toml`` missing (1 of 31 locked
+  files), with the thirteen own checks passing and the DEF unchanged (md5
+  ``e727ea78``).
 - The trunk copies and the clock ECO threshold were judged on one
   placement each; the tree builder's topology changes from run to run.

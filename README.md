@@ -18,7 +18,12 @@ The picture is the routed layout of release 4.0 (run `signoff-4.0`), drawn by
 `signoff-4.0` (`make signoff SIGNOFF_FLAGS=--record` in the working tree,
 flow of commit `ceb96cc`) gave `SIGNOFF PASS vpa150: 31 passed` at 6.66 ns
 and `SIGNOFF PASS vpa: 31 passed` at 7.27 ns on the same layout, with the
-fourteen own checks. The release run from a clean clone is recorded in the release record. Release 4.0 is base revision 3.0's
+fourteen own checks. `make signoff SIGNOFF_FLAGS=--release` in a clean
+clone of commit `119d50a` (run `release-4.0`, 16 minutes) gave `SIGNOFF
+PASS vpa150: 32 passed` and `SIGNOFF PASS vpa: 32 passed`, the record
+included, with the fourteen own checks; its DEF equals that of
+`signoff-4.0` and its hand-off the views in `views/4.0/`. Release 4.0 is
+tagged `v4.0`. It is base revision 3.0's
 RTL on a new layout that closes at 150 MHz: the same function and cycle
 behaviour at the ports, the same outline, pins and abstract, and the same
 port delays in ns. Synthesis and layout work at 6.66 ns; detailed routing
@@ -30,8 +35,10 @@ sign-off. The record is `runs/2026-12-21-release-4.0.rst`. Releases 1.0 to
 
 ## Targets and results
 
-Figures from run `signoff-4.0`: sign-off's at each grade and the own
-checks' of the same run. Release 3.0's are those of run `signoff-3.0`, and
+Figures from run `signoff-4.0` (the flow of commit `ceb96cc`), which run
+`release-4.0` (commit `119d50a`) repeated with the same layout and the same
+sign-off figures: sign-off's at each grade and the own checks' of the same
+run. Release 3.0's are those of run `signoff-3.0`, and
 at 6.66 ns those of run `measure-3.0`.
 
 | Target | Specification | Release 4.0, 150 MHz (6.66 ns) | Release 4.0, 137.5 MHz (7.27 ns) | Release 3.0 | Source |
