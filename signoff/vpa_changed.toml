@@ -3,19 +3,7 @@ include = ["signoff/vpa.limits.toml", "signoff/vpa_block.toml"]
 design = "design.json"
 patience = 3
 
-# Lane flag cases under random back-pressure, and the scan cut and search idle cases
-[[extra_bench]]
-top = "vpa_flags_tb"
-files = ["tb/vpa_flags_tb.sv"]
-plusargs = [
-    "+test=accum +seed=21 +min_late_flags=4",
-    "+test=reset +seed=22",
-    "+test=reset +mode=test +seed=23",
-    "+test=lane_flags +seed=24 +min_late_flags=8",
-    "+test=lane_flags +valid=gaps +seed=25 +min_late_flags=8",
-    "+test=scan_cut +mode=test +seed=26",
-    "+test=motion_idle +seed=27",
-]
+# The flag bench, with flush_read, comes from signoff/vpa_block.toml
 
 # Modules unchanged since commit ee85eb3, release 2.1's RTL; the top module cannot be kept
 [[mutants.keep]]
