@@ -387,6 +387,7 @@ Failed or unchecked
   ``rebuild-3.0``) gave ``SIGNOFF FAIL vpa: 31 passed; failed: lock``, the
   lock check finding ``signoff/vpa150.limits.toml`` missing (1 of 31 locked
   files), with the thirteen own checks passing and the DEF unchanged (md5
-  ``e727ea78``).
+  ``e727ea78``). The same was run once more at the end, after release 4.0
+  (run ``rebuild-3.0-end``), with the same verdict, own checks and DEF.
 - The trunk copies and the clock ECO threshold were judged on one
   placement each; the tree builder's topology changes from run to run.

@@ -70,3 +70,4 @@ t6,2026-12-21,ceb96cc,final,0.349,0.000,0.098,,,673422,"t5's layout with the DEF
 rebuild-3.0,2026-12-21,249e172,signoff,0.304,0.000,0.119,0,0,660719,"make signoff at tag v3.0 in a clean clone, against the lock of release 4.0: SIGNOFF FAIL vpa: 31 passed, failed lock (signoff/vpa150.limits.toml missing, 1 of 31 locked files); own checks 13 of 13; DEF md5 e727ea78, unchanged"
 signoff-4.0,2026-12-21,c919e74,signoff,0.332,0.000,0.118,0,0,673422,"make signoff --record on t6's layout in the working tree: SIGNOFF PASS vpa150: 31 passed and SIGNOFF PASS vpa: 31 passed (records written), own checks 14 of 14; setup +0.332 ns at 6.66 ns, +0.942 ns at 7.27 ns; 55.31 mW at 150 MHz, 50.67 mW at 137.5 MHz; IR 0.092% and 0.084%; register spread 0.115 ns own, 0.152 ns sign-off; views/4.0 from its hand-off"
 release-4.0,2026-12-21,119d50a,signoff,0.332,0.000,0.118,0,0,673422,"make signoff --release in a clean clone: SIGNOFF PASS vpa150: 32 passed and SIGNOFF PASS vpa: 32 passed, record included, own checks 14 of 14; DEF equal to signoff-4.0 (md5 e5715bee); hand-off equal to views/4.0; 16 minutes; tagged v4.0"
+rebuild-3.0-end,2026-12-21,249e172,signoff,0.304,0.000,0.119,0,0,660719,"make signoff at tag v3.0 in a clean clone, after release 4.0: SIGNOFF FAIL vpa: 31 passed, failed lock (signoff/vpa150.limits.toml missing); own checks 13 of 13; DEF md5 e727ea78, unchanged"

@@ -149,7 +149,8 @@ check as at its release.
   at the tag in a clean clone (run `rebuild-3.0`) gave `SIGNOFF FAIL vpa:
   31 passed; failed: lock`, the lock check finding 1 of its 31 locked files
   missing (`signoff/vpa150.limits.toml`), with the thirteen own checks
-  passing and the DEF unchanged (md5 `e727ea78`).
+  passing and the DEF unchanged (md5 `e727ea78`), during the work on
+  release 4.0 and again after its release (run `rebuild-3.0-end`).
 - Release 2.1 is commit `b75b55e`, tag `v2.1` (record
   `runs/2026-12-21-release-2.1.rst`): release 2.0 with ECO 2 made in the
   metal layers on its spares, views in `views/2.1/`.
