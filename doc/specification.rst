@@ -339,7 +339,8 @@ east       3.6 ns in and out  3.45 ns         entropy coder sits farther
 =========  =================  ==============  =============================
 
 The inside budget is the period less the outside delay and the setup
-uncertainty. The budgets count from the mean clock arrival at the port
+uncertainty, given here at 7.27 ns; at 6.66 ns it is 3.54 ns (west) and
+2.84 ns (east). The budgets count from the mean clock arrival at the port
 registers. ``out_ready`` enters the east port register's load enable
 directly, inside its 3.45 ns.
 
