@@ -132,8 +132,10 @@ Open and unchecked, all with reasons in the run records:
   sign-off counts from one register near it (integration notes, Hand-off
   constraints).
 
-`tb/pending` is the locked list of open items, which holds one row, `*`;
-`signoff/pending` no longer exists, because sign-off keeps one list.
+`tb/pending` lists each open item with its cause, a row each. The lock
+holds the list as one row, `*`, and the project's copy may narrow it, since
+the lock check leaves the list out of its file comparison; `signoff/pending`
+no longer exists, because sign-off keeps one list.
 
 ## Earlier releases
 
