@@ -655,3 +655,103 @@ trials' figures. The findings and what became of them:
      - It is stated: 52.3% at the floorplan in ``t4`` (52.3% in release
        3.0).
      - ``make utilization`` (CI)
+
+Small outline (release 5.0)
+---------------------------
+
+The small-outline plan (block specification, Small outline, with the rest
+of the block specification) was read with the requirements alone by a
+reviewer who had no part in it, before the first layout of the derivative.
+The findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - ``u_cmd`` and ``u_coef`` close the strips' east ends below Metal5:
+       the north strip lies wholly inside ``u_cmd``'s height and the south
+       strip inside ``u_coef``'s, so every net of a strip cell leaves over
+       a macro on Metal5 or through the 15.5 um beside the wall; a strip
+       cell 300 um from a lane cell is at least 913 um away by route, and
+       the strip wires of release 4.0 move into the channels (Metal3 at the
+       east face 82%, not 46.8%).
+     - high
+     - Both macros stand 60 um east of the wall's east face
+       (``ARRAY_MACRO_GAP``), which opens each strip to the array, and the
+       strips keep release 4.0's 20% cap. The first trial (``t1``, strips
+       at 40%, no gap) showed the fault: 1,948 gcell edges over capacity,
+       the tightest over ``u_coef``; with the gap and the 20% cap
+       (``t3``) global routing had no overflow.
+     - global route overflow and congestion map of trials ``t1`` and
+       ``t3``; ``make check-floorplan`` (macro places)
+   * - D2
+     - Registers in the strips get their clock across the closed boundary
+       of D1, about nine times a gate's wire budget, and the clock ECO
+       cannot make a late register earlier.
+     - high
+     - The strips keep the 20% cap (D1), so they hold few registers; the
+       spread is measured after routing on every trial.
+     - ``make clock-report`` on each trial (spread, latest branches)
+   * - D3
+     - Setup by stage at placement uses placement parasitics, which do not
+       see the routes around the macros, so it cannot show the strip cells'
+       loss before routing.
+     - medium
+     - The strip decision is taken at global route, on its parasitics and
+       overflow, and the stage table is read after global route and after
+       routing (``make stage-history``).
+     - ``make stage-history`` (groute column)
+   * - D4
+     - The free-track counts fit a 0.42 um pitch, while the platform's
+       track file puts Metal3 and Metal5 at 0.48 um, which would give 583
+       tracks where the plan counts 650 and 667.
+     - medium
+     - No change: the floorplan script makes its own tracks at 0.48 um in
+       x and 0.42 um in y on Metal1 to Metal5, and the counts come from the
+       layout DEF's TRACKS (``scripts/boundary_demand.py``).
+     - run ``demand-4.0``
+   * - D5
+     - The last resort (``u_coef`` under the wall's south end) takes both
+       strips and leaves the array at 71.6%, no better than the step
+       before it.
+     - medium
+     - Dropped from the plan.
+     - none needed
+   * - D6
+     - Release 4.0's sign-off spread of 0.152 ns came from a spare flop on
+       a free leaf; the derivative keeps such leaves, so sign-off's figure
+       can miss 0.15 ns again while the own table of the functional
+       registers passes.
+     - high
+     - The own report tables the spare flops apart (a metal-only change
+       that uses one times it then) and prints the spread with them;
+       sign-off's ``clock_skew_ns`` is recorded beside it.
+     - ``make clock-report`` (spare table); sign-off's ``clock_skew_ns``
+   * - D7
+     - The derivative's target names the slow corner alone, where release
+       4.0's bar holds the spread at each corner.
+     - medium
+     - The spread is held at each corner, as before.
+     - ``make clock-report`` (both corners)
+   * - D8
+     - "As many TopMetal2 rows as the height holds" gives eight rows in
+       1,096.2 um, not seven, and nine in release 4.0's die, not eight.
+     - low
+     - The rule is one row for each full 150 um of the die's height,
+       centred on it, which gives release 4.0's eight rows and the
+       derivative's seven; ``scripts/power_sources.py`` states it.
+     - sign-off IR drop; ``make power-sources-check``
+   * - D9
+     - The out_valid clock-to-output measure needs the routed views, so it
+       is not early, and compares only where the arc starts.
+     - low
+     - The port timing is also read on the global-route database, and the
+       hand-off's port arcs are held to the budgets by group.
+     - ``make port-latency`` on the global-route database; ``make
+       port-arcs LAYOUT=vpa_small``

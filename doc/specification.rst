@@ -839,6 +839,223 @@ routed layout and tables each macro's clock pin against the registers that
 launch into it and capture from it, with their setup at the slow corner and
 hold at the fast corner.
 
+Small outline
+-------------
+
+A cost-reduced chip gives the block a smaller slot at the 137.5 MHz grade
+alone. The derivative ``vpa_small`` is a second layout of release 4.0's
+RTL and netlist, built by the same scripts from ``designs/vpa_small.json``
+and signed off by ``signoff/vpa_small.toml``. Release 4.0's layout stays as
+it is and still signs off at both grades. The derivative keeps the 1.5:1
+shape, the edges, the pin names and order, the port delays in ns and the
+layers, and the die may cover at most 1,806,000 um2 (the specification's
+die-area limit of the derivative).
+
+The derivative's targets at 137.5 MHz:
+
+=================================  =========================================
+Figure                             Target
+=================================  =========================================
+setup, ``func``, slow corner       at least +0.20 ns
+hold, fast corner, both modes      at least +0.10 ns
+SRAM-input hold, fast corner       at least 0.10 ns
+register spread, each corner       at most 0.15 ns (aim 0.12 ns)
+die                                at most 1,806,000 um2, 1.5:1 within 1%
+starting utilization               at least 65%
+standard cells                     at most release 4.0's 673,422 um2
+workload power                     at most 61.4 mW
+IR drop, each rail                 at most 3%
+=================================  =========================================
+
+Every other bar of release 4.0 stands: the broadcast limit of 32 sinks,
+every stage's worst path between 4.0 ns and the period after routing, the
+eight balanced chains, the port budgets, and the own checks. Setup at 6.66
+ns is recorded and is not a target.
+
+The design file keeps every key of ``design.json`` and adds
+``flow.settings``, which replaces values of ``flow/settings.tcl``. The
+Makefile writes them to a Tcl file that the settings source
+(``make LAYOUT=vpa_small``), and the derivative builds in
+``build/vpa_small``. Its layout steps run at 7.27 ns, since it has no
+faster grade. Synthesis stays release 4.0's: at 7.27 ns the same RTL gave
+234 fewer cells and 208 um2 less area (0.04%, run ``trial-synth-7.27``),
+too little to justify a second netlist.
+
+Outline
+~~~~~~~
+
+Release 4.0's netlist has 564,208 um2 of cells (every flop at its scan
+cell's area) and 594,039 um2 of macros. At 65% the core needs 1,781,917
+um2. The floorplan script derives the outline when the design file clears
+the kept core size, rounding down to whole rows and sites so that the
+utilization is at least its target:
+
+=====================  ======================  ======================
+Figure                 Release 4.0             ``vpa_small``
+=====================  ======================  ======================
+core (um)              1820.16 x 1217.16       1636.80 x 1088.64
+rows                   322                     288
+die (um)               1829.76 x 1224.72       1646.40 x 1096.20
+die area (um2)         2,240,944               1,804,784 (80.5%)
+die aspect             1.494                   1.502
+starting utilization   52.3%                   65.0%
+=====================  ======================  ======================
+
+The memory wall, its 80 um channels, 10 um pin halos and 20 um blocked gaps
+keep their sizes and the wall stays centred on the core's height, so it is
+884 um tall in a core of 1,088.64 um and leaves 102.4 um of rows north and
+south of it (166.6 um in release 4.0). The west and east columns keep 90
+um, so the array shrinks from 840 um to 656.8 um wide. ``u_cmd`` stays on
+the array's north edge with its pins facing south and ``u_coef`` on its
+south edge facing north, because neither fits in a 102.4 um strip and both
+feed the array. Both stand 60 um east of the wall's east face (at the face
+in release 4.0), so that the strips open onto the array below Metal5, and
+``u_cmd`` ends 90 um short of the core's east edge (338 um in release
+4.0).
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+``scripts/boundary_demand.py`` on release 4.0's routed layout gives each
+region's cells and free rows (run ``demand-4.0``). The derivative's column
+in the table below is the density that each region would need if every cell
+stayed in its release 4.0 region:
+
+==============  ============  =========  =============  ==========
+Region          Free rows     Cells      Density, 4.0   Needed
+                (um2, 4.0)    (um2)
+==============  ============  =========  =============  ==========
+west column     109,544       60,291     55.0%          61.5%
+south strip     129,719       4,576      3.5%           5.7%
+wall channels   140,918       63,927     45.4%          45.4%
+north strip     129,719       13,849     10.7%          17.4%
+array           888,007       470,592    53.0%          81.1%
+east column     109,544       60,187     54.9%          61.4%
+whole core      1,507,453     673,422    44.7%          62.5%
+==============  ============  =========  =============  ==========
+
+The lanes (45,500 um2 each), the motion units (49,600 um2 each), the
+sequencer and most repair buffers sit in the array, which loses a third of
+its rows, so the array cannot hold its cells at a routable density and
+about 60,000 um2 must go elsewhere. Where they go decides both the routing
+and the clock:
+
+- ``u_cmd`` and ``u_coef`` stand 60 um east of the wall's east face
+  (``ARRAY_MACRO_GAP``). In release 4.0's place they close the strips'
+  east ends below Metal5 (review row D1), so that a strip cell's nets leave
+  over a macro on Metal5 alone.
+- Global placement aims at 0.85 (0.60 in release 4.0), so that the array's
+  units stay in the array and do not spill through the channels into the
+  west column, whose density is capped at 65% for the west port
+  (``WEST_COLUMN_DENSITY``; the west port needs 61.5%).
+- The strips take cells up to 30% (20% in release 4.0) and the channels stay
+  capped at 40% in global placement, because they carry the capture
+  registers, the hold cells and the bank buses.
+- Repair runs at 7.27 ns, where release 3.0, repaired at that period, had
+  12,700 um2 fewer cells than release 4.0 (660,719 um2).
+
+The trials that led there are in the run record of release 5.0. In short,
+strips at 40% without the gap overflowed at global route over ``u_coef``
+(run ``t1``); the gap with 20% strips routed clean but put half of motion
+unit 1 in the west column, whose clock branch then spread over 0.18 ns
+(``t3``); capping the column at 60% pushed west-port registers into the
+north strip, where one clock net fed them, channel A and channel C at once
+(``t5``, spread 0.23 ns). The column at 65%, strips at 30% and the
+placement at 0.85 (``t11``) gave a register spread of 0.109 ns, with the
+macros 0.21 ns early, which the clock ECO's delay of early macro leaves
+(``CLOCK_DELAY_MACROS``) brings within 0.08 ns of the register mean
+(``t13``).
+
+Wires across the wall
+~~~~~~~~~~~~~~~~~~~~~
+
+The wall's length does not change, so the bank-to-lane buses meet the same
+supply at its east face. On release 4.0's routed layout (run
+``demand-4.0``), 1,197 wires cross the east face, 531 on Metal3 and 657 on
+Metal5, and 4 and 5 on Metal2 and Metal4. Over the six macros only Metal5 is
+free: 110 wires use 1,246 free tracks there (8.8%), since the Metal5 macro
+straps stand 2 um wide at a 20 um pitch and end 4.3 um short of the face.
+The channels and gaps carry 423 wires on Metal3 (65.1% of 650 free tracks)
+and 414 on Metal5 (62.1% of 667), and channel C, which takes the current
+rows and the clock trunk, is the busiest part (143 wires on each layer).
+The strips carry the rest, 108 wires on Metal3 and 133 on Metal5; at their
+new length they would run at 22.2% and 27.3% of their free tracks, against
+13.7% and 16.8%. Across the whole face the demand rises from 36.9% to
+46.8% on Metal3 and from 24.3% to 27.4% on Metal5. Metal4 crosses the face
+only in the strips and the channels, and the array's own Metal3 and Metal4
+demand grows with its density, which the congestion map at global route
+shows first.
+
+Pins, grid and spares
+~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan script spreads each edge's pins over the core's height, so
+the 151 west pins stand at a mean pitch of 7.21 um (8.06 um in release
+4.0) and the 130 east pins at 8.37 um (9.36 um), on Metal3 as before. The
+order along each edge, the edges and the layers are release 4.0's, and an
+abstract check of the derivative's own compares them with release 4.0's
+abstract (``make abstract-check LAYOUT=vpa_small``).
+
+The grid keeps its straps: TopMetal1 4 um wide at a 75.6 um pitch (VDD at
+80.4 + 75.6 k um, VSS at 42.6 + 75.6 k um), 21 VDD and 22 VSS straps in
+the narrower core, and the Metal5 macro straps at 20 um. The chip's
+TopMetal2 straps are assumed 150 um apart east-west and centred on the
+block, one for each full 150 um of its height: seven rows at y = 98.1 +
+150 j um (eight in release 4.0), so sign-off feeds 147 VDD and 154 VSS points
+(192 each in release 4.0). ``scripts/power_sources.py`` writes them from the
+layout's straps, and gives release 4.0's points exactly from its DEF. The
+drop should stay near release 4.0's 0.084%, far inside 3%.
+
+The spares keep release 4.0's plan: 56 groups of 16 cells (884 spares,
+268 ties), the four extra groups of the east port and one of the west
+port, two groups or more to every unit and the 12 covering groups, with the
+congestion keep-outs moved with the wall (the wall's east face at y = 336
+to 636 um and channel C at y = 508 to 589 um, 64.26 um lower than in
+release 4.0). The die is 10% smaller in each direction, so the largest
+distances should fall from 282 um (gates) and 367 um (flops) to about 255
+um and 330 um, inside the 300 um and 400 um aims.
+
+Clock
+~~~~~
+
+The tree is built as in release 4.0 from the pin at the middle of the west
+edge: leaves of at most 8 registers within 80 um, a gate driving one
+buffer, ``sg13g2_buf_16`` at the root, and a copy of the trunk buffer for
+each trunk load inside a wall row, which the clock-tree script finds by
+query from the wall's extent. The budgets are release 4.0's: insertion
+under 2.0 ns at the slow corner, register spread at most 0.15 ns (aim 0.12
+ns), and every macro within 0.15 ns of the register mean, at each corner.
+The routed clock ECO also delays the leaves of macro clock pins that come
+more than 0.05 ns before the register mean, as it does for registers,
+because the denser die clocked the SRAMs up to 0.21 ns early in trials.
+``make clock-report`` tables the 44 spare flops apart from the functional
+registers, since only a metal-only change that uses a spare flop times it.
+In release 4.0 sign-off read 0.152 ns because a spare flop on a free leaf
+arrived latest, where the functional registers spread by 0.115 ns.
+
+Risks
+~~~~~
+
+==============================  ================================================
+Risk                            Early measure
+==============================  ================================================
+Array too dense to route        units picture and region densities after
+                                placement; global route overflow and the
+                                congestion map's worst gcells
+Strip cells far from their      setup by stage at placement
+operands                        (``make stage-history``), against release 4.0
+Metal3 and Metal5 at the wall's congestion map along the east face, channel C
+east face                       first
+Standard cells over release     cell area after each layout step (release
+4.0's 673,422 um2               4.0's routed figure is the limit)
+Register spread over 0.15 ns    ``make clock-report`` after the clock tree and
+                                after routing
+Detailed routing does not       router's violation count by iteration; a run
+converge                        that stays above its first count is stopped
+Out_valid's clock-to-output     ``make port-arcs LAYOUT=vpa_small``: where the
+                                widest arc starts, against release 4.0's views
+==============================  ================================================
+
 RTL freeze
 ----------
 
