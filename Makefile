@@ -1,8 +1,22 @@
 # Fulufjallet-VPA build
 
 TOP := vpa
-BUILD := build/flow
 THREADS := 4
+
+# Layout: the released block, or the derivative outline that designs/LAYOUT.json describes (make LAYOUT=vpa_small)
+# A derivative has its own build folders and takes the released synthesis, since its design file keeps the RTL
+# and replaces only layout settings.
+LAYOUT ?=
+DERIVATIVES := vpa_small
+DESIGN_FILE := $(if $(LAYOUT),designs/$(LAYOUT).json,design.json)
+BUILD := $(if $(LAYOUT),build/$(LAYOUT)/flow,build/flow)
+LAYOUT_SETTINGS := $(if $(LAYOUT),$(BUILD)/layout_settings.tcl)
+export LAYOUT_SETTINGS
+layout_setting = $(shell python3 scripts/design_settings.py $(DESIGN_FILE) --get $(1))
+ifneq ($(LAYOUT),)
+PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
+export PERIOD
+endif
 
 # Design sources
 design_key = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("$(1)") or []))')
@@ -48,7 +62,7 @@ define signature
 endef
 
 # Synthesis
-SYNTH := $(BUILD)/synth
+SYNTH := $(if $(LAYOUT),build/flow,$(BUILD))/synth
 SYNTH_ENV := SYNTH_LIBS="$(SLOW_LIBS)" RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" \
     SYNTH_SDC=constraints/func.sdc SDC_HELPERS=/opt/signoff SYNTH_STAGES=$(SYNTH)/stages \
     SYNTH_REPORTS=$(SYNTH) SYNTH_NETLIST=$(SYNTH)/vpa.v
@@ -65,9 +79,17 @@ $(SYNTH)/vpa.v: $(SYNTH)/inputs.sig
 	@$(SYNTH_ENV) $(synth_command) > $(SYNTH)/synth.log 2>&1 || { tail -20 $(SYNTH)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack) ' $(SYNTH)/synth.log
 
+# Settings that a derivative's design file replaces
+ifneq ($(LAYOUT),)
+$(LAYOUT_SETTINGS): $(DESIGN_FILE) flow/settings.tcl scripts/design_settings.py FORCE
+	@mkdir -p $(@D)
+	@python3 scripts/design_settings.py $(DESIGN_FILE) --out $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endif
+
 # Floorplan, scan swap and power grid
 FLOORPLAN := $(BUILD)/floorplan
-FLOORPLAN_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
+FLOORPLAN_SCRIPTS := flow/setup.tcl flow/settings.tcl $(LAYOUT_SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
 FLOORPLAN_ENV := NETLIST=$(SYNTH)/vpa.v SDC=constraints/func.sdc REPORTS=$(FLOORPLAN) \
     OUTPUT_DB=$(FLOORPLAN)/vpa.odb OUTPUT_DEF=$(FLOORPLAN)/vpa.def
 
@@ -86,7 +108,7 @@ $(FLOORPLAN)/vpa.def: $(FLOORPLAN)/vpa.odb ;
 
 # Placement, scan stitch and picture
 PLACE := $(BUILD)/place
-PLACE_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/place.tcl flow/spares.tcl flow/spare_plan.py flow/unit_image.py \
+PLACE_SCRIPTS := flow/setup.tcl flow/settings.tcl $(LAYOUT_SETTINGS) flow/place.tcl flow/spares.tcl flow/spare_plan.py flow/unit_image.py \
     flow/scan_stitch.tcl
 PLACE_ENV := INPUT_DB=$(FLOORPLAN)/vpa.odb SDC=constraints/func.sdc REPORTS=$(PLACE) \
     OUTPUT_DB=$(PLACE)/vpa.odb OUTPUT_DEF=$(PLACE)/vpa.def OUTPUT_NETLIST=$(PLACE)/vpa.v
@@ -113,7 +135,7 @@ $(PLACE)/vpa.png: $(PLACE)/vpa.def flow/image.tcl
 # Checks of the placed design
 check-floorplan: $(PLACE)/vpa.def
 	@python3 scripts/check_floorplan.py --def $(PLACE)/vpa.def --floorplan $(FLOORPLAN)/vpa.def \
-	    --settings flow/settings.tcl --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+	    --settings flow/settings.tcl $(LAYOUT_SETTINGS) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 
 stage-balance: $(PLACE)/vpa.odb
 	@python3 scripts/stage_balance.py $(PLACE)/endpoints.rpt --sdc constraints/func.sdc --out $(PLACE)/stage_balance.rpt
@@ -125,10 +147,13 @@ include tools/equiv.mk
 COUNT_EXTRA_RUNS := +test=flush_read
 
 # Scan flush, four-state reset check and count checks
+ifneq ($(LAYOUT),)
+SCAN_WORK ?= build/$(LAYOUT)/verif/scan
+endif
 include tools/sim.mk
 
 # Sign-off runs
-SIGNOFF_CONFIG := signoff/vpa.toml
+SIGNOFF_CONFIG := signoff/$(or $(LAYOUT),vpa).toml
 CI := build/ci
 comma := ,
 
@@ -150,7 +175,7 @@ early: $(PLACE)/vpa.def
 # Continuous integration
 ci-model:
 	python3 model/test_model.py
-	python3 scripts/check_designs.py design.json designs/vpa150.json
+	python3 scripts/check_designs.py design.json designs/vpa150.json designs/vpa_small.json
 
 # Regenerate the cases in a copy of the model folder, since the generator writes beside itself
 ci-cases:
@@ -166,9 +191,37 @@ ci-cases:
 ci-function:
 	$(call signoff_step,--only lock$(comma)design$(comma)bench$(comma)mutants,$(CI)/function)
 
+# Supply points of a derivative's layout for sign-off, written from its floorplan's straps into
+# signoff/LAYOUT_power.toml, and the committed file held to them
+CHIP_STRAP_PITCH := 150
+POWER_SOURCES := signoff/$(LAYOUT)_power.toml
+
+.PHONY: power-sources power-sources-check
+power-sources: $(FLOORPLAN)/vpa.def scripts/power_sources.py
+	$(if $(LAYOUT),,$(error the released layout's supply points stand in signoff/vpa_block.toml))
+	@python3 scripts/power_sources.py $< --chip-pitch $(CHIP_STRAP_PITCH) --out $(POWER_SOURCES)
+
+power-sources-check: $(FLOORPLAN)/vpa.def scripts/power_sources.py
+	$(if $(LAYOUT),,$(error the released layout's supply points stand in signoff/vpa_block.toml))
+	@mkdir -p $(REPORTS)
+	@python3 scripts/power_sources.py $< --chip-pitch $(CHIP_STRAP_PITCH) --out $(REPORTS)/power_sources.toml
+	@if diff -q $(POWER_SOURCES) $(REPORTS)/power_sources.toml > /dev/null; then \
+	    echo "power sources: $(POWER_SOURCES) matches the layout"; \
+	else \
+	    diff $(POWER_SOURCES) $(REPORTS)/power_sources.toml | head -5; \
+	    echo "power sources: $(POWER_SOURCES) differs from the layout's straps"; exit 1; \
+	fi
+
+# The derivative outline's placement and its checks, in a make of its own
+.PHONY: ci-derivatives
+ci-derivatives:
+	@for layout in $(DERIVATIVES); do \
+	    $(MAKE) --no-print-directory LAYOUT=$$layout place early check-floorplan utilization power-sources-check || exit 1; \
+	done
+
 # Steps after the flow are not run when it fails, and count as failed
 CI_STEPS := ci-model ci-cases ci-function enable-counts gate-counts place flow-faults equiv early check-floorplan utilization \
-    broadcast-fanout
+    broadcast-fanout ci-derivatives
 CI_AFTER_FLOW := flow-faults equiv early check-floorplan utilization broadcast-fanout
 
 ci:
@@ -196,7 +249,7 @@ ci:
 
 # Own measurements
 LEFS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
-REPORTS ?= build/reports
+REPORTS ?= $(if $(LAYOUT),build/$(LAYOUT)/reports,build/reports)
 FANOUT_DEF ?= $(PLACE)/vpa.def
 PORT_DB ?= $(BUILD)/final/vpa.odb
 PORT_RUN ?= $(CI)/bench
@@ -209,11 +262,15 @@ ROUTED_DEF := $(BUILD)/final/vpa.def
 
 # Hold the floorplan to the starting utilization, and the placed and routed design under the placement
 # density, so that the rows keep room for the clock tree and hold buffers
+START_UTILIZATION = $(call layout_setting,CORE_UTILIZATION)
+MAX_DENSITY = $(call layout_setting,MAX_UTILIZATION)
+
 utilization: $(FLOORPLAN)/vpa.def $(PLACE)/vpa.def
-	@python3 scripts/utilization.py $(FLOORPLAN)/vpa.def --lef $(LEFS) --stage floorplan --target 0.52
-	@python3 scripts/utilization.py $(PLACE)/vpa.def --lef $(LEFS) --stage placement --max 0.60
+	@python3 scripts/utilization.py $(FLOORPLAN)/vpa.def --lef $(LEFS) --stage floorplan \
+	    --target $(START_UTILIZATION) --min $(START_UTILIZATION)
+	@python3 scripts/utilization.py $(PLACE)/vpa.def --lef $(LEFS) --stage placement --max $(MAX_DENSITY)
 	@if [ -f $(ROUTED_DEF) ]; then \
-	    python3 scripts/utilization.py $(ROUTED_DEF) --lef $(LEFS) --stage routing --max 0.60; \
+	    python3 scripts/utilization.py $(ROUTED_DEF) --lef $(LEFS) --stage routing --max $(MAX_DENSITY); \
 	else \
 	    echo "routing: not measured, $(ROUTED_DEF) is not built"; \
 	fi
@@ -327,14 +384,20 @@ SPARE_DEF ?= $(BUILD)/final/vpa.def
 SPARE_USED ?=
 
 .PHONY: spare-report abstract-check
-spare-report: $(SPARE_DEF) $(SPARE_USED) flow/settings.tcl scripts/spare_report.py scripts/check_floorplan.py
+spare-report: $(SPARE_DEF) $(SPARE_USED) flow/settings.tcl $(LAYOUT_SETTINGS) scripts/spare_report.py scripts/check_floorplan.py
 	@mkdir -p $(REPORTS)
-	@python3 scripts/spare_report.py $(SPARE_DEF) --lef $(LEFS) --settings flow/settings.tcl --out $(REPORTS)/spare.rpt \
+	@python3 scripts/spare_report.py $(SPARE_DEF) --lef $(LEFS) --settings flow/settings.tcl $(LAYOUT_SETTINGS) --out $(REPORTS)/spare.rpt \
 	    $(if $(SPARE_USED),--used $(SPARE_USED))
 
-# Abstract of the hand-off against release 1.0's, whose slot chip integration keeps
+# Abstract of the hand-off against release 1.0's, whose slot chip integration keeps; a derivative outline's
+# against release 4.0's pin names, order, edges and layers
+ifeq ($(LAYOUT),)
 abstract-check: views/vpa.lef scripts/compare_abstract.py
 	@python3 scripts/compare_abstract.py $(HANDOFF)/vpa.lef --released views/vpa.lef
+else
+abstract-check: views/4.0/vpa.lef scripts/compare_abstract.py
+	@python3 scripts/compare_abstract.py $(HANDOFF)/vpa.lef --released views/4.0/vpa.lef --order-only
+endif
 
 # Run placement on damaged inputs, each of which must stop it with its own message
 FAULTS := $(CI)/faults
@@ -381,7 +444,7 @@ flow-faults: $(FLOORPLAN)/vpa.odb $(PLACE_SCRIPTS) tests/flow/damage.tcl
 	$(call expect_stop,cut_grid,$(FAULTS)/cut_grid/input.odb,constraints/func.sdc,PSM-0069)
 	@echo "flow faults: every damaged input stopped placement"
 
-LAYOUT_SCRIPTS := flow/settings.tcl flow/load.tcl flow/report.tcl
+LAYOUT_SCRIPTS := flow/settings.tcl $(LAYOUT_SETTINGS) flow/load.tcl flow/report.tcl
 
 # Clock tree, then setup and hold repair at both corners
 CTS := $(BUILD)/cts
@@ -440,7 +503,7 @@ CLOCK_ECO := $(BUILD)/clock
 CLOCK_ECO_ENV := INPUT_DB=$(ROUTE)/vpa.odb SDC=constraints/func.sdc CORNER=slow CORNER_LIBS="$(SLOW_LIBS)" \
     REPORTS=$(CLOCK_ECO) OUTPUT_DB=$(CLOCK_ECO)/vpa.odb OUTPUT_DEF=$(CLOCK_ECO)/vpa.def
 
-$(CLOCK_ECO)/inputs.sig: $(ROUTE)/vpa.odb flow/settings.tcl flow/load_corner.tcl flow/clock_eco.tcl constraints/func.sdc \
+$(CLOCK_ECO)/inputs.sig: $(ROUTE)/vpa.odb flow/settings.tcl $(LAYOUT_SETTINGS) flow/load_corner.tcl flow/clock_eco.tcl constraints/func.sdc \
     $(KIT_FILES) $(RCX_RULES) FORCE
 	$(call signature,$(CLOCK_ECO_ENV) $(call layout_command,flow/clock_eco.tcl,log))
 
@@ -473,7 +536,7 @@ MACRO_HOLD := $(BUILD)/hold
 MACRO_HOLD_ENV := INPUT_DB=$(ECO)/vpa.odb SDC=constraints/func.sdc CORNER=fast CORNER_LIBS="$(FAST_LIBS)" \
     REPORTS=$(MACRO_HOLD) OUTPUT_DB=$(MACRO_HOLD)/vpa.odb OUTPUT_DEF=$(MACRO_HOLD)/vpa.def
 
-$(MACRO_HOLD)/inputs.sig: $(ECO)/vpa.odb flow/settings.tcl flow/load_corner.tcl flow/macro_hold.tcl constraints/func.sdc \
+$(MACRO_HOLD)/inputs.sig: $(ECO)/vpa.odb flow/settings.tcl $(LAYOUT_SETTINGS) flow/load_corner.tcl flow/macro_hold.tcl constraints/func.sdc \
     $(KIT_FILES) $(FAST_LIBS) $(RCX_RULES) FORCE
 	$(call signature,$(MACRO_HOLD_ENV) $(call layout_command,flow/macro_hold.tcl,log))
 
@@ -530,7 +593,7 @@ doc/layout.png: $(DOC_LAYOUT)
 	convert $< -colors 32 $@
 
 # Pictures for review, of the final layout unless given another
-PICTURES ?= build/pictures
+PICTURES ?= $(if $(LAYOUT),build/$(LAYOUT)/pictures,build/pictures)
 UNITS_DEF ?= $(FINAL)/vpa.def
 UNITS_IMAGE ?= $(PICTURES)/units.png
 CONGESTION_DB ?= $(FINAL)/vpa.odb
@@ -814,7 +877,7 @@ mask-report: $(MASK_OLD) $(MASK_NEW) scripts/compare_masks.py
 
 # Views for chip integration, each timing corner and mode in a session of its own
 # HANDOFF_DB and HANDOFF_GDS name another layout for trials; the release views come from the final one.
-HANDOFF ?= build/handoff
+HANDOFF ?= $(if $(LAYOUT),build/$(LAYOUT)/handoff,build/handoff)
 HANDOFF_WORK ?= $(BUILD)/handoff
 HANDOFF_DB ?= $(FINAL)/vpa.odb
 HANDOFF_GDS ?= $(FINAL)/vpa.gds
@@ -847,9 +910,9 @@ define handoff_mode
 	    SPEF=$(HANDOFF)/vpa_$(2).spef OUTPUT=$(HANDOFF_WORK)/$(1)_$(2).arrival,$(1)_$(2)_arrival)
 	@python3 scripts/handoff_sdc.py constraints/$(1).sdc --mode $(1) --corner $(2) $(handoff_period_$(1)) \
 	    --arrival $(HANDOFF_WORK)/$(1)_$(2).arrival --layout $(HANDOFF_DB) --out $(HANDOFF)/vpa_$(1)_$(2).sdc
-	$(if $(filter func,$(1)),@python3 scripts/handoff_sdc.py constraints/$(1).sdc --mode $(1) --corner $(2) \
+	$(if $(filter func,$(1)),$(if $(LAYOUT),,@python3 scripts/handoff_sdc.py constraints/$(1).sdc --mode $(1) --corner $(2) \
 	    --period $(FAST_GRADE_PERIOD) --arrival $(HANDOFF_WORK)/$(1)_$(2).arrival --layout $(HANDOFF_DB) \
-	    --out $(HANDOFF)/vpa150_$(1)_$(2).sdc)
+	    --out $(HANDOFF)/vpa150_$(1)_$(2).sdc))
 	@grep -v '^set_driving_cell' $(HANDOFF)/vpa_$(1)_$(2).sdc > $(HANDOFF_WORK)/$(1)_$(2)_view.sdc
 	$(call handoff_step,flow/handoff_view.tcl,$(call handoff_layout,$(2)) MODE=$(1) \
 	    SDC=$(HANDOFF_WORK)/$(1)_$(2)_view.sdc FREE_PORTS="$(view_free_$(1))" SPEF=$(HANDOFF)/vpa_$(2).spef \
@@ -882,21 +945,26 @@ handoff: $(HANDOFF_GDS) $(HANDOFF_DB) $(PORT_REPORT) $(HANDOFF_SCRIPTS) constrai
 
 # Committed views of release 4.0 with the constraints of both grades, renewed from a new hand-off; those
 # of 1.0 stay in views/ and those of 1.1 to 3.0 in views/RELEASE
+# The derivative outline's views, of the 137.5 MHz grade alone, go to views/5.0.
 RELEASE_VIEWS := vpa.lef vpa_func_slow.lib vpa_func_fast.lib vpa_shift_slow.lib vpa_shift_fast.lib port_latency.rpt \
-    vpa_func_slow.sdc vpa_func_fast.sdc vpa150_func_slow.sdc vpa150_func_fast.sdc vpa_shift_slow.sdc vpa_shift_fast.sdc
+    vpa_func_slow.sdc vpa_func_fast.sdc $(if $(LAYOUT),,vpa150_func_slow.sdc vpa150_func_fast.sdc) \
+    vpa_shift_slow.sdc vpa_shift_fast.sdc
+VIEWS_vpa_small := views/5.0
+RELEASE_VIEW_DIR := $(if $(LAYOUT),$(VIEWS_$(LAYOUT)),views/4.0)
 
 views: handoff
-	@mkdir -p views/4.0
-	@cp $(addprefix $(HANDOFF)/,$(RELEASE_VIEWS)) views/4.0/
-	@echo "views: $(RELEASE_VIEWS) copied from $(HANDOFF) into views/4.0"
+	$(if $(RELEASE_VIEW_DIR),,$(error no views folder is given for $(LAYOUT)))
+	@mkdir -p $(RELEASE_VIEW_DIR)
+	@cp $(addprefix $(HANDOFF)/,$(RELEASE_VIEWS)) $(RELEASE_VIEW_DIR)/
+	@echo "views: $(RELEASE_VIEWS) copied from $(HANDOFF) into $(RELEASE_VIEW_DIR)"
 
 # Input setup and clock-to-output arcs of the slow functional view by port group, against the port
 # budgets at both grades and release 3.0's view, with the path of the widest arc of each group
 .PHONY: port-arcs
 port-arcs: scripts/port_arcs.py scripts/check_views.py scripts/port_latency.py
 	@python3 scripts/port_arcs.py $(HANDOFF)/vpa_func_slow.lib --sdc $(HANDOFF)/vpa_func_slow.sdc \
-	    --reference views/3.0/vpa_func_slow.lib --ports $(REPORTS)/port_timing.json \
-	    --period $(FAST_GRADE_PERIOD) --period $(SLOW_GRADE_PERIOD) --out $(REPORTS)/port_arcs.rpt
+	    --reference $(if $(LAYOUT),views/4.0,views/3.0)/vpa_func_slow.lib --ports $(REPORTS)/port_timing.json \
+	    $(if $(LAYOUT),,--period $(FAST_GRADE_PERIOD)) --period $(SLOW_GRADE_PERIOD) --out $(REPORTS)/port_arcs.rpt
 
 # Timing views against the flat routed timing of each port, and the abstract against the die
 VIEW_DIR ?= $(HANDOFF)
@@ -906,7 +974,7 @@ VIEW_TOLERANCE := 0.012
 # Each set is a view with one grade's constraints: vpa for release 3.0's names, vpa150 for the 150 MHz grade
 view_set = $(1)$(if $(filter vpa150,$(3)),150):$(2):$(VIEW_DIR)/vpa_$(1)_$(2).lib:$(VIEW_DIR)/$(3)_$(1)_$(2).sdc:$(VIEW_WORK)/$(3)_$(1)_$(2).json
 VIEW_SETS = $(foreach mode,func shift,$(foreach corner,slow fast,$(call view_set,$(mode),$(corner),vpa))) \
-    $(foreach corner,slow fast,$(call view_set,func,$(corner),vpa150))
+    $(if $(LAYOUT),,$(foreach corner,slow fast,$(call view_set,func,$(corner),vpa150)))
 
 define view_timing
 	@echo "view check: flat timing, $(1) mode, $(2) corner, constraints $(3)_$(1)_$(2).sdc"
@@ -923,8 +991,8 @@ view-check: $(HANDOFF_DB) flow/settings.tcl flow/load_corner.tcl flow/view_timin
 	$(call view_timing,func,fast,vpa)
 	$(call view_timing,shift,slow,vpa)
 	$(call view_timing,shift,fast,vpa)
-	$(call view_timing,func,slow,vpa150)
-	$(call view_timing,func,fast,vpa150)
+	$(if $(LAYOUT),,$(call view_timing,func,slow,vpa150))
+	$(if $(LAYOUT),,$(call view_timing,func,fast,vpa150))
 	@python3 scripts/check_views.py --tolerance $(VIEW_TOLERANCE) --lef $(VIEW_DIR)/vpa.lef --view $(VIEW_SETS) \
 	    --edge 'west=clk rst_n in_valid in_data* in_last in_ready scan_en test_mode scan_in* scan_out*' \
 	    --edge 'east=out_valid out_data* out_ready' --pin-layer Metal3 --supply-layer TopMetal1 \
@@ -995,31 +1063,37 @@ eco-own-checks: $(ECO_FINAL)/vpa.def
 # Whole sign-off of the layout, then the project's own checks on it; fails unless all pass
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
 # The hand-off is built first, because sign-off compares the committed views with it.
-OWN_CHECKS := check-floorplan stage-balance stage-balance-final stage-balance-137 utilization broadcast-fanout clock-report \
-    port-latency scan-check four-state view-check sram-hold spare-report abstract-check
+# The derivative outline's own checks are those of the released layout but for the second grade's stage
+# balance; the count checks and the four-state check read the RTL alone and run with the released layout's.
+OWN_CHECKS := check-floorplan stage-balance stage-balance-final $(if $(LAYOUT),,stage-balance-137) utilization \
+    broadcast-fanout clock-report port-latency scan-check $(if $(LAYOUT),,four-state enable-counts gate-counts) \
+    view-check sram-hold spare-report abstract-check $(if $(LAYOUT),power-sources-check)
 OWN_OVERRIDES := FANOUT_DEF=$(FINAL)/vpa.def SCAN_DEF=$(FINAL)/vpa.def
 
-# The two grades run side by side, or one after the other with --record, since both write runs/signoff.csv
+# The released layout's two grades and each derivative run side by side, or one after the other with
+# --record, since all write runs/signoff.csv
+SIGNOFF_RUNS := vpa150:150 vpa:full $(foreach layout,$(DERIVATIVES),$(layout):$(layout))
+
 signoff: $(FINAL)/vpa.gds handoff
+	@for layout in $(DERIVATIVES); do $(MAKE) --no-print-directory LAYOUT=$$layout final handoff || exit 1; done
 	@mkdir -p build
-	@( signoff run signoff/vpa150.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-150 \
-	    > build/signoff-150.log 2>&1; echo $$? > build/signoff-150.status ) & \
-	case " $(SIGNOFF_FLAGS) " in *" --record "*) wait;; esac; \
-	signoff run signoff/vpa.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-full \
-	    > build/signoff-full.log 2>&1; echo $$? > build/signoff-full.status; wait; \
-	for grade in 150 full; do echo "sign-off run signoff-$$grade:"; tail -40 build/signoff-$$grade.log; done; \
-	passed=0; failed=0; \
-	for check in $(OWN_CHECKS); do \
-	    echo "own check: $$check"; \
-	    if $(MAKE) --no-print-directory $$check $(OWN_OVERRIDES); then \
-	        passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "own check: $$check FAILED"; fi; \
+	@for entry in $(SIGNOFF_RUNS); do \
+	    config=$${entry%%:*}; run=$${entry#*:}; \
+	    ( signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-$$run \
+	        > build/signoff-$$run.log 2>&1; echo $$? > build/signoff-$$run.status ) & \
+	    case " $(SIGNOFF_FLAGS) " in *" --record "*) wait;; esac; \
+	done; wait; \
+	for entry in $(SIGNOFF_RUNS); do echo "sign-off run signoff-$${entry#*:}:"; tail -40 build/signoff-$${entry#*:}.log; done; \
+	own=0; \
+	$(MAKE) --no-print-directory own-checks || own=1; \
+	for layout in $(DERIVATIVES); do $(MAKE) --no-print-directory LAYOUT=$$layout own-checks || own=1; done; \
+	status=0; \
+	for entry in $(SIGNOFF_RUNS); do \
+	    run=$${entry#*:}; echo "sign-off, $${entry%%:*}: $$(tail -1 build/signoff-$$run.log)"; \
+	    test "$$(cat build/signoff-$$run.status)" = 0 && tail -1 build/signoff-$$run.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
-	echo "sign-off, 150 MHz grade: $$(tail -1 build/signoff-150.log)"; \
-	echo "sign-off, 137.5 MHz grade: $$(tail -1 build/signoff-full.log)"; \
-	echo "own checks: $$passed passed, $$failed failed"; \
-	test "$$(cat build/signoff-150.status)" = 0 && test "$$(cat build/signoff-full.status)" = 0 && \
-	    test $$failed -eq 0 && tail -1 build/signoff-150.log | grep -q '^SIGNOFF PASS' && \
-	    tail -1 build/signoff-full.log | grep -q '^SIGNOFF PASS'
+	echo "own checks: $$(if [ $$own = 0 ]; then echo passed; else echo FAILED; fi)"; \
+	test $$status -eq 0 && test $$own -eq 0
 
 # Stage balance of the routed layout at the 137.5 MHz grade's period
 .PHONY: stage-balance-137
@@ -1030,11 +1104,11 @@ stage-balance-137:
 own-checks:
 	@passed=0; failed=0; \
 	for check in $(OWN_CHECKS); do \
-	    echo "own check: $$check"; \
+	    echo "own check, $(or $(LAYOUT),vpa): $$check"; \
 	    if $(MAKE) --no-print-directory $$check $(OWN_OVERRIDES); then \
-	        passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "own check: $$check FAILED"; fi; \
+	        passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "own check, $(or $(LAYOUT),vpa): $$check FAILED"; fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "own checks, $(or $(LAYOUT),vpa): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 signoff-timing: $(FINAL)/vpa.def

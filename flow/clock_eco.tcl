@@ -113,10 +113,18 @@ for {set pass 0} {$pass < $CLOCK_ECO_PASSES} {incr pass} {
             [$old getName] [$parent getName] $saving]
     }
 
-    # Delay the early leaves that drive registers directly
+    # Delay the early leaves that drive registers directly, and those of the macros where the layout's
+    # settings ask for it
     set leaves [dict create]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[$master isBlock] && $CLOCK_DELAY_MACROS} {
+            set driver [driver_of [[$inst findITerm A_CLK] getNet]]
+            if {$driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+                dict lappend leaves [$driver getName] [arrival [$inst getName]/A_CLK]
+            }
+            continue
+        }
         if {![$master isSequential] || [$master isBlock] || [string match sg13g2_slgcp_* [$master getName]]} continue
         set driver [driver_of [[$inst findITerm CLK] getNet]]
         if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue

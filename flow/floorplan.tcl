@@ -44,12 +44,20 @@ set site_width [microns [$site getWidth]]
 set core_area [expr {($cell_area + $macro_area) / $CORE_UTILIZATION}]
 set core_height [snap [expr {sqrt($core_area / $CORE_ASPECT)}] $row_height]
 set core_width [snap [expr {$core_area / $core_height}] $site_width]
-puts [format "core for %.2f utilization: %.2f x %.2f um, kept at %.2f x %.2f um" \
-    $CORE_UTILIZATION $core_width $core_height $CORE_WIDTH $CORE_HEIGHT]
-# Snap the kept size as the derived one was, since a core height that differs in its last bit moved one
-# east pin by a track
-set core_width [snap $CORE_WIDTH $site_width]
-set core_height [snap $CORE_HEIGHT $row_height]
+if {$CORE_WIDTH ne "" && $CORE_HEIGHT ne ""} {
+    puts [format "core for %.2f utilization: %.2f x %.2f um, kept at %.2f x %.2f um" \
+        $CORE_UTILIZATION $core_width $core_height $CORE_WIDTH $CORE_HEIGHT]
+
+    # Snap the kept size as the derived one was, since a core height that differs in its last bit moved
+    # one east pin by a track
+    set core_width [snap $CORE_WIDTH $site_width]
+    set core_height [snap $CORE_HEIGHT $row_height]
+} else {
+    # Round a derived outline down to whole rows and sites, so that the utilization reaches its target
+    set core_height [expr {floor(sqrt($core_area / $CORE_ASPECT) / $row_height) * $row_height}]
+    set core_width [expr {floor($core_area / $core_height / $site_width) * $site_width}]
+    puts [format "core for %.2f utilization: %.2f x %.2f um, derived" $CORE_UTILIZATION $core_width $core_height]
+}
 set die_width [expr {$core_width + 2 * $CORE_MARGIN_X}]
 set die_height [expr {$core_height + 2 * $CORE_MARGIN_Y}]
 set core_x0 $CORE_MARGIN_X
@@ -180,7 +188,7 @@ foreach master_name $WALL_PAIRS {
 }
 
 # Place the command memory at the north edge and the coefficients at the south edge of the array
-set array_x [snap [expr {$core_x0 + $WEST_COLUMN + $WALL_WIDTH}] $TRACK_PITCH_X]
+set array_x [snap [expr {$core_x0 + $WEST_COLUMN + $WALL_WIDTH + $ARRAY_MACRO_GAP}] $TRACK_PITCH_X]
 set north_names [macros_of $NORTH_MACRO]
 set south_names [macros_of $SOUTH_MACRO]
 if {[llength $north_names] != 1 || [llength $south_names] != 1} {

@@ -37,6 +37,12 @@ foreach {bottom top} [list [$core yMin] $wall_bottom $wall_top [$core yMax]] {
     $strip setMaxDensity $STRIP_DENSITY
 }
 
+# Cap the west column for the west port where a smaller core would fill it with the array's units
+if {$WEST_COLUMN_DENSITY > 0} {
+    set column [odb::dbBlockage_create $block [$core xMin] [$core yMin] $wall_west [$core yMax]]
+    $column setMaxDensity $WEST_COLUMN_DENSITY
+}
+
 # Spread the cells once to give the scan stitch its locations
 global_placement -density $PLACE_DENSITY -random_seed $PLACE_SEED
 

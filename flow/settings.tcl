@@ -61,6 +61,8 @@ set WALL_PAIRS {
 }
 set NORTH_MACRO RM_IHPSG13_1P_256x48_c2_bm_bist
 set SOUTH_MACRO RM_IHPSG13_1P_256x32_c2_bm_bist
+# Rows between the wall's east face and the array's north and south macros
+set ARRAY_MACRO_GAP 0
 set CHANNEL 80
 set PAIR_GAP 20
 set PIN_HALO 10
@@ -76,8 +78,11 @@ set TOP_STRAP_PITCH 75.6
 
 # Placement
 set PLACE_DENSITY 0.60
+# Highest share of the core that cells and macros take after placement and routing
+set MAX_UTILIZATION 0.60
 set MACRO_SIDE_HALO 2.0
 set STRIP_DENSITY 20
+set WEST_COLUMN_DENSITY 0
 set PLACE_SEED 1
 set SCAN_CHAINS 8
 set RESET_PORT rst_n
@@ -125,6 +130,8 @@ set CLOCK_LIFT 0.05
 set CLOCK_LIFT_OVERSHOOT 0.03
 set CLOCK_DELAY_CELL sg13g2_buf_2
 set CLOCK_ECO_PASSES 3
+# Delay the early leaves of the macro clock pins too
+set CLOCK_DELAY_MACROS 0
 set FREE_IN_FLOW {scan_en}
 set HOLD_MARGIN 0.1
 set HOLD_CELLS {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
@@ -151,3 +158,9 @@ set ECO_HOLD_MARGIN 0.05
 # SRAM input hold ECO
 set SRAM_HOLD_TARGET 0.15
 set SRAM_HOLD_CELL sg13g2_dlygate4sd1_1
+
+# Derivative outline
+# A derivative's design file replaces some of the values above, which make writes to LAYOUT_SETTINGS.
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+    source $::env(LAYOUT_SETTINGS)
+}

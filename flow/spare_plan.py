@@ -16,11 +16,12 @@ REGIONS = ["west", "sequencer", "capture", "crossbar", "lane0", "lane1", "lane2"
 ROUNDS = 30
 
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", open(path).read(), re.M):
-        value = match.group(2)
-        settings[match.group(1)] = value.strip("{}").split() if value.startswith("{") else value
+    for path in paths:
+        for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", open(path).read(), re.M):
+            value = match.group(2)
+            settings[match.group(1)] = value.strip("{}").split() if value.startswith("{") else value
     return settings
 
 
@@ -73,7 +74,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="DEF of the spread cells")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--out", required=True, help="plan: region, group, x and y of the group's centre in um")
     args = parser.parse_args()
 

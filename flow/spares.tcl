@@ -3,10 +3,14 @@
 # Plan the groups from the spread cells
 set spare_def $::env(REPORTS)/spread.def
 set spare_plan $::env(REPORTS)/spare_plan.tsv
+set spare_settings [list [file join [file dirname [info script]] settings.tcl]]
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+    lappend spare_settings $::env(LAYOUT_SETTINGS)
+}
 write_def $spare_def
 exec python3 [file join [file dirname [info script]] spare_plan.py] $spare_def \
     --lef $::env(TECH_LEF) $::env(CELL_LEF) {*}$::env(MACRO_LEFS) \
-    --settings [file join [file dirname [info script]] settings.tcl] --out $spare_plan >@ stdout
+    --settings {*}$spare_settings --out $spare_plan >@ stdout
 file delete $spare_def
 
 set dbu [$block getDbUnitsPerMicron]

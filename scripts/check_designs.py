@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Hold each grade's design file to the main one: the same keys and values, the clocks aside."""
+"""Hold each grade's and derivative's design file to the main one: the same keys and values, the clocks and
+a derivative's layout settings aside."""
 
 import argparse
 import json
@@ -18,6 +19,15 @@ def main():
         grade = json.load(open(path))
         for key in sorted(set(reference) | set(grade)):
             if key == "clocks":
+                continue
+            if key == "flow" and isinstance(grade.get(key), dict):
+                settings = grade[key].get("settings") or {}
+                flow = {name: value for name, value in grade[key].items() if name != "settings"}
+                if flow != reference.get(key):
+                    print(f"MISS {path}: flow differs from {args.main} beyond its layout settings")
+                    misses += 1
+                for name, value in settings.items():
+                    print(f"{path}: layout setting {name} = {value}")
                 continue
             if reference.get(key) != grade.get(key):
                 print(f"MISS {path}: {key} differs from {args.main}")

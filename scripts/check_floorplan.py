@@ -29,16 +29,17 @@ class Check:
         return condition
 
 
-def read_settings(path):
-    """Reads the 'set NAME value' lines of a Tcl settings file, braces included."""
-    text = open(path).read()
+def read_settings(paths):
+    """Reads the 'set NAME value' lines of Tcl settings files, braces included; a later file's value wins."""
     settings = {}
-    for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", text, re.M):
-        value = match.group(2)
-        if value.startswith("{"):
-            settings[match.group(1)] = value.strip("{}").split()
-        else:
-            settings[match.group(1)] = value
+    for path in [paths] if isinstance(paths, str) else paths:
+        text = open(path).read()
+        for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", text, re.M):
+            value = match.group(2)
+            if value.startswith("{"):
+                settings[match.group(1)] = value.strip("{}").split()
+            else:
+                settings[match.group(1)] = value
     return settings
 
 
@@ -469,7 +470,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="placed", required=True, help="placed and stitched DEF")
     parser.add_argument("--floorplan", required=True, help="DEF written at the floorplan")
-    parser.add_argument("--settings", required=True, help="flow settings (Tcl)")
+    parser.add_argument("--settings", nargs="+", required=True, help="flow settings (Tcl), then a layout's own")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF")
     args = parser.parse_args()
 

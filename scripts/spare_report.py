@@ -315,7 +315,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed or routed DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF")
-    parser.add_argument("--settings", required=True, help="flow settings (Tcl)")
+    parser.add_argument("--settings", nargs="+", required=True, help="flow settings (Tcl), then a layout's own")
     parser.add_argument("--out", required=True, help="report file")
     parser.add_argument("--used", help="an ECO's spare mapping report; its spares are checked as logic and left out "
                                        "of the distances")

@@ -30,9 +30,10 @@ def main():
     parser.add_argument("--target", type=float, help="required utilization")
     parser.add_argument("--tolerance", type=float, default=0.01, help="allowed distance from the target")
     parser.add_argument("--max", type=float, help="highest allowed utilization")
+    parser.add_argument("--min", type=float, help="lowest allowed utilization")
     args = parser.parse_args()
-    if args.target is None and args.max is None:
-        parser.error("give --target or --max")
+    if args.target is None and args.max is None and args.min is None:
+        parser.error("give --target, --min or --max")
 
     print(f"reading {len(args.lef)} LEF files")
     _, masters = read_lefs(args.lef)
@@ -85,6 +86,8 @@ def main():
         misses.append(f"utilization {utilization:.4f} is not within {args.tolerance} of {args.target}")
     if args.max is not None and utilization > args.max:
         misses.append(f"utilization {utilization:.4f} is over {args.max}")
+    if args.min is not None and utilization < args.min:
+        misses.append(f"utilization {utilization:.4f} is under {args.min}")
     for miss in misses:
         print(f"  MISS {miss}")
     print(f"{args.stage}: {'MISS' if misses else 'PASS'}")

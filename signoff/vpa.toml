@@ -1,5 +1,5 @@
 # vpa sign-off configuration
-include = ["signoff/vpa.limits.toml", "signoff/vpa_block.toml"]
+include = ["signoff/vpa.limits.toml", "signoff/vpa_common.toml", "signoff/vpa_block.toml"]
 design = "design.json"
 patience = 3
 

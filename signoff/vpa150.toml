@@ -1,5 +1,5 @@
 # vpa sign-off configuration, 150 MHz grade
-include = ["signoff/vpa150.limits.toml", "signoff/vpa_block.toml"]
+include = ["signoff/vpa150.limits.toml", "signoff/vpa_common.toml", "signoff/vpa_block.toml"]
 design = "designs/vpa150.json"
 patience = 3
 

@@ -1,4 +1,4 @@
-# vpa sign-off settings shared by the released layout and its ECOs
+# vpa sign-off settings of the released layout, shared by both grades and its ECOs
 
 # Workload power and IR drop, fed only where the chip's TopMetal2 straps (east-west, 150 um pitch)
 # are assumed to cross the block's TopMetal1 straps: VDD straps at x = 80.4 + 75.6 k, VSS straps at
@@ -26,64 +26,10 @@ sources.VSS = [
     ["TopMetal1", 42.6, 1137.36], ["TopMetal1", 118.2, 1137.36], ["TopMetal1", 193.8, 1137.36], ["TopMetal1", 269.4, 1137.36], ["TopMetal1", 345.0, 1137.36], ["TopMetal1", 420.6, 1137.36], ["TopMetal1", 496.2, 1137.36], ["TopMetal1", 571.8, 1137.36], ["TopMetal1", 647.4, 1137.36], ["TopMetal1", 723.0, 1137.36], ["TopMetal1", 798.6, 1137.36], ["TopMetal1", 874.2, 1137.36], ["TopMetal1", 949.8, 1137.36], ["TopMetal1", 1025.4, 1137.36], ["TopMetal1", 1101.0, 1137.36], ["TopMetal1", 1176.6, 1137.36], ["TopMetal1", 1252.2, 1137.36], ["TopMetal1", 1327.8, 1137.36], ["TopMetal1", 1403.4, 1137.36], ["TopMetal1", 1479.0, 1137.36], ["TopMetal1", 1554.6, 1137.36], ["TopMetal1", 1630.2, 1137.36], ["TopMetal1", 1705.8, 1137.36], ["TopMetal1", 1781.4, 1137.36],
 ]
 
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# Zero fields of the east beat
-[[allow]]
-what = "constant_output"
-names = ["out_data[96]", "out_data[97]", "out_data[98]", "out_data[99]", "out_data[100]", "out_data[101]", "out_data[102]", "out_data[103]", "out_data[104]", "out_data[105]", "out_data[106]", "out_data[107]", "out_data[108]", "out_data[109]", "out_data[110]", "out_data[111]", "out_data[120]", "out_data[121]", "out_data[122]", "out_data[123]", "out_data[126]", "out_data[127]"]
-reason = "the beat format keeps bits 96 to 111 and 120 to 123 at zero, and the 4-bit type takes only the values 1 to 3"
-
-# functional reset input
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_n"]
-modes = ["func"]
-reason = "rst_n is an outside pin, sampled by the two-flop reset synchronizer"
-
-# test reset bypass
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "with test_mode high the tester drives the block reset directly through the bypass mux"
-
 [files]
 synth = "build/flow/synth/vpa.v"
 def = "build/flow/final/vpa.def"
 gds = "build/flow/final/vpa.gds"
-
-# Lane flag cases under random back-pressure, the scan cut and search idle cases, and the command reads
-# after a flush, which the locked bench runs too but its list of twelve runs cannot hold
-[[extra_bench]]
-top = "vpa_flags_tb"
-files = ["tb/vpa_flags_tb.sv"]
-plusargs = [
-    "+test=accum +seed=21 +min_late_flags=4",
-    "+test=reset +seed=22",
-    "+test=reset +mode=test +seed=23",
-    "+test=lane_flags +seed=24 +min_late_flags=8",
-    "+test=lane_flags +valid=gaps +seed=25 +min_late_flags=8",
-    "+test=scan_cut +mode=test +seed=26",
-    "+test=motion_idle +seed=27",
-    "+test=flush_read +seed=28",
-]
 
 # Release 4.0 views and hand-off constraints, committed by make views from the hand-off of the routed
 # layout; the views of releases 1.0 to 3.0 stay in views/ and views/RELEASE and are rebuilt from their tags

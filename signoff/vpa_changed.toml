@@ -1,5 +1,5 @@
 # vpa mutants of the modules that base revision 3.0 changes
-include = ["signoff/vpa.limits.toml", "signoff/vpa_block.toml"]
+include = ["signoff/vpa.limits.toml", "signoff/vpa_common.toml", "signoff/vpa_block.toml"]
 design = "design.json"
 patience = 3
 

@@ -1,0 +1,56 @@
+# vpa sign-off settings shared by every layout of the block: the released one, its ECOs and the
+# derivative outline
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Zero fields of the east beat
+[[allow]]
+what = "constant_output"
+names = ["out_data[96]", "out_data[97]", "out_data[98]", "out_data[99]", "out_data[100]", "out_data[101]", "out_data[102]", "out_data[103]", "out_data[104]", "out_data[105]", "out_data[106]", "out_data[107]", "out_data[108]", "out_data[109]", "out_data[110]", "out_data[111]", "out_data[120]", "out_data[121]", "out_data[122]", "out_data[123]", "out_data[126]", "out_data[127]"]
+reason = "the beat format keeps bits 96 to 111 and 120 to 123 at zero, and the 4-bit type takes only the values 1 to 3"
+
+# functional reset input
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is an outside pin, sampled by the two-flop reset synchronizer"
+
+# test reset bypass
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "with test_mode high the tester drives the block reset directly through the bypass mux"
+
+# Lane flag cases under random back-pressure, the scan cut and search idle cases, and the command reads
+# after a flush, which the locked bench runs too but its list of twelve runs cannot hold
+[[extra_bench]]
+top = "vpa_flags_tb"
+files = ["tb/vpa_flags_tb.sv"]
+plusargs = [
+    "+test=accum +seed=21 +min_late_flags=4",
+    "+test=reset +seed=22",
+    "+test=reset +mode=test +seed=23",
+    "+test=lane_flags +seed=24 +min_late_flags=8",
+    "+test=lane_flags +valid=gaps +seed=25 +min_late_flags=8",
+    "+test=scan_cut +mode=test +seed=26",
+    "+test=motion_idle +seed=27",
+    "+test=flush_read +seed=28",
+]
