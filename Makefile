@@ -83,7 +83,7 @@ $(SYNTH)/vpa.v: $(SYNTH)/inputs.sig
 ifneq ($(LAYOUT),)
 $(LAYOUT_SETTINGS): $(DESIGN_FILE) flow/settings.tcl scripts/design_settings.py FORCE
 	@mkdir -p $(@D)
-	@python3 scripts/design_settings.py $(DESIGN_FILE) --out $@.new
+	@python3 scripts/design_settings.py $(DESIGN_FILE) --out $@.new > /dev/null
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endif
 
