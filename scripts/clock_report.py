@@ -14,6 +14,8 @@ def kind(row):
         return "macro"
     if "slgcp" in row["master"]:
         return "gate"
+    if row["pin"].startswith("spare_"):
+        return "spare"
     return "register"
 
 
@@ -57,10 +59,11 @@ def main():
 
     lines = ["Clock arrivals (ns, late edge)", "", "corner  kind      pins     min    mean     max  spread"]
     for corner, rows in tables.items():
-        for group in ("register", "gate", "macro"):
+        for group in ("register", "spare", "gate", "macro"):
             values = [row["late_ns"] for row in rows if kind(row) == group]
             if not values:
-                misses.append(f"no {group} clock pin timed at the {corner} corner")
+                if group != "spare":
+                    misses.append(f"no {group} clock pin timed at the {corner} corner")
                 continue
             lines.append(f"{corner:6}  {group:8} {figures(values)}")
         registers = [row["late_ns"] for row in rows if kind(row) == "register"]
@@ -98,6 +101,34 @@ def main():
         fast_values = [fast[row["pin"]]["late_ns"] for row in rows if row["pin"] in fast]
         lines.append(f"{name[:52]:52} {figures([row['late_ns'] for row in rows])}  {depth:>5}  "
                      f"{statistics.mean(fast_values) if fast_values else float('nan'):9.3f}")
+
+    # Spare flops apart from the functional registers, since only a metal-only change that uses one times it
+    spares = sorted((row for row in slow if kind(row) == "spare"), key=lambda row: -row["late_ns"])
+    if spares:
+        means = {corner: statistics.mean(row["late_ns"] for row in tables[corner] if kind(row) == "register")
+                 for corner in CORNERS}
+        window = {corner: (min(row["late_ns"] for row in tables[corner] if kind(row) == "register"),
+                           max(row["late_ns"] for row in tables[corner] if kind(row) == "register"))
+                  for corner in CORNERS}
+        outside = 0
+        lines += ["", "Spare flops, not in the register figures (ns from the register mean at each corner; "
+                  "'outside' where a spare arrives beyond the registers' earliest or latest)", "",
+                  f"{'pin':32} {'x_um':>7} {'y_um':>7} {'depth':>5} {'slow':>7} {'fast':>7}  note"]
+        for row in spares:
+            other = fast.get(row["pin"])
+            fast_late = other["late_ns"] if other else float("nan")
+            if other is None:
+                misses.append(f"{row['pin']} is not timed at the fast corner")
+            out = [corner for corner, value in (("slow", row["late_ns"]), ("fast", fast_late))
+                   if not window[corner][0] <= value <= window[corner][1]]
+            outside += bool(out)
+            lines.append(f"{row['pin']:32} {row['x_um']:7.1f} {row['y_um']:7.1f} {row['depth']:5d} "
+                         f"{row['late_ns'] - means['slow']:+7.3f} {fast_late - means['fast']:+7.3f}  "
+                         f"{'outside at ' + ' and '.join(out) if out else ''}")
+        both = statistics.mean(row["late_ns"] for row in spares)
+        lines.append(f"{len(spares)} spare flops, {outside} outside the register window; with them the slow "
+                     f"spread would be {max(window['slow'][1], spares[0]['late_ns']) - min(window['slow'][0], spares[-1]['late_ns']):.3f} ns "
+                     f"(spare mean {both - means['slow']:+.3f} ns)")
 
     # Far corners: the registers nearest to each corner of the placed area
     registers = [row for row in slow if kind(row) == "register"]

@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-# deliberate test bug: move one setup arc of a timing view or one pin of the abstract, or strip a pin's antenna data
+# deliberate test bug: move one setup arc of a timing view or one pin of the abstract, strip a pin's antenna data,
+# or swap the shapes of two pins
 
 import re
 import sys
 
 kind, path, name = sys.argv[1], sys.argv[2], sys.argv[3]
-amount = float(sys.argv[4]) if len(sys.argv) > 4 else 0.0
+other = sys.argv[4] if kind == "swap" and len(sys.argv) > 4 else None
+amount = float(sys.argv[4]) if len(sys.argv) > 4 and kind != "swap" else 0.0
 with open(path) as handle:
     text = handle.read()
 
@@ -39,6 +41,23 @@ elif kind == "antenna":
     if damaged == pin.group(0):
         sys.exit("pin %s has no antenna data in %s" % (name, path))
     text = text.replace(pin.group(0), damaged, 1)
+elif kind == "swap":
+    # Exchange the PORT blocks of two pins, so that each keeps its name and antenna data at the other's place
+    if other is None or other == name:
+        sys.exit("swap needs two different pin names")
+    pins = []
+    for each in (name, other):
+        pin = re.search(r"\n  PIN %s\n.*?\n  END %s\n" % (re.escape(each), re.escape(each)), text, re.S)
+        if not pin:
+            sys.exit("no pin %s in %s" % (each, path))
+        start, end = pin.group(0).find("\n    PORT\n"), pin.group(0).rfind("\n    END\n")
+        if start < 0 or end < start:
+            sys.exit("pin %s has no PORT in %s" % (each, path))
+        pins.append((pin.group(0), start, end + len("\n    END")))
+    (first, first_start, first_end), (second, second_start, second_end) = pins
+    first_ports, second_ports = first[first_start:first_end], second[second_start:second_end]
+    text = text.replace(first, first[:first_start] + second_ports + first[first_end:], 1)
+    text = text.replace(second, second[:second_start] + first_ports + second[second_end:], 1)
 else:
     sys.exit("unknown damage %s" % kind)
 
@@ -46,5 +65,7 @@ with open(path, "w") as handle:
     handle.write(text)
 if kind == "antenna":
     print("antenna data of %s removed in %s" % (name, path))
+elif kind == "swap":
+    print("shapes of %s and %s swapped in %s" % (name, other, path))
 else:
     print("%s of %s moved by %g in %s" % (kind, name, amount, path))
