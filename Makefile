@@ -592,6 +592,12 @@ DOC_LAYOUT ?= $(FINAL)/vpa.png
 doc/layout.png: $(DOC_LAYOUT)
 	convert $< -colors 32 $@
 
+# A derivative's picture, make LAYOUT=NAME doc/layout-NAME.png
+ifneq ($(LAYOUT),)
+doc/layout-$(LAYOUT).png: $(DOC_LAYOUT)
+	convert $< -colors 32 $@
+endif
+
 # Pictures for review, of the final layout unless given another
 PICTURES ?= $(if $(LAYOUT),build/$(LAYOUT)/pictures,build/pictures)
 UNITS_DEF ?= $(FINAL)/vpa.def

@@ -684,19 +684,22 @@ The findings and what became of them:
      - high
      - Both macros stand 60 um east of the wall's east face
        (``ARRAY_MACRO_GAP``), which opens each strip to the array, and the
-       strips keep release 4.0's 20% cap. The first trial (``t1``, strips
-       at 40%, no gap) showed the fault: 1,948 gcell edges over capacity,
-       the tightest over ``u_coef``; with the gap and the 20% cap
-       (``t3``) global routing had no overflow.
-     - global route overflow and congestion map of trials ``t1`` and
-       ``t3``; ``make check-floorplan`` (macro places)
+       strips are capped at 30% (20% in release 4.0, 40% in the first
+       plan). The first trial (``s1``, strips at 40%, no gap) showed the
+       fault: 1,948 gcell edges over capacity, the tightest over
+       ``u_coef``; with the gap (``s3`` and later) global routing had no
+       overflow.
+     - global route overflow and congestion map of trials ``s1`` and
+       ``s3``; ``make check-floorplan`` (macro places)
    * - D2
      - Registers in the strips get their clock across the closed boundary
        of D1, about nine times a gate's wire budget, and the clock ECO
        cannot make a late register earlier.
      - high
-     - The strips keep the 20% cap (D1), so they hold few registers; the
-       spread is measured after routing on every trial.
+     - The strips open onto the array through the 60 um gap (D1) and are
+       capped at 30%; the spread is measured after routing on every trial,
+       and the layout's latest registers are not in the strips (0.109 ns in
+       ``s13``).
      - ``make clock-report`` on each trial (spread, latest branches)
    * - D3
      - Setup by stage at placement uses placement parasitics, which do not

@@ -3,7 +3,105 @@ Integration notes
 
 These notes are for the chip team that places ``vpa``. The interface
 specification gives the behaviour at the ports. The current release is
-4.0; the sections below it describe the earlier releases.
+5.0: release 4.0's block, unchanged, and the small-outline derivative
+``vpa_small``; the sections below describe the earlier releases.
+
+Release 5.0: the small outline
+------------------------------
+
+``vpa_small`` is release 4.0's RTL and netlist in a smaller slot, for the
+cost-reduced chip at 137.5 MHz alone. Its views are in ``views/5.0/``;
+release 4.0's views in ``views/4.0/`` are unchanged, and so is its layout.
+
+- The ports behave as in release 4.0: the same beats at the same edges,
+  vector latency 5 cycles, motion latency 4 stages.
+- The die is 1,646.40 x 1,096.20 um (1,804,784 um2, 80.5% of release
+  4.0's), with the core 4.80 um and 3.78 um inside it as before. The shape
+  is 1.5:1, long east-west.
+- The pins keep their names, order, edges (the input stream, ``clk``,
+  ``rst_n``, the test ports and scan on the west, the output stream on the
+  east) and layer (Metal3, 0.72 x 0.20 um at the edge). They are spread over
+  the core's height, so the west pins stand 7.14 to 7.56 um apart (7.98 to
+  8.40 um in release 4.0) and the east pins 7.98 to 8.40 um (9.24 to 9.66
+  um). ``make abstract-check
+  LAYOUT=vpa_small`` compares the abstract with release 4.0's by name,
+  order, edge and layer.
+
+Pin centres of the derivative against release 4.0 (um from the die's lower
+left corner; the west pins at x = 0.36, the east pins at x = 1,646.04, and
+1,829.40 in release 4.0):
+
+==================  ==========  ===========
+Pin                 ``y``       Release 4.0
+==================  ==========  ===========
+``scan_in[0]``      1,088.64    1,216.74
+``in_data[127]``    1,074.36    1,200.78
+``in_valid``        569.52      636.72
+``clk``             548.10      612.36
+``rst_n``           540.96      604.38
+``scan_en``         526.68      588.00
+``scan_out[7]``     122.64      136.92
+``in_data[0]``      7.56        7.98
+``out_data[127]``   1,088.22    1,216.32
+``out_valid``       552.30      616.98
+``out_ready``       543.90      607.74
+``out_data[0]``     7.98        8.40
+==================  ==========  ===========
+
+The supply pins are TopMetal1 straps as before, 4 um wide at a 75.6 um
+pitch: 21 VDD straps at x = 80.4 + 75.6 k um and 22 VSS straps at x =
+42.6 + 75.6 k um. Sign-off fed them where the chip's TopMetal2 straps were
+assumed to cross, seven rows 150 um apart centred on the die (y = 98.1 +
+150 j um); the chip's own TopMetal2 plan for the cost-reduced chip should be
+checked against that.
+
+The timing views are new, because every cell was placed again. Against
+release 4.0's views, at each table's second point:
+
+======================  =======================================  =======================================
+Arc                     Slow corner, median (range)              Fast corner, median (range)
+======================  =======================================  =======================================
+input setup             -65 ps (-463 at ``in_data[107]`` to      +14 ps (-143 to +162 ps)
+                        +262 at ``in_data[117]``)
+input hold              +44 ps (-213 to +309 ps)                 -29 ps (-141 to +83 ps)
+clock to output         -182 ps (-551 at ``out_data[49]`` to     -104 ps (-246 to +223 ps)
+                        +600 at ``out_data[1]``)
+clock tree paths        -59 ps (max), -44 ps (min)               -80 ps (max), -30 ps (min)
+minimum period          6.860 ns (6.312 ns in release 4.0)       +153 ps
+======================  =======================================  =======================================
+
+The shift views move by the same amounts. The minimum period of 6.86 ns
+means that the derivative does not meet the 150 MHz grade: its layout was
+repaired at 7.27 ns, and the flow's own timing at 6.66 ns misses by up to
+0.199 ns (the lanes' V2 stage). The narrowest port margins at 7.27 ns, by
+``make port-arcs LAYOUT=vpa_small``, are ``out_ready``'s input setup (1.02
+ns) and ``out_data``'s clock-to-output (1.95 ns); ``out_valid``'s
+clock-to-output is 3.61 ns (3.50 ns in release 4.0), from the reset
+synchronizer in the west column across 1,778 um of the die, 1.44 ns inside
+its budget. The hand-off constraints are ``vpa_func_slow.sdc`` and
+``vpa_func_fast.sdc`` at 7.27 ns with release 4.0's port delays, and the
+shift files; the views agree with the layout's flat timing within 9.8 ps
+(``make view-check LAYOUT=vpa_small``, tolerance 12 ps).
+
+Power and IR drop at 137.5 MHz, at the typical corner on the workload (run
+``signoff-5.0``; release 4.0's from run ``signoff-4.0``):
+
+===========================  ==============  ==============
+Figure                       ``vpa_small``   Release 4.0
+===========================  ==============  ==============
+Workload power               50.04 mW        50.67 mW
+  macros                     23.83 mW        23.82 mW
+  clock network              6.84 mW         7.28 mW
+  sequential                 10.57 mW        10.58 mW
+  combinational              8.80 mW         9.00 mW
+Energy of the workload       3,979 nJ        4,030 nJ
+Static IR drop, worse rail   0.070% (0.84    0.084% (1.01
+                             mV)             mV)
+===========================  ==============  ==============
+
+The scan chains (two of 557 flops and six of 556) and the spare cells (56
+groups, 884 spares) are placed again, so the chip's scan patterns are the
+derivative's own, and a metal-only change starts from its spare report.
 
 Release 4.0
 -----------

@@ -956,15 +956,15 @@ and the clock:
 
 The trials that led there are in the run record of release 5.0. In short,
 strips at 40% without the gap overflowed at global route over ``u_coef``
-(run ``t1``); the gap with 20% strips routed clean but put half of motion
+(run ``s1``); the gap with 20% strips routed clean but put half of motion
 unit 1 in the west column, whose clock branch then spread over 0.18 ns
-(``t3``); capping the column at 60% pushed west-port registers into the
+(``s3``); capping the column at 60% pushed west-port registers into the
 north strip, where one clock net fed them, channel A and channel C at once
-(``t5``, spread 0.23 ns). The column at 65%, strips at 30% and the
-placement at 0.85 (``t11``) gave a register spread of 0.109 ns, with the
+(``s5``, spread 0.23 ns). The column at 65%, strips at 30% and the
+placement at 0.85 (``s11``) gave a register spread of 0.109 ns, with the
 macros 0.21 ns early, which the clock ECO's delay of early macro leaves
 (``CLOCK_DELAY_MACROS``) brings within 0.08 ns of the register mean
-(``t13``).
+(``s13``).
 
 Wires across the wall
 ~~~~~~~~~~~~~~~~~~~~~

@@ -786,3 +786,24 @@ Misses and weaknesses:
 - The gates inside the sequencer, the address generators, the lanes' and
   motion units' stages, the comparator and the east port are not counted.
 - Mutant 98 shows in no workload run, only in the shorter cases.
+
+Checks of the derivative outline
+--------------------------------
+
+The derivative ``vpa_small`` has release 4.0's RTL and netlist, so the
+bench, the flag bench, coverage, mutants, the four-state check and the
+count checks are the released block's and run once. Its layout gets its
+own sign-off (``signoff/vpa_small.toml``) and thirteen own checks, run by
+``make LAYOUT=vpa_small own-checks`` and by ``make signoff``: the floorplan
+check, stage balance at placement and after routing, utilization (at least
+65% at the start, at most 75% after routing), broadcast fan-out, the clock
+report with the spare flops apart, port latency, the scan flush, the view
+check, SRAM-input hold, the spare report, the abstract against release
+4.0's pin names, order, edges and layers (``compare_abstract.py
+--order-only``), and the supply points against the layout's straps. Each
+of the last two was seen to fail on a bad input: two swapped west pins
+(``MISS order: west edge: order parts at position 6 of 151``), a pin moved
+to the north edge, and one supply point moved (fault
+``power_sources_moved``). Sign-off plants five faults in the derivative's
+views and reports: the swapped pins, a moved setup arc, a moved supply
+point, an untied spare input and a short SRAM-input hold.

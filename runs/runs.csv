@@ -71,3 +71,23 @@ rebuild-3.0,2026-12-21,249e172,signoff,0.304,0.000,0.119,0,0,660719,"make signof
 signoff-4.0,2026-12-21,c919e74,signoff,0.332,0.000,0.118,0,0,673422,"make signoff --record on t6's layout in the working tree: SIGNOFF PASS vpa150: 31 passed and SIGNOFF PASS vpa: 31 passed (records written), own checks 14 of 14; setup +0.332 ns at 6.66 ns, +0.942 ns at 7.27 ns; 55.31 mW at 150 MHz, 50.67 mW at 137.5 MHz; IR 0.092% and 0.084%; register spread 0.115 ns own, 0.152 ns sign-off; views/4.0 from its hand-off"
 release-4.0,2026-12-21,119d50a,signoff,0.332,0.000,0.118,0,0,673422,"make signoff --release in a clean clone: SIGNOFF PASS vpa150: 32 passed and SIGNOFF PASS vpa: 32 passed, record included, own checks 14 of 14; DEF equal to signoff-4.0 (md5 e5715bee); hand-off equal to views/4.0; 16 minutes; tagged v4.0"
 rebuild-3.0-end,2026-12-21,249e172,signoff,0.304,0.000,0.119,0,0,660719,"make signoff at tag v3.0 in a clean clone, after release 4.0: SIGNOFF FAIL vpa: 31 passed, failed lock (signoff/vpa150.limits.toml missing); own checks 13 of 13; DEF md5 e727ea78, unchanged"
+trial-synth-7.27,2026-12-21,eaf089c,synth,,,,,,,"synthesis of release 4.0's RTL at 7.27 ns: 34,235 cells and area 1,093,884 against 34,469 and 1,094,092 at 6.66 ns (208 um2, 0.04%), so the derivative keeps release 4.0's netlist"
+demand-4.0,2026-12-21,d6ba341,measure,,,,,,673422,"scripts/boundary_demand.py on release 4.0's routed DEF: 1,197 wires across the wall's east face (Metal3 531, Metal5 657); array 53.0% dense, 81.1% needed in the derivative's array"
+s1,2026-12-21,eaf089c+,groute,-1.481,-7.228,,3041,,673182,"vpa_small: 65% core 1636.80 x 1088.64, strips 40%, placement 0.70, u_cmd and u_coef at the wall: 1,948 gcell edges over capacity by 3,041 tracks, tightest over u_coef (the strips' closed ends); not routed"
+s2,2026-12-21,eaf089c+,groute,0.254,0.000,,0,,670920,"strips 20%, placement 0.75: no overflow; not routed"
+s3,2026-12-21,eaf089c+,final,0.652,0.000,0.101,0,0,668871,"s2 with u_cmd and u_coef 60 um east of the wall: routed clean; west column 74.7% with half of motion unit 1; register spread 0.185 ns after the clock ECO (flow)"
+s4,2026-12-21,eaf089c+,groute,0.464,0.000,,0,,659288,"s3 at placement 0.80: motion unit 1 still in the west column; not routed"
+s5,2026-12-21,eaf089c+,final,0.479,0.000,0.103,0,0,662425,"s4 with the west column capped at 60%: west-port registers in the north strip; one channel-A clock net feeds the north strip and channel C (2,632 um); spread 0.226 ns, u_cur clocks +0.24 ns"
+s6,2026-12-21,eaf089c+,final,0.351,0.000,0.104,0,0,667284,"s5 with every tree buffer copied for each wall row of its loads: spread 0.747 ns before the clock ECO, 0.199 after, insertion 2.20 ns; discarded"
+s7,2026-12-21,eaf089c+,final,,,,,,,"s5 with the clock ECO moving late leaves to nearby nets: moved leaves between clock gates, a functional change; discarded"
+s8,2026-12-21,eaf089c+,final,,,,,,,"s7 restricted to nets of the same gate: 3 moves, the late free leaves found no net; spread 0.226 ns; discarded"
+s9,2026-12-21,eaf089c+,final,0.420,0.000,0.055,0,0,670713,"s5 with each cross-row branch copied into its loads' row: spread 0.534 ns before the clock ECO, 0.584 after; discarded"
+s10,2026-12-21,eaf089c+,final,0.499,0.000,0.104,0,0,663894,"u_cmd and u_coef 60 um east, strips 20%, west column 70%, placement 0.80: spread 0.150 ns slow, 0.146 ns fast (own report PASS at the limit)"
+s11,2026-12-21,eaf089c+,final,0.411,0.000,0.105,0,0,664114,"west column 65%, strips 30%, placement 0.85: register spread 0.109 ns slow, 0.082 ns fast; macros up to 0.214 ns early"
+s12,2026-12-21,eaf089c+,final,0.389,0.000,0.103,0,0,656568,"s10 with the channels at 50%: spread 0.192 ns"
+s13,2026-12-21,eaf089c+,final,0.411,0.000,0.105,0,0,665272,"s11 with the early macro leaves delayed by the clock ECO: spread 0.109 ns slow, 0.082 ns fast, macros within 0.080 ns (own report PASS); the derivative's layout, DEF md5 9255ff6b, equal to make LAYOUT=vpa_small final at 387b3d8"
+small-final,2026-12-21,387b3d8,final,0.411,0.000,0.105,0,0,665272,"make LAYOUT=vpa_small final from the committed flow: DEF md5 9255ff6b, equal to s13's"
+unchanged-4.0,2026-12-21,387b3d8,final,0.349,0.000,0.098,,0,673422,"make final and make handoff for the released block after the script changes: DEF md5 e5715bee (release 4.0's), every file of views/4.0 equal; make own-checks 16 of 16"
+signoff-5.0,2026-12-21,1e30732,signoff,0.428,0.000,0.116,0,0,665272,"signoff run signoff/vpa_small.toml --record: SIGNOFF PASS vpa_small: 31 passed (frozen, levels, record not applicable); goals 9 of 9, faults 5 of 5; 50.04 mW, IR 0.070%, sign-off spread 0.137 ns; own checks 13 of 13 (run small-own): spread 0.109 ns slow, 0.082 ns fast"
+small-6.66,2026-12-21,1e30732,final,-0.199,,,,,665272,"make LAYOUT=vpa_small PERIOD=6.66 stage-balance-final on signoff-5.0's layout (flow's extraction): V2 -0.199, V1 -0.051, M2 -0.047 ns; not a target"
+ci-5.0-1,2026-12-21,1e30732,ci,,,,,,,".ci/run on a clean clone with an empty HOME: 13 of 13 steps in 319 s, ci-derivatives 49 s"

@@ -41,3 +41,18 @@ vpa_eco2,setup_slack_ns,0.423578
 vpa_eco2,synth_cells,34059
 vpa_eco2,timed_endpoints,27381
 vpa_eco2,wire_length_um,2.94391e+06
+vpa_small,bench_mb_cycles,2718
+vpa_small,cell_area_um2,665272
+vpa_small,core_area_um2,1.78189e+06
+vpa_small,die_area_um2,1.80478e+06
+vpa_small,die_aspect,1.50192
+vpa_small,excepted_endpoints,8812
+vpa_small,exceptions,8
+vpa_small,hold_slack_ns,0.11591
+vpa_small,max_delays_ns,22
+vpa_small,period_ns,7.27
+vpa_small,power_mw,50.0422
+vpa_small,setup_slack_ns,0.427876
+vpa_small,synth_cells,34461
+vpa_small,timed_endpoints,27437
+vpa_small,wire_length_um,2.71428e+06

@@ -1,45 +1,48 @@
 # Fulufjallet-VPA
 
 Fulufjallet-VPA (`vpa`) is the motion-estimation and vector SIMD array of a
-video-conferencing codec chip, hardened as one flat macro in IHP SG13G2 for
-two speed grades, 150 MHz (6.66 ns) and 137.5 MHz (7.27 ns), on one
-layout. A 128-bit west stream loads pixels, coefficients and a program into
-eight SRAM macros; a sequencer with three loop levels and four address
+video-conferencing codec chip, hardened as one flat macro in IHP SG13G2. A
+128-bit west stream loads pixels, coefficients and a program into eight
+SRAM macros; a sequencer with three loop levels and four address
 generators drives six 16-bit lanes (multiply-accumulate, rounding,
 saturation) and two motion units that score one 16x16 candidate every 8
 cycles; results, motion vectors and status leave on a 128-bit east stream.
 
-![Routed layout](doc/layout.png)
+Release 5.0 holds two layouts of the same RTL and netlist. The released
+block (release 4.0's layout, unchanged) signs off at two speed grades,
+150 MHz (6.66 ns) and 137.5 MHz (7.27 ns). The derivative `vpa_small`
+puts the same block in a 1.5:1 die of 80.5% of the area, at 65% starting
+utilization, for a cost-reduced chip at 137.5 MHz.
 
-The picture is the routed layout of release 4.0 (run `signoff-4.0`), drawn by
-`flow/layout_image.tcl` and reduced to 32 colours (`make doc/layout.png`).
+![Routed layout of the released block](doc/layout.png)
 
-**Status: SIGNOFF PASS at both speed grades, release 4.0.** Run
-`signoff-4.0` (`make signoff SIGNOFF_FLAGS=--record` in the working tree,
-flow of commit `ceb96cc`) gave `SIGNOFF PASS vpa150: 31 passed` at 6.66 ns
-and `SIGNOFF PASS vpa: 31 passed` at 7.27 ns on the same layout, with the
-fourteen own checks. `make signoff SIGNOFF_FLAGS=--release` in a clean
-clone of commit `119d50a` (run `release-4.0`, 16 minutes) gave `SIGNOFF
-PASS vpa150: 32 passed` and `SIGNOFF PASS vpa: 32 passed`, the record
-included, with the fourteen own checks; its DEF equals that of
-`signoff-4.0` and its hand-off the views in `views/4.0/`. Release 4.0 is
-tagged `v4.0`. It is base revision 3.0's
-RTL on a new layout that closes at 150 MHz: the same function and cycle
-behaviour at the ports, the same outline, pins and abstract, and the same
-port delays in ns. Synthesis and layout work at 6.66 ns; detailed routing
-holds `scan_en` as the functional mode does, which took away the crossbar
-stage's loss in routing; the clock tree copies its trunk buffer for each
-memory-wall row, which took the register spread from 0.241 to 0.152 ns at
-sign-off. The record is `runs/2026-12-21-release-4.0.rst`. Releases 1.0 to
-3.0 stay buildable from their tags (below).
+![Routed layout of the derivative vpa_small](doc/layout-vpa_small.png)
 
-## Targets and results
+The pictures are the routed layouts of run `signoff-4.0` (the released
+block, 1,829.76 x 1,224.72 um) and of run `signoff-5.0` (`vpa_small`,
+1,646.40 x 1,096.20 um, drawn at the same width), by
+`flow/layout_image.tcl`, reduced to 32 colours (`make doc/layout.png`, `make
+LAYOUT=vpa_small doc/layout-vpa_small.png`).
 
-Figures from run `signoff-4.0` (the flow of commit `ceb96cc`), which run
-`release-4.0` (commit `119d50a`) repeated with the same layout and the same
-sign-off figures: sign-off's at each grade and the own checks' of the same
-run. Release 3.0's are those of run `signoff-3.0`, and
-at 6.66 ns those of run `measure-3.0`.
+**Status: SIGNOFF PASS for all three sign-off configurations.** On the
+working tree of commit `1e30732` (the flow of commit `387b3d8`),
+`signoff run signoff/vpa_small.toml --record` (run `signoff-5.0`) gave
+`SIGNOFF PASS vpa_small: 31 passed`, with the derivative's thirteen own
+checks passing, and `make final` rebuilt release 4.0's layout with its DEF
+unchanged (md5 `e5715bee`) and its hand-off equal to `views/4.0/` (run
+`unchanged-4.0`), with the sixteen own checks of the released block
+passing. The release run, `make signoff SIGNOFF_FLAGS=--release` in a clean
+clone, is reported in the record once made. The record is
+`runs/2026-12-22-release-5.0.rst`; releases 1.0 to 4.0 stay buildable from
+their tags (below).
+
+## Targets and results: the released block
+
+Figures from run `signoff-4.0` (the flow of commit `ceb96cc`), which runs
+`release-4.0` (commit `119d50a`) and the release 5.0 runs repeated with
+the same layout: sign-off's at each grade and the own checks' of the same
+run. Release 3.0's are those of run `signoff-3.0`, and at 6.66 ns those of
+run `measure-3.0`.
 
 | Target | Specification | Release 4.0, 150 MHz (6.66 ns) | Release 4.0, 137.5 MHz (7.27 ns) | Release 3.0 | Source |
 |---|---|---|---|---|---|
@@ -65,6 +68,33 @@ at 6.66 ns those of run `measure-3.0`.
 | Macro reads and clock gate loads | the plan's rules (block specification, Power) | every gate and macro as the rules give on 13 runs | the same | macro reads only | `make enable-counts`, `make gate-counts` |
 | Hand-off views | Liberty and LEF match the layout | within 7.6 ps of flat timing under the constraints of both grades (tolerance 12 ps) | the same | within 9.6 ps | `make view-check` |
 
+## Targets and results: the derivative `vpa_small`
+
+Figures from run `signoff-5.0` (`signoff/vpa_small.toml`, flow of commit
+`387b3d8`) and the derivative's own checks on the same layout; release
+4.0's at the same clock from run `signoff-4.0` (`signoff/vpa.toml`).
+
+| Target | Specification | `vpa_small`, 137.5 MHz (7.27 ns) | Release 4.0 at 7.27 ns | Source |
+|---|---|---|---|---|
+| Setup, slow corner, OCV 5%, 0.22 ns uncertainty | at least +0.20 ns in func | +0.428 ns (func), +14.55 ns (shift); at 6.66 ns, not a target: -0.199 ns (flow's extraction, V2) | +0.942 ns | sign-off (goal), `make stage-balance-final` |
+| Hold, fast corner, 50 ps uncertainty | at least +0.10 ns, both modes | +0.116 ns (func and shift) | +0.118 ns | sign-off (goals) |
+| Hold at the SRAM inputs, fast corner | own aim: at least 0.10 ns, both modes | +0.156 ns (func), +1.671 ns (shift) | +0.151 ns | `make sram-hold` |
+| Register spread | own: at most 0.15 ns at each corner, aim 0.12 ns; macros within 0.15 ns of the mean; insertion under 2.0 ns | 0.109 ns slow, 0.082 ns fast (sign-off 0.137 ns); 0.121 ns with the spare flops, which are tabled apart; macros -0.040 to +0.040 ns; mean insertion 1.710 ns | 0.115 and 0.136 ns (sign-off 0.152 ns) | `make clock-report`, sign-off |
+| Die | at most 1,806,000 um2, 1.5:1 within 1%, starting utilization at least 65% | 1,804,784 um2, 1,646.40 x 1,096.20 um (1.502), 65.0% | 2,240,944 um2, 52.3% | sign-off (limit, goal), `make utilization` |
+| Standard cell area | at most release 4.0's 673,422 um2 | 665,272 um2, 45,083 cells placed, 70.7% of the core with the macros | 673,422 um2, 57.2% | sign-off (goal) |
+| Power on the workload, typical corner | at most 61.4 mW | 50.04 mW (macros 23.83, clock 6.84, sequential 10.57, combinational 8.80) | 50.67 mW | sign-off (goal `power_mw`) |
+| Static IR drop, each rail | 3% | 0.070% (0.84 mV), seven assumed TopMetal2 rows | 0.084% | sign-off |
+| Stage balance | every stage at least 4.0 ns, at most the period, after routing | 5.77 to 6.64 ns | 5.59 to 6.09 ns | `make stage-balance-final` |
+| Broadcast fan-out | at most 32 sinks after routing | at most 20 sinks | 20 | `make broadcast-fanout` |
+| Port paths | 2.9 ns west, 3.6 ns east | narrowest margins 1.02 ns (`out_ready` setup) and 1.44 ns (`out_valid` clock-to-output, 3.61 ns from the reset synchronizer across 1,778 um) | 0.99 and 1.58 ns | sign-off, `make port-arcs LAYOUT=vpa_small` |
+| Abstract | release 4.0's pin names, order, edges and layers | equal; pitch 7.14 to 7.56 um west, 7.98 to 8.40 um east | - | `make abstract-check LAYOUT=vpa_small` |
+| Scan | eight balanced chains | two chains of 557 flops and six of 556, all flushed | the same | `make scan-check` |
+| Spare cells | own plan: gates within 300 um, flops within 400 um | 884 in 56 groups; 278 um and 339 um | 282 and 367 um | `make spare-report` |
+| DRC, LVS, antennas | none | 0, clean, 0 | the same | sign-off |
+| Coverage, mutants, counts | as the released block | the same RTL: 100%, 100%; 30 of 30 and 19 of 20 | the same | sign-off, `make enable-counts`, `make gate-counts` |
+| Hand-off views | Liberty and LEF match the layout | within 9.8 ps of flat timing (tolerance 12 ps) | 7.6 ps | `make view-check LAYOUT=vpa_small` |
+| Wires | - | 2.71 m, 334,227 vias; Metal2 0.50, Metal3 0.89, Metal4 0.66, Metal5 0.66 m | 2.94 m, 336,670 vias | sign-off |
+
 ## Closed and open
 
 Closed: the specification and reference model, the RTL at full size, the
@@ -85,11 +115,41 @@ clock-report`); each stage's setup after each layout stage (`make
 stage-history`); the port arcs by group at both grades (`make port-arcs`);
 the clock gate counts (`make gate-counts`, in CI) and the `flush_read`
 case; the hand-off constraints of both grades; the views in `views/4.0/`.
+For release 5.0: the derivative's plan in the block specification (Small
+outline) from release 4.0's routed demand at the memory wall (run
+`demand-4.0`, `scripts/boundary_demand.py`) and its review (rows D1 to D9);
+one set of layout scripts driven by `designs/vpa_small.json` (`make
+LAYOUT=vpa_small`), with release 4.0's layout unchanged; thirteen trials
+(`s1` to `s13`, judged at global route and after routing) that placed
+`u_cmd` and `u_coef` 60 um east of the wall, capped the west column at 65%
+and the strips at 30% at a placement density of 0.85, and delayed early
+macro leaves in the clock ECO; the derivative's sign-off with its goals
+and faults, its own checks (clock report with the spare flops apart, port
+arcs against release 4.0's views, abstract order against release 4.0's,
+supply points held to the layout), its views in `views/5.0/` and its
+integration notes.
 
 Open and unchecked, all with reasons in the run records:
 
-- Sign-off reads the register spread as 0.152 ns, over the 0.15 ns of
-  the tree's own budget, where `make clock-report` reads 0.115 ns at the
+- The derivative's supply points assume seven rows of the chip's TopMetal2,
+  one for each full 150 um of the die's height, centred on it; the
+  cost-reduced chip's own TopMetal2 plan was not available, and no run with
+  the rows moved by half a pitch was made (review row D8).
+- `views/5.0/` holds the LEF, the Liberty views of both modes at both
+  corners, the SDCs and the port-latency report, as `views/4.0/` does; the
+  GDS, netlist and SPEF are built by `make handoff LAYOUT=vpa_small` and
+  are not committed, because the requirements keep GDS, netlists and SPEF
+  out of the repository.
+- The derivative misses 150 MHz (the flow's setup at 6.66 ns is -0.199 ns,
+  its views' minimum period 6.86 ns); it is a 137.5 MHz part, as specified.
+- Four clock-tree experiments on the way (`s6` to `s9`: copies of every
+  tree buffer for each memory-wall row, moves of late leaves in the routed
+  clock ECO, branch copies into the rows) made the spread worse or moved
+  leaves between clock gates and were dropped; their code is not in the
+  flow.
+
+- On the released block, sign-off reads the register spread as 0.152 ns,
+  over the 0.15 ns of the tree's own budget, where `make clock-report` reads 0.115 ns at the
   slow corner and 0.137 ns at the fast corner. Sign-off's extraction puts
   the spare flop `spare_west_00_15` on a free leaf of the west column
   latest and a lane register earliest; the own report, which holds the
@@ -139,13 +199,16 @@ no longer exists, because sign-off keeps one list.
 
 ## Earlier releases
 
-Each earlier release is rebuilt from its tag: a clean clone, `git checkout
-TAG`, then `make signoff`, with `build/` a link to an empty folder. The
-lock now holds release 3.0's bench and cases and the 150 MHz grade's limits
-beside a list of open items in `tb/pending`, so at every earlier tag
-sign-off's lock check fails and the verdict is not PASS, with every other
-check as at its release.
+Each earlier release is rebuilt from its tag: a clean clone beside this
+one, `git checkout TAG`, then `make signoff`, with `build/` a link to an
+empty folder. The lock now holds release 4.0's bench and cases and the
+derivative's limits, so at every earlier tag sign-off's lock check fails
+and the verdict is not PASS, with every other check as at its release.
 
+- Release 4.0 is commit `119d50a`, tag `v4.0` (record
+  `runs/2026-12-21-release-4.0.rst`), views in `views/4.0/`. Its layout is
+  also the released block of release 5.0, rebuilt unchanged by the current
+  flow.
 - Release 3.0 is commit `249e172`, tag `v3.0` (record
   `runs/2026-12-21-release-3.0.rst`), views in `views/3.0/`. `make signoff`
   at the tag in a clean clone (run `rebuild-3.0`) gave `SIGNOFF FAIL vpa:
@@ -166,25 +229,28 @@ check as at its release.
 
 Against release 3.0's lock, `make signoff` at `v2.1` failed only the lock
 check, with its layouts unchanged (runs `rebuild-2.1` and
-`rebuild-2.1-end`); the earlier tags were not rebuilt against release
-4.0's lock.
+`rebuild-2.1-end`); the tags before `v3.0` were not rebuilt against release
+4.0's lock, nor those before `v4.0` against release 5.0's.
 
 ## RTL freeze
 
 The RTL of release 1.0 was frozen at commit `5d46302`; that of release 2.0
 is release 1.0's with the changes of ECO 1, that of release 2.1 is release
 2.0's with ECO 2's patch, that of base revision 3.0 is release 2.1's with
-the power plan's changes, and release 4.0 has base revision 3.0's RTL. The
-floorplan keeps release 1.0's core (1,820.16 x 1,217.16 um), so the die
-stays at 1,829.76 x 1,224.72 um, which the sign-off configurations hold.
+the power plan's changes, and releases 4.0 and 5.0 have base revision
+3.0's RTL. The released block's floorplan keeps release 1.0's core
+(1,820.16 x 1,217.16 um), so its die stays at 1,829.76 x 1,224.72 um; the
+derivative's core is derived from the netlist at 65% (1,636.80 x 1,088.64
+um).
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, case check, bench with coverage and mutants (flag bench included), macro enable counts, clock gate counts, flow through placement (spares included), damaged-input flow checks, equivalence, early sign-off, floorplan check, utilization, fan-out |
+| `make ci` | the test command: model self-test and design files, case check, bench with coverage and mutants (flag bench included), macro enable counts, clock gate counts, flow through placement (spares included), damaged-input flow checks, equivalence, early sign-off, floorplan check, utilization, fan-out, and the derivative's placement with its early sign-off, floorplan, utilization and supply-point checks |
 | `make final` | the flow from RTL to the routed GDS at 6.66 ns, each stage saved under `build/flow/` |
-| `make signoff` | `make final` and the hand-off, the sign-off runs of `signoff/vpa150.toml` (6.66 ns) and `signoff/vpa.toml` (7.27 ns) side by side (one after the other with `SIGNOFF_FLAGS=--record`), and the fourteen own checks |
+| `make signoff` | `make final` and the hand-off of the released block and of each derivative, the sign-off runs of `signoff/vpa150.toml` (6.66 ns), `signoff/vpa.toml` (7.27 ns) and `signoff/vpa_small.toml` side by side (one after the other with `SIGNOFF_FLAGS=--record`), and the own checks of each layout (sixteen for the released block, thirteen for `vpa_small`) |
+| `make LAYOUT=vpa_small TARGET` | any flow stage, hand-off, view or own check for the derivative outline, from `designs/vpa_small.json`, in `build/vpa_small/`; `make LAYOUT=vpa_small views` copies its views into `views/5.0/`, `power-sources` writes `signoff/vpa_small_power.toml` from its straps |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, Liberty of both modes and SPEF at both corners, netlist, SDCs of both grades without the sign-off installation, port-latency report |
 | `make views` | `make handoff`, then the LEF, Liberty views, SDCs and port-latency report copied into `views/4.0/`, which sign-off compares with each new hand-off |
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `eco` | single stages, redone only when their inputs' content changes |
@@ -210,15 +276,15 @@ the step each runs are listed in `tools/README.rst`.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, integration notes, review table, verification plan |
-| `rtl/` | SystemVerilog, one module per file (base revision 3.0's, unchanged in release 4.0) |
-| `tb/` | self-checking testbench and the list of open items (locked), flag bench, macro enable and clock gate benches, scan and four-state benches |
+| `rtl/` | SystemVerilog, one module per file (base revision 3.0's, unchanged in releases 4.0 and 5.0) |
+| `tb/` | self-checking testbench, flag bench, macro enable and clock gate benches, scan and four-state benches (locked), and the list of open items |
 | `model/` | reference model and test-case generators |
 | `tests/cases/` | generated test cases; `tests/faults/`, `tests/flow/` deliberate faults |
 | `constraints/` | one SDC per mode; the functional one takes the grade's period from `PERIOD` |
-| `designs/` | the design file of the 150 MHz grade, `design.json` with the clock at 6.66 ns |
+| `designs/` | the design file of the 150 MHz grade (`design.json` with the clock at 6.66 ns) and that of the derivative outline (`design.json` with its layout settings) |
 | `flow/` | floorplan, power grid, placement and spares, clock tree, routing, ECO and finishing scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | sign-off configurations of both grades, locked limits |
-| `views/` | committed release views: `views/4.0/` those of release 4.0 (LEF abstract, Liberty of both modes at both corners, SDCs of both grades, port-latency report, by `make views`); `views/3.0/` to `views/1.1/` and `views/` itself those of releases 3.0 to 1.0, rebuilt from their tags |
+| `signoff/` | sign-off configurations of both grades and of the derivative, their shared settings, the derivative's supply points, locked limits |
+| `views/` | committed release views: `views/5.0/` those of the derivative (the same kinds, 137.5 MHz constraints only), `views/4.0/` those of release 4.0 (LEF abstract, Liberty of both modes at both corners, SDCs of both grades, port-latency report, by `make views`); `views/3.0/` to `views/1.1/` and `views/` itself those of releases 3.0 to 1.0, rebuilt from their tags |
 | `runs/` | run table, records and the sign-off figures |
