@@ -24,8 +24,10 @@ block, 1,829.76 x 1,224.72 um) and of run `signoff-5.0` (`vpa_small`,
 `flow/layout_image.tcl`, reduced to 32 colours (`make doc/layout.png`, `make
 LAYOUT=vpa_small doc/layout-vpa_small.png`).
 
-**Status: SIGNOFF PASS for all three sign-off configurations.** On the
-working tree of commit `1e30732` (the flow of commit `387b3d8`),
+**Status: the derivative signs off (SIGNOFF PASS), and the released
+block's layout is release 4.0's, which signed off at both grades (runs
+`signoff-4.0` and `release-4.0`).** On the working tree of commit
+`1e30732` (the flow of commit `387b3d8`),
 `signoff run signoff/vpa_small.toml --record` (run `signoff-5.0`) gave
 `SIGNOFF PASS vpa_small: 31 passed`, with the derivative's thirteen own
 checks passing, and `make final` rebuilt release 4.0's layout with its DEF
@@ -38,10 +40,10 @@ their tags (below).
 
 ## Targets and results: the released block
 
-Figures from run `signoff-4.0` (the flow of commit `ceb96cc`), which runs
-`release-4.0` (commit `119d50a`) and the release 5.0 runs repeated with
-the same layout: sign-off's at each grade and the own checks' of the same
-run. Release 3.0's are those of run `signoff-3.0`, and at 6.66 ns those of
+Figures from run `signoff-4.0` (the flow of commit `ceb96cc`), which run
+`release-4.0` (commit `119d50a`) repeated with the same layout, as the
+current flow rebuilds it (run `unchanged-4.0`): sign-off's at each grade
+and the own checks' of the same run. Release 3.0's are those of run `signoff-3.0`, and at 6.66 ns those of
 run `measure-3.0`.
 
 | Target | Specification | Release 4.0, 150 MHz (6.66 ns) | Release 4.0, 137.5 MHz (7.27 ns) | Release 3.0 | Source |
