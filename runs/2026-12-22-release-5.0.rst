@@ -6,8 +6,33 @@ released block, whose layout is release 4.0's and does not move, and the
 small-outline derivative ``vpa_small`` in a 1.5:1 die of 1,804,784 um2 at
 65% starting utilization, for a cost-reduced chip at 137.5 MHz.
 
-The release run, ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone
-with ``build/`` a link to an empty folder, is reported here once made.
+Run ``release-5.0``: ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+clone of commit ``f910a86`` beside the working one, with ``build/`` a link
+to an empty folder, four threads a run. It synthesized the RTL, built both
+layouts through the GDS and their hand-offs, ran the three sign-off
+configurations side by side with the release bars, and then the own checks
+of each layout. It took 21 minutes and gave::
+
+    own checks, vpa: 16 passed, 0 failed
+    own checks, vpa_small: 13 passed, 0 failed
+    sign-off, vpa150: SIGNOFF PASS vpa150: 32 passed; not applicable: frozen, levels
+    sign-off, vpa: SIGNOFF PASS vpa: 32 passed; not applicable: frozen, levels
+    sign-off, vpa_small: SIGNOFF PASS vpa_small: 32 passed; not applicable: frozen, levels
+
+The record against ``runs/signoff.csv`` is included in all three. The
+released block's DEF has release 4.0's md5 (``e5715bee``) and its hand-off
+equals ``views/4.0/`` file for file; the derivative's DEF equals that of
+the working runs (``9255ff6b``) and its hand-off equals ``views/5.0/``.
+Sign-off's figures are those of runs ``signoff-4.0`` (+0.332 ns at 6.66 ns,
++0.942 ns at 7.27 ns, hold +0.118 ns, 55.31 and 50.67 mW) and
+``signoff-5.0`` (below). Release 5.0 is tagged ``v5.0`` on this commit.
+
+At tag ``v4.0``, ``make signoff`` in a clean clone (run ``rebuild-4.0``,
+26 minutes) gave ``SIGNOFF FAIL vpa150: 31 passed; failed: lock`` and
+``SIGNOFF FAIL vpa: 31 passed; failed: lock``, the lock check finding 1 of
+its 35 locked files missing (``signoff/vpa_small.limits.toml``), with the
+fourteen own checks of release 4.0 and the DEF unchanged (md5
+``e5715bee``).
 
 Run ``signoff-5.0``: ``signoff run signoff/vpa_small.toml -j 4 --record``
 on the working tree of commit ``1e30732`` with the views of ``views/5.0/``

@@ -91,3 +91,5 @@ unchanged-4.0,2026-12-21,387b3d8,final,0.349,0.000,0.098,,0,673422,"make final a
 signoff-5.0,2026-12-21,1e30732,signoff,0.428,0.000,0.116,0,0,665272,"signoff run signoff/vpa_small.toml --record: SIGNOFF PASS vpa_small: 31 passed (frozen, levels, record not applicable); goals 9 of 9, faults 5 of 5; 50.04 mW, IR 0.070%, sign-off spread 0.137 ns; own checks 13 of 13 (run small-own): spread 0.109 ns slow, 0.082 ns fast"
 small-6.66,2026-12-21,1e30732,final,-0.199,,,,,665272,"make LAYOUT=vpa_small PERIOD=6.66 stage-balance-final on signoff-5.0's layout (flow's extraction): V2 -0.199, V1 -0.051, M2 -0.047 ns; not a target"
 ci-5.0-1,2026-12-21,1e30732,ci,,,,,,,".ci/run on a clean clone with an empty HOME: 13 of 13 steps in 319 s, ci-derivatives 49 s"
+release-5.0,2026-12-22,f910a86,signoff,0.428,0.000,0.116,0,0,665272,"make signoff --release in a clean clone: SIGNOFF PASS vpa150: 32 passed, SIGNOFF PASS vpa: 32 passed and SIGNOFF PASS vpa_small: 32 passed, record included; own checks 16 and 13; released DEF md5 e5715bee, derivative's 9255ff6b; hand-offs equal to views/4.0 and views/5.0; 21 minutes; tagged v5.0 (figures of vpa_small; the released block's as release-4.0)"
+rebuild-4.0,2026-12-21,119d50a,signoff,0.332,0.000,0.118,0,0,673422,"make signoff at tag v4.0 in a clean clone, against release 5.0's lock: SIGNOFF FAIL vpa150 and vpa: 31 passed each, failed lock (signoff/vpa_small.limits.toml missing, 1 of 35); own checks 14 of 14; DEF md5 e5715bee, unchanged"

@@ -24,17 +24,21 @@ block, 1,829.76 x 1,224.72 um) and of run `signoff-5.0` (`vpa_small`,
 `flow/layout_image.tcl`, reduced to 32 colours (`make doc/layout.png`, `make
 LAYOUT=vpa_small doc/layout-vpa_small.png`).
 
-**Status: the derivative signs off (SIGNOFF PASS), and the released
-block's layout is release 4.0's, which signed off at both grades (runs
-`signoff-4.0` and `release-4.0`).** On the working tree of commit
-`1e30732` (the flow of commit `387b3d8`),
+**Status: SIGNOFF PASS for the released block at both grades and for the
+derivative, release 5.0.** `make signoff SIGNOFF_FLAGS=--release` in a
+clean clone of commit `f910a86` (run `release-5.0`, 21 minutes) gave
+`SIGNOFF PASS vpa150: 32 passed`, `SIGNOFF PASS vpa: 32 passed` and
+`SIGNOFF PASS vpa_small: 32 passed`, the record included, with the own
+checks of both layouts (16 and 13); the released block's DEF is release
+4.0's (md5 `e5715bee`) and both hand-offs equal `views/4.0/` and
+`views/5.0/`. Release 5.0 is tagged `v5.0`. Before it, on the working tree
+of commit `1e30732` (the flow of commit `387b3d8`),
 `signoff run signoff/vpa_small.toml --record` (run `signoff-5.0`) gave
 `SIGNOFF PASS vpa_small: 31 passed`, with the derivative's thirteen own
 checks passing, and `make final` rebuilt release 4.0's layout with its DEF
 unchanged (md5 `e5715bee`) and its hand-off equal to `views/4.0/` (run
 `unchanged-4.0`), with the sixteen own checks of the released block
-passing. The release run, `make signoff SIGNOFF_FLAGS=--release` in a clean
-clone, is reported in the record once made. The record is
+passing. The record is
 `runs/2026-12-22-release-5.0.rst`; releases 1.0 to 4.0 stay buildable from
 their tags (below).
 
@@ -210,7 +214,11 @@ and the verdict is not PASS, with every other check as at its release.
 - Release 4.0 is commit `119d50a`, tag `v4.0` (record
   `runs/2026-12-21-release-4.0.rst`), views in `views/4.0/`. Its layout is
   also the released block of release 5.0, rebuilt unchanged by the current
-  flow.
+  flow. `make signoff` at the tag in a clean clone (run `rebuild-4.0`) gave
+  `SIGNOFF FAIL vpa150: 31 passed; failed: lock` and `SIGNOFF FAIL vpa: 31
+  passed; failed: lock`, the lock check finding 1 of its 35 locked files
+  missing (`signoff/vpa_small.limits.toml`), with the fourteen own checks
+  passing and the DEF unchanged (md5 `e5715bee`).
 - Release 3.0 is commit `249e172`, tag `v3.0` (record
   `runs/2026-12-21-release-3.0.rst`), views in `views/3.0/`. `make signoff`
   at the tag in a clean clone (run `rebuild-3.0`) gave `SIGNOFF FAIL vpa:
