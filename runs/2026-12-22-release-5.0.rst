@@ -290,7 +290,11 @@ margins at 7.27 ns; change against release 4.0's view)::
 ``u_reset_sync.sample_second`` in the west column and runs six cells over
 1,778 um of Manhattan path to the east edge (release 4.0: 3.50 ns over
 1,881 um); the synchronizer drops ``out_valid`` one cycle ahead of the
-block reset. It keeps 1.44 ns of its east budget.
+block reset. It keeps 1.44 ns of its east budget. Read early, on the
+global-route database with placement estimates (run ``small-port-groute``,
+``make LAYOUT=vpa_small port-latency
+PORT_DB=build/vpa_small/flow/groute/vpa.odb``), the same path kept 1.316 ns
+of slack, the narrowest of the east outputs (review row D9).
 
 Not run or not met
 ------------------

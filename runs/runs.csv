@@ -93,3 +93,4 @@ small-6.66,2026-12-21,1e30732,final,-0.199,,,,,665272,"make LAYOUT=vpa_small PER
 ci-5.0-1,2026-12-21,1e30732,ci,,,,,,,".ci/run on a clean clone with an empty HOME: 13 of 13 steps in 319 s, ci-derivatives 49 s"
 release-5.0,2026-12-22,f910a86,signoff,0.428,0.000,0.116,0,0,665272,"make signoff --release in a clean clone: SIGNOFF PASS vpa150: 32 passed, SIGNOFF PASS vpa: 32 passed and SIGNOFF PASS vpa_small: 32 passed, record included; own checks 16 and 13; released DEF md5 e5715bee, derivative's 9255ff6b; hand-offs equal to views/4.0 and views/5.0; 21 minutes; tagged v5.0 (figures of vpa_small; the released block's as release-4.0)"
 rebuild-4.0,2026-12-21,119d50a,signoff,0.332,0.000,0.118,0,0,673422,"make signoff at tag v4.0 in a clean clone, against release 5.0's lock: SIGNOFF FAIL vpa150 and vpa: 31 passed each, failed lock (signoff/vpa_small.limits.toml missing, 1 of 35); own checks 14 of 14; DEF md5 e5715bee, unchanged"
+small-port-groute,2026-12-22,ba418bb,groute,1.316,,,,,,"make LAYOUT=vpa_small port-latency on the global-route database (placement estimates): every port group within budget; out_valid from u_reset_sync.sample_second keeps 1.316 ns, the narrowest east output"
