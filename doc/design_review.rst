@@ -758,3 +758,135 @@ The findings and what became of them:
        hand-off's port arcs are held to the budgets by group.
      - ``make port-latency`` on the global-route database; ``make
        port-arcs LAYOUT=vpa_small``
+
+Memory self-test (base revision 6.0)
+------------------------------------
+
+The memory self-test plan (block specification, Memory self-test, and the
+interface's ``TEST`` packet and memory test beat, with the rest of both
+documents) was read with the requirements alone by a reviewer who had no
+part in it, before the RTL was written. The reviewer also read the kit's
+datasheets, Liberty, LEF and models of the four macros. No finding was of
+high severity. The findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The power estimate of the test takes writes at the read energy. The
+       Liberty's write energy is 63.4 pJ (bank), 50.5, 48.4 and 33.5 pJ
+       against the reads' 49.6, 39.1, 37.8 and 26.0 pJ, and half of the
+       operations are writes, so the macros average 44.2 mW at 137.5 MHz and
+       48.2 mW at 150 MHz, not 38.7 and 42.2; with the plan's other terms the
+       test reaches 60.5 mW at 150 MHz. The crossbar term was overcounted,
+       since every read of an element returns the same word.
+     - medium
+     - The estimate is rebuilt with write energies and the test's own
+       activity (about 51 and 56 mW), and a fallback is named (the current
+       macros after the 256-word ones, 3.1 mW less).
+     - the test's power configuration on each layout
+   * - B2
+     - The plan routes the BIST nets between channels over the blocked gaps
+       on Metal4 and Metal5, but the macros block Metal1 to Metal4, the gaps
+       are blocked and Metal5 carries the straps over the macros, so no
+       north-south route exists inside the wall; ``u_cmd`` and ``u_coef`` lie
+       across the array.
+     - medium
+     - The nets run north-south in the west column on Metal4 and enter
+       channels A, C and B from their west ends, like the write data, and
+       reach ``u_cmd`` and ``u_coef`` across the array.
+     - global route overflow and congestion map of each trial
+   * - B3
+     - Four shared registers (data and mask, even and odd) each reach 232
+       pins across the eight macros, against the bar of 32 sinks for a
+       broadcast register, counted through buffers.
+     - medium
+     - Each macro gets its own copy of the four registers (32 flops in all),
+       so a register drives 32, 24 or 16 pins of one macro, and the placer
+       can put the copies in the macro's channel.
+     - ``make broadcast-fanout``; the BIST nets' fan-out in the routed layout
+   * - B4
+     - The derivative's clock ECO delays an early macro by a buffer in front
+       of the leaf that drives ``A_CLK``; a BIST gate hung on the parent net
+       of that leaf keeps its arrival, so ``A_BIST_CLK`` ends about 0.13 ns
+       before ``A_CLK``, past the 0.10 ns budget, and the parent net may have
+       no room for a ninth load.
+     - medium
+     - A delay on a macro's clock goes on the branch that feeds both the
+       ``A_CLK`` leaf and the BIST gate, and the clock report holds each pair
+       within 0.10 ns.
+     - ``make clock-report`` on each layout
+   * - B5
+     - Sign-off times test reads from ``A_CLK`` alone, and the plan only
+       lists how late ``A_BIST_CLK`` is: a read stage at +0.17 ns at 6.66 ns
+       passes the bar, and with ``A_BIST_CLK`` 0.09 ns late the test read has
+       +0.08 ns unseen.
+     - medium
+     - ``make clock-report`` subtracts the derated lateness of ``A_BIST_CLK``
+       from the worst slack of paths from each macro's ``A_DOUT`` and fails
+       below the layout's setup bar.
+     - ``make clock-report`` on each layout
+   * - B6
+     - The Small outline target table still holds the derivative to release
+       4.0's 673,422 um2, while the plan uses 693,625 um2; 665,272 + 9,400
+       um2 would exceed the former.
+     - medium
+     - The derivative's goal and table take the issue's 693,625 um2.
+     - sign-off goal ``cell_area_um2`` of ``signoff/vpa_small.toml``
+   * - B7
+     - Counts and hold figures are wrong: 232 pins for each data or mask
+       value, not 464; 32, 24 or 16 pins a macro, not 116; BIST hold needs up
+       to 0.64 ns (address) at the fast corner, not 0.41.
+     - low
+     - The figures are corrected, and the hold cells sit at the root of each
+       tree, sized for its earliest pin.
+     - ``make sram-hold`` on each layout
+   * - B8
+     - M6's write of zeros with the odd mask writes 0 onto odd bits that hold
+       0, so no odd bit changes while its even neighbour is held, and an odd
+       mask pin stuck at 0 is found only by the march.
+     - low
+     - M6 becomes: write ones with the even mask, read; write even 0 and odd
+       1 with the odd mask, read; write zeros with the even mask, read. It
+       finds all four stuck mask faults alone and moves each parity while the
+       other holds; the memories end at 0xAAAA..., which the interface
+       states.
+     - fault runs of the memory test bench (mask pins stuck at 0 and 1 on
+       both parities)
+   * - B9
+     - In a scan capture (``test_mode`` high, ``scan_en`` low) ``A_BIST_EN``
+       and ``A_BIST_MEN`` take scan-loaded values and could switch or enable
+       the macros' test port.
+     - low
+     - Both are held low while ``test_mode`` is high; the test runs with
+       ``test_mode`` low.
+     - the four-state check and the scan flush; the memory test bench's test-
+       mode run
+   * - B10
+     - About 125 new flops on ungated leaves would add about 1.1 mW to the
+       workload.
+     - low
+     - The controller and its result registers sit behind their own clock
+       gate, open only from the request to the result beat, and the gate
+       count rule holds it shut in every functional run.
+     - ``make gate-counts``; workload power of each layout
+   * - B11
+     - The compare's AND and OR trees add two loads to each capture register
+       output, which starts the V2 stage.
+     - low
+     - Each captured bit feeds one XNOR, whose outputs are ANDed.
+     - stage balance and setup of V2 on each layout
+   * - B12
+     - The interface's table of requests that meet has no row for a reset
+       during a test or a ``TEST`` during a load, and the wait after a test
+       is stated imprecisely.
+     - low
+     - The rows are added, and a packet during a test waits until the beat is
+       in ``out_data`` and the FIFO is empty.
+     - interface, Requests that meet; the memory test bench

@@ -108,6 +108,9 @@ Type   Name            Payload
 5      ``CUR_LOAD``    beat i holds current row (a + i) mod 64, pixel m in
                        ``[8m+7:8m]``. Address bits ``[7:6]`` are ignored.
 6      ``START``       none (N = 0). Starts the program at command address a.
+8      ``TEST``        none (N = 0). Starts the memory self-test (below).
+                       Address and argument are ignored. Added in base
+                       revision 6.0.
 =====  ==============  ====================================================
 
 A window or current beat is written in one cycle, a command beat in two
@@ -119,8 +122,8 @@ Packet acceptance
 
 The decoder takes a header only while the block is *idle*: no program is
 running, the vector and motion pipelines hold no operation, the east FIFO
-is empty (a beat waiting in ``out_data`` is allowed), and the last write of
-the previous load has finished. Until then the header
+is empty (a beat waiting in ``out_data`` is allowed), the last write of
+the previous load has finished, and no memory self-test is running. Until then the header
 waits in the west skid buffer and ``in_ready`` falls once the buffer is
 full. No beat is lost or dropped while it waits. It follows that:
 
@@ -137,10 +140,10 @@ Malformed packets
 The error count is a 16-bit counter that saturates at 0xFFFF, is cleared by
 reset, and is reported in every status beat. Each case below adds one.
 
-* A header with a wrong marker or an unknown type (0, or 7 to 255) is
+* A header with a wrong marker or an unknown type (0, 7, or 9 to 255) is
   dropped together with every beat up to and including the next beat with
-  ``in_last`` high.
-* ``CONFIG`` and ``START`` take effect only when the header carries
+  ``in_last`` high. Up to release 5.0 type 8 was unknown too.
+* ``CONFIG``, ``START`` and ``TEST`` take effect only when the header carries
   ``in_last`` and N = 0. Otherwise the packet has no effect and is dropped up
   to ``in_last``.
 * A load whose ``in_last`` comes early (on the header with N > 0, or on
@@ -415,7 +418,7 @@ East stream beats
 =============  =========================================================
 Bits           Field
 =============  =========================================================
-``[127:124]``  type: 1 vector, 2 motion, 3 status
+``[127:124]``  type: 1 vector, 2 motion, 3 status, 4 memory test
 ``[123:120]``  0
 ``[119:112]``  tag (generator T of the command that sent the beat)
 ``[111:96]``   0
@@ -435,6 +438,11 @@ the number of vector and motion beats that the program sent before this
 one (modulo 2^16), ``[63:48]`` the saturation count (added by ECO 1; 0 in
 release 1.0), ``[69:64]`` the saturated lanes, bit 64+e for lane e (added by
 ECO 2; 0 up to release 2.0), all other bits 0.
+
+Memory test payload (base revision 6.0): bit m of ``[7:0]`` is 1 when
+macro m failed, and ``[8m+15:8m+8]`` is its first failing address (0 when
+it passed), for m as in the table of the memory self-test below. The tag
+is 0, and all other bits are 0.
 
 Beats leave in issue order of the commands that sent them.
 
@@ -475,6 +483,54 @@ in order, and none is lost or repeated. With ``out_ready`` held high, every
 beat of a program that starts in an idle block arrives at h + 4 + its slot +
 5, where h is the edge at which the ``START`` header was transferred.
 
+Memory self-test
+----------------
+
+Base revision 6.0 adds a self-test of the eight memories, started by a
+``TEST`` packet. The test writes and reads every word of every memory
+through the macros' test port, compares each read with the expected word
+and sends one memory test beat. It runs March C- with the background
+0x5555... (even bits 1), then March C- with the background 0, then a
+bit-mask step, 26 operations for each word of a 256-word memory, on one
+address sequence for all eight (block specification, Memory self-test).
+
+==  ===========  =========  =============================================
+m   Memory       Words      Failing address
+==  ===========  =========  =============================================
+0   bank 0       256        row address, 8 bits
+1   bank 1       256        row address
+2   bank 2       256        row address
+3   bank 3       256        row address
+4   current 0    64         row address, 6 bits, zero-extended
+5   current 1    64         row address, zero-extended
+6   coef         256        word address
+7   command      256        command address
+==  ===========  =========  =============================================
+
+A memory fails when any read of the test returns a word other than the
+expected one, and its first failing address is the address of the first
+such read in the order of the test. A memory that works passes, and the
+beat then reads 0 in its fields. The addresses are those of the interface
+(Memories), in which a window row's bank k is the word of that row.
+
+When the ``TEST`` header is transferred at edge h, while the block is idle
+and the skid buffer is empty, the memory test beat is loaded into
+``out_data`` at edge h + 6,662, provided ``out_data`` is then empty or
+being taken (otherwise it waits in the FIFO like any beat). From edge
+h + 6,663 the block takes the next header. Packets sent during a test wait
+in the west skid buffer, and ``in_ready`` falls once it is full, as behind
+a program. The error count, the job number, the loop and generator state
+and the counts of the status beat are not changed by a test.
+
+After a test every word of a memory that passed holds 0xAAAA... (the odd
+bits 1, the even bits 0), so the command, coefficient, window and current
+memories must be loaded again before a program uses them. The test runs
+only with ``test_mode`` low.
+
+A reset during a test stops it: no memory is accessed at edge t0 + 2 or
+later, no memory test beat is sent, and the words of every memory are
+undefined. After the reset the block behaves as after any reset.
+
 Reset
 -----
 
@@ -506,6 +562,17 @@ west write and sequencer read of one memory        cannot happen (see Packet
                                                    acceptance)
 ``START`` or ``CMD_LOAD`` while a program runs     waits, then acts in order
 any load after ``START``                           waits for ``END``
+``TEST`` while a program runs                      waits for ``END``, then runs
+``TEST`` during a load                             waits for the load's last
+                                                   write, then runs
+any packet while a test runs                       waits until the memory test
+                                                   beat is in ``out_data`` and
+                                                   the FIFO is empty, then acts
+                                                   in order
+reset during a test                                the test stops, no memory
+                                                   test beat is sent, and
+                                                   every memory word is
+                                                   undefined
 ``out_ready`` low while the west stream sends      loads go on while the block
                                                    is idle; a ``START`` runs
                                                    and stalls once the FIFO

@@ -354,6 +354,236 @@ location into eight chains that differ by one flop at most, with
 ``scan_in`` and ``scan_out`` on the west edge. No chain ends on the
 synchronizer's first stage.
 
+Memory self-test
+----------------
+
+Base revision 6.0 adds a memory self-test, so that the eight macros can be
+screened in production and checked by the terminal at power-up. Before it,
+the BIST ports were tied off and scan stopped at the capture registers, so
+no test reached the arrays. The controller ``u_memory_test``
+(``vpa_memory_test``) drives every macro through its own BIST port
+(``A_BIST_*``). A ``TEST`` packet (type 8) on the west stream starts it,
+and one result beat (type 4) on the east stream reports it. No port is
+added, and the released function is unchanged: a ``TEST`` packet is the
+only way in, and the locked cases never send type 8.
+
+March
+~~~~~
+
+The test runs March C- over each of two data backgrounds and then a
+bit-mask element. In the notation of march tests (up and down are
+ascending and descending address order, b the background word and ~b its
+inverse):
+
+=====  ==========  ====================================  ==============
+Step   Order       Operations at each address            Operations
+=====  ==========  ====================================  ==============
+M0     up          write b                               N
+M1     up          read b, write ~b                      2N
+M2     up          read ~b, write b                      2N
+M3     down        read b, write ~b                      2N
+M4     down        read ~b, write b                      2N
+M5     up          read b                                N
+=====  ==========  ====================================  ==============
+
+The march runs first with the alternating background (b = 0x5555...,
+even bits 1 and odd bits 0) and then with the solid one (b = 0). The
+bit-mask element M6 follows on the solid background:
+
+=====  ==========  ================================================================  ==============
+Step   Order       Operations at each address                                        Operations
+=====  ==========  ================================================================  ==============
+M6     up          write ones with the even mask bits, read (even 1, odd 0), write   6N
+                   even 0 and odd 1 with the odd mask bits, read (all ones), write
+                   zeros with the even mask bits, read (even 0, odd 1)
+=====  ==========  ================================================================  ==============
+
+Every other write has all mask bits set. The test is 26N operations, one
+a cycle: 6,656 for the 256-word macros. It leaves 0xAAAA... (odd bits 1)
+in every word.
+
+March C- finds, in every word, a cell stuck at 0 or 1, a cell that cannot
+make one transition, an address that reaches no word, another word or
+several, and the unlinked inversion, idempotent and state coupling faults
+between cells of different words, in either address order. Cells of one
+word are written together, so coupling inside a word shows only where the
+two cells hold different values: the alternating background covers every
+pair of an even and an odd bit, which includes all neighbouring bits, for
+state coupling and for a transition of either bit while the other holds
+(M6 moves each parity while the other is held). The
+macros have a column mux of 2, so the cells beside a cell in a row are the
+same bit of the neighbouring word and the neighbouring bits; the
+datasheet's scrambling table gives 2 x 128 columns and 256 rows, which
+does not agree with the macros' size, so the test does not depend on the
+physical order of words. M6 alone finds a mask pin stuck at 1 (the masked
+bit is written anyway and read back wrong) and a mask pin stuck at 0 (the
+bit keeps its old value), on either parity. The test does not cover data
+retention, faults that need two reads in a row (such as a deceptive read
+destructive fault) or a write followed by a read of another address
+(write recovery), linked faults, neighbourhood pattern-sensitive faults,
+coupling between two cells of the same bit parity in one word, inversion
+and idempotent coupling inside a word where the march writes both cells
+together, the
+functional port (``A_ADDR``, ``A_DIN``, ``A_BM``, ``A_MEN``, ``A_WEN``,
+``A_REN``) and the macro's selection between the ports, or the read path
+at the speed of the slow corner (the test runs at the clock it is given).
+
+Schedule and length
+~~~~~~~~~~~~~~~~~~~
+
+All eight macros run at once, on one address sequence of 256 words. The
+two 64-word current macros take part only while the address is below 64,
+so each step visits their 64 words in the same order, ascending or
+descending. A test whose header is transferred at edge h makes its
+operation k (0 to 6,655) at edge h + 4 + k and loads the result beat into
+``out_data`` at edge h + 6,662, so it takes 6,662 cycles: 48.5 us at
+137.5 MHz and 44.4 us at 150 MHz.
+
+Half of the operations are writes, which cost more than reads. At the
+typical corner a write takes 63.4 pJ in a bank, 50.5 pJ in a current
+macro, 48.4 pJ in the command memory and 33.5 pJ in the coefficient
+memory, against the reads' 49.6, 39.1, 37.8 and 26.0 pJ (Power, Workload
+power), so with an operation on every cycle a bank draws 7.8 mW at
+137.5 MHz. The six 256-word macros draw 40.3 mW, and the current macros
+add 12.3 mW for a quarter of the time, so the macros average 44.2 mW at
+137.5 MHz and 48.2 mW at 150 MHz. Every read of an element returns the
+same word, so the capture registers and the crossbar behind them toggle
+little. The lanes and motion units are gated off, which leaves the root
+and trunk of the clock tree, the controller, the capture registers, the
+BIST nets and leakage, estimated at 7 mW. The test is then about 51 mW at
+137.5 MHz and 56 mW at 150 MHz, within the block's 61.4 mW but with only
+5 mW to spare at 150 MHz. Should the measured figure exceed the budget,
+the current macros are run after the 256-word ones, which saves 3.1 mW
+for 1,664 more cycles. The static IR drop follows the power, 0.09% at the
+workload's 55 mW, so the test's stays near 0.1%, far inside 3%. The
+figures are measured by a power configuration on the test's bench run for
+each layout. The controller and its result registers sit behind their
+own clock gate, open only from the ``TEST`` request to the result beat,
+so they add no clock power to the workload.
+
+Clock and BIST pins
+~~~~~~~~~~~~~~~~~~~
+
+Each macro wrapper gates ``clk`` to ``A_BIST_CLK`` with its own
+``sg13g2_slgcp_1``, enabled only from the test's first cycle to its last,
+with ``scan_en`` as test enable like every gate. The gate stands beside
+the macro's clock pins, which lie 1.5 um apart at the middle of the pin
+edge. A gate delays its clock by about 0.1 ns at the slow corner, so the
+clock work hangs each BIST gate one level above the leaf that drives
+``A_CLK`` and aims at ``A_BIST_CLK`` within 0.05 ns of ``A_CLK`` at each
+macro (budget 0.10 ns), in ``make clock-report``. A delay that the clock
+work puts on a macro's clock goes on the branch that feeds both the
+``A_CLK`` leaf and the BIST gate, so that the two stay together. The
+macros' Liberty gives ``A_DOUT`` an arc from ``A_CLK`` alone, so sign-off
+times the test's reads from ``A_CLK``. A read in the test then has the
+read stage's slack less the amount, derated by 5%, by which
+``A_BIST_CLK`` is later than ``A_CLK``. ``make clock-report`` computes it
+for each macro at the slow corner and fails when it falls below the
+setup bar of the layout's grade.
+
+The BIST inputs are timed against ``A_BIST_CLK`` and need the same hold as
+the functional inputs (at the fast corner up to 0.64 ns on an address pin,
+0.49 ns on enables, data and masks and 0.43 ns on the 256x32 macro), so
+they keep the
+block's aim of 0.10 ns of hold at the fast corner (Hold at the SRAM
+inputs), which ``make sram-hold`` measures on every input.
+
+``A_BIST_EN`` has no timing arc. The datasheet forbids an operation in the
+cycle before and the cycle after it changes, so the controller raises it
+at edge h + 2, with ``A_BIST_MEN`` low at edges h + 2 and h + 3, and drops
+it at edge h + 6,660, one edge after the last operation, with
+``A_BIST_MEN`` low from then on. The same register enables the BIST clock
+gates, which therefore pass the edges h + 3 to h + 6,660. No functional
+access can come in those cycles, because the block is not idle until the
+test ends. ``A_BIST_MEN`` is ANDed with the memory
+enable of the block (low in reset and while ``scan_en`` is high), and
+``A_BIST_EN`` with the inverse of ``scan_en``. Both are also held low
+while ``test_mode`` is high, because a scan capture loads the controller's
+registers with pattern values and would otherwise switch the macros'
+ports or enable them. The memory test runs with ``test_mode`` low, and a
+reset with ``test_mode`` high stops no test.
+
+Pins and wires
+~~~~~~~~~~~~~~
+
+The BIST pins are on Metal2 on each macro's pin edge, beside the functional
+ones: the data and mask pins spread over the macro's width and the
+address, control and clock pins at its middle. They were tied to 0 by
+1,028 tie cells. The controller drives them from shared registers:
+
+=====================  ====================================================
+Register               Pins
+=====================  ====================================================
+address, 8 bits        ``A_BIST_ADDR`` of all eight (6 bits at the current
+                       macros), 8 pins each
+data, even and odd     for each macro its own pair, on the even and odd
+                       bits of ``A_BIST_DIN``, 32, 24 or 16 pins each
+mask, even and odd     for each macro its own pair, on ``A_BIST_BM``
+read, write            ``A_BIST_REN``, ``A_BIST_WEN`` of all eight
+enable, two groups     ``A_BIST_MEN`` of the six 256-word macros, of the two
+                       current macros
+select                 ``A_BIST_EN`` and the clock gates of all eight
+=====================  ====================================================
+
+A data or mask register reaches 32 pins (64-bit macros), 24 (command) or
+16 (coefficient) along the whole width of one macro, so no register
+drives more than 32 sinks, and each needs a buffer tree along the pin
+edge (the cells' fan-out limit is 8), with its hold delay cells at the
+root, sized so that even the earliest pin clears the hold target. The
+copies let the placer put each macro's registers in its own channel. The
+address and control nets reach the middle of each pin edge only. No
+signal crosses the memory wall north-south inside it, because the macros
+block Metal1 to Metal4, the gaps between back-to-back macros are blocked
+and Metal5 carries the straps over the macros. The nets from the
+controller therefore run north-south in the west column on Metal4 and
+enter channels A, C and B from their west ends, like the write data, and
+reach ``u_cmd`` and ``u_coef`` across the array, where they add about 20
+wires to the channel's and the array's load.
+
+Compare and result
+~~~~~~~~~~~~~~~~~~
+
+The read data is compared after the capture registers at the pins: the
+bank capture registers, the coefficient capture register, the command
+register of the sequencer and motion unit 0's current row register. During
+a test they load on each test read, at the edge after it, and the lanes,
+motion units and sequencer ignore them, because no operation is valid. A
+compare (``vpa_memory_compare``, one for each macro) takes each captured
+bit once, in an XNOR with the expected bit of its parity, and ANDs the
+results, so it adds one load to each capture register, whose output
+starts the second stage of the vector pipeline. A read at edge t is captured at t + 1, compared in the next cycle,
+and a mismatch sets the macro's fail flag at t + 2 and, if it was clear,
+stores the read's address as the macro's first failing address.
+
+The result beat (interface, Memory self-test) gives the eight fail flags
+and the eight first failing addresses. The test leaves 0xAAAA... in every
+word of a fault-free macro, so the program, the coefficients and the
+pixels must be loaded again. The command memory's output then holds its last word,
+and since the first fetch of a program always reads, the rule for
+repeated fetches (Power, Macro enables) holds.
+
+A reset stops a test within the block reset's timing (Clocking and reset):
+the memory enables fall after edge t0 + 1, the controller and the BIST
+clock gates are cleared with the block at t0 + 2, ``A_BIST_EN`` falls then
+with every enable low, no result beat is sent, and the memories hold a
+partly written pattern. Packets that arrive during a test wait in the west
+skid buffer in stream order, as behind a program, since the block is not
+idle. With ``scan_en`` high no memory is enabled and ``A_BIST_EN`` is
+low, and the controller's registers are scan flops on the chains like
+every other.
+
+Area
+~~~~
+
+The test adds about 155 registers (controller, operation registers and
+address pipeline 55, the 32 copies of the data and mask values, fail
+flags and first addresses 72, the ``TEST`` request and the result beat's
+flag in the ports and the FIFO 8), nine clock gates, the compares and the
+buffer and hold trees of the BIST nets, estimated at 18,000 um2 of cells
+less the 1,028 tie cells (5,600 um2). Release 4.0's 673,422 um2 leaves
+20,200 um2 to the limit of 693,625 um2 (3% over it), and the derivative's
+665,272 um2 leaves 28,400 um2. Both layouts are held to 693,625 um2.
+
 Spare cells
 -----------
 
@@ -862,7 +1092,7 @@ SRAM-input hold, fast corner       at least 0.10 ns
 register spread, each corner       at most 0.15 ns (aim 0.12 ns)
 die                                at most 1,806,000 um2, 1.5:1 within 1%
 starting utilization               at least 65%
-standard cells                     at most release 4.0's 673,422 um2
+standard cells                     at most 693,625 um2 (6.0), 673,422 um2 (5.0)
 workload power                     at most 61.4 mW
 IR drop, each rail                 at most 3%
 =================================  =========================================
@@ -1044,8 +1274,8 @@ Array too dense to route        units picture and region densities after
                                 congestion map's worst gcells
 Strip cells far from their      setup by stage at placement
 operands                        (``make stage-history``), against release 4.0
-Metal3 and Metal5 at the wall's congestion map along the east face, channel C
-east face                       first
+Metal3 and Metal5 at the        congestion map along the east face, channel C
+wall's east face                first
 Standard cells over release     cell area after each layout step (release
 4.0's 673,422 um2               4.0's routed figure is the limit)
 Register spread over 0.15 ns    ``make clock-report`` after the clock tree and
