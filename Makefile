@@ -888,7 +888,8 @@ HANDOFF_WORK ?= $(BUILD)/handoff
 HANDOFF_DB ?= $(FINAL)/vpa.odb
 HANDOFF_GDS ?= $(FINAL)/vpa.gds
 HANDOFF_SCRIPTS := flow/settings.tcl flow/load_corner.tcl flow/handoff.tcl flow/handoff_corner.tcl \
-    flow/handoff_arrival.tcl flow/handoff_view.tcl scripts/handoff_sdc.py scripts/mark_generated.py
+    flow/handoff_arrival.tcl flow/handoff_view.tcl scripts/handoff_sdc.py scripts/mark_generated.py \
+    scripts/scan_definition.py scripts/check_floorplan.py
 corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
 # The shift view times scan_en, which the mode holds high, because the chip's scan timing needs its arcs
 view_free_func :=
@@ -927,15 +928,34 @@ define handoff_mode
 	    --generator "make handoff (flow/handoff_view.tcl), $(1) mode at the $(2) corner, from the routed layout"
 endef
 
+# Trace the scan chains on the routed DEF, hold them to the stitch report and write their definition
+HANDOFF_DEF ?= $(HANDOFF_DB:.odb=.def)
+SCAN_DEFINITION := $(HANDOFF)/vpa_scan_chains.txt
+
+define scan_definition
+	@python3 scripts/scan_definition.py --def $(HANDOFF_DEF) --chains $(SCAN_CHAINS) --layout $(or $(LAYOUT),$(TOP)) \
+	    --settings flow/settings.tcl $(LAYOUT_SETTINGS) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	    --shift-sdc constraints/shift.sdc --func-sdc constraints/func.sdc --out $(SCAN_DEFINITION)
+	@python3 scripts/mark_generated.py $(SCAN_DEFINITION) \
+	    --generator "make handoff (scripts/scan_definition.py) from the routed DEF and the scan stitch report"
+endef
+
+.PHONY: scan-definition
+scan-definition: $(HANDOFF_DEF) $(HANDOFF_SCRIPTS) $(LAYOUT_SETTINGS) constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(HANDOFF)
+	$(scan_definition)
+
 .PHONY: handoff views
-handoff: $(HANDOFF_GDS) $(HANDOFF_DB) $(PORT_REPORT) $(HANDOFF_SCRIPTS) constraints/func.sdc constraints/shift.sdc \
-    $(KIT_FILES) $(FAST_LIBS) $(RCX_RULES)
+handoff: $(HANDOFF_GDS) $(HANDOFF_DB) $(HANDOFF_DEF) $(PORT_REPORT) $(HANDOFF_SCRIPTS) $(LAYOUT_SETTINGS) \
+    constraints/func.sdc constraints/shift.sdc $(KIT_FILES) $(FAST_LIBS) $(RCX_RULES)
 	@rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	@cp $(HANDOFF_GDS) $(HANDOFF)/vpa.gds
 	@cp $(PORT_REPORT) $(HANDOFF)/port_latency.rpt
 	@python3 scripts/mark_generated.py $(HANDOFF)/port_latency.rpt \
 	    --generator "make port-latency (scripts/port_latency.py), copied by make handoff"
+	@echo "hand-off: scan chains"
+	$(scan_definition)
 	@echo "hand-off: abstract and netlist"
 	$(call handoff_step,flow/handoff.tcl,INPUT_DB=$(HANDOFF_DB) HANDOFF=$(HANDOFF),handoff)
 	@python3 scripts/mark_generated.py $(HANDOFF)/vpa.lef \
@@ -957,6 +977,11 @@ RELEASE_VIEWS := vpa.lef vpa_func_slow.lib vpa_func_fast.lib vpa_shift_slow.lib 
     vpa_shift_slow.sdc vpa_shift_fast.sdc
 VIEWS_vpa_small := views/5.0
 RELEASE_VIEW_DIR := $(if $(LAYOUT),$(VIEWS_$(LAYOUT)),views/4.0)
+
+# Views that a release after 5.0 adds; views/4.0 and views/5.0 were released without them and stay as they are
+FROZEN_VIEW_DIRS := views/4.0 views/5.0
+NEW_RELEASE_VIEWS := vpa_scan_chains.txt
+RELEASE_VIEWS += $(if $(filter $(FROZEN_VIEW_DIRS),$(RELEASE_VIEW_DIR)),,$(NEW_RELEASE_VIEWS))
 
 views: handoff
 	$(if $(RELEASE_VIEW_DIR),,$(error no views folder is given for $(LAYOUT)))

@@ -687,22 +687,42 @@ Test
 
 Eight scan chains run from ``scan_in[k]`` to ``scan_out[k]`` on the west
 edge. They shift at 25 MHz (the 40 ns clock of the ``shift`` mode) with
-``scan_en`` and ``test_mode`` high. Every flop of the block is on a chain,
-4,364 in all:
+``scan_en`` and ``test_mode`` high and ``rst_n`` held high. Every flop of
+the block is on a chain, 4,450 in all (the netlist's 4,406 registers and
+the 44 spare flops), and both layouts of release 5.0 have the same
+lengths:
 
-========  =================
-Chains    Flops in each
-========  =================
-0 to 3    546
-4 to 7    545
-========  =================
+========  ==============  ==============
+Chains    Released block  ``vpa_small``
+========  ==============  ==============
+0 and 1   557             557
+2 to 7    556             556
+========  ==============  ==============
 
-The lengths are those of the routed layout of run ``signoff-6``, whose
-chains were flushed from ``scan_in`` to ``scan_out`` (``make scan-check``).
+The lengths are those of the scan stitch reports of the two routed layouts
+(DEF md5 ``e5715bee`` and ``9255ff6b``), whose chains were flushed from
+``scan_in`` to ``scan_out`` by ``make scan-check`` (runs ``signoff-4.0`` and
+``small-own``). The derivative was placed again, so its chains hold the
+flops in another order, and its scan patterns are its own.
+
 ``test_mode`` must stay high through a whole test, because it switches the
 reset synchronizer's bypass, and with it high ``rst_n`` drives the block
 reset directly. In the application you must hold ``scan_en`` and
-``test_mode`` low.
+``test_mode`` low. Of the test modes, the constraints time only the shift,
+and no capture patterns or fault coverage figure exist for the block.
+
+``make handoff`` writes the definition of the chains to
+``build/handoff/vpa_scan_chains.txt`` (``build/vpa_small/handoff/`` for
+``make LAYOUT=vpa_small handoff``). It lists each chain's flops in order
+from ``scan_in``, with the scan pins used and the buffers and inverters on
+the way, and the port levels for shift and for normal operation. Its
+header describes the format, from which you can write the setup of your
+pattern generator. The chains are traced net by net on the routed DEF and
+held to the stitch report, and the hand-off fails rather than write a
+chain that is broken or disagrees with the report. On both layouts every
+flop holds its bit in the polarity applied at ``scan_in``, because the
+inverters on the way come in pairs. ``views/4.0/`` and ``views/5.0/`` were
+released without the file, and the next release's views will hold it.
 
 Not checked
 -----------

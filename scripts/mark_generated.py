@@ -7,7 +7,7 @@ import re
 import sys
 
 # Comment form of each view's format; a report has none and takes a plain first line
-COMMENTS = {".lib": ("/* ", " */"), ".lef": ("# ", ""), ".sdc": ("# ", ""), ".rpt": ("", "")}
+COMMENTS = {".lib": ("/* ", " */"), ".lef": ("# ", ""), ".sdc": ("# ", ""), ".rpt": ("", ""), ".txt": ("# ", "")}
 STAMP = re.compile(r"^\s*(/\*|#)\s*generated-by:.*$")
 
 
