@@ -17,8 +17,12 @@ from vpa_model import (Runner, Vpa, field, read_stimulus, KIND_START, KIND_SYNC,
                        KIND_RESET_AFTER, TYPE_COEF_LOAD, TYPE_CMD_LOAD, TYPE_WIN_LOAD, TYPE_CUR_LOAD, OP_VOP, OP_SAD,
                        OP_SETL, OP_SETG, OP_END, GENERATOR_WINDOW)
 
-TOP = "vpa_enable_tb"
+TOP = "vpa_enable_test_tb"
 BENCH = "tb/vpa_enable_tb.sv"
+# The memory test's port and clock gates, which must stay shut in every functional run
+TEST_BENCH = "tb/vpa_enable_test_tb.sv"
+TEST_LINE = re.compile(r"TEST PORT edges select (\d+) enable (\d+) clock (\d+) unknown (\d+)$")
+TEST_FIELDS = ('select', 'enable', 'clock', 'unknown')
 MACROS = ("u_bank0", "u_bank1", "u_bank2", "u_bank3", "u_cur0", "u_cur1", "u_coef", "u_cmd")
 
 # Words of a payload beat, one a write cycle
@@ -396,6 +400,7 @@ def main():
     sources += kit_models(design["macros"])
     sources += [os.path.join(ROOT, name) for name in design["bench"]["files"]]
     sources.append(os.path.join(ROOT, BENCH))
+    sources.append(os.path.join(ROOT, TEST_BENCH))
     missing = [name for name in sources if not os.path.isfile(name)]
     if missing:
         print("enable counts: missing sources: %s" % " ".join(missing))
@@ -524,6 +529,17 @@ def check_run(number, plusargs, simulator, file_list, work):
         print("  FAULT: " + fault)
     if len(faults) > 10:
         print("  FAULT: %d more in %s" % (len(faults) - 10, os.path.relpath(trace_path, ROOT)))
+    # The memory test must not touch the macros in a functional run
+    test_counts = [TEST_LINE.match(line) for line in lines]
+    test_counts = [match for match in test_counts if match]
+    if len(test_counts) != 1:
+        problems.append("test port line %s in the log" % ("missing" if not test_counts else "repeated"))
+    else:
+        values = dict(zip(TEST_FIELDS, (int(value) for value in test_counts[0].groups())))
+        print("  test port: " + ", ".join("%s on %d edges" % (field, values[field]) for field in TEST_FIELDS))
+        for field in TEST_FIELDS:
+            if values[field]:
+                faults.append("test port: %s on %d edges of a functional run" % (field, values[field]))
     for problem in problems:
         print("  MISS: " + problem)
     verdict = "FAIL" if differing or faults else "MISS" if problems else "PASS"

@@ -18,8 +18,12 @@ from vpa_model import (Runner, Vpa, LANES, field, read_stimulus, KIND_RESET, KIN
 from enable_counts import (EnableModel, Trace, kit_models, program_cut, run_simulation, table,  # noqa: E402
                            indent)
 
-TOP = "vpa_gate_tb"
+TOP = "vpa_gate_test_tb"
 BENCH = "tb/vpa_gate_tb.sv"
+# The memory test's port and clock gates, which must stay shut in every functional run
+TEST_BENCH = "tb/vpa_gate_test_tb.sv"
+TEST_LINE = re.compile(r"TEST GATES edges enabled (\d+) clock (\d+) unknown (\d+)$")
+TEST_FIELDS = ('enabled', 'clock', 'unknown')
 LANE_GATES = tuple("lane%d" % lane for lane in range(LANES))
 MOTION_GATES = ("motion0", "motion1")
 BANK_GATES = ("bank0", "bank1", "bank2", "bank3")
@@ -254,6 +258,17 @@ def check_run(number, plusargs, simulator, file_list, work):
         print("  FAULT: " + fault)
     if len(faults) > 10:
         print("  FAULT: %d more in %s" % (len(faults) - 10, os.path.relpath(trace_path, ROOT)))
+    # The memory test must not touch the macros in a functional run
+    test_counts = [TEST_LINE.match(line) for line in lines]
+    test_counts = [match for match in test_counts if match]
+    if len(test_counts) != 1:
+        problems.append("test gates line %s in the log" % ("missing" if not test_counts else "repeated"))
+    else:
+        values = dict(zip(TEST_FIELDS, (int(value) for value in test_counts[0].groups())))
+        print("  test gates: " + ", ".join("%s on %d edges" % (field, values[field]) for field in TEST_FIELDS))
+        for field in TEST_FIELDS:
+            if values[field]:
+                faults.append("test gates: %s on %d edges of a functional run" % (field, values[field]))
     for problem in problems:
         print("  MISS: " + problem)
     verdict = "FAIL" if differing or faults else "MISS" if problems else "PASS"
@@ -286,6 +301,7 @@ def main():
     sources += kit_models(design["macros"])
     sources += [os.path.join(ROOT, name) for name in design["bench"]["files"]]
     sources.append(os.path.join(ROOT, BENCH))
+    sources.append(os.path.join(ROOT, TEST_BENCH))
     missing = [name for name in sources if not os.path.isfile(name)]
     if missing:
         print("gate counts: missing sources: %s" % " ".join(missing))
