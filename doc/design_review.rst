@@ -787,9 +787,11 @@ high severity. The findings and what became of them:
        test reaches 60.5 mW at 150 MHz. The crossbar term was overcounted,
        since every read of an element returns the same word.
      - medium
-     - The estimate is rebuilt with write energies and the test's own
-       activity (about 51 and 56 mW), and a fallback is named (the current
-       macros after the 256-word ones, 3.1 mW less).
+     - The estimate is rebuilt with write energies. The first trial of the
+       test (run ``testpower-t6``, an operation on every cycle) measured
+       58.2 mW at 137.5 MHz (macros 44.2 mW), about 63.5 mW at 150 MHz, so
+       the finding held; the test now makes an operation every second cycle
+       (13,317 cycles), which halves the macros' share.
      - the test's power configuration on each layout
    * - B2
      - The plan routes the BIST nets between channels over the blocked gaps
@@ -880,7 +882,10 @@ high severity. The findings and what became of them:
      - The compare's AND and OR trees add two loads to each capture register
        output, which starts the V2 stage.
      - low
-     - Each captured bit feeds one XNOR, whose outputs are ANDed.
+     - Not taken: a compare bit by bit (one XNOR a bit, then an AND) was
+       tried in trial ``t6-2`` and cost about 4,000 um2 more than the AND
+       and OR of each parity, with the block already at its area limit;
+       the AND and OR stay, and V2's setup is watched on every layout.
      - stage balance and setup of V2 on each layout
    * - B12
      - The interface's table of requests that meet has no row for a reset

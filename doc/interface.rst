@@ -515,9 +515,9 @@ beat then reads 0 in its fields. The addresses are those of the interface
 
 When the ``TEST`` header is transferred at edge h, while the block is idle
 and the skid buffer is empty, the memory test beat is loaded into
-``out_data`` at edge h + 6,662, provided ``out_data`` is then empty or
+``out_data`` at edge h + 13,317, provided ``out_data`` is then empty or
 being taken (otherwise it waits in the FIFO like any beat). From edge
-h + 6,663 the block takes the next header. Packets sent during a test wait
+h + 13,318 the block takes the next header. Packets sent during a test wait
 in the west skid buffer, and ``in_ready`` falls once it is full, as behind
 a program. The error count, the job number, the loop and generator state
 and the counts of the status beat are not changed by a test.

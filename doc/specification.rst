@@ -399,7 +399,8 @@ M6     up          write ones with the even mask bits, read (even 1, odd 0), wri
 =====  ==========  ================================================================  ==============
 
 Every other write has all mask bits set. The test is 26N operations, one
-a cycle: 6,656 for the 256-word macros. It leaves 0xAAAA... (odd bits 1)
+every second cycle: 6,656 for the 256-word macros. It leaves 0xAAAA...
+(odd bits 1)
 in every word.
 
 March C- finds, in every word, a cell stuck at 0 or 1, a cell that cannot
@@ -435,9 +436,11 @@ All eight macros run at once, on one address sequence of 256 words. The
 two 64-word current macros take part only while the address is below 64,
 so each step visits their 64 words in the same order, ascending or
 descending. A test whose header is transferred at edge h makes its
-operation k (0 to 6,655) at edge h + 4 + k and loads the result beat into
-``out_data`` at edge h + 6,662, so it takes 6,662 cycles: 48.5 us at
-137.5 MHz and 44.4 us at 150 MHz.
+operation k (0 to 6,655) at edge h + 4 + 2k and loads the result beat
+into ``out_data`` at edge h + 13,317, so it takes 13,317 cycles: 96.9 us
+at 137.5 MHz and 88.7 us at 150 MHz. Each operation is a single access at
+the clock's speed, as in function; only the cycle between two operations
+is idle, for power (below).
 
 Half of the operations are writes, which cost more than reads. At the
 typical corner a write takes 63.4 pJ in a bank, 50.5 pJ in a current
@@ -446,16 +449,19 @@ memory, against the reads' 49.6, 39.1, 37.8 and 26.0 pJ (Power, Workload
 power), so with an operation on every cycle a bank draws 7.8 mW at
 137.5 MHz. The six 256-word macros draw 40.3 mW, and the current macros
 add 12.3 mW for a quarter of the time, so the macros average 44.2 mW at
-137.5 MHz and 48.2 mW at 150 MHz. Every read of an element returns the
-same word, so the capture registers and the crossbar behind them toggle
-little. The lanes and motion units are gated off, which leaves the root
-and trunk of the clock tree, the controller, the capture registers, the
-BIST nets and leakage, estimated at 7 mW. The test is then about 51 mW at
-137.5 MHz and 56 mW at 150 MHz, within the block's 61.4 mW but with only
-5 mW to spare at 150 MHz. Should the measured figure exceed the budget,
-the current macros are run after the 256-word ones, which saves 3.1 mW
-for 1,664 more cycles. The static IR drop follows the power, 0.09% at the
-workload's 55 mW, so the test's stays near 0.1%, far inside 3%. The
+137.5 MHz and 48.2 mW at 150 MHz with an operation on every cycle. Every
+read of an element returns the same word, so the capture registers and
+the crossbar behind them toggle little. The lanes and motion units are
+gated off, which leaves the root and trunk of the clock tree, the
+controller, the capture registers, the BIST nets and leakage, estimated
+at 7 mW. A first trial of the test with an operation on every cycle
+(trial ``t6-5``, run ``testpower-t6``) measured 58.2 mW at 137.5 MHz, of
+which the macros took 44.2 mW, so at 150 MHz it would have reached about
+63.5 mW, over the block's 61.4 mW. The test therefore makes an operation
+on every second cycle, which halves the macros' share (22.1 mW at
+137.5 MHz) and most of the rest, for twice the length. Running the current
+macros after the 256-word ones would have saved only 3.1 mW. The static
+IR drop follows the power, 0.055% in that trial, far inside 3%. The
 figures are measured by a power configuration on the test's bench run for
 each layout. The controller and its result registers sit behind their
 own clock gate, open only from the ``TEST`` request to the result beat,
@@ -491,9 +497,9 @@ inputs), which ``make sram-hold`` measures on every input.
 ``A_BIST_EN`` has no timing arc. The datasheet forbids an operation in the
 cycle before and the cycle after it changes, so the controller raises it
 at edge h + 2, with ``A_BIST_MEN`` low at edges h + 2 and h + 3, and drops
-it at edge h + 6,660, one edge after the last operation, with
+it at edge h + 13,315, one edge after the last operation, with
 ``A_BIST_MEN`` low from then on. The same register enables the BIST clock
-gates, which therefore pass the edges h + 3 to h + 6,660. No functional
+gates, which therefore pass the edges h + 3 to h + 13,315. No functional
 access can come in those cycles, because the block is not idle until the
 test ends. ``A_BIST_MEN`` is ANDed with the memory
 enable of the block (low in reset and while ``scan_en`` is high), and
@@ -548,10 +554,13 @@ bank capture registers, the coefficient capture register, the command
 register of the sequencer and motion unit 0's current row register. During
 a test they load on each test read, at the edge after it, and the lanes,
 motion units and sequencer ignore them, because no operation is valid. A
-compare (``vpa_memory_compare``, one for each macro) takes each captured
-bit once, in an XNOR with the expected bit of its parity, and ANDs the
-results, so it adds one load to each capture register, whose output
-starts the second stage of the vector pipeline. A read at edge t is captured at t + 1, compared in the next cycle,
+compare (``vpa_memory_compare``, one for each macro) reduces the even and
+the odd bits of the captured word to their AND and OR, and finds a
+mismatch from the two expected bits, so it needs no copy of the expected
+word. It adds two loads to each capture register, whose output starts the
+second stage of the vector pipeline. A compare bit by bit would add one
+load, but it cost about 4,000 um2 more in a trial, which the area limit
+does not leave. A read at edge t is captured at t + 1, compared in the next cycle,
 and a mismatch sets the macro's fail flag at t + 2 and, if it was clear,
 stores the read's address as the macro's first failing address.
 

@@ -28,16 +28,16 @@ module vpa_memory_test (
   // Steps 0 to 5 march over the alternating background, 6 to 11 over the solid one, and 12 is the mask step
   localparam logic [3:0] LAST_STEP = 4'd12;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
     RUN,
-    LEAVE,
     DROP,
     FINISH
   } test_state_t;
 
   logic        test_clk;
   test_state_t state;
+  logic        pace;
   logic [3:0]  step;
   logic [2:0]  phase;
   logic [7:0]  word;
@@ -118,13 +118,16 @@ module vpa_memory_test (
     end
   end
 
-  // Sequence, one operation a cycle, presented to the macros from registers one edge later
-  assign running = state == RUN;
+  // Sequence, one operation every second cycle, presented to the macros from registers one edge later
+  // An operation on every cycle drew 58 mW at 137.5 MHz, so the test would pass the block's budget at
+  // 150 MHz; each operation still runs at the clock's speed.
+  assign running = (state == RUN) & ~pace;
 
   always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       select <= 1'b0;
+      pace <= 1'b0;
       step <= 4'd0;
       phase <= 3'd0;
       word <= 8'd0;
@@ -137,27 +140,27 @@ module vpa_memory_test (
           end
         end
         RUN: begin
-          if (last_operation) begin
-            state <= LEAVE;
-            step <= 4'd0;
-            phase <= 3'd0;
-            word <= 8'd0;
-          end else if (phase != last_phase) begin
-            phase <= phase + 3'd1;
-          end else if (last_word) begin
-            phase <= 3'd0;
-            step <= next_step;
-            word <= next_descending ? 8'hFF : 8'd0;
-          end else begin
-            phase <= 3'd0;
-            word <= descending ? word - 8'd1 : word + 8'd1;
+          pace <= ~pace;
+          if (pace) begin
+            if (last_operation) begin
+              state <= DROP;
+              step <= 4'd0;
+              phase <= 3'd0;
+              word <= 8'd0;
+            end else if (phase != last_phase) begin
+              phase <= phase + 3'd1;
+            end else if (last_word) begin
+              phase <= 3'd0;
+              step <= next_step;
+              word <= next_descending ? 8'hFF : 8'd0;
+            end else begin
+              phase <= 3'd0;
+              word <= descending ? word - 8'd1 : word + 8'd1;
+            end
           end
         end
         // Drop the port select one edge after the last operation, with every enable low around it, and
         // report once the last read is compared
-        LEAVE: begin
-          state <= DROP;
-        end
         DROP: begin
           state <= FINISH;
           select <= 1'b0;
