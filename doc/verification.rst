@@ -450,9 +450,14 @@ every run, with a probe               all 12 runs of the main testbench and the 
 Mutants of the changed modules
 ------------------------------
 
+Since base revision 6.0, ``signoff/vpa_changed.toml`` draws its mutants
+from the ten modules changed since release 5.0 and keeps the others
+(Memory self-test, Results). This section records the draw of base
+revision 3.0.
+
 Base revision 3.0 changes ``rtl/vpa.sv``, ``rtl/vpa_sequencer.sv`` and
 ``rtl/vpa_lane.sv`` since commit ``ee85eb3`` (release 2.1's RTL).
-``signoff/vpa_changed.toml`` draws its mutants from these three modules
+``signoff/vpa_changed.toml`` then drew its mutants from these three modules
 alone. It includes the locked limits and ``signoff/vpa_block.toml``, reads
 ``design.json``, runs the same extra bench as ``signoff/vpa.toml`` and
 keeps every other module, each with the reason that it is unchanged. You
@@ -807,3 +812,318 @@ to the north edge, and one supply point moved (fault
 ``power_sources_moved``). Sign-off plants five faults in the derivative's
 views and reports: the swapped pins, a moved setup arc, a moved supply
 point, an untied spare input and a short SRAM-input hold.
+
+Memory self-test
+----------------
+
+Base revision 6.0 adds the memory self-test (interface specification,
+Memory self-test). Its reference model is ``model/vpa_memory_test.py``,
+and ``model/vpa_model.py`` calls it for every well-formed ``TEST`` packet.
+The testbench ``tb/vpa_memory_test_tb.sv`` (top ``vpa_memory_test_tb``)
+runs the cases that ``model/gen_memory_test_cases.py`` writes. It is the
+second extra bench of ``signoff/vpa_common.toml``, so the coverage and
+mutant checks of ``signoff/vpa.toml`` and ``signoff/vpa_changed.toml`` run
+it, and like the flags testbench it does not count at a release. Its run
+``test=power`` is the workload of ``designs/vpa_memory_test.json``.
+
+Model of the test
+~~~~~~~~~~~~~~~~~
+
+The model lists the 6,656 operations of the march in order (March C- on
+the alternating and on the solid background, then the mask step M6), one
+every second edge from h + 4, and runs them on each of the eight macros,
+the current macros taking only the addresses below 64. A word is held as
+a value and a mask of unknown bits,
+so that the contents of power-up or of a cut test are unknown. A macro
+fails at the first read whose known bits differ from the expected word.
+A read that agrees on its known bits but has unknown ones stops the model
+(``Undecided``), so a case must define the contents that a fault's result
+depends on. The model gives the memory test beat, the contents after the
+test and, for each failing macro, the step of the first failing read.
+
+In ``model/vpa_model.py`` a well-formed ``TEST`` sends a beat of type 4
+with the slot field set to the test's 13,317 cycles and leaves the model's
+memories as the test leaves the macros (0xAAAA... in every word of a
+fault-free macro). A ``TEST`` with N > 0 or without ``in_last`` on its
+header counts one error and is dropped up to ``in_last``, as ``CONFIG``
+and ``START`` are, and types 7 and 9 stay unknown. The model takes the
+faults of a case from ``NAME.fault`` beside ``NAME.stim``, numbered by
+test in the order of the tests. ``python3 model/test_model.py`` checks the
+march, the beat fields, every fault class in every macro kind, all
+couplings between two words from four start contents, the packet rules
+and a reset in mid-test.
+
+Fault injection
+~~~~~~~~~~~~~~~
+
+Every sign-off simulation takes the project's models of the four macros
+(``tb/vpa_sram_fault.sv`` and ``tb/RM_IHPSG13_1P_*_c2_bm_bist.sv``), which
+``signoff/vpa_common.toml`` names as the ``[[macro]]`` models. They have
+the kit's module names and ports. Without a fault they behave as the kit's
+behavioural model: the port multiplexer on ``A_BIST_EN``, the clock
+included, the bit masks, write-through and the output held between reads.
+A differential run by hand (200,000 random cycles for each of the four
+sizes, against the kit's behavioural core) showed no difference, and the
+same run failed on a copy with one data bit of every write dropped.
+
+With ``+faults=FILE`` each model reads the lines of the file that name its
+instance (``u_bank0`` to ``u_cmd``, matched as a part of ``%m``). A line
+holds the instance, the test number, the class, an address and bit, a
+second address and bit, and a value. A fault acts only while
+``A_BIST_EN`` is high in the test of its number, which the model counts by
+the rising edges of ``A_BIST_EN``. The loads and programs around a test
+therefore see fault-free macros, and the bench does not reach inside the
+design.
+
+==============  ==============================================================
+Class           Effect while it acts
+==============  ==============================================================
+``stuck0``,     the cell holds 0 (1) after every write of its word
+``stuck1``
+``no_rise``,    the cell cannot go from 0 to 1 (from 1 to 0)
+``no_fall``
+``no_word``     the address reaches no word: a write is lost and a read gives 0
+``other_word``  the address reaches the second word instead of its own
+``two_words``   the address reaches its own word and the second one: a write
+                writes both and a read gives their AND
+``inversion``   a transition of the aggressor cell (rising for value 1)
+                inverts the victim cell
+``idempotent``  a transition of the aggressor (value bit 0) forces the victim
+                to value bit 1
+``state``       while the aggressor holds value bit 0, the victim is forced to
+                value bit 1, after every write
+``mask0``,      ``A_BIST_BM`` pin of the bit stuck at 0 (1)
+``mask1``
+==============  ==============================================================
+
+A coupling's victim may sit in the aggressor's word. A write that writes
+the victim too leaves it the written value, which is why the plan leaves
+inversion and idempotent coupling inside a word to the mask step. The read
+value of a word that no address reaches and the AND of two words are
+choices of the model, not figures of the macros.
+
+The models also check the port rules of the block specification (Clock and
+BIST pins) with ``$error``, which fails the run: an operation at the edge
+before or the edge after a change of ``A_BIST_EN``, and a functional
+operation while ``A_BIST_EN`` is high. The checks start once
+``A_BIST_EN`` has been low for four edges, so that the random start of a
+simulation is not judged. ``make enable-counts``, ``make gate-counts`` and
+``make four-state`` still read the kit's models.
+
+Cases and checks
+~~~~~~~~~~~~~~~~
+
+The bench reads the case format of the main testbench and these added
+stimulus kinds. h is the edge at which the last ``TEST`` header was
+transferred.
+
+=====  =====================================================================
+Kind   Meaning
+=====  =====================================================================
+0x04   a well-formed ``TEST`` header (``in_last`` high), whose address,
+       argument and low bits are random
+0x23   reset with t0 = h + ``data[31:0]``, for ``data[47:32]`` cycles
+0x24   present the next beat for its transfer at edge h + ``data[31:0]``
+0x25   sync with the last expected beat so far waiting in ``out_data``
+0x26   hold ``out_ready`` low for ``data[47:32]`` cycles from now
+=====  =====================================================================
+
+The expected file holds the memory test beat with its latency (13,317) in
+the slot field. The bench drives the ports as the flags testbench does and
+keeps all of its checks: every taken beat bit for bit, waiting beats and
+``out_data`` held, ports low in reset, ``in_ready`` after t1 + 3 and the
+beat presented then taken at t1 + 4, program beat latency after a sync, and
+a watchdog. It also fails when:
+
+* a memory test beat comes where the stream order expects a program's beat,
+  or the other way round;
+* a test whose header follows a sync or a reset loads its beat before edge
+  h + 13,317, or at another edge when every earlier beat has been taken by
+  edge h + 13,317;
+* a ``TEST`` queued behind such a test, with nothing between them, or sent
+  for edge h + 13,317, does not load its beat 13,317 edges after the first
+  test's beat (the header taken at h + 13,318);
+* a beat of a test that a reset cut arrives (the expected file has none).
+
+At the end the bench prints ``FIGURE test_cycles``, ``test_start_ns`` and
+``test_end_ns`` for the first timed test, for a power window.
+
+================================  ============================================================
+Run                               What it holds
+================================  ============================================================
+``memory_pass``                   tests from the contents of power-up, a test queued behind
+                                  one and a test sent for edge h + 13,317; a walk of every
+                                  command word as a ``NOP``, and every window, coefficient
+                                  and current word read back as 0xAAAA...
+``memory_faults``                 21 tests (below), with the faults of
+                                  ``tests/cases/memory_faults.fault``
+``memory_reset``                  resets at h + 5, 40, 5,201, 10,644 (mask step), 12,000,
+                                  13,313, 13,314 (last operation), 13,315 (select falls),
+                                  13,316, 13,317 (beat sent) and 13,318, each followed by a
+                                  ``CONFIG``, ``TEST``, load or ``CMD_LOAD`` in the first
+                                  cycle after the reset, then loads and a program; a test at
+                                  the end
+``memory_order``                  a ``TEST`` behind a running program, with a ``CONFIG``, a
+                                  malformed packet, loads and two ``START`` packets behind
+                                  it; loop and generator state across a test; a ``TEST``
+                                  right behind a coefficient load; tests back to back; loads
+                                  and a program right after a test; also with
+                                  ``+ready=random +valid=gaps +seed=31``
+``memory_malformed``              ``TEST`` with N = 1 and 255 and ``in_last`` on the header,
+                                  without ``in_last`` (the ``START`` or ``TEST`` behind it
+                                  dropped), with ``in_last`` early, on beat N - 1 and late,
+                                  with a wrong marker, and types 7 and 9, each seen in the
+                                  error count of a status beat; then a good test
+``memory_backpressure``           ``out_ready`` low across a test's end with a second test
+                                  behind it; a test started while a status beat waits in
+                                  ``out_data``, taken before and after h + 13,317; loads and a
+                                  program queued behind a waiting test beat; also with
+                                  ``+ready=random +seed=32``
+``power``                         one fault-free test with ``out_ready`` high
+================================  ============================================================
+
+``memory_faults`` starts with a fault-free test, because the random
+contents of power-up leave a mask pin stuck at 0 undecided. Tests 2 to 13
+give each macro one fault, bank k the class t + 3k, current half h the
+class t + 6h, the coefficient memory t + 2 and the command memory t + 9, so
+that every class meets every macro kind, at random cells and with the
+first and last address in some tests. Before a test with a mask pin stuck
+at 0, the words below a planned address are loaded with the background's
+bit and the planned word with its inverse. The idempotent couplings are
+drawn until the model finds them first by M3, M4 or M5. The first failing
+addresses of tests 2 to 13:
+
+==============  ======================  ===============  ========  ========
+Class           256x64 (banks)          64x64 (current)  256x32    256x48
+==============  ======================  ===============  ========  ========
+``stuck0``      0, 131, 60, 84          0, 53            248       251
+``stuck1``      4, 10, 173, 38          17, 8            35        186
+``no_rise``     75, 25, 35, 132         48, 46           144       255
+``no_fall``     70, 66, 107, 97         5, 36            150       184
+``no_word``     82, 82, 161, 250        4, 38            132       219
+``other_word``  219, 255, 199, 235      63, 59           242       148
+``two_words``   130, 160, 199, 203      54, 25           51        105
+``inversion``   190, 112, 3, 82         8, 46            9         208
+``idempotent``  235, 130, 115, 42       52, 63           28        254
+``state``       183, 185, 55, 99        56, 47           206       30
+``mask0``       126, 168, 6, 210        24, 28           19        75
+``mask1``       0, 0, 0, 0              0, 0             0         0
+==============  ======================  ===============  ========  ========
+
+Test 14 gives every macro an idempotent coupling that M5 finds first, a
+read that the next operation does not follow at the same address. Tests
+15 and 16 couple an even and an odd bit of one word: state couplings,
+six of them found only on the solid background, and transition
+couplings, found by each of the three reads of the mask step. Tests 17 to
+19 fail one macro alone (current half 1 at 63, the command memory at 255,
+bank 2 at 201). Test 20 couples two even bits of one coefficient word,
+which the plan does not cover, and passes. Test 21 is fault-free. The
+generator checks every planned macro and address against the model as it
+writes the case.
+
+You regenerate the cases with ``python3 model/gen_memory_test_cases.py``,
+and ``make ci-cases`` runs it with the other generators.
+
+Results
+~~~~~~~
+
+These runs were made on the base revision 6.0 RTL, each with four
+threads:
+
+===============================  ==============================================================
+Run                              Result
+===============================  ==============================================================
+``build/so-tb-bench``, locked    design 14 of 14, bench 15 of 15 with the project's macro
+bench on the project's models    models, ``FIGURE mb_cycles 2718``
+``build/so-tb-mut``,             coverage 100% of lines (895) and branches (305), 91.8% and
+``signoff/vpa.toml``             88.9% by the locked bench alone; mutants 29 of 30 and 19 of
+                                 20, 26 and 17 by the locked bench alone
+``build/so-tb-changed``,         coverage as above; mutants 26 of 30 and 18 of 20 on the
+``signoff/vpa_changed.toml``     changed modules, 20 and 14 by the locked bench alone
+===============================  ==============================================================
+
+The nine runs of the memory test bench pass and take about 5 s together.
+In the main draw the memory test bench alone catches five mutants (the
+element select, the mask step's last phase, the DROP state, the
+descending end and a current-half compare), and in the changed-module
+draw ten. The survivors:
+
+=========================  ==================================================================
+Mutant                     Handling
+=========================  ==================================================================
+``A_BIST_REN`` of          listed, in both draws: a write of the test is then a write-through
+``u_cur1`` stuck at 1      that changes ``A_DOUT`` only. The current capture loads one edge
+                           after each test read, before the next operation's output, the
+                           current macros' last operation is a read, and every functional
+                           use of ``A_DOUT`` follows a read of its own. No port shows it.
+lane 1's issue register    listed: the change of fault ``issue_enable_stuck``, which power
+enable stuck at 1          alone shows and ``make gate-counts`` catches (not run here on the
+                           6.0 RTL)
+``state == IDLE`` stuck    proved equivalent in the main draw: ``request`` is high only
+at 1 at a fail flag        from the header's take until the edge after ``busy`` rises,
+                           before the first compare
+``single_setting``         listed as in release 3.0 (Mutants of the changed modules): a
+without its reset          level jumps only after a ``SETL`` of it, which writes
+                           ``single_setting`` in the same edge
+skid buffer's second       set aside by the tool in the main draw: the second entry then also
+entry loading whenever     loads while the head is not taken, from the input register, which
+the head is not taken      holds the entry's own beat, since no beat is transferred while the
+                           buffer is full
+``coef_pending`` set for   listed, in both draws: the coefficient capture then also loads for a
+an immediate B             ``VOP`` whose lanes take the immediate, and every ``VOP`` that uses
+                           a coefficient captures its own word first. ``make gate-counts``
+                           sees the extra load (release 3.0's mutant 98, not run here on the
+                           6.0 RTL)
+=========================  ==================================================================
+
+These changes were put by hand into copies of the RTL and run on the
+memory test bench alone. They are not among the committed checks.
+
+=====================================  ===============================================================
+Change                                 First failure
+=====================================  ===============================================================
+the march ends one word early          ``memory_pass`` and ``power``: the beat 12 edges early
+an operation on every cycle            ``power``: the coefficient model's operation beside the fall of
+                                       ``A_BIST_EN``
+``idle`` without ``test_busy``         ``memory_pass``: watchdog; ``memory_order``: the macro model's
+                                       functional operation while ``A_BIST_EN`` is high
+``busy`` without ``report``            ``memory_pass`` and ``memory_backpressure``: the queued test's
+                                       beat one edge early
+a test beat that overwrites a          ``memory_backpressure``: the waiting status beat changed
+waiting beat
+the current macros enabled for         ``power``: both current halves fail at 0x40
+128 addresses
+the controller's state without         ``memory_reset``: a memory test beat in place of the program's
+its reset                              first beat
+a ``TEST`` taken with N > 0            ``memory_malformed``: a memory test beat in place of a status
+                                       beat
+=====================================  ===============================================================
+
+Misses and weaknesses
+~~~~~~~~~~~~~~~~~~~~~
+
+* The beat gives only the first failing address, so most faults are found
+  by M1 or M2, and the order of the later steps shows only in the
+  couplings steered into M3 to M6 and onto the solid background. No fault
+  is found first by M3 to M5 of the solid background.
+* The macro models do not see the reset, so that no memory is accessed at
+  edge t0 + 2 or later is not checked. After a cut test the model leaves
+  every word unknown, and the cases load the memories again.
+* Faults act only in a test, so the functional port of a faulty macro is
+  not modelled. The specification leaves that port out of the test.
+* The interface does not say what a ``TEST`` does with ``test_mode``
+  high, so no run sends one then, and ``scan_en`` never rises during a
+  test. The wrappers' ``~test_mode`` and ``~scan_en`` terms are tested by
+  no run of this bench.
+* The bench does not time ``in_ready`` while headers wait behind a test,
+  and a ``START`` right after a test is not timed, because every command
+  word is then a ``NOP`` and a program must be loaded first. Only
+  ``TEST`` headers check the take at h + 13,318.
+* A test queued behind a load or a program is held only to the stream
+  order and to its beat coming no earlier than 13,317 edges after its
+  header.
+* The model's read of no word (0) and of two words (AND), and the
+  write-through victim rule, are assumptions.
+* The bench has not run on a netlist. The gate-level check runs the locked
+  bench with these models, and a random start can leave ``A_BIST_EN``
+  high until the reset, which the models do not judge.

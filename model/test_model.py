@@ -6,9 +6,12 @@ import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from vpa_model import (LANES, Vpa, simulate, field, to_signed, lane_result, round_shift, KIND_BEAT, KIND_LAST, KIND_START,
-                       KIND_SYNC, KIND_RESET_AFTER, TYPE_CONFIG, TYPE_WIN_LOAD, TYPE_CUR_LOAD,
-                       TYPE_COEF_LOAD, TYPE_CMD_LOAD, TYPE_START, ALU_ADD, ALU_SUB, ALU_SHL, ALU_SHR, ALU_MIN,
+import vpa_memory_test
+from vpa_memory_test import Fault, MACROS, KINDS, MARCH, FAULT_CLASSES, TEST_CYCLES
+from vpa_model import (LANES, Vpa, Undecided, simulate, field, to_signed, lane_result, round_shift, KIND_BEAT, KIND_LAST,
+                       KIND_START, KIND_TEST, KIND_RESET_TEST, KIND_WAIT_TEST, KIND_SYNC, KIND_RESET_AFTER,
+                       TYPE_CONFIG, TYPE_WIN_LOAD, TYPE_CUR_LOAD, TYPE_COEF_LOAD, TYPE_CMD_LOAD, TYPE_START,
+                       TYPE_TEST, ALU_ADD, ALU_SUB, ALU_SHL, ALU_SHR, ALU_MIN,
                        ALU_MAX, ALU_MUL, ALU_ABSD, CONDITION_NEVER, CONDITION_ALWAYS, CONDITION_FIRST,
                        CONDITION_LAST, GENERATOR_WINDOW, GENERATOR_CURRENT, GENERATOR_COEF, GENERATOR_TAG)
 from vpa_encode import (header, config_header, start_header, coef_beats, command_beats, window_beats,
@@ -424,6 +427,203 @@ class Saturation(unittest.TestCase):
         self.assertEqual((field(status, 95, 64), field(status, 63, 48)), (0x37, 0xFFFF))
         status = self.status([setl(0, 256, 2, 2), setl(1, 256, 2, 2), body, body, add(6, 1)])
         self.assertEqual((field(status, 95, 64), field(status, 63, 48)), (0x3F, 0xFFFF))
+
+
+def test_header(length=0):
+    return header(TYPE_TEST, length, 0x3C, 0xBEEF, filler=0x123456789)
+
+
+# Macro contents that a fault-free test leaves
+def after_test():
+    return [([vpa_memory_test.pattern(width, (0, 1))] * words, [0] * words) for _, words, width in MACROS]
+
+
+def macro_of(kind):
+    return KINDS[kind][0]
+
+
+def run_one(index, fault, contents=None):
+    _, words, width = MACROS[index]
+    values, unknown = (contents or after_test())[index]
+    macro = vpa_memory_test.Macro(words, width, values, unknown, fault)
+    return vpa_memory_test.run_macro(macro)[:2] + (macro,)
+
+
+class March(unittest.TestCase):
+    def test_length_and_operations(self):
+        self.assertEqual(len(MARCH), 26 * 256)
+        writes = [operation for operation in MARCH if operation[2]]
+        self.assertEqual(len(writes), 13 * 256)
+        self.assertEqual(TEST_CYCLES, 4 + 2 * (26 * 256 - 1) + 3)
+
+    def test_order_of_elements(self):
+        addresses = [operation[1] for operation in MARCH]
+        self.assertEqual(addresses[:3], [0, 1, 2])
+        self.assertEqual(addresses[256:260], [0, 0, 1, 1])
+        self.assertEqual(addresses[256 + 1024:256 + 1028], [255, 255, 254, 254])
+        self.assertEqual([operation[0] for operation in MARCH[::256]][:11], [0, 1, 1, 2, 2, 3, 3, 4, 4, 5, 6])
+        mask_step = MARCH[20 * 256:20 * 256 + 6]
+        self.assertEqual([(write, data, mask) for _, _, write, data, mask in mask_step],
+                         [(True, (1, 1), (1, 0)), (False, (1, 0), (1, 1)), (True, (0, 1), (0, 1)),
+                          (False, (1, 1), (1, 1)), (True, (0, 0), (1, 0)), (False, (0, 1), (1, 1))])
+
+    def test_fault_free_from_unknown_contents(self):
+        result = vpa_memory_test.fault_free()
+        self.assertEqual(result.beat(), 4 << 124)
+        for macro, (_, words, width) in zip(result.macros, MACROS):
+            self.assertEqual(macro.values, [vpa_memory_test.pattern(width, (0, 1))] * words)
+            self.assertEqual(macro.unknown, [0] * words)
+        self.assertEqual(result.macros[7].values[0], 0xAAAAAAAAAAAA)
+
+    def test_beat_fields(self):
+        result = vpa_memory_test.Result([False, True, False, False, False, True, False, True],
+                                        [0, 0x17, 0, 0, 0, 0x3F, 0, 0xFF], [])
+        self.assertEqual(result.beat(), (4 << 124) | (0xFF << 64) | (0x3F << 48) | (0x17 << 16) | 0xA2)
+
+
+class MemoryFaults(unittest.TestCase):
+    # Planned first failing address for each class, in each macro kind
+    def test_each_class_in_each_kind(self):
+        for kind, indices in KINDS.items():
+            index = indices[0]
+            _, words, width = MACROS[index]
+            high = words - 1
+            cases = [(Fault("stuck0", 17, 5), 17), (Fault("stuck1", high, width - 1), high),
+                     (Fault("no_rise", 3, 0), 3), (Fault("no_fall", 40, 7), 40), (Fault("no_word", 0), 0),
+                     (Fault("other_word", 30, 0, 10), 30), (Fault("other_word", 10, 0, 30), 30),
+                     (Fault("two_words", 5, 0, high), high), (Fault("two_words", high, 0, 5), high),
+                     (Fault("inversion", 9, 2, 4, 3, 1), 4), (Fault("idempotent", 4, 2, 9, 2, 2), 9),
+                     (Fault("state", 9, 1, 8, 0, 3), 8), (Fault("mask1", 0, 6), 0), (Fault("mask1", 0, 7), 0)]
+            for fault, planned in cases:
+                with self.subTest(kind=kind, fault=fault):
+                    self.assertEqual(run_one(index, fault)[:2], (True, planned))
+
+    # Every unlinked coupling fault between two words is found at the victim, from any contents
+    def test_couplings_found_at_the_victim(self):
+        index = macro_of("256x48")
+        for kind in ("inversion", "idempotent", "state"):
+            for aggressor, victim in ((5, 9), (9, 5)):
+                for bits in ((2, 6), (2, 7), (3, 6), (3, 7)):
+                    for value in range(2 if kind == "inversion" else 4):
+                        for start in ((0, 1), (1, 0), (0, 0), (1, 1)):
+                            contents = after_test()
+                            contents[index] = ([vpa_memory_test.pattern(48, start)] * 256, [0] * 256)
+                            fault = Fault(kind, aggressor, bits[0], victim, bits[1], value)
+                            with self.subTest(fault=fault, start=start):
+                                self.assertEqual(run_one(index, fault, contents)[:2], (True, victim))
+
+    # A mask pin stuck at 0 keeps the bit of the contents, so the first word whose bit differs from the
+    # background fails
+    def test_mask_stuck_at_0_follows_the_contents(self):
+        index = macro_of("256x32")
+        for bit in (4, 5):
+            contents = after_test()
+            values = [0x55555555] * 100 + [0xAAAAAAAA] * 156
+            contents[index] = (values, [0] * 256)
+            self.assertEqual(run_one(index, Fault("mask0", 0, bit), contents)[:2], (True, 100))
+            self.assertEqual(run_one(index, Fault("mask0", 0, bit))[:2], (True, 0))
+        unknown = after_test()
+        unknown[index] = ([0] * 256, [0xFFFFFFFF] * 256)
+        with self.assertRaises(vpa_memory_test.Undecided):
+            run_one(index, Fault("mask0", 0, 3), unknown)
+
+    def test_current_macros_see_64_words(self):
+        index = macro_of("64x64")
+        self.assertEqual(run_one(index, Fault("two_words", 63, 0, 0))[:2], (True, 63))
+        with self.assertRaises(ValueError):
+            run_one(index, Fault("stuck0", 64, 0))
+        with self.assertRaises(ValueError):
+            Fault("wrong", 0)
+
+    def test_contents_after_a_fault(self):
+        faults = [Fault("stuck1", 12, 0)] + [None] * 7
+        result = vpa_memory_test.run(after_test(), faults)
+        self.assertEqual((result.failed[:2], result.addresses[:2]), ([True, False], [12, 0]))
+        self.assertEqual(result.macros[0].values[12], 0xAAAAAAAAAAAAAAAB)
+        self.assertEqual(result.macros[0].values[13], 0xAAAAAAAAAAAAAAAA)
+        self.assertEqual(result.macros[1].values[12], 0xAAAAAAAAAAAAAAAA)
+
+    def test_fault_file_round_trip(self):
+        import tempfile
+        faults = {2: [Fault("state", 1, 2, 3, 4, 3)] + [None] * 6 + [Fault("mask0", 0, 47)],
+                  5: [None] * 4 + [Fault("no_word", 63)] + [None] * 3}
+        with tempfile.TemporaryDirectory() as folder:
+            path = os.path.join(folder, "case.fault")
+            vpa_memory_test.write_faults(path, faults, "// faults")
+            self.assertEqual(vpa_memory_test.read_faults(path), faults)
+
+
+class TestPacket(unittest.TestCase):
+    def test_fault_free_test(self):
+        model = filled_model(7, 9)
+        model.west(config_header(0x4321), True)
+        model.west(test_header(), True)
+        self.assertEqual(model.beats, [(TEST_CYCLES, 4 << 124)])
+        self.assertEqual(model.window[200], [0xAA] * 32)
+        self.assertEqual(model.current[63], [0xAA] * 16)
+        self.assertEqual((model.coef[0], model.command[255]), (0xAAAAAAAA, 0xAAAAAAAAAAAA))
+        self.assertEqual((model.errors, model.job), (0, 0x4321))
+
+    # After a test every command decodes as a NOP, so a walk from address 2 round to an END at 0 takes 254 slots
+    def test_commands_after_a_test(self):
+        model = Vpa()
+        model.west(test_header(), True)
+        beats = run(model, [end(), end()], address=0)
+        model.west(start_header(2), True)
+        self.assertEqual(model.beats[-1][0], 254)
+
+    def test_malformed_test_packets(self):
+        cases = {
+            "N = 1 with in_last": [(test_header(1), True)],
+            "no in_last": [(test_header(), False), (test_header(), True)],
+            "in_last early": [(test_header(3), False), (0, False), (0, True)],
+            "in_last on beat N - 1": [(test_header(2), False), (0, False), (0, True)],
+            "wrong marker": [(header(TYPE_TEST, 0, 0, 0, marker=0x5658), True)],
+        }
+        for name, beats in cases.items():
+            with self.subTest(name):
+                model = filled_model()
+                for data, last in beats:
+                    model.west(data, last)
+                model.west(config_header(0x77), True)
+                self.assertEqual((model.errors, model.job, model.beats, model.window[0][0]), (1, 0x77, [], 0))
+        for packet_type in (7, 9):
+            model = filled_model()
+            model.west(header(packet_type, 0, 0, 0), True)
+            self.assertEqual((model.errors, model.beats), (1, []))
+
+    # The error count, job, loops, generators and status counts stay as they were
+    def test_state_kept(self):
+        model = filled_model()
+        model.west(header(0, 0, 0, 0), True)
+        run(model, [setg(T, (0, 0, 0), 0x5A), setl(2, 3, 9, 10), end()])
+        model.west(test_header(), True)
+        after = [nop()] * 9 + [vop(ALU_ADD, 0, 0, 2, 0, 0, CONDITION_ALWAYS, 0, 0, 0, immediate=1), nop(), end()]
+        send(model, TYPE_WIN_LOAD, 0, window_beats([[0] * 32]))
+        beats = run(model, after)
+        self.assertEqual([field(data, 119, 112) for _, data in beats], [0x5A] * 4)
+        self.assertEqual(field(beats[-1][1], 31, 16), 1)
+        self.assertEqual(len(beats), 4)
+
+    def test_faults_by_test_number(self):
+        model = filled_model()
+        model.memory_faults = {2: [None] * 6 + [Fault("no_word", 77)] + [None]}
+        model.west(test_header(), True)
+        model.west(test_header(), True)
+        model.west(test_header(), True)
+        self.assertEqual([data for _, data in model.beats], [4 << 124, (4 << 124) | (77 << 56) | 0x40, 4 << 124])
+
+    def test_reset_in_test(self):
+        commands = command_beats([end(), end()])
+        for delay, beats in ((5, 0), (TEST_CYCLES - 1, 0), (TEST_CYCLES, 1)):
+            lines = [(KIND_SYNC, 0), (KIND_TEST, test_header()), (KIND_RESET_TEST, delay | (2 << 32)),
+                     (KIND_BEAT, header(TYPE_CMD_LOAD, 1, 0, 0)), (KIND_LAST, commands[0]),
+                     (KIND_START, start_header(0))]
+            model = simulate(lines)
+            self.assertEqual(len([data for _, data in model.beats if data >> 124 == 4]), beats)
+            self.assertEqual(model.window[0][0], 0xAA if beats else None)
+        with self.assertRaises(ValueError):
+            simulate([(KIND_TEST, test_header()), (KIND_BEAT, config_header(1)), (KIND_RESET_TEST, 9)])
 
 
 # Run with progress lines and a total

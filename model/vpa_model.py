@@ -1,6 +1,11 @@
 # VPA reference model
 
+import os
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import vpa_memory_test
 
 LANES = 6
 
@@ -12,6 +17,7 @@ TYPE_CMD_LOAD = 3
 TYPE_WIN_LOAD = 4
 TYPE_CUR_LOAD = 5
 TYPE_START = 6
+TYPE_TEST = 8
 
 OP_VOP = 1
 OP_SAD = 2
@@ -44,14 +50,20 @@ GENERATOR_WIDTHS = (13, 6, 8, 8)
 BEAT_VECTOR = 1
 BEAT_MOTION = 2
 BEAT_STATUS = 3
+BEAT_TEST = vpa_memory_test.BEAT_TEST
 
 KIND_BEAT = 0x00
 KIND_LAST = 0x01
 KIND_START = 0x03
+KIND_TEST = 0x04
 KIND_SYNC = 0x10
 KIND_RESET = 0x20
 KIND_RESET_AFTER = 0x21
 KIND_PAUSE = 0x22
+KIND_RESET_TEST = 0x23
+KIND_WAIT_TEST = 0x24
+KIND_SYNC_WAITING = 0x25
+KIND_HOLD = 0x26
 KIND_MEASURE_BEGIN = 0x30
 KIND_MEASURE_END = 0x31
 KIND_END = 0xFF
@@ -162,6 +174,8 @@ class Vpa:
         self.command = [None] * 256
         self.beats = []
         self.programs = []
+        self.tests = []
+        self.memory_faults = {}
         self.reset()
 
     # Block reset, memories kept
@@ -224,19 +238,22 @@ class Vpa:
         address = field(data, 95, 88)
         argument = field(data, 87, 72)
         after = "header" if last else "drop"
-        if marker != MARKER or packet_type < TYPE_CONFIG or packet_type > TYPE_START:
+        known = TYPE_CONFIG <= packet_type <= TYPE_START or packet_type == TYPE_TEST
+        if marker != MARKER or not known:
             self.count_error()
             self.decoder = after
             return
-        if packet_type in (TYPE_CONFIG, TYPE_START):
+        if packet_type in (TYPE_CONFIG, TYPE_START, TYPE_TEST):
             if not last or length != 0:
                 self.count_error()
                 self.decoder = after
                 return
             if packet_type == TYPE_CONFIG:
                 self.job = argument
-            else:
+            elif packet_type == TYPE_START:
                 self.run(address)
+            else:
+                self.memory_test()
             return
         if length == 0:
             # A load with N = 0 and in_last low disagrees with its length, so
@@ -273,6 +290,69 @@ class Vpa:
             row = (address + index) % 64
             for pixel in range(16):
                 self.current[row][pixel] = field(data, 8 * pixel + 7, 8 * pixel)
+
+    # Macro words of the memories, as (values, unknown bits) for each macro of the memory test
+    def macro_words(self):
+        banks = [([0] * 256, [0] * 256) for _ in range(4)]
+        for row in range(256):
+            for byte in range(32):
+                value = self.window[row][byte]
+                bank = banks[byte // 8]
+                shift = 8 * (byte % 8)
+                if value is None:
+                    bank[1][row] |= 0xFF << shift
+                else:
+                    bank[0][row] |= value << shift
+        halves = [([0] * 64, [0] * 64) for _ in range(2)]
+        for row in range(64):
+            for pixel in range(16):
+                value = self.current[row][pixel]
+                half = halves[pixel // 8]
+                shift = 8 * (pixel % 8)
+                if value is None:
+                    half[1][row] |= 0xFF << shift
+                else:
+                    half[0][row] |= value << shift
+        coef = ([value or 0 for value in self.coef], [0xFFFFFFFF if value is None else 0 for value in self.coef])
+        command = ([value or 0 for value in self.command],
+                   [(1 << 48) - 1 if value is None else 0 for value in self.command])
+        return banks + halves + [coef, command]
+
+    # Store macro words back; a byte with an unknown bit is unknown
+    def store_macro_words(self, macros):
+        def take(macro, address, low, width):
+            if macro.unknown[address] >> low & ((1 << width) - 1):
+                return None
+            return macro.values[address] >> low & ((1 << width) - 1)
+
+        for row in range(256):
+            for byte in range(32):
+                self.window[row][byte] = take(macros[byte // 8], row, 8 * (byte % 8), 8)
+        for row in range(64):
+            for pixel in range(16):
+                self.current[row][pixel] = take(macros[4 + pixel // 8], row, 8 * (pixel % 8), 8)
+        for address in range(256):
+            self.coef[address] = take(macros[6], address, 0, 32)
+            self.command[address] = take(macros[7], address, 0, 48)
+
+    def forget_memories(self):
+        self.window = [[None] * 32 for _ in range(256)]
+        self.current = [[None] * 16 for _ in range(64)]
+        self.coef = [None] * 256
+        self.command = [None] * 256
+
+    # Memory self-test. Faults are given by test, counted from 1 in the order of the tests.
+    def memory_test(self):
+        number = len(self.tests) + 1
+        faults = self.memory_faults.get(number)
+        try:
+            result = vpa_memory_test.run(self.macro_words(), faults)
+        except vpa_memory_test.Undecided as error:
+            raise Undecided("test %d: %s" % (number, error))
+        self.store_macro_words(result.macros)
+        self.tests.append({"beat": len(self.beats), "failed": result.failed, "addresses": result.addresses,
+                           "operations": result.operations})
+        self.send(vpa_memory_test.TEST_CYCLES, BEAT_TEST, 0, result.payload())
 
     # Memory reads
     def window_byte(self, row, byte):
@@ -542,15 +622,41 @@ class Runner:
             if field(data, 15, 0) >= model.programs[-1]["beats"]:
                 raise ValueError("pause after %d beats of a program of %d"
                                  % (field(data, 15, 0), model.programs[-1]["beats"]))
+        elif kind == KIND_TEST:
+            tests = len(model.tests)
+            model.west(data, True)
+            if len(model.tests) != tests + 1:
+                raise ValueError("a TEST line must hold a well-formed TEST header")
+        elif kind in (KIND_RESET_TEST, KIND_WAIT_TEST):
+            # Times count from the transfer of the last TEST header, which must be the last beat sent
+            if self.previous[1] not in (KIND_TEST, KIND_WAIT_TEST) or not model.tests:
+                raise ValueError("a reset or wait in a test must follow its TEST line")
+            if kind == KIND_RESET_TEST:
+                self.reset_in_test(field(data, 31, 0))
         elif kind == KIND_END:
             self.finished = True
-        elif kind not in (KIND_SYNC, KIND_MEASURE_BEGIN, KIND_MEASURE_END):
+        elif kind not in (KIND_SYNC, KIND_SYNC_WAITING, KIND_HOLD, KIND_MEASURE_BEGIN, KIND_MEASURE_END):
             raise ValueError("unknown stimulus kind 0x%02x" % kind)
         self.previous = [self.previous[1], kind]
 
+    # A reset at edge t0 = h + delay stops a test that has not loaded its beat, and leaves every memory undefined
+    def reset_in_test(self, delay):
+        model = self.model
+        test = model.tests[-1]
+        if delay < 3:
+            raise ValueError("a reset %d edges after a TEST header comes before the test starts" % delay)
+        if delay < vpa_memory_test.TEST_CYCLES:
+            if test["beat"] != len(model.beats) - 1:
+                raise ValueError("a test cut by a reset must have the last beat")
+            del model.beats[test["beat"]:]
+            test["cut"] = True
+            model.forget_memories()
+        model.reset()
 
-def simulate(stimulus, strict=True):
+
+def simulate(stimulus, strict=True, faults=None):
     runner = Runner(strict=strict)
+    runner.model.memory_faults = faults or {}
     for kind, data in stimulus:
         runner.step(kind, data)
         if runner.finished:
@@ -593,7 +699,9 @@ def main(arguments):
     failures = 0
     for stim_path in arguments:
         expected_path = stim_path[:-len(".stim")] + ".exp"
-        model = simulate(read_stimulus(stim_path), strict=False)
+        fault_path = stim_path[:-len(".stim")] + ".fault"
+        faults = vpa_memory_test.read_faults(fault_path) if os.path.exists(fault_path) else None
+        model = simulate(read_stimulus(stim_path), strict=False, faults=faults)
         expected = read_expected(expected_path)
         if model.beats == expected:
             print("%s: %d beats match" % (stim_path, len(expected)))
