@@ -337,12 +337,14 @@ stage-history: flow/load_corner.tcl flow/settings.tcl scripts/stage_paths.tcl sc
 # Clock insertion delay and skew of the built tree, at the slow and fast corners
 CLOCK_DB ?= $(BUILD)/final/vpa.odb
 # Register spread of the 150 MHz grade at each corner, also the macros' distance from the register mean
-# (block specification, Clocking and reset)
+# (block specification, Clocking and reset), and each A_BIST_CLK's from its A_CLK (Clock and BIST pins);
+# the test reads keep the layout's setup bar at its period
 CLOCK_SPREAD := 0.15
+BIST_CLOCK_SKEW := 0.10
 
 .PHONY: clock-report
-clock-report: $(CLOCK_DB) flow/clock_report.tcl flow/load_corner.tcl flow/settings.tcl scripts/clock_report.py \
-    scripts/macro_clock.tcl
+clock-report: $(CLOCK_DB) flow/clock_report.tcl flow/load_corner.tcl flow/settings.tcl $(LAYOUT_SETTINGS) \
+    scripts/clock_report.py scripts/macro_clock.tcl
 	@mkdir -p $(REPORTS)
 	@for corner in slow fast; do \
 	    INPUT_DB=$(CLOCK_DB) SDC=constraints/func.sdc REPORTS=$(REPORTS) CORNER=$$corner \
@@ -355,7 +357,8 @@ clock-report: $(CLOCK_DB) flow/clock_report.tcl flow/load_corner.tcl flow/settin
 	    || { grep -E 'ERROR|Error' $(REPORTS)/macro_clock_$$corner.log; exit 1; }; \
 	done
 	@python3 scripts/clock_report.py $(REPORTS) --max-insertion 2.0 --max-skew $(CLOCK_SPREAD) \
-	    --macro-offset $(CLOCK_SPREAD) --macro-paths --out $(REPORTS)/clock.rpt
+	    --macro-offset $(CLOCK_SPREAD) --bist-skew $(BIST_CLOCK_SKEW) --macro-paths \
+	    --setup-bar $(call layout_setting,SETUP_BAR) --out $(REPORTS)/clock.rpt
 
 # Hold at every SRAM input of the routed layout, each mode and corner in a session of its own; the aim at
 # the fast corner is derived in the specification, Hold at the SRAM inputs
@@ -366,7 +369,8 @@ SRAM_HOLD_TABLES := $(foreach mode,func shift,$(foreach corner,slow fast,$(REPOR
 .PHONY: sram-hold
 sram-hold: $(SRAM_HOLD_TABLES) scripts/sram_hold.py
 	@python3 scripts/sram_hold.py $(SRAM_HOLD_TABLES) --aim $(SRAM_HOLD_AIM) --aim-corner fast \
-	    --modes func shift --corners slow fast --untimed-modes shift --out $(REPORTS)/sram_hold.rpt
+	    --modes func shift --corners slow fast --untimed-modes shift \
+	    --liberty $(filter %_bist_fast_1p32V_m55C.lib,$(FAST_LIBS)) --out $(REPORTS)/sram_hold.rpt
 
 $(REPORTS)/sram_hold_%.tsv: $(SRAM_HOLD_DB) flow/sram_hold.tcl flow/load_corner.tcl flow/settings.tcl \
     constraints/func.sdc constraints/shift.sdc $(KIT_FILES) $(FAST_LIBS) $(RCX_RULES)
@@ -970,14 +974,14 @@ handoff: $(HANDOFF_GDS) $(HANDOFF_DB) $(HANDOFF_DEF) $(PORT_REPORT) $(HANDOFF_SC
 	$(call handoff_mode,shift,fast)
 	@ls $(HANDOFF)
 
-# Committed views of release 4.0 with the constraints of both grades, renewed from a new hand-off; those
-# of 1.0 stay in views/ and those of 1.1 to 3.0 in views/RELEASE
-# The derivative outline's views, of the 137.5 MHz grade alone, go to views/5.0.
+# Committed views of release 6.0 with the constraints of both grades, renewed from a new hand-off; those
+# of 1.0 stay in views/, those of 1.1 to 5.0 in views/RELEASE
+# The derivative outline's views, of the 137.5 MHz grade alone, go to views/6.0/vpa_small.
 RELEASE_VIEWS := vpa.lef vpa_func_slow.lib vpa_func_fast.lib vpa_shift_slow.lib vpa_shift_fast.lib port_latency.rpt \
     vpa_func_slow.sdc vpa_func_fast.sdc $(if $(LAYOUT),,vpa150_func_slow.sdc vpa150_func_fast.sdc) \
     vpa_shift_slow.sdc vpa_shift_fast.sdc
-VIEWS_vpa_small := views/5.0
-RELEASE_VIEW_DIR := $(if $(LAYOUT),$(VIEWS_$(LAYOUT)),views/4.0)
+VIEWS_vpa_small := views/6.0/vpa_small
+RELEASE_VIEW_DIR := $(if $(LAYOUT),$(VIEWS_$(LAYOUT)),views/6.0)
 
 # Views that a release after 5.0 adds; views/4.0 and views/5.0 were released without them and stay as they are
 FROZEN_VIEW_DIRS := views/4.0 views/5.0

@@ -17,6 +17,8 @@
     "rtl/vpa_motion_unit.sv",
     "rtl/vpa_comparator.sv",
     "rtl/vpa_east_port.sv",
+    "rtl/vpa_memory_compare.sv",
+    "rtl/vpa_memory_test.sv",
     "rtl/vpa.sv"
   ],
   "inc": [],

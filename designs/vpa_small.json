@@ -17,6 +17,8 @@
     "rtl/vpa_motion_unit.sv",
     "rtl/vpa_comparator.sv",
     "rtl/vpa_east_port.sv",
+    "rtl/vpa_memory_compare.sv",
+    "rtl/vpa_memory_test.sv",
     "rtl/vpa.sv"
   ],
   "inc": [],
@@ -90,7 +92,8 @@
       "STRIP_DENSITY": 30,
       "WEST_COLUMN_DENSITY": 65,
       "MAX_UTILIZATION": 0.75,
-      "CLOCK_DELAY_MACROS": 1
+      "CLOCK_DELAY_MACROS": 1,
+      "SETUP_BAR": 0.2
     }
   },
   "goal": {

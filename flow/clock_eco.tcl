@@ -116,12 +116,13 @@ for {set pass 0} {$pass < $CLOCK_ECO_PASSES} {incr pass} {
     # Delay the early leaves that drive registers directly, and those of the macros where the layout's
     # settings ask for it
     set leaves [dict create]
+    set macros [dict create]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] && $CLOCK_DELAY_MACROS} {
             set driver [driver_of [[$inst findITerm A_CLK] getNet]]
             if {$driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-                dict lappend leaves [$driver getName] [arrival [$inst getName]/A_CLK]
+                dict set macros [$inst getName] [list [arrival [$inst getName]/A_CLK] [arrival [$inst getName]/A_BIST_CLK]]
             }
             continue
         }
@@ -141,6 +142,15 @@ for {set pass 0} {$pass < $CLOCK_ECO_PASSES} {incr pass} {
             -net_name clock_delay
         incr delayed
         puts $report [format "%-45s %+.3f ns early, delayed by a %s" $name [expr {-$early}] $CLOCK_DELAY_CELL]
+    }
+    foreach name [lsort [dict keys $macros]] {
+        lassign [dict get $macros $name] clock test_clock
+        set early [expr {$mean - $clock}]
+        if {$early < $CLOCK_LIFT} continue
+        lappend changed {*}[delay_macro_clock [$block findInst $name] $CLOCK_DELAY_CELL clock_delay]
+        incr delayed
+        puts $report [format "%-45s %+.3f ns early (A_BIST_CLK %+.3f), delayed with its BIST gate by a %s" \
+            $name [expr {-$early}] [expr {$test_clock - $mean}] $CLOCK_DELAY_CELL]
     }
     if {$delayed} {
         set placed {}

@@ -49,16 +49,29 @@ proc wall_row {inst} {
 # same net. The macros block Metal1 to Metal4, so a trunk net with loads in two rows was routed out of the
 # wall and back (3,117 um against 1,814 um estimated), and the 1,206 registers behind it came 0.07 to
 # 0.09 ns late, which the tree's placement estimate cannot see.
+# The trunk is two levels of buffers below the pin; a clock gate or register there ends its branch.
+proc buffer_output {term} {
+    if {![$term isInputSignal]} {
+        return ""
+    }
+    set output [[$term getInst] findITerm X]
+    if {$output eq "NULL"} {
+        return ""
+    }
+    return [$output getNet]
+}
 set trunk {}
 foreach term [[$block findNet $CLOCK_PORT] getITerms] {
-    if {[$term isInputSignal]} {
-        lappend trunk [[[$term getInst] findITerm X] getNet]
+    set net [buffer_output $term]
+    if {$net ne ""} {
+        lappend trunk $net
     }
 }
 foreach net $trunk {
     foreach term [$net getITerms] {
-        if {[$term isInputSignal]} {
-            lappend trunk [[[$term getInst] findITerm X] getNet]
+        set next [buffer_output $term]
+        if {$next ne ""} {
+            lappend trunk $next
         }
     }
 }
@@ -103,6 +116,77 @@ foreach port $FREE_IN_FLOW {
     unset_case_analysis [get_ports $port]
 }
 estimate_parasitics -placement
+
+# Late arrival at a clock pin
+proc late_arrival {pin} {
+    sta::pin_property [get_pins $pin] arrival_max_rise
+}
+
+# Hang each BIST gate that the builder put on another branch beside the leaf that drives its macro's
+# A_CLK, where A_BIST_CLK comes more than the lift threshold from A_CLK and that net has room
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set apart [expr {[late_arrival $name/A_BIST_CLK] - [late_arrival $name/A_CLK]}]
+    if {abs($apart) <= $CLOCK_LIFT} continue
+    set feed [[[clock_driver [[$inst findITerm A_CLK] getNet]] findITerm A] getNet]
+    set gate [[bist_clock_gate $inst] findITerm CLK]
+    if {[$gate getNet] eq $feed} continue
+    set loads 0
+    foreach term [$feed getITerms] {
+        if {[$term isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads >= $CTS_CLUSTER_SIZE} {
+        puts [format "clock tree: %s A_BIST_CLK %+.3f ns from A_CLK, gate left, %s has no room" $name $apart \
+            [$feed getName]]
+        continue
+    }
+    $gate disconnect
+    $gate connect $feed
+    puts [format "clock tree: %s A_BIST_CLK %+.3f ns from A_CLK, gate hung on %s beside the leaf" $name $apart [$feed getName]]
+}
+estimate_parasitics -placement
+
+# Delay each macro whose A_CLK comes more than the lift threshold before the register mean on the
+# placement estimate, by a buffer on the branch that feeds its A_CLK leaf and its BIST gate. The builder
+# gives each macro pin a leaf of its own and left them up to 0.29 ns before the mean once routed, beyond
+# the macros' budget of 0.15 ns.
+if {$CTS_MACRO_PASSES} {
+    set macro_report [open $::env(REPORTS)/macro_delay.rpt w]
+    for {set pass 0} {$pass < $CTS_MACRO_PASSES} {incr pass} {
+        set registers {}
+        set macros {}
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock]} {
+                lappend macros $inst
+            } elseif {[$master isSequential] && ![string match sg13g2_slgcp_* [$master getName]]} {
+                lappend registers [late_arrival [$inst getName]/CLK]
+            }
+        }
+        set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+        puts $macro_report [format "pass %d, before: register mean %.3f ns, spread %.3f ns" $pass $mean \
+            [expr {[tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$registers]}]]
+        set delayed 0
+        foreach macro $macros {
+            set clock [late_arrival [$macro getName]/A_CLK]
+            set test_clock [late_arrival [$macro getName]/A_BIST_CLK]
+            if {$clock < $mean - $CLOCK_LIFT} {
+                delay_macro_clock $macro $CLOCK_DELAY_CELL clock_macro
+                puts $macro_report [format "%-45s A_CLK %+.3f ns, A_BIST_CLK %+.3f ns, delayed with its BIST gate" \
+                    [$macro getName] [expr {$clock - $mean}] [expr {$test_clock - $mean}]]
+                incr delayed
+            }
+        }
+        puts $macro_report "pass $pass: $delayed macros delayed"
+        estimate_parasitics -placement
+        if {!$delayed} break
+    }
+    close $macro_report
+    puts [exec grep -E {^pass} $::env(REPORTS)/macro_delay.rpt]
+}
 puts [format "after the tree: setup %.3f hold %.3f" [functional_setup_slack] [sta::worst_slack -min]]
 
 # Keep the spare flops from repair once the tree holds them, since the tree builder stops on a flop

@@ -97,6 +97,8 @@ set SETUP_MARGIN 0.0
 set SPARE_GROUPS 56
 set SPARE_MIN_GROUPS 2
 set SPARE_EXTRA_GROUPS {east 4 west 1}
+# Whole groups added where logic lies beyond the flop distance of every group, at most this many
+set SPARE_FLOP_COVER_GROUPS 3
 set SPARE_COVER_GROUPS 12
 set SPARE_COVER_RADIUS 125
 set SPARE_GROUP {
@@ -126,6 +128,8 @@ set CTS_MAX_SLEW 0.13
 set CTS_MAX_SKEW 0.12
 set CTS_BUFFERS {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set CTS_ROOT_BUFFER sg13g2_buf_16
+# Passes that delay early macro clocks, each with its BIST gate, on the tree's estimate
+set CTS_MACRO_PASSES 3
 set CLOCK_LIFT 0.05
 set CLOCK_LIFT_OVERSHOOT 0.03
 set CLOCK_DELAY_CELL sg13g2_buf_2
@@ -137,6 +141,52 @@ set HOLD_MARGIN 0.1
 set HOLD_CELLS {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set DATA_MAX_SLEW 0.75
 set HOLD_BUFFER_LIMIT 40
+
+# Delay a macro's clock by a buffer in front of the leaf that drives A_CLK, and hang the macro's BIST
+# gate on the buffer's output, so that A_BIST_CLK moves with A_CLK. A delay on the leaf alone left
+# A_BIST_CLK where it was, up to 0.25 ns before A_CLK in the derivative. Returns the nets to route again.
+proc clock_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getInst]
+        }
+    }
+    return ""
+}
+proc bist_clock_gate {macro} {
+    set net [[$macro findITerm A_BIST_CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [clock_driver $net]
+        if {$driver eq ""} break
+        if {[string match sg13g2_slgcp_* [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    error "[$macro getName]/A_BIST_CLK: no clock gate found"
+}
+proc delay_macro_clock {macro cell name} {
+    set leaf [clock_driver [[$macro findITerm A_CLK] getNet]]
+    set input [$leaf findITerm A]
+    set gate [[bist_clock_gate $macro] findITerm CLK]
+    set changed [list [$input getNet] [$gate getNet]]
+    set loads [get_pins [$leaf getName]/A]
+    if {[$gate getNet] eq [$input getNet]} {
+        lappend loads [get_pins [[$gate getInst] getName]/CLK]
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [$leaf getBBox]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name $name -net_name $name \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]]
+    set net [[$buffer findITerm X] getNet]
+    if {[$gate getNet] ne $net} {
+        $gate disconnect
+        $gate connect $net
+    }
+    lappend changed $net
+    return [lsort -unique $changed]
+}
 
 # Routing
 set LAYER_ADJUSTMENT {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -154,6 +204,9 @@ set RC_MARGIN 15
 # Sign-off read the routed setup up to 0.05 ns below the flow's extraction, and must keep 0.2 ns
 set ECO_SETUP_MARGIN 0.35
 set ECO_HOLD_MARGIN 0.05
+# Sign-off's least setup slack in func at the slow corner at the layout's period (6.66 ns here), which
+# the clock report also holds the memory test's reads to
+set SETUP_BAR 0.15
 
 # SRAM input hold ECO
 set SRAM_HOLD_TARGET 0.15

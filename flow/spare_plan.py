@@ -151,6 +151,23 @@ def main():
         groups.append(["cover", x, y])
         print(f"spare plan: covering group at {x:.0f} {y:.0f}, for a cell of {region} {distance:.0f} um from every group")
 
+    # Reach the logic farthest from every flop: put a whole group, with its flop, at the centre of the cells
+    # near the farthest one, as another group of that cell's region, while one lies beyond the flop distance
+    reach = int(settings.get("SPARE_FLOP_COVER_GROUPS", 0))
+    flop_distance = float(settings["SPARE_FLOP_DISTANCE"])
+    for _ in range(reach):
+        flops = [group for group in groups if group[0] != "cover"]
+        far, region = max(logic, key=lambda item: min((item[0][0] - x) ** 2 + (item[0][1] - y) ** 2
+                                                      for _, x, y in flops))
+        distance = min(((far[0] - x) ** 2 + (far[1] - y) ** 2) ** 0.5 for _, x, y in flops)
+        if distance <= flop_distance:
+            break
+        near = [centre for centre, _ in logic if (centre[0] - far[0]) ** 2 + (centre[1] - far[1]) ** 2 <= radius ** 2]
+        x = sum(point[0] for point in near) / len(near)
+        y = sum(point[1] for point in near) / len(near)
+        groups.append([region, x, y])
+        print(f"spare plan: group of {region} at {x:.0f} {y:.0f}, for a cell {distance:.0f} um from every flop")
+
     with open(args.out, "w") as plan:
         plan.write("region\tgroup\tx_um\ty_um\tcells\n")
         for region in REGIONS + ["cover"]:

@@ -11,7 +11,7 @@ CORNERS = ("slow", "fast")
 
 def kind(row):
     if row["master"].startswith("RM_"):
-        return "macro"
+        return "bist" if row["pin"].endswith("/A_BIST_CLK") else "macro"
     if "slgcp" in row["master"]:
         return "gate"
     if row["pin"].startswith("spare_"):
@@ -40,10 +40,16 @@ def main():
     parser.add_argument("--max-insertion", type=float, required=True, help="largest insertion delay at the slow corner, ns")
     parser.add_argument("--max-skew", type=float, required=True, help="largest spread of register arrivals, ns")
     parser.add_argument("--macro-offset", type=float, required=True, help="largest macro distance from the register mean, ns")
+    parser.add_argument("--bist-skew", type=float, required=True,
+                        help="largest distance of each macro's A_BIST_CLK from its A_CLK at each corner, ns")
     parser.add_argument("--macro-paths", action="store_true",
                         help="add the macros' pins against their registers from macro_clock_CORNER.tsv in the folder")
+    parser.add_argument("--setup-bar", type=float,
+                        help="least setup slack of the test reads at the slow corner, ns (with --macro-paths)")
     parser.add_argument("--out", help="report to write")
     args = parser.parse_args()
+    if args.macro_paths and args.setup_bar is None:
+        parser.error("--macro-paths needs --setup-bar for the test reads")
 
     misses = []
     tables = {}
@@ -59,7 +65,7 @@ def main():
 
     lines = ["Clock arrivals (ns, late edge)", "", "corner  kind      pins     min    mean     max  spread"]
     for corner, rows in tables.items():
-        for group in ("register", "spare", "gate", "macro"):
+        for group in ("register", "spare", "gate", "macro", "bist"):
             values = [row["late_ns"] for row in rows if kind(row) == group]
             if not values:
                 if group != "spare":
@@ -91,7 +97,7 @@ def main():
             branches.setdefault(row["branch"], []).append(row)
     lines += ["", "Branches at the slow corner (fast corner in the last column)", "",
               f"{'branch':52} pins     min    mean     max  spread  depth  fast mean"]
-    for row in sorted((row for row in slow if kind(row) == "macro"), key=lambda row: row["pin"]):
+    for row in sorted((row for row in slow if kind(row) in ("macro", "bist")), key=lambda row: (kind(row), row["pin"])):
         lines.append(f"{row['pin']:52} {figures([row['late_ns']])}  {row['depth']:5d}  "
                      f"{fast[row['pin']]['late_ns'] if row['pin'] in fast else float('nan'):9.3f}")
     order = sorted(branches.items(), key=lambda item: -statistics.mean(row["late_ns"] for row in item[1]))
@@ -129,6 +135,33 @@ def main():
         lines.append(f"{len(spares)} spare flops, {outside} outside the register window; with them the slow "
                      f"spread would be {max(window['slow'][1], spares[0]['late_ns']) - min(window['slow'][0], spares[-1]['late_ns']):.3f} ns "
                      f"(spare mean {both - means['slow']:+.3f} ns)")
+
+    # BIST clock pins against A_CLK at each macro, apart from the macro figures, since only the memory
+    # test clocks them
+    lines += ["", f"BIST clock pins against A_CLK (ns; each A_BIST_CLK within {args.bist_skew} ns of its A_CLK "
+              "at each corner)", "",
+              f"{'macro':16} {'A_CLK':>7} {'A_BIST_CLK':>10} {'slow':>7} {'A_CLK':>7} {'A_BIST_CLK':>10} {'fast':>7}"]
+    pins = {corner: {row["pin"]: row["late_ns"] for row in tables[corner] if kind(row) in ("macro", "bist")}
+            for corner in CORNERS}
+    test_lateness = {}
+    macros = sorted({row["pin"].rsplit("/", 1)[0] for row in slow if kind(row) == "macro"})
+    for macro in macros:
+        figures_line = f"{macro:16}"
+        for corner in CORNERS:
+            clock = pins[corner].get(f"{macro}/A_CLK")
+            test_clock = pins[corner].get(f"{macro}/A_BIST_CLK")
+            if clock is None or test_clock is None:
+                misses.append(f"{macro}: A_CLK or A_BIST_CLK is not timed at the {corner} corner")
+                figures_line += f" {'-':>7} {'-':>10} {'-':>7}"
+                continue
+            difference = test_clock - clock
+            if corner == "slow":
+                test_lateness[macro] = max(difference, 0.0)
+            if abs(difference) > args.bist_skew:
+                misses.append(f"{macro}/A_BIST_CLK is {difference:+.3f} ns from its A_CLK at the {corner} corner, "
+                              f"limit {args.bist_skew}")
+            figures_line += f" {clock:7.3f} {test_clock:10.3f} {difference:+7.3f}"
+        lines.append(figures_line)
 
     # Far corners: the registers nearest to each corner of the placed area
     registers = [row for row in slow if kind(row) == "register"]
@@ -175,9 +208,27 @@ def main():
         lines += ["", "Designed offsets: none. The clock-tree script balances every register, clock gate and macro "
                   "to one mean; the spread above is the whole tree's."]
 
+        # Test reads: the macros' Liberty times A_DOUT from A_CLK alone, so a read in the memory test loses
+        # the late-derated amount by which A_BIST_CLK comes after A_CLK
+        lines += ["", f"Test reads at the slow corner (ns; setup of the paths from A_DOUT less 1.05 times the "
+                  f"lateness of A_BIST_CLK, at least {args.setup_bar} ns)", "",
+                  f"{'macro':16} {'setup':>7} {'late':>7} {'test read':>9}  worst path from"]
+        for macro in macros:
+            row = paths["slow"].get((macro, "output"))
+            if row is None or macro not in test_lateness:
+                misses.append(f"{macro}: no read path or no BIST clock at the slow corner for the test read")
+                continue
+            setup = float(row["setup_ns"])
+            test_read = setup - 1.05 * test_lateness[macro]
+            if test_read < args.setup_bar:
+                misses.append(f"{macro} test read {test_read:+.3f} ns at the slow corner, bar {args.setup_bar}")
+            lines.append(f"{macro:16} {setup:7.3f} {test_lateness[macro]:7.3f} {test_read:+9.3f}  "
+                         f"{row['worst_setup_from']}")
+
     lines.append("")
     lines.append(f"limits: insertion {args.max_insertion} ns at the slow corner, register spread {args.max_skew} ns "
-                 f"at each corner, macros within {args.macro_offset} ns of the register mean")
+                 f"at each corner, macros within {args.macro_offset} ns of the register mean, A_BIST_CLK within "
+                 f"{args.bist_skew} ns of A_CLK" + (f", test reads at least {args.setup_bar} ns" if args.macro_paths else ""))
     lines.extend(f"MISS {miss}" for miss in misses)
     lines.append("PASS" if not misses else f"FAIL: {len(misses)} misses")
     text = "\n".join(lines) + "\n"

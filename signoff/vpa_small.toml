@@ -18,10 +18,10 @@ sdc = ["constraints/shift.sdc"]
 figure = "power_mw"
 max = 61.4
 
-# Standard cells no larger than release 4.0's
+# Standard cells at most 3% over release 4.0's 673,422 um2, the bar of base revision 6.0 for both layouts
 [[goal]]
 figure = "cell_area_um2"
-max = 673422
+max = 693625
 
 # Setup and hold margins of the derivative's targets
 [[goal]]
@@ -48,22 +48,27 @@ synth = "build/flow/synth/vpa.v"
 def = "build/vpa_small/flow/final/vpa.def"
 gds = "build/vpa_small/flow/final/vpa.gds"
 
-# Release 5.0 views of the derivative, committed by make views LAYOUT=vpa_small from its hand-off
+# Release 6.0 views and scan-chain definition of the derivative, committed by make views LAYOUT=vpa_small
+# from its hand-off; release 5.0's stay in views/5.0 and are rebuilt from its tag
 [[rebuilt]]
-committed = "views/5.0/vpa.lef"
+committed = "views/6.0/vpa_small/vpa.lef"
 built = "build/vpa_small/handoff/vpa.lef"
 
 [[rebuilt]]
-committed = "views/5.0/*.lib"
+committed = "views/6.0/vpa_small/*.lib"
 built = "build/vpa_small/handoff/*.lib"
 
 [[rebuilt]]
-committed = "views/5.0/*.sdc"
+committed = "views/6.0/vpa_small/*.sdc"
 built = "build/vpa_small/handoff/*.sdc"
 
 [[rebuilt]]
-committed = "views/5.0/port_latency.rpt"
+committed = "views/6.0/vpa_small/port_latency.rpt"
 built = "build/vpa_small/handoff/port_latency.rpt"
+
+[[rebuilt]]
+committed = "views/6.0/vpa_small/vpa_scan_chains.txt"
+built = "build/vpa_small/handoff/vpa_scan_chains.txt"
 
 # Abstract with two west pins swapped, seen by the comparison with release 4.0's pin order
 [[fault]]
