@@ -175,7 +175,7 @@ early: $(PLACE)/vpa.def
 # Continuous integration
 ci-model:
 	python3 model/test_model.py
-	python3 scripts/check_designs.py design.json designs/vpa150.json designs/vpa_small.json
+	python3 scripts/check_designs.py design.json designs/vpa150.json designs/vpa_small.json --other-bench designs/vpa_memory_test.json
 
 # Regenerate the cases in a copy of the model folder, since the generator writes beside itself
 ci-cases:

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Hold each grade's and derivative's design file to the main one: the same keys and values, the clocks and
-a derivative's layout settings aside."""
+a derivative's layout settings aside, and the bench of a file named with --other-bench."""
 
 import argparse
 import json
@@ -11,14 +11,19 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("main", help="the main design file")
     parser.add_argument("grades", nargs="+", help="design files of the other grades")
+    parser.add_argument("--other-bench", nargs="*", default=[],
+                        help="design files that give another bench of the same design, such as a power workload's")
     args = parser.parse_args()
 
     reference = json.load(open(args.main))
     misses = 0
-    for path in args.grades:
+    for path in args.grades + args.other_bench:
         grade = json.load(open(path))
         for key in sorted(set(reference) | set(grade)):
             if key == "clocks":
+                continue
+            if key == "bench" and path in args.other_bench:
+                print(f"{path}: bench {grade[key].get('top')}, runs {' '.join(grade[key].get('plusargs') or [])}")
                 continue
             if key == "flow" and isinstance(grade.get(key), dict):
                 settings = grade[key].get("settings") or {}
