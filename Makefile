@@ -284,14 +284,16 @@ broadcast-fanout: $(FANOUT_DEF)
 $(CI)/bench.log: design.json $(RTL_FILES) tb/vpa_tb.sv $(wildcard tests/cases/*)
 	$(call signoff_step,--only design$(comma)bench,$(CI)/bench)
 
-# Read the latencies from the bench run and time the ports on the placed design
+# Read the latencies from the bench run and time the ports on the placed design; the memory test's result
+# registers carry no operation, so the pipeline depth does not follow them
 port-latency: $(PORT_REPORT)
 	@tail -1 $<
 
 $(PORT_REPORT): $(PORT_DB) $(PORT_RUN).log flow/port_timing.tcl flow/setup.tcl $(PORT_SYNTH) $(PORT_TESTBENCH) \
     constraints/func.sdc $(RCX_RULES) scripts/pipeline_depth.py scripts/port_latency.py
 	@mkdir -p $(REPORTS)
-	@python3 scripts/pipeline_depth.py $(PORT_SYNTH) --vector 5 --motion 4 --out $(REPORTS)/pipeline_depth.rpt
+	@python3 scripts/pipeline_depth.py $(PORT_SYNTH) --vector 5 --motion 4 --exclude u_memory_test. \
+	    --out $(REPORTS)/pipeline_depth.rpt
 	@INPUT_DB=$(PORT_DB) SDC=constraints/func.sdc REPORTS=$(REPORTS) \
 	    $(call layout_command,flow/port_timing.tcl,$(REPORTS)/port_timing.log) > /dev/null \
 	    || { grep -E 'ERROR|Error' $(REPORTS)/port_timing.log; exit 1; }
@@ -1110,6 +1112,23 @@ OWN_OVERRIDES := FANOUT_DEF=$(FINAL)/vpa.def SCAN_DEF=$(FINAL)/vpa.def
 # --record, since all write runs/signoff.csv
 SIGNOFF_RUNS := vpa150:150 vpa:full $(foreach layout,$(DERIVATIVES),$(layout):$(layout))
 
+# Power and IR drop of the memory test on each layout and grade, measured by sign-off on the test bench's
+# power run and held to the block's budgets (block specification, Memory self-test)
+TEST_POWER_RUNS := vpa150_test:test150 vpa_test:test $(foreach layout,$(DERIVATIVES),$(layout)_test:test_$(layout))
+TEST_POWER_MW := 61.4
+TEST_IR_PCT := 3
+
+.PHONY: test-power
+test-power:
+	@mkdir -p build
+	@for entry in $(TEST_POWER_RUNS); do \
+	    config=$${entry%%:*}; run=$${entry#*:}; \
+	    ( signoff run signoff/$$config.toml -j $(THREADS) --only power,ir --out build/signoff-$$run \
+	        > build/signoff-$$run.log 2>&1 ) & \
+	done; wait
+	@python3 scripts/test_power.py $(foreach entry,$(TEST_POWER_RUNS),build/signoff-$(lastword $(subst :, ,$(entry)))/report.json) \
+	    --power-mw $(TEST_POWER_MW) --ir-pct $(TEST_IR_PCT)
+
 signoff: $(FINAL)/vpa.gds handoff
 	@for layout in $(DERIVATIVES); do $(MAKE) --no-print-directory LAYOUT=$$layout final handoff || exit 1; done
 	@mkdir -p build
@@ -1121,6 +1140,7 @@ signoff: $(FINAL)/vpa.gds handoff
 	done; wait; \
 	for entry in $(SIGNOFF_RUNS); do echo "sign-off run signoff-$${entry#*:}:"; tail -40 build/signoff-$${entry#*:}.log; done; \
 	own=0; \
+	$(MAKE) --no-print-directory test-power || own=1; \
 	$(MAKE) --no-print-directory own-checks || own=1; \
 	for layout in $(DERIVATIVES); do $(MAKE) --no-print-directory LAYOUT=$$layout own-checks || own=1; done; \
 	status=0; \

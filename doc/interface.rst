@@ -9,11 +9,13 @@ bit-exact against the reference model in ``model/``. This document gives all
 that is visible at the ports and all that the model computes. The block
 specification gives the structure behind it.
 
-This is the specification of release 2.1. Release 1.1 was release 1.0
+This is the specification of release 6.0. Release 1.1 was release 1.0
 with functional ECO 1, the saturation count of the status beat, and
 release 2.0 has the count in its base RTL. Release 2.1 is release 2.0 with
 functional ECO 2, the saturated lanes of the status beat, made in the metal
-layers. Where a release differs, the text says so.
+layers. Base revision 6.0 (release 6.0) adds the memory self-test, its
+``TEST`` packet and its beat, and changes nothing else. Where a release
+differs, the text says so.
 
 ``LANES_PER_ROW`` (L) is 3, so there are 2L = 6 lanes, numbered e = 0 to 5.
 Lane e sits in lane row r = e div L at position j = e mod L.

@@ -12,8 +12,11 @@ slower grade.
 What is visible at the ports, and what the reference model computes, is in
 the interface specification. This document gives the structure, the
 floorplan, the clocking and the budgets behind it. It describes release
-4.0, the layout of base revision 3.0's RTL for both speed grades (Speed
-grade). Base revision 3.0 has the function of release 2.1 (the saturation count
+6.0: base revision 6.0's RTL, which adds a memory self-test to base
+revision 3.0's function (Memory self-test), in the released layout at both
+speed grades (Speed grade) and in the derivative outline (Small outline).
+Releases 4.0 and 5.0 were those layouts of base revision 3.0's RTL. Base
+revision 3.0 has the function of release 2.1 (the saturation count
 of release 1.1 and the saturated lanes of the status beat, which release
 2.1 added by functional ECO 2 in the metal layers alone) in its RTL, and
 draws less power: it reads only the memory words that an operation uses
@@ -242,8 +245,9 @@ lane and motion unit and each register group with an enable, and
 ``scan_en`` is their test enable.
 
 The tree is built from the pin at the middle of the west edge and has
-4,450 registers (44 of them spare), 72 clock gates and 8 macro clock pins as
-sinks. Its sizes
+4,622 registers (45 of them spare), 81 clock gates and 16 macro clock pins
+(``A_CLK`` and ``A_BIST_CLK`` of each macro) as sinks in base revision 6.0
+(release 4.0: 4,450, 72 and 8). Its sizes
 follow from the cells' limits at the slow corner:
 
 - Every cell may drive 8 pins, so a leaf buffer serves at most 8 registers.
@@ -474,12 +478,18 @@ Each macro wrapper gates ``clk`` to ``A_BIST_CLK`` with its own
 ``sg13g2_slgcp_1``, enabled only from the test's first cycle to its last,
 with ``scan_en`` as test enable like every gate. The gate stands beside
 the macro's clock pins, which lie 1.5 um apart at the middle of the pin
-edge. A gate delays its clock by about 0.1 ns at the slow corner, so the
-clock work hangs each BIST gate one level above the leaf that drives
-``A_CLK`` and aims at ``A_BIST_CLK`` within 0.05 ns of ``A_CLK`` at each
-macro (budget 0.10 ns), in ``make clock-report``. A delay that the clock
-work puts on a macro's clock goes on the branch that feeds both the
-``A_CLK`` leaf and the BIST gate, so that the two stay together. The
+edge. A gate delays its clock by about 0.1 ns at the slow corner. The
+clock work aims at ``A_BIST_CLK`` within 0.05 ns of ``A_CLK`` at each
+macro (budget 0.10 ns), in ``make clock-report``: after the tree is built,
+a BIST gate more than 0.05 ns from its ``A_CLK`` on the estimate is hung
+beside the leaf that drives ``A_CLK`` where that net has room. The
+macros' clocks came 0.16 to 0.29 ns before the register mean on the new
+netlist, so the tree stage delays each macro more than 0.05 ns early, in
+up to three passes, and the routed clock ECO does the same where the
+layout asks for it. Such a delay is a buffer in front of the leaf that
+drives ``A_CLK``, with the BIST gate moved onto the buffer's output, so
+that the two stay together; a delay of the leaf alone left ``A_BIST_CLK``
+up to 0.245 ns before ``A_CLK`` in a trial (review row B4). The
 macros' Liberty gives ``A_DOUT`` an arc from ``A_CLK`` alone, so sign-off
 times the test's reads from ``A_CLK``. A read in the test then has the
 read stage's slack less the amount, derated by 5%, by which
@@ -599,7 +609,11 @@ Spare cells
 The base layout carries spare cells, so that a small functional change can
 be made in the metal layers alone. They come in groups of 16 cells, each
 with its own tie cells; the covering groups below have no flop and no high
-tie:
+tie. Where logic still lies beyond the flop distance of every group, the
+plan adds up to three whole groups, each at the centre of the cells near
+the farthest one and counted to that cell's region; base revision 6.0
+needed one, for the sequencer and bank capture cells that the memory test
+drew west (57 groups, 45 spare flops):
 
 ==========================  =====  ============================================
 Cell                        Count  Use

@@ -35,7 +35,7 @@ def is_flop(cell):
     return "dfrbp" in cell or "dfbbp" in cell
 
 
-def depth(instances, source_cells, target_prefixes):
+def depth(instances, source_cells, target_prefixes, excluded_prefixes=()):
     # Nets and the instances that read them
     readers = collections.defaultdict(list)
     for index, (cell, name, connections) in enumerate(instances):
@@ -64,6 +64,8 @@ def depth(instances, source_cells, target_prefixes):
             if is_flop(cell):
                 if pin not in DATA_PINS:
                     continue
+                if any(name.lstrip("\\").startswith(prefix) for prefix in excluded_prefixes):
+                    continue
                 registers = level + 1
                 if any(name.lstrip("\\").startswith(prefix) for prefix in target_prefixes):
                     found[name] = min(found.get(name, registers), registers)
@@ -88,6 +90,8 @@ def main():
     parser.add_argument("netlist", help="flat gate netlist")
     parser.add_argument("--vector", type=int, required=True, help="specified vector latency in cycles")
     parser.add_argument("--motion", type=int, required=True, help="specified motion latency in cycles")
+    parser.add_argument("--exclude", nargs="*", default=[],
+                        help="prefixes of registers that hold no operation, such as the memory test's results")
     parser.add_argument("--out", help="file for the figures")
     args = parser.parse_args()
 
@@ -104,7 +108,7 @@ def main():
     lines = []
     misses = 0
     for label, sources, targets, specified in checks:
-        found = depth(instances, sources, targets)
+        found = depth(instances, sources, targets, args.exclude)
         if not found:
             print(f"pipeline depth: MISS {label}: no path from the memories reaches {targets[0]}*")
             misses += 1
