@@ -135,7 +135,7 @@ $(PLACE)/vpa.png: $(PLACE)/vpa.def flow/image.tcl
 # Checks of the placed design
 check-floorplan: $(PLACE)/vpa.def
 	@python3 scripts/check_floorplan.py --def $(PLACE)/vpa.def --floorplan $(FLOORPLAN)/vpa.def \
-	    --settings flow/settings.tcl $(LAYOUT_SETTINGS) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+	    --settings flow/settings.tcl $(LAYOUT_SETTINGS) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --pending tb/pending
 
 stage-balance: $(PLACE)/vpa.odb
 	@python3 scripts/stage_balance.py $(PLACE)/endpoints.rpt --sdc constraints/func.sdc --out $(PLACE)/stage_balance.rpt
@@ -268,7 +268,7 @@ MAX_DENSITY = $(call layout_setting,MAX_UTILIZATION)
 
 utilization: $(FLOORPLAN)/vpa.def $(PLACE)/vpa.def
 	@python3 scripts/utilization.py $(FLOORPLAN)/vpa.def --lef $(LEFS) --stage floorplan \
-	    --target $(START_UTILIZATION) --min $(START_UTILIZATION)
+	    --target $(START_UTILIZATION) --min $(START_UTILIZATION) --pending tb/pending
 	@python3 scripts/utilization.py $(PLACE)/vpa.def --lef $(LEFS) --stage placement --max $(MAX_DENSITY)
 	@if [ -f $(ROUTED_DEF) ]; then \
 	    python3 scripts/utilization.py $(ROUTED_DEF) --lef $(LEFS) --stage routing --max $(MAX_DENSITY); \

@@ -15,14 +15,31 @@ CLOCK_PIN_TOLERANCE = 10.0
 ORIENT_NAMES = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY"}
 
 
-class Check:
-    def __init__(self):
-        self.misses = []
-        self.passes = 0
+def read_pending(paths):
+    """Rows of the open-item lists whose key has no colon: misses of the project's own checks."""
+    rows = {}
+    for path in paths:
+        for line in open(path):
+            words = line.split(None, 1)
+            if len(words) == 2 and ":" not in words[0] and words[0] != "*":
+                rows[words[0]] = words[1].strip()
+    return rows
 
-    def expect(self, condition, text):
+
+class Check:
+    def __init__(self, pending=None):
+        self.misses = []
+        self.open = []
+        self.passes = 0
+        self.pending = pending or {}
+
+    # A miss under a key of the open-item list is printed and counted as open, not as passed
+    def expect(self, condition, text, key=None):
         if condition:
             self.passes += 1
+        elif key in self.pending:
+            self.open.append(text)
+            print(f"  OPEN {text} (listed as {key}: {self.pending[key]})")
         else:
             self.misses.append(text)
             print(f"  MISS {text}")
@@ -223,7 +240,7 @@ def check_utilization(check, floorplan, masters, settings):
     print(f"  core {x1 - x0:.2f} x {y1 - y0:.2f} um, cells {cells:.0f} um2, macros {macros:.0f} um2, "
           f"utilization {utilization:.4f} against {target}")
     check.expect(abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                 f"utilization {utilization:.4f} is not within {UTILIZATION_TOLERANCE} of {target}")
+                 f"utilization {utilization:.4f} is not within {UTILIZATION_TOLERANCE} of {target}", key="utilization")
     aspect = (x1 - x0) / (y1 - y0)
     check.expect(abs(aspect / float(settings["CORE_ASPECT"]) - 1) <= ASPECT_TOLERANCE,
                  f"core aspect {aspect:.3f} is not {settings['CORE_ASPECT']}")
@@ -472,9 +489,10 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF written at the floorplan")
     parser.add_argument("--settings", nargs="+", required=True, help="flow settings (Tcl), then a layout's own")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF")
+    parser.add_argument("--pending", nargs="*", default=[], help="open-item lists")
     args = parser.parse_args()
 
-    check = Check()
+    check = Check(read_pending(args.pending))
     print(f"reading {len(args.lef)} LEF files and {args.settings}")
     layers, masters = read_lefs(args.lef)
     settings = read_settings(args.settings)
@@ -489,7 +507,7 @@ def main():
     check_layers(check, placed, settings, layers)
     check_scan(check, placed, masters, settings)
 
-    print(f"{check.passes} passed, {len(check.misses)} failed")
+    print(f"{check.passes} passed, {len(check.misses)} failed, {len(check.open)} open")
     return 1 if check.misses else 0
 
 

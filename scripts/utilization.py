@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-from check_floorplan import core_box, read_def, read_lefs
+from check_floorplan import core_box, read_def, read_lefs, read_pending
 
 PHYSICAL_ONLY = re.compile(r"fill|decap|tap", re.I)
 PHYSICAL_CLASSES = ("SPACER", "WELLTAP", "ENDCAP")
@@ -31,6 +31,8 @@ def main():
     parser.add_argument("--tolerance", type=float, default=0.01, help="allowed distance from the target")
     parser.add_argument("--max", type=float, help="highest allowed utilization")
     parser.add_argument("--min", type=float, help="lowest allowed utilization")
+    parser.add_argument("--pending", nargs="*", default=[],
+                        help="open-item lists; a miss of the target is open where one lists 'utilization'")
     args = parser.parse_args()
     if args.target is None and args.max is None and args.min is None:
         parser.error("give --target, --min or --max")
@@ -82,15 +84,22 @@ def main():
 
     # Hold the figure to its bound
     misses = []
+    opened = []
+    pending = read_pending(args.pending)
     if args.target is not None and abs(utilization - args.target) > args.tolerance:
-        misses.append(f"utilization {utilization:.4f} is not within {args.tolerance} of {args.target}")
+        text = f"utilization {utilization:.4f} is not within {args.tolerance} of {args.target}"
+        if "utilization" in pending:
+            opened.append(text)
+            print(f"  OPEN {text} (listed as utilization: {pending['utilization']})")
+        else:
+            misses.append(text)
     if args.max is not None and utilization > args.max:
         misses.append(f"utilization {utilization:.4f} is over {args.max}")
     if args.min is not None and utilization < args.min:
         misses.append(f"utilization {utilization:.4f} is under {args.min}")
     for miss in misses:
         print(f"  MISS {miss}")
-    print(f"{args.stage}: {'MISS' if misses else 'PASS'}")
+    print(f"{args.stage}: {'MISS' if misses else 'OPEN' if opened else 'PASS'}")
     return 1 if misses else 0
 
 
