@@ -63,7 +63,10 @@ endef
 
 # Synthesis
 SYNTH := $(if $(LAYOUT),build/flow,$(BUILD))/synth
-SYNTH_ENV := SYNTH_LIBS="$(SLOW_LIBS)" RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" \
+# Every layout takes the netlist synthesized at the released layout's 6.66 ns; a derivative's own PERIOD,
+# exported for its layout steps, would otherwise reach the synthesis constraints in a clean build.
+SYNTH_PERIOD := 6.66
+SYNTH_ENV := PERIOD=$(SYNTH_PERIOD) SYNTH_LIBS="$(SLOW_LIBS)" RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" \
     SYNTH_SDC=constraints/func.sdc SDC_HELPERS=/opt/signoff SYNTH_STAGES=$(SYNTH)/stages \
     SYNTH_REPORTS=$(SYNTH) SYNTH_NETLIST=$(SYNTH)/vpa.v
 
@@ -997,11 +1000,12 @@ views: handoff
 	@echo "views: $(RELEASE_VIEWS) copied from $(HANDOFF) into $(RELEASE_VIEW_DIR)"
 
 # Input setup and clock-to-output arcs of the slow functional view by port group, against the port
-# budgets at both grades and release 3.0's view, with the path of the widest arc of each group
+# budgets at both grades and the previous release's view of the layout, with the path of the widest arc
+# of each group
 .PHONY: port-arcs
 port-arcs: scripts/port_arcs.py scripts/check_views.py scripts/port_latency.py
 	@python3 scripts/port_arcs.py $(HANDOFF)/vpa_func_slow.lib --sdc $(HANDOFF)/vpa_func_slow.sdc \
-	    --reference $(if $(LAYOUT),views/4.0,views/3.0)/vpa_func_slow.lib --ports $(REPORTS)/port_timing.json \
+	    --reference $(if $(LAYOUT),views/5.0,views/4.0)/vpa_func_slow.lib --ports $(REPORTS)/port_timing.json \
 	    $(if $(LAYOUT),,--period $(FAST_GRADE_PERIOD)) --period $(SLOW_GRADE_PERIOD) --out $(REPORTS)/port_arcs.rpt
 
 # Timing views against the flat routed timing of each port, and the abstract against the die

@@ -93,6 +93,8 @@
       "WEST_COLUMN_DENSITY": 65,
       "MAX_UTILIZATION": 0.75,
       "CLOCK_DELAY_MACROS": 1,
+      "CTS_MACRO_PASSES": 0,
+      "CTS_GATE_SPLIT": 200,
       "SETUP_BAR": 0.2
     }
   },

@@ -3,6 +3,100 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] report.tcl]
 
+# Give each group of a clock gate's registers that lies more than CTS_GATE_SPLIT from the gate's other
+# registers a copy of the gate, on the same enable, test enable and clock, placed at the group's centre.
+# The builder moves a gate to the centre of all its registers, and in the derivative motion unit 1's
+# stage gate came to lie in channel B, between its difference registers south of the wall and its
+# control registers 650 um north in the array; its branches then ran over the macros and along the
+# wall's east face and came up to 0.21 ns late once routed.
+proc register_groups {points reach} {
+    set unvisited {}
+    for {set index 0} {$index < [llength $points]} {incr index} {
+        lappend unvisited $index
+    }
+    set groups {}
+    while {[llength $unvisited]} {
+        set queue [list [lindex $unvisited 0]]
+        set unvisited [lrange $unvisited 1 end]
+        set members {}
+        while {[llength $queue]} {
+            set index [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            lappend members $index
+            lassign [lindex $points $index] x y
+            set rest {}
+            foreach other $unvisited {
+                lassign [lindex $points $other] u v
+                if {abs($x - $u) + abs($y - $v) <= $reach} {
+                    lappend queue $other
+                } else {
+                    lappend rest $other
+                }
+            }
+            set unvisited $rest
+        }
+        lappend groups $members
+    }
+    return [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
+}
+proc place_at_centre {inst points members} {
+    set x 0
+    set y 0
+    foreach index $members {
+        lassign [lindex $points $index] u v
+        set x [expr {$x + $u}]
+        set y [expr {$y + $v}]
+    }
+    set box [$inst getBBox]
+    set count [llength $members]
+    $inst setLocation [expr {round($x / $count - ([$box xMax] - [$box xMin]) / 2)}] \
+        [expr {round($y / $count - ([$box yMax] - [$box yMin]) / 2)}]
+    $inst setPlacementStatus PLACED
+}
+if {$CTS_GATE_SPLIT > 0} {
+    set dbu [$block getDbUnitsPerMicron]
+    set copies 0
+    foreach gate [$block getInsts] {
+        if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} continue
+        set output [[$gate findITerm GCLK] getNet]
+        if {$output eq "NULL"} continue
+        set loads {}
+        set points {}
+        foreach term [$output getITerms] {
+            if {![$term isInputSignal]} continue
+            set box [[$term getInst] getBBox]
+            lappend loads $term
+            lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        set groups [register_groups $points [expr {$CTS_GATE_SPLIT * $dbu}]]
+        if {[llength $groups] < 2} continue
+        place_at_centre $gate $points [lindex $groups 0]
+        set number 0
+        foreach members [lrange $groups 1 end] {
+            incr number
+            set name "[$gate getName]_copy$number"
+            set copy [odb::dbInst_create $block [$gate getMaster] $name]
+            foreach term [$gate getITerms] {
+                if {[[$term getMTerm] getName] eq "GCLK" || [$term getNet] eq "NULL"} continue
+                [$copy findITerm [[$term getMTerm] getName]] connect [$term getNet]
+            }
+            set net [odb::dbNet_create $block "${name}_clock"]
+            $net setSigType CLOCK
+            [$copy findITerm GCLK] connect $net
+            foreach index $members {
+                set term [lindex $loads $index]
+                $term disconnect
+                $term connect $net
+            }
+            place_at_centre $copy $points $members
+            incr copies
+        }
+        puts "clock gates: [$gate getName] split into [llength $groups] groups of [lmap members $groups {llength $members}] registers"
+    }
+    puts "clock gates: $copies copies"
+    detailed_placement
+}
+
 # Build the tree from the west pin, eight sinks at most per leaf for the cells' fanout limit, with the
 # strongest buffer at the root to carry the pin's wire across the memory wall
 clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER \
