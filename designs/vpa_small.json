@@ -75,8 +75,8 @@
     ],
     "settings": {
       "CORE_UTILIZATION": 0.65,
-      "CORE_WIDTH": null,
-      "CORE_HEIGHT": null,
+      "CORE_WIDTH": 1636.8,
+      "CORE_HEIGHT": 1088.64,
       "ARRAY_MACRO_GAP": 60,
       "SPARE_KEEPOUT": [
         700,
