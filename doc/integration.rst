@@ -3,8 +3,44 @@ Integration notes
 
 These notes are for the chip team that places ``vpa``. The interface
 specification gives the behaviour at the ports. The current release is
-5.0: release 4.0's block, unchanged, and the small-outline derivative
-``vpa_small``; the sections below describe the earlier releases.
+6.0: base revision 6.0, which adds a memory self-test, in the released
+block's layout at both speed grades and in the small-outline derivative
+``vpa_small``. The sections after it describe the earlier releases, and
+the general sections from Hand-off views on hold for all of them unless
+they say otherwise.
+
+Release 6.0: the memory self-test
+---------------------------------
+
+Base revision 6.0 adds a self-test of the eight memories, started by a
+``TEST`` packet (type 8) on the west stream and reported by one memory test
+beat (type 4) on the east stream (interface specification, Memory
+self-test). No port is added, and every other packet and beat behaves as in
+releases 4.0 and 5.0, at the same edges. Both layouts are new, because the
+netlist changed; each keeps its outline, core and pins.
+
+Using the test:
+
+- Send the ``TEST`` header with ``in_last`` high and N = 0 while
+  ``test_mode`` and ``scan_en`` are low. A ``TEST`` with N > 0 or without
+  ``in_last`` counts as a malformed packet, as a ``START`` would.
+- The test takes 13,317 cycles from the header's transfer to the beat in
+  ``out_data`` (96.9 us at 137.5 MHz, 88.7 us at 150 MHz). Packets sent
+  meanwhile wait in the skid buffer, and ``in_ready`` falls once it is full.
+- Bit m of the beat's ``[7:0]`` is 1 when memory m failed, and
+  ``[8m+15:8m+8]`` is its first failing address: m = 0 to 3 the window
+  banks, 4 and 5 the current halves, 6 the coefficients, 7 the commands.
+  The tag is 0.
+- Afterwards every word of a memory that passed holds 0xAAAA... (odd bits
+  1), so load the commands, coefficients and pixels again before a
+  ``START``. A reset during a test stops it without a beat and leaves the
+  memories undefined.
+- The test draws less power than the workload (Power, below), so it can run
+  at power-up or between frames at either grade.
+
+The march, what it finds and what it does not, and the schedule are in the
+block specification, section Memory self-test.
+
 
 Release 5.0: the small outline
 ------------------------------
@@ -688,22 +724,23 @@ Test
 Eight scan chains run from ``scan_in[k]`` to ``scan_out[k]`` on the west
 edge. They shift at 25 MHz (the 40 ns clock of the ``shift`` mode) with
 ``scan_en`` and ``test_mode`` high and ``rst_n`` held high. Every flop of
-the block is on a chain, 4,450 in all (the netlist's 4,406 registers and
-the 44 spare flops), and both layouts of release 5.0 have the same
-lengths:
+the block is on a chain, the memory test's among them. In release 6.0 the
+netlist has 4,577 registers; the released block adds 45 spare flops and
+``vpa_small`` 44:
 
-========  ==============  ==============
-Chains    Released block  ``vpa_small``
-========  ==============  ==============
-0 and 1   557             557
-2 to 7    556             556
-========  ==============  ==============
+===========  ==============  ==============  ==============  ==============
+Release      Layout          Flops           578 flops       577 flops
+===========  ==============  ==============  ==============  ==============
+6.0          released block  4,622           chains 0 to 5   chains 6, 7
+6.0          ``vpa_small``   4,621           chains 0 to 4   chains 5 to 7
+===========  ==============  ==============  ==============  ==============
 
-The lengths are those of the scan stitch reports of the two routed layouts
-(DEF md5 ``e5715bee`` and ``9255ff6b``), whose chains were flushed from
-``scan_in`` to ``scan_out`` by ``make scan-check`` (runs ``signoff-4.0`` and
-``small-own``). The derivative was placed again, so its chains hold the
-flops in another order, and its scan patterns are its own.
+Releases 4.0 and 5.0 had 4,450 flops (4,406 registers and 44 spare flops)
+in two chains of 557 and six of 556 on both layouts. The lengths are those
+of each layout's scan stitch report, whose chains ``make scan-check``
+flushes from ``scan_in`` to ``scan_out``. Every layout was placed anew, so
+its chains hold the flops in its own order, and its scan patterns are its
+own.
 
 ``test_mode`` must stay high through a whole test, because it switches the
 reset synchronizer's bypass, and with it high ``rst_n`` drives the block
@@ -721,8 +758,16 @@ pattern generator. The chains are traced net by net on the routed DEF and
 held to the stitch report, and the hand-off fails rather than write a
 chain that is broken or disagrees with the report. On both layouts every
 flop holds its bit in the polarity applied at ``scan_in``, because the
-inverters on the way come in pairs. ``views/4.0/`` and ``views/5.0/`` were
-released without the file, and the next release's views will hold it.
+inverters on the way come in pairs. ``views/6.0/vpa_scan_chains.txt`` and
+``views/6.0/vpa_small/vpa_scan_chains.txt`` are those of release 6.0;
+``views/4.0/`` and ``views/5.0/`` were released without the file.
+
+The memory self-test runs in the application, with ``test_mode`` and
+``scan_en`` low (Release 6.0, above). Scan does not reach into the macros:
+the capture registers at their pins are on the chains, and the memory test
+covers the arrays. A tester starts it like the application does, with a
+``TEST`` packet after a reset, and reads the memory test beat 13,317 cycles
+after the header's transfer.
 
 Not checked
 -----------

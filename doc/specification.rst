@@ -1166,6 +1166,11 @@ in release 4.0), so that the strips open onto the array below Metal5, and
 ``u_cmd`` ends 90 um short of the core's east edge (338 um in release
 4.0).
 
+Base revision 6.0 keeps this outline: the design file holds the core at
+1,636.80 x 1,088.64 um, since the memory test's cells (586,122 um2 of cells
+at the floorplan) would otherwise derive a core of 1,650.24 x 1,099.98 um
+and a die over the locked area. Its starting utilization is 66.2%.
+
 Placement density
 ~~~~~~~~~~~~~~~~~
 
@@ -1285,6 +1290,23 @@ because the denser die clocked the SRAMs up to 0.21 ns early in trials.
 registers, since only a metal-only change that uses a spare flop times it.
 In release 4.0 sign-off read 0.152 ns because a spare flop on a free leaf
 arrived latest, where the functional registers spread by 0.115 ns.
+
+On base revision 6.0's netlist the derivative's routed spread rose to 0.268
+ns, because the tree builder puts a clock gate at the centre of all its
+registers: motion unit 1's M2 gate drives 128 difference registers in the
+south strip and 15 control registers 650 um north in the array, so it came
+to lie in channel B, and its branches ran over the macros and arrived up
+to 0.21 ns late. Before the tree is built, each group of a gate's registers
+that lies more than 200 um from the gate's other registers therefore gets a
+copy of the gate on the same enable, placed at the group's centre
+(``CTS_GATE_SPLIT``; 16 copies of 12 gates, among them the memory test
+controller's, whose registers sit by each macro). The tree stage's delay of early
+macros, which the released block uses, is off in the derivative, because
+clocks inside the wall's extent come 0.1 to 0.2 ns later routed than the
+tree's estimate there; the routed clock ECO delays early macros instead,
+together with their BIST gates. The clock ECO then put in 49 delay buffers
+(256 in release 5.0, 47 in release 4.0), and the routed spread is 0.144 ns
+at the slow corner and 0.127 ns at the fast one (run ``small-t6-8``).
 
 Risks
 ~~~~~

@@ -1,32 +1,32 @@
 name,figure,value
 vpa,bench_mb_cycles,2718
-vpa,cell_area_um2,673422
+vpa,cell_area_um2,686832
 vpa,core_area_um2,2.21543e+06
 vpa,die_area_um2,2.24094e+06
-vpa,excepted_endpoints,8812
+vpa,excepted_endpoints,9154
 vpa,exceptions,8
-vpa,hold_slack_ns,0.11758
+vpa,hold_slack_ns,0.120906
 vpa,max_delays_ns,22
 vpa,period_ns,7.27
-vpa,power_mw,50.6742
-vpa,setup_slack_ns,0.942059
-vpa,synth_cells,34461
-vpa,timed_endpoints,27437
-vpa,wire_length_um,2.93722e+06
+vpa,power_mw,51.0308
+vpa,setup_slack_ns,0.909065
+vpa,synth_cells,36008
+vpa,timed_endpoints,29497
+vpa,wire_length_um,3.33911e+06
 vpa150,bench_mb_cycles,2718
-vpa150,cell_area_um2,673422
+vpa150,cell_area_um2,686832
 vpa150,core_area_um2,2.21543e+06
 vpa150,die_area_um2,2.24094e+06
-vpa150,excepted_endpoints,8812
+vpa150,excepted_endpoints,9154
 vpa150,exceptions,8
-vpa150,hold_slack_ns,0.11758
+vpa150,hold_slack_ns,0.120906
 vpa150,max_delays_ns,22
 vpa150,period_ns,6.66
-vpa150,power_mw,55.3146
-vpa150,setup_slack_ns,0.332058
-vpa150,synth_cells,34461
-vpa150,timed_endpoints,27437
-vpa150,wire_length_um,2.93722e+06
+vpa150,power_mw,55.7039
+vpa150,setup_slack_ns,0.299065
+vpa150,synth_cells,36008
+vpa150,timed_endpoints,29497
+vpa150,wire_length_um,3.33911e+06
 vpa_eco2,bench_mb_cycles,2718
 vpa_eco2,cell_area_um2,663002
 vpa_eco2,core_area_um2,2.21543e+06
@@ -42,17 +42,17 @@ vpa_eco2,synth_cells,34059
 vpa_eco2,timed_endpoints,27381
 vpa_eco2,wire_length_um,2.94391e+06
 vpa_small,bench_mb_cycles,2718
-vpa_small,cell_area_um2,665272
+vpa_small,cell_area_um2,690639
 vpa_small,core_area_um2,1.78189e+06
 vpa_small,die_area_um2,1.80478e+06
 vpa_small,die_aspect,1.50192
-vpa_small,excepted_endpoints,8812
+vpa_small,excepted_endpoints,9154
 vpa_small,exceptions,8
-vpa_small,hold_slack_ns,0.11591
+vpa_small,hold_slack_ns,0.118747
 vpa_small,max_delays_ns,22
 vpa_small,period_ns,7.27
-vpa_small,power_mw,50.0422
-vpa_small,setup_slack_ns,0.427876
-vpa_small,synth_cells,34461
-vpa_small,timed_endpoints,27437
-vpa_small,wire_length_um,2.71428e+06
+vpa_small,power_mw,51.364
+vpa_small,setup_slack_ns,0.456166
+vpa_small,synth_cells,36008
+vpa_small,timed_endpoints,29527
+vpa_small,wire_length_um,2.99602e+06
