@@ -189,6 +189,7 @@ ci-cases:
 	python3 $(CI)/cases/model/gen_flag_cases.py
 	python3 $(CI)/cases/model/gen_flush_cases.py
 	python3 $(CI)/cases/model/gen_memory_test_cases.py
+	python3 $(CI)/cases/model/gen_release_cases.py
 	diff -r tests/cases $(CI)/cases/tests/cases
 	@echo "tests/cases matches the generator"
 

@@ -51,7 +51,7 @@
       "+test=search",
       "+test=backpressure +ready=dips +seed=1",
       "+test=backpressure +ready=stops +seed=2",
-      "+test=backpressure +ready=toggle +valid=gaps +seed=3",
+      "+test=memory_release +ready=toggle +valid=gaps +seed=3",
       "+test=order",
       "+test=malformed",
       "+test=reset",

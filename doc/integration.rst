@@ -41,6 +41,62 @@ Using the test:
 The march, what it finds and what it does not, and the schedule are in the
 block specification, section Memory self-test.
 
+The released block is a drop-in replacement for release 4.0: the same die
+(1,829.76 x 1,224.72 um), core, pins, supply straps and abstract, and the
+same behaviour at the ports but for the ``TEST`` packet. Its views are in
+``views/6.0/``. The derivative is a drop-in replacement for release 5.0's
+``vpa_small``: the same die (1,646.40 x 1,096.20 um), pins and straps, its
+views in ``views/6.0/vpa_small/``. Both layouts were placed and routed
+anew, so read the new timing views, generate the scan patterns from the new
+chain definitions, and take a metal-only change from the new spare reports.
+
+The timing views moved as follows at each table's second point (slow
+corner, ``func``; ``make port-arcs``, the released block against
+``views/4.0/`` and the derivative against ``views/5.0/``), in ns:
+
+==========================  ========================  ========================
+Arc                         Released block vs 4.0     ``vpa_small`` vs 5.0
+==========================  ========================  ========================
+``in_data`` setup           -0.059 (-0.427 to         +0.137 (-0.225 to
+                            +0.442)                   +0.879)
+``in_valid``, ``in_last``   -0.133 (-0.213 to         +0.153 (+0.132 to
+setup                       -0.053)                   +0.174)
+``in_ready`` output         +0.356                    +0.006
+``out_data`` output         -0.144 (-0.581 to         +0.014 (-0.661 to
+                            +0.194)                   +0.557)
+``out_ready`` setup         -0.065                    +0.028
+``out_valid`` output        -0.142                    -0.342
+==========================  ========================  ========================
+
+Release 5.0's released block is release 4.0's layout, so the first column
+is also the change against release 5.0. Medians are given, with the range
+where a group has several ports. Every
+group stays within its budget. The narrowest margins are ``out_ready``'s
+input setup (0.40 ns at 6.66 ns and 1.01 ns at 7.27 ns on the released
+block, 0.99 ns on the derivative) and ``out_valid``'s clock-to-output (1.17
+and 1.78 ns, and 1.79 ns), which starts at the reset synchronizer in the
+west column. The views agree with the layouts' flat timing within 3.5 ps
+(released block) and, on the derivative, within 12 ps except
+``scan_out[5]`` and ``out_data[72]``, up to 15.6 ps at the slow corner
+(``make view-check``, tolerance 12 ps); the cause was not traced.
+
+Power at the typical corner, from sign-off (runs ``signoff-6.0-150``,
+``signoff-6.0``, ``signoff-6.0-small`` and ``make test-power``):
+
+==========================  =============  =============  =============
+Figure                      Released,      Released,      ``vpa_small``
+                            150 MHz        137.5 MHz      137.5 MHz
+==========================  =============  =============  =============
+workload power              55.70 mW       51.03 mW       51.36 mW
+memory test power           28.24 mW       25.87 mW       26.36 mW
+static IR drop, workload    0.093%         0.086%         0.094%
+static IR drop, test        0.067%         0.061%         0.057%
+==========================  =============  =============  =============
+
+Release 4.0 drew 55.31 and 50.67 mW on the workload, release 5.0's
+derivative 50.04 mW. The drop assumes the same TopMetal2 crossings as
+before (Power, below, and Release 5.0).
+
 
 Release 5.0: the small outline
 ------------------------------

@@ -23,6 +23,25 @@ BENCH = "tb/vpa_enable_tb.sv"
 TEST_BENCH = "tb/vpa_enable_test_tb.sv"
 TEST_LINE = re.compile(r"TEST PORT edges select (\d+) enable (\d+) clock (\d+) unknown (\d+)$")
 TEST_FIELDS = ('select', 'enable', 'clock', 'unknown')
+
+# Edges of one memory test that start from a TEST header (block specification, Memory self-test): the
+# port select and the BIST clock from h + 3 to h + 13,315 at each of the eight macros, 26 operations a
+# word (256 words in six macros, 64 in the two current macros), the controller's gate from h + 2 to
+# h + 13,317, and a capture of each read (13 a word) at the bank, coefficient and current registers
+TEST_SELECT_EDGES = 13313 * 8
+TEST_ENABLE_EDGES = 26 * (6 * 256 + 2 * 64)
+TEST_GATE_EDGES = 13313 * 8 + 13316
+TEST_CAPTURES = {"bank0": 13 * 256, "bank1": 13 * 256, "bank2": 13 * 256, "bank3": 13 * 256, "coef": 13 * 256,
+                 "current0": 13 * 64}
+
+
+def memory_tests(stimulus):
+    """Well-formed TEST headers of a stimulus: marker, type 8, no payload, last beat."""
+    count = 0
+    for kind, data in stimulus:
+        if kind == 0x01 and data >> 112 == 0x5650 and (data >> 104) & 0xFF == 8 and (data >> 96) & 0xFF == 0:
+            count += 1
+    return count
 MACROS = ("u_bank0", "u_bank1", "u_bank2", "u_bank3", "u_cur0", "u_cur1", "u_coef", "u_cmd")
 
 # Words of a payload beat, one a write cycle
@@ -529,17 +548,23 @@ def check_run(number, plusargs, simulator, file_list, work):
         print("  FAULT: " + fault)
     if len(faults) > 10:
         print("  FAULT: %d more in %s" % (len(faults) - 10, os.path.relpath(trace_path, ROOT)))
-    # The memory test must not touch the macros in a functional run
+    # The memory test touches the macros' test port only in its tests, for the edges of the schedule
+    tests = memory_tests(read_stimulus(os.path.join(ROOT, "tests", "cases", options["test"] + ".stim")))
+    planned = {"select": tests * TEST_SELECT_EDGES, "enable": tests * TEST_ENABLE_EDGES,
+               "clock": tests * TEST_SELECT_EDGES, "unknown": 0}
     test_counts = [TEST_LINE.match(line) for line in lines]
     test_counts = [match for match in test_counts if match]
     if len(test_counts) != 1:
         problems.append("test port line %s in the log" % ("missing" if not test_counts else "repeated"))
     else:
         values = dict(zip(TEST_FIELDS, (int(value) for value in test_counts[0].groups())))
-        print("  test port: " + ", ".join("%s on %d edges" % (field, values[field]) for field in TEST_FIELDS))
+        print("  test port, %d memory tests: " % tests
+              + ", ".join("%s on %d edges (%d planned)" % (field, values[field], planned[field])
+                          for field in TEST_FIELDS))
         for field in TEST_FIELDS:
-            if values[field]:
-                faults.append("test port: %s on %d edges of a functional run" % (field, values[field]))
+            if values[field] != planned[field]:
+                faults.append("test port: %s on %d edges, %d planned for %d memory tests" % (
+                    field, values[field], planned[field], tests))
     for problem in problems:
         print("  MISS: " + problem)
     verdict = "FAIL" if differing or faults else "MISS" if problems else "PASS"
