@@ -94,3 +94,43 @@ ci-5.0-1,2026-12-21,1e30732,ci,,,,,,,".ci/run on a clean clone with an empty HOM
 release-5.0,2026-12-22,f910a86,signoff,0.428,0.000,0.116,0,0,665272,"make signoff --release in a clean clone: SIGNOFF PASS vpa150: 32 passed, SIGNOFF PASS vpa: 32 passed and SIGNOFF PASS vpa_small: 32 passed, record included; own checks 16 and 13; released DEF md5 e5715bee, derivative's 9255ff6b; hand-offs equal to views/4.0 and views/5.0; 21 minutes; tagged v5.0 (figures of vpa_small; the released block's as release-4.0)"
 rebuild-4.0,2026-12-21,119d50a,signoff,0.332,0.000,0.118,0,0,673422,"make signoff at tag v4.0 in a clean clone, against release 5.0's lock: SIGNOFF FAIL vpa150 and vpa: 31 passed each, failed lock (signoff/vpa_small.limits.toml missing, 1 of 35); own checks 14 of 14; DEF md5 e5715bee, unchanged"
 small-port-groute,2026-12-22,ba418bb,groute,1.316,,,,,,"make LAYOUT=vpa_small port-latency on the global-route database (placement estimates): every port group within budget; out_valid from u_reset_sync.sample_second keeps 1.316 ns, the narrowest east output"
+t6-1,2026-12-22,80b43ce+,final,0.268,0.000,0.103,,,680768,"first memory test RTL (shared data and mask registers, AND and OR compare, no operation registers) at 6.66 ns in release 4.0's outline: register spread 0.124 ns slow, 0.150 ns fast; u_cur macros 0.18 ns early, clock report FAIL (macros 0.15 ns); A_BIST_CLK -0.043 to +0.034 ns from A_CLK"
+t6-2,2026-12-22,77039b2,final,0.351,0.000,0.102,,,693627,"RTL 77039b2 (a copy of the data and mask registers for each macro, operation registers, compare bit by bit, test_mode gating, new M6): standard cells 2 um2 over 693,625; synthesis 6,200 um2 over t6-1"
+t6-3,2026-12-22,9e60b9b+,final,0.350,0.000,0.103,,,688042,"t6-2 with the AND and OR compare again: register spread 0.143 ns slow, 0.132 ns fast, clock report PASS; 192 clock-ECO delays"
+so-t6-150,2026-12-22,9e60b9b+,signoff,0.377,0.000,0.113,,0,688042,"signoff run signoff/vpa150.toml on t6-3: SIGNOFF FAIL vpa150: 27 passed; failed mutants and rtl (designs/vpa150.json lacked the two new RTL files), rebuilt (no hand-off), faults (hand-off missing; sram-hold found A_BIST_EN and A_BIST_CLK untimed; spare-report flop 534 um), record; 55.32 mW at 6.66 ns"
+small-t6-1,2026-12-22,9e60b9b+,final,0.411,0.000,0.096,,,695672,"derivative with the memory test in a die grown from 65% starting utilization: the tree's trunk walk first stopped on a clock gate at trunk level 2 (now follows buffers only); standard cells over 693,625; register spread 0.434 ns routed, 0.203 ns after 571 clock-ECO delays"
+t6-4,2026-12-22,9e60b9b+,final,0.229,0.000,0.107,,,686674,"t6-3 with extra spare groups for the sequencer and the capture registers: spare report FAIL, flop 544.9 um"
+t6-5,2026-12-22,9e60b9b+,final,0.294,0.000,0.104,,,682855,"t6-4 with a third flop cover group: spare report PASS, 57 groups, flop 377.4 um"
+testpower-t6-first,2026-12-22,9e60b9b+,signoff,,,,,,,"signoff/vpa_test.toml power and IR on t6-5's layout, one test operation a cycle: 58.23 mW at 137.5 MHz (macros 44.22, clock 4.84, sequential 5.39, combinational 3.78), IR 0.055%, 48,891 ns; SIGNOFF FAIL on goals without figures in a power-only run"
+t6-6,2026-12-22,9e60b9b+,final,0.346,0.000,0.100,,,686104,"t6-5 with one test operation every second cycle (RTL later committed as 7145c1b)"
+testpower-t6,2026-12-22,bbbefc6+,signoff,,,,,,,"signoff/vpa_test.toml and vpa150_test.toml power and IR on t6-6's layout: 25.79 mW at 137.5 MHz (macros 14.60, clock 4.56), IR 0.095%; 28.15 mW at 150 MHz (macros 15.94, clock 4.98), IR 0.103%; SIGNOFF PARTIAL, power and ir passed"
+r0,2026-12-22,,final,0.350,0.000,0.103,,,688042,"clock trial, released block, netlist B (RTL 77039b2 with the AND and OR compare), the flow as it stood: spread 0.234 ns routed, 0.143/0.132 ns after 192 clock-ECO delays; reference"
+r1,2026-12-22,,final,0.201,0.000,0.107,,,690751,"r0 with every early branch delayed at the tree stage: spread 0.158/0.092 estimated, 0.203/0.187 routed, 0.189/0.183 ns final; insertion 2.077 ns; 56 delays (64 at the tree); dropped"
+r2,2026-12-22,,final,0.276,0.000,0.102,,,689539,"r1 with a load ratio of 0.4: 0.135/0.064, 0.174/0.096, 0.163/0.095 ns; insertion 1.815 ns; 47 delays; dropped"
+s0,2026-12-22,,final,0.412,0.000,0.057,,,696296,"base revision 6.0 clock trial (not release 5.0's s0 to s13), derivative, netlist B, macro and BIST gate delayed together by the clock ECO only: 0.287/0.167, 0.414/0.287, 0.205/0.223 ns; insertion 2.021 ns; 569 delays; baseline"
+s1,2026-12-22,,final,0.354,0.000,0.102,,,690865,"base revision 6.0 clock trial, s0 as r1: 0.155/0.121, 0.280/0.236, 0.189/0.211 ns; insertion 2.018 ns; 207 delays (67 at the tree); dropped"
+s2,2026-12-22,,final,0.381,0.000,0.097,,,690982,"base revision 6.0 clock trial, s1 with a load ratio of 0.4: 0.144/0.104, 0.268/0.233, 0.232/0.210 ns; insertion 2.066 ns; 338 delays (162); dropped"
+s3,2026-12-22,,final,0.353,0.000,0.099,,,691246,"base revision 6.0 clock trial, s1 timed on a global route: 0.230/0.246 routed, 0.181/0.194 ns final; insertion 1.990 ns; 287 delays (242); dropped"
+s4,2026-12-22,,final,0.394,0.000,0.104,,,701315,"base revision 6.0 clock trial, s3 with late roots upsized: 0.288/0.279 routed, 0.179/0.229 ns final; insertion 2.033 ns; 573 delays (108 at the tree, 121 upsized); dropped"
+s5,2026-12-22,,final,0.436,0.000,0.101,,,687119,"base revision 6.0 clock trial, macro and BIST gate pairs only: 0.297/0.166, 0.336/0.283, 0.175/0.223 ns; insertion 1.973 ns; 224 delays (9); kept"
+rF,2026-12-22,,final,0.346,0.000,0.100,,,686104,"clock trial, released block, netlist C (one test operation every second cycle), no macro passes at the tree: 0.283/0.154, 0.314/0.209, 0.114/0.123 ns; insertion 1.831 ns; 245 delays; macros 0.29 ns early, clock report FAIL"
+rG,2026-12-22,,final,0.283,0.000,0.100,,,686832,"rF with macro passes at the tree: 0.299/0.160, 0.323/0.208, 0.112/0.129 ns; insertion 1.885 ns; 246 delays (11 at the tree); macros -0.080 to +0.048 ns, A_BIST_CLK +0.028 to +0.045 ns after A_CLK, worst test read +0.239 ns; the released layout"
+sG,2026-12-22,,final,0.365,0.000,0.101,,,690140,"clock trial, derivative, netlist C, macro passes: 0.119/0.070, 0.323/0.232, 0.268/0.220 ns; insertion 2.070 ns; 54 delays (6); clock report FAIL"
+T0,2026-12-22,,cts,,,,,,,"derivative clock trial discarded: synthesis ran at 7.27 ns because the derivative's period reached it; spread 0.200/0.121 ns on the tree's estimate"
+T1,2026-12-22,,final,0.638,0.000,0.097,0,,687654,"derivative: a copy of a clock gate for each group of its registers more than 200 um apart: 0.152/0.074 estimated, 0.187/0.150 at global route, 0.155/0.155 ns after the clock ECO, u_bank3 +0.164 ns, clock report FAIL; insertion 1.733 ns; 49 delays"
+T2,2026-12-22,,final,0.403,0.000,0.101,0,,689360,"T1 without the tree stage's macro passes: 0.118/0.118 ns after the clock ECO; insertion 1.718 ns; 12 gate copies on 9 gates; 49 delays (5 on macros); in a die of 1659.84 x 1107.54 um grown from 65% starting utilization"
+final-6.0,2026-12-22,9ca8546,final,0.283,0.000,0.100,0,0,686832,"make final of the released block with the memory test at 6.66 ns in release 4.0's outline: DEF md5 cf0da9aa, rG's figures; 246 clock-ECO delays (11 at the tree); congestion map 1,103 gcells over, worst 132%"
+own-6.0,2026-12-22,9ca8546+,final,,,,,,686832,"make own-checks on final-6.0: 14 passed, 2 failed (check-floorplan and utilization: starting utilization 53.3% against 52% within 1 point, before commit 605b10c); register spread 0.112/0.129 ns; spare flop 400.0 um"
+own-6.0-recheck,2026-12-22,714fb08+,final,,,,,,686832,"scripts of check-floorplan and utilization on final-6.0's DEFs after commit 605b10c: 917 passed, 0 failed, 1 open; floorplan OPEN under tb/pending row utilization; placement 55.8%, routing 57.8%"
+signoff-6.0-150,2026-12-22,9ca8546+,signoff,0.299,0.000,0.121,0,0,686832,"signoff run signoff/vpa150.toml --record on final-6.0 (DEF md5 cf0da9aa): SIGNOFF PASS vpa150: 31 passed (frozen, levels, record not applicable); 55.70 mW at 6.66 ns, IR 0.094%; sign-off spread 0.134 ns; own bench alone 91.8% lines, 88.9% branches; mutant survivor 15; 27 minutes"
+signoff-6.0,2026-12-22,714fb08+,signoff,0.909,0.000,0.121,0,0,686832,"signoff run signoff/vpa.toml --record on final-6.0: SIGNOFF PASS vpa: 31 passed (frozen, levels, record not applicable); 51.03 mW at 7.27 ns, IR 0.086%; mutant survivors 15 and 109 (control); 27 minutes"
+small-final-6.0-1,2026-12-22,5375c6b,final,0.403,0.000,0.101,0,0,689360,"make LAYOUT=vpa_small final with the memory test: die 1659.84 x 1107.54 um (1,838,339 um2) grown from 65% starting utilization, over the 1,806,000 um2 limit; DEF md5 3edc1a54; T2's figures"
+small-own-6.0-1,2026-12-22,5375c6b,final,,,,,,689360,"make LAYOUT=vpa_small own-checks on small-final-6.0-1: 12 passed, 1 failed (power-sources-check: supply rows at y = 98.1 + 150 j um, the layout's chip straps from 103.77 um)"
+signoff-6.0-small-1,2026-12-22,714fb08+,signoff,,,,,,689360,"signoff run signoff/vpa_small.toml --record on small-final-6.0-1: stopped after 138 s (exit 143) with nine checks passed"
+small-final-6.0,2026-12-22,714fb08+,final,0.442,0.000,0.096,0,0,690639,"make LAYOUT=vpa_small final with the core fixed at 1636.80 x 1088.64 um (die 1,804,784 um2, 66.2% starting utilization): DEF md5 caa7779b; register spread 0.189 ns routed, 0.140 ns after 49 clock-ECO delays (4 on macros); 16 gate copies on 12 gates; congestion map 817 gcells over"
+small-own-6.0-2,2026-12-22,714fb08+,final,,,,,,690639,"make LAYOUT=vpa_small own-checks on small-final-6.0 before its hand-off was written again: 12 passed, 1 failed (view-check on the hand-off of small-final-6.0-1, 3,460 misses up to 0.688 ns); floorplan and utilization OPEN at 66.2%; register spread 0.144/0.127 ns"
+signoff-6.0-small,2026-12-22,714fb08+,signoff,0.456,0.000,0.119,0,0,690639,"signoff run signoff/vpa_small.toml --record on small-final-6.0 (DEF md5 caa7779b): SIGNOFF FAIL vpa_small: 30 passed; failed faults (small_view_arc_moved: view-check fails without the fault on the hand-off of small-final-6.0-1); goals 9 of 9; 51.36 mW, IR 0.094%, sign-off spread 0.158 ns; 23 minutes"
+testpower-6.0,2026-12-22,6822698+,signoff,,,,,,686832,"make test-power on final-6.0 (signoff/vpa150_test.toml and vpa_test.toml, power and IR on one memory test): 28.24 mW at 150 MHz (macros 15.94, clock 5.07), IR 0.067%; 25.87 mW at 137.5 MHz (macros 14.60, clock 4.64), IR 0.061%; TEST POWER PASS"
+testpower-6.0-small,2026-12-22,6822698+,signoff,,,,,,690639,"signoff run signoff/vpa_small_test.toml --only power,ir on small-final-6.0: 26.36 mW at 137.5 MHz (macros 14.60, clock 5.26), IR 0.057%; SIGNOFF PARTIAL, power and ir passed; not judged by scripts/test_power.py"
+small-own-6.0,2026-12-22,6822698+,final,,,,,,690639,"make LAYOUT=vpa_small own-checks on small-final-6.0 after make LAYOUT=vpa_small views: 12 passed, 1 failed (view-check: 10 misses, scan_out[5] up to 15.6 ps and out_data[72] 12.3 ps at the slow corner against 12 ps); abstract order PASS on 1646.4 x 1096.2; floorplan and utilization OPEN at 66.2%; register spread 0.144/0.127 ns"
+cov-6.0,2026-12-22,33218d0,signoff,,,,,,,"signoff run signoff/vpa.toml --only design,bench,coverage,mutants with memory_release as the third back-pressure run of the design's bench: release-binding coverage 99.7% lines and branches (88.9% branches before), mutants 27 of 30 and 18 of 20 from that bench alone"
