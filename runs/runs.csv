@@ -134,3 +134,4 @@ testpower-6.0,2026-12-22,6822698+,signoff,,,,,,686832,"make test-power on final-
 testpower-6.0-small,2026-12-22,6822698+,signoff,,,,,,690639,"signoff run signoff/vpa_small_test.toml --only power,ir on small-final-6.0: 26.36 mW at 137.5 MHz (macros 14.60, clock 5.26), IR 0.057%; SIGNOFF PARTIAL, power and ir passed; not judged by scripts/test_power.py"
 small-own-6.0,2026-12-22,6822698+,final,,,,,,690639,"make LAYOUT=vpa_small own-checks on small-final-6.0 after make LAYOUT=vpa_small views: 12 passed, 1 failed (view-check: 10 misses, scan_out[5] up to 15.6 ps and out_data[72] 12.3 ps at the slow corner against 12 ps); abstract order PASS on 1646.4 x 1096.2; floorplan and utilization OPEN at 66.2%; register spread 0.144/0.127 ns"
 cov-6.0,2026-12-22,33218d0,signoff,,,,,,,"signoff run signoff/vpa.toml --only design,bench,coverage,mutants with memory_release as the third back-pressure run of the design's bench: release-binding coverage 99.7% lines and branches (88.9% branches before), mutants 27 of 30 and 18 of 20 from that bench alone"
+release-6.0,2026-12-22,33218d0,signoff,0.299,0.000,0.121,0,0,686832,"make signoff --release in a clean clone, second invocation (the first cut vpa150's routing check by the memory limit while a v5.0 rebuild ran beside it): SIGNOFF PASS vpa150: 32 passed, SIGNOFF PASS vpa: 32 passed, SIGNOFF FAIL vpa_small: 31 passed, failed faults (view check of the derivative fails without the fault); test power PASS; own checks 16 of 16 and 12 of 13; DEFs cf0da9aa and caa7779b; hand-offs equal to views/6.0 and views/6.0/vpa_small; tagged v6.0"
