@@ -135,3 +135,6 @@ testpower-6.0-small,2026-12-22,6822698+,signoff,,,,,,690639,"signoff run signoff
 small-own-6.0,2026-12-22,6822698+,final,,,,,,690639,"make LAYOUT=vpa_small own-checks on small-final-6.0 after make LAYOUT=vpa_small views: 12 passed, 1 failed (view-check: 10 misses, scan_out[5] up to 15.6 ps and out_data[72] 12.3 ps at the slow corner against 12 ps); abstract order PASS on 1646.4 x 1096.2; floorplan and utilization OPEN at 66.2%; register spread 0.144/0.127 ns"
 cov-6.0,2026-12-22,33218d0,signoff,,,,,,,"signoff run signoff/vpa.toml --only design,bench,coverage,mutants with memory_release as the third back-pressure run of the design's bench: release-binding coverage 99.7% lines and branches (88.9% branches before), mutants 27 of 30 and 18 of 20 from that bench alone"
 release-6.0,2026-12-22,33218d0,signoff,0.299,0.000,0.121,0,0,686832,"make signoff --release in a clean clone, second invocation (the first cut vpa150's routing check by the memory limit while a v5.0 rebuild ran beside it): SIGNOFF PASS vpa150: 32 passed, SIGNOFF PASS vpa: 32 passed, SIGNOFF FAIL vpa_small: 31 passed, failed faults (view check of the derivative fails without the fault); test power PASS; own checks 16 of 16 and 12 of 13; DEFs cf0da9aa and caa7779b; hand-offs equal to views/6.0 and views/6.0/vpa_small; tagged v6.0"
+rebuild-5.0,2026-12-22,f910a86,signoff,0.428,0.000,0.116,0,0,665272,"make signoff at tag v5.0 in a clean clone after release 6.0: SIGNOFF PASS vpa150: 32 passed, SIGNOFF PASS vpa: 32 passed, SIGNOFF PASS vpa_small: 32 passed; own checks 16 and 13; DEFs e5715bee and 9255ff6b, release 5.0's; 33 minutes"
+ci-6.0-1,2026-12-22,6822698,ci,,,,,,,".ci/run on a clean clone with an empty HOME: 13 of 13 steps in 523 s"
+ci-6.0-2,2026-12-22,f3ab233,ci,,,,,,,".ci/run on a clean clone with an empty HOME: 13 of 13 steps in 570 s"

@@ -8,98 +8,99 @@ generators drives six 16-bit lanes (multiply-accumulate, rounding,
 saturation) and two motion units that score one 16x16 candidate every 8
 cycles; results, motion vectors and status leave on a 128-bit east stream.
 
-Release 5.0 holds two layouts of the same RTL and netlist. The released
-block (release 4.0's layout, unchanged) signs off at two speed grades,
-150 MHz (6.66 ns) and 137.5 MHz (7.27 ns). The derivative `vpa_small`
-puts the same block in a 1.5:1 die of 80.5% of the area, at 65% starting
-utilization, for a cost-reduced chip at 137.5 MHz.
+Release 6.0 is base revision 6.0, which adds a memory self-test: a `TEST`
+packet on the west stream runs a march through the BIST port of every
+SRAM macro and one memory test beat on the east stream reports each
+macro's pass or fail and first failing address. It comes in two layouts of
+the same netlist. The released block keeps release 4.0's outline, core and
+pins and signs off at two speed grades, 150 MHz (6.66 ns) and 137.5 MHz
+(7.27 ns). The derivative `vpa_small` keeps release 5.0's 1.5:1 die of
+80.5% of the area, for a cost-reduced chip at 137.5 MHz.
 
 ![Routed layout of the released block](doc/layout.png)
 
 ![Routed layout of the derivative vpa_small](doc/layout-vpa_small.png)
 
-The pictures are the routed layouts of run `signoff-4.0` (the released
-block, 1,829.76 x 1,224.72 um) and of run `signoff-5.0` (`vpa_small`,
-1,646.40 x 1,096.20 um, drawn at the same width), by
+The pictures are the routed layouts of run `release-6.0` (the released
+block, 1,829.76 x 1,224.72 um) and of the same run's `vpa_small`
+(1,646.40 x 1,096.20 um, drawn at the same width), by
 `flow/layout_image.tcl`, reduced to 32 colours (`make doc/layout.png`, `make
 LAYOUT=vpa_small doc/layout-vpa_small.png`).
 
-**Status: SIGNOFF PASS for the released block at both grades and for the
-derivative, release 5.0.** `make signoff SIGNOFF_FLAGS=--release` in a
-clean clone of commit `f910a86` (run `release-5.0`, 21 minutes) gave
-`SIGNOFF PASS vpa150: 32 passed`, `SIGNOFF PASS vpa: 32 passed` and
-`SIGNOFF PASS vpa_small: 32 passed`, the record included, with the own
-checks of both layouts (16 and 13); the released block's DEF is release
-4.0's (md5 `e5715bee`) and both hand-offs equal `views/4.0/` and
-`views/5.0/`. Release 5.0 is tagged `v5.0`. Before it, on the working tree
-of commit `1e30732` (the flow of commit `387b3d8`),
-`signoff run signoff/vpa_small.toml --record` (run `signoff-5.0`) gave
-`SIGNOFF PASS vpa_small: 31 passed`, with the derivative's thirteen own
-checks passing, and `make final` rebuilt release 4.0's layout with its DEF
-unchanged (md5 `e5715bee`) and its hand-off equal to `views/4.0/` (run
-`unchanged-4.0`), with the sixteen own checks of the released block
-passing. The record is
-`runs/2026-12-22-release-5.0.rst`; releases 1.0 to 4.0 stay buildable from
-their tags (below).
+**Status: SIGNOFF PASS for the released block at both grades, release
+6.0; the derivative `vpa_small` is not signed off.** `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone of commit `33218d0` (run
+`release-6.0`) gave `SIGNOFF PASS vpa150: 32 passed` and `SIGNOFF PASS vpa:
+32 passed`, the record included, the memory test's power within budget on
+every layout (`make test-power`), and the released block's sixteen own
+checks passing; its DEF is md5 `cf0da9aa`, and its hand-off equals
+`views/6.0/`. For `vpa_small` it gave `SIGNOFF FAIL vpa_small: 31 passed;
+failed: faults`, with every goal met: the fault run that plants a moved
+arc in its views cannot be judged, because the derivative's own view check
+(`make view-check LAYOUT=vpa_small`) fails without the fault, its views
+reading `out_data[71]` up to 15.6 ps from flat timing at the slow corner
+against a tolerance of 12 ps (Closed and open, below). Its DEF is md5
+`caa7779b` and its hand-off equals `views/6.0/vpa_small/`. The first
+invocation of that run was cut by the machine's memory limit in one check
+of `vpa150` while another build ran beside it; the figures are those of
+the second, in the same clone with nothing else running. The record is
+`runs/2026-12-22-release-6.0.rst`; release 6.0 is tagged `v6.0`, and the
+earlier releases stay buildable from their tags (below).
 
 ## Targets and results: the released block
 
-Figures from run `signoff-4.0` (the flow of commit `ceb96cc`), which run
-`release-4.0` (commit `119d50a`) repeated with the same layout, as the
-current flow rebuilds it (run `unchanged-4.0`): sign-off's at each grade
-and the own checks' of the same run. Release 3.0's are those of run `signoff-3.0`, and at 6.66 ns those of
-run `measure-3.0`.
+Figures from runs `signoff-6.0-150` and `signoff-6.0` (`signoff/vpa150.toml`
+and `signoff/vpa.toml` on the working layout, DEF md5 `cf0da9aa`, recorded
+in `runs/signoff.csv`), which run `release-6.0` rebuilt unchanged at commit
+`33218d0`, and the own checks and `make test-power` of that run; the
+coverage and mutants that bind at a release from run `cov-6.0`. Release
+4.0's are those of run `signoff-4.0`.
 
-| Target | Specification | Release 4.0, 150 MHz (6.66 ns) | Release 4.0, 137.5 MHz (7.27 ns) | Release 3.0 | Source |
+| Target | Specification | Release 6.0, 150 MHz (6.66 ns) | Release 6.0, 137.5 MHz (7.27 ns) | Release 4.0 | Source |
 |---|---|---|---|---|---|
-| Setup, slow corner, OCV 5%, 0.22 ns uncertainty | at least +0.15 ns at 6.66 ns, +0.20 ns at 7.27 ns, in func | +0.332 ns (func), +14.45 ns (shift) | +0.942 ns (func) | +0.304 ns at 7.27 ns, -0.306 ns at 6.66 ns | sign-off |
-| Hold, fast corner, 50 ps uncertainty | at least +0.10 ns, both modes | +0.118 ns (func and shift) | the same | +0.119 ns | sign-off |
-| Hold at the SRAM inputs, fast corner | own aim: at least 0.10 ns, both modes | +0.151 ns (func), +1.699 ns (shift) | the same | +0.152 ns | `make sram-hold` |
-| Register spread, slow corner | own: at most 0.15 ns at each corner, aim 0.12 ns; macros within 0.15 ns of the mean, insertion under 2.0 ns | 0.115 ns slow, 0.137 ns fast (sign-off's figure 0.152 ns); macros -0.079 to -0.015 ns; mean insertion 1.741 ns; no designed offset | the same | 0.231 ns (sign-off 0.241 ns) | `make clock-report`, sign-off |
-| Power on the workload, typical corner | at most 61.4 mW at each grade | 55.31 mW (macros 26.00, clock 7.94, sequential 11.55, combinational 9.82) | 50.67 mW | 48.65 mW | sign-off (goal `power_mw`) |
-| Standard cell area | at most 3% over release 3.0's 660,719 um2 (680,541 um2) | 673,422 um2 (+1.9%), 45,683 cells placed | the same | 660,719 um2 | sign-off |
-| Cells | about 31,000; at most 62,000 | 34,461 synthesized (4,406 registers) | the same | 34,227 | sign-off |
-| Outline | 1.5:1, long east-west; die area at most 2,241,000 um2 | die 1,829.76 x 1,224.72 um; abstract equal to release 1.0's | the same | the same | sign-off, `make abstract-check` |
-| Static IR drop, each rail | 3% | 0.092% (1.11 mV) | 0.084% (1.01 mV) | 0.075% | sign-off |
-| Vector latency | at most 9 cycles, the same for every operation | 5 cycles on every checked beat | the same | the same | bench, `make port-latency` |
-| Motion latency | at most 8 cycles | 4 register stages | the same | the same | `make port-latency` |
+| Setup, slow corner, OCV 5%, 0.22 ns uncertainty | at least +0.15 ns at 6.66 ns, +0.20 ns at 7.27 ns, in func | +0.299 ns (func), +14.52 ns (shift) | +0.909 ns (func) | +0.332 and +0.942 ns | sign-off |
+| Hold, fast corner, 50 ps uncertainty | at least +0.10 ns, both modes | +0.121 ns (func and shift) | the same | +0.118 ns | sign-off |
+| Hold at the SRAM inputs, fast corner | own aim: at least 0.10 ns, both modes, BIST inputs included | +0.162 ns (func), 1,568 timed inputs; `A_BIST_EN` and `A_BIST_CLK` have no hold check in the macros' Liberty | the same | +0.151 ns | `make sram-hold` |
+| Register spread, each corner | own: at most 0.15 ns, aim 0.12 ns; macros within 0.15 ns of the mean; each `A_BIST_CLK` within 0.10 ns of its `A_CLK`; insertion under 2.0 ns | 0.112 ns slow, 0.129 ns fast (sign-off's figure 0.134 ns), spare flops and BIST clock pins tabled apart; macros -0.080 to +0.048 ns; `A_BIST_CLK` +0.028 to +0.045 ns after `A_CLK`; test reads at least +0.239 ns | the same | 0.115 and 0.137 ns (sign-off 0.152 ns) | `make clock-report`, sign-off |
+| Power on the workload, typical corner | at most 61.4 mW at each grade | 55.70 mW (macros 26.00, clock 7.08, sequential 11.49, combinational 11.14) | 51.03 mW | 55.31 and 50.67 mW | sign-off (goal `power_mw`) |
+| Power of the memory test | at most 61.4 mW at each grade, IR drop within 3% | 28.24 mW (macros 15.94, clock 5.07) over the 13,317 cycles of one test, IR drop 0.067% | 25.87 mW, IR drop 0.061% | - | `make test-power` |
+| Standard cell area | at most 693,625 um2 (release 4.0's 673,422 + 3%) | 686,832 um2 (+2.0%), 46,048 cells placed | the same | 673,422 um2 | sign-off (goal) |
+| Cells | about 31,000; at most 62,000 | 36,008 synthesized (4,577 registers) | the same | 34,461 | sign-off |
+| Outline | 1.5:1, long east-west, at 52% starting utilization; die area at most 2,241,000 um2 | release 4.0's die, 1,829.76 x 1,224.72 um, and core; abstract equal to release 1.0's; starting utilization 53.3% (open, below) | the same | 52.3% | sign-off, `make abstract-check`, `make utilization` |
+| Static IR drop, each rail | 3% | 0.093% (1.12 mV) | 0.086% (1.03 mV) | 0.092% and 0.084% | sign-off |
+| Vector and motion latency | at most 9 and 8 cycles | 5 cycles, 4 stages | the same | the same | bench, `make port-latency` |
 | Throughput | at most 3,819 cycles a macroblock | 2,718 | the same | the same | bench `workload` |
-| Stage balance | every stage at least 55% of the longer period (4.0 ns), at most the period | 5.59 to 6.09 ns after routing | the same paths | 5.43 to 6.70 ns | `make stage-balance-final`, `stage-balance-137` |
-| Broadcast fan-out | at most 32 sinks after routing | at most 20 sinks | the same | 21 | `make broadcast-fanout` |
-| Port paths | 2.9 ns west, 3.6 ns east, in ns at both grades | narrowest margins 0.38 ns (`out_ready` setup) and 0.97 ns (`out_valid` clock-to-output) | 0.99 and 1.58 ns | within budgets | sign-off, `make port-arcs` |
-| Scan | eight balanced chains, full scan | two chains of 557 flops and six of 556, all flushed | the same | the same | `make scan-check` |
-| Spare cells | own plan: gates within 300 um, flops within 400 um | 884 in 56 groups; 282 um and 367 um | the same | 299 um and 396 um | `make spare-report` |
-| DRC, LVS, antennas | none | 0, clean, 0 | the same | 0, clean, 0 | sign-off |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30 and 19 of 20 | the same | the same | sign-off |
-| Macro reads and clock gate loads | the plan's rules (block specification, Power) | every gate and macro as the rules give on 13 runs | the same | macro reads only | `make enable-counts`, `make gate-counts` |
-| Hand-off views | Liberty and LEF match the layout | within 7.6 ps of flat timing under the constraints of both grades (tolerance 12 ps) | the same | within 9.6 ps | `make view-check` |
+| Stage balance | every stage at least 55% of the period, at most the period | 5.15 to 6.14 ns | the same paths | 5.59 to 6.09 ns | `make stage-balance-final`, `stage-balance-137` |
+| Broadcast fan-out | at most 32 sinks after routing | at most 22 sinks | the same | 20 | `make broadcast-fanout` |
+| Port paths | 2.9 ns west, 3.6 ns east | narrowest margins 0.40 ns (`out_ready` setup) and 1.17 ns (`out_valid` clock-to-output) | 1.01 and 1.78 ns | 0.38 and 0.97 ns at 6.66 ns | sign-off, `make port-arcs` |
+| Scan | eight balanced chains, full scan | six chains of 578 flops and two of 577, all flushed; definition in `views/6.0/vpa_scan_chains.txt` | the same | 557 and 556 | `make scan-check`, `make handoff` |
+| Spare cells | own plan: gates within 300 um, flops within 400 um | 900 in 57 groups; 294 um and 400 um | the same | 282 and 367 um | `make spare-report` |
+| DRC, LVS, antennas | none | 0, clean, 0 | the same | the same | sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100% with every bench, 99.7% and 99.7% by the design's bench alone, which binds at a release; mutants 29 of 30 and 20 of 20 (27 of 30 and 18 of 20 by that bench alone) | 29 of 30 and 19 of 20 | 30 of 30 and 19 of 20 | sign-off, run `cov-6.0` |
+| Macro and memory test enables, clock gate loads | the plan's rules; the BIST clock gates and enables never switch in a functional run | every run as the rules give, on 13 runs | the same | macro reads and gates | `make enable-counts`, `make gate-counts` |
+| Hand-off views | Liberty and LEF match the layout | within 3.5 ps of flat timing (tolerance 12 ps) | the same | 7.6 ps | `make view-check` |
 
 ## Targets and results: the derivative `vpa_small`
 
-Figures from run `signoff-5.0` (`signoff/vpa_small.toml`, flow of commit
-`387b3d8`) and the derivative's own checks on the same layout; release
-4.0's at the same clock from run `signoff-4.0` (`signoff/vpa.toml`).
+Figures from run `signoff-6.0-small` (`signoff/vpa_small.toml` on the
+working layout, DEF md5 `caa7779b`, which run `release-6.0` rebuilt
+unchanged) and the derivative's own checks on it; release 5.0's from run
+`signoff-5.0`.
 
-| Target | Specification | `vpa_small`, 137.5 MHz (7.27 ns) | Release 4.0 at 7.27 ns | Source |
+| Target | Specification | `vpa_small`, release 6.0 | Release 5.0 | Source |
 |---|---|---|---|---|
-| Setup, slow corner, OCV 5%, 0.22 ns uncertainty | at least +0.20 ns in func | +0.428 ns (func), +14.55 ns (shift); at 6.66 ns, not a target: -0.199 ns (flow's extraction, V2) | +0.942 ns | sign-off (goal), `make stage-balance-final` |
-| Hold, fast corner, 50 ps uncertainty | at least +0.10 ns, both modes | +0.116 ns (func and shift) | +0.118 ns | sign-off (goals) |
-| Hold at the SRAM inputs, fast corner | own aim: at least 0.10 ns, both modes | +0.156 ns (func), +1.671 ns (shift) | +0.151 ns | `make sram-hold` |
-| Register spread | own: at most 0.15 ns at each corner, aim 0.12 ns; macros within 0.15 ns of the mean; insertion under 2.0 ns | 0.109 ns slow, 0.082 ns fast (sign-off 0.137 ns); 0.121 ns with the spare flops, which are tabled apart; macros -0.040 to +0.040 ns; mean insertion 1.710 ns | 0.115 and 0.136 ns (sign-off 0.152 ns) | `make clock-report`, sign-off |
-| Die | at most 1,806,000 um2, 1.5:1 within 1%, starting utilization at least 65% | 1,804,784 um2, 1,646.40 x 1,096.20 um (1.502), 65.0% | 2,240,944 um2, 52.3% | sign-off (limit, goal), `make utilization` |
-| Standard cell area | at most release 4.0's 673,422 um2 | 665,272 um2, 45,083 cells placed, 70.7% of the core with the macros | 673,422 um2, 57.2% | sign-off (goal) |
-| Power on the workload, typical corner | at most 61.4 mW | 50.04 mW (macros 23.83, clock 6.84, sequential 10.57, combinational 8.80) | 50.67 mW | sign-off (goal `power_mw`) |
-| Static IR drop, each rail | 3% | 0.070% (0.84 mV), seven assumed TopMetal2 rows | 0.084% | sign-off |
-| Stage balance | every stage at least 4.0 ns, at most the period, after routing | 5.77 to 6.64 ns | 5.59 to 6.09 ns | `make stage-balance-final` |
-| Broadcast fan-out | at most 32 sinks after routing | at most 20 sinks | 20 | `make broadcast-fanout` |
-| Port paths | 2.9 ns west, 3.6 ns east | narrowest margins 1.02 ns (`out_ready` setup) and 1.44 ns (`out_valid` clock-to-output, 3.61 ns from the reset synchronizer across 1,778 um) | 0.99 and 1.58 ns | sign-off, `make port-arcs LAYOUT=vpa_small` |
-| Abstract | release 4.0's pin names, order, edges and layers | equal; pitch 7.14 to 7.56 um west, 7.98 to 8.40 um east | - | `make abstract-check LAYOUT=vpa_small` |
-| Scan | eight balanced chains | two chains of 557 flops and six of 556, all flushed | the same | `make scan-check` |
-| Spare cells | own plan: gates within 300 um, flops within 400 um | 884 in 56 groups; 278 um and 339 um | 282 and 367 um | `make spare-report` |
+| Setup, slow corner | at least +0.20 ns in func | +0.456 ns (func), +14.40 ns (shift) | +0.428 ns | sign-off (goal) |
+| Hold, fast corner | at least +0.10 ns, both modes | +0.119 ns (func and shift) | +0.116 ns | sign-off (goals) |
+| Hold at the SRAM inputs, fast corner | own aim: at least 0.10 ns, BIST inputs included | +0.151 ns (func, at `u_bank1`'s `A_BIST_BM[3]`), 1,568 timed inputs | +0.156 ns | `make sram-hold` |
+| Register spread | as the released block | 0.144 ns slow, 0.127 ns fast (sign-off's figure 0.158 ns); 49 clock-ECO delay buffers (256 in release 5.0, 47 in release 4.0) | 0.109 and 0.082 ns | `make clock-report`, sign-off |
+| Die | at most 1,806,000 um2, 1.5:1 within 1%, starting utilization at least 65% | release 5.0's die, 1,804,784 um2, 1,646.40 x 1,096.20 um (1.502); starting utilization 66.2% (65% within 1 point asked: open, below) | 65.0% | sign-off (limit, goal), `make utilization` |
+| Standard cell area | at most 693,625 um2 | 690,639 um2, 45,917 cells placed, 72.1% of the core with the macros | 665,272 um2 | sign-off (goal) |
+| Power on the workload, typical corner | at most 61.4 mW | 51.36 mW (macros 23.86, clock 7.35, sequential 10.70, combinational 9.45) | 50.04 mW | sign-off (goal `power_mw`) |
+| Power of the memory test | at most 61.4 mW, IR drop within 3% | 26.36 mW (macros 14.60, clock 5.26), IR drop 0.057% | - | `make test-power` |
+| Static IR drop, each rail | 3% | 0.094% (1.13 mV), seven assumed TopMetal2 rows | 0.070% | sign-off |
+| Scan | eight balanced chains | five chains of 578 flops and three of 577, all flushed; definition in `views/6.0/vpa_small/vpa_scan_chains.txt` | 557 and 556 | `make scan-check` |
 | DRC, LVS, antennas | none | 0, clean, 0 | the same | sign-off |
-| Coverage, mutants, counts | as the released block | the same RTL: 100%, 100%; 30 of 30 and 19 of 20 | the same | sign-off, `make enable-counts`, `make gate-counts` |
-| Hand-off views | Liberty and LEF match the layout | within 9.8 ps of flat timing (tolerance 12 ps) | 7.6 ps | `make view-check LAYOUT=vpa_small` |
-| Wires | - | 2.71 m, 334,227 vias; Metal2 0.50, Metal3 0.89, Metal4 0.66, Metal5 0.66 m | 2.94 m, 336,670 vias | sign-off |
+| Coverage, mutants | as the released block | the same RTL: 100%, 100%; 29 of 30 and 20 of 20 | 30 of 30 and 19 of 20 | sign-off |
 
 ## Closed and open
 
@@ -133,7 +134,22 @@ macro leaves in the clock ECO; the derivative's sign-off with its goals
 and faults, its own checks (clock report with the spare flops apart, port
 arcs against release 4.0's views, abstract order against release 4.0's,
 supply points held to the layout), its views in `views/5.0/` and its
-integration notes.
+integration notes. For release 6.0: the memory self-test's plan in the
+block specification (Memory self-test) and the interface (`TEST` packet,
+memory test beat) and its review (rows B1 to B12); the controller and
+compares in the RTL, driving the eight macros through their BIST ports,
+with a BIST clock gate in each wrapper; its reference model, bench
+(`tb/vpa_memory_test_tb.sv`, nine runs) and fault-injecting macro models,
+which find every claimed fault class in each macro kind at the model's
+address; coverage and both mutant draws; the count rules that hold the
+test port and its clock gates shut in functional runs; the test's power
+and IR drop on each layout (`make test-power`); both layouts closed again
+in their outlines, the released block with `A_BIST_CLK` balanced against
+`A_CLK` and test reads checked against the setup bar, the derivative with
+clock gates copied to far register groups (49 clock-ECO delay buffers, 256
+in release 5.0); spare groups added where logic lies beyond the flop
+distance; the scan-chain definition of each layout in the hand-off; the
+views in `views/6.0/` and `views/6.0/vpa_small/`.
 
 Open and unchecked, all with reasons in the run records:
 
@@ -141,25 +157,24 @@ Open and unchecked, all with reasons in the run records:
   one for each full 150 um of the die's height, centred on it; the
   cost-reduced chip's own TopMetal2 plan was not available, and no run with
   the rows moved by half a pitch was made (review row D8).
-- `views/5.0/` holds the LEF, the Liberty views of both modes at both
-  corners, the SDCs and the port-latency report, as `views/4.0/` does; the
-  GDS, netlist and SPEF are built by `make handoff LAYOUT=vpa_small` and
-  are not committed, because the requirements keep GDS, netlists and SPEF
-  out of the repository.
-- The derivative misses 150 MHz (the flow's setup at 6.66 ns is -0.199 ns,
-  its views' minimum period 6.86 ns); it is a 137.5 MHz part, as specified.
+- `views/6.0/` and `views/5.0/` hold the LEF, the Liberty views of both
+  modes at both corners, the SDCs and the port-latency report, and
+  `views/6.0/` the scan-chain definitions; the GDS, netlist and SPEF are
+  built by `make handoff` and are not committed, because the requirements
+  keep GDS, netlists and SPEF out of the repository.
+- The derivative is a 137.5 MHz part, as specified, and was not timed at
+  150 MHz in release 6.0 (release 5.0's missed it by 0.199 ns).
 - Four clock-tree experiments on the way (`s6` to `s9`: copies of every
   tree buffer for each memory-wall row, moves of late leaves in the routed
   clock ECO, branch copies into the rows) made the spread worse or moved
   leaves between clock gates and were dropped; their code is not in the
   flow.
 
-- On the released block, sign-off reads the register spread as 0.152 ns,
-  over the 0.15 ns of the tree's own budget, where `make clock-report` reads 0.115 ns at the
-  slow corner and 0.137 ns at the fast corner. Sign-off's extraction puts
-  the spare flop `spare_west_00_15` on a free leaf of the west column
-  latest and a lane register earliest; the own report, which holds the
-  budget, reads the same tree 0.03 ns narrower.
+- Sign-off reads the register spread as 0.134 ns on the released block
+  and 0.158 ns on `vpa_small`, the latter over the 0.15 ns of the tree's
+  own budget, where `make clock-report` reads 0.112 and 0.129 ns, and 0.144
+  and 0.127 ns, at the slow and fast corners for the functional registers
+  (release 4.0: sign-off 0.152 ns, own report 0.115 ns).
 - The clock network draws 1.7 mW more than release 3.0's at the same clock,
   because the tree built for 6.66 ns uses more of the stronger buffers; the
   workload stays within its power budget at both clocks.
@@ -179,9 +194,27 @@ Open and unchecked, all with reasons in the run records:
   count checks. The rule for a write to the command memory cannot be seen
   at the ports. `motion_busy` stuck at 0 stays listed with a proof that no
   port can show it.
-- Mutants were not drawn again: the RTL is unchanged since base revision
-  3.0, whose changed-module draw left survivors 9 and 16 listed with their
-  causes (survivors 6 and 98 are caught by `make gate-counts` now).
+- Base revision 6.0's draws left survivors (main draw 1 of 30 and 1 of 20,
+  changed modules 4 of 30 and 2 of 20), none visible at a port, each listed
+  with its cause in the verification document.
+- Both layouts keep their outlines, as base revision 6.0 asks, so their
+  starting utilization is 53.3% (released block, 52% asked) and 66.2%
+  (`vpa_small`, 65% asked), each over the floorplan check's one point; the
+  checks print it as open under the `utilization` row of `tb/pending`.
+- The derivative's timing views read `scan_out[5]` up to 15.6 ps and
+  `out_data[72]` 12.3 ps from its flat layout timing at the slow corner,
+  over the view check's 12 ps, so `make view-check LAYOUT=vpa_small`
+  fails; the cause was not traced.
+- Sign-off times the memory test's reads from `A_CLK` alone, because the
+  macros' Liberty has no arc from `A_BIST_CLK`; the clock report's
+  test-read check stands in. The test's power comes from sign-off's power
+  and IR checks alone on the test bench's run, judged by `make test-power`.
+- The memory test bench runs no test with `test_mode` or `scan_en` high,
+  its macro models do not see the block reset, and their reads of an
+  address that reaches no word or two words are modelling choices. The
+  march does not cover retention, read-disturb, write-recovery, linked or
+  pattern-sensitive faults, coupling between cells of one parity in a
+  word, or the macros' functional port.
 - What stays from release 3.0's power plan: the lanes' crossbars follow
   every row, a `VOP` reads all four banks, the sequencer and east pipeline
   stay clocked every cycle.
@@ -207,9 +240,19 @@ no longer exists, because sign-off keeps one list.
 
 Each earlier release is rebuilt from its tag: a clean clone beside this
 one, `git checkout TAG`, then `make signoff`, with `build/` a link to an
-empty folder. The lock now holds release 4.0's bench and cases and the
-derivative's limits, so at every earlier tag sign-off's lock check fails
-and the verdict is not PASS, with every other check as at its release.
+empty folder. The lock holds release 4.0's bench and cases and the
+derivative's limits, unchanged since release 5.0, so at the tags before
+`v5.0` sign-off's lock check fails and the verdict is not PASS, with every other check as at its
+release.
+
+- Release 5.0 is commit `f910a86`, tag `v5.0` (record
+  `runs/2026-12-22-release-5.0.rst`), views in `views/4.0/` (released
+  block) and `views/5.0/` (`vpa_small`). After release 6.0, `make
+  signoff` at the tag in a clean clone (run `rebuild-5.0`, 33 minutes)
+  gave `SIGNOFF PASS vpa150: 32 passed`, `SIGNOFF PASS vpa: 32 passed` and
+  `SIGNOFF PASS vpa_small: 32 passed`, the own checks of both layouts
+  passing (16 and 13), and release 5.0's DEFs (md5 `e5715bee` and
+  `9255ff6b`).
 
 - Release 4.0 is commit `119d50a`, tag `v4.0` (record
   `runs/2026-12-21-release-4.0.rst`), views in `views/4.0/`. Its layout is
@@ -247,11 +290,12 @@ check, with its layouts unchanged (runs `rebuild-2.1` and
 The RTL of release 1.0 was frozen at commit `5d46302`; that of release 2.0
 is release 1.0's with the changes of ECO 1, that of release 2.1 is release
 2.0's with ECO 2's patch, that of base revision 3.0 is release 2.1's with
-the power plan's changes, and releases 4.0 and 5.0 have base revision
-3.0's RTL. The released block's floorplan keeps release 1.0's core
+the power plan's changes, releases 4.0 and 5.0 have base revision 3.0's
+RTL, and base revision 6.0 (release 6.0) is base revision 3.0's with the
+memory self-test. The released block's floorplan keeps release 1.0's core
 (1,820.16 x 1,217.16 um), so its die stays at 1,829.76 x 1,224.72 um; the
-derivative's core is derived from the netlist at 65% (1,636.80 x 1,088.64
-um).
+derivative keeps the core that release 5.0 derived from its netlist at 65%
+(1,636.80 x 1,088.64 um).
 
 ## Use
 
@@ -259,20 +303,21 @@ um).
 |---|---|
 | `make ci` | the test command: model self-test and design files, case check, bench with coverage and mutants (flag bench included), macro enable counts, clock gate counts, flow through placement (spares included), damaged-input flow checks, equivalence, early sign-off, floorplan check, utilization, fan-out, and the derivative's placement with its early sign-off, floorplan, utilization and supply-point checks |
 | `make final` | the flow from RTL to the routed GDS at 6.66 ns, each stage saved under `build/flow/` |
-| `make signoff` | `make final` and the hand-off of the released block and of each derivative, the sign-off runs of `signoff/vpa150.toml` (6.66 ns), `signoff/vpa.toml` (7.27 ns) and `signoff/vpa_small.toml` side by side (one after the other with `SIGNOFF_FLAGS=--record`), and the own checks of each layout (sixteen for the released block, thirteen for `vpa_small`) |
-| `make LAYOUT=vpa_small TARGET` | any flow stage, hand-off, view or own check for the derivative outline, from `designs/vpa_small.json`, in `build/vpa_small/`; `make LAYOUT=vpa_small views` copies its views into `views/5.0/`, `power-sources` writes `signoff/vpa_small_power.toml` from its straps |
-| `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, Liberty of both modes and SPEF at both corners, netlist, SDCs of both grades without the sign-off installation, port-latency report |
-| `make views` | `make handoff`, then the LEF, Liberty views, SDCs and port-latency report copied into `views/4.0/`, which sign-off compares with each new hand-off |
+| `make signoff` | `make final` and the hand-off of the released block and of each derivative, the sign-off runs of `signoff/vpa150.toml` (6.66 ns), `signoff/vpa.toml` (7.27 ns) and `signoff/vpa_small.toml` side by side (one after the other with `SIGNOFF_FLAGS=--record`), the memory test's power (`make test-power`), and the own checks of each layout (sixteen for the released block, thirteen for `vpa_small`) |
+| `make test-power` | sign-off's power and IR checks on the memory test bench's power run for each layout and grade (`signoff/vpa150_test.toml`, `vpa_test.toml`, `vpa_small_test.toml`), held to 61.4 mW and 3% |
+| `make LAYOUT=vpa_small TARGET` | any flow stage, hand-off, view or own check for the derivative outline, from `designs/vpa_small.json`, in `build/vpa_small/`; `make LAYOUT=vpa_small views` copies its views into `views/6.0/vpa_small/`, `power-sources` writes `signoff/vpa_small_power.toml` from its straps |
+| `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, Liberty of both modes and SPEF at both corners, netlist, SDCs of both grades without the sign-off installation, port-latency report, scan-chain definition |
+| `make views` | `make handoff`, then the LEF, Liberty views, SDCs, port-latency report and scan-chain definition copied into `views/6.0/`, which sign-off compares with each new hand-off |
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `eco` | single stages, redone only when their inputs' content changes |
 | `make check-floorplan`, `stage-balance`, `stage-balance-final`, `stage-balance-137`, `utilization`, `broadcast-fanout`, `clock-report`, `port-latency`, `scan-check`, `four-state`, `view-check`, `sram-hold`, `spare-report`, `abstract-check`, `equiv`, `early` | the project's own checks |
 | `make enable-counts`, `gate-counts` (`ENABLE_RTL=DIR`, `GATE_RTL=DIR` for another RTL) | every macro's read and write enables, and every clock gate of the top's enabled edges, on the twelve bench runs and `flush_read` against the rules of the block specification |
 | `make stage-history` (`HISTORY_FLOW=DIR` for another build), `port-arcs` | each stage's worst setup after each layout stage; the port arcs by group against the budgets of both grades |
-| `signoff run signoff/vpa_changed.toml --only lock,design,bench,mutants` | mutants drawn from the modules that base revision 3.0 changed |
+| `signoff run signoff/vpa_changed.toml --only lock,design,bench,coverage,mutants` | mutants drawn from the modules that base revision 6.0 changed since release 5.0 |
 | `python3 scripts/power_breakdown.py` | the workload power by kind, group, unit and macro, with macro and clock gate enables, from a sign-off run |
 | `make mask-report` with `MASK_NEW=GDS` or `ECO_NAME=NAME` | the mask layers that a metal-only ECO changes against the release GDS; it fails where a layer below Metal1 differs |
 | `make eco-tree`, `eco-synth`, `eco-layout`, `eco-final`, `eco-handoff`, `eco-views`, `eco-own-checks`, `eco-paths`, `eco-signoff`, `eco-change-image` with `ECO_NAME=NAME` | a functional ECO on the routed layout, from `eco/NAME.patch`, in the metal layers on the spares (`ECO_LAYERS=metal`, the default) or with new cells (`ECO_LAYERS=all`, then `eco-image`) |
 | `make units-image`, `congestion-map` | pictures of the final layout for review: cells coloured by unit, and gcell usage from a new global route; `UNITS_DEF` and `CONGESTION_DB` name another layout |
-| `python3 model/gen_cases.py`, `model/gen_flag_cases.py`, `model/gen_flush_cases.py` | regenerate the test cases in `tests/cases/` |
+| `python3 model/gen_cases.py`, `model/gen_flag_cases.py`, `model/gen_flush_cases.py`, `model/gen_memory_test_cases.py` | regenerate the test cases in `tests/cases/` |
 
 The flow needs the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow
 scripts' platform files in `$FLOW_HOME`, OpenROAD, KLayout, Verilator,
@@ -286,15 +331,15 @@ the step each runs are listed in `tools/README.rst`.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, integration notes, review table, verification plan |
-| `rtl/` | SystemVerilog, one module per file (base revision 3.0's, unchanged in releases 4.0 and 5.0) |
-| `tb/` | self-checking testbench, flag bench, macro enable and clock gate benches, scan and four-state benches (locked), and the list of open items |
+| `rtl/` | SystemVerilog, one module per file (base revision 6.0's) |
+| `tb/` | self-checking testbench, flag bench, macro enable and clock gate benches, scan and four-state benches (locked); the memory test bench and the macro models with fault injection; the probes of the memory test's port and gates for the count checks; the list of open items |
 | `model/` | reference model and test-case generators |
 | `tests/cases/` | generated test cases; `tests/faults/`, `tests/flow/` deliberate faults |
 | `constraints/` | one SDC per mode; the functional one takes the grade's period from `PERIOD` |
-| `designs/` | the design file of the 150 MHz grade (`design.json` with the clock at 6.66 ns) and that of the derivative outline (`design.json` with its layout settings) |
+| `designs/` | the design file of the 150 MHz grade (`design.json` with the clock at 6.66 ns), that of the derivative outline (`design.json` with its layout settings) and that of the memory test's power run (`design.json` with the memory test bench) |
 | `flow/` | floorplan, power grid, placement and spares, clock tree, routing, ECO and finishing scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | sign-off configurations of both grades and of the derivative, their shared settings, the derivative's supply points, locked limits |
-| `views/` | committed release views: `views/5.0/` those of the derivative (the same kinds, 137.5 MHz constraints only), `views/4.0/` those of release 4.0 (LEF abstract, Liberty of both modes at both corners, SDCs of both grades, port-latency report, by `make views`); `views/3.0/` to `views/1.1/` and `views/` itself those of releases 3.0 to 1.0, rebuilt from their tags |
+| `signoff/` | sign-off configurations of both grades and of the derivative, those of the memory test's power on each, their shared settings, the derivative's supply points, locked limits |
+| `views/` | committed release views: `views/6.0/` those of release 6.0's released block (LEF abstract, Liberty of both modes at both corners, SDCs of both grades, port-latency report, scan-chain definition, by `make views`) and `views/6.0/vpa_small/` the derivative's (137.5 MHz constraints only); `views/5.0/` and `views/4.0/` those of releases 5.0 and 4.0; `views/3.0/` to `views/1.1/` and `views/` itself those of releases 3.0 to 1.0, rebuilt from their tags |
 | `runs/` | run table, records and the sign-off figures |
