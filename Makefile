@@ -1041,6 +1041,16 @@ view-check: $(HANDOFF_DB) flow/settings.tcl flow/load_corner.tcl flow/view_timin
 	    --edge 'east=out_valid out_data* out_ready' --pin-layer Metal3 --supply-layer TopMetal1 \
 	    --chip-layer TopMetal2
 
+# Load that a timer gives one output of the slow functional view, against the hand-off load and the
+# pin's own capacitance (integration notes, View check)
+VIEW_LOAD_PORT ?= scan_out[5]
+.PHONY: view-load
+view-load: flow/view_load.tcl
+	@mkdir -p $(VIEW_WORK)
+	@PORT='$(VIEW_LOAD_PORT)' WORK=$(VIEW_WORK) LIBERTY=$(VIEW_DIR)/vpa_func_slow.lib LOAD=0.010 SLEW=0.1 \
+	    CELL_LIBS="$(firstword $(SLOW_LIBS))" $(call layout_command,flow/view_load.tcl,$(VIEW_WORK)/view_load.log) \
+	    | grep '^view load' || { grep -E 'ERROR|Error' $(VIEW_WORK)/view_load.log; exit 1; }
+
 # Hand-off, views and own checks of an ECO layout, through the same rules with its own folders; the ECO's
 # sign-off configuration signoff/vpa_$(ECO_NAME).toml names its design file for the bench
 ECO_OVERRIDES = REPORTS=$(ECO_DIR)/reports HANDOFF=$(ECO_DIR)/handoff HANDOFF_WORK=$(ECO_DIR)/handoff-work \

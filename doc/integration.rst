@@ -529,13 +529,27 @@ routed layout flat with the hand-off SDC (with ``scan_en`` free in shift, as
 the view was written), on wires extracted with the flow's rules, and writes
 the worst path of every port at each edge, late and early.
 ``scripts/check_views.py`` then looks up each Liberty table at the clock and
-data slews that the layout has at the ports and at the SDC's 10 fF load,
-works out the slack that the view gives under the same budget, and compares
-it with the layout's slack. A path without an arc, an arc without a path, a
+data slews that the layout has at the ports and, for an output, at the
+SDC's 10 fF load plus the output pin's own capacitance, works out the slack
+that the view gives under the same budget, and compares it with the
+layout's slack. A path without an arc, an arc without a path, a
 port missing from the layout, the view or the abstract, and a file or line
 that it cannot read are misses. For ``rst_n`` it only checks that both sides
 have the bound path and the arc. The clock pin's insertion arcs are not
 compared.
+
+An output pin's capacitance in a view is the block's own wire and pin on
+the port's net, from the port buffer to the pin, and the clock-to-output
+tables are indexed by the whole load on that buffer. A timer that reads a
+view adds the pin's capacitance to the load that it sees outside the block,
+as the chip will: a one-instance top of the derivative's 6.0 view with 10 fF
+on ``scan_out[5]`` was timed at 13.9 fF, which is 10 fF and the pin's
+3.9 fF. The check therefore looks the tables up at the same sum. Up to
+release 6.0 it took the 10 fF alone, which read each view early by about
+4.5 ps for each femtofarad of the pin's own capacitance (slow corner). The
+pin's capacitance is about 0.8 fF where the port buffer stands at its pin,
+and reached 3.9 fF in the derivative where a hold buffer ahead of the port
+buffer pushed it 18 to 25 um away, so those ports missed by up to 15.6 ps.
 
 The abstract must have the die's size, no shape on TopMetal2, the supply
 pins on TopMetal1 alone, every signal pin on Metal3 at its edge, and the

@@ -179,7 +179,9 @@ def read_view(path):
             if timing.value("related_pin") not in (None, "clk"):
                 raise SystemExit(f"{path}: pin {node.args[0]} has an arc from {timing.value('related_pin')}")
             arcs[key] = {table.kind: Table(table, templates, path) for table in timing.groups}
-        pins[node.args[0]] = {"direction": node.value("direction"), "arcs": arcs}
+        capacitance = float(node.value("capacitance", 0.0))
+        load = {edge: float(node.value(f"{edge}_capacitance", capacitance)) for edge in ("rise", "fall")}
+        pins[node.args[0]] = {"direction": node.value("direction"), "arcs": arcs, "capacitance": load}
     return pins
 
 
@@ -309,8 +311,10 @@ def compare_view(mode, corner, view_path, sdc_path, timing_path, tolerance, max_
                 misses.append(f"{port} {kind} {edge}: the path does not run from clk to {port}")
                 continue
 
-            # The view's delays carry no derate, so they take the mode's cell derate as any cell's do
-            point = {"input_net_transition": clock["slew"] * NANOSECONDS, "total_output_net_capacitance": sdc["load"]}
+            # The view's delays carry no derate, so they take the mode's cell derate as any cell's do. The
+            # timing tools add an output pin's own capacitance (its net inside the block) to the load outside.
+            load = sdc["load"] + pins[port]["capacitance"][edge]
+            point = {"input_net_transition": clock["slew"] * NANOSECONDS, "total_output_net_capacitance": load}
             derate = sdc["late"] if late else sdc["early"]
             arrival = clock["arrival"] * NANOSECONDS + derate * table.lookup(point)
             modelled = required - arrival if late else arrival - required
