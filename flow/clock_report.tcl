@@ -36,6 +36,16 @@ proc write_sink {term depth branch driver} {
         [sta::pin_property $pin arrival_max_rise] [sta::pin_property $pin arrival_min_rise]]
 }
 
+# List each buffer or inverter of the tree that drives nothing
+set unloaded [open $::env(REPORTS)/clock_unloaded_$corner.tsv w]
+puts $unloaded "cell\tmaster\tbranch\tdepth\tdriver\tx_um\ty_um"
+proc write_unloaded {inst depth branch driver} {
+    global unloaded dbu
+    set box [$inst getBBox]
+    puts $unloaded [format "%s\t%s\t%s\t%d\t%s\t%.1f\t%.1f" [$inst getName] [[$inst getMaster] getName] $branch $depth \
+        $driver [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
 # Walk the tree from the port through buffers, inverters and clock gates
 proc walk {net depth branch} {
     set driver port
@@ -52,10 +62,20 @@ proc walk {net depth branch} {
             write_sink $term $depth [$inst getName] $driver
             walk [[$inst findITerm GCLK] getNet] [expr {$depth + 1}] [$inst getName]
         } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+            set loads 0
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    foreach load [[$output getNet] getITerms] {
+                        if {[$load isInputSignal]} {
+                            incr loads
+                        }
+                    }
+                    incr loads [llength [[$output getNet] getBTerms]]
                     walk [$output getNet] [expr {$depth + 1}] $branch
                 }
+            }
+            if {!$loads} {
+                write_unloaded $inst $depth $branch $driver
             }
         } else {
             write_sink $term $depth $branch $driver
@@ -64,3 +84,4 @@ proc walk {net depth branch} {
 }
 walk [$block findNet $CLOCK_PORT] 0 free
 close $report
+close $unloaded

@@ -196,6 +196,21 @@ foreach net $trunk {
         incr copies
         puts "clock trunk: [$copy getName] drives [llength $pins] loads of [$net getName] in wall row $row"
     }
+
+    # Remove the trunk buffer once every load of its net has gone to a copy
+    set loads 0
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+            incr loads
+        }
+    }
+    if {!$loads} {
+        set name [$driver getName]
+        set net_name [$net getName]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        puts "clock trunk: $name removed, since every load of $net_name went to a copy"
+    }
 }
 if {!$copies} {
     puts "clock trunk: no trunk load lies in a wall row"

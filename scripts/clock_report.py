@@ -163,6 +163,24 @@ def main():
             figures_line += f" {clock:7.3f} {test_clock:10.3f} {difference:+7.3f}"
         lines.append(figures_line)
 
+    # Tree buffers and inverters that drive no load, from clock_unloaded_CORNER.tsv
+    lines += ["", "Tree cells without a load (each corner's walk of the tree)", ""]
+    for corner in CORNERS:
+        path = f"{args.folder}/clock_unloaded_{corner}.tsv"
+        try:
+            unloaded = list(csv.DictReader(open(path), delimiter="\t"))
+        except OSError:
+            misses.append(f"no clock_unloaded_{corner}.tsv in {args.folder}")
+            continue
+        if unloaded and "cell" not in unloaded[0]:
+            misses.append(f"{path}: no cell column")
+            continue
+        lines.append(f"{corner}: {len(unloaded)} cells")
+        for row in unloaded:
+            lines.append(f"  {row['cell']} ({row['master']}) at ({row['x_um']}, {row['y_um']}) um, depth {row['depth']}, "
+                         f"driven by {row['driver']}")
+            misses.append(f"{row['cell']} ({row['master']}) is in the clock tree and drives no load ({corner} corner)")
+
     # Far corners: the registers nearest to each corner of the placed area
     registers = [row for row in slow if kind(row) == "register"]
     if registers:
@@ -228,7 +246,7 @@ def main():
     lines.append("")
     lines.append(f"limits: insertion {args.max_insertion} ns at the slow corner, register spread {args.max_skew} ns "
                  f"at each corner, macros within {args.macro_offset} ns of the register mean, A_BIST_CLK within "
-                 f"{args.bist_skew} ns of A_CLK" + (f", test reads at least {args.setup_bar} ns" if args.macro_paths else ""))
+                 f"{args.bist_skew} ns of A_CLK, no tree cell without a load" + (f", test reads at least {args.setup_bar} ns" if args.macro_paths else ""))
     lines.extend(f"MISS {miss}" for miss in misses)
     lines.append("PASS" if not misses else f"FAIL: {len(misses)} misses")
     text = "\n".join(lines) + "\n"
