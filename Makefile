@@ -225,7 +225,7 @@ ci-derivatives:
 	done
 
 # Steps after the flow are not run when it fails, and count as failed
-CI_STEPS := ci-model ci-cases ci-function enable-counts gate-counts place flow-faults equiv early check-floorplan utilization \
+CI_STEPS := ci-model ci-cases ci-function enable-counts gate-counts sram-compare sram-compare-fault kit-bench place flow-faults equiv early check-floorplan utilization \
     broadcast-fanout ci-derivatives
 CI_AFTER_FLOW := flow-faults equiv early check-floorplan utilization broadcast-fanout
 
@@ -1119,7 +1119,8 @@ eco-own-checks: $(ECO_FINAL)/vpa.def
 # The derivative outline's own checks are those of the released layout but for the second grade's stage
 # balance; the count checks and the four-state check read the RTL alone and run with the released layout's.
 OWN_CHECKS := check-floorplan stage-balance stage-balance-final $(if $(LAYOUT),,stage-balance-137) utilization \
-    broadcast-fanout clock-report port-latency scan-check $(if $(LAYOUT),,four-state enable-counts gate-counts) \
+    broadcast-fanout clock-report port-latency scan-check \
+    $(if $(LAYOUT),,four-state enable-counts gate-counts sram-compare sram-compare-fault kit-bench) \
     view-check sram-hold spare-report abstract-check $(if $(LAYOUT),power-sources-check)
 OWN_OVERRIDES := FANOUT_DEF=$(FINAL)/vpa.def SCAN_DEF=$(FINAL)/vpa.def
 

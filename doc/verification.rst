@@ -1142,3 +1142,213 @@ Misses and weaknesses
 * The bench has not run on a netlist. The gate-level check runs the locked
   bench with these models, and a random start can leave ``A_BIST_EN``
   high until the reset, which the models do not judge.
+
+Macro models against the kit
+----------------------------
+
+The project's macro models (section Fault injection) stand in for the
+kit's behavioural models in every sign-off simulation, so without a fault
+they must give the same ``A_DOUT`` as the kit's models for the same pins.
+``make sram-compare`` checks this for the four sizes of the design. The
+driver ``tb/vpa_sram_compare.sv`` drives one pair of models for each size
+and compares their outputs. The project's wrappers carry the kit's module
+names, so the two whole models cannot stand in one simulation, and two
+tops pair them:
+
+==============================  ===============================  ===============================
+Top                             Kit side                         Project side
+==============================  ===============================  ===============================
+``vpa_sram_compare_tb``         the kit's core                   ``tb/vpa_sram_fault.sv`` and the
+                                ``SRAM_1P_behavioral_bm_bist``   four wrappers, as
+                                with the parameters of the       ``signoff/vpa_common.toml``
+                                kit's wrappers                   lists them
+``vpa_sram_compare_kit_tb``     the kit's four wrappers and its  ``vpa_sram_fault`` with the
+                                core                             parameters of the project's
+                                                                 wrappers
+==============================  ===============================  ===============================
+
+The kit's files are read from the installed PDK
+(``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog``), and the kit's
+wrappers run with their timing paths and checks off.
+``scripts/sram_compare.py`` takes the project's files from the
+``[[macro]]`` tables of ``signoff/vpa_common.toml`` and runs both tops for
+each seed of ``SRAM_COMPARE_SEEDS`` (1 to 4). It prints the progress and
+a summary line of each size, and ends with the totals by size.
+
+Stimulus
+~~~~~~~~
+
+Each size has its own 10 ns clock and its own random sequence, drawn by
+an xorshift generator from the seed, so that a seed gives the same
+sequence in every simulator. The pins change 2 ns after the rising edge of
+``A_CLK``, and ``A_DLY`` is tied to 1 as in the design. A sequence has
+20,000 cycles with known pins and then 2,000 cycles in which a fifth of
+the operations carry unknown bits (plusargs ``+cycles`` and
+``+unknown_cycles``).
+
+=========================  ======================================================
+Pins                       What the sequence drives
+=========================  ======================================================
+``A_BIST_EN``              segments of 8 to 307 cycles on one port, 45% of them
+                           on the BIST port, with both ports quiet at the edge
+                           before and the edge after each change (block
+                           specification, Clock and BIST pins)
+enables of the selected    write 28%, read 28%, write-through 12%, ``A_MEN`` low
+port                       with random ``A_WEN`` and ``A_REN`` 16%, ``A_MEN``
+                           high with both low 16%, and idle bursts of 2 to 21
+                           cycles, so that the outputs must hold between reads
+addresses                  the last address in 30% (the same word read and
+                           written back to back, also across a port change),
+                           one of four addresses of the segment in 35% (word 0,
+                           the last word and two at random), any word in 35%
+data                       random in 65%, else all zeros, all ones, 0x55...,
+                           0xAA..., one bit set or cleared, one half set, or
+                           the two end bits
+``A_BM``, ``A_BIST_BM``    all ones (the design's functional mask) in 30%, the
+                           data patterns in 35%, random in 35%
+the other port             random pins, but never a functional access while
+                           ``A_BIST_EN`` is high
+``A_BIST_CLK``             ``A_CLK`` through a gate that changes while ``A_CLK``
+                           is low, open in 92% of the BIST port's cycles and in
+                           half of the functional port's
+unknown part               X on some data bits, some mask bits, one address bit
+                           or the whole address, ``A_MEN``, or ``A_WEN`` or
+                           ``A_REN`` with ``A_MEN`` high, and now and then
+                           ``A_BIST_EN`` at X for 1 to 4 cycles with both ports
+                           quiet
+=========================  ======================================================
+
+A miss
+~~~~~~
+
+The two ``A_DOUT`` buses are compared at every falling edge of ``A_CLK``,
+where both have settled. A cycle is a miss when they are not identical in
+four states (``!==``). An X on one side against 0 or 1 on the other is a
+miss, and X in the same bit on both sides is a match. Both models give X
+before the first read and for a word that was never written, and the
+summary counts these cycles as ``unknown output``. A run fails when it
+counts a miss, when the simulator reports an error (the project models'
+port rules among them), or when a size's summary or the verdict line is
+missing. After a miss the bench prints ``SRAM COMPARE FAIL`` and ends with
+``$fatal``, so the simulator exits non-zero. A two-state simulator gives
+the X bits known values, so only a four-state run checks the unknown
+part.
+
+A difference found
+~~~~~~~~~~~~~~~~~~
+
+The first runs passed the known part of every sequence and failed in the
+unknown part of every size and seed, at the first access with an unknown
+address:
+
+.. code-block:: text
+
+   MISS 256x48 seed 1 cycle 20001 (200020 ns): kit A_DOUT XXXXXXXXXXXX, project A_DOUT 555555555455,
+     after BIST port MEN 1 WEN 1 REN 1 address Xf data fffffffffeff mask 555555555555
+   MISS 256x64 seed 4 cycle 20006 (200070 ns): kit A_DOUT xxxxxxxxxxxxxxxx, project A_DOUT 00000000ffffffff,
+     after BIST port MEN 1 WEN 0 REN 1 address Xf data ffec4dffbc214c16 mask ffffffffffffffff
+   SIZE 256x64 seed 1: 21995 cycles, 11277 operations, 151 misses (...)
+
+The kit's core indexes its array with the unknown address, which writes
+no word and reads X. The project model cast the address to ``int``, which
+turns each X bit into 0, so it wrote a known word and read one. Its access
+block in ``tb/vpa_sram_fault.sv`` now skips the write when the address
+has unknown bits and reads X. A write-through there gives the written bits
+where the mask is set and X elsewhere, as the kit's expression does. With
+the change every run of the compare passes. The twelve runs of the main
+testbench, the eight of the flags testbench and the nine of the memory
+test bench pass on the changed models in the simulator, the main
+testbench with the same edge counts as on the kit's models (below).
+
+The project models also report an operation beside a change of
+``A_BIST_EN``, and a functional operation while it is high, which the
+kit's models do not. That difference is intended, and the compare never
+makes such an operation.
+
+Negative run
+~~~~~~~~~~~~
+
+``make sram-compare-fault`` writes a copy of ``tb/vpa_sram_fault.sv``
+into ``build/verif/sram-compare/fault/damaged/`` with one line added after
+the store of a written word, so that bit 0 of every write keeps its old
+value, and runs both tops for seed 1 on the copy. It passes only when
+both runs fail by misses in all four sizes, and it fails when the store
+line is not found exactly once in the model.
+
+Kit models under the main testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make kit-bench`` runs the twelve runs of ``design.json`` on the kit's
+cell and macro models, read from the installed PDK with their timing
+paths and checks off, and adds ``+period_ns=7.27`` last, as sign-off
+does. ``scripts/kit_bench.py`` passes a run when its last line is
+``BENCH PASS``, with no ``BENCH FAIL``, no error report of the simulator
+and exit 0. It prints each run's result, edges and figures.
+
+Results
+~~~~~~~
+
+These runs were made on the changed model, each simulation with four
+threads. Run ``sram-compare-6.1`` is ``make sram-compare`` and ``make
+sram-compare-fault``, and run ``kit-bench-6.1`` is ``make kit-bench``.
+
+=============================  ===================================================
+Target                         Result
+=============================  ===================================================
+``make sram-compare``          8 of 8 runs pass with no miss, in 175,960 cycles
+                               of each size (175,970 of 256x48) with 89,390
+                               (256x64), 91,774 (64x64), 90,562 (256x32) and
+                               89,734 (256x48) reads and writes on known pins,
+                               in 8 s
+``make sram-compare-fault``    ``SRAM COMPARE FAULT SEEN``, with both runs
+                               failing by 41,650 (256x64), 43,286 (64x64),
+                               41,428 (256x32) and 42,098 (256x48) misses from
+                               cycle 13 on, in 3 s
+``make kit-bench``             12 of 12 runs pass, ``FIGURE mb_cycles 2718``, in
+                               12 s
+=============================  ===================================================
+
+============================================================  =======
+Run of the main testbench on the kit's models, each passing   Edges
+============================================================  =======
+``+test=ops``                                                 1093
+``+test=accum``                                               133581
+``+test=random``                                              3169
+``+test=search``                                              14825
+``+test=backpressure +ready=dips +seed=1``                    4750
+``+test=backpressure +ready=stops +seed=2``                   6866
+``+test=memory_release +ready=toggle +valid=gaps +seed=3``    20137
+``+test=order``                                               1399
+``+test=malformed``                                           883
+``+test=reset``                                               6709
+``+test=reset +mode=test``                                    6709
+``+test=workload``                                            10938
+============================================================  =======
+
+Eight faults were put into copies of the project core and run on
+``vpa_sram_compare_tb`` for seed 1 without the unknown part. They are not
+among the committed checks, and each failed in all four sizes: bit 0 of
+every write dropped, a write-through that keeps the old output, the
+output cleared while ``A_MEN`` is low, ``A_BM`` taken for the BIST port's
+mask, ``A_CLK`` taken for the BIST port's clock, a write without
+``A_MEN``, the top address bit ignored, and ``A_REN`` taken for the BIST
+port's read enable.
+
+Misses and weaknesses
+~~~~~~~~~~~~~~~~~~~~~
+
+* The compare samples ``A_DOUT`` once a cycle, mid-cycle, with every
+  model at zero delay. The kit's timing arcs and its setup and hold checks
+  are off and are not compared.
+* ``A_CLK`` and ``A_BIST_CLK`` are never unknown, and ``A_BIST_EN`` is X
+  only while both ports are quiet.
+* No fault file is given, so the fault classes are not compared. The kit
+  has none.
+* A cycle in which both models give X for a word never written holds no
+  value, although it counts as compared.
+* The kit's wrappers need a simulator that drives the delayed pins of
+  their timing checks while those are off. In Verilator, which does not,
+  ``vpa_sram_compare_kit_tb`` passes with the kit's functional view
+  (``FUNCTIONAL`` defined), and both tops give the same counts there as in
+  the four-state simulator for seeds 1 to 4. The make targets run the
+  four-state simulator only.
