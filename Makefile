@@ -982,11 +982,12 @@ handoff: $(HANDOFF_GDS) $(HANDOFF_DB) $(HANDOFF_DEF) $(PORT_REPORT) $(HANDOFF_SC
 
 # Committed views of release 6.0 with the constraints of both grades, renewed from a new hand-off; those
 # of 1.0 stay in views/, those of 1.1 to 5.0 in views/RELEASE
-# The derivative outline's views, of the 137.5 MHz grade alone, go to views/6.0/vpa_small.
+# The derivative outline's views, of the 137.5 MHz grade alone, go to views/6.1/vpa_small; those of 6.0 stay in
+# views/6.0/vpa_small.
 RELEASE_VIEWS := vpa.lef vpa_func_slow.lib vpa_func_fast.lib vpa_shift_slow.lib vpa_shift_fast.lib port_latency.rpt \
     vpa_func_slow.sdc vpa_func_fast.sdc $(if $(LAYOUT),,vpa150_func_slow.sdc vpa150_func_fast.sdc) \
     vpa_shift_slow.sdc vpa_shift_fast.sdc
-VIEWS_vpa_small := views/6.0/vpa_small
+VIEWS_vpa_small := views/6.1/vpa_small
 RELEASE_VIEW_DIR := $(if $(LAYOUT),$(VIEWS_$(LAYOUT)),views/6.0)
 
 # Views that a release after 5.0 adds; views/4.0 and views/5.0 were released without them and stay as they are
@@ -1004,9 +1005,10 @@ views: handoff
 # budgets at both grades and the previous release's view of the layout, with the path of the widest arc
 # of each group
 .PHONY: port-arcs
+PORT_ARCS_REFERENCE ?= $(if $(LAYOUT),views/5.0,views/4.0)
 port-arcs: scripts/port_arcs.py scripts/check_views.py scripts/port_latency.py
 	@python3 scripts/port_arcs.py $(HANDOFF)/vpa_func_slow.lib --sdc $(HANDOFF)/vpa_func_slow.sdc \
-	    --reference $(if $(LAYOUT),views/5.0,views/4.0)/vpa_func_slow.lib --ports $(REPORTS)/port_timing.json \
+	    --reference $(PORT_ARCS_REFERENCE)/vpa_func_slow.lib --ports $(REPORTS)/port_timing.json \
 	    $(if $(LAYOUT),,--period $(FAST_GRADE_PERIOD)) --period $(SLOW_GRADE_PERIOD) --out $(REPORTS)/port_arcs.rpt
 
 # Timing views against the flat routed timing of each port, and the abstract against the die
