@@ -896,7 +896,11 @@ reads up to 0.05 ns lower.
 Hold repair leaves the nets between the data ports and their port buffers
 alone, so that every port stays driven or loaded by its port buffer. Hold
 chains behind the east port buffers made the timing views' clock-to-output
-up to 17 ps off the layout's flat timing, past the view check's 12 ps.
+up to 17 ps off the layout's flat timing, past the view check's 12 ps. Up to
+release 6.0 the check left out the output pin's own capacitance, which a
+timer adds to the load outside (integration notes, View check), so a port
+buffer pushed away from its pin read as such an error. A hold buffer
+between a port buffer and its register stays allowed.
 
 Speed grade
 -----------
