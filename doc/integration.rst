@@ -3,11 +3,43 @@ Integration notes
 
 These notes are for the chip team that places ``vpa``. The interface
 specification gives the behaviour at the ports. The current release is
-6.0: base revision 6.0, which adds a memory self-test, in the released
+6.1: base revision 6.0, which adds a memory self-test, in the released
 block's layout at both speed grades and in the small-outline derivative
 ``vpa_small``. The sections after it describe the earlier releases, and
 the general sections from Hand-off views on hold for all of them unless
 they say otherwise.
+
+Release 6.1
+-----------
+
+Release 6.1 has release 6.0's RTL and behaviour at the ports. The released
+block is release 6.0's layout, unchanged: use ``views/6.0/``. The
+derivative ``vpa_small`` was laid out again from the clock tree onwards,
+because the tree's first root buffer drove nothing and is now removed. Its
+views are in ``views/6.1/vpa_small/``; ``views/6.0/vpa_small/`` stays as
+released.
+
+The derivative of release 6.1 is a drop-in replacement for release 6.0's
+and 5.0's ``vpa_small``: the same die (1,646.40 x 1,096.20 um), pins,
+supply straps and abstract (pin order and shapes equal; only the antenna
+metal areas of the LEF moved). Its timing is not a drop-in: read the new
+views, take the new hand-off constraints (the mean clock arrival in
+``vpa_func_slow.sdc`` is 1.5525 ns, 1.6059 ns in 6.0), generate the scan
+patterns from ``views/6.1/vpa_small/vpa_scan_chains.txt``, and take a
+metal-only change from the new spare report. Against
+``views/6.0/vpa_small/`` (``make port-arcs LAYOUT=vpa_small
+PORT_ARCS_REFERENCE=views/6.0/vpa_small``, slow corner, func, at each
+table's second point), ``in_data`` setup moved by -0.49 to +0.21 ns
+(median +0.01 ns), ``out_data`` clock-to-output by -0.49 to +0.30 ns
+(median -0.02 ns), ``out_ready`` setup by +0.34 ns and the other
+handshakes by under 0.05 ns. Every group stays within its budget; the
+narrowest margins are ``out_ready``'s input setup (0.70 ns) and
+``out_valid``'s clock-to-output (1.72 ns) at 7.27 ns.
+
+Release 6.0's derivative views were right. Its own view check read
+``scan_out[5]`` and ``out_data[72]`` up to 15.6 ps off because it left out
+the output pins' own capacitance (View check, below); with it, release
+6.0's views agree within 6.1 ps and release 6.1's within 4.8 ps.
 
 Release 6.0: the memory self-test
 ---------------------------------
@@ -78,7 +110,8 @@ and 1.78 ns, and 1.79 ns), which starts at the reset synchronizer in the
 west column. The views agree with the layouts' flat timing within 3.5 ps
 (released block) and, on the derivative, within 12 ps except
 ``scan_out[5]`` and ``out_data[72]``, up to 15.6 ps at the slow corner
-(``make view-check``, tolerance 12 ps); the cause was not traced.
+(``make view-check``, tolerance 12 ps); release 6.1 found the cause in the
+check (Release 6.1).
 
 Power at the typical corner, from sign-off (runs ``signoff-6.0-150``,
 ``signoff-6.0``, ``signoff-6.0-small`` and ``make test-power``):

@@ -1037,8 +1037,10 @@ at that period, and fixes the two losses at their cause:
   and frees it only for hold repair (no cell, +0.2% wire, +2% vias).
 - The clock-tree script gives each trunk load inside a wall row its own
   copy of the trunk buffer, fed from the same net and placed beside it, so
-  that no trunk net is routed out of the wall and back (two buffers). The
-  routed clock ECO then delays the leaves more than 0.05 ns before the mean.
+  that no trunk net is routed out of the wall and back (two buffers). A
+  trunk buffer whose loads have all gone to copies is removed (one in the
+  derivative, from release 6.1). The routed clock ECO then delays the
+  leaves more than 0.05 ns before the mean.
 
 Three trials show the gains by group (worst setup in ns at 6.66 ns, flow's
 extraction, after the last flow step, ``make stage-history``). Run ``t1``
