@@ -38,7 +38,14 @@ the test bench's power run)::
     test power: vpa_small_test: 26.36 mW (macros 14.60, clock 5.25), IR drop 0.050%, over 97273 ns
 
 Release 6.0's record says that ``make test-power`` was not run on the
-derivative; this run is the first on it, on the 6.1 layout.
+derivative. That holds for its working run ``testpower-6.0-small``, which
+ran sign-off's power and IR checks on the derivative by hand. Its release
+run's ``make signoff`` ran ``make test-power`` on every layout and grade,
+the derivative included, but the record copied only the verdict: the
+rebuild of tag ``v6.0`` (run ``rebuild-6.0``, below) printed
+``test power: vpa_small_test: 26.36 mW (macros 14.60, clock 5.26), IR drop
+0.057%, over 97273 ns`` and ``TEST POWER PASS``. On the 6.1 layout it reads
+26.36 mW and 0.050%.
 
 The derivative's view misses
 ----------------------------
@@ -305,6 +312,27 @@ out_data          output  107    2.149   -0.485  -0.020  +0.300
 Every group stays within its budget. The tree and everything after it were
 built again, so single arcs moved by up to 0.49 ns; ``out_ready``'s input
 setup margin fell from 0.99 to 0.70 ns.
+
+Release 6.0 rebuilt
+-------------------
+
+Run ``rebuild-6.0``: ``make signoff SIGNOFF_FLAGS=--release`` at tag
+``v6.0`` (commit ``33218d0``) in a clean clone beside the working one, with
+``build/`` a link to an empty folder, after release 6.1 and against its
+lock, nothing else running, 30 minutes::
+
+    TEST POWER PASS
+    own checks, vpa: 16 passed, 0 failed
+    VIEW CHECK FAIL: 10 misses
+    own checks, vpa_small: 12 passed, 1 failed
+    sign-off, vpa150: SIGNOFF PASS vpa150: 32 passed; not applicable: frozen, levels
+    sign-off, vpa: SIGNOFF PASS vpa: 32 passed; not applicable: frozen, levels
+    sign-off, vpa_small: SIGNOFF FAIL vpa_small (not signed off): 31 passed; failed: faults; not applicable: frozen, levels
+
+These are release 6.0's verdicts. The routed DEFs are md5 ``cf0da9aa`` and
+``caa7779b``, release 6.0's, and the released block's hand-off equals
+``views/6.0/``. Its memory test power matched release 6.0's figures
+(28.24, 25.87 and 26.36 mW; IR drop 0.067%, 0.061% and 0.057%).
 
 Failed or unchecked
 -------------------

@@ -138,3 +138,15 @@ release-6.0,2026-12-22,33218d0,signoff,0.299,0.000,0.121,0,0,686832,"make signof
 rebuild-5.0,2026-12-22,f910a86,signoff,0.428,0.000,0.116,0,0,665272,"make signoff at tag v5.0 in a clean clone after release 6.0: SIGNOFF PASS vpa150: 32 passed, SIGNOFF PASS vpa: 32 passed, SIGNOFF PASS vpa_small: 32 passed; own checks 16 and 13; DEFs e5715bee and 9255ff6b, release 5.0's; 33 minutes"
 ci-6.0-1,2026-12-22,6822698,ci,,,,,,,".ci/run on a clean clone with an empty HOME: 13 of 13 steps in 523 s"
 ci-6.0-2,2026-12-22,f3ab233,ci,,,,,,,".ci/run on a clean clone with an empty HOME: 13 of 13 steps in 570 s"
+view-load-6.1,2026-12-22,f1535fa,final,,,,,,,"make view-load LAYOUT=vpa_small VIEW_DIR=views/6.0/vpa_small: a one-instance top times scan_out[5] at 0.01389 pF, the set 0.01000 pF and the pin's own 0.00389 pF; the view check now adds the pin capacitance: release 6.0's derivative views within 6.1 ps, the released block's within 4.3 ps"
+small-6.1-t1,2026-12-22,ab1c8e1,final,0.394,0.000,0.119,0,0,690272,"derivative from the clock tree onwards with the unloaded trunk buffer clkbuf_0_clk removed: own spread 0.144/0.113 ns (slow/fast), 55 clock-ECO delay buffers, clock-report finds no unloaded tree cell; routed DEF md5 8eb27682; kept"
+small-6.1-t2,2026-12-22,ab1c8e1+,final,,,,,,,"t1 and the clock ECO gives late gates a copy of their driver fed from its input net: spread 0.412/0.262 ns, 504 delay buffers; the rerouted feed net came 0.05 ns later; dropped"
+small-6.1-p1,2026-12-22,ab1c8e1+,final,,,,,,,"probe: the router's own clock tree repair on t1's routed layout with -max_skew 0.10: skew 325 ps against 239 before; round undone; dropped"
+small-6.1-t3,2026-12-22,ab1c8e1+,final,,,,,,,"t1 and the four west port gates and the memory test's far gate copy fed through a buffer of their own at the tree: spread 0.211/0.190 ns, 55 delay buffers; the west port 0.02 ns earlier, a sequencer gate 0.16 ns late; dropped"
+small-6.1-t4,2026-12-22,ab1c8e1+,final,,,,,,,"t1 and the clock ECO hangs late free registers and spare flops on a free leaf nearer the mean within 150 um: spread 0.168/0.113 ns; moved sinks came 0.13 ns late; dropped"
+small-6.1-t5,2026-12-22,ab1c8e1+,final,,,,,,,"t1 and the wall-row copies placed 5 um east of the wall on their loads' row: spread 0.141/0.109 ns, 80 delay buffers, insertion 0.155 ns longer; dropped"
+signoff-6.1-small,2026-12-22,ab1c8e1+,signoff,0.394,0.000,0.119,0,0,690272,"signoff run signoff/vpa_small.toml on small-6.1-t1 (DEF md5 8eb27682): sign-off spread 0.164 ns slow (registers alone 0.145 ns; spare flops add 0.019 ns), 0.123 typ, 0.113 fast, over 4,621 sinks; 51.42 mW"
+sram-compare-6.1,2026-12-22,df5279b,ci,,,,,,,"make sram-compare: 8 passed, 0 failed over the four sizes against the kit's behavioural models (after the model's X-address write was made as the kit's); make sram-compare-fault: 2 of 2 runs fail in all four sizes, SRAM COMPARE FAULT SEEN"
+kit-bench-6.1,2026-12-22,df5279b,ci,,,,,,,"make kit-bench: the design's twelve bench runs on the kit's behavioural models, 12 passed, 2,718 cycles a macroblock"
+release-6.1,2026-12-22,a507490,signoff,0.299,0.000,0.121,0,0,686832,"make signoff --release in a clean clone, 33 minutes, nothing else running: SIGNOFF PASS vpa150: 32 passed, SIGNOFF PASS vpa: 32 passed, SIGNOFF PASS vpa_small: 32 passed; test power PASS on all three (vpa_small_test 26.36 mW, IR 0.050%); own checks 19 of 19 and 13 of 13; DEFs cf0da9aa and 8eb27682; hand-offs equal to views/6.0 and views/6.1/vpa_small; tagged v6.1"
+rebuild-6.0,2026-12-22,33218d0,signoff,0.299,0.000,0.121,0,0,686832,"make signoff --release at tag v6.0 in a clean clone after release 6.1, 30 minutes: SIGNOFF PASS vpa150: 32 passed, SIGNOFF PASS vpa: 32 passed, SIGNOFF FAIL vpa_small: 31 passed, failed faults (own view check, 10 misses), as release 6.0; test power PASS (vpa_small_test 26.36 mW, IR 0.057%); own checks 16 of 16 and 12 of 13; DEFs cf0da9aa and caa7779b, release 6.0's"

@@ -8,55 +8,58 @@ generators drives six 16-bit lanes (multiply-accumulate, rounding,
 saturation) and two motion units that score one 16x16 candidate every 8
 cycles; results, motion vectors and status leave on a 128-bit east stream.
 
-Release 6.0 is base revision 6.0, which adds a memory self-test: a `TEST`
+Release 6.1 is base revision 6.0, which adds a memory self-test: a `TEST`
 packet on the west stream runs a march through the BIST port of every
 SRAM macro and one memory test beat on the east stream reports each
 macro's pass or fail and first failing address. It comes in two layouts of
 the same netlist. The released block keeps release 4.0's outline, core and
 pins and signs off at two speed grades, 150 MHz (6.66 ns) and 137.5 MHz
-(7.27 ns). The derivative `vpa_small` keeps release 5.0's 1.5:1 die of
-80.5% of the area, for a cost-reduced chip at 137.5 MHz.
+(7.27 ns); its layout is release 6.0's, unchanged. The derivative
+`vpa_small` keeps release 5.0's 1.5:1 die of 80.5% of the area, for a
+cost-reduced chip at 137.5 MHz; release 6.1 laid it out again from the
+clock tree onwards.
 
 ![Routed layout of the released block](doc/layout.png)
 
 ![Routed layout of the derivative vpa_small](doc/layout-vpa_small.png)
 
 The pictures are the routed layouts of run `release-6.0` (the released
-block, 1,829.76 x 1,224.72 um) and of the same run's `vpa_small`
-(1,646.40 x 1,096.20 um, drawn at the same width), by
+block, 1,829.76 x 1,224.72 um, whose DEF run `release-6.1` rebuilt
+unchanged) and of release 6.1's `vpa_small` (1,646.40 x 1,096.20 um, drawn
+at the same width, DEF md5 `8eb27682`, drawn at commit `2072ed2`), by
 `flow/layout_image.tcl`, reduced to 32 colours (`make doc/layout.png`, `make
 LAYOUT=vpa_small doc/layout-vpa_small.png`).
 
-**Status: SIGNOFF PASS for the released block at both grades, release
-6.0; the derivative `vpa_small` is not signed off.** `make signoff
-SIGNOFF_FLAGS=--release` in a clean clone of commit `33218d0` (run
-`release-6.0`) gave `SIGNOFF PASS vpa150: 32 passed` and `SIGNOFF PASS vpa:
-32 passed`, the record included, the memory test's power within budget on
-every layout (`make test-power`), and the released block's sixteen own
-checks passing; its DEF is md5 `cf0da9aa`, and its hand-off equals
-`views/6.0/`. For `vpa_small` it gave `SIGNOFF FAIL vpa_small: 31 passed;
-failed: faults`, with every goal met: the fault run that plants a moved
-arc in its views cannot be judged, because the derivative's own view check
-(`make view-check LAYOUT=vpa_small`) fails without the fault, its views
-reading `out_data[71]` up to 15.6 ps from flat timing at the slow corner
-against a tolerance of 12 ps (Closed and open, below). Its DEF is md5
-`caa7779b` and its hand-off equals `views/6.0/vpa_small/`. The first
-invocation of that run was cut by the machine's memory limit in one check
-of `vpa150` while another build ran beside it; the figures are those of
-the second, in the same clone with nothing else running. The record is
-`runs/2026-12-22-release-6.0.rst`; release 6.0 is tagged `v6.0`, and the
+**Status: SIGNOFF PASS for the released block at both grades and for the
+derivative `vpa_small`, release 6.1.** `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone of commit `a507490` (run
+`release-6.1`, 33 minutes, nothing else running) gave `SIGNOFF PASS vpa150:
+32 passed`, `SIGNOFF PASS vpa: 32 passed` and `SIGNOFF PASS vpa_small: 32
+passed`, the record included, the memory test's power within budget on
+every layout and grade (`make test-power`), and every own check passing
+(nineteen for the released block, thirteen for `vpa_small`). The routed
+DEFs are md5 `cf0da9aa` (released block, release 6.0's) and `8eb27682`
+(derivative), and the hand-offs equal `views/6.0/` and
+`views/6.1/vpa_small/`. Release 6.0's derivative failed one fault because
+its own view check read `scan_out[5]` up to 15.6 ps from flat timing; the
+cause was in the check, which left out the output pin's own capacitance,
+and the views were right (integration notes, Release 6.1). The derivative's
+register spread stays over its aim (Closed and open, below). The record is
+`runs/2026-12-22-release-6.1.rst`; release 6.1 is tagged `v6.1`, and the
 earlier releases stay buildable from their tags (below).
 
 ## Targets and results: the released block
 
 Figures from runs `signoff-6.0-150` and `signoff-6.0` (`signoff/vpa150.toml`
 and `signoff/vpa.toml` on the working layout, DEF md5 `cf0da9aa`, recorded
-in `runs/signoff.csv`), which run `release-6.0` rebuilt unchanged at commit
-`33218d0`, and the own checks and `make test-power` of that run; the
-coverage and mutants that bind at a release from run `cov-6.0`. Release
-4.0's are those of run `signoff-4.0`.
+in `runs/signoff.csv`), which runs `release-6.0` (commit `33218d0`) and
+`release-6.1` (commit `a507490`) rebuilt unchanged and passed again, and
+the own checks and `make test-power` of run `release-6.1`; the coverage and
+mutants that bind at a release from run `cov-6.0`. The layout, and so every
+layout figure, is release 6.0's. Release 4.0's are those of run
+`signoff-4.0`.
 
-| Target | Specification | Release 6.0, 150 MHz (6.66 ns) | Release 6.0, 137.5 MHz (7.27 ns) | Release 4.0 | Source |
+| Target | Specification | Releases 6.0 and 6.1, 150 MHz (6.66 ns) | Releases 6.0 and 6.1, 137.5 MHz (7.27 ns) | Release 4.0 | Source |
 |---|---|---|---|---|---|
 | Setup, slow corner, OCV 5%, 0.22 ns uncertainty | at least +0.15 ns at 6.66 ns, +0.20 ns at 7.27 ns, in func | +0.299 ns (func), +14.52 ns (shift) | +0.909 ns (func) | +0.332 and +0.942 ns | sign-off |
 | Hold, fast corner, 50 ps uncertainty | at least +0.10 ns, both modes | +0.121 ns (func and shift) | the same | +0.118 ns | sign-off |
@@ -78,29 +81,32 @@ coverage and mutants that bind at a release from run `cov-6.0`. Release
 | DRC, LVS, antennas | none | 0, clean, 0 | the same | the same | sign-off |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100% with every bench, 99.7% and 99.7% by the design's bench alone, which binds at a release; mutants 29 of 30 and 20 of 20 (27 of 30 and 18 of 20 by that bench alone) | 29 of 30 and 19 of 20 | 30 of 30 and 19 of 20 | sign-off, run `cov-6.0` |
 | Macro and memory test enables, clock gate loads | the plan's rules; the BIST clock gates and enables never switch in a functional run | every run as the rules give, on 13 runs | the same | macro reads and gates | `make enable-counts`, `make gate-counts` |
-| Hand-off views | Liberty and LEF match the layout | within 3.5 ps of flat timing (tolerance 12 ps) | the same | 7.6 ps | `make view-check` |
+| Hand-off views | Liberty and LEF match the layout | within 4.3 ps of flat timing, with each output pin's own capacitance in the load (3.5 ps by release 6.0's check, which left it out; tolerance 12 ps) | the same | 7.6 ps | `make view-check` |
+| Macro models against the kit's | own: the bench's macro models behave as the kit's behavioural models | 8 random compares over the four sizes, 0 misses, every cycle's `A_DOUT`; a core that drops a written bit fails all four sizes; the design's twelve bench runs pass on the kit's models, 2,718 cycles a macroblock | the same | - | `make sram-compare`, `sram-compare-fault`, `kit-bench` |
 
 ## Targets and results: the derivative `vpa_small`
 
-Figures from run `signoff-6.0-small` (`signoff/vpa_small.toml` on the
-working layout, DEF md5 `caa7779b`, which run `release-6.0` rebuilt
-unchanged) and the derivative's own checks on it; release 5.0's from run
-`signoff-5.0`.
+Figures from run `release-6.1` (commit `a507490`, DEF md5 `8eb27682`):
+its sign-off of `signoff/vpa_small.toml`, the same layout's working run
+`signoff-6.1-small` for the spread's ends, and the derivative's own checks
+and `make test-power` in that run; release 6.0's from run `release-6.0`
+(DEF `caa7779b`), release 5.0's from run `signoff-5.0`.
 
-| Target | Specification | `vpa_small`, release 6.0 | Release 5.0 | Source |
-|---|---|---|---|---|
-| Setup, slow corner | at least +0.20 ns in func | +0.456 ns (func), +14.40 ns (shift) | +0.428 ns | sign-off (goal) |
-| Hold, fast corner | at least +0.10 ns, both modes | +0.119 ns (func and shift) | +0.116 ns | sign-off (goals) |
-| Hold at the SRAM inputs, fast corner | own aim: at least 0.10 ns, BIST inputs included | +0.151 ns (func, at `u_bank1`'s `A_BIST_BM[3]`), 1,568 timed inputs | +0.156 ns | `make sram-hold` |
-| Register spread | as the released block | 0.144 ns slow, 0.127 ns fast (sign-off's figure 0.158 ns); 49 clock-ECO delay buffers (256 in release 5.0, 47 in release 4.0) | 0.109 and 0.082 ns | `make clock-report`, sign-off |
-| Die | at most 1,806,000 um2, 1.5:1 within 1%, starting utilization at least 65% | release 5.0's die, 1,804,784 um2, 1,646.40 x 1,096.20 um (1.502); starting utilization 66.2% (65% within 1 point asked: open, below) | 65.0% | sign-off (limit, goal), `make utilization` |
-| Standard cell area | at most 693,625 um2 | 690,639 um2, 45,917 cells placed, 72.1% of the core with the macros | 665,272 um2 | sign-off (goal) |
-| Power on the workload, typical corner | at most 61.4 mW | 51.36 mW (macros 23.86, clock 7.35, sequential 10.70, combinational 9.45) | 50.04 mW | sign-off (goal `power_mw`) |
-| Power of the memory test | at most 61.4 mW, IR drop within 3% | 26.36 mW (macros 14.60, clock 5.26), IR drop 0.057% | - | `make test-power` |
-| Static IR drop, each rail | 3% | 0.094% (1.13 mV), seven assumed TopMetal2 rows | 0.070% | sign-off |
-| Scan | eight balanced chains | five chains of 578 flops and three of 577, all flushed; definition in `views/6.0/vpa_small/vpa_scan_chains.txt` | 557 and 556 | `make scan-check` |
-| DRC, LVS, antennas | none | 0, clean, 0 | the same | sign-off |
-| Coverage, mutants | as the released block | the same RTL: 100%, 100%; 29 of 30 and 20 of 20 | 30 of 30 and 19 of 20 | sign-off |
+| Target | Specification | `vpa_small`, release 6.1 | Release 6.0 | Release 5.0 | Source |
+|---|---|---|---|---|---|
+| Setup, slow corner | at least +0.20 ns in func | +0.394 ns (func), +14.48 ns (shift) | +0.456 ns | +0.428 ns | sign-off (goal) |
+| Hold, fast corner | at least +0.10 ns, both modes | +0.119 ns (func and shift) | +0.119 ns | +0.116 ns | sign-off (goals) |
+| Hold at the SRAM inputs, fast corner | own aim: at least 0.10 ns, BIST inputs included | +0.150 ns (func), 1,568 timed inputs | +0.151 ns | +0.156 ns | `make sram-hold` |
+| Register spread | as the released block | 0.144 ns slow, 0.113 ns fast (aim 0.12 ns: open, below); sign-off's figure 0.164 ns, 0.145 ns over the registers alone and 0.019 ns more from spare flops a tree level deeper; 55 clock-ECO delay buffers (47 in release 4.0); no tree buffer without a load | 0.144 and 0.127 ns (sign-off 0.158 ns), 49 buffers, one unloaded root buffer | 0.109 and 0.082 ns | `make clock-report`, sign-off |
+| Die | at most 1,806,000 um2, 1.5:1 within 1%, starting utilization at least 65% | release 5.0's die, 1,804,784 um2, 1,646.40 x 1,096.20 um (1.502); starting utilization 66.2% (65% within 1 point asked: open, below) | the same | 65.0% | sign-off (limit, goal), `make utilization` |
+| Standard cell area | at most 693,625 um2 | 690,272 um2, 45,761 cells placed, 72.1% of the core with the macros | 690,639 um2 | 665,272 um2 | sign-off (goal) |
+| Power on the workload, typical corner | at most 61.4 mW | 51.42 mW (macros 23.85, clock 7.34, sequential 10.72, combinational 9.51) | 51.36 mW | 50.04 mW | sign-off (goal `power_mw`) |
+| Power of the memory test | at most 61.4 mW, IR drop within 3% | 26.36 mW (macros 14.60, clock 5.25), IR drop 0.050% | 26.36 mW, 0.057% (`make test-power` at tag `v6.0`, run `rebuild-6.0`) | - | `make test-power` |
+| Static IR drop, each rail | 3% | 0.096% (1.15 mV), seven assumed TopMetal2 rows | 0.094% | 0.070% | sign-off |
+| Scan | eight balanced chains | five chains of 578 flops and three of 577, all flushed; definition in `views/6.1/vpa_small/vpa_scan_chains.txt` | the same counts | 557 and 556 | `make scan-check` |
+| Hand-off views | Liberty and LEF match the layout | within 4.8 ps of flat timing (tolerance 12 ps); arcs moved against release 6.0's views by -0.49 to +0.30 ns, every port group within budget | 6.1 ps with the pin capacitance, 15.6 ps by release 6.0's check | - | `make view-check`, `make port-arcs` |
+| DRC, LVS, antennas | none | 0, clean, 0 | the same | the same | sign-off |
+| Coverage, mutants | as the released block | the same RTL: 100%, 100%; 29 of 30 and 20 of 20 | the same | 30 of 30 and 19 of 20 | sign-off |
 
 ## Closed and open
 
@@ -149,7 +155,19 @@ in their outlines, the released block with `A_BIST_CLK` balanced against
 clock gates copied to far register groups (49 clock-ECO delay buffers, 256
 in release 5.0); spare groups added where logic lies beyond the flop
 distance; the scan-chain definition of each layout in the hand-off; the
-views in `views/6.0/` and `views/6.0/vpa_small/`.
+views in `views/6.0/` and `views/6.0/vpa_small/`. For release 6.1: the
+cause of the derivative's view misses, traced arc by arc (the view check
+looked the tables up without the output pin's own capacitance, which a
+timer that reads the view adds, `make view-load`), and the check fixed for
+every layout; the derivative signed off; the unloaded clock root buffer
+removed by the clock-tree script, with `make clock-report` failing on any
+tree buffer without a load (seen to fail on release 6.0's derivative); the
+macro models held to the kit's behavioural models by a committed
+differential bench over all four sizes (`make sram-compare`, seen to fail
+with `make sram-compare-fault`), and the design's twelve bench runs on the
+kit's models (`make kit-bench`), in CI and the released block's own checks;
+`make test-power` on the derivative; the views in `views/6.1/vpa_small/`;
+release 6.0 rebuilt from its tag with its verdicts and DEFs.
 
 Open and unchecked, all with reasons in the run records:
 
@@ -157,24 +175,32 @@ Open and unchecked, all with reasons in the run records:
   one for each full 150 um of the die's height, centred on it; the
   cost-reduced chip's own TopMetal2 plan was not available, and no run with
   the rows moved by half a pitch was made (review row D8).
-- `views/6.0/` and `views/5.0/` hold the LEF, the Liberty views of both
-  modes at both corners, the SDCs and the port-latency report, and
-  `views/6.0/` the scan-chain definitions; the GDS, netlist and SPEF are
+- The derivative's register spread is 0.144 ns at the slow corner (0.113
+  ns fast) against the aim of 0.12 ns, and sign-off reads it as 0.164 ns,
+  over the tree's own budget of 0.15 ns (0.145 ns over the registers alone,
+  the rest from spare flops a tree level deeper). The west port's gated
+  branches come 0.075 ns after the mean once routed, because their trunk
+  net crosses a memory-wall macro and routes 0.13 ns slower than the tree's
+  estimate; five attempts in release 6.1 made it worse or cost 80 delay
+  buffers and 0.155 ns of insertion (record of release 6.1, Clock tree).
+- `views/6.1/vpa_small/`, `views/6.0/` and `views/5.0/` hold the LEF,
+  the Liberty views of both modes at both corners, the SDCs and the
+  port-latency report, and those of 6.0 and 6.1 the scan-chain
+  definitions; the GDS, netlist and SPEF are
   built by `make handoff` and are not committed, because the requirements
   keep GDS, netlists and SPEF out of the repository.
 - The derivative is a 137.5 MHz part, as specified, and was not timed at
-  150 MHz in release 6.0 (release 5.0's missed it by 0.199 ns).
+  150 MHz in releases 6.0 and 6.1 (release 5.0's missed it by 0.199 ns).
 - Four clock-tree experiments on the way (`s6` to `s9`: copies of every
   tree buffer for each memory-wall row, moves of late leaves in the routed
   clock ECO, branch copies into the rows) made the spread worse or moved
   leaves between clock gates and were dropped; their code is not in the
   flow.
 
-- Sign-off reads the register spread as 0.134 ns on the released block
-  and 0.158 ns on `vpa_small`, the latter over the 0.15 ns of the tree's
-  own budget, where `make clock-report` reads 0.112 and 0.129 ns, and 0.144
-  and 0.127 ns, at the slow and fast corners for the functional registers
-  (release 4.0: sign-off 0.152 ns, own report 0.115 ns).
+- Sign-off reads the released block's register spread as 0.134 ns,
+  where `make clock-report` reads 0.112 and 0.129 ns at the slow and fast
+  corners for the functional registers (release 4.0: sign-off 0.152 ns,
+  own report 0.115 ns).
 - The clock network draws 1.7 mW more than release 3.0's at the same clock,
   because the tree built for 6.66 ns uses more of the stronger buffers; the
   workload stays within its power budget at both clocks.
@@ -201,10 +227,18 @@ Open and unchecked, all with reasons in the run records:
   starting utilization is 53.3% (released block, 52% asked) and 66.2%
   (`vpa_small`, 65% asked), each over the floorplan check's one point; the
   checks print it as open under the `utilization` row of `tb/pending`.
-- The derivative's timing views read `scan_out[5]` up to 15.6 ps and
-  `out_data[72]` 12.3 ps from its flat layout timing at the slow corner,
-  over the view check's 12 ps, so `make view-check LAYOUT=vpa_small`
-  fails; the cause was not traced.
+- The derivative's views moved against release 6.0's by up to 0.49 ns
+  on single arcs (`out_ready`'s setup margin 0.70 ns at 7.27 ns), within
+  the port budgets, because its tree and everything after it were built
+  again; the scan patterns must be generated from the new definition. The
+  view-load run shows one timer's reading of one view, not the chip's.
+- 51 of the derivative's outputs and 19 of the released block's have a
+  hold buffer between the port register and the port buffer, which moves
+  the port buffer up to 25 um from its pin; the views carry the extra pin
+  capacitance (up to 3.9 fF), and the layout keeps them.
+- The macro-model compare samples `A_DOUT` once a cycle with the kit's
+  timing checks off, and the fault classes have no counterpart in the
+  kit's model.
 - Sign-off times the memory test's reads from `A_CLK` alone, because the
   macros' Liberty has no arc from `A_BIST_CLK`; the clock report's
   test-read check stands in. The test's power comes from sign-off's power
@@ -240,10 +274,24 @@ no longer exists, because sign-off keeps one list.
 
 Each earlier release is rebuilt from its tag: a clean clone beside this
 one, `git checkout TAG`, then `make signoff`, with `build/` a link to an
-empty folder. The lock holds release 4.0's bench and cases and the
-derivative's limits, unchanged since release 5.0, so at the tags before
-`v5.0` sign-off's lock check fails and the verdict is not PASS, with every other check as at its
-release.
+empty folder. The lock holds release 4.0's bench and cases, the
+derivative's limits since release 5.0, and since release 6.1 release 6.0's
+bench and cases as well (the memory test, enable and gate benches and the
+`memory_*` and `power` cases), so at the tags before `v5.0` sign-off's lock
+check fails and the verdict is not PASS, with every other check as at its
+release. Tag `v6.0` passed this lock (run `rebuild-6.0`); `v5.0` was
+rebuilt against release 6.0's lock, before 6.0's bench was added, and not
+again.
+
+- Release 6.0 is commit `33218d0`, tag `v6.0` (record
+  `runs/2026-12-22-release-6.0.rst`), views in `views/6.0/` and
+  `views/6.0/vpa_small/`. After release 6.1, `make signoff
+  SIGNOFF_FLAGS=--release` at the tag in a clean clone (run `rebuild-6.0`,
+  30 minutes) gave release 6.0's verdicts, `SIGNOFF PASS vpa150: 32
+  passed`, `SIGNOFF PASS vpa: 32 passed` and `SIGNOFF FAIL vpa_small: 31
+  passed; failed: faults` (its own view check, 10 misses), the memory
+  test's power passing on all three, the own checks 16 of 16 and 12 of 13,
+  and release 6.0's DEFs (md5 `cf0da9aa` and `caa7779b`).
 
 - Release 5.0 is commit `f910a86`, tag `v5.0` (record
   `runs/2026-12-22-release-5.0.rst`), views in `views/4.0/` (released
@@ -291,7 +339,7 @@ The RTL of release 1.0 was frozen at commit `5d46302`; that of release 2.0
 is release 1.0's with the changes of ECO 1, that of release 2.1 is release
 2.0's with ECO 2's patch, that of base revision 3.0 is release 2.1's with
 the power plan's changes, releases 4.0 and 5.0 have base revision 3.0's
-RTL, and base revision 6.0 (release 6.0) is base revision 3.0's with the
+RTL, and base revision 6.0 (releases 6.0 and 6.1) is base revision 3.0's with the
 memory self-test. The released block's floorplan keeps release 1.0's core
 (1,820.16 x 1,217.16 um), so its die stays at 1,829.76 x 1,224.72 um; the
 derivative keeps the core that release 5.0 derived from its netlist at 65%
@@ -301,17 +349,19 @@ derivative keeps the core that release 5.0 derived from its netlist at 65%
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test and design files, case check, bench with coverage and mutants (flag bench included), macro enable counts, clock gate counts, flow through placement (spares included), damaged-input flow checks, equivalence, early sign-off, floorplan check, utilization, fan-out, and the derivative's placement with its early sign-off, floorplan, utilization and supply-point checks |
+| `make ci` | the test command: model self-test and design files, case check, bench with coverage and mutants (flag bench included), macro enable counts, clock gate counts, the macro models against the kit's and the design's bench on the kit's models, flow through placement (spares included), damaged-input flow checks, equivalence, early sign-off, floorplan check, utilization, fan-out, and the derivative's placement with its early sign-off, floorplan, utilization and supply-point checks |
 | `make final` | the flow from RTL to the routed GDS at 6.66 ns, each stage saved under `build/flow/` |
-| `make signoff` | `make final` and the hand-off of the released block and of each derivative, the sign-off runs of `signoff/vpa150.toml` (6.66 ns), `signoff/vpa.toml` (7.27 ns) and `signoff/vpa_small.toml` side by side (one after the other with `SIGNOFF_FLAGS=--record`), the memory test's power (`make test-power`), and the own checks of each layout (sixteen for the released block, thirteen for `vpa_small`) |
+| `make signoff` | `make final` and the hand-off of the released block and of each derivative, the sign-off runs of `signoff/vpa150.toml` (6.66 ns), `signoff/vpa.toml` (7.27 ns) and `signoff/vpa_small.toml` side by side (one after the other with `SIGNOFF_FLAGS=--record`), the memory test's power (`make test-power`), and the own checks of each layout (nineteen for the released block, thirteen for `vpa_small`) |
 | `make test-power` | sign-off's power and IR checks on the memory test bench's power run for each layout and grade (`signoff/vpa150_test.toml`, `vpa_test.toml`, `vpa_small_test.toml`), held to 61.4 mW and 3% |
-| `make LAYOUT=vpa_small TARGET` | any flow stage, hand-off, view or own check for the derivative outline, from `designs/vpa_small.json`, in `build/vpa_small/`; `make LAYOUT=vpa_small views` copies its views into `views/6.0/vpa_small/`, `power-sources` writes `signoff/vpa_small_power.toml` from its straps |
+| `make LAYOUT=vpa_small TARGET` | any flow stage, hand-off, view or own check for the derivative outline, from `designs/vpa_small.json`, in `build/vpa_small/`; `make LAYOUT=vpa_small views` copies its views into `views/6.1/vpa_small/`, `power-sources` writes `signoff/vpa_small_power.toml` from its straps |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, Liberty of both modes and SPEF at both corners, netlist, SDCs of both grades without the sign-off installation, port-latency report, scan-chain definition |
 | `make views` | `make handoff`, then the LEF, Liberty views, SDCs, port-latency report and scan-chain definition copied into `views/6.0/`, which sign-off compares with each new hand-off |
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `eco` | single stages, redone only when their inputs' content changes |
 | `make check-floorplan`, `stage-balance`, `stage-balance-final`, `stage-balance-137`, `utilization`, `broadcast-fanout`, `clock-report`, `port-latency`, `scan-check`, `four-state`, `view-check`, `sram-hold`, `spare-report`, `abstract-check`, `equiv`, `early` | the project's own checks |
 | `make enable-counts`, `gate-counts` (`ENABLE_RTL=DIR`, `GATE_RTL=DIR` for another RTL) | every macro's read and write enables, and every clock gate of the top's enabled edges, on the twelve bench runs and `flush_read` against the rules of the block specification |
-| `make stage-history` (`HISTORY_FLOW=DIR` for another build), `port-arcs` | each stage's worst setup after each layout stage; the port arcs by group against the budgets of both grades |
+| `make stage-history` (`HISTORY_FLOW=DIR` for another build), `port-arcs` (`PORT_ARCS_REFERENCE=DIR` for the views to compare with) | each stage's worst setup after each layout stage; the port arcs by group against the budgets of both grades and an earlier release's views |
+| `make sram-compare`, `sram-compare-fault`, `kit-bench` | the bench's macro models against the kit's behavioural models, read from the installed kit, on random sequences for all four sizes; the same compare on a core that drops a written bit, which must fail; the design's twelve bench runs on the kit's models |
+| `make view-load` (`VIEW_DIR=DIR`) | the load at which a timer times an output of a view, read from a one-instance top |
 | `signoff run signoff/vpa_changed.toml --only lock,design,bench,coverage,mutants` | mutants drawn from the modules that base revision 6.0 changed since release 5.0 |
 | `python3 scripts/power_breakdown.py` | the workload power by kind, group, unit and macro, with macro and clock gate enables, from a sign-off run |
 | `make mask-report` with `MASK_NEW=GDS` or `ECO_NAME=NAME` | the mask layers that a metal-only ECO changes against the release GDS; it fails where a layer below Metal1 differs |
@@ -332,7 +382,7 @@ the step each runs are listed in `tools/README.rst`.
 |---|---|
 | `doc/` | specification, interface, integration notes, review table, verification plan |
 | `rtl/` | SystemVerilog, one module per file (base revision 6.0's) |
-| `tb/` | self-checking testbench, flag bench, macro enable and clock gate benches, scan and four-state benches (locked); the memory test bench and the macro models with fault injection; the probes of the memory test's port and gates for the count checks; the list of open items |
+| `tb/` | self-checking testbench, flag bench, macro enable and clock gate benches, scan and four-state benches (locked); the memory test bench and the macro models with fault injection; the probes of the memory test's port and gates for the count checks; the differential benches of the macro models against the kit's; the list of open items |
 | `model/` | reference model and test-case generators |
 | `tests/cases/` | generated test cases; `tests/faults/`, `tests/flow/` deliberate faults |
 | `constraints/` | one SDC per mode; the functional one takes the grade's period from `PERIOD` |
@@ -341,5 +391,5 @@ the step each runs are listed in `tools/README.rst`.
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configurations of both grades and of the derivative, those of the memory test's power on each, their shared settings, the derivative's supply points, locked limits |
-| `views/` | committed release views: `views/6.0/` those of release 6.0's released block (LEF abstract, Liberty of both modes at both corners, SDCs of both grades, port-latency report, scan-chain definition, by `make views`) and `views/6.0/vpa_small/` the derivative's (137.5 MHz constraints only); `views/5.0/` and `views/4.0/` those of releases 5.0 and 4.0; `views/3.0/` to `views/1.1/` and `views/` itself those of releases 3.0 to 1.0, rebuilt from their tags |
+| `views/` | committed release views: `views/6.0/` those of release 6.0's released block (LEF abstract, Liberty of both modes at both corners, SDCs of both grades, port-latency report, scan-chain definition, by `make views`) and `views/6.1/vpa_small/` the derivative's of release 6.1 (137.5 MHz constraints only), `views/6.0/vpa_small/` those of release 6.0; `views/5.0/` and `views/4.0/` those of releases 5.0 and 4.0; `views/3.0/` to `views/1.1/` and `views/` itself those of releases 3.0 to 1.0, rebuilt from their tags |
 | `runs/` | run table, records and the sign-off figures |
