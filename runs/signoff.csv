@@ -42,17 +42,17 @@ vpa_eco2,synth_cells,34059
 vpa_eco2,timed_endpoints,27381
 vpa_eco2,wire_length_um,2.94391e+06
 vpa_small,bench_mb_cycles,2718
-vpa_small,cell_area_um2,690639
+vpa_small,cell_area_um2,690272
 vpa_small,core_area_um2,1.78189e+06
 vpa_small,die_area_um2,1.80478e+06
 vpa_small,die_aspect,1.50192
 vpa_small,excepted_endpoints,9154
 vpa_small,exceptions,8
-vpa_small,hold_slack_ns,0.118747
+vpa_small,hold_slack_ns,0.119404
 vpa_small,max_delays_ns,22
 vpa_small,period_ns,7.27
-vpa_small,power_mw,51.364
-vpa_small,setup_slack_ns,0.456166
+vpa_small,power_mw,51.4186
+vpa_small,setup_slack_ns,0.393545
 vpa_small,synth_cells,36008
 vpa_small,timed_endpoints,29527
-vpa_small,wire_length_um,2.99602e+06
+vpa_small,wire_length_um,3.01685e+06
