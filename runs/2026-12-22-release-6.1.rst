@@ -290,8 +290,12 @@ Workload power, typical         55.70 / 51.03 mW    51.36 mW            51.42 mW
 Memory test power               28.24 / 25.87 mW    26.36 mW            26.36 mW
 Static IR drop                  0.093% / 0.086%     0.094%              0.096%
 Standard cell area              686,832 um2         690,639 um2         690,272 um2
-Wire length                     3.34 m              n/a                 3.02 m
+Wire length                     3.34 m              3.00 m              3.02 m
 ==============================  ==================  ==================  ==================
+
+The derivative's wire length of release 6.0 is that of its recorded run
+``signoff-6.0-small`` (``runs/signoff.csv`` before release 6.1, 2,996,020
+um); release 6.1's is that of ``signoff-6.1-small-rec``.
 
 The derivative's views against release 6.0's (``make port-arcs
 LAYOUT=vpa_small PORT_ARCS_REFERENCE=views/6.0/vpa_small``, slow corner,
@@ -343,8 +347,6 @@ Failed or unchecked
   neighbours (rows ``clock-spread-small`` and ``clock-spread-signoff``).
 - The probe of the router's own tree repair and trials ``t2`` to ``t5``
   are not in the flow; their code was dropped.
-- The derivative's wire length of release 6.0 was not read out for this
-  table.
 - The view-load run shows one timer's reading of one view; the chip's
   timer was not run.
 - The compare of the macro models samples ``A_DOUT`` once a cycle with the
