@@ -152,3 +152,4 @@ release-6.1,2026-12-22,a507490,signoff,0.299,0.000,0.121,0,0,686832,"make signof
 rebuild-6.0,2026-12-22,33218d0,signoff,0.299,0.000,0.121,0,0,686832,"make signoff --release at tag v6.0 in a clean clone after release 6.1, 30 minutes: SIGNOFF PASS vpa150: 32 passed, SIGNOFF PASS vpa: 32 passed, SIGNOFF FAIL vpa_small: 31 passed, failed faults (own view check, 10 misses), as release 6.0; test power PASS (vpa_small_test 26.36 mW, IR 0.057%); own checks 16 of 16 and 12 of 13; DEFs cf0da9aa and caa7779b, release 6.0's"
 ci-6.1,2026-12-22,2072ed2,ci,,,,,,,".ci/run on a clean clone with an empty HOME: 16 of 16 steps in 522 s"
 signoff-6.1-small-rec,2026-12-22,e936fe7,signoff,0.394,0.000,0.119,0,0,690272,"signoff run signoff/vpa_small.toml --record on the working build of the 6.1 derivative (DEF md5 8eb27682): SIGNOFF PASS vpa_small: 31 passed, record not applicable; runs/signoff.csv renewed for vpa_small (51.42 mW, wire 3.017 m, setup +0.394 ns, hold +0.119 ns); 23 minutes"
+ci-6.1-2,2026-12-22,e6f6879,ci,,,,,,,".ci/run on a clean clone with an empty HOME: 16 of 16 steps in 604 s"
