@@ -263,7 +263,7 @@ PORT_TESTBENCH ?= tb/vpa_tb.sv
 PORT_REPORT ?= $(REPORTS)/port_latency.rpt
 ROUTED_DEF := $(BUILD)/final/vpa.def
 
-.PHONY: utilization broadcast-fanout port-latency flow-faults
+.PHONY: utilization area-table broadcast-fanout port-latency flow-faults
 
 # Hold the floorplan to the starting utilization, and the placed and routed design under the placement
 # density, so that the rows keep room for the clock tree and hold buffers
@@ -279,6 +279,15 @@ utilization: $(FLOORPLAN)/vpa.def $(PLACE)/vpa.def
 	else \
 	    echo "routing: not measured, $(ROUTED_DEF) is not built"; \
 	fi
+
+# Tabulate the cell area at the floorplan by unit and class, against another layout's floorplan DEF where
+# AREA_BASE names one (AREA_CSV also writes the tables as CSV)
+AREA_BASE ?=
+AREA_CSV ?=
+
+area-table: $(FLOORPLAN)/vpa.def
+	@python3 scripts/area_table.py $(FLOORPLAN)/vpa.def --lef $(LEFS) $(if $(AREA_BASE),--base $(AREA_BASE)) \
+	    $(if $(AREA_CSV),--csv $(AREA_CSV))
 
 broadcast-fanout: $(FANOUT_DEF)
 	@mkdir -p $(REPORTS)

@@ -22,6 +22,35 @@ def read_classes(paths):
     return classes
 
 
+def sum_area(components, masters, classes):
+    """Cell and macro area of the components, leaving out fill, decap and tap cells."""
+    counts = {"cells": 0, "scan flops": 0, "clock gates": 0, "macros": 0, "left out": 0}
+    cell_area = 0.0
+    macro_area = 0.0
+    missing = set()
+    for component in components.values():
+        name = component["master"]
+        master = masters.get(name)
+        if master is None:
+            missing.add(name)
+            continue
+        area = master["width"] * master["height"]
+        lef_class = classes.get(name, [])
+        if master["block"]:
+            macro_area += area
+            counts["macros"] += 1
+        elif PHYSICAL_ONLY.search(name) or any(word in lef_class for word in PHYSICAL_CLASSES):
+            counts["left out"] += 1
+        else:
+            cell_area += area
+            counts["cells"] += 1
+            if re.match(r"sg13g2_sdf", name):
+                counts["scan flops"] += 1
+            elif re.match(r"sg13g2_s?lgcp", name):
+                counts["clock gates"] += 1
+    return counts, cell_area, macro_area, missing
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="DEF at the floorplan or after placement or routing")
@@ -45,31 +74,7 @@ def main():
     if not design["rows"]:
         sys.exit(f"{args.def_file} has no rows")
 
-    # Sum the cells and macros, leaving out fill, decap and tap cells
-    counts = {"cells": 0, "scan flops": 0, "clock gates": 0, "macros": 0, "left out": 0}
-    cell_area = 0.0
-    macro_area = 0.0
-    missing = set()
-    for component in design["components"].values():
-        name = component["master"]
-        master = masters.get(name)
-        if master is None:
-            missing.add(name)
-            continue
-        area = master["width"] * master["height"]
-        lef_class = classes.get(name, [])
-        if master["block"]:
-            macro_area += area
-            counts["macros"] += 1
-        elif PHYSICAL_ONLY.search(name) or any(word in lef_class for word in PHYSICAL_CLASSES):
-            counts["left out"] += 1
-        else:
-            cell_area += area
-            counts["cells"] += 1
-            if re.match(r"sg13g2_sdf", name):
-                counts["scan flops"] += 1
-            elif re.match(r"sg13g2_s?lgcp", name):
-                counts["clock gates"] += 1
+    counts, cell_area, macro_area, missing = sum_area(design["components"], masters, classes)
     if missing:
         sys.exit(f"no LEF for masters {sorted(missing)}")
 
