@@ -603,6 +603,114 @@ less the 1,028 tie cells (5,600 um2). Release 4.0's 673,422 um2 leaves
 20,200 um2 to the limit of 693,625 um2 (3% over it), and the derivative's
 665,272 um2 leaves 28,400 um2. Both layouts are held to 693,625 um2.
 
+Area recovery
+-------------
+
+Base revision 6.0's netlist came to 586,122 um2 of cells at the floorplan,
+21,914 um2 over release 4.0's 564,208 um2, where the plan (Memory
+self-test, Area) had estimated about 12,400 um2. In the kept outlines that
+is a starting utilization of 53.3% in the released block and 66.2% in
+``vpa_small``, more than one point over their targets of 52% and 65%.
+Base revision 7.0 takes the area back out of the netlist, on the function
+of release 6.1, so that the released block starts at 52.8% or less and
+``vpa_small`` at 65.8% or less: about 10,400 um2 of cells less at the
+floorplan.
+
+Where the area went
+~~~~~~~~~~~~~~~~~~~
+
+``make area-table AREA_BASE=DEF`` tabulates the cell area at the floorplan
+by unit and by class, against another floorplan's DEF. The netlist is
+flat, so registers and clock gates count to the unit of their instance
+name and every other cell to the units of the registers, macro pins and
+ports at the ends of its fan-out cone, shared equally where it reaches
+several. Release 4.0 against 6.1 (run ``area-6.1``):
+
+====================  ==========  ==========  ==========
+Unit                  4.0 (um2)   6.1 (um2)   Difference
+====================  ==========  ==========  ==========
+memory test           1           18,948      +18,947
+east port             51,015      52,294      +1,280
+lanes                 281,161     282,561     +1,400
+motion units          102,901     102,104     -797
+west port             47,674      48,239      +565
+sequencer             49,327      49,621      +294
+memory wrappers       2,359       2,526       +167
+top level and         29,769      29,828      +59
+comparator
+total                 564,208     586,122     +21,914
+====================  ==========  ==========  ==========
+
+By class, the scan flops grew by 10,859 um2 (171 flops: 162 in the memory
+test, 5 in the east port and 4 in the west port), buffers and inverters by
+6,160, other logic by 4,618 and clock gates by 278. Inside the memory test
+the flops take 10,288 um2, its logic (the eight compares, the fail flags'
+loads and the march sequence) 6,045 and buffers and inverters 2,585, which
+synthesis puts on the test's wide nets: each address bit reaches 64 BIST
+pins and each data or mask copy 16 to 32.
+
+The plan's 12,400 um2 was the test's 18,000 um2 less the 1,028 tie cells
+(5,600 um2) that had held the BIST pins. Those tie cells are made by the
+placement step (release 4.0's placed layout has 1,770 tie cells against
+6.1's 747), so the netlist at the floorplan never held them, and 5,600 um2
+of the 9,500 um2 by which the floorplan exceeds the plan are that
+subtraction. Synthesis's buffers on the test's nets add 2,585 um2, which
+the plan counted only as layout buffer trees. The lanes, motion units and
+sequencer, whose RTL did not change beyond the sequencer's capture enable,
+moved by +897 um2 together, which is the draw of a flat synthesis: any
+change of the text draws the cells anew, by about 2% either way.
+
+Savings
+~~~~~~~
+
+============================  ==========================================  ==========
+Saving                        Cause in the table                          Estimate
+                                                                          (um2)
+============================  ==========================================  ==========
+A1: synthesis at high         the draw and the buffers on wide nets:      10,000
+effort, the best of four      the 6.1 RTL synthesizes to 10,004 um2
+draws                         less (run ``synth-6.1-high4``), with the
+                              estimate's slack at +0.03 ns for +0.01
+A2: one register stage less   memory test flops: ``captured_address``     700
+for the checked address and   (8) and ``captured_even``, ``captured_odd``
+the expected values           go
+A3: no operation value        ``operation_even`` and ``operation_odd``    130
+registers                     load what every data copy loads
+A4: six-bit first failing     the current macros' ``first_address``       260
+addresses of the current      bits 7 and 6, which are always 0
+macros
+A5: one data and mask copy    ``macro_port`` copies, 32 flops: the two    800
+for each channel              macros of a channel take the same values
+total                                                                     11,900
+============================  ==========================================  ==========
+
+A1 changes the synthesis script alone: the same RTL, constraints and clock,
+with more search on the cells, and the kept draw is the one that rates
+best by synthesis's estimate of the layout. A2 rests on the pace of the
+test. An operation is presented from the operation registers for the edge
+at which the macro samples it and the edge after, because operations come
+every second cycle (Schedule and length). The checked address therefore
+loads from the address register at the capture edge (t + 1), and the
+expected values load from a data copy at the same edge, and both still
+describe the read of edge t when the compare loads the fail flag at t + 2.
+A3 takes the expected values from channel A's data copy. A4 leaves the
+result beat as it was, since a current macro's address never reaches 64
+and its two upper bits were zero in every beat. A5 puts one copy of each
+data and mask value in channels A, B and C, for the two macros that face
+each other there, and keeps one for ``u_cmd`` and one for ``u_coef``: 20
+registers for 32. A register in a channel then reaches 64 BIST pins (32 on
+each macro) in place of 32, and the layout's buffer tree, with its hold
+cells at the root, serves both macros from the channel's rows. The
+broadcast limit of 32 sinks is a rule for registers that feed lanes or
+motion units, so it does not bind these.
+
+Every port behaves as before: the locked benches and cases run unchanged
+and give the same streams, the march, its fault classes, the result beat
+and its edge (h + 13,317) are those of release 6.1, and so are the
+latencies. Every register stays a scan flop on the chains, every clock
+gate keeps its enable, and the spare cells, outlines, cores and pins are
+those of release 6.1. The compares stay as they are (review row B11).
+
 Spare cells
 -----------
 
