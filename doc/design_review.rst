@@ -895,3 +895,90 @@ high severity. The findings and what became of them:
      - The rows are added, and a packet during a test waits until the beat is
        in ``out_data`` and the FIFO is empty.
      - interface, Requests that meet; the memory test bench
+
+Area recovery (base revision 7.0)
+---------------------------------
+
+The area recovery plan (block specification, Area recovery) was read
+against the rest of the specification, the interface, the verification
+plan and the release 6.1 RTL by a reviewer who had no part in it, before
+the RTL change was committed. The reviewer also built a sequential
+equivalence proof of the 6.1 memory test controller against one with A2
+to A5, which passed for free requests, resets and compared data with
+``scan_en`` low, and failed on three planted errors (the checked address
+taken from the word counter, the expected value taken one edge early and
+a wrong six-bit slice); its files are not kept. No finding was of high
+severity:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A1's saving was measured on the 6.1 RTL; the 7.0 text draws the
+       cells anew, and the plan's margin of about 1,500 um2 is smaller than
+       a unit's move between draws.
+     - medium
+     - A1 is measured on the 7.0 RTL at both efforts, and the kept draw is
+       the one the synthesis log names; the highest effort is named as the
+       next step.
+     - runs ``synth-7.0`` and ``synth-7.0-medium``; ``make utilization``
+       and ``make check-floorplan`` on both layouts in CI
+   * - C2
+     - Tries with seeds above 0 write stage files that name fewer nets, so
+       equivalence proofs may stay open.
+     - medium
+     - The kept draw is proved by ``make equiv`` before it is adopted, and
+       sign-off's equivalence and RTL checks run on it.
+     - ``make equiv`` (CI); sign-off's ``equiv`` and ``rtl`` checks of the
+       release run
+   * - C3
+     - A1 re-optimizes the whole block, including the logic that sets the
+       timing at 6.66 ns, and the plan offers only synthesis's estimate.
+     - medium
+     - A1 is described as block-wide with a risk table, and both layouts
+       are laid out through routing on the 7.0 netlist before the RTL is
+       committed.
+     - the layout trials of the record of release 7.0; ``make
+       clock-report`` and ``make sram-hold`` on both layouts
+   * - C4
+     - The benches without faults give every fail flag and first address
+       as 0, so they cannot see an error in A2 to A4, and every copy holds
+       the same value, so no bench sees A5's mapping.
+     - medium
+     - A2 to A5 are judged by the memory test bench's fault runs, both
+       mutant draws and the equivalence proof above; the routed layout is
+       read for each channel's copy driving its two macros alone.
+     - memory test bench (``memory_faults``); sign-off's mutant checks of
+       ``signoff/vpa.toml`` and ``signoff/vpa_changed.toml``
+   * - C5
+     - A5 reverses row B3 without saying so, and B3's cover never counted a
+       BIST register; a shared register launches into two macros with BIST
+       clocks of their own, so hold cells sized for one macro may not clear
+       the other.
+     - low
+     - B3's reversal and its reason are stated in the plan and in Pins and
+       wires; the 64-sink nets are held by sign-off's electrical checks, and
+       the root's hold cells are sized for the earliest pin of both macros.
+     - ``make sram-hold``; ``make clock-report``; sign-off's electrical
+       checks
+   * - C6
+     - Several figures of the account were wrong: an address bit reaches 8
+       BIST pins, not 64; the draw moved units by under 1%, not 2%; the
+       plan's 18,000 um2 already held the buffer trees; base revision 6.0
+       counted 155 registers where 171 were built; A2's hold of two edges
+       is true of the address and data registers, not of the enables.
+     - low
+     - The account is corrected, and the 9,514 um2 split into its causes.
+     - ``make area-table``
+   * - C7
+     - The plan did not say what changes at hand-off and in the spare cells.
+     - low
+     - New timing views and scan-chain definitions are stated, with new
+       scan patterns; the spare plan is kept and its groups placed again.
+     - ``make port-arcs``, ``make view-check``, ``make spare-report``

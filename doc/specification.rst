@@ -532,21 +532,25 @@ Register               Pins
 =====================  ====================================================
 address, 8 bits        ``A_BIST_ADDR`` of all eight (6 bits at the current
                        macros), 8 pins each
-data, even and odd     for each macro its own pair, on the even and odd
-                       bits of ``A_BIST_DIN``, 32, 24 or 16 pins each
-mask, even and odd     for each macro its own pair, on ``A_BIST_BM``
+data, even and odd     for each channel its own pair, on the even and odd
+                       bits of ``A_BIST_DIN`` of its two macros, and one
+                       pair each for ``u_cmd`` and ``u_coef``: 64, 24 or
+                       16 pins each
+mask, even and odd     the same, on ``A_BIST_BM``
 read, write            ``A_BIST_REN``, ``A_BIST_WEN`` of all eight
 enable, two groups     ``A_BIST_MEN`` of the six 256-word macros, of the two
                        current macros
 select                 ``A_BIST_EN`` and the clock gates of all eight
 =====================  ====================================================
 
-A data or mask register reaches 32 pins (64-bit macros), 24 (command) or
-16 (coefficient) along the whole width of one macro, so no register
-drives more than 32 sinks, and each needs a buffer tree along the pin
-edge (the cells' fan-out limit is 8), with its hold delay cells at the
-root, sized so that even the earliest pin clears the hold target. The
-copies let the placer put each macro's registers in its own channel. The
+A data or mask register reaches 64 pins in a channel (32 along each of
+its two macros), 24 at ``u_cmd`` or 16 at ``u_coef``, and each needs a
+buffer tree along the pin edges (the cells' fan-out limit is 8), with its
+hold delay cells at the root, sized so that the earliest pin of both
+macros clears the hold target. The copies let the placer put each
+channel's registers in that channel. Base revision 6.0 had one pair for
+each macro (review row B3); base revision 7.0 shares them within a
+channel (Area recovery). The
 address and control nets reach the middle of each pin edge only. No
 signal crosses the memory wall north-south inside it, because the macros
 block Metal1 to Metal4, the gaps between back-to-back macros are blocked
@@ -643,22 +647,25 @@ total                 564,208     586,122     +21,914
 
 By class, the scan flops grew by 10,859 um2 (171 flops: 162 in the memory
 test, 5 in the east port and 4 in the west port), buffers and inverters by
-6,160, other logic by 4,618 and clock gates by 278. Inside the memory test
-the flops take 10,288 um2, its logic (the eight compares, the fail flags'
-loads and the march sequence) 6,045 and buffers and inverters 2,585, which
-synthesis puts on the test's wide nets: each address bit reaches 64 BIST
-pins and each data or mask copy 16 to 32.
+6,160, other logic by 4,618 and clock gates by 278. Base revision 6.0's
+plan counted about 155 registers; the netlist has 171. Inside the memory
+test the flops take 10,288 um2, its logic (the eight compares, the fail
+flags' loads and the march sequence) 6,045 and buffers and inverters
+2,585, which synthesis puts mostly on the data and mask copies, each of
+which reaches 16 to 32 BIST pins (an address bit reaches 8).
 
-The plan's 12,400 um2 was the test's 18,000 um2 less the 1,028 tie cells
-(5,600 um2) that had held the BIST pins. Those tie cells are made by the
-placement step (release 4.0's placed layout has 1,770 tie cells against
-6.1's 747), so the netlist at the floorplan never held them, and 5,600 um2
-of the 9,500 um2 by which the floorplan exceeds the plan are that
-subtraction. Synthesis's buffers on the test's nets add 2,585 um2, which
-the plan counted only as layout buffer trees. The lanes, motion units and
-sequencer, whose RTL did not change beyond the sequencer's capture enable,
-moved by +897 um2 together, which is the draw of a flat synthesis: any
-change of the text draws the cells anew, by about 2% either way.
+The plan's 12,400 um2 was the test's 18,000 um2, buffer trees included,
+less the 1,028 tie cells (5,600 um2) that had held the BIST pins. Those
+tie cells are made by the placement step (release 4.0's placed layout has
+1,770 tie cells against 6.1's 747), so the netlist at the floorplan never
+held them. The 9,514 um2 by which the floorplan exceeds the plan therefore
+split into that subtraction (5,600 um2), the test itself over its
+estimate (948 um2), the ports' request and result-beat logic, which the
+estimate counted as eight registers (1,845 um2), and the rest of the
+design (1,123 um2). The lanes, motion units and sequencer, whose RTL did
+not change beyond the sequencer's capture enable, moved by +897 um2
+together (lanes +0.5%, motion units -0.8%), which is the draw of a flat
+synthesis: any change of the text draws the cells anew.
 
 Savings
 ~~~~~~~
@@ -667,10 +674,12 @@ Savings
 Saving                        Cause in the table                          Estimate
                                                                           (um2)
 ============================  ==========================================  ==========
-A1: synthesis at high         the draw and the buffers on wide nets:      10,000
-effort, the best of four      the 6.1 RTL synthesizes to 10,004 um2
-draws                         less (run ``synth-6.1-high4``), with the
-                              estimate's slack at +0.03 ns for +0.01
+A1: synthesis at high         the draw of the flat synthesis, block-      10,000
+effort, the best of four      wide, and its 36,896 um2 of buffers and
+draws                         inverters: the 6.1 RTL synthesizes to
+                              10,004 um2 less (run ``synth-6.1-high4``),
+                              with the estimate's slack at +0.03 ns for
+                              +0.01
 A2: one register stage less   memory test flops: ``captured_address``     700
 for the checked address and   (8) and ``captured_even``, ``captured_odd``
 the expected values           go
@@ -684,32 +693,72 @@ for each channel              macros of a channel take the same values
 total                                                                     11,900
 ============================  ==========================================  ==========
 
-A1 changes the synthesis script alone: the same RTL, constraints and clock,
-with more search on the cells, and the kept draw is the one that rates
-best by synthesis's estimate of the layout. A2 rests on the pace of the
-test. An operation is presented from the operation registers for the edge
-at which the macro samples it and the edge after, because operations come
-every second cycle (Schedule and length). The checked address therefore
-loads from the address register at the capture edge (t + 1), and the
-expected values load from a data copy at the same edge, and both still
-describe the read of edge t when the compare loads the fail flag at t + 2.
-A3 takes the expected values from channel A's data copy. A4 leaves the
-result beat as it was, since a current macro's address never reaches 64
-and its two upper bits were zero in every beat. A5 puts one copy of each
-data and mask value in channels A, B and C, for the two macros that face
-each other there, and keeps one for ``u_cmd`` and one for ``u_coef``: 20
-registers for 32. A register in a channel then reaches 64 BIST pins (32 on
-each macro) in place of 32, and the layout's buffer tree, with its hold
-cells at the root, serves both macros from the channel's rows. The
-broadcast limit of 32 sinks is a rule for registers that feed lanes or
-motion units, so it does not bind these.
+A1 changes the synthesis script alone: the same RTL, constraints and
+clock, with more search on the cells. Synthesis builds four draws at high
+effort and one at the default effort, and keeps the one that rates best by
+its estimate of the layout; the builds repeat exactly, and the log names
+the kept draw. A1 acts on the whole block, not on the test alone, so it
+changes the lanes' and motion units' logic that sets the timing at
+6.66 ns. On the 7.0 RTL (the table's "after" column is run ``area-7.0``)
+it gives 1,101,893 um2 with the macros (run ``synth-7.0``), against
+1,108,169 um2 at the default effort (run ``synth-7.0-medium``), and the
+floorplan holds 574,087 um2 of cells: 52.7% in the released block and
+65.6% in ``vpa_small``. The targets of 52.8% and 65.8% are the floorplan
+check's one point less 0.2 points, so about 1,600 um2 are left for a
+later draw. If a change of the text draws worse, the floorplan check fails
+in CI; the next step is the highest effort, which gave 1,103,159 um2 on the
+6.1 RTL against 1,103,506 at high effort with four draws.
+
+============================  ==========================================
+Risk of A1                    Early measure
+============================  ==========================================
+setup at 6.66 ns (release     ``make stage-history`` and setup after the
+6.1: +0.283 ns against +0.15) tree, the global route and routing, on both
+                              layouts before the RTL is committed
+register spread (0.15 ns)     ``make clock-report`` on both layouts
+SRAM-input hold (0.10 ns)     ``make sram-hold`` on both layouts
+buffers that layout puts      the routed standard-cell area against
+back                          6.1's, by class
+equivalence proofs left       ``make equiv`` and sign-off's equivalence
+open by the tries             and RTL checks on the kept draw
+============================  ==========================================
+
+A2 rests on the pace of the test. The address register and the data and
+mask copies hold an operation's values for the edge at which the macro
+samples it and the edge after, because operations come every second
+cycle (Schedule and length); the enables, read and write are high for one
+cycle. The checked address therefore loads from the address register at
+the capture edge (t + 1), and the expected values load from a data copy
+at the same edge, and both still describe the read of edge t when the
+compare loads the fail flag at t + 2. A3 takes the expected values from
+channel A's data copy. A4 leaves the result beat as it was, since a
+current macro's address never reaches 64 and its two upper bits were zero
+in every beat. A5 puts one copy of each data and mask value in channels A,
+B and C, for the two macros that face each other there, and keeps one for
+``u_cmd`` and one for ``u_coef``: 20 registers for 32. This reverses
+review row B3 for the BIST registers: a register in a channel reaches 64
+BIST pins (32 on each macro) in place of 32. The broadcast limit of 32
+sinks is a rule for registers that feed lanes or motion units (Stall and
+broadcast), and ``make broadcast-fanout`` counts those alone; the BIST
+nets are held by sign-off's fan-out, slew and capacitance checks. The
+two macros of a channel have BIST clocks of their own, each within 0.10
+ns of its ``A_CLK``, so the hold cells at the root of each tree are sized
+for the earliest pin of both, and ``make sram-hold`` measures every pin.
 
 Every port behaves as before: the locked benches and cases run unchanged
 and give the same streams, the march, its fault classes, the result beat
 and its edge (h + 13,317) are those of release 6.1, and so are the
-latencies. Every register stays a scan flop on the chains, every clock
-gate keeps its enable, and the spare cells, outlines, cores and pins are
-those of release 6.1. The compares stay as they are (review row B11).
+latencies. The benches without a fault give every fail flag and first
+address as 0, so A2 to A5 are judged by the memory test bench's fault runs,
+which give first failing addresses in every element and in both current
+halves, by both mutant draws, and by a sequential proof of the 6.1 and
+7.0 controllers against each other. Every register stays a scan flop on
+the chains, every clock gate keeps its enable, and the spare cell plan,
+outlines, cores and pins are those of release 6.1; the flow places the
+spare groups again on the new netlist. The compares stay as they are
+(review row B11). The new netlist gives chip integration new timing views
+and new scan-chain definitions, so the scan patterns must be generated
+again.
 
 Spare cells
 -----------
