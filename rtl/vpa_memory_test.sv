@@ -13,10 +13,10 @@ module vpa_memory_test (
   output logic        read,
   output logic        write,
   output logic [7:0]  address,
-  output logic [7:0]  data_even,
-  output logic [7:0]  data_odd,
-  output logic [7:0]  mask_even,
-  output logic [7:0]  mask_odd,
+  output logic [4:0]  data_even,
+  output logic [4:0]  data_odd,
+  output logic [4:0]  mask_even,
+  output logic [4:0]  mask_odd,
   output logic        capture_256,
   output logic        capture_64,
   output logic        expected_even,
@@ -57,14 +57,9 @@ module vpa_memory_test (
   logic        odd_value;
   logic        even_mask;
   logic        odd_mask;
-  logic        operation_even;
-  logic        operation_odd;
   logic        check_256;
   logic        check_64;
-  logic [7:0]  captured_address;
   logic [7:0]  checked_address;
-  logic        captured_even;
-  logic        captured_odd;
 
   // Clock the controller only around a test
   vpa_clock_gate u_test_gate (
@@ -174,8 +169,8 @@ module vpa_memory_test (
 
   assign busy = (state != IDLE) | report;
 
-  // Operation registers, with a copy of the data and mask values for each macro, since each value reaches
-  // 16 to 32 pins of every macro
+  // Operation registers, with a copy of the data and mask values for each channel and for each macro outside
+  // the wall, since each value reaches 16 to 64 pins there
   always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_256 <= 1'b0;
@@ -183,20 +178,16 @@ module vpa_memory_test (
       read <= 1'b0;
       write <= 1'b0;
       address <= 8'd0;
-      operation_even <= 1'b0;
-      operation_odd <= 1'b0;
     end else begin
       enable_256 <= running;
       enable_64 <= running & (word[7:6] == 2'd0);
       read <= running & step_read;
       write <= running & ~step_read;
       address <= word;
-      operation_even <= even_value;
-      operation_odd <= odd_value;
     end
   end
 
-  for (genvar m = 0; m < 8; m++) begin : macro_port
+  for (genvar g = 0; g < 5; g++) begin : port_group
     (* keep *) logic data_even_copy;
     (* keep *) logic data_odd_copy;
     (* keep *) logic mask_even_copy;
@@ -216,23 +207,22 @@ module vpa_memory_test (
       end
     end
 
-    assign data_even[m] = data_even_copy;
-    assign data_odd[m] = data_odd_copy;
-    assign mask_even[m] = mask_even_copy;
-    assign mask_odd[m] = mask_odd_copy;
+    assign data_even[g] = data_even_copy;
+    assign data_odd[g] = data_odd_copy;
+    assign mask_even[g] = mask_even_copy;
+    assign mask_odd[g] = mask_odd_copy;
   end
 
   // Read data at the capture registers one edge after the read, compared in the next cycle
+  // The operation registers hold a read for the edges before and after it, since operations come every second
+  // cycle, so the address and expected values need one register each to reach the compare.
   always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_256 <= 1'b0;
       capture_64 <= 1'b0;
       check_256 <= 1'b0;
       check_64 <= 1'b0;
-      captured_address <= 8'd0;
       checked_address <= 8'd0;
-      captured_even <= 1'b0;
-      captured_odd <= 1'b0;
       expected_even <= 1'b0;
       expected_odd <= 1'b0;
       report <= 1'b0;
@@ -241,39 +231,39 @@ module vpa_memory_test (
       capture_64 <= enable_64 & read;
       check_256 <= capture_256;
       check_64 <= capture_64;
-      captured_address <= address;
-      checked_address <= captured_address;
-      captured_even <= operation_even;
-      captured_odd <= operation_odd;
-      expected_even <= captured_even;
-      expected_odd <= captured_odd;
+      checked_address <= address;
+      expected_even <= port_group[0].data_even_copy;
+      expected_odd <= port_group[0].data_odd_copy;
       report <= state == FINISH;
     end
   end
 
   // Fail flags and first failing addresses, cleared as a test starts
+  // The current macros hold 64 words, so their addresses have six bits.
   for (genvar m = 0; m < 8; m++) begin : macro_result
-    logic       check;
-    logic       failed;
-    logic [7:0] first_address;
+    localparam int BITS = ((m == 4) || (m == 5)) ? 6 : 8;
+
+    logic            check;
+    logic            failed;
+    logic [BITS-1:0] first_address;
 
     assign check = ((m == 4) || (m == 5)) ? check_64 : check_256;
 
     always_ff @(posedge test_clk or negedge rst_n) begin
       if (!rst_n) begin
         failed <= 1'b0;
-        first_address <= 8'd0;
+        first_address <= '0;
       end else if ((state == IDLE) & request) begin
         failed <= 1'b0;
-        first_address <= 8'd0;
+        first_address <= '0;
       end else if (check & mismatch[m] & ~failed) begin
         failed <= 1'b1;
-        first_address <= checked_address;
+        first_address <= checked_address[BITS-1:0];
       end
     end
 
     assign result[m] = failed;
-    assign result[8 * m + 15 -: 8] = first_address;
+    assign result[8 * m + 15 -: 8] = 8'(first_address);
   end
 
 endmodule
