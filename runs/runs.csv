@@ -153,3 +153,16 @@ rebuild-6.0,2026-12-22,33218d0,signoff,0.299,0.000,0.121,0,0,686832,"make signof
 ci-6.1,2026-12-22,2072ed2,ci,,,,,,,".ci/run on a clean clone with an empty HOME: 16 of 16 steps in 522 s"
 signoff-6.1-small-rec,2026-12-22,e936fe7,signoff,0.394,0.000,0.119,0,0,690272,"signoff run signoff/vpa_small.toml --record on the working build of the 6.1 derivative (DEF md5 8eb27682): SIGNOFF PASS vpa_small: 31 passed, record not applicable; runs/signoff.csv renewed for vpa_small (51.42 mW, wire 3.017 m, setup +0.394 ns, hold +0.119 ns); 23 minutes"
 ci-6.1-2,2026-12-22,e6f6879,ci,,,,,,,".ci/run on a clean clone with an empty HOME: 16 of 16 steps in 604 s"
+area-6.1,2026-12-22,cceadb1,floorplan,,,,,,586122,"make area-table AREA_BASE=release 4.0's floorplan DEF (tag v4.0 built in a clean clone): 564,208 to 586,122 um2 (+21,914); memory test +18,947, east port +1,280, lanes +1,400, motion units -797, west port +565, sequencer +294; scan flops +10,859 (171), buffers and inverters +6,160, other logic +4,618, clock gates +278"
+synth-6.1-high,2026-12-22,3a22bd4,synth,,,,,,,"synthesis of the 6.1 RTL at high effort, one draw: 1,106,402 um2 with the macros (default effort 1,113,511), estimate's slack +0.02 ns"
+synth-6.1-high4,2026-12-22,3a22bd4,synth,,,,,,,"synthesis of the 6.1 RTL at high effort, best of four draws: 1,103,506 um2 with the macros, 10,004 um2 less than the default effort, estimate's slack +0.03 ns; floorplan 576,108 um2 (52.8%)"
+synth-6.1-max,2026-12-22,3a22bd4,synth,,,,,,,"synthesis of the 6.1 RTL at the highest effort: 1,103,159 um2 with the macros, estimate's slack +0.002 ns"
+synth-7.0-medium,2026-12-22,1e20501,synth,,,,,,,"synthesis of the 7.0 RTL at the default effort: 1,108,169 um2 with the macros, 4,549 registers; floorplan about 580,400 um2 (53.0%)"
+synth-7.0,2026-12-22,99ec445,synth,,,,,,,"synthesis of the 7.0 RTL at high effort, best of four draws (kept: effort 3, seed 3): 1,101,893 um2 with the macros, 34,546 cells, 4,549 registers, estimate's slack +0.005 ns"
+area-7.0,2026-12-22,99ec445,floorplan,,,,,,574087,"make area-table AREA_BASE=release 6.1's floorplan DEF: 586,122 to 574,087 um2 (-12,035); lanes -7,625, motion units -1,629, memory test -1,964 (28 flops), east port -403, sequencer -285, west port -118; buffers and inverters -7,216, other logic -3,041, scan flops -1,778; utilization 52.73% released, 65.56% vpa_small"
+equiv-7.0,2026-12-22,99ec445,place,,,,,,,"make equiv on the placed 7.0 netlist: EQUIVALENT (exit 0) in 8 s"
+so-rtl-7.0,2026-12-22,99ec445,synth,,,,,,,"signoff run signoff/vpa.toml --only lock,design,equiv,rtl on the 7.0 netlist: equiv 6 of 6, rtl 7 of 7 (30 of 15,847 compare points on random cycles, as in 6.1)"
+so-changed-7.0,2026-12-22,99ec445,rtl,,,,,,,"signoff run signoff/vpa_changed.toml --only lock,design,bench,coverage,mutants: coverage 100% lines (885) and branches (305); mutants 25 of 30 (bar 26, FAIL) and 19 of 20 control; survivors 2, 3, 12, 23, 26 and control 92, none visible at a port"
+ci-function-7.0,2026-12-22,99ec445,rtl,,,,,,,"make ci-model ci-cases ci-function enable-counts gate-counts sram-compare sram-compare-fault kit-bench on the 7.0 RTL: all pass; main draw mutants 28 of 30 and 20 of 20; mb_cycles 2718; memory test bench nine runs, test_cycles 13317"
+layout-7.0-r0,2026-12-22,99ec445,final,0.295,0.000,0.103,,,680186,"released block, 7.0 netlist, release 6.1's flow: placement +0.395 ns; routed register spread 0.158 ns before the clock ECO, 44 delay buffers, 0.122/0.088 ns after (slow/fast); clock report misses insertion 2.005 ns (u_cur1's A_BIST_CLK) against 2.0; setup +0.295 ns at 6.66 ns, hold +0.103 ns"
+layout-7.0-s0,2026-12-22,99ec445,final,0.460,0.000,0.097,,,681374,"vpa_small, 7.0 netlist, release 6.1's flow: placement +0.854 ns; routed spread 0.315 ns before the clock ECO, 0.204/0.140 ns after (slow/fast), an unloaded leaf buffer (clkbuf_leaf_23_clk); hold +0.097 ns under the 0.10 bar"
