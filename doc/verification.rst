@@ -1352,3 +1352,71 @@ Misses and weaknesses
   (``FUNCTIONAL`` defined), and both tops give the same counts there as in
   the four-state simulator for seeds 1 to 4. The make targets run the
   four-state simulator only.
+
+Area recovery (base revision 7.0)
+---------------------------------
+
+Base revision 7.0 changes the memory test controller and the top (block
+specification, Area recovery), and the locked benches and cases run on it
+unchanged. The fault runs of the memory test bench are the runs that can
+see the changes, since only they give failing macros and first failing
+addresses. ``signoff/vpa_changed.toml`` now draws its mutants from the two
+modules changed since release 6.1 and keeps every other. These runs were
+made on the 7.0 RTL, each with four threads:
+
+===============================  ==============================================================
+Run                              Result
+===============================  ==============================================================
+``ci-function-7.0``: ``make      all pass; design 14 of 14, bench 15 of 15, ``FIGURE mb_cycles
+ci-model ci-cases ci-function    2718``; the nine memory test bench runs pass with ``FIGURE
+enable-counts gate-counts        test_cycles 13317``, ``memory_faults`` with 21 test beats of
+sram-compare sram-compare-fault  which 18 have a failing macro; main draw 28 of 30 mutants and
+kit-bench``                      20 of 20 in control logic
+``so-changed-7.0``,              coverage 100% of lines (885) and branches (305); mutants 25 of
+``signoff/vpa_changed.toml``     30 against the bar of 26 (a miss) and 19 of 20 in control
+                                 logic
+===============================  ==============================================================
+
+The changed-module draw misses its bar by one mutant. No survivor can be
+seen at a port, so no test was added, and the miss is a row of
+``tb/pending``:
+
+======  ==========================================  ==============================================
+Mutant  Change                                      Cause
+======  ==========================================  ==============================================
+2       lane 1's issue register enable stuck at 1   the fault ``issue_enable_stuck``: power alone
+                                                    shows it, and ``make gate-counts`` catches it
+3       ``state == IDLE`` stuck at 1 at unit 3's    ``request`` is high only in IDLE and at the
+        fail flag                                   first edge of RUN, before any compare, so the
+                                                    extra clear changes nothing
+12      ``check_256`` without its reset             the controller's gated clock gives no edge
+                                                    after a reset until a request, whose edge
+                                                    clears the fail flags and loads ``check_256``
+                                                    from its reset source
+23      ``write`` without its reset                 it reaches ``A_BIST_WEN`` alone, which the
+                                                    macro ignores while ``A_BIST_EN`` and
+                                                    ``A_BIST_MEN`` are low; it loads 0 at the
+                                                    request edge
+26      ``expected_odd`` without its reset          it is read only while a compare is on, and it
+                                                    reloads on every edge from the request on
+92      channel A's even data copy without its      it reaches the BIST data pins of ``u_bank0``
+(con-   reset                                       and ``u_bank1``, ignored while the port is not
+trol)                                               selected, and ``expected_even``, which
+                                                    reloads before it is read
+======  ==========================================  ==============================================
+
+In the main draw, ``state == IDLE`` stuck at 1 at unit 3's fail flag now
+survives; the 6.0 draw found the same change equivalent. Its cause is
+mutant 3's above.
+
+Two checks of A2 to A5 were run in work folders that are not kept, so
+they are not among the committed checks: a lockstep bench of the 6.1 and
+7.0 controllers in the simulator (368,915 cycles, 24 tests with random
+mismatches, 10 resets during a test and ``scan_en`` pulses, every output
+and each macro's data and mask compared on every cycle, and the expected
+values and checked address at all 91,105 compares), with no difference,
+and a sequential equivalence proof of the two controllers with free
+requests, resets and compared data and ``scan_en`` low (design review,
+Area recovery). The bench failed on two planted errors (the checked
+address taken from the word counter, the expected value taken one edge
+early), and the proof on those and a wrong six-bit slice.
