@@ -95,7 +95,9 @@
       "CLOCK_DELAY_MACROS": 1,
       "CTS_MACRO_PASSES": 0,
       "CTS_GATE_SPLIT": 200,
-      "SETUP_BAR": 0.2
+      "SETUP_BAR": 0.2,
+      "CTS_COPY_BALANCE": 1,
+      "CTS_LEAF_BALANCE": 1
     }
   },
   "goal": {

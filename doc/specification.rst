@@ -760,6 +760,44 @@ spare groups again on the new netlist. The compares stay as they are
 and new scan-chain definitions, so the scan patterns must be generated
 again.
 
+Clock tree on the new netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the 6.1 netlist the released block's routed tree spread 0.326 ns before
+the routed clock ECO, which took 246 delay buffers to bring it to 0.112 ns
+(release 4.0: 0.178 ns and 47). The tree builder had put one
+``sg13g2_buf_16`` at the first level, driving a star of 2,052 um with six
+loads, two of them in wall row 2. The wall-row copy step moved those two
+onto a short, light net, so their 761 registers (the memory test, the
+motion units' current gates, bank captures 2 and 3) came 0.11 to 0.13 ns
+before the rest, where release 4.0's three first-level buffers had shifted
+every register alike. ``CTS_COPY_BALANCE`` gives each copy the tree buffer
+size, alone or behind a delay buffer, that keeps the builder's arrivals at
+the registers best, and ``CTS_LEAF_BALANCE`` gives each early leaf of the
+ungated tree the size and delay that bring it nearest the mean on the
+estimate. On the 6.1 netlist the two together took the routed clock ECO
+from 246 to 65 delay buffers for 111 um2 of cells.
+
+On the 7.0 netlist no load of the released block's trunk lies in a wall
+row, so no copy is made, and the tree as built routes to a spread of
+0.158 ns and needs 44 delay buffers. The leaf balance made that worse
+(0.301 ns), so the released block uses neither step, while ``vpa_small``,
+whose copies remain, uses both. In the released block the tree stage
+delays four early macros, and three of them route late (up to +0.075 ns);
+the routed clock ECO then hangs each such macro's BIST gate above the tree
+stage's delay, which brings ``A_BIST_CLK`` back beside ``A_CLK`` (the gate
+adds about as much delay as the buffer) and the insertion delay under 2.0
+ns. A lift of a late gate that leaves a tree buffer without a load removes
+that buffer.
+
+The spare flops stay on the ungated tree, because a metal-only change must
+be able to use any of them on every edge. Hung on the clock net of the
+nearest register, 43 of the released block's 45 spare flops would sit
+behind a clock gate. They therefore keep leaves of their own, which the
+routed clock ECO delays like any early leaf, and ``make clock-report``
+fails when the spread of registers and spare flops together, the figure
+that sign-off reads, passes 0.15 ns at either corner.
+
 Spare cells
 -----------
 

@@ -80,6 +80,7 @@ for {set pass 0} {$pass < $CLOCK_ECO_PASSES} {incr pass} {
     # Lift each late gate to the ancestor net whose arrival is earlier by about its lateness, where that net
     # has room, and delay each early leaf by a buffer in front of its input
     set changed {}
+    set delayed 0
     global_route -start_incremental
     foreach name [lsort [dict keys $gates]] {
         set arrivals [dict get $gates $name]
@@ -106,11 +107,49 @@ for {set pass 0} {$pass < $CLOCK_ECO_PASSES} {incr pass} {
         }
         lassign $best parent saving
         set old [$clock getNet]
+        set old_name [$old getName]
         $clock disconnect
         $clock connect $parent
-        lappend changed $old $parent
         puts $report [format "%-45s %+.3f ns, lifted from %s to %s, %.3f ns earlier" $name $late \
-            [$old getName] [$parent getName] $saving]
+            $old_name [$parent getName] $saving]
+
+        # Remove the tree buffers that the lift leaves without a load, which the clock report fails on
+        while {[llength [$old getITerms]] == 1} {
+            set buffer [driver_of $old]
+            if {$buffer eq ""} break
+            set input [[$buffer findITerm A] getNet]
+            puts $report [format "%-45s removed, it drives no load after the lift" [$buffer getName]]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $old
+            set old $input
+        }
+        lappend changed $old $parent
+    }
+
+    # Hang the BIST gate of a macro that routes late above the tree stage's delay of that macro. The gate
+    # adds about as much delay as the buffer, so A_BIST_CLK comes nearer A_CLK and under the insertion limit.
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    foreach inst $macros {
+        set late [expr {[arrival [$inst getName]/A_CLK] - $mean}]
+        if {$late < $CLOCK_LIFT} continue
+        set gate [[bist_clock_gate $inst] findITerm CLK]
+        set delay [driver_of [$gate getNet]]
+        if {$delay eq "" || ![string match clock_macro* [$delay getName]]} continue
+        set above [[$delay findITerm A] getNet]
+        if {[llength [$above getITerms]] > 8} {
+            puts $report [format "%-45s %+.3f ns late, BIST gate kept: no room above the delay" [$inst getName] $late]
+            continue
+        }
+        lappend changed [$gate getNet] $above
+        $gate disconnect
+        $gate connect $above
+        puts $report [format "%-45s %+.3f ns late, BIST gate hung above the tree stage's delay %s" [$inst getName] \
+            $late [$delay getName]]
     }
 
     # Delay the early leaves that drive registers directly, and those of the macros where the layout's
@@ -131,7 +170,6 @@ for {set pass 0} {$pass < $CLOCK_ECO_PASSES} {incr pass} {
         if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
         dict lappend leaves [$driver getName] [arrival [$inst getName]/CLK]
     }
-    set delayed 0
     foreach name [lsort [dict keys $leaves]] {
         set arrivals [dict get $leaves $name]
         set early [expr {$mean - [tcl::mathfunc::max {*}$arrivals]}]

@@ -97,6 +97,8 @@ if {$CTS_GATE_SPLIT > 0} {
     detailed_placement
 }
 
+set dbu [$block getDbUnitsPerMicron]
+
 # Build the tree from the west pin, eight sinks at most per leaf for the cells' fanout limit, with the
 # strongest buffer at the root to carry the pin's wire across the memory wall
 clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER \
@@ -105,7 +107,6 @@ clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER \
 report_clock_skew -digits 3 > $::env(REPORTS)/skew.rpt
 
 # Find the rows of the memory wall, the gaps between the macros stacked in it
-set dbu [$block getDbUnitsPerMicron]
 set wall {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -169,7 +170,44 @@ foreach net $trunk {
         }
     }
 }
-set copies 0
+# Spread of the registers' shifts from the builder's arrivals, which a uniform shift leaves at zero, and the
+# worst slew at the loads of the given cells
+proc balance_error {cells} {
+    estimate_parasitics -placement
+    set sum 0.0
+    set squares 0.0
+    dict for {pin built} $::built_arrival {
+        set shift [expr {[sta::pin_property [get_pins $pin] arrival_max_rise] - $built}]
+        set sum [expr {$sum + $shift}]
+        set squares [expr {$squares + $shift * $shift}]
+    }
+    set count [dict size $::built_arrival]
+    set slew 0.0
+    foreach cell $cells {
+        foreach term [[[$cell findITerm X] getNet] getITerms] {
+            if {[$term isInputSignal]} {
+                set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+                set slew [expr {max($slew, [sta::pin_property $pin slew_max])}]
+            }
+        }
+    }
+    return [list [expr {sqrt(max(0.0, $squares / $count - ($sum / $count) ** 2))}] $slew]
+}
+
+# Keep the builder's arrival at every register, against which each copy is balanced
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::built_arrival [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock] && ![string match sg13g2_slgcp_* [$master getName]]} {
+        dict set ::built_arrival "[$inst getName]/CLK" [sta::pin_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    }
+}
+
+set db [ord::get_db]
+set copies {}
+set kept {}
 foreach net $trunk {
     set driver ""
     set rows [dict create]
@@ -186,14 +224,15 @@ foreach net $trunk {
     if {$driver eq "" || ![dict size $rows] || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
     set feed [[$driver findITerm A] getNet]
     set box [$driver getBBox]
+    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
     dict for {row pins} $rows {
         set copy [insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins [get_pins $pins] \
-            -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-            -buffer_name clock_row -net_name clock_row]
+            -location $location -buffer_name clock_row -net_name clock_row]
+        set copy [$block findInst [$copy getName]]
         set input [$copy findITerm A]
         $input disconnect
         $input connect $feed
-        incr copies
+        lappend copies [list $copy $feed $location]
         puts "clock trunk: [$copy getName] drives [llength $pins] loads of [$net getName] in wall row $row"
     }
 
@@ -204,7 +243,9 @@ foreach net $trunk {
             incr loads
         }
     }
-    if {!$loads} {
+    if {$loads} {
+        lappend kept $driver
+    } else {
         set name [$driver getName]
         set net_name [$net getName]
         odb::dbInst_destroy $driver
@@ -212,8 +253,85 @@ foreach net $trunk {
         puts "clock trunk: $name removed, since every load of $net_name went to a copy"
     }
 }
-if {!$copies} {
+if {![llength $copies]} {
     puts "clock trunk: no trunk load lies in a wall row"
+}
+
+# Balance each copy against the rest of the tree. A copy drives a short net with a few of the trunk's
+# loads, so its registers came up to 0.13 ns before the others on the estimate. Each tree buffer is tried
+# for the copy, alone and behind a delay buffer of each tree size, and the one that keeps the builder's
+# arrivals best is kept, within the slew limit or the copy's own slew where that is higher, as on long
+# trunk nets.
+set sized $kept
+foreach item [expr {$CTS_COPY_BALANCE ? $copies : {}}] {
+    lassign $item copy feed location
+    set input [$copy findITerm A]
+    set original [[$copy getMaster] getName]
+    set best ""
+    foreach master [concat $original [lsearch -all -inline -exact -not $CTS_BUFFERS $original]] {
+        $copy swapMaster [$db findMaster $master]
+        lassign [balance_error [list $copy]] error slew
+        if {$best eq ""} {
+            set slew_limit [expr {max($CTS_MAX_SLEW, $slew)}]
+            set best [list none $master $error]
+        } elseif {$slew <= $slew_limit && $error < [lindex $best 2] - 0.001} {
+            set best [list none $master $error]
+        }
+    }
+    set delay [insert_buffer -buffer_cell $CLOCK_DELAY_CELL -load_pins [get_pins [$copy getName]/A] \
+        -location $location -buffer_name clock_row_delay -net_name clock_row_delay]
+    set delay [$block findInst [$delay getName]]
+    foreach delay_master $CTS_BUFFERS {
+        $delay swapMaster [$db findMaster $delay_master]
+        foreach master $CTS_BUFFERS {
+            $copy swapMaster [$db findMaster $master]
+            lassign [balance_error [list $copy $delay]] error slew
+            if {$slew <= $slew_limit && $error < [lindex $best 2] - 0.001} {
+                set best [list $delay_master $master $error]
+            }
+        }
+    }
+    lassign $best delay_master master error
+    $copy swapMaster [$db findMaster $master]
+    lappend sized $copy
+    if {$delay_master eq "none"} {
+        set between [$input getNet]
+        $input disconnect
+        $input connect $feed
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $between
+    } else {
+        $delay swapMaster [$db findMaster $delay_master]
+        lappend sized $delay
+    }
+    puts [format "clock trunk: %s as %s behind %s, registers %.3f ns (deviation) from the built tree" \
+        [$copy getName] $master $delay_master $error]
+}
+
+# Size the copies, their delay buffers and the trunk buffers that kept loads again, each against the
+# others, since each copy moved the registers of those balanced before it
+for {set round 0} {$round < 3 && [llength $copies] && $CTS_COPY_BALANCE} {incr round} {
+    set resized 0
+    foreach cell $sized {
+        set original [[$cell getMaster] getName]
+        lassign [balance_error [list $cell]] error slew
+        set slew_limit [expr {max($CTS_MAX_SLEW, $slew)}]
+        set best [list $original $error]
+        foreach master [lsearch -all -inline -exact -not $CTS_BUFFERS $original] {
+            $cell swapMaster [$db findMaster $master]
+            lassign [balance_error [list $cell]] error slew
+            if {$slew <= $slew_limit && $error < [lindex $best 1] - 0.001} {
+                set best [list $master $error]
+            }
+        }
+        $cell swapMaster [$db findMaster [lindex $best 0]]
+        if {[lindex $best 0] ne $original} {
+            incr resized
+        }
+    }
+    puts [format "clock trunk: round %d sized %d cells again, registers %.3f ns (deviation) from the built tree" \
+        $round $resized [lindex [balance_error {}] 0]]
+    if {!$resized} break
 }
 
 # Read the mode again so that the port budgets count from the tree's mean arrival
@@ -296,6 +414,113 @@ if {$CTS_MACRO_PASSES} {
     close $macro_report
     puts [exec grep -E {^pass} $::env(REPORTS)/macro_delay.rpt]
 }
+
+# Delay the early leaves of the ungated tree
+# The ungated registers stand alone among gated registers, and the builder left their leaves up to 0.12 ns
+# before the register mean on the estimate, which the routed clock ECO then delayed by a whole buffer.
+# Each such leaf that drives registers alone takes the tree buffer no larger than its own, alone or behind
+# such a delay buffer, that brings its registers nearest the mean within the slew limit. No cell grows,
+# so the nets above keep their load.
+proc ungated_leaf {inst} {
+    set net [[$inst findITerm A] getNet]
+    while {$net ne "NULL"} {
+        set driver [clock_driver $net]
+        if {$driver eq ""} {
+            return 1
+        }
+        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+proc register_leaf {inst} {
+    foreach term [[[$inst findITerm X] getNet] getITerms] {
+        if {![$term isInputSignal]} continue
+        set master [[$term getInst] getMaster]
+        if {![$master isSequential] || [$master isBlock] || [string match sg13g2_slgcp_* [$master getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+proc leaf_offset {leaf target} {
+    set sum 0.0
+    set count 0
+    set slew 0.0
+    foreach term [[[$leaf findITerm X] getNet] getITerms] {
+        if {![$term isInputSignal]} continue
+        set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+        set sum [expr {$sum + [sta::pin_property $pin arrival_max_rise]}]
+        set slew [expr {max($slew, [sta::pin_property $pin slew_max])}]
+        incr count
+    }
+    return [list [expr {$sum / $count - $target}] $slew]
+}
+set registers {}
+set leaves {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match sg13g2_slgcp_* [$master getName]]} continue
+    lappend registers [late_arrival [$inst getName]/CLK]
+    set leaf [clock_driver [[$inst findITerm CLK] getNet]]
+    if {$leaf ne "" && [string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
+        dict set leaves [$leaf getName] $leaf
+    }
+}
+set target [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+set balanced 0
+dict for {name leaf} [expr {$CTS_LEAF_BALANCE ? $leaves : {}}] {
+    if {![register_leaf $leaf] || ![ungated_leaf $leaf]} continue
+    set original [[$leaf getMaster] getName]
+    lassign [leaf_offset $leaf $target] offset slew
+    if {$offset >= -$CLOCK_LIFT / 2} continue
+    set sizes [lrange $CTS_BUFFERS 0 [lsearch -exact $CTS_BUFFERS $original]]
+    set best [list none $original $offset]
+    foreach master $sizes {
+        $leaf swapMaster [$db findMaster $master]
+        lassign [leaf_offset $leaf $target] offset slew
+        if {$slew <= $CTS_MAX_SLEW && abs($offset) < abs([lindex $best 2]) - 0.001} {
+            set best [list none $master $offset]
+        }
+    }
+    set input [$leaf findITerm A]
+    set feed [$input getNet]
+    set box [$leaf getBBox]
+    set delay [insert_buffer -buffer_cell $CLOCK_DELAY_CELL -load_pins [get_pins $name/A] -buffer_name clock_leaf_delay \
+        -net_name clock_leaf_delay -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]]
+    set delay [$block findInst [$delay getName]]
+    estimate_parasitics -placement
+    foreach delay_master $sizes {
+        $delay swapMaster [$db findMaster $delay_master]
+        foreach master $sizes {
+            $leaf swapMaster [$db findMaster $master]
+            lassign [leaf_offset $leaf $target] offset slew
+            if {$slew <= $CTS_MAX_SLEW && abs($offset) < abs([lindex $best 2]) - 0.001} {
+                set best [list $delay_master $master $offset]
+            }
+        }
+    }
+    lassign $best delay_master master offset
+    $leaf swapMaster [$db findMaster $master]
+    if {$delay_master eq "none"} {
+        set between [$input getNet]
+        $input disconnect
+        $input connect $feed
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $between
+        estimate_parasitics -placement
+    } else {
+        $delay swapMaster [$db findMaster $delay_master]
+    }
+    if {$delay_master ne "none" || $master ne $original} {
+        incr balanced
+    }
+}
+puts "clock tree: $balanced early leaves of the ungated tree delayed"
+estimate_parasitics -placement
+
 puts [format "after the tree: setup %.3f hold %.3f" [functional_setup_slack] [sta::worst_slack -min]]
 
 # Keep the spare flops from repair once the tree holds them, since the tree builder stops on a flop

@@ -128,6 +128,10 @@ set CTS_MAX_SLEW 0.13
 set CTS_MAX_SKEW 0.12
 set CTS_BUFFERS {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set CTS_ROOT_BUFFER sg13g2_buf_16
+# Balance the wall-row copies of trunk buffers against the built tree, and delay the early leaves of the
+# ungated tree on the estimate; the released block's 7.0 netlist routed better without either
+set CTS_COPY_BALANCE 0
+set CTS_LEAF_BALANCE 0
 # Distance beyond which a clock gate's register groups get a gate copy each; 0 leaves the gates alone
 set CTS_GATE_SPLIT 0
 # Passes that delay early macro clocks, each with its BIST gate, on the tree's estimate

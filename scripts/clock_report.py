@@ -132,9 +132,16 @@ def main():
                          f"{row['late_ns'] - means['slow']:+7.3f} {fast_late - means['fast']:+7.3f}  "
                          f"{'outside at ' + ' and '.join(out) if out else ''}")
         both = statistics.mean(row["late_ns"] for row in spares)
-        lines.append(f"{len(spares)} spare flops, {outside} outside the register window; with them the slow "
-                     f"spread would be {max(window['slow'][1], spares[0]['late_ns']) - min(window['slow'][0], spares[-1]['late_ns']):.3f} ns "
-                     f"(spare mean {both - means['slow']:+.3f} ns)")
+        with_spares = {}
+        for corner in CORNERS:
+            values = [row["late_ns"] for row in tables[corner] if kind(row) in ("register", "spare")]
+            with_spares[corner] = max(values) - min(values)
+            if with_spares[corner] > args.max_skew:
+                misses.append(f"spread with the spare flops {with_spares[corner]:.3f} ns at the {corner} corner, "
+                              f"limit {args.max_skew}")
+        lines.append(f"{len(spares)} spare flops, {outside} outside the register window; with them the spread is "
+                     f"{with_spares['slow']:.3f} ns slow and {with_spares['fast']:.3f} ns fast "
+                     f"(spare mean {both - means['slow']:+.3f} ns slow)")
 
     # BIST clock pins against A_CLK at each macro, apart from the macro figures, since only the memory
     # test clocks them
@@ -245,7 +252,7 @@ def main():
 
     lines.append("")
     lines.append(f"limits: insertion {args.max_insertion} ns at the slow corner, register spread {args.max_skew} ns "
-                 f"at each corner, macros within {args.macro_offset} ns of the register mean, A_BIST_CLK within "
+                 f"at each corner, with the spare flops too, macros within {args.macro_offset} ns of the register mean, A_BIST_CLK within "
                  f"{args.bist_skew} ns of A_CLK, no tree cell without a load" + (f", test reads at least {args.setup_bar} ns" if args.macro_paths else ""))
     lines.extend(f"MISS {miss}" for miss in misses)
     lines.append("PASS" if not misses else f"FAIL: {len(misses)} misses")
