@@ -989,15 +989,15 @@ handoff: $(HANDOFF_GDS) $(HANDOFF_DB) $(HANDOFF_DEF) $(PORT_REPORT) $(HANDOFF_SC
 	$(call handoff_mode,shift,fast)
 	@ls $(HANDOFF)
 
-# Committed views of release 6.0 with the constraints of both grades, renewed from a new hand-off; those
-# of 1.0 stay in views/, those of 1.1 to 5.0 in views/RELEASE
-# The derivative outline's views, of the 137.5 MHz grade alone, go to views/6.1/vpa_small; those of 6.0 stay in
-# views/6.0/vpa_small.
+# Committed views of release 7.0 with the constraints of both grades, renewed from a new hand-off; those
+# of 1.0 stay in views/, those of 1.1 to 6.0 in views/RELEASE
+# The derivative outline's views, of the 137.5 MHz grade alone, go to views/7.0/vpa_small; those of 6.0 and 6.1
+# stay in views/6.0/vpa_small and views/6.1/vpa_small.
 RELEASE_VIEWS := vpa.lef vpa_func_slow.lib vpa_func_fast.lib vpa_shift_slow.lib vpa_shift_fast.lib port_latency.rpt \
     vpa_func_slow.sdc vpa_func_fast.sdc $(if $(LAYOUT),,vpa150_func_slow.sdc vpa150_func_fast.sdc) \
     vpa_shift_slow.sdc vpa_shift_fast.sdc
-VIEWS_vpa_small := views/6.1/vpa_small
-RELEASE_VIEW_DIR := $(if $(LAYOUT),$(VIEWS_$(LAYOUT)),views/6.0)
+VIEWS_vpa_small := views/7.0/vpa_small
+RELEASE_VIEW_DIR := $(if $(LAYOUT),$(VIEWS_$(LAYOUT)),views/7.0)
 
 # Views that a release after 5.0 adds; views/4.0 and views/5.0 were released without them and stay as they are
 FROZEN_VIEW_DIRS := views/4.0 views/5.0

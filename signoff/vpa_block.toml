@@ -31,27 +31,27 @@ synth = "build/flow/synth/vpa.v"
 def = "build/flow/final/vpa.def"
 gds = "build/flow/final/vpa.gds"
 
-# Release 6.0 views, hand-off constraints and scan-chain definition, committed by make views from the
-# hand-off of the routed layout; the views of releases 1.0 to 5.0 stay in views/ and views/RELEASE and are
+# Release 7.0 views, hand-off constraints and scan-chain definition, committed by make views from the
+# hand-off of the routed layout; the views of releases 1.0 to 6.0 stay in views/ and views/RELEASE and are
 # rebuilt from their tags
 [[rebuilt]]
-committed = "views/6.0/vpa.lef"
+committed = "views/7.0/vpa.lef"
 built = "build/handoff/vpa.lef"
 
 [[rebuilt]]
-committed = "views/6.0/*.lib"
+committed = "views/7.0/*.lib"
 built = "build/handoff/*.lib"
 
 [[rebuilt]]
-committed = "views/6.0/*.sdc"
+committed = "views/7.0/*.sdc"
 built = "build/handoff/*.sdc"
 
 [[rebuilt]]
-committed = "views/6.0/port_latency.rpt"
+committed = "views/7.0/port_latency.rpt"
 built = "build/handoff/port_latency.rpt"
 
 [[rebuilt]]
-committed = "views/6.0/vpa_scan_chains.txt"
+committed = "views/7.0/vpa_scan_chains.txt"
 built = "build/handoff/vpa_scan_chains.txt"
 
 # Stall raised late by the east FIFO

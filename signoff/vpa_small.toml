@@ -48,27 +48,27 @@ synth = "build/flow/synth/vpa.v"
 def = "build/vpa_small/flow/final/vpa.def"
 gds = "build/vpa_small/flow/final/vpa.gds"
 
-# Release 6.1 views and scan-chain definition of the derivative, committed by make views LAYOUT=vpa_small
-# from its hand-off; those of releases 5.0 and 6.0 stay in views/5.0 and views/6.0/vpa_small and are rebuilt
-# from their tags
+# Release 7.0 views and scan-chain definition of the derivative, committed by make views LAYOUT=vpa_small
+# from its hand-off; those of releases 5.0, 6.0 and 6.1 stay in views/5.0, views/6.0/vpa_small and
+# views/6.1/vpa_small and are rebuilt from their tags
 [[rebuilt]]
-committed = "views/6.1/vpa_small/vpa.lef"
+committed = "views/7.0/vpa_small/vpa.lef"
 built = "build/vpa_small/handoff/vpa.lef"
 
 [[rebuilt]]
-committed = "views/6.1/vpa_small/*.lib"
+committed = "views/7.0/vpa_small/*.lib"
 built = "build/vpa_small/handoff/*.lib"
 
 [[rebuilt]]
-committed = "views/6.1/vpa_small/*.sdc"
+committed = "views/7.0/vpa_small/*.sdc"
 built = "build/vpa_small/handoff/*.sdc"
 
 [[rebuilt]]
-committed = "views/6.1/vpa_small/port_latency.rpt"
+committed = "views/7.0/vpa_small/port_latency.rpt"
 built = "build/vpa_small/handoff/port_latency.rpt"
 
 [[rebuilt]]
-committed = "views/6.1/vpa_small/vpa_scan_chains.txt"
+committed = "views/7.0/vpa_small/vpa_scan_chains.txt"
 built = "build/vpa_small/handoff/vpa_scan_chains.txt"
 
 # Abstract with two west pins swapped, seen by the comparison with release 4.0's pin order
