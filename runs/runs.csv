@@ -166,3 +166,14 @@ so-changed-7.0,2026-12-22,99ec445,rtl,,,,,,,"signoff run signoff/vpa_changed.tom
 ci-function-7.0,2026-12-22,99ec445,rtl,,,,,,,"make ci-model ci-cases ci-function enable-counts gate-counts sram-compare sram-compare-fault kit-bench on the 7.0 RTL: all pass; main draw mutants 28 of 30 and 20 of 20; mb_cycles 2718; memory test bench nine runs, test_cycles 13317"
 layout-7.0-r0,2026-12-22,99ec445,final,0.295,0.000,0.103,,,680186,"released block, 7.0 netlist, release 6.1's flow: placement +0.395 ns; routed register spread 0.158 ns before the clock ECO, 44 delay buffers, 0.122/0.088 ns after (slow/fast); clock report misses insertion 2.005 ns (u_cur1's A_BIST_CLK) against 2.0; setup +0.295 ns at 6.66 ns, hold +0.103 ns"
 layout-7.0-s0,2026-12-22,99ec445,final,0.460,0.000,0.097,,,681374,"vpa_small, 7.0 netlist, release 6.1's flow: placement +0.854 ns; routed spread 0.315 ns before the clock ECO, 0.204/0.140 ns after (slow/fast), an unloaded leaf buffer (clkbuf_leaf_23_clk); hold +0.097 ns under the 0.10 bar"
+layout-7.0-r1,2026-12-22,99ec445,final,0.304,0.000,0.100,,,679830,"released block, 7.0 netlist, the tree's copy and leaf balance of run clk-final without the spare join: no trunk load in a wall row, 16 early ungated leaves delayed at the tree; routed spread 0.301 ns before the clock ECO, 0.176 ns after it (27 delays); dropped"
+layout-7.0-r2,2026-12-22,99ec445,final,0.289,0.000,0.103,,,680491,"released block, 7.0 netlist, no macro passes at the tree and early macros delayed by the routed clock ECO: routed spread 0.288 ns, 0.248 ns after the ECO (48 delays); dropped"
+layout-7.0-r3,2026-12-22,99ec445,final,0.295,0.000,0.103,,,679776,"released block, 7.0 netlist, the tree stage's delays of the three macros that route late taken out by the routed clock ECO: the nets above them moved the registers, spread 0.153 ns after the ECO; dropped"
+layout-7.0-r4,2026-12-22,6c514d3,final,0.295,0.000,0.103,,,680102,"released block, 7.0 netlist, the BIST gate of each late macro hung above the tree stage's delay: routed spread 0.158 ns before the ECO, 0.122/0.088 ns after it (slow/fast; 0.122/0.112 with the spare flops), 44 delay buffers; insertion 1.965 ns; make clock-report passes; kept"
+layout-7.0-s1,2026-12-22,99ec445,final,0.354,0.000,0.089,,,677620,"vpa_small, 7.0 netlist, the tree's copy and leaf balance: routed spread 0.235 ns before the ECO, 0.159/0.155 ns after (67 delays); an unloaded leaf buffer left by a lift; hold +0.089 ns at out_data"
+layout-7.0-s2,2026-12-22,99ec445,final,0.365,0.000,0.081,,,679554,"vpa_small, 7.0 netlist, copy balance alone: 0.262 ns before the ECO, 0.200 ns after (206 delays); dropped"
+layout-7.0-s3,2026-12-22,6c514d3,final,0.312,0.000,0.100,,,677481,"vpa_small, s1 with the tree buffer that a lift leaves unloaded removed: 0.159/0.155 ns after the ECO (0.159/0.157 with the spare flops), 67 delays; motion unit 0's current-row gate +0.08 ns late and not liftable; make clock-report and make spare-report fail; kept as the best"
+layout-7.0-s4,2026-12-22,6c514d3,final,0.337,0.000,0.101,,,677905,"vpa_small, s3 and a late gate lifted through a delay buffer where every ancestor overshoots: the buffer drove the gate's long wire, which came later still (+0.141 ns); 0.216 ns; code dropped"
+layout-7.0-s5,2026-12-22,6c514d3,final,0.353,0.000,0.093,,,678034,"vpa_small, s3 and a late gate hung on the nearest ungated tree net within 150 um whose driver's arrival fitted: the chosen nets' wires made the gates up to 0.39 ns late; 0.482 ns; code dropped"
+layout-7.0-s6,2026-12-22,6c514d3,final,0.363,0.000,0.098,,,680160,"vpa_small, s3 with wall-row copies one tree level deeper (the late gate's leaf net): six copies, routed spread 0.313 ns before the ECO, 0.288 ns after; code dropped"
+own-7.0,2026-12-22,0bd6d71,final,,,,,,,"make own-checks on the working layouts: released block 19 of 19; vpa_small 11 of 13 (clock-report 0.159/0.155 ns over 0.15; spare-report: 249 cells up to 488 um from every spare flop)"
