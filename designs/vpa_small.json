@@ -85,7 +85,7 @@
         636,
         90,
         508,
-        700,
+        450,
         589
       ],
       "PLACE_DENSITY": 0.85,
@@ -97,7 +97,8 @@
       "CTS_GATE_SPLIT": 200,
       "SETUP_BAR": 0.2,
       "CTS_COPY_BALANCE": 1,
-      "CTS_LEAF_BALANCE": 1
+      "CTS_LEAF_BALANCE": 1,
+      "CLOCK_ECO_PASSES": 2
     }
   },
   "goal": {

@@ -1472,7 +1472,12 @@ congestion keep-outs moved with the wall (the wall's east face at y = 336
 to 636 um and channel C at y = 508 to 589 um, 64.26 um lower than in
 release 4.0). The die is 10% smaller in each direction, so the largest
 distances should fall from 282 um (gates) and 367 um (flops) to about 255
-um and 330 um, inside the 300 um and 400 um aims.
+um and 330 um, inside the 300 um and 400 um aims. From base revision 7.0
+the keep-out of channel C ends at x = 450 um, so that a spare group can
+stand in its east part: with the whole channel kept clear, the capture region's group
+stood 173 um west of its planned place, in the west column, and motion
+unit 0's current-row capture in the channel lay up to 488 um from every
+spare flop.
 
 Clock
 ~~~~~

@@ -177,3 +177,7 @@ layout-7.0-s4,2026-12-22,6c514d3,final,0.337,0.000,0.101,,,677905,"vpa_small, s3
 layout-7.0-s5,2026-12-22,6c514d3,final,0.353,0.000,0.093,,,678034,"vpa_small, s3 and a late gate hung on the nearest ungated tree net within 150 um whose driver's arrival fitted: the chosen nets' wires made the gates up to 0.39 ns late; 0.482 ns; code dropped"
 layout-7.0-s6,2026-12-22,6c514d3,final,0.363,0.000,0.098,,,680160,"vpa_small, s3 with wall-row copies one tree level deeper (the late gate's leaf net): six copies, routed spread 0.313 ns before the ECO, 0.288 ns after; code dropped"
 own-7.0,2026-12-22,0bd6d71,final,,,,,,,"make own-checks on the working layouts: released block 19 of 19; vpa_small 11 of 13 (clock-report 0.159/0.155 ns over 0.15; spare-report: 249 cells up to 488 um from every spare flop)"
+release-7.0-try1,2026-12-22,0bd6d71,signoff,0.308,0.000,0.118,0,0,680102,"make signoff --release in a clean clone, 33 minutes: SIGNOFF FAIL vpa150 and vpa (31 passed, failed record: runs/signoff.csv held 6.1's synthesized cells, wire length and excepted endpoints), SIGNOFF FAIL vpa_small (30 passed, failed faults and record: the spare-report fault's clean run failed, since make spare-report failed on the layout); test power PASS (28.24, 25.87, 25.51 mW; IR 0.078%, 0.072%, 0.063%); not a release"
+layout-7.0-s7,2026-12-22,0bd6d71,final,0.400,0.000,0.100,,,672602,"vpa_small, s3 with the spare keep-out of channel C ended at x = 450 um: make spare-report passes (spare flops within 343 um); routed spread 0.205 ns before the ECO, 0.130 ns before its third pass and 0.153/0.143 ns after it"
+layout-7.0-s8,2026-12-22,0bd6d71,final,0.396,0.000,0.102,,,672368,"vpa_small, s7 with two clock ECO passes, since the third moved the spread from 0.130 to 0.149 ns: 0.130/0.147 ns (slow/fast), spare flops inside the registers' window; make clock-report passes; kept"
+record-7.0,2026-12-22,0bd6d71,signoff,,,,,,,"signoff run --record --only size,placement,routing,power,slack,constrained,exceptions for vpa150, vpa and vpa_small on the working layouts (DEFs 9aeb937f and the s8 derivative), one after another: runs/signoff.csv renewed"

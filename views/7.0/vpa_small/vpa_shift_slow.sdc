@@ -5,7 +5,7 @@
 # delay the budget less it. The file needs no sign-off installation.
 
 # Mean clock arrival at the registers (ns)
-set clock_arrival 1.5960
+set clock_arrival 1.6542
 
 # Clock
 create_clock -name clk -period 40.0 [get_ports clk]
