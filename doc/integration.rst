@@ -3,11 +3,63 @@ Integration notes
 
 These notes are for the chip team that places ``vpa``. The interface
 specification gives the behaviour at the ports. The current release is
-6.1: base revision 6.0, which adds a memory self-test, in the released
-block's layout at both speed grades and in the small-outline derivative
-``vpa_small``. The sections after it describe the earlier releases, and
-the general sections from Hand-off views on hold for all of them unless
-they say otherwise.
+7.0: base revision 7.0, release 6.1's function with a smaller netlist, in
+the released block's layout at both speed grades and in the small-outline
+derivative ``vpa_small``. The sections after it describe the earlier
+releases, and the general sections from Hand-off views on hold for all of
+them unless they say otherwise.
+
+Release 7.0
+-----------
+
+Release 7.0 behaves at the ports exactly as releases 6.0 and 6.1,
+including the ``TEST`` packet and the memory test beat, which comes at the
+same edge (13,317 cycles after the header) with the same fields. The area
+saving of the memory test (fewer copies of its pattern registers, one
+register stage less before the compare, six-bit first failing addresses
+of the current macros, whose upper bits were always zero) changes nothing
+at the ports. Both layouts were synthesized and laid out again, so each
+is a new netlist in the same outline.
+
+Both layouts are drop-in replacements: the released block for releases
+4.0 to 6.1 (die 1,829.76 x 1,224.72 um) and ``vpa_small`` for releases
+5.0 to 6.1 (die 1,646.40 x 1,096.20 um), with the same pins, supply
+straps and abstracts (``make abstract-check``: pin order and shapes
+equal; only the antenna areas in the LEF moved). Their timing is not a
+drop-in. Read the views in ``views/7.0/`` and ``views/7.0/vpa_small/``,
+take the new hand-off constraints (the mean clock arrival in
+``vpa_func_slow.sdc`` is 1.7729 ns in the released block, 1.6867 ns in
+6.0, and 1.6542 ns in ``vpa_small``, 1.5525 ns in 6.1), generate the scan
+patterns again from the new ``vpa_scan_chains.txt``, and take a
+metal-only change from the new spare reports. ``views/6.0/`` and
+``views/6.1/`` stay as released.
+
+The timing views moved as follows at each table's second point (slow
+corner, ``func``; ``make port-arcs`` with ``PORT_ARCS_REFERENCE`` set to
+the earlier views), in ns, median and range:
+
+==========================  ========================  ========================  ========================
+Arc                         Released block vs 6.0     ``vpa_small`` vs 6.1      ``vpa_small`` vs 6.0
+                            and 6.1
+==========================  ========================  ========================  ========================
+``in_data`` setup           -0.145 (-0.447 to         -0.157 (-0.749 to         -0.157 (-0.934 to
+                            +0.142)                   +0.274)                   +0.104)
+``in_valid``, ``in_last``   -0.169 (-0.208 to         -0.271 (-0.365 to         -0.265 (-0.322 to
+setup                       -0.129)                   -0.178)                   -0.208)
+``in_ready`` output         +0.377                    -0.060                    -0.017
+``out_data`` output         +0.113 (-0.152 to         +0.055 (-0.386 to         +0.031 (-0.483 to
+                            +0.620)                   +0.338)                   +0.277)
+``out_ready`` setup         -0.117                    -0.152                    +0.187
+``out_valid`` output        +0.325                    -0.019                    -0.007
+==========================  ========================  ========================  ========================
+
+Every group stays within its budget. The narrowest margins are
+``out_ready``'s input setup (0.43 ns at 6.66 ns and 1.04 ns at 7.27 ns on
+the released block, 0.75 ns on ``vpa_small``) and ``out_valid``'s
+clock-to-output (0.93 and 1.54 ns on the released block, 1.84 ns on
+``vpa_small``). The released block's ``out_valid`` margin at 6.66 ns fell
+from 1.17 ns, because its path from the reset synchronizer in the west
+column to the east edge (1,840 um) now arrives 0.33 ns later.
 
 Release 6.1
 -----------

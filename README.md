@@ -8,16 +8,16 @@ generators drives six 16-bit lanes (multiply-accumulate, rounding,
 saturation) and two motion units that score one 16x16 candidate every 8
 cycles; results, motion vectors and status leave on a 128-bit east stream.
 
-Release 6.1 is base revision 6.0, which adds a memory self-test: a `TEST`
-packet on the west stream runs a march through the BIST port of every
-SRAM macro and one memory test beat on the east stream reports each
-macro's pass or fail and first failing address. It comes in two layouts of
-the same netlist. The released block keeps release 4.0's outline, core and
-pins and signs off at two speed grades, 150 MHz (6.66 ns) and 137.5 MHz
-(7.27 ns); its layout is release 6.0's, unchanged. The derivative
-`vpa_small` keeps release 5.0's 1.5:1 die of 80.5% of the area, for a
-cost-reduced chip at 137.5 MHz; release 6.1 laid it out again from the
-clock tree onwards.
+Release 7.0 is base revision 7.0: the function of releases 6.0 and 6.1,
+with their memory self-test (a `TEST` packet on the west stream runs a
+march through the BIST port of every SRAM macro and one memory test beat
+on the east stream reports each macro's pass or fail and first failing
+address), in a netlist 12,035 um2 smaller at the floorplan. It comes in two
+layouts of the same netlist, both laid out again from synthesis. The
+released block keeps release 4.0's outline, core and pins and signs off at
+two speed grades, 150 MHz (6.66 ns) and 137.5 MHz (7.27 ns). The
+derivative `vpa_small` keeps release 5.0's 1.5:1 die of 80.5% of the area,
+for a cost-reduced chip at 137.5 MHz.
 
 ![Routed layout of the released block](doc/layout.png)
 
@@ -167,7 +167,19 @@ differential bench over all four sizes (`make sram-compare`, seen to fail
 with `make sram-compare-fault`), and the design's twelve bench runs on the
 kit's models (`make kit-bench`), in CI and the released block's own checks;
 `make test-power` on the derivative; the views in `views/6.1/vpa_small/`;
-release 6.0 rebuilt from its tag with its verdicts and DEFs.
+release 6.0 rebuilt from its tag with its verdicts and DEFs. For release
+7.0: the cell area at the floorplan tabulated by unit and class (`make
+area-table`), which names where base revision 6.0's 21,914 um2 went; the
+recovery plan in the block specification (Area recovery) and its review
+(rows C1 to C7); synthesis at high effort with the best of four draws and
+28 fewer memory-test registers, so that the layouts start at 52.7% and
+65.6%; both layouts closed again in their outlines; the cause of the
+released block's wide tree in 6.0 (a wall-row copy that took two loads of
+a single first-level buffer onto a light net) with the copy balanced
+against the built tree, and 44 clock-ECO delay buffers on the 7.0 netlist
+(246 in 6.0); the clock report failing on the spread of registers and
+spare flops together; the views in `views/7.0/` and
+`views/7.0/vpa_small/`.
 
 Open and unchecked, all with reasons in the run records:
 
@@ -175,14 +187,22 @@ Open and unchecked, all with reasons in the run records:
   one for each full 150 um of the die's height, centred on it; the
   cost-reduced chip's own TopMetal2 plan was not available, and no run with
   the rows moved by half a pitch was made (review row D8).
-- The derivative's register spread is 0.144 ns at the slow corner (0.113
-  ns fast) against the aim of 0.12 ns, and sign-off reads it as 0.164 ns,
-  over the tree's own budget of 0.15 ns (0.145 ns over the registers alone,
-  the rest from spare flops a tree level deeper). The west port's gated
-  branches come 0.075 ns after the mean once routed, because their trunk
-  net crosses a memory-wall macro and routes 0.13 ns slower than the tree's
-  estimate; five attempts in release 6.1 made it worse or cost 80 delay
-  buffers and 0.155 ns of insertion (record of release 6.1, Clock tree).
+- The derivative's register spread is 0.159 ns at the slow corner and
+  0.155 ns at the fast one, over the aim of 0.12 ns and the clock report's
+  budget of 0.15 ns, so its own check `make clock-report` fails. Motion
+  unit 0's current-row gate sits in channel C and takes its clock from a
+  leaf in the north-west corner across the wall; it comes 0.08 ns after
+  the mean, and every ancestor net with room would lift it by more than
+  twice that. Four attempts on the 7.0 netlist left 0.159 ns at best
+  (record of release 7.0, Clock tree); release 6.1's layout read 0.144 ns
+  on its own netlist.
+- The derivative's `make spare-report` fails: the capture region's spare
+  group found no free sites in channel C and stands 173 um west, so 249
+  cells of motion unit 0's current-row capture lie up to 488 um from every
+  spare flop, against the plan's 400 um.
+- The changed-module mutant draw of base revision 7.0 catches 25 of 30
+  against the bar of 26; its six survivors are invisible at every port,
+  each listed with its cause in the verification document.
 - `views/6.1/vpa_small/`, `views/6.0/` and `views/5.0/` hold the LEF,
   the Liberty views of both modes at both corners, the SDCs and the
   port-latency report, and those of 6.0 and 6.1 the scan-chain
@@ -223,10 +243,6 @@ Open and unchecked, all with reasons in the run records:
 - Base revision 6.0's draws left survivors (main draw 1 of 30 and 1 of 20,
   changed modules 4 of 30 and 2 of 20), none visible at a port, each listed
   with its cause in the verification document.
-- Both layouts keep their outlines, as base revision 6.0 asks, so their
-  starting utilization is 53.3% (released block, 52% asked) and 66.2%
-  (`vpa_small`, 65% asked), each over the floorplan check's one point; the
-  checks print it as open under the `utilization` row of `tb/pending`.
 - The derivative's views moved against release 6.0's by up to 0.49 ns
   on single arcs (`out_ready`'s setup margin 0.70 ns at 7.27 ns), within
   the port budgets, because its tree and everything after it were built
