@@ -13,7 +13,37 @@ controller loses 28 registers that copied others or held constant bits
 Release run
 -----------
 
-@RELEASE@
+Run ``release-7.0``: ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+clone of commit ``77a308b`` beside the working one, with ``build/`` a link
+to an empty folder, four threads a run and nothing else running. It
+synthesized the RTL, built both layouts through the GDS and their
+hand-offs, ran the three configurations side by side, the memory test's
+power on each layout and grade, and both layouts' own checks, in 33
+minutes::
+
+    test power: vpa150_test: 28.24 mW (macros 15.94, clock 5.47), IR drop 0.078%, over 89111 ns
+    test power: vpa_test: 25.87 mW (macros 14.60, clock 5.01), IR drop 0.072%, over 97273 ns
+    test power: vpa_small_test: 25.83 mW (macros 14.60, clock 4.92), IR drop 0.048%, over 97273 ns
+    TEST POWER PASS
+    own checks, vpa: 19 passed, 0 failed
+    own checks, vpa_small: 13 passed, 0 failed
+    sign-off, vpa150: SIGNOFF PASS vpa150: 32 passed; not applicable: frozen, levels
+    sign-off, vpa: SIGNOFF PASS vpa: 32 passed; not applicable: frozen, levels
+    sign-off, vpa_small: SIGNOFF PASS vpa_small: 32 passed; not applicable: frozen, levels
+    own checks: passed
+
+The routed DEFs are md5 ``9aeb937f`` (released block) and ``90fa2bcf``
+(derivative), and the hand-offs equal ``views/7.0/`` and
+``views/7.0/vpa_small/``. Release 7.0 is tagged ``v7.0``.
+
+An earlier release run at commit ``0bd6d71`` (run ``release-7.0-try1``)
+failed sign-off's record check on all three configurations, because
+``runs/signoff.csv`` still held 6.1's synthesized cells, wire length and
+excepted endpoints, and the derivative's fault check, because the clean run
+of its spare-report fault failed: ``make spare-report`` itself failed on
+that layout (Clock tree, below). Its memory test power and the released
+block's own checks passed as above. The figures were renewed by recorded runs
+of the moved checks (run ``record-7.0``) after the derivative's fix.
 
 Where the area went
 -------------------
@@ -95,7 +125,7 @@ starting utilization, 7.0       52.7% (at most      65.6% (at most
                                 52.8%)              65.8%)
 standard cells at sign-off,     686,832 um2         690,272 um2
 6.1
-standard cells, 7.0             @AREA_R@            @AREA_S@
+standard cells, 7.0             680,102 um2         672,368 um2
 ==============================  ==================  ==================
 
 The standard cells fall by 6,730 um2 in the released block, more than half
@@ -215,13 +245,50 @@ the new netlist). On the released block they lie inside the registers'
 window at the slow corner; with them the spread is 0.122 ns slow and
 0.112 ns fast. On ``vpa_small`` they lie inside it at both corners.
 
-@COMPARE@
+Release 7.0 against release 6.1
+-------------------------------
+
+Figures of run ``release-7.0`` (sign-off; spreads from ``make
+clock-report`` on the working layouts, congestion from ``make
+congestion-map``) and of release 6.1's run ``release-6.1``:
+
+==============================  ==================  ==================  ==================  ==================
+Figure                          Released, 6.1       Released, 7.0       ``vpa_small`` 6.1   ``vpa_small`` 7.0
+==============================  ==================  ==================  ==================  ==================
+Starting utilization            53.3%               52.7%               66.2%               65.6%
+Final utilization (cells and    57.8%               57.5%               72.1%               71.1%
+macros)
+Setup, func, slow corner        +0.299 ns (6.66),   +0.308 ns (6.66),   +0.394 ns           +0.364 ns
+                                +0.909 ns (7.27)    +0.918 ns (7.27)
+Setup, shift                    +14.52 ns           +14.54 ns           +14.48 ns           +14.26 ns
+Hold, func and shift, fast      +0.121 ns           +0.118 ns           +0.119 ns           +0.117 ns
+SRAM-input hold, fast           +0.162 ns           +0.152 ns           +0.150 ns           +0.140 ns
+Register spread, own, slow /    0.112 / 0.129 ns    0.122 / 0.088 ns    0.144 / 0.113 ns    0.130 / 0.147 ns
+fast
+Sign-off's spread               0.134 ns            0.130 ns            0.164 ns            0.147 ns
+Routed spread before the ECO    0.326 ns            0.158 ns            -                   0.205 ns
+Clock-ECO delay buffers         246                 44                  55                  85
+Clock latency (sign-off)        1.743 ns            1.813 ns            1.598 ns            1.709 ns
+Workload power, typical         55.70 / 51.03 mW    54.67 / 50.08 mW    51.42 mW            50.93 mW
+Memory test power               28.24 / 25.87 mW    28.24 / 25.87 mW    26.36 mW            25.83 mW
+Static IR drop                  0.093% / 0.086%     0.073% / 0.067%     0.096%              0.082%
+Standard cell area              686,832 um2         680,102 um2         690,272 um2         672,368 um2
+Wire length                     3.34 m              3.06 m              3.02 m              3.07 m
+Gcells over capacity            1,103               821                 2,419               1,138
+==============================  ==================  ==================  ==================  ==================
+
+The memory test's power did not move, since the controller makes the same
+operations; its clock share rose by 0.4 mW at 150 MHz with the new tree.
+The 6.1 column's gcell counts are of the working rebuild of release 6.1's
+layouts (DEFs ``cf0da9aa`` and ``8eb27682``).
 
 Failed or unchecked
 -------------------
 
 - ``vpa_small``'s register spread is 0.130 / 0.147 ns (slow / fast),
-  over the aim of 0.12 ns (row ``clock-spread-small``).
+  over the aim of 0.12 ns (row ``clock-spread-small``). Sign-off reads
+  0.130 ns on the released block and 0.147 ns on ``vpa_small``, both
+  within 0.15 ns, so row ``clock-spread-signoff`` is closed.
 - The changed-module mutant draw misses its bar by one (row
   ``mutants-7.0``).
 - The lockstep bench and the proof of the two controllers ran in work

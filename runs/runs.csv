@@ -181,3 +181,4 @@ release-7.0-try1,2026-12-22,0bd6d71,signoff,0.308,0.000,0.118,0,0,680102,"make s
 layout-7.0-s7,2026-12-22,0bd6d71,final,0.400,0.000,0.100,,,672602,"vpa_small, s3 with the spare keep-out of channel C ended at x = 450 um: make spare-report passes (spare flops within 343 um); routed spread 0.205 ns before the ECO, 0.130 ns before its third pass and 0.153/0.143 ns after it"
 layout-7.0-s8,2026-12-22,0bd6d71,final,0.396,0.000,0.102,,,672368,"vpa_small, s7 with two clock ECO passes, since the third moved the spread from 0.130 to 0.149 ns: 0.130/0.147 ns (slow/fast), spare flops inside the registers' window; make clock-report passes; kept"
 record-7.0,2026-12-22,0bd6d71,signoff,,,,,,,"signoff run --record --only size,placement,routing,power,slack,constrained,exceptions for vpa150, vpa and vpa_small on the working layouts (DEFs 9aeb937f and the s8 derivative), one after another: runs/signoff.csv renewed"
+release-7.0,2026-12-22,77a308b,signoff,0.308,0.000,0.118,0,0,680102,"make signoff --release in a clean clone, 33 minutes, nothing else running: SIGNOFF PASS vpa150: 32 passed, SIGNOFF PASS vpa: 32 passed, SIGNOFF PASS vpa_small: 32 passed; test power PASS on all three (28.24, 25.87, 25.83 mW; IR 0.078%, 0.072%, 0.048%); own checks 19 of 19 and 13 of 13; DEFs 9aeb937f and 90fa2bcf; hand-offs equal to views/7.0 and views/7.0/vpa_small; sign-off's spread 0.130 and 0.147 ns; vpa_small setup +0.364 ns, hold +0.117 ns, 672,368 um2; tagged v7.0"

@@ -23,90 +23,87 @@ for a cost-reduced chip at 137.5 MHz.
 
 ![Routed layout of the derivative vpa_small](doc/layout-vpa_small.png)
 
-The pictures are the routed layouts of run `release-6.0` (the released
-block, 1,829.76 x 1,224.72 um, whose DEF run `release-6.1` rebuilt
-unchanged) and of release 6.1's `vpa_small` (1,646.40 x 1,096.20 um, drawn
-at the same width, DEF md5 `8eb27682`, drawn at commit `2072ed2`), by
-`flow/layout_image.tcl`, reduced to 32 colours (`make doc/layout.png`, `make
-LAYOUT=vpa_small doc/layout-vpa_small.png`).
+The pictures are the routed layouts of release 7.0 (the released block,
+1,829.76 x 1,224.72 um, DEF md5 `9aeb937f`, and `vpa_small`, 1,646.40 x
+1,096.20 um, drawn at the same width, DEF md5 `90fa2bcf`), both drawn from
+the working layouts that run `release-7.0` rebuilt unchanged, by
+`flow/layout_image.tcl`, reduced to 32 colours (`make doc/layout.png`,
+`make LAYOUT=vpa_small doc/layout-vpa_small.png`).
 
 **Status: SIGNOFF PASS for the released block at both grades and for the
-derivative `vpa_small`, release 6.1.** `make signoff
-SIGNOFF_FLAGS=--release` in a clean clone of commit `a507490` (run
-`release-6.1`, 33 minutes, nothing else running) gave `SIGNOFF PASS vpa150:
+derivative `vpa_small`, release 7.0.** `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone of commit `77a308b` (run
+`release-7.0`, 33 minutes, nothing else running) gave `SIGNOFF PASS vpa150:
 32 passed`, `SIGNOFF PASS vpa: 32 passed` and `SIGNOFF PASS vpa_small: 32
 passed`, the record included, the memory test's power within budget on
 every layout and grade (`make test-power`), and every own check passing
-(nineteen for the released block, thirteen for `vpa_small`). The routed
-DEFs are md5 `cf0da9aa` (released block, release 6.0's) and `8eb27682`
-(derivative), and the hand-offs equal `views/6.0/` and
-`views/6.1/vpa_small/`. Release 6.0's derivative failed one fault because
-its own view check read `scan_out[5]` up to 15.6 ps from flat timing; the
-cause was in the check, which left out the output pin's own capacitance,
-and the views were right (integration notes, Release 6.1). The derivative's
-register spread stays over its aim (Closed and open, below). The record is
-`runs/2026-12-22-release-6.1.rst`; release 6.1 is tagged `v6.1`, and the
+(nineteen for the released block, thirteen for `vpa_small`). The netlist
+starts at 52.7% of the released block's core and 65.6% of the
+derivative's (53.3% and 66.2% in release 6.1), and the standard cells at
+sign-off fell from 686,832 to 680,102 um2 and from 690,272 to 672,368 um2.
+The routed DEFs are md5 `9aeb937f` and `90fa2bcf`, and the hand-offs equal
+`views/7.0/` and `views/7.0/vpa_small/`. The derivative's register spread
+stays over its aim of 0.12 ns (Closed and open, below). The record is
+`runs/2026-12-22-release-7.0.rst`; release 7.0 is tagged `v7.0`, and the
 earlier releases stay buildable from their tags (below).
 
 ## Targets and results: the released block
 
-Figures from runs `signoff-6.0-150` and `signoff-6.0` (`signoff/vpa150.toml`
-and `signoff/vpa.toml` on the working layout, DEF md5 `cf0da9aa`, recorded
-in `runs/signoff.csv`), which runs `release-6.0` (commit `33218d0`) and
-`release-6.1` (commit `a507490`) rebuilt unchanged and passed again, and
-the own checks and `make test-power` of run `release-6.1`; the coverage and
-mutants that bind at a release from run `cov-6.0`. The layout, and so every
-layout figure, is release 6.0's. Release 4.0's are those of run
-`signoff-4.0`.
+Figures from run `release-7.0` (commit `77a308b`, DEF md5 `9aeb937f`): its
+sign-off of `signoff/vpa150.toml` and `signoff/vpa.toml`, its own checks
+and `make test-power`, and the working layout's own checks (run
+`own-7.0`); release 6.1's from run `release-6.1` (its layout is release
+6.0's), release 4.0's from run `signoff-4.0`.
 
-| Target | Specification | Releases 6.0 and 6.1, 150 MHz (6.66 ns) | Releases 6.0 and 6.1, 137.5 MHz (7.27 ns) | Release 4.0 | Source |
-|---|---|---|---|---|---|
-| Setup, slow corner, OCV 5%, 0.22 ns uncertainty | at least +0.15 ns at 6.66 ns, +0.20 ns at 7.27 ns, in func | +0.299 ns (func), +14.52 ns (shift) | +0.909 ns (func) | +0.332 and +0.942 ns | sign-off |
-| Hold, fast corner, 50 ps uncertainty | at least +0.10 ns, both modes | +0.121 ns (func and shift) | the same | +0.118 ns | sign-off |
-| Hold at the SRAM inputs, fast corner | own aim: at least 0.10 ns, both modes, BIST inputs included | +0.162 ns (func), 1,568 timed inputs; `A_BIST_EN` and `A_BIST_CLK` have no hold check in the macros' Liberty | the same | +0.151 ns | `make sram-hold` |
-| Register spread, each corner | own: at most 0.15 ns, aim 0.12 ns; macros within 0.15 ns of the mean; each `A_BIST_CLK` within 0.10 ns of its `A_CLK`; insertion under 2.0 ns | 0.112 ns slow, 0.129 ns fast (sign-off's figure 0.134 ns), spare flops and BIST clock pins tabled apart; macros -0.080 to +0.048 ns; `A_BIST_CLK` +0.028 to +0.045 ns after `A_CLK`; test reads at least +0.239 ns | the same | 0.115 and 0.137 ns (sign-off 0.152 ns) | `make clock-report`, sign-off |
-| Power on the workload, typical corner | at most 61.4 mW at each grade | 55.70 mW (macros 26.00, clock 7.08, sequential 11.49, combinational 11.14) | 51.03 mW | 55.31 and 50.67 mW | sign-off (goal `power_mw`) |
-| Power of the memory test | at most 61.4 mW at each grade, IR drop within 3% | 28.24 mW (macros 15.94, clock 5.07) over the 13,317 cycles of one test, IR drop 0.067% | 25.87 mW, IR drop 0.061% | - | `make test-power` |
-| Standard cell area | at most 693,625 um2 (release 4.0's 673,422 + 3%) | 686,832 um2 (+2.0%), 46,048 cells placed | the same | 673,422 um2 | sign-off (goal) |
-| Cells | about 31,000; at most 62,000 | 36,008 synthesized (4,577 registers) | the same | 34,461 | sign-off |
-| Outline | 1.5:1, long east-west, at 52% starting utilization; die area at most 2,241,000 um2 | release 4.0's die, 1,829.76 x 1,224.72 um, and core; abstract equal to release 1.0's; starting utilization 53.3% (open, below) | the same | 52.3% | sign-off, `make abstract-check`, `make utilization` |
-| Static IR drop, each rail | 3% | 0.093% (1.12 mV) | 0.086% (1.03 mV) | 0.092% and 0.084% | sign-off |
-| Vector and motion latency | at most 9 and 8 cycles | 5 cycles, 4 stages | the same | the same | bench, `make port-latency` |
-| Throughput | at most 3,819 cycles a macroblock | 2,718 | the same | the same | bench `workload` |
-| Stage balance | every stage at least 55% of the period, at most the period | 5.15 to 6.14 ns | the same paths | 5.59 to 6.09 ns | `make stage-balance-final`, `stage-balance-137` |
-| Broadcast fan-out | at most 32 sinks after routing | at most 22 sinks | the same | 20 | `make broadcast-fanout` |
-| Port paths | 2.9 ns west, 3.6 ns east | narrowest margins 0.40 ns (`out_ready` setup) and 1.17 ns (`out_valid` clock-to-output) | 1.01 and 1.78 ns | 0.38 and 0.97 ns at 6.66 ns | sign-off, `make port-arcs` |
-| Scan | eight balanced chains, full scan | six chains of 578 flops and two of 577, all flushed; definition in `views/6.0/vpa_scan_chains.txt` | the same | 557 and 556 | `make scan-check`, `make handoff` |
-| Spare cells | own plan: gates within 300 um, flops within 400 um | 900 in 57 groups; 294 um and 400 um | the same | 282 and 367 um | `make spare-report` |
-| DRC, LVS, antennas | none | 0, clean, 0 | the same | the same | sign-off |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100% with every bench, 99.7% and 99.7% by the design's bench alone, which binds at a release; mutants 29 of 30 and 20 of 20 (27 of 30 and 18 of 20 by that bench alone) | 29 of 30 and 19 of 20 | 30 of 30 and 19 of 20 | sign-off, run `cov-6.0` |
-| Macro and memory test enables, clock gate loads | the plan's rules; the BIST clock gates and enables never switch in a functional run | every run as the rules give, on 13 runs | the same | macro reads and gates | `make enable-counts`, `make gate-counts` |
-| Hand-off views | Liberty and LEF match the layout | within 4.3 ps of flat timing, with each output pin's own capacitance in the load (3.5 ps by release 6.0's check, which left it out; tolerance 12 ps) | the same | 7.6 ps | `make view-check` |
-| Macro models against the kit's | own: the bench's macro models behave as the kit's behavioural models | 8 random compares over the four sizes, 0 misses, every cycle's `A_DOUT`; a core that drops a written bit fails all four sizes; the design's twelve bench runs pass on the kit's models, 2,718 cycles a macroblock | the same | - | `make sram-compare`, `sram-compare-fault`, `kit-bench` |
+| Target | Specification | Release 7.0, 150 MHz (6.66 ns) | Release 7.0, 137.5 MHz (7.27 ns) | Release 6.1 | Release 4.0 | Source |
+|---|---|---|---|---|---|---|
+| Setup, slow corner, OCV 5%, 0.22 ns uncertainty | at least +0.15 ns at 6.66 ns, +0.20 ns at 7.27 ns, in func | +0.308 ns (func), +14.54 ns (shift) | +0.918 ns (func) | +0.299 and +0.909 ns | +0.332 and +0.942 ns | sign-off |
+| Hold, fast corner, 50 ps uncertainty | at least +0.10 ns, both modes | +0.118 ns (func and shift) | the same | +0.121 ns | +0.118 ns | sign-off |
+| Hold at the SRAM inputs, fast corner | own aim: at least 0.10 ns, both modes, BIST inputs included | +0.152 ns (func), 1,568 timed inputs; `A_BIST_EN` and `A_BIST_CLK` have no hold check in the macros' Liberty | the same | +0.162 ns | +0.151 ns | `make sram-hold` |
+| Register spread, each corner | own: at most 0.15 ns, aim 0.12 ns, with the spare flops; macros within 0.15 ns of the mean; each `A_BIST_CLK` within 0.10 ns of its `A_CLK`; insertion under 2.0 ns | 0.122 ns slow, 0.088 ns fast (0.122 and 0.112 ns with the spare flops; sign-off's figure 0.130 ns); 44 clock-ECO delay buffers (246 in 6.0 and 6.1, 47 in 4.0); insertion 1.965 ns | the same | 0.112 and 0.129 ns (sign-off 0.134 ns) | 0.115 and 0.137 ns (sign-off 0.152 ns) | `make clock-report`, sign-off |
+| Power on the workload, typical corner | at most 61.4 mW at each grade | 54.67 mW (macros 26.00, clock 7.81, sequential 11.65, combinational 9.20) | 50.08 mW | 55.70 and 51.03 mW | 55.31 and 50.67 mW | sign-off (goal `power_mw`) |
+| Power of the memory test | at most 61.4 mW at each grade, IR drop within 3% | 28.24 mW (macros 15.94, clock 5.47) over the 13,317 cycles of one test, IR drop 0.078% | 25.87 mW, IR drop 0.072% | 28.24 and 25.87 mW | - | `make test-power` |
+| Standard cell area | at most 693,625 um2 (release 4.0's 673,422 + 3%) | 680,102 um2, 44,844 cells placed | the same | 686,832 um2 | 673,422 um2 | sign-off (goal) |
+| Cells | about 31,000; at most 62,000 | 34,538 synthesized (4,549 registers) | the same | 36,008 | 34,461 | sign-off |
+| Outline | 1.5:1, long east-west, at 52% starting utilization; die area at most 2,241,000 um2 | release 4.0's die, 1,829.76 x 1,224.72 um, and core; abstract equal to release 1.0's; starting utilization 52.7% | the same | 53.3% | 52.3% | sign-off, `make abstract-check`, `make utilization` |
+| Static IR drop, each rail | 3% | 0.073% (0.88 mV) | 0.067% (0.81 mV) | 0.093% and 0.086% | 0.092% and 0.084% | sign-off |
+| Vector and motion latency | at most 9 and 8 cycles | 5 cycles, 4 stages | the same | the same | the same | bench, `make port-latency` |
+| Throughput | at most 3,819 cycles a macroblock | 2,718 | the same | the same | the same | bench `workload` |
+| Stage balance | every stage at least 55% of the period, at most the period | 5.63 to 6.10 ns | the same paths | 5.15 to 6.14 ns | 5.59 to 6.09 ns | `make stage-balance-final`, `stage-balance-137` |
+| Broadcast fan-out | at most 32 sinks after routing | at most 23 sinks | the same | 22 | 20 | `make broadcast-fanout` |
+| Port paths | 2.9 ns west, 3.6 ns east | narrowest margins 0.43 ns (`out_ready` setup) and 0.93 ns (`out_valid` clock-to-output) | 1.04 and 1.54 ns | 0.40 and 1.17 ns at 6.66 ns | 0.38 and 0.97 ns at 6.66 ns | sign-off, `make port-arcs` |
+| Scan | eight balanced chains, full scan | three chains of 575 flops and five of 574, all flushed; definition in `views/7.0/vpa_scan_chains.txt` | the same | 578 and 577 | 557 and 556 | `make scan-check`, `make handoff` |
+| Spare cells | own plan: gates within 300 um, flops within 400 um | 916 in 58 groups; flops within 343 um | the same | 900 in 57 groups; 294 um and 400 um | 282 and 367 um | `make spare-report` |
+| DRC, LVS, antennas | none | 0, clean, 0 | the same | the same | the same | sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% and 99.7% by the design's bench alone, which binds at a release; mutants 26 of 30 and 18 of 20 (release run); 28 of 30 and 20 of 20 with every bench (run `ci-function-7.0`) | the same | 29 of 30 and 20 of 20 | 30 of 30 and 19 of 20 | sign-off |
+| Macro and memory test enables, clock gate loads | the plan's rules; the BIST clock gates and enables never switch in a functional run | every run as the rules give, on 13 runs | the same | the same | macro reads and gates | `make enable-counts`, `make gate-counts` |
+| Hand-off views | Liberty and LEF match the layout | within 4.2 ps of flat timing, with each output pin's own capacitance in the load (tolerance 12 ps) | the same | 4.3 ps | 7.6 ps | `make view-check` |
+| Macro models against the kit's | own: the bench's macro models behave as the kit's behavioural models | 8 random compares over the four sizes, 0 misses, every cycle's `A_DOUT`; a core that drops a written bit fails all four sizes; the design's twelve bench runs pass on the kit's models, 2,718 cycles a macroblock | the same | the same | - | `make sram-compare`, `sram-compare-fault`, `kit-bench` |
 
 ## Targets and results: the derivative `vpa_small`
 
-Figures from run `release-6.1` (commit `a507490`, DEF md5 `8eb27682`):
-its sign-off of `signoff/vpa_small.toml`, the same layout's working run
-`signoff-6.1-small` for the spread's ends, and the derivative's own checks
-and `make test-power` in that run; release 6.0's from run `release-6.0`
-(DEF `caa7779b`), release 5.0's from run `signoff-5.0`.
+Figures from run `release-7.0` (commit `77a308b`, DEF md5 `90fa2bcf`): its
+sign-off of `signoff/vpa_small.toml`, the derivative's own checks and
+`make test-power` in that run, and the working layout's own checks;
+release 6.1's from run `release-6.1` (DEF `8eb27682`), release 5.0's from
+run `signoff-5.0`.
 
-| Target | Specification | `vpa_small`, release 6.1 | Release 6.0 | Release 5.0 | Source |
+| Target | Specification | `vpa_small`, release 7.0 | Release 6.1 | Release 5.0 | Source |
 |---|---|---|---|---|---|
-| Setup, slow corner | at least +0.20 ns in func | +0.394 ns (func), +14.48 ns (shift) | +0.456 ns | +0.428 ns | sign-off (goal) |
-| Hold, fast corner | at least +0.10 ns, both modes | +0.119 ns (func and shift) | +0.119 ns | +0.116 ns | sign-off (goals) |
-| Hold at the SRAM inputs, fast corner | own aim: at least 0.10 ns, BIST inputs included | +0.150 ns (func), 1,568 timed inputs | +0.151 ns | +0.156 ns | `make sram-hold` |
-| Register spread | as the released block | 0.144 ns slow, 0.113 ns fast (aim 0.12 ns: open, below); sign-off's figure 0.164 ns, 0.145 ns over the registers alone and 0.019 ns more from spare flops a tree level deeper; 55 clock-ECO delay buffers (47 in release 4.0); no tree buffer without a load | 0.144 and 0.127 ns (sign-off 0.158 ns), 49 buffers, one unloaded root buffer | 0.109 and 0.082 ns | `make clock-report`, sign-off |
-| Die | at most 1,806,000 um2, 1.5:1 within 1%, starting utilization at least 65% | release 5.0's die, 1,804,784 um2, 1,646.40 x 1,096.20 um (1.502); starting utilization 66.2% (65% within 1 point asked: open, below) | the same | 65.0% | sign-off (limit, goal), `make utilization` |
-| Standard cell area | at most 693,625 um2 | 690,272 um2, 45,761 cells placed, 72.1% of the core with the macros | 690,639 um2 | 665,272 um2 | sign-off (goal) |
-| Power on the workload, typical corner | at most 61.4 mW | 51.42 mW (macros 23.85, clock 7.34, sequential 10.72, combinational 9.51) | 51.36 mW | 50.04 mW | sign-off (goal `power_mw`) |
-| Power of the memory test | at most 61.4 mW, IR drop within 3% | 26.36 mW (macros 14.60, clock 5.25), IR drop 0.050% | 26.36 mW, 0.057% (`make test-power` at tag `v6.0`, run `rebuild-6.0`) | - | `make test-power` |
-| Static IR drop, each rail | 3% | 0.096% (1.15 mV), seven assumed TopMetal2 rows | 0.094% | 0.070% | sign-off |
-| Scan | eight balanced chains | five chains of 578 flops and three of 577, all flushed; definition in `views/6.1/vpa_small/vpa_scan_chains.txt` | the same counts | 557 and 556 | `make scan-check` |
-| Hand-off views | Liberty and LEF match the layout | within 4.8 ps of flat timing (tolerance 12 ps); arcs moved against release 6.0's views by -0.49 to +0.30 ns, every port group within budget | 6.1 ps with the pin capacitance, 15.6 ps by release 6.0's check | - | `make view-check`, `make port-arcs` |
+| Setup, slow corner | at least +0.20 ns in func | +0.364 ns (func), +14.26 ns (shift) | +0.394 ns | +0.428 ns | sign-off (goal) |
+| Hold, fast corner | at least +0.10 ns, both modes | +0.116 ns (func and shift) | +0.119 ns | +0.116 ns | sign-off (goals) |
+| Hold at the SRAM inputs, fast corner | own aim: at least 0.10 ns, BIST inputs included | +0.140 ns (func), 1,568 timed inputs | +0.150 ns | +0.156 ns | `make sram-hold` |
+| Register spread | as the released block | 0.130 ns slow, 0.147 ns fast, the spare flops inside the registers' window (aim 0.12 ns: open, below); sign-off's figure 0.147 ns; 85 clock-ECO delay buffers in two passes; no tree buffer without a load | 0.144 and 0.113 ns (sign-off 0.164 ns), 55 buffers | 0.109 and 0.082 ns | `make clock-report`, sign-off |
+| Die | at most 1,806,000 um2, 1.5:1 within 1%, starting utilization at least 65% | release 5.0's die, 1,804,784 um2, 1,646.40 x 1,096.20 um (1.502); starting utilization 65.6% | the same; 66.2% | 65.0% | sign-off (limit, goal), `make utilization` |
+| Standard cell area | at most 693,625 um2 | 672,368 um2, 44,359 cells placed, 71.1% of the core with the macros | 690,272 um2 | 665,272 um2 | sign-off (goal) |
+| Power on the workload, typical corner | at most 61.4 mW | 50.93 mW (macros 23.86, clock 6.90, sequential 10.75, combinational 9.42) | 51.42 mW | 50.04 mW | sign-off (goal `power_mw`) |
+| Power of the memory test | at most 61.4 mW, IR drop within 3% | 25.83 mW (macros 14.60, clock 4.92), IR drop 0.048% | 26.36 mW, 0.050% | - | `make test-power` |
+| Static IR drop, each rail | 3% | 0.082% (0.98 mV), seven assumed TopMetal2 rows | 0.096% | 0.070% | sign-off |
+| Scan | eight balanced chains | one chain of 575 flops and seven of 574, all flushed; definition in `views/7.0/vpa_small/vpa_scan_chains.txt` | 578 and 577 | 557 and 556 | `make scan-check` |
+| Spare cells | own plan: gates within 300 um, flops within 400 um | 884 in 56 groups; gates within 263 um, flops within 343 um | the same groups | - | `make spare-report` |
+| Hand-off views | Liberty and LEF match the layout | within 6.4 ps of flat timing (tolerance 12 ps); arcs moved against release 6.1's views by -0.75 to +0.34 ns, every port group within budget | 4.8 ps | - | `make view-check`, `make port-arcs` |
 | DRC, LVS, antennas | none | 0, clean, 0 | the same | the same | sign-off |
-| Coverage, mutants | as the released block | the same RTL: 100%, 100%; 29 of 30 and 20 of 20 | the same | 30 of 30 and 19 of 20 | sign-off |
+| Coverage, mutants | as the released block | the same RTL | 100%, 100%; 29 of 30 and 20 of 20 | 30 of 30 and 19 of 20 | sign-off |
 
 ## Closed and open
 
@@ -177,9 +174,11 @@ recovery plan in the block specification (Area recovery) and its review
 released block's wide tree in 6.0 (a wall-row copy that took two loads of
 a single first-level buffer onto a light net) with the copy balanced
 against the built tree, and 44 clock-ECO delay buffers on the 7.0 netlist
-(246 in 6.0); the clock report failing on the spread of registers and
-spare flops together; the views in `views/7.0/` and
-`views/7.0/vpa_small/`.
+(246 in 6.0); in `vpa_small` the wall-row copies balanced, early leaves
+balanced, the spare keep-out of channel C shortened so that the capture
+region's spare group stands there, and two clock-ECO passes; the clock
+report failing on the spread of registers and spare flops together; the
+views in `views/7.0/` and `views/7.0/vpa_small/`.
 
 Open and unchecked, all with reasons in the run records:
 
@@ -187,40 +186,29 @@ Open and unchecked, all with reasons in the run records:
   one for each full 150 um of the die's height, centred on it; the
   cost-reduced chip's own TopMetal2 plan was not available, and no run with
   the rows moved by half a pitch was made (review row D8).
-- The derivative's register spread is 0.159 ns at the slow corner and
-  0.155 ns at the fast one, over the aim of 0.12 ns and the clock report's
-  budget of 0.15 ns, so its own check `make clock-report` fails. Motion
-  unit 0's current-row gate sits in channel C and takes its clock from a
-  leaf in the north-west corner across the wall; it comes 0.08 ns after
-  the mean, and every ancestor net with room would lift it by more than
-  twice that. Four attempts on the 7.0 netlist left 0.159 ns at best
-  (record of release 7.0, Clock tree); release 6.1's layout read 0.144 ns
-  on its own netlist.
-- The derivative's `make spare-report` fails: the capture region's spare
-  group found no free sites in channel C and stands 173 um west, so 249
-  cells of motion unit 0's current-row capture lie up to 488 um from every
-  spare flop, against the plan's 400 um.
+- The derivative's register spread is 0.130 ns at the slow corner and
+  0.147 ns at the fast one, within the clock report's budget of 0.15 ns
+  but over the aim of 0.12 ns. Motion unit 0's current-row gate sits in
+  channel C and takes its clock from a leaf in the north-west corner across
+  the wall, and no ancestor net lifts it within its lateness; the trials on
+  the 7.0 netlist are in the record of release 7.0 (Clock tree).
 - The changed-module mutant draw of base revision 7.0 catches 25 of 30
   against the bar of 26; its six survivors are invisible at every port,
   each listed with its cause in the verification document.
-- `views/6.1/vpa_small/`, `views/6.0/` and `views/5.0/` hold the LEF,
+- `views/7.0/`, `views/7.0/vpa_small/`, `views/6.1/vpa_small/`, `views/6.0/` and `views/5.0/` hold the LEF,
   the Liberty views of both modes at both corners, the SDCs and the
-  port-latency report, and those of 6.0 and 6.1 the scan-chain
+  port-latency report, and those of 6.0 to 7.0 the scan-chain
   definitions; the GDS, netlist and SPEF are
   built by `make handoff` and are not committed, because the requirements
   keep GDS, netlists and SPEF out of the repository.
 - The derivative is a 137.5 MHz part, as specified, and was not timed at
-  150 MHz in releases 6.0 and 6.1 (release 5.0's missed it by 0.199 ns).
+  150 MHz in releases 6.0 to 7.0 (release 5.0's missed it by 0.199 ns).
 - Four clock-tree experiments on the way (`s6` to `s9`: copies of every
   tree buffer for each memory-wall row, moves of late leaves in the routed
   clock ECO, branch copies into the rows) made the spread worse or moved
   leaves between clock gates and were dropped; their code is not in the
   flow.
 
-- Sign-off reads the released block's register spread as 0.134 ns,
-  where `make clock-report` reads 0.112 and 0.129 ns at the slow and fast
-  corners for the functional registers (release 4.0: sign-off 0.152 ns,
-  own report 0.115 ns).
 - The clock network draws 1.7 mW more than release 3.0's at the same clock,
   because the tree built for 6.66 ns uses more of the stronger buffers; the
   workload stays within its power budget at both clocks.
@@ -243,15 +231,16 @@ Open and unchecked, all with reasons in the run records:
 - Base revision 6.0's draws left survivors (main draw 1 of 30 and 1 of 20,
   changed modules 4 of 30 and 2 of 20), none visible at a port, each listed
   with its cause in the verification document.
-- The derivative's views moved against release 6.0's by up to 0.49 ns
-  on single arcs (`out_ready`'s setup margin 0.70 ns at 7.27 ns), within
-  the port budgets, because its tree and everything after it were built
-  again; the scan patterns must be generated from the new definition. The
-  view-load run shows one timer's reading of one view, not the chip's.
-- 51 of the derivative's outputs and 19 of the released block's have a
-  hold buffer between the port register and the port buffer, which moves
-  the port buffer up to 25 um from its pin; the views carry the extra pin
-  capacitance (up to 3.9 fF), and the layout keeps them.
+- Both layouts' views moved against release 6.1's by up to 0.75 ns on
+  single arcs (`out_ready`'s setup margin 0.43 ns at 6.66 ns on the
+  released block), within the port budgets, because both were laid out
+  again from a new netlist; the scan patterns must be generated from the
+  new definitions. The view-load run shows one timer's reading of one
+  view, not the chip's.
+- In release 6.1, 51 of the derivative's outputs and 19 of the released
+  block's had a hold buffer between the port register and the port buffer,
+  which moved the port buffer up to 25 um from its pin; the views carry the
+  extra pin capacitance, and the count was not taken again for 7.0.
 - The macro-model compare samples `A_DOUT` once a cycle with the kit's
   timing checks off, and the fault classes have no counterpart in the
   kit's model.
@@ -291,9 +280,10 @@ no longer exists, because sign-off keeps one list.
 Each earlier release is rebuilt from its tag: a clean clone beside this
 one, `git checkout TAG`, then `make signoff`, with `build/` a link to an
 empty folder. The lock holds release 4.0's bench and cases, the
-derivative's limits since release 5.0, and since release 6.1 release 6.0's
+derivative's limits since release 5.0, since release 6.1 release 6.0's
 bench and cases as well (the memory test, enable and gate benches and the
-`memory_*` and `power` cases), so at the tags before `v5.0` sign-off's lock
+`memory_*` and `power` cases), and since release 7.0 release 6.1's macro
+models and compare benches, so at the tags before `v5.0` sign-off's lock
 check fails and the verdict is not PASS, with every other check as at its
 release. Tag `v6.0` passed this lock (run `rebuild-6.0`); `v5.0` was
 rebuilt against release 6.0's lock, before 6.0's bench was added, and not
@@ -369,7 +359,7 @@ derivative keeps the core that release 5.0 derived from its netlist at 65%
 | `make final` | the flow from RTL to the routed GDS at 6.66 ns, each stage saved under `build/flow/` |
 | `make signoff` | `make final` and the hand-off of the released block and of each derivative, the sign-off runs of `signoff/vpa150.toml` (6.66 ns), `signoff/vpa.toml` (7.27 ns) and `signoff/vpa_small.toml` side by side (one after the other with `SIGNOFF_FLAGS=--record`), the memory test's power (`make test-power`), and the own checks of each layout (nineteen for the released block, thirteen for `vpa_small`) |
 | `make test-power` | sign-off's power and IR checks on the memory test bench's power run for each layout and grade (`signoff/vpa150_test.toml`, `vpa_test.toml`, `vpa_small_test.toml`), held to 61.4 mW and 3% |
-| `make LAYOUT=vpa_small TARGET` | any flow stage, hand-off, view or own check for the derivative outline, from `designs/vpa_small.json`, in `build/vpa_small/`; `make LAYOUT=vpa_small views` copies its views into `views/6.1/vpa_small/`, `power-sources` writes `signoff/vpa_small_power.toml` from its straps |
+| `make LAYOUT=vpa_small TARGET` | any flow stage, hand-off, view or own check for the derivative outline, from `designs/vpa_small.json`, in `build/vpa_small/`; `make LAYOUT=vpa_small views` copies its views into `views/7.0/vpa_small/`, `power-sources` writes `signoff/vpa_small_power.toml` from its straps |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, Liberty of both modes and SPEF at both corners, netlist, SDCs of both grades without the sign-off installation, port-latency report, scan-chain definition |
 | `make views` | `make handoff`, then the LEF, Liberty views, SDCs, port-latency report and scan-chain definition copied into `views/6.0/`, which sign-off compares with each new hand-off |
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `eco` | single stages, redone only when their inputs' content changes |
@@ -407,5 +397,5 @@ the step each runs are listed in `tools/README.rst`.
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configurations of both grades and of the derivative, those of the memory test's power on each, their shared settings, the derivative's supply points, locked limits |
-| `views/` | committed release views: `views/6.0/` those of release 6.0's released block (LEF abstract, Liberty of both modes at both corners, SDCs of both grades, port-latency report, scan-chain definition, by `make views`) and `views/6.1/vpa_small/` the derivative's of release 6.1 (137.5 MHz constraints only), `views/6.0/vpa_small/` those of release 6.0; `views/5.0/` and `views/4.0/` those of releases 5.0 and 4.0; `views/3.0/` to `views/1.1/` and `views/` itself those of releases 3.0 to 1.0, rebuilt from their tags |
+| `views/` | committed release views: `views/7.0/` those of release 7.0's released block (LEF abstract, Liberty of both modes at both corners, SDCs of both grades, port-latency report, scan-chain definition, by `make views`) and `views/7.0/vpa_small/` the derivative's (137.5 MHz constraints only); `views/6.0/` those of releases 6.0 and 6.1's released block, `views/6.1/vpa_small/` and `views/6.0/vpa_small/` the derivative's of releases 6.1 and 6.0; `views/5.0/` and `views/4.0/` those of releases 5.0 and 4.0; `views/3.0/` to `views/1.1/` and `views/` itself those of releases 3.0 to 1.0, rebuilt from their tags |
 | `runs/` | run table, records and the sign-off figures |
