@@ -282,6 +282,28 @@ operations; its clock share rose by 0.4 mW at 150 MHz with the new tree.
 The 6.1 column's gcell counts are of the working rebuild of release 6.1's
 layouts (DEFs ``cf0da9aa`` and ``8eb27682``).
 
+Release 6.1 rebuilt
+-------------------
+
+Run ``rebuild-6.1``: ``make signoff SIGNOFF_FLAGS=--release`` at tag
+``v6.1`` (commit ``a507490``) in a clean clone beside the working one, with
+``build/`` a link to an empty folder, after release 7.0 and against its
+lock, with CI (run ``ci-7.0``, 16 of 16 steps in 783 s) running beside it,
+32 minutes::
+
+    test power: vpa150_test: 28.24 mW (macros 15.94, clock 5.07), IR drop 0.067%, over 89111 ns
+    test power: vpa_test: 25.87 mW (macros 14.60, clock 4.64), IR drop 0.061%, over 97273 ns
+    test power: vpa_small_test: 26.36 mW (macros 14.60, clock 5.25), IR drop 0.050%, over 97273 ns
+    TEST POWER PASS
+    own checks, vpa: 19 passed, 0 failed
+    own checks, vpa_small: 13 passed, 0 failed
+    SIGNOFF PASS vpa150: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS vpa: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS vpa_small: 32 passed; not applicable: frozen, levels
+
+These are release 6.1's verdicts, and the routed DEFs are md5
+``cf0da9aa`` and ``8eb27682``, release 6.1's.
+
 Failed or unchecked
 -------------------
 

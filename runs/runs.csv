@@ -182,3 +182,5 @@ layout-7.0-s7,2026-12-22,0bd6d71,final,0.400,0.000,0.100,,,672602,"vpa_small, s3
 layout-7.0-s8,2026-12-22,0bd6d71,final,0.396,0.000,0.102,,,672368,"vpa_small, s7 with two clock ECO passes, since the third moved the spread from 0.130 to 0.149 ns: 0.130/0.147 ns (slow/fast), spare flops inside the registers' window; make clock-report passes; kept"
 record-7.0,2026-12-22,0bd6d71,signoff,,,,,,,"signoff run --record --only size,placement,routing,power,slack,constrained,exceptions for vpa150, vpa and vpa_small on the working layouts (DEFs 9aeb937f and the s8 derivative), one after another: runs/signoff.csv renewed"
 release-7.0,2026-12-22,77a308b,signoff,0.308,0.000,0.118,0,0,680102,"make signoff --release in a clean clone, 33 minutes, nothing else running: SIGNOFF PASS vpa150: 32 passed, SIGNOFF PASS vpa: 32 passed, SIGNOFF PASS vpa_small: 32 passed; test power PASS on all three (28.24, 25.87, 25.83 mW; IR 0.078%, 0.072%, 0.048%); own checks 19 of 19 and 13 of 13; DEFs 9aeb937f and 90fa2bcf; hand-offs equal to views/7.0 and views/7.0/vpa_small; sign-off's spread 0.130 and 0.147 ns; vpa_small setup +0.364 ns, hold +0.117 ns, 672,368 um2; tagged v7.0"
+ci-7.0,2026-12-22,6ca5a63,ci,,,,,,,".ci/run on a clean clone with an empty HOME, beside the v6.1 rebuild: 16 of 16 steps in 783 s"
+rebuild-6.1,2026-12-22,a507490,signoff,0.299,0.000,0.121,0,0,686832,"make signoff --release at tag v6.1 in a clean clone after release 7.0 and against its lock, 32 minutes, CI running beside it: SIGNOFF PASS vpa150, vpa and vpa_small (32 passed each), as release 6.1; test power PASS (28.24, 25.87, 26.36 mW; IR 0.067%, 0.061%, 0.050%); own checks 19 of 19 and 13 of 13; DEFs cf0da9aa and 8eb27682, release 6.1's"

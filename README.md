@@ -285,9 +285,19 @@ bench and cases as well (the memory test, enable and gate benches and the
 `memory_*` and `power` cases), and since release 7.0 release 6.1's macro
 models and compare benches, so at the tags before `v5.0` sign-off's lock
 check fails and the verdict is not PASS, with every other check as at its
-release. Tag `v6.0` passed this lock (run `rebuild-6.0`); `v5.0` was
+release. Tags `v6.0` and `v6.1` passed their later locks (runs `rebuild-6.0`
+and `rebuild-6.1`); `v5.0` was
 rebuilt against release 6.0's lock, before 6.0's bench was added, and not
 again.
+
+- Release 6.1 is commit `a507490`, tag `v6.1` (record
+  `runs/2026-12-22-release-6.1.rst`), views in `views/6.0/` (released
+  block) and `views/6.1/vpa_small/`. After release 7.0, `make signoff
+  SIGNOFF_FLAGS=--release` at the tag in a clean clone (run `rebuild-6.1`,
+  32 minutes) gave release 6.1's verdicts, `SIGNOFF PASS` for `vpa150`,
+  `vpa` and `vpa_small` (32 passed each), the memory test's power passing
+  on all three, the own checks 19 of 19 and 13 of 13, and release 6.1's
+  DEFs (md5 `cf0da9aa` and `8eb27682`).
 
 - Release 6.0 is commit `33218d0`, tag `v6.0` (record
   `runs/2026-12-22-release-6.0.rst`), views in `views/6.0/` and
