@@ -793,13 +793,15 @@ fast    0.033 ns  0.622 ns       0.732 ns       0.702 ns      0.730 ns
 
 The first four columns come from the hand-off of run ``signoff-6``.
 
-``rst_n`` is asynchronous and is synchronized inside the block, so it needs
-no timing from the chip beyond its ``set_max_delay`` bound (see Timing
-views). The interface specification, section Reset, gives the cycles at
-which the ports stop and start again. No port accepts a transfer while the
-block is in reset, and a reset drops every beat in flight. After a reset the
-frame-fetch DMA must restart on a packet boundary: a packet that was cut by
-the reset must be sent again from its header.
+``rst_n`` is synchronized inside the block, so it may change at any time
+and needs no timing from the chip beyond its ``set_max_delay`` bound (see
+Timing views), but it acts only at clock edges: ``clk`` must run while it
+is low (interface specification, Reset). That section also gives the
+cycles at which the ports stop and start again. No port accepts a transfer
+while the block is in reset, and a reset drops every beat in flight. After
+a reset the frame-fetch DMA must restart on a packet boundary and send
+again the packets that the interface specification's Reset section names,
+each from its header.
 
 Port timing
 -----------

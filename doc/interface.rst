@@ -125,7 +125,10 @@ Packet acceptance
 The decoder takes a header only while the block is *idle*: no program is
 running, the vector and motion pipelines hold no operation, the east FIFO
 is empty (a beat waiting in ``out_data`` is allowed), the last write of
-the previous load has finished, and no memory self-test is running. Until then the header
+the previous load has finished, and no memory self-test is running. The
+last write of a load whose N payload beats follow its header without a
+pause is at edge g + 2 + wN, with g and w as in Issue slots, and a header
+that waits behind the load is taken at that edge. Until then the header
 waits in the west skid buffer and ``in_ready`` falls once the buffer is
 full. No beat is lost or dropped while it waits. It follows that:
 
@@ -151,8 +154,9 @@ reset, and is reported in every status beat. Each case below adds one.
 * A load whose ``in_last`` comes early (on the header with N > 0, or on
   payload beat i < N-1) ends there. Payload beats up to and including that
   beat stay written.
-* A load whose payload beat N-1 lacks ``in_last`` writes its N beats, and
-  the beats after them are dropped up to and including the next ``in_last``.
+* A load whose payload beat N-1 lacks ``in_last`` (or, with N = 0, whose
+  header lacks it) writes its N beats, and the beats after them are dropped
+  up to and including the next ``in_last``.
 
 After a reset the decoder expects a header. The DMA must restart on a packet
 boundary after a reset of the block.
@@ -264,9 +268,20 @@ Every command takes one issue slot, and ``SETL`` and ``SETG`` take two more
 empty slots after their own. When the ``START`` header is transferred on the
 west port at edge h, while the block is idle and the skid buffer is empty,
 the program's first command issues at edge h + 4, and each slot after it
-takes one edge unless the pipeline stalls (below). The *issue edge* of a command is the
-edge at which the memories sample its addresses. A stall holds the
-sequencer, so it adds its length to every later issue edge.
+takes one edge unless the pipeline stalls (below). Otherwise it issues at
+the later of h + 4 and:
+
+* A + 4, behind a program or memory test whose last beat is loaded into
+  ``out_data`` at edge A;
+* g + 5 + wN, behind a load whose N payload beats follow its header
+  without a pause, where g is the edge at which the load's header was
+  transferred into an idle block, or the edge A at which the block became
+  idle if the header waited, and w is 1 for window and current beats, 2
+  for command beats and 4 for coefficient beats.
+
+The *issue edge* of a command is the edge at which the memories sample its
+addresses. A stall holds the sequencer, so it adds its length to every later
+issue edge.
 
 Vector operations
 -----------------
@@ -389,7 +404,8 @@ k) mod 32 of the row. The row's cost is the sum of abs(w_k - p_k) over the 16
 pixels, with p_k pixel k of current row C, both unsigned. Each unit adds its
 row cost into its 16-bit candidate cost, which starts from 0 when the
 clear condition holds. A candidate's label is the row W[12:5] and column
-c_u of the last ``SAD`` whose clear condition held (0 and c_u after reset).
+c_u of the last ``SAD`` whose clear condition held (row 0 and column u after
+reset).
 Costs are taken modulo 2^16, which a candidate of 16 rows cannot reach.
 
 When the emit condition of a ``SAD`` holds, its two candidates go to the
@@ -521,8 +537,10 @@ and the skid buffer is empty, the memory test beat is loaded into
 being taken (otherwise it waits in the FIFO like any beat). From edge
 h + 13,318 the block takes the next header. Packets sent during a test wait
 in the west skid buffer, and ``in_ready`` falls once it is full, as behind
-a program. The error count, the job number, the loop and generator state
-and the counts of the status beat are not changed by a test.
+a program. The error count, the job number, the loop and generator state,
+the counts of the status beat, the accumulators, the candidate costs and
+labels, and the comparator's best cost, position, candidate count and
+origin are not changed by a test.
 
 After a test every word of a memory that passed holds 0xAAAA... (the odd
 bits 1, the even bits 0), so the command, coefficient, window and current
@@ -544,11 +562,18 @@ first edge at which ``rst_n`` is sampled high again. The block leaves reset
 at edge t1 + 2, and ``in_ready`` rises after edge t1 + 3, so a beat
 presented in that cycle is taken at edge t1 + 4.
 
+The reset acts only at clock edges: ``clk`` must run while ``rst_n`` is
+low, and one edge that samples it low is enough. A reset that is asserted
+and released while ``clk`` is stopped has no effect. After power-up,
+``in_ready`` and ``out_valid`` are undefined until edge t0 + 1.
+
 A reset drops the beats in the west skid buffer, the program and every
 operation in flight, the FIFO and ``out_data``. It clears the configuration,
 loop and generator registers, the accumulators, the motion state and the
 error count, and leaves the memories as they were. No status beat is sent
-for a program cut by a reset.
+for a program cut by a reset. A reset can drop whole packets from the skid
+buffer, so after a reset the DMA sends again every packet that it sent
+after the last ``START`` or ``TEST`` whose last east beat was taken.
 
 With ``test_mode`` high, ``rst_n`` drives the block reset directly, so that
 the tester controls it. With ``scan_en`` high the flip-flops shift their scan
