@@ -297,23 +297,41 @@ broadcast-fanout: $(FANOUT_DEF)
 $(CI)/bench.log: design.json $(RTL_FILES) tb/vpa_tb.sv $(wildcard tests/cases/*)
 	$(call signoff_step,--only design$(comma)bench,$(CI)/bench)
 
-# Read the latencies from the bench run and time the ports on the placed design; the memory test's result
-# registers carry no operation, so the pipeline depth does not follow them
+# Read the latencies from the bench run and time the ports on the routed layout; the memory test's result
+# registers carry no operation, so the pipeline depth does not follow them. The reference register's clock
+# arrival is held to the mean register arrival that the hand-off's scripts measure on the same layout at the
+# slow corner, in a session of their own on the written and read-back extraction (integration notes, Port
+# timing), so that port timing without the layout's wires fails.
+PORT_CHECK := $(REPORTS)/port_check
+PORT_ARRIVAL_TOLERANCE := 0.01
+
 port-latency: $(PORT_REPORT)
 	@tail -1 $<
 
 $(PORT_REPORT): $(PORT_DB) $(PORT_RUN).log flow/port_timing.tcl flow/setup.tcl $(PORT_SYNTH) $(PORT_TESTBENCH) \
-    constraints/func.sdc $(RCX_RULES) scripts/pipeline_depth.py scripts/port_latency.py
+    constraints/func.sdc $(RCX_RULES) scripts/pipeline_depth.py scripts/port_latency.py flow/load_corner.tcl \
+    flow/handoff_corner.tcl flow/handoff_arrival.tcl
 	@mkdir -p $(REPORTS)
+	@rm -rf $(PORT_CHECK)
+	@mkdir -p $(PORT_CHECK)
 	@python3 scripts/pipeline_depth.py $(PORT_SYNTH) --vector 5 --motion 4 --exclude u_memory_test. \
 	    --out $(REPORTS)/pipeline_depth.rpt
 	@INPUT_DB=$(PORT_DB) SDC=constraints/func.sdc REPORTS=$(REPORTS) \
 	    $(call layout_command,flow/port_timing.tcl,$(REPORTS)/port_timing.log) > /dev/null \
 	    || { grep -E 'ERROR|Error' $(REPORTS)/port_timing.log; exit 1; }
+	@INPUT_DB=$(PORT_DB) CORNER=slow CORNER_LIBS="$(SLOW_LIBS)" SPEF=$(PORT_CHECK)/vpa_slow.spef \
+	    $(call layout_command,flow/handoff_corner.tcl,$(PORT_CHECK)/slow.log) > /dev/null \
+	    || { grep -E 'ERROR|Error' $(PORT_CHECK)/slow.log; exit 1; }
+	@INPUT_DB=$(PORT_DB) CORNER=slow CORNER_LIBS="$(SLOW_LIBS)" SDC=constraints/func.sdc \
+	    SPEF=$(PORT_CHECK)/vpa_slow.spef OUTPUT=$(PORT_CHECK)/func_slow.arrival \
+	    $(call layout_command,flow/handoff_arrival.tcl,$(PORT_CHECK)/func_slow_arrival.log) > /dev/null \
+	    || { grep -E 'ERROR|Error' $(PORT_CHECK)/func_slow_arrival.log; exit 1; }
+	@rm -f $(PORT_CHECK)/vpa_slow.spef
 	@python3 scripts/port_latency.py --bench $(PORT_RUN)/bench --testbench $(PORT_TESTBENCH) --vector 5 --motion 4 \
 	    --depth $(REPORTS)/pipeline_depth.rpt \
 	    --timing $(REPORTS)/port_timing.json --sdc constraints/func.sdc \
 	    --budget 'east=out_.*=3.6' 'west=.*=2.9' --max-delay rst_n --untimed clk 'scan_in.*' \
+	    --mean-arrival $(PORT_CHECK)/func_slow.arrival --arrival-tolerance $(PORT_ARRIVAL_TOLERANCE) \
 	    --stage $(PORT_DB) --out $@
 
 # Stage balance of the routed layout, on extracted wires

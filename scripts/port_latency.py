@@ -41,6 +41,17 @@ def read_runs(folder):
 OFFSET_TOLERANCE = 0.01
 
 
+def read_arrival(path):
+    """The mean register clock arrival in ns, the one number of a hand-off arrival file."""
+    text = open(path).read().split()
+    if len(text) != 1:
+        raise SystemExit(f"{path}: not one number")
+    try:
+        return float(text[0])
+    except ValueError:
+        raise SystemExit(f"{path}: '{text[0]}' is not a number")
+
+
 def read_ports(path):
     """The worst path of each port from the sections 'port NAME DIRECTION VALUE' followed by JSON."""
     ports = {}
@@ -76,6 +87,11 @@ def main():
                         help="port group, name pattern and delay budget, first match wins")
     parser.add_argument("--max-delay", nargs="*", default=[], help="ports bounded by set_max_delay alone")
     parser.add_argument("--untimed", nargs="*", default=[], help="ports besides constants that may have no timed path")
+    parser.add_argument("--mean-arrival", help="mean register clock arrival of the routed layout at the slow corner, "
+                        "measured in a session of its own on the written and read-back extraction")
+    parser.add_argument("--arrival-tolerance", type=float, default=0.01,
+                        help="largest difference in ns between the reference register's arrival, midway between "
+                        "early and late, and that mean")
     parser.add_argument("--stage", required=True, help="the layout that was timed, for the report")
     parser.add_argument("--out", required=True, help="report to write")
     args = parser.parse_args()
@@ -189,6 +205,20 @@ def main():
     if reference is not None:
         pin, late, early = reference
         lines.append(f"budgets count from the clock of {pin}, late {late:.3f} ns, early {early:.3f} ns")
+        # The reference register is the one whose arrival, midway between early and late, lies nearest
+        # the registers' mean, so that midway arrival must equal the mean that the hand-off measures on the
+        # same layout's extraction; a timer without the wires times the tree early, and every port with it.
+        if args.mean_arrival is None:
+            misses.append("a routed layout was timed, but no mean register arrival was given to hold it to")
+        else:
+            mean = read_arrival(args.mean_arrival)
+            middle = (late + early) / 2
+            lines.append(f"mean register arrival on the written extraction {mean:.3f} ns, reference midway "
+                         f"{middle:.3f} ns, difference {middle - mean:+.3f} ns (tolerance {args.arrival_tolerance:.3f} ns)")
+            if abs(middle - mean) > args.arrival_tolerance:
+                misses.append(f"the reference clock arrives at {middle:.3f} ns midway between early and late, the "
+                              f"layout's mean register arrival is {mean:.3f} ns: the port timing is not on the "
+                              f"layout's wires")
         for direction, values in sorted(offsets.items()):
             low, high = min(values), max(values)
             lines.append(f"{direction} ports: delay less budget {low[0]:+.3f} to {high[0]:+.3f} ns")
