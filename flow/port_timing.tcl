@@ -5,9 +5,11 @@ source [file join [file dirname [info script]] setup.tcl]
 # Time a routed layout on extracted wires with its clock tree, and a placed one on estimates
 set reference ""
 if {[[[ord::get_db_block] findNet $CLOCK_PORT] getWire] ne "NULL"} {
+    # The timer takes the extraction only when it is made for timing (or written and read back), and the
+    # mode is read after it, so that its budgets count from the register at the mean arrival on these wires
+    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
     set ::clock_tree_built 1
     read_sdc $::env(SDC)
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
     puts "port timing: routed layout, extracted wires"
 
     # Note the register whose clock the port budgets count from, with its late and early arrival
