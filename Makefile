@@ -193,8 +193,9 @@ ci-cases:
 	diff -r tests/cases $(CI)/cases/tests/cases
 	@echo "tests/cases matches the generator"
 
+# The design's bench, its line and branch coverage and the mutant draw, judged by sign-off on every landing
 ci-function:
-	$(call signoff_step,--only lock$(comma)design$(comma)bench$(comma)mutants,$(CI)/function)
+	$(call signoff_step,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,$(CI)/function)
 
 # Supply points of a derivative's layout for sign-off, written from its floorplan's straps into
 # signoff/LAYOUT_power.toml, and the committed file held to them
