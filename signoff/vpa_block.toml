@@ -122,6 +122,14 @@ build = "make -o build/flow/final/vpa.odb build/reports/sram_hold_func_slow.tsv 
 command = "make -o build/flow/final/vpa.odb sram-hold"
 says = "SRAM HOLD FAIL"
 
+# Port timing without the routed wires, seen by the port-latency report's hold on the mean clock arrival
+[[fault]]
+name = "port_timing_no_wires"
+patch = "tests/faults/port_timing_no_wires.patch"
+needs = ["build/flow/final/vpa.odb", "build/flow/synth/vpa.v", "build/reports/port_latency.rpt"]
+command = "make -o build/flow/final/vpa.odb -o build/flow/synth/vpa.v -o build/ci/bench.log port-latency"
+says = "the port timing is not on the layout's wires"
+
 # SAD reading all four window banks, seen by the macro enable counts
 [[fault]]
 name = "sad_all_banks"
