@@ -127,7 +127,8 @@ says = "SRAM HOLD FAIL"
 name = "port_timing_no_wires"
 patch = "tests/faults/port_timing_no_wires.patch"
 needs = ["build/flow/final/vpa.odb", "build/flow/synth/vpa.v", "build/reports/port_latency.rpt"]
-command = "make -o build/flow/final/vpa.odb -o build/flow/synth/vpa.v -o build/ci/bench.log port-latency"
+build = "rm -rf build/ci/bench build/ci/bench.log"
+command = "make -o build/flow/final/vpa.odb -o build/flow/synth/vpa.v port-latency"
 says = "the port timing is not on the layout's wires"
 
 # SAD reading all four window banks, seen by the macro enable counts
