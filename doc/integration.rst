@@ -53,13 +53,18 @@ setup                       -0.129)                   -0.178)                   
 ``out_valid`` output        +0.325                    -0.019                    -0.007
 ==========================  ========================  ========================  ========================
 
-Every group stays within its budget. The narrowest margins are
+Every group stays within its budget. The narrowest margins in the views are
 ``out_ready``'s input setup (0.43 ns at 6.66 ns and 1.04 ns at 7.27 ns on
 the released block, 0.75 ns on ``vpa_small``) and ``out_valid``'s
-clock-to-output (0.93 and 1.54 ns on the released block, 1.84 ns on
-``vpa_small``). The released block's ``out_valid`` margin at 6.66 ns fell
-from 1.17 ns, because its path from the reset synchronizer in the west
-column to the east edge (1,840 um) now arrives 0.33 ns later.
+clock-to-output (0.93 and 1.54 ns on the released block, 1.84 ns on ``vpa_small``).
+Sign-off (run ``signoff-7.0-ports``) gives 0.43, 1.04 and 0.73 ns for
+``out_ready`` and 0.96, 1.57 and 1.76 ns for ``out_valid``. The port-latency
+reports, which that run built equal to the committed ones, give 0.38 and
+0.84 ns for the released block at 6.66 ns and 0.72 and 1.68 ns for
+``vpa_small`` (Port timing, below). The released block's ``out_valid``
+margin at 6.66 ns fell from 1.17 ns, because its path from the reset
+synchronizer in the west column to the east edge (1,840 um) now arrives 0.33
+ns later.
 
 Release 6.1
 -----------
@@ -504,35 +509,35 @@ clock-to-output and hides hold misses at the top.
 File                        Content                                                Committed
 ==========================  =====================================================  ==============
 ``vpa.gds``                 copy of the final GDS
-``vpa.lef``                 abstract: signal pins on Metal3 at the edges of the    ``views/4.0/``
+``vpa.lef``                 abstract: signal pins on Metal3 at the edges of the    ``views/7.0/``
                             table below, ``VDD`` and ``VSS`` on TopMetal1,
                             antenna values on the signal pins, every used layer
                             blocked over the die, nothing on TopMetal2
-``vpa_func_slow.lib``,      timing model of the functional mode at the slow        ``views/4.0/``
+``vpa_func_slow.lib``,      timing model of the functional mode at the slow        ``views/7.0/``
 ``vpa_func_fast.lib``       corner (1.08 V, 125 C) and the fast corner (1.32 V,
                             -40 C, SRAMs at -55 C), for both grades
-``vpa_shift_slow.lib``,     timing model of scan shift at the same corners         ``views/4.0/``
+``vpa_shift_slow.lib``,     timing model of scan shift at the same corners         ``views/7.0/``
 ``vpa_shift_fast.lib``
 ``vpa.v``                   routed netlist without supply connections and fill
                             cells
 ``vpa_slow.spef``,          parasitics of the routed wires, extracted with the
 ``vpa_fast.spef``           kit's rules
-``vpa_func_slow.sdc``,      constraints of the functional mode at 7.27 ns (137.5   ``views/4.0/``
+``vpa_func_slow.sdc``,      constraints of the functional mode at 7.27 ns (137.5   ``views/7.0/``
 ``vpa_func_fast.sdc``       MHz) at each corner, which need no sign-off
                             installation
-``vpa150_func_slow.sdc``,   the same at 6.66 ns (150 MHz)                          ``views/4.0/``
+``vpa150_func_slow.sdc``,   the same at 6.66 ns (150 MHz)                          ``views/7.0/``
 ``vpa150_func_fast.sdc``
-``vpa_shift_slow.sdc``,     constraints of scan shift at each corner               ``views/4.0/``
+``vpa_shift_slow.sdc``,     constraints of scan shift at each corner               ``views/7.0/``
 ``vpa_shift_fast.sdc``
-``port_latency.rpt``        port-latency report                                    ``views/4.0/``
+``port_latency.rpt``        port-latency report                                    ``views/7.0/``
 ==========================  =====================================================  ==============
 
-``make views`` runs ``make handoff`` and copies the committed files into
-``views/4.0/``. Each of them begins with a line that names its generator. Every
-sign-off run compares them with ``build/handoff/`` (``[[rebuilt]]`` in
-``signoff/vpa_block.toml``), so after any change to the layout you must run
-``make views`` and commit the result. The GDS, netlist and SPEF are not
-committed.
+``make views`` runs ``make handoff`` and copies the committed files into the
+current release's folder, ``views/7.0/``. Each of them begins with a line
+that names its generator. Every sign-off run compares them with
+``build/handoff/`` (``[[rebuilt]]`` in ``signoff/vpa_block.toml``), so after
+any change to the layout you must run ``make views`` and commit the result.
+The GDS, netlist and SPEF are not committed.
 
 The kit has a single extraction model, so both SPEF files contain the same
 parasitics. They are named by corner to pair them with the Liberty views.
@@ -821,16 +826,29 @@ hand-off SDC holds as ``clock_arrival`` (1.535 ns at the slow corner and
 the east port register, so the entropy coder must meet the 3.6 ns output
 budget on it.
 
+The port-latency report times the routed layout flat at the slow corner,
+on its extracted wires, and counts the budgets from the clock of the
+register nearest the mean arrival, with that register's derated late
+arrival for inputs and early arrival for outputs. Sign-off does the same
+with a register that it chooses over all three corners, and the views
+count from the mean itself. The report's margins therefore read lower:
+in release 7.0 by up to 0.12 ns against sign-off's and up to 0.16 ns
+against the views' (Release 7.0, above). The report fails when its
+register's arrival, midway between early and late, is more than 0.01 ns
+from the mean that the hand-off measures on the same layout.
+
 Latency for the entropy coder
 -----------------------------
 
 The entropy coder counts cycles. With ``out_ready`` high, a beat reaches
 ``out_data`` exactly 5 cycles after the issue edge of the command that sent
 it, and the program's first command issues 4 cycles after its ``START``
-header is transferred into an idle block. A beat arrives later only when
-``out_ready`` was low while results were in flight, and then in order. The
-port-latency report (``views/port_latency.rpt``) gives the measured
-figures.
+header is transferred into an idle block (interface specification, Issue
+slots, gives the edge behind a program, test or load). A beat arrives later
+only when ``out_ready`` was low while results were in flight, and then in
+order. The port-latency report of the current release
+(``views/7.0/port_latency.rpt``, and ``views/7.0/vpa_small/port_latency.rpt``
+for ``vpa_small``) gives the measured figures.
 
 Power
 -----

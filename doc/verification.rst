@@ -106,7 +106,15 @@ and fails if ``in_ready``, ``out_valid`` or ``scan_out`` is unknown at any
 edge after reset. ``make scan-check`` writes the netlist of the placed,
 stitched layout and shifts a pattern through each of the eight chains with
 ``scan_en`` and ``test_mode`` high; the pattern must come out after the
-chain's length.
+chain's length. ``make port-latency`` reads the latencies from the bench
+runs and the netlist's register depth, and times every port of the routed
+layout at the slow corner on its extracted wires. It fails when the
+register that the port budgets count from arrives, midway between early
+and late, more than 0.01 ns from the mean register arrival that the
+hand-off's scripts measure on the same layout in sessions of their own.
+The fault ``port_timing_no_wires`` of ``signoff/vpa_block.toml``, port
+timing whose extraction is not handed to the timer, fails it in every
+sign-off run of the released block.
 
 Saturation count
 ----------------

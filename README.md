@@ -45,15 +45,21 @@ The routed DEFs are md5 `9aeb937f` and `90fa2bcf`, and the hand-offs equal
 `views/7.0/` and `views/7.0/vpa_small/`. The derivative's register spread
 stays over its aim of 0.12 ns (Closed and open, below). The record is
 `runs/2026-12-22-release-7.0.rst`; release 7.0 is tagged `v7.0`, and the
-earlier releases stay buildable from their tags (below).
+earlier releases stay buildable from their tags (below). After the
+port-latency report was mended, the same command in a clean clone of
+commit `d2afc04` (run `signoff-7.0-ports`, 35 minutes) gave the same three
+SIGNOFF PASS verdicts and figures on the same DEFs, with the rebuilt
+port-latency reports in `views/7.0/` and `views/7.0/vpa_small/`; its record
+is `runs/2026-12-23-port-timing.rst`.
 
 ## Targets and results: the released block
 
-Figures from run `release-7.0` (commit `77a308b`, DEF md5 `9aeb937f`): its
-sign-off of `signoff/vpa150.toml` and `signoff/vpa.toml`, its own checks
-and `make test-power`, and the working layout's own checks (run
-`own-7.0`); release 6.1's from run `release-6.1` (its layout is release
-6.0's), release 4.0's from run `signoff-4.0`.
+Figures from run `release-7.0` (commit `77a308b`, DEF md5 `9aeb937f`), which
+run `signoff-7.0-ports` (commit `d2afc04`) gave again, and the port paths
+from `signoff-7.0-ports`: its sign-off of `signoff/vpa150.toml` and
+`signoff/vpa.toml`, its own checks and `make test-power`, and the working
+layout's own checks (run `own-7.0`); release 6.1's from run `release-6.1`
+(its layout is release 6.0's), release 4.0's from run `signoff-4.0`.
 
 | Target | Specification | Release 7.0, 150 MHz (6.66 ns) | Release 7.0, 137.5 MHz (7.27 ns) | Release 6.1 | Release 4.0 | Source |
 |---|---|---|---|---|---|---|
@@ -71,22 +77,23 @@ and `make test-power`, and the working layout's own checks (run
 | Throughput | at most 3,819 cycles a macroblock | 2,718 | the same | the same | the same | bench `workload` |
 | Stage balance | every stage at least 55% of the period, at most the period | 5.63 to 6.10 ns | the same paths | 5.15 to 6.14 ns | 5.59 to 6.09 ns | `make stage-balance-final`, `stage-balance-137` |
 | Broadcast fan-out | at most 32 sinks after routing | at most 23 sinks | the same | 22 | 20 | `make broadcast-fanout` |
-| Port paths | 2.9 ns west, 3.6 ns east | narrowest margins 0.43 ns (`out_ready` setup) and 0.93 ns (`out_valid` clock-to-output) | 1.04 and 1.54 ns | 0.40 and 1.17 ns at 6.66 ns | 0.38 and 0.97 ns at 6.66 ns | sign-off, `make port-arcs` |
+| Port paths | 2.9 ns west, 3.6 ns east | narrowest margins `out_ready` setup and `out_valid` clock-to-output: 0.43 and 0.96 ns in sign-off, 0.43 and 0.93 ns in the views, 0.38 and 0.84 ns in the port-latency report | 1.04 and 1.57 ns in sign-off, 1.04 and 1.54 ns in the views | 0.40 and 1.17 ns at 6.66 ns (views) | 0.38 and 0.97 ns at 6.66 ns (views) | sign-off, `make port-arcs`, `make port-latency` |
 | Scan | eight balanced chains, full scan | three chains of 575 flops and five of 574, all flushed; definition in `views/7.0/vpa_scan_chains.txt` | the same | 578 and 577 | 557 and 556 | `make scan-check`, `make handoff` |
 | Spare cells | own plan: gates within 300 um, flops within 400 um | 916 in 58 groups; flops within 343 um | the same | 900 in 57 groups; 294 um and 400 um | 282 and 367 um | `make spare-report` |
 | DRC, LVS, antennas | none | 0, clean, 0 | the same | the same | the same | sign-off |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% and 99.7% by the design's bench alone, which binds at a release; mutants 26 of 30 and 18 of 20 (release run); 28 of 30 and 20 of 20 with every bench (run `ci-function-7.0`) | the same | 29 of 30 and 20 of 20 | 30 of 30 and 19 of 20 | sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7% and 99.7% by the design's bench alone, which binds at a release; mutants 26 of 30 and 18 of 20 (release run); 28 of 30 and 20 of 20 with every bench (run `ci-function-7.0`); coverage judged in CI on every landing, 100% and 100% with every run (run `ci-7.0-coverage`) | the same | 29 of 30 and 20 of 20 | 30 of 30 and 19 of 20 | sign-off |
 | Macro and memory test enables, clock gate loads | the plan's rules; the BIST clock gates and enables never switch in a functional run | every run as the rules give, on 13 runs | the same | the same | macro reads and gates | `make enable-counts`, `make gate-counts` |
 | Hand-off views | Liberty and LEF match the layout | within 4.2 ps of flat timing, with each output pin's own capacitance in the load (tolerance 12 ps) | the same | 4.3 ps | 7.6 ps | `make view-check` |
 | Macro models against the kit's | own: the bench's macro models behave as the kit's behavioural models | 8 random compares over the four sizes, 0 misses, every cycle's `A_DOUT`; a core that drops a written bit fails all four sizes; the design's twelve bench runs pass on the kit's models, 2,718 cycles a macroblock | the same | the same | - | `make sram-compare`, `sram-compare-fault`, `kit-bench` |
 
 ## Targets and results: the derivative `vpa_small`
 
-Figures from run `release-7.0` (commit `77a308b`, DEF md5 `90fa2bcf`): its
-sign-off of `signoff/vpa_small.toml`, the derivative's own checks and
-`make test-power` in that run, and the working layout's own checks;
-release 6.1's from run `release-6.1` (DEF `8eb27682`), release 5.0's from
-run `signoff-5.0`.
+Figures from run `release-7.0` (commit `77a308b`, DEF md5 `90fa2bcf`), which
+run `signoff-7.0-ports` gave again, and the port paths from
+`signoff-7.0-ports`: its sign-off of `signoff/vpa_small.toml`, the
+derivative's own checks and `make test-power` in that run, and the working
+layout's own checks; release 6.1's from run `release-6.1` (DEF `8eb27682`),
+release 5.0's from run `signoff-5.0`.
 
 | Target | Specification | `vpa_small`, release 7.0 | Release 6.1 | Release 5.0 | Source |
 |---|---|---|---|---|---|
@@ -101,6 +108,7 @@ run `signoff-5.0`.
 | Static IR drop, each rail | 3% | 0.082% (0.98 mV), seven assumed TopMetal2 rows | 0.096% | 0.070% | sign-off |
 | Scan | eight balanced chains | one chain of 575 flops and seven of 574, all flushed; definition in `views/7.0/vpa_small/vpa_scan_chains.txt` | 578 and 577 | 557 and 556 | `make scan-check` |
 | Spare cells | own plan: gates within 300 um, flops within 400 um | 884 in 56 groups; gates within 263 um, flops within 343 um | the same groups | - | `make spare-report` |
+| Port paths | 2.9 ns west, 3.6 ns east | narrowest margins `out_ready` setup and `out_valid` clock-to-output: 0.73 and 1.76 ns in sign-off, 0.75 and 1.84 ns in the views, 0.72 and 1.68 ns in the port-latency report | 0.70 and 1.72 ns (views) | not tabled | sign-off, `make port-arcs`, `make port-latency` |
 | Hand-off views | Liberty and LEF match the layout | within 6.4 ps of flat timing (tolerance 12 ps); arcs moved against release 6.1's views by -0.75 to +0.34 ns, every port group within budget | 4.8 ps | - | `make view-check`, `make port-arcs` |
 | DRC, LVS, antennas | none | 0, clean, 0 | the same | the same | sign-off |
 | Coverage, mutants | as the released block | the same RTL | 100%, 100%; 29 of 30 and 20 of 20 | 30 of 30 and 19 of 20 | sign-off |
@@ -178,7 +186,13 @@ against the built tree, and 44 clock-ECO delay buffers on the 7.0 netlist
 balanced, the spare keep-out of channel C shortened so that the capture
 region's spare group stands there, and two clock-ECO passes; the clock
 report failing on the spread of registers and spare flops together; the
-views in `views/7.0/` and `views/7.0/vpa_small/`.
+views in `views/7.0/` and `views/7.0/vpa_small/`. After release 7.0: the
+port-latency report's port timing on the routed layout's extracted wires,
+held to the layout's mean clock arrival and failing without the wires
+(sign-off fault `port_timing_no_wires`), with the reports in `views/7.0/`
+and `views/7.0/vpa_small/` rebuilt; coverage judged in CI; the interface's
+statements of the reset's clock edges, the packets to send again after a
+reset and the first issue edge behind a program, test or load.
 
 Open and unchecked, all with reasons in the run records:
 
@@ -195,6 +209,14 @@ Open and unchecked, all with reasons in the run records:
 - The changed-module mutant draw of base revision 7.0 catches 25 of 30
   against the bar of 26; its six survivors are invisible at every port,
   each listed with its cause in the verification document.
+- The port-latency reports of releases 4.0 to 6.1 (`views/4.0/` to
+  `views/6.1/`) stay as released, and their port timing was made without
+  the layout's wires.
+- The port-latency report counts from a register that it chooses at the
+  slow corner alone, and sign-off from one chosen over three corners, so
+  the report's port margins read up to 0.12 ns below sign-off's, and
+  `vpa_small`'s `out_valid` margin 0.16 ns below the view's, more than
+  that layout's register spread of 0.147 ns.
 - `views/7.0/`, `views/7.0/vpa_small/`, `views/6.1/vpa_small/`, `views/6.0/` and `views/5.0/` hold the LEF,
   the Liberty views of both modes at both corners, the SDCs and the
   port-latency report, and those of 6.0 to 7.0 the scan-chain
@@ -371,7 +393,7 @@ derivative keeps the core that release 5.0 derived from its netlist at 65%
 | `make test-power` | sign-off's power and IR checks on the memory test bench's power run for each layout and grade (`signoff/vpa150_test.toml`, `vpa_test.toml`, `vpa_small_test.toml`), held to 61.4 mW and 3% |
 | `make LAYOUT=vpa_small TARGET` | any flow stage, hand-off, view or own check for the derivative outline, from `designs/vpa_small.json`, in `build/vpa_small/`; `make LAYOUT=vpa_small views` copies its views into `views/7.0/vpa_small/`, `power-sources` writes `signoff/vpa_small_power.toml` from its straps |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, Liberty of both modes and SPEF at both corners, netlist, SDCs of both grades without the sign-off installation, port-latency report, scan-chain definition |
-| `make views` | `make handoff`, then the LEF, Liberty views, SDCs, port-latency report and scan-chain definition copied into `views/6.0/`, which sign-off compares with each new hand-off |
+| `make views` | `make handoff`, then the LEF, Liberty views, SDCs, port-latency report and scan-chain definition copied into `views/7.0/`, which sign-off compares with each new hand-off |
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `eco` | single stages, redone only when their inputs' content changes |
 | `make check-floorplan`, `stage-balance`, `stage-balance-final`, `stage-balance-137`, `utilization`, `broadcast-fanout`, `clock-report`, `port-latency`, `scan-check`, `four-state`, `view-check`, `sram-hold`, `spare-report`, `abstract-check`, `equiv`, `early` | the project's own checks |
 | `make enable-counts`, `gate-counts` (`ENABLE_RTL=DIR`, `GATE_RTL=DIR` for another RTL) | every macro's read and write enables, and every clock gate of the top's enabled edges, on the twelve bench runs and `flush_read` against the rules of the block specification |
@@ -397,7 +419,7 @@ the step each runs are listed in `tools/README.rst`.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, integration notes, review table, verification plan |
-| `rtl/` | SystemVerilog, one module per file (base revision 6.0's) |
+| `rtl/` | SystemVerilog, one module per file (base revision 7.0's) |
 | `tb/` | self-checking testbench, flag bench, macro enable and clock gate benches, scan and four-state benches (locked); the memory test bench and the macro models with fault injection; the probes of the memory test's port and gates for the count checks; the differential benches of the macro models against the kit's; the list of open items |
 | `model/` | reference model and test-case generators |
 | `tests/cases/` | generated test cases; `tests/faults/`, `tests/flow/` deliberate faults |
