@@ -115,6 +115,10 @@ took 192 s::
     note: branches: 99.7% by the design's own bench alone, which is what binds at a release
     PASS  mutants      2 of 2 items passed, 191 s (28 of 30, 20 of 20)
 
+Run ``ci-7.0-ports``: ``.ci/run`` in a clean clone of commit ``daaaec2``,
+the record and documents of this change, with an empty HOME and nothing
+else running, passed 16 of 16 steps in 713 s.
+
 Sign-off
 --------
 
